@@ -1,0 +1,663 @@
+// Self-checking top-level testbench of ce_solver
+`timescale 1ns/1ps
+
+module ce_solver_tb;
+
+  localparam logic [4:0]  BLOCK_ID       = 5'd13;
+  localparam logic [31:0] IDCODE         = 32'h1CE5_0001;
+  localparam real         RING_PERIOD_NS = 8.0;
+  localparam real         TCK_PERIOD_NS  = 10.0;
+
+  localparam logic [3:0] IR_IDCODE        = 4'b0010;
+  localparam logic [3:0] IR_SCAN_MODE     = 4'b1000;
+  localparam logic [3:0] IR_GROUP_SELECT  = 4'b1001;
+  localparam logic [3:0] IR_MBIST_CONTROL = 4'b1010;
+  localparam logic [3:0] IR_MBIST_STATUS  = 4'b1011;
+  localparam logic [3:0] IR_BYPASS        = 4'b1111;
+
+  localparam logic [7:0] REG_INFO        = 8'h00;
+  localparam logic [7:0] REG_STATUS      = 8'h01;
+  localparam logic [7:0] REG_SOLVE_COUNT = 8'h02;
+  localparam logic [7:0] REG_ERROR_COUNT = 8'h03;
+  localparam logic [7:0] REG_BREAKDOWN   = 8'h04;
+  localparam logic [7:0] REG_CONTROL     = 8'h05;
+  localparam logic [7:0] REG_CONFIG      = 8'h10;
+
+  // Run options
+  string test_name;
+  int    seed;
+  real   clk_period_ns;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 1.111;
+    void'($urandom(seed));
+  end
+
+  // Clocks
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic jtag_tck = 1'b0;
+
+  initial begin
+    #0.01;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  initial forever #(TCK_PERIOD_NS / 2.0) jtag_tck = ~jtag_tck;
+
+  // Design and its JTAG neighbours
+  logic         rst_n = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic         jtag_trst_n = 1'b0;
+  logic         cov_valid = 1'b0;
+  logic         cov_ready;
+  logic [63:0]  cov_data = '0;
+  logic         cov_last = 1'b0;
+  logic         tap_valid;
+  logic         tap_ready = 1'b0;
+  logic [127:0] tap_data;
+  logic         tap_last;
+  logic [7:0]   tap_exponent;
+  logic [2:0]   tap_config;
+  logic [3:0]   tap_output;
+  logic [1:0]   tap_status;
+  logic         ring_in_valid = 1'b0;
+  logic [47:0]  ring_in_data = '0;
+  logic         ring_out_valid;
+  logic [47:0]  ring_out_data;
+  logic         jtag_tms = 1'b1;
+  logic         jtag_tdi = 1'b0;
+  logic         jtag_tdo;
+  logic         jtag_tdo_en;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+  logic         chain_tdi = 1'b0;
+  logic         chain_tdo;
+  logic         neighbour_in_tdo;
+
+  ce_solver dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cov_valid      (cov_valid),
+    .cov_ready      (cov_ready),
+    .cov_data       (cov_data),
+    .cov_last       (cov_last),
+    .tap_valid      (tap_valid),
+    .tap_ready      (tap_ready),
+    .tap_data       (tap_data),
+    .tap_last       (tap_last),
+    .tap_exponent   (tap_exponent),
+    .tap_config     (tap_config),
+    .tap_output     (tap_output),
+    .tap_status     (tap_status),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_block_id  (BLOCK_ID),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .jtag_tck       (jtag_tck),
+    .jtag_trst_n    (jtag_trst_n),
+    .jtag_tms       (jtag_tms),
+    .jtag_tdi       (neighbour_in_tdo),
+    .jtag_tdo       (jtag_tdo),
+    .jtag_tdo_en    (jtag_tdo_en),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // TDI enters the upstream neighbour, TDO leaves the downstream one
+  jtag_neighbour u_neighbour_in (
+    .tck                (jtag_tck),
+    .trst_n             (jtag_trst_n),
+    .tms                (jtag_tms),
+    .tdi                (chain_tdi),
+    .tdo                (neighbour_in_tdo),
+    .ir_length          (5),
+    .idcode             (32'h4BA0_0477),
+    .idcode_instruction (8'h0E)
+  );
+
+  jtag_neighbour u_neighbour_out (
+    .tck                (jtag_tck),
+    .trst_n             (jtag_trst_n),
+    .tms                (jtag_tms),
+    .tdi                (jtag_tdo),
+    .tdo                (chain_tdo),
+    .ir_length          (6),
+    .idcode             (32'h0490_1093),
+    .idcode_instruction (8'h09)
+  );
+
+  // Reporting
+  int error_total = 0;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL %0t ns %s", $realtime, message);
+    error_total++;
+    if (error_total >= 10) finish_run();
+  endtask
+
+  task automatic check(input bit condition, input string message);
+    if (!condition) fail(message);
+  endtask
+
+  task automatic finish_run();
+    if (error_total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", error_total);
+    $finish;
+  endtask
+
+  // Watchdog
+  real watchdog_us = 2000.0;
+
+  initial begin
+    #1;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running", test_name));
+    finish_run();
+  end
+
+  // Core cycle count
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Handshakes are judged a quarter period after the falling edge, where
+  // every input driven on that edge has settled and the next rising edge
+  // has not come yet.
+  function automatic real strobe_ns();
+    return clk_period_ns / 4.0;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Covariance driver
+  //--------------------------------------------------------------------------
+
+  logic [64:0] cov_queue[$];
+  int          cov_gap_percent = 0;
+  int          cov_beats_taken = 0;
+  int          cov_messages_taken = 0;
+  longint      cov_last_cycle = 0;
+  bit          cov_pending = 1'b0;
+  bit          cov_hold_in_reset = 1'b0;
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (!cov_pending) begin
+        if (cov_queue.size() != 0 && $urandom_range(99) >= cov_gap_percent) begin
+          {cov_last, cov_data} = cov_queue.pop_front();
+          cov_valid = 1'b1;
+          cov_pending = 1'b1;
+        end else begin
+          cov_valid = 1'b0;
+          cov_last = 1'($urandom);
+          cov_data = {$urandom, $urandom};
+        end
+      end
+      #(strobe_ns());
+      if (cov_valid && cov_ready) begin
+        cov_pending = 1'b0;
+        cov_beats_taken++;
+        if (cov_last) begin
+          cov_messages_taken++;
+          cov_last_cycle = cycle;
+        end
+      end
+    end
+  end
+
+  task automatic cov_flush();
+    cov_queue.delete();
+    cov_pending = 1'b0;
+    cov_valid = 1'b0;
+  endtask
+
+  task automatic cov_wait_sent();
+    wait (cov_queue.size() == 0 && !cov_pending);
+  endtask
+
+  function automatic int ceil_half(input int value);
+    return (value + 1) / 2;
+  endfunction
+
+  function automatic int solve_message_beats(input int pilots, input int outputs);
+    return 1 + ceil_half(pilots) + outputs * (1 + ceil_half(pilots));
+  endfunction
+
+  // Kernel load with a given table, words 0..127
+  logic [63:0] kernel_words[128];
+
+  task automatic cov_push_kernel_load();
+    cov_queue.push_back({1'b0, 64'h1});
+    for (int word = 0; word < 128; word++) begin
+      cov_queue.push_back({word == 127, kernel_words[word]});
+    end
+  endtask
+
+  // A syntactically correct solve message with random lags and vectors
+  task automatic cov_push_random_solve(input int config_index, input int pilots, input int outputs);
+    int beats;
+    beats = solve_message_beats(pilots, outputs);
+    cov_queue.push_back({beats == 1, 32'h0, 16'h0100, 8'hFE, 3'b000, 3'(config_index), 2'b00});
+    for (int beat = 1; beat < beats; beat++) begin
+      cov_queue.push_back({beat == beats - 1, 16'h0, 16'($urandom_range(2000)), 16'h0, 16'($urandom_range(2000))});
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Tap monitor
+  //--------------------------------------------------------------------------
+
+  typedef struct {
+    logic [2:0]  config_index;
+    logic [3:0]  output_index;
+    logic [7:0]  exponent;
+    logic [1:0]  status;
+    int          beats;
+    logic [31:0] taps[24];
+    longint      last_cycle;
+  } tap_vector_t;
+
+  tap_vector_t tap_vectors[$];
+  int          tap_ready_percent = 100;
+  int          tap_beats_taken = 0;
+  int          tap_vectors_taken = 0;
+  bit          tap_in_vector = 1'b0;
+  tap_vector_t tap_current;
+  bit          tap_waiting = 1'b0;
+  logic [145:0] tap_waiting_beat;
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      tap_ready = ($urandom_range(99) < tap_ready_percent);
+      #(strobe_ns());
+
+      // A beat offered and not taken must stay as it is until taken
+      if (tap_waiting && rst_n) begin
+        check(tap_valid === 1'b1, "tap_valid fell before the beat was taken");
+        check({tap_data, tap_last, tap_exponent, tap_config, tap_output, tap_status} === tap_waiting_beat,
+              "tap beat changed before it was taken");
+      end
+      tap_waiting = tap_valid && !tap_ready;
+      tap_waiting_beat = {tap_data, tap_last, tap_exponent, tap_config, tap_output, tap_status};
+
+      if (tap_valid && tap_ready) begin
+        tap_beats_taken++;
+        if (!tap_in_vector) begin
+          tap_current.config_index = tap_config;
+          tap_current.output_index = tap_output;
+          tap_current.exponent = tap_exponent;
+          tap_current.status = tap_status;
+          tap_current.beats = 0;
+          foreach (tap_current.taps[index]) tap_current.taps[index] = '0;
+          tap_in_vector = 1'b1;
+        end else begin
+          check(tap_config == tap_current.config_index && tap_output == tap_current.output_index &&
+                tap_exponent == tap_current.exponent && tap_status == tap_current.status,
+                "tap sideband changed within one output");
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+          if (tap_current.beats * 4 + lane < 24) begin
+            tap_current.taps[tap_current.beats * 4 + lane] = tap_data[32 * lane +: 32];
+          end
+        end
+        tap_current.beats++;
+        if (tap_last) begin
+          tap_current.last_cycle = cycle;
+          tap_vectors.push_back(tap_current);
+          tap_vectors_taken++;
+          tap_in_vector = 1'b0;
+        end else begin
+          check(tap_current.beats < 6, "tap vector longer than six beats");
+        end
+      end
+    end
+  end
+
+  task automatic tap_flush();
+    tap_vectors.delete();
+    tap_in_vector = 1'b0;
+    tap_waiting = 1'b0;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Ring host
+  //--------------------------------------------------------------------------
+
+  // Each frame sent gets a number. The monitor records what became
+  // of it one ring cycle later: lost, forwarded unclaimed or claimed.
+  localparam int RING_LOST = 0;
+  localparam int RING_FORWARDED = 1;
+  localparam int RING_CLAIMED = 2;
+
+  logic [47:0] ring_queue[$];
+  int          ring_frames_sent = 0;
+  int          ring_frames_seen = 0;
+  int          ring_outcome[int];
+  logic [31:0] ring_read_data[int];
+  int          ring_reads_open[$];
+  bit          ring_previous_valid = 1'b0;
+  logic [47:0] ring_previous_frame = '0;
+  int          ring_previous_sequence = 0;
+  bit          ring_loss_allowed = 1'b0;
+  int          ring_responses = 0;
+  int          ring_stray_responses = 0;
+  logic [7:0]  ring_sent_address[int];
+
+  function automatic logic [47:0] ring_frame(input logic [1:0] kind, input logic claimed,
+                                             input logic [4:0] block, input logic [7:0] address,
+                                             input logic [31:0] data);
+    return {kind, claimed, block, address, data};
+  endfunction
+
+  function automatic bit ring_is_own_request(input logic [47:0] frame);
+    return frame[47] == 1'b0 && frame[45] == 1'b0 && frame[44:40] == BLOCK_ID;
+  endfunction
+
+  initial begin
+    forever begin
+      @(negedge ring_clk);
+
+      // What the stage made of the frame sent one cycle ago
+      if (ring_previous_valid) begin
+        if (!ring_out_valid) begin
+          if (!ring_loss_allowed) fail($sformatf("ring frame %h lost", ring_previous_frame));
+          ring_outcome[ring_previous_sequence] = RING_LOST;
+        end else if (ring_out_data == ring_previous_frame) begin
+          ring_outcome[ring_previous_sequence] = RING_FORWARDED;
+        end else if (ring_is_own_request(ring_previous_frame) &&
+                     ring_out_data == (ring_previous_frame | 48'h2000_0000_0000)) begin
+          ring_outcome[ring_previous_sequence] = RING_CLAIMED;
+          if (ring_previous_frame[46]) ring_reads_open.push_back(ring_previous_sequence);
+        end else begin
+          fail($sformatf("ring frame %h forwarded as %h", ring_previous_frame, ring_out_data));
+          ring_outcome[ring_previous_sequence] = RING_LOST;
+        end
+        ring_frames_seen++;
+      end else if (ring_out_valid) begin
+        // Read data inserted into an empty slot
+        ring_responses++;
+        if (ring_out_data[47:40] != {2'b10, 1'b1, BLOCK_ID}) begin
+          fail($sformatf("ring frame %h appeared in an empty slot", ring_out_data));
+        end else if (ring_reads_open.size() == 0) begin
+          ring_stray_responses++;
+          if (!ring_loss_allowed) fail($sformatf("ring response %h without a read", ring_out_data));
+        end else begin
+          int frame_number;
+          frame_number = ring_reads_open.pop_front();
+          ring_read_data[frame_number] = ring_out_data[31:0];
+          if (ring_out_data[39:32] != ring_sent_address[frame_number]) begin
+            fail($sformatf("ring response for address %h, oldest read was %h",
+                           ring_out_data[39:32], ring_sent_address[frame_number]));
+          end
+        end
+      end
+
+      // Next frame, or an empty slot with random contents
+      if (ring_queue.size() != 0) begin
+        ring_in_data = ring_queue.pop_front();
+        ring_in_valid = 1'b1;
+        ring_previous_sequence = ring_frames_sent;
+        ring_frames_sent++;
+      end else begin
+        ring_in_data = {$urandom, $urandom};
+        ring_in_valid = 1'b0;
+      end
+      ring_previous_valid = ring_in_valid;
+      ring_previous_frame = ring_in_data;
+    end
+  end
+
+  // Queue a frame and return its frame_number number
+  function automatic int ring_send(input logic [47:0] frame);
+    int frame_number;
+    frame_number = ring_frames_sent + ring_queue.size();
+    ring_sent_address[frame_number] = frame[39:32];
+    ring_queue.push_back(frame);
+    return frame_number;
+  endfunction
+
+  task automatic ring_wait_outcome(input int frame_number, output int outcome);
+    wait (ring_outcome.exists(frame_number));
+    outcome = ring_outcome[frame_number];
+  endtask
+
+  task automatic ring_wait_read(input int frame_number, output logic [31:0] data);
+    wait (ring_read_data.exists(frame_number));
+    data = ring_read_data[frame_number];
+  endtask
+
+  // A host retries a refused access after a few cycles
+  task automatic ring_write(input logic [7:0] address, input logic [31:0] data);
+    int outcome;
+    int tries = 0;
+    do begin
+      int frame_number;
+      frame_number = ring_send(ring_frame(2'd0, 1'b0, BLOCK_ID, address, data));
+      ring_wait_outcome(frame_number, outcome);
+      tries++;
+      if (outcome != RING_CLAIMED) repeat (3) @(negedge ring_clk);
+    end while (outcome != RING_CLAIMED && tries < 50);
+    check(outcome == RING_CLAIMED, $sformatf("ring write to %h never claimed", address));
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [31:0] data);
+    int outcome;
+    int tries = 0;
+    int frame_number;
+    data = '0;
+    do begin
+      frame_number = ring_send(ring_frame(2'd1, 1'b0, BLOCK_ID, address, $urandom));
+      ring_wait_outcome(frame_number, outcome);
+      tries++;
+      if (outcome != RING_CLAIMED) repeat (3) @(negedge ring_clk);
+    end while (outcome != RING_CLAIMED && tries < 50);
+    check(outcome == RING_CLAIMED, $sformatf("ring read of %h never claimed", address));
+    if (outcome == RING_CLAIMED) ring_wait_read(frame_number, data);
+  endtask
+
+  task automatic ring_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    ring_read(address, data);
+    check(data === expected, $sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // JTAG host
+  //--------------------------------------------------------------------------
+
+  // The chain is host TDI, upstream neighbour (IR 5 bits), ce_solver
+  // (IR 4 bits), downstream neighbour (IR 6 bits), host TDO.
+  localparam int CHAIN_IR_LENGTH = 15;
+
+  // One tck cycle: TMS and TDI change on the falling edge, TDO is sampled
+  // on the rising edge, where the TAPs act.
+  task automatic jtag_cycle(input logic tms, input logic tdi, output logic tdo);
+    @(negedge jtag_tck);
+    jtag_tms = tms;
+    chain_tdi = tdi;
+    @(posedge jtag_tck);
+    tdo = chain_tdo;
+  endtask
+
+  task automatic jtag_idle(input int cycles);
+    logic unused;
+    repeat (cycles) jtag_cycle(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic jtag_reset_by_tms();
+    logic unused;
+    repeat (5) jtag_cycle(1'b1, 1'b0, unused);
+    jtag_cycle(1'b0, 1'b0, unused);
+  endtask
+
+  // Shift from Run-Test/Idle and back, least significant bit first.
+  // The design's tdo_en must be high exactly on the shifting edges.
+  task automatic jtag_shift(input logic [127:0] bits_in, input int length, output logic [127:0] bits_out);
+    logic tdo;
+    bits_out = '0;
+    for (int index = 0; index < length; index++) begin
+      jtag_cycle(index == length - 1, bits_in[index], tdo);
+      bits_out[index] = tdo;
+      check(jtag_tdo_en === 1'b1, "jtag_tdo_en low in a shift state");
+    end
+    jtag_cycle(1'b1, 1'b0, tdo);
+    check(jtag_tdo_en === 1'b0, "jtag_tdo_en high in Exit1");
+    jtag_cycle(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic jtag_ir_scan(input logic [127:0] bits_in, input int length, output logic [127:0] bits_out);
+    logic tdo;
+    jtag_cycle(1'b1, 1'b0, tdo);
+    jtag_cycle(1'b1, 1'b0, tdo);
+    jtag_cycle(1'b0, 1'b0, tdo);
+    jtag_cycle(1'b0, 1'b0, tdo);
+    check(jtag_tdo_en === 1'b0, "jtag_tdo_en high in Capture-IR");
+    jtag_shift(bits_in, length, bits_out);
+  endtask
+
+  task automatic jtag_dr_scan(input logic [127:0] bits_in, input int length, output logic [127:0] bits_out);
+    logic tdo;
+    jtag_cycle(1'b1, 1'b0, tdo);
+    jtag_cycle(1'b0, 1'b0, tdo);
+    jtag_cycle(1'b0, 1'b0, tdo);
+    check(jtag_tdo_en === 1'b0, "jtag_tdo_en high in Capture-DR");
+    jtag_shift(bits_in, length, bits_out);
+  endtask
+
+  // Load an instruction into ce_solver with both neighbours in BYPASS
+  task automatic jtag_instruction(input logic [3:0] instruction);
+    logic [127:0] captured;
+    jtag_ir_scan({113'h0, 5'h1F, instruction, 6'h3F}, CHAIN_IR_LENGTH, captured);
+    check(captured[5:0] == 6'b000001 && captured[9:6] == 4'b0001 && captured[14:10] == 5'b00001,
+          $sformatf("IR capture through the chain %b", captured[14:0]));
+  endtask
+
+  // Access a ce_solver data register of the given length between the two
+  // one-bit bypass registers
+  task automatic jtag_data(input logic [63:0] value, input int length, output logic [63:0] captured);
+    logic [127:0] bits_out;
+    jtag_dr_scan({63'h0, value, 1'b0}, length + 2, bits_out);
+    captured = bits_out[64:1] & ((64'h1 << length) - 1);
+    check(bits_out[0] == 1'b0 && bits_out[length + 1] == 1'b0, "neighbour bypass bits not zero");
+  endtask
+
+  task automatic jtag_write(input logic [3:0] instruction, input logic [63:0] value, input int length);
+    logic [63:0] captured;
+    jtag_instruction(instruction);
+    jtag_data(value, length, captured);
+  endtask
+
+  task automatic jtag_read(input logic [3:0] instruction, input int length, output logic [63:0] captured);
+    jtag_instruction(instruction);
+    jtag_data('0, length, captured);
+  endtask
+
+  task automatic mbist_status(output logic [12:0] status);
+    logic [63:0] captured;
+    jtag_read(IR_MBIST_STATUS, 13, captured);
+    status = captured[12:0];
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets
+  //--------------------------------------------------------------------------
+
+  int core_reset_cycles = 4;
+  int ring_reset_cycles = 4;
+  int tap_reset_cycles = 1;
+
+  // Every reset together, then TRST released with TMS at 1 and a TMS of 0
+  // on the first rising edge after it, which must take every TAP on the
+  // chain to Run-Test/Idle.
+  task automatic power_up();
+    logic unused;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    jtag_trst_n = 1'b0;
+    jtag_tms = 1'b1;
+    repeat (3) @(negedge jtag_tck);
+    #(TCK_PERIOD_NS / 4.0);
+    jtag_trst_n = 1'b1;
+    #(TCK_PERIOD_NS / 8.0);
+    jtag_tms = 1'b0;
+    @(posedge jtag_tck);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge ring_clk);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // TAP run
+  //--------------------------------------------------------------------------
+
+  task automatic run_tap();
+    logic [127:0] bits_out;
+    logic [63:0]  captured;
+    logic [3:0]   others[$];
+
+    // IDCODE of all three TAPs, selected by the reset
+    power_up();
+    jtag_dr_scan('0, 96, bits_out);
+    check(bits_out[31:0] == 32'h0490_1093, $sformatf("downstream IDCODE %h", bits_out[31:0]));
+    check(bits_out[63:32] == IDCODE, $sformatf("ce_solver IDCODE %h after TRST", bits_out[63:32]));
+    check(bits_out[95:64] == 32'h4BA0_0477, $sformatf("upstream IDCODE %h", bits_out[95:64]));
+
+    // IDCODE by instruction
+    jtag_read(IR_IDCODE, 32, captured);
+    check(captured[31:0] == IDCODE, $sformatf("IDCODE %h by instruction", captured[31:0]));
+
+    // BYPASS delays by one bit and captures 0
+    jtag_instruction(IR_BYPASS);
+    begin
+      logic [127:0] pattern;
+      pattern = {$urandom, $urandom, $urandom, $urandom};
+      jtag_dr_scan(pattern, 40, bits_out);
+      check(bits_out[2:0] == 3'b000, "BYPASS chain capture not zero");
+      check(bits_out[39:3] == pattern[36:0], "BYPASS chain is not three bits long");
+    end
+
+    // Every undefined code selects BYPASS
+    others = '{4'b0000, 4'b0001, 4'b0011, 4'b0100, 4'b0101, 4'b0110, 4'b0111, 4'b1100, 4'b1101, 4'b1110};
+    foreach (others[index]) begin
+      logic [127:0] pattern;
+      pattern = {$urandom, $urandom, $urandom, $urandom};
+      jtag_instruction(others[index]);
+      jtag_dr_scan(pattern, 12, bits_out);
+      check(bits_out[11:3] == pattern[8:0] && bits_out[2:0] == 3'b000,
+            $sformatf("instruction %b does not act as BYPASS", others[index]));
+    end
+
+    // Test-Logic-Reset by TMS selects IDCODE again
+    jtag_reset_by_tms();
+    jtag_dr_scan('0, 96, bits_out);
+    check(bits_out[63:32] == IDCODE, $sformatf("ce_solver IDCODE %h after TMS reset", bits_out[63:32]));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Run selection
+  //--------------------------------------------------------------------------
+
+  initial begin
+    #0.5;
+    $display("run %s seed %0d clock %0.3f ns", test_name, seed, clk_period_ns);
+    case (test_name)
+      "tap":      run_tap();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
