@@ -1,0 +1,168 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written. Each finding below
+gives the case that fails, how serious it is, what we changed, and the test or
+run that now shows the case handled. Tests named ``bench:NAME`` are runs of the
+top-level testbench (``tb/ce_solver_tb.sv``, run as ``+test=NAME``); the others
+are the project's own targets in the Makefile.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The planned scalar loop left out the lane's conj(p)·q product and add
+       and the normalization ahead of the reciprocal seed, so a lane's last
+       partial product reached α at the update unit after 18 to 19 cycles
+       against the limit of 16.
+     - high
+     - Each lane latches conj(p_i) and forms its own pᴴq terms. The numerator
+       rides along the Newton-Raphson steps, so the last step gives α.
+     - ``make loop-latency`` (fails above 16 cycles)
+   * - DR-2
+     - A product read one direction word a cycle, so at four lanes, at small
+       N or with three live right-hand sides the update and the next product
+       met on one work RAM read port.
+     - high
+     - The lanes keep a 12-word register copy of the direction. The
+       sequencer starts a product only when its right-hand side's loop is done
+       and the RAM's read port is free.
+     - bench:edges (N = 12, N = 18, M = 3, M = 15), bench:threshold (RHS 1 and
+       3 stop on the threshold while 0 and 2 run on, and the reverse)
+   * - DR-3
+     - q stored at 16 bits before its exponent was known lost about all of
+       its precision at N = 24, flat channel, 30 dB.
+     - medium
+     - q is kept at 32-bit I and Q and scaled on read. r is renormalized in
+       the p pass.
+     - ``make model-test`` (error bound against a double-precision solve),
+       bench:highsnr (RTL against the model)
+   * - DR-4
+     - After reset or MBIST the warm-start banks hold fill or March data, so
+       the first solve of a configuration was unpredictable. A reset between
+       an output's words and its exponent mixed two solves.
+     - medium
+     - 128 valid bits, cleared by reset, by MBIST and at the start of each
+       write-back, set after the last word and exponent.
+     - bench:mbist, bench:resets (core reset during a write-back), gate-level
+       simulation from random and all-ones fill (signoff gatesim)
+   * - DR-5
+     - cov_ready was a register with a synchronous reset, so a beat offered
+       with valid and ready high as rst_n fell was counted by the sender and
+       dropped by the block.
+     - medium
+     - cov_ready, tap_valid and ring_out_valid are gated by their domain's
+       reset synchronizer output, which falls with the reset.
+     - bench:resets
+   * - DR-6
+     - The ring has no ready, and a request/acknowledge crossing is busy for
+       two to four ring cycles, so a second access 8 ns after the first was
+       lost.
+     - medium
+     - A four-entry request FIFO in the ring domain. Read data returns in the
+       first empty slot of a later frame.
+     - bench:ring (four back-to-back accesses land, a fifth is refused)
+   * - DR-7
+     - A tolerance of four flops between groups allowed chains two flops apart.
+     - medium
+     - With T scan flops and c = ⌊T/16⌋, each group holds 4c to 4c + 4 flops.
+     - ``make scan-check``
+   * - DR-8
+     - The outline was sized from the synthesized flops, and the scan swap
+       adds about 600 µm², so utilization came out near 54%.
+     - medium
+     - Utilization is read at placement, after the scan swap, with tap cells.
+     - ``make check-floorplan``
+   * - DR-9
+     - One feed point per bump reads about 3.7% of drop at the estimated
+       power density, against 2.4%.
+     - medium
+     - Each bump is a set of feed points on the M9 straps under its pad. The
+       mesh is sized for 1.8% from an IR run at placement.
+     - signoff ir (func and shift variants)
+   * - DR-10
+     - Holding scan_en at 1 in shift holds every clock gate's test pin at 1,
+       so OpenSTA passes no edge and the registers go untimed.
+     - medium
+     - scan_en is left free in shift and capture. Case analysis goes only on
+       the root mux select, on scan_en in func and on the scan port gates.
+     - ``signoff run --early`` in CI (every register timed in every mode)
+   * - DR-11
+     - scan_out is a clk-domain output that no locked budget covers in func.
+     - medium
+     - scan_in and scan_out are gated by the test-mode bit, so they are
+       constant in func.
+     - ``signoff run --early`` in CI
+   * - DR-12
+     - The cell limit of 100,000 passes up to 150,000 synthesized cells.
+     - high as reported
+     - No change to the limit. LANES is chosen nearest 50,000 cells, and the
+       counts tried are in the specification.
+     - the cell count table in the specification, ``runs/``
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - With RHS 1 and 3 stopped, RHS 0 and 2 alternate in work_ram0. The q
+       words of one product meet the r, p and x writes of the other's update
+       on the single write port.
+     - high
+     - The sequencer arbitrates the write port as well as the read port. q
+       words have priority and the update stalls for those cycles.
+     - bench:threshold
+   * - R2-2
+     - A BIST start accepted while the assembly is halfway through a message
+       overwrites the cross-correlation vectors and the kernel tables, and
+       the message then completes with March data.
+     - high
+     - A start is accepted only when the input, the assembly, the sequencer
+       and the tap output are all idle. MBIST clears the kernel-valid bit,
+       and a solve message is discarded until the kernels are reloaded.
+     - bench:mbist
+   * - R2-3
+     - The switch between staggered shift and aligned capture was undefined,
+       so an unload could come out one bit out of step.
+     - medium
+     - The phase counter starts at 0 on scan-mode entry. scan_en is taken
+       once per four-pulse frame, at the frame boundary.
+     - ``make scan-sim`` (load, capture and unload)
+   * - R2-4
+     - When N grows on a configuration, the warm start reads tap words that
+       the last write-back never wrote.
+     - medium
+     - Every write-back stores all 12 words, with elements N to 23 at zero.
+     - bench:warm (N grows and shrinks on one configuration)
+   * - R2-5
+     - A synchronized release of jtag_trst_n keeps this TAP in
+       Test-Logic-Reset for two more edges, so it falls out of step with
+       its neighbours on the daisy chain.
+     - medium
+     - The TAP controller is reset by jtag_trst_n directly.
+     - bench:tap (TMS = 0 on the first edge after release)
+   * - R2-6
+     - With rst_n low and ring_rst_n high, the ring takes writes that the
+       core registers can never apply, and a second burst is lost.
+     - medium
+     - The core reset is synchronized into the ring domain. While it is
+       asserted the FIFO is emptied and frames for the block pass unclaimed.
+     - bench:ring, bench:resets
