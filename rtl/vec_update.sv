@@ -106,7 +106,7 @@ module vec_update (
   function automatic logic [15:0] round16(input logic signed [31:0] value);
     logic signed [32:0] sum;
     sum = 33'(value) + 33'sd32768;
-    round16 = (sum[32:16] > 17'sd32767) ? 16'sd32767 : sum[31:16];
+    round16 = ($signed(sum[32:16]) > 17'sd32767) ? 16'sd32767 : sum[31:16];
   endfunction
 
   function automatic logic [13:0] clamp(input logic signed [13:0] value, input logic [13:0] high);
