@@ -100,7 +100,11 @@ module cov_assembly (
   // A blend left running by a dropped message must finish before the next
   // header, because that header may start a kernel load or a new blend.
   assign in_ready = ((state == IDLE && !blend_busy)
-                     || state inside {LAGS, B_EXPONENT, B_VECTOR, KERNEL, DISCARD})
+                     || state == LAGS
+                     || state == B_EXPONENT
+                     || state == B_VECTOR
+                     || state == KERNEL
+                     || state == DISCARD)
                   && !solver_busy && !mbist_active;
   assign beat     = in_valid & in_ready;
   assign idle     = state == IDLE && !in_valid && !blend_busy;
@@ -122,10 +126,12 @@ module cov_assembly (
           if (header_kind == KIND_SOLVE) begin
             if (!header_in_range) begin
               format_error = 1'b1;
-              state_next   = in_last ? IDLE : DISCARD;
+              if (!in_last)
+                state_next = DISCARD;
             end else if (!kernel_valid) begin
               kernel_error = 1'b1;
-              state_next   = in_last ? IDLE : DISCARD;
+              if (!in_last)
+                state_next = DISCARD;
             end else if (in_last) begin
               format_error = 1'b1;
             end else begin
@@ -138,7 +144,8 @@ module cov_assembly (
               state_next = KERNEL;
           end else begin
             format_error = 1'b1;
-            state_next   = in_last ? IDLE : DISCARD;
+            if (!in_last)
+              state_next = DISCARD;
           end
         end
       end
@@ -239,7 +246,7 @@ module cov_assembly (
       beat_index   <= '0;
       output_index <= '0;
     end else if (beat) begin
-      if (state == IDLE || (last_word && state inside {LAGS, B_VECTOR}))
+      if (state == IDLE || (last_word && (state == LAGS || state == B_VECTOR)))
         beat_index <= '0;
       else if (state != B_EXPONENT)
         beat_index <= beat_index + 7'd1;
@@ -364,8 +371,8 @@ module cov_assembly (
       xcorr_ce <= 1'b0;
       xcorr_we <= 1'b0;
     end else begin
-      xcorr_ce <= beat & (state inside {B_EXPONENT, B_VECTOR});
-      xcorr_we <= beat & (state inside {B_EXPONENT, B_VECTOR});
+      xcorr_ce <= beat && (state == B_EXPONENT || state == B_VECTOR);
+      xcorr_we <= beat && (state == B_EXPONENT || state == B_VECTOR);
     end
   end
 
