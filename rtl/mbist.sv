@@ -89,14 +89,6 @@ module mbist (
     end else begin
       clear <= 1'b0;
 
-      if (start_request) begin
-        if (state == IDLE && core_idle) begin
-          refused <= 1'b0;
-        end else begin
-          refused <= 1'b1;
-        end
-      end
-
       unique case (state)
         IDLE: begin
           if (start_request && core_idle) begin
@@ -108,6 +100,7 @@ module mbist (
         end
         START: begin
           state     <= MARCH;
+          refused   <= 1'b0;
           pass      <= 1'b0;
           element   <= '0;
           second_op <= 1'b0;
@@ -125,7 +118,7 @@ module mbist (
               drain <= '0;
             end else begin
               element <= element + 3'd1;
-              address <= (element == 3'd2) ? 8'hFF : 8'h00;
+              address <= (element inside {3'd2, 3'd3}) ? 8'hFF : 8'h00;
             end
           end
         end
@@ -144,6 +137,12 @@ module mbist (
           state <= IDLE;
         end
       endcase
+
+      // A request is refused while the core is busy or a test runs. An
+      // accepted one clears the flag a cycle after done falls.
+      if (start_request && (state != IDLE || !core_idle)) begin
+        refused <= 1'b1;
+      end
     end
   end
 

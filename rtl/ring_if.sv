@@ -177,8 +177,9 @@ module ring_if (
     end
   end
 
-  // Valid falls with the ring reset itself, so no frame is passed in reset
-  assign ring_out_valid = out_valid_q & ring_rst_sync_n;
+  // The valid flop is cleared by the synchronizer output without waiting for
+  // an edge, so ring_out_valid falls with the ring reset itself
+  assign ring_out_valid = out_valid_q;
   assign ring_out_data  = out_data_q;
 
 endmodule
