@@ -4,7 +4,7 @@
 
 module solver_tb;
 
-  localparam int LANES = 3;
+  parameter int LANES = 3;
   localparam int RECORDS = 65536;
 
   logic clk = 1'b0;
