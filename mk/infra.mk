@@ -21,9 +21,9 @@ INFRA_FILES_mbist         := tests/infra/mbist_tb.sv rtl/mbist.sv rtl/sync_2ff.s
 INFRA_FILES_memory_wrappers := tests/infra/memory_wrappers_tb.sv rtl/sram_256x64.sv rtl/sram_128x64.sv \
                                rtl/regfile_128x64.sv $(INFRA_MACROS)
 
-.PHONY: infra-test infra-lint $(addprefix infra-run-,$(INFRA_TESTS))
+.PHONY: infra-test infra-lint infra-fourstate $(addprefix infra-run-,$(INFRA_TESTS))
 
-infra-test: $(addprefix infra-run-,$(INFRA_TESTS))
+infra-test: $(addprefix infra-run-,$(INFRA_TESTS)) infra-fourstate
 
 # A run passes only on its PASS line and a zero exit
 $(addprefix infra-run-,$(INFRA_TESTS)): infra-run-%:
@@ -51,3 +51,11 @@ infra-lint:
 	    check -assert; \
 	    stat" || exit 1; \
 	done
+
+# Icarus, four-state: no control output unknown after the resets
+infra-fourstate:
+	mkdir -p $(INFRA_BUILD)
+	iverilog -g2012 -o $(INFRA_BUILD)/fourstate.vvp tests/infra/fourstate_tb.sv $(INFRA_CELLS) $(INFRA_MACROS) $(INFRA_RTL)
+	vvp -n $(INFRA_BUILD)/fourstate.vvp > $(INFRA_BUILD)/fourstate.log 2>&1; status=$$?; \
+	  cat $(INFRA_BUILD)/fourstate.log; \
+	  test $$status -eq 0 && grep -q "^fourstate_tb PASS" $(INFRA_BUILD)/fourstate.log

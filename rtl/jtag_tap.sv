@@ -16,24 +16,23 @@ module jtag_tap (
   input  logic [12:0] mbist_status
 );
 
-  typedef enum logic [3:0] {
-    EXIT2_DR         = 4'h0,
-    EXIT1_DR         = 4'h1,
-    SHIFT_DR         = 4'h2,
-    PAUSE_DR         = 4'h3,
-    SELECT_IR_SCAN   = 4'h4,
-    UPDATE_DR        = 4'h5,
-    CAPTURE_DR       = 4'h6,
-    SELECT_DR_SCAN   = 4'h7,
-    EXIT2_IR         = 4'h8,
-    EXIT1_IR         = 4'h9,
-    SHIFT_IR         = 4'hA,
-    PAUSE_IR         = 4'hB,
-    RUN_TEST_IDLE    = 4'hC,
-    UPDATE_IR        = 4'hD,
-    CAPTURE_IR       = 4'hE,
-    TEST_LOGIC_RESET = 4'hF
-  } tap_state_t;
+  // Controller states, in the standard's encoding
+  localparam logic [3:0] EXIT2_DR         = 4'h0;
+  localparam logic [3:0] EXIT1_DR         = 4'h1;
+  localparam logic [3:0] SHIFT_DR         = 4'h2;
+  localparam logic [3:0] PAUSE_DR         = 4'h3;
+  localparam logic [3:0] SELECT_IR_SCAN   = 4'h4;
+  localparam logic [3:0] UPDATE_DR        = 4'h5;
+  localparam logic [3:0] CAPTURE_DR       = 4'h6;
+  localparam logic [3:0] SELECT_DR_SCAN   = 4'h7;
+  localparam logic [3:0] EXIT2_IR         = 4'h8;
+  localparam logic [3:0] EXIT1_IR         = 4'h9;
+  localparam logic [3:0] SHIFT_IR         = 4'hA;
+  localparam logic [3:0] PAUSE_IR         = 4'hB;
+  localparam logic [3:0] RUN_TEST_IDLE    = 4'hC;
+  localparam logic [3:0] UPDATE_IR        = 4'hD;
+  localparam logic [3:0] CAPTURE_IR       = 4'hE;
+  localparam logic [3:0] TEST_LOGIC_RESET = 4'hF;
 
   localparam logic [3:0]  IR_IDCODE        = 4'b0010;
   localparam logic [3:0]  IR_SCAN_MODE     = 4'b1000;
@@ -42,15 +41,15 @@ module jtag_tap (
   localparam logic [3:0]  IR_MBIST_STATUS  = 4'b1011;
   localparam logic [31:0] IDCODE_VALUE     = 32'h1CE5_0001;
 
-  tap_state_t  state;
-  tap_state_t  state_next;
+  logic [3:0]  state;
+  logic [3:0]  state_next;
   logic [3:0]  instruction;
   logic [3:0]  ir_shift;
   logic [31:0] dr_shift;
 
   // Controller
   always_comb begin
-    unique case (state)
+    case (state)
       TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
       RUN_TEST_IDLE:    state_next = tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
       SELECT_DR_SCAN:   state_next = tms ? SELECT_IR_SCAN   : CAPTURE_DR;
@@ -67,7 +66,6 @@ module jtag_tap (
       PAUSE_IR:         state_next = tms ? EXIT2_IR         : PAUSE_IR;
       EXIT2_IR:         state_next = tms ? UPDATE_IR        : SHIFT_IR;
       UPDATE_IR:        state_next = tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
-      default:          state_next = TEST_LOGIC_RESET;
     endcase
   end
 
@@ -101,7 +99,7 @@ module jtag_tap (
   // Data registers share one shift register; its length follows the instruction
   always_ff @(posedge tck) begin
     if (state == CAPTURE_DR) begin
-      unique case (instruction)
+      case (instruction)
         IR_IDCODE:        dr_shift <= IDCODE_VALUE;
         IR_SCAN_MODE:     dr_shift <= {31'b0, test_mode};
         IR_GROUP_SELECT:  dr_shift <= {28'b0, group_enable};
@@ -110,7 +108,7 @@ module jtag_tap (
         default:          dr_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin
-      unique case (instruction)
+      case (instruction)
         IR_IDCODE:       dr_shift       <= {tdi, dr_shift[31:1]};
         IR_GROUP_SELECT: dr_shift[3:0]  <= {tdi, dr_shift[3:1]};
         IR_MBIST_STATUS: dr_shift[12:0] <= {tdi, dr_shift[12:1]};

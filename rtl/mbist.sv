@@ -66,10 +66,10 @@ module mbist (
   assign start_request = run_sync & ~run_previous;
 
   // March element decode
-  assign two_ops      = element inside {3'd1, 3'd2, 3'd3, 3'd4};
-  assign descending   = element inside {3'd3, 3'd4};
+  assign two_ops      = element != 3'd0 && element != 3'd5;
+  assign descending   = element == 3'd3 || element == 3'd4;
   assign op_read      = element != 3'd0 && !second_op;
-  assign op_value     = op_read ? element inside {3'd2, 3'd4} : element inside {3'd1, 3'd3};
+  assign op_value     = op_read ? element == 3'd2 || element == 3'd4 : element == 3'd1 || element == 3'd3;
   assign last_address = descending ? address == 8'h00 : address == 8'hFF;
   assign last_op      = two_ops ? second_op : 1'b1;
 
@@ -89,7 +89,7 @@ module mbist (
     end else begin
       clear <= 1'b0;
 
-      unique case (state)
+      case (state)
         IDLE: begin
           if (start_request && core_idle) begin
             state  <= START;
@@ -118,7 +118,7 @@ module mbist (
               drain <= '0;
             end else begin
               element <= element + 3'd1;
-              address <= (element inside {3'd2, 3'd3}) ? 8'hFF : 8'h00;
+              address <= (element == 3'd2 || element == 3'd3) ? 8'hFF : 8'h00;
             end
           end
         end
@@ -132,9 +132,6 @@ module mbist (
             active <= 1'b0;
             state  <= IDLE;
           end
-        end
-        default: begin
-          state <= IDLE;
         end
       endcase
 

@@ -90,7 +90,7 @@ module ring_regs (
     if (config_hit) begin
       read_mux = {2'b00, config_q[config_index]};
     end else begin
-      unique case (request_address)
+      case (request_address)
         ADDR_INFO:        read_mux = {20'b0, lanes, VERSION};
         ADDR_STATUS:      read_mux = status_word;
         ADDR_SOLVE_COUNT: read_mux = {16'b0, solve_count};
