@@ -208,15 +208,15 @@ module mv_lane #(
   logic signed [47:0] phq_re;
   logic signed [47:0] phq_im;
 
-  mult_pipe #(.AW(16), .BW(32)) u_phq_re (
+  mult_pipe #(.AW(32), .BW(16)) u_phq_re (
     .clk (clk), .en (1'b1),
-    .a   (element_s7[15:0]), .b (q_s7[31:0]),
+    .a   (q_s7[31:0]), .b (element_s7[15:0]),
     .p   (phq_re)
   );
 
-  mult_pipe #(.AW(16), .BW(32)) u_phq_im (
+  mult_pipe #(.AW(32), .BW(16)) u_phq_im (
     .clk (clk), .en (1'b1),
-    .a   (element_s7[31:16]), .b (q_s7[63:32]),
+    .a   (q_s7[63:32]), .b (element_s7[31:16]),
     .p   (phq_im)
   );
 

@@ -197,6 +197,7 @@ module vec_update (
     S_SETUP1,
     S_SETUP2,
     S_SETUP3,
+    S_SETUP4,
     S_RUN,
     S_DRAIN
   } state_t;
@@ -237,7 +238,8 @@ module vec_update (
         S_IDLE:   if (cmd_valid) state <= S_SETUP1;
         S_SETUP1: state <= S_SETUP2;
         S_SETUP2: state <= S_SETUP3;
-        S_SETUP3: state <= S_RUN;
+        S_SETUP3: state <= S_SETUP4;
+        S_SETUP4: state <= S_RUN;
         S_RUN:    if (issue && last_issue) state <= S_DRAIN;
         S_DRAIN:  if (!pipe_busy) state <= S_IDLE;
         default:  state <= S_IDLE;
@@ -273,7 +275,7 @@ module vec_update (
     end
   end
 
-  // Pass constants, worked out over three setup cycles
+  // Pass constants, worked out over four setup cycles
   logic signed [13:0] rx_exp;
   logic signed [13:0] xx_exp;
   logic signed [13:0] px_exp;
@@ -345,29 +347,22 @@ module vec_update (
     end
   end
 
-  logic signed [13:0] top_x;
-  logic signed [13:0] top_p;
-  logic signed [13:0] top_q;
-  logic signed [13:0] next_x;
-  logic signed [13:0] next_p;
-
-  assign top_q  = top_exp(rx_exp, r_z[side], bound_q, zero_q);
-  assign top_x  = top_exp(xx_exp, x_z[side], bound_x, zero_x);
-  assign top_p  = top_exp(rx_exp, r_z[side], bound_p, zero_p);
-  assign next_x = top_x + ((x_z[side] || zero_x) ? 14'sd0 : 14'sd1);
-  assign next_p = top_p + ((r_z[side] || zero_p) ? 14'sd0 : 14'sd1);
-
   always_ff @(posedge clk) begin
     if (state == S_SETUP3) begin
-      top_a      <= top_q;
-      new_x      <= next_x;
-      new_p      <= next_p;
-      shift_r_a  <= 5'(clamp(top_q - rx_exp, 14'd31));
-      shift_q_a  <= 6'(clamp(top_q - bound_q + 14'sd8, 14'd40));
-      shift_xb   <= 5'(clamp(next_x - xx_exp, 14'd31));
-      shift_xt   <= 5'(clamp(next_x - bound_x, 14'd31));
-      shift_pb   <= 5'(clamp(next_p - rx_exp, 14'd31));
-      shift_pt   <= 5'(clamp(next_p - bound_p, 14'd31));
+      top_a <= top_exp(rx_exp, r_z[side], bound_q, zero_q);
+      new_x <= top_exp(xx_exp, x_z[side], bound_x, zero_x) + ((x_z[side] || zero_x) ? 14'sd0 : 14'sd1);
+      new_p <= top_exp(rx_exp, r_z[side], bound_p, zero_p) + ((r_z[side] || zero_p) ? 14'sd0 : 14'sd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == S_SETUP4) begin
+      shift_r_a  <= 5'(clamp(top_a - rx_exp, 14'd31));
+      shift_q_a  <= 6'(clamp(top_a - bound_q + 14'sd8, 14'd40));
+      shift_xb   <= 5'(clamp(new_x - xx_exp, 14'd31));
+      shift_xt   <= 5'(clamp(new_x - bound_x, 14'd31));
+      shift_pb   <= 5'(clamp(new_p - rx_exp, 14'd31));
+      shift_pt   <= 5'(clamp(new_p - bound_p, 14'd31));
       shift_wide <= q_s[side];
       tap_exp    <= xx_exp + 14'sd15;
       if (xx_exp + 14'sd15 < -14'sd128) begin
