@@ -297,6 +297,21 @@ def cases():
         make_solve(6, 24, 4, 4, 0, spread=2.0, doppler=0.1, snr_db=15, rng=rng),
     ]
     plan["n_change"] = ("N 24, 12, 18, 24 on configuration 6 with warm start", grow)
+
+    # A warm start that already meets the threshold stops before its first
+    # iteration; the first solve runs to cap 15 to get there
+    first = make_solve(3, 16, 3, 15, 0, spread=2.0, doppler=0.1, snr_db=10, rng=random.Random(21))
+    again = make_solve(3, 16, 3, 15, 12, spread=2.0, doppler=0.1, snr_db=10, rng=random.Random(21))
+    plan["warm_threshold"] = ("a converged warm start stops on the threshold at once", [first, again])
+
+    # Breakdown: b = 0 gives p^H q = 0 at once, and an indefinite matrix
+    # (lag 1 above lag 0, no noise) gives p^H q < 0 after some iterations
+    indefinite = make_solve(1, 8, 2, 8, 0, spread=4.0, doppler=0.0, snr_db=60, rng=rng)
+    indefinite.lags = [(6000, 0), (30000, 0)] + indefinite.lags[2:]
+    indefinite.sigma2 = 0
+    indefinite.b_vectors[0] = [(0, 0)] * 8
+    indefinite.b_exponents[0] = 0
+    plan["breakdown"] = ("p^H q = 0 for a zero b and p^H q < 0 for an indefinite matrix", [indefinite])
     return plan, kernel
 
 

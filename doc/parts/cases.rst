@@ -70,6 +70,11 @@ high_snr            flat channel at 30 dB, N = 24
 n_change            configuration 6 at N = 24, 12, 18 and 24 with warm start;
                     elements N to 23 of the warm start are ignored and
                     written back as zero
+warm_threshold      configuration 3 solved to cap 15, then again with t = 12:
+                    every output's warm start already meets the threshold and
+                    stops before its first iteration
+breakdown           N = 8 with a zero b (pᴴq = 0 at once) and an indefinite
+                    matrix (pᴴq < 0 after some iterations)
 ==================  ==========================================================
 
 The unit bench (``tests/solver/solver_tb.sv``) runs each unit case against
