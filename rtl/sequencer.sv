@@ -479,13 +479,21 @@ module sequencer (
           F_PBI_RUN:    if (done_here) state[s] <= F_BETAI;
           F_BETAI:      if (scalar_taken && scalar_pick == 2'(s)) state[s] <= F_BETAI_WAIT;
           F_BETAI_WAIT: if (scalar_valid && !scalar_alpha && scalar_slot == 2'(s)) begin
-                          state[s] <= scalar_stop ? F_WB : F_PCI;
+                          if (scalar_stop) begin
+                            state[s] <= F_WB;
+                          end else begin
+                            state[s] <= F_PCI;
+                          end
                         end
           F_PCI:        if (vu_granted) state[s] <= F_PCI_RUN;
           F_PCI_RUN:    if (done_here) state[s] <= F_PROD;
           F_PROD:       if (mv_grant && mv_grant_slot == 2'(s)) state[s] <= F_PROD_RUN;
           F_PROD_RUN:   if (scalar_valid && scalar_alpha && scalar_slot == 2'(s)) begin
-                          state[s] <= scalar_breakdown ? F_WB : F_PA;
+                          if (scalar_breakdown) begin
+                            state[s] <= F_WB;
+                          end else begin
+                            state[s] <= F_PA;
+                          end
                         end
           F_PA:         if (vu_granted) state[s] <= F_PA_RUN;
           F_PA_RUN:     if (done_here) state[s] <= F_PB;
@@ -495,7 +503,11 @@ module sequencer (
           F_BETA_WAIT:  if (scalar_valid && !scalar_alpha && scalar_slot == 2'(s)) state[s] <= F_PC;
           F_PC:         if (vu_granted) state[s] <= F_PC_RUN;
           F_PC_RUN:     if (done_here) begin
-                          state[s] <= (stop[s] || iteration[s] + 4'd1 == cap) ? F_WB : F_PROD;
+                          if (stop[s] || iteration[s] + 4'd1 == cap) begin
+                            state[s] <= F_WB;
+                          end else begin
+                            state[s] <= F_PROD;
+                          end
                         end
           F_WB:         if (vu_granted) state[s] <= F_WB_RUN;
           F_WB_RUN:     if (done_here) state[s] <= F_EXPW;

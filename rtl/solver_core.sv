@@ -198,8 +198,23 @@ module solver_core #(
   assign idle = !busy && tap_empty;
 
   // Direction of a product: x for the initial residual, p otherwise
-  assign start_shift = mv_init ? vu_x_shift[mv_slot[0]][mv_slot[1]] : vu_p_shift[mv_slot[0]][mv_slot[1]];
-  assign start_exp   = mv_init ? vu_x_exp[mv_slot[0]][mv_slot[1]]   : vu_p_exp[mv_slot[0]][mv_slot[1]];
+  always_comb begin
+    logic [1:0][3:0]  x_shift_side;
+    logic [1:0][3:0]  p_shift_side;
+    logic [1:0][11:0] x_exp_side;
+    logic [1:0][11:0] p_exp_side;
+    x_shift_side = mv_slot[0] ? vu_x_shift[1] : vu_x_shift[0];
+    p_shift_side = mv_slot[0] ? vu_p_shift[1] : vu_p_shift[0];
+    x_exp_side   = mv_slot[0] ? vu_x_exp[1] : vu_x_exp[0];
+    p_exp_side   = mv_slot[0] ? vu_p_exp[1] : vu_p_exp[0];
+    if (mv_init) begin
+      start_shift = mv_slot[1] ? x_shift_side[1] : x_shift_side[0];
+      start_exp   = mv_slot[1] ? x_exp_side[1] : x_exp_side[0];
+    end else begin
+      start_shift = mv_slot[1] ? p_shift_side[1] : p_shift_side[0];
+      start_exp   = mv_slot[1] ? p_exp_side[1] : p_exp_side[0];
+    end
+  end
   assign start_base  = mv_slot[1] ? 7'd60 : 7'd0;
 
   mv_engine #(
