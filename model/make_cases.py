@@ -165,7 +165,10 @@ def top_case(name, title, solves, kernel, extra_configs=()):
     for beat, last in assembly.kernel_message(kernel):
         records.append((KIND_COV_BEAT, int(last), beat, 0))
     summary = []
-    for solve in solves:
+    for index, solve in enumerate(solves):
+        following = solves[index + 1] if index + 1 < len(solves) else None
+        hold = int(following is not None and following.config == solve.config
+                   and following.cfg != solve.cfg)
         records.append((KIND_RING_WRITE, CONFIG_BASE + solve.config, solve.cfg, 0))
         beats = assembly.solve_message(solve.config, solve.lag_exponent, solve.sigma2,
                                        solve.lags, solve.b_exponents, solve.b_vectors)
@@ -173,7 +176,7 @@ def top_case(name, title, solves, kernel, extra_configs=()):
             records.append((KIND_COV_BEAT, int(last), beat, 0))
         _, _, results = run_model(model, solve, kernel)
         records += expected_records(solve, results)
-        records.append((KIND_SOLVE_END, 0, 0, 0))
+        records.append((KIND_SOLVE_END, hold, 0, 0))
         summary.append(results)
     write_records(os.path.join(TOP_DIR, "solve_%s.hex" % name), "model/make_cases.py", title, records)
     return summary

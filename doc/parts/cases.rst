@@ -21,7 +21,8 @@ kind  record               fields
 1     ring write           a = register address (``CONFIG_c`` is 0x10 + c), b = 32-bit data
 2     covariance beat      a = ``cov_last``, b = ``cov_data``
 3     expected tap beat    a = sidebands, b = ``tap_data``, c = beat index in the output
-4     solve end            the bench waits until every expected beat of the solve has come
+4     solve end            a = 1: the bench waits for every expected beat of the solve
+                           before it goes on; a = 0: it may go on at once
 10    unit solve           a = configuration c, b = ``CONFIG_c``, c = lag exponent
 11    unit lag             a = lag index, b = lag table entry (32 bits)
 12    unit xcorr word      a = ``xcorr_ram`` address, b = word
@@ -36,7 +37,11 @@ kinds 1 and 2 only in top-level cases.
 A top-level case starts with a kernel load message. Each solve then has its
 ``CONFIG_c`` write, the beats of its solve message, its expected tap beats
 and a solve end. The bench sends the records in order, and the ring write
-of a solve goes out before its first covariance beat.
+of a solve goes out before its first covariance beat. A solve end has a = 1
+when the next solve rewrites the same ``CONFIG_c`` with other fields,
+because the running solve copies N, M, the cap, the threshold and the
+warm-start enable only at its start. Otherwise the next message may follow
+at once, which keeps the solves back to back in the workload.
 
 Matching taps
 -------------

@@ -238,6 +238,21 @@ module solver_tb;
             $display("BENCH FAIL %0d beats, expected %0d", beats_seen, beats_expected);
             errors = errors + 1;
           end
+          // Stored warm start: the sent taps, and zero from element N on
+          for (int k = 0; k < 16; k++) begin
+            for (int t = 0; t < 12 && expect_beats[k] > 0; t++) begin
+              int          address;
+              logic [63:0] stored;
+              logic [63:0] wanted;
+              address = 192 * int'(solve_config) + 12 * k + t;
+              stored  = ws_mem[address / 256][address % 256];
+              wanted  = (t < 2 * expect_beats[k]) ? expect_data[k][t / 2][64 * (t % 2) +: 64] : 64'd0;
+              if (stored !== wanted) begin
+                $display("BENCH FAIL warm-start word %0d of output %0d: %h, expected %h", t, k, stored, wanted);
+                errors = errors + 1;
+              end
+            end
+          end
           $display("solve config %0d: %0d cycles, %0d beats", solve_config, cycles, beats_seen);
           $display("FIGURE solve_cycles %0d", cycles);
         end
