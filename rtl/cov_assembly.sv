@@ -1,6 +1,7 @@
-// Covariance message parser and lag table. A solve message fills the lag
-// table with its measured lags and starts lag_blend, which mixes in the
-// kernel terms while the b vectors and their exponents go to xcorr_ram.
+// Covariance message parser and lag table. A solve message shifts its
+// measured lags into the lag table, one entry a cycle, and starts lag_blend,
+// which mixes in the kernel terms while the b vectors and their exponents
+// go to xcorr_ram.
 // solve_start follows the last beat once the blend is done. A kernel load
 // message fills kernel_ram. Malformed messages are dropped up to cov_last
 // and counted in error_count.
@@ -68,6 +69,7 @@ module cov_assembly (
   logic        last_output;
   logic        blend_start;
   logic        blend_busy;
+  logic        lag_high;
 
   // Fields of the message in progress
   logic [4:0]  pilots;
@@ -96,11 +98,10 @@ module cov_assembly (
   assign header_in_range = (header_pilots >= 5'd1) && (header_pilots <= 5'd24)
                         && (header_outputs >= 5'd1) && (header_outputs <= 5'd16);
 
-  // Link
   // A blend left running by a dropped message must finish before the next
   // header, because that header may start a kernel load or a new blend.
   assign in_ready = ((state == IDLE && !blend_busy)
-                     || state == LAGS
+                     || (state == LAGS && lag_high)
                      || state == B_EXPONENT
                      || state == B_VECTOR
                      || state == KERNEL
@@ -316,8 +317,8 @@ module cov_assembly (
   // Blend
   logic        blend_read;
   logic [6:0]  blend_address;
-  logic        rotate;
-  logic [31:0] result;
+  logic        blend_shift;
+  logic [31:0] blend_tail;
 
   lag_blend u_lag_blend (
     .clk            (clk),
@@ -329,22 +330,34 @@ module cov_assembly (
     .doppler_table  (doppler_table),
     .sigma2         (sigma2),
     .head           (lag_table[31:0]),
-    .rotate         (rotate),
+    .shift          (blend_shift),
+    .tail           (blend_tail),
     .busy           (blend_busy),
     .kernel_read    (blend_read),
     .kernel_address (blend_address),
-    .kernel_rdata   (kernel_rdata),
-    .result         (result)
+    .kernel_rdata   (kernel_rdata)
   );
 
-  // Lag table: measured lags from the message, then rotated through the blend
+  // Lag table. A lag beat holds the link for one cycle while its low
+  // element goes in, and is taken with its high element.
+  logic        lag_shift;
+  logic [31:0] lag_element;
+
+  assign lag_shift   = state == LAGS && in_valid && (!lag_high || in_ready);
+  assign lag_element = lag_high ? in_data[63:32] : in_data[31:0];
+
   always_ff @(posedge clk) begin
-    for (int lag = 0; lag < 24; lag++) begin
-      if (state == LAGS && beat && beat_index[3:0] == 4'(lag / 2))
-        lag_table[32*lag +: 32] <= in_data[32*(lag % 2) +: 32];
-      else if (rotate)
-        lag_table[32*lag +: 32] <= (lag == 23) ? result : lag_table[32*(lag+1) +: 32];
-    end
+    if (!rst_n)
+      lag_high <= 1'b0;
+    else if (lag_shift)
+      lag_high <= !lag_high;
+  end
+
+  always_ff @(posedge clk) begin
+    if (lag_shift)
+      lag_table <= {lag_element, lag_table[24*32-1:32]};
+    else if (blend_shift)
+      lag_table <= {blend_tail, lag_table[24*32-1:32]};
   end
 
   // xcorr_ram writes: b_k at 12k + j, exponents at 208 + k/8, byte k%8
@@ -367,14 +380,13 @@ module cov_assembly (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       xcorr_ce <= 1'b0;
-      xcorr_we <= 1'b0;
-    end else begin
+    else
       xcorr_ce <= beat && (state == B_EXPONENT || state == B_VECTOR);
-      xcorr_we <= beat && (state == B_EXPONENT || state == B_VECTOR);
-    end
   end
+
+  assign xcorr_we = xcorr_ce;
 
   always_ff @(posedge clk) begin
     xcorr_addr <= (state == B_EXPONENT) ? {7'b1101000, output_index[3]} : vector_address;

@@ -1,10 +1,12 @@
-// Lag table blend on one 16x16 multiplier. We step through 28 slots of
-// eight cycles. In slot t the delay-spread and Doppler words of lag t are
-// read, phases 0 to 3 form the four products of the kernel term of lag t-1,
-// and phases 4 to 7 weight the rounded term and the measured value of lag
-// t-2 against each other. The lag table rotates by one entry a slot from
-// slot 2 on: we take lag t-2 from entry 0 and put the result of lag t-4
-// into entry 23, so after 26 rotations every lag is back in its own entry.
+// Lag table blend on one 16x16 multiplier. The lag table is a shift
+// register, and the measured lags arrive at its top, so we first shift it
+// until lag 0 sits in entry 0. Then we step through 28 slots of eight
+// cycles. In slot t the delay-spread and Doppler words of lag t are read,
+// phases 0 to 3 form the four products of the kernel term of lag t-1, and
+// phases 4 to 7 weight the rounded term and the measured value of lag t-2
+// against each other. From slot 2 on the table shifts by one entry a slot:
+// lag t-2 leaves entry 0 and the result of lag t-4 enters at entry 23, so
+// after 26 shifts every lag is back in its own entry.
 
 module lag_blend (
   input  logic             clk,
@@ -17,14 +19,13 @@ module lag_blend (
   input  logic [1:0]       doppler_table,
   input  logic [15:0]      sigma2,
   input  logic [31:0]      head,
-  output logic             rotate,
+  output logic             shift,
+  output logic [31:0]      tail,
   output logic             busy,
 
   output logic             kernel_read,
   output logic [6:0]       kernel_address,
-  input  logic [63:0]      kernel_rdata,
-
-  output logic [31:0]      result
+  input  logic [63:0]      kernel_rdata
 );
 
   localparam int LAGS      = 24;
@@ -35,38 +36,45 @@ module lag_blend (
   // and the macro returns data the cycle after the access.
   localparam int READ_LATENCY = 3;
 
-  // Slot and phase counters
+  // Fill, then slot and phase counters
   logic       stepping;
+  logic       active;
+  logic       filling;
+  logic       slot_shift;
+  logic [4:0] fill_count;
   logic [4:0] slot;
   logic [2:0] phase;
+  logic [3:0] lag_words;
+
+  assign lag_words = 4'((pilots + 5'd1) >> 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stepping <= 1'b0;
-      slot     <= '0;
-      phase    <= '0;
+      stepping   <= 1'b0;
+      fill_count <= '0;
+      slot       <= '0;
+      phase      <= '0;
     end else if (start) begin
-      stepping <= 1'b1;
-      slot     <= '0;
-      phase    <= '0;
+      stepping   <= 1'b1;
+      fill_count <= 5'(LAGS) - {lag_words, 1'b0};
+      slot       <= '0;
+      phase      <= '0;
+    end else if (filling) begin
+      fill_count <= fill_count - 5'd1;
     end else if (stepping) begin
       phase <= phase + 3'd1;
-      if (phase == 3'd7) begin
+      if (phase == 3'd7)
         slot <= slot + 5'd1;
-        if (slot == 5'(SLOTS - 1))
-          stepping <= 1'b0;
-      end
+      if (slot_shift && slot == 5'(SLOTS - 1))
+        stepping <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      busy <= 1'b0;
-    else if (start)
-      busy <= 1'b1;
-    else if (rotate && slot == 5'(SLOTS - 1))
-      busy <= 1'b0;
-  end
+  assign filling    = fill_count != 5'd0;
+  assign active     = stepping && !filling;
+  assign slot_shift = active && phase == 3'd0 && slot >= 5'd2;
+  assign shift      = filling || slot_shift;
+  assign busy       = stepping;
 
   // Kernel reads: delay-spread word in phase 0, Doppler word in phase 1
   logic [6:0] delay_base;
@@ -75,7 +83,7 @@ module lag_blend (
   assign delay_base   = {2'b00, delay_table, 3'b000} + {3'b000, delay_table, 2'b00};
   assign doppler_base = 7'd48 + {2'b00, doppler_table, 3'b000} + {3'b000, doppler_table, 2'b00};
 
-  assign kernel_read    = stepping && slot < 5'(LAGS) && phase[2:1] == 2'b00;
+  assign kernel_read    = active && slot < 5'(LAGS) && phase[2:1] == 2'b00;
   assign kernel_address = (phase[0] ? doppler_base : delay_base) + {3'b000, slot[4:1]};
 
   // Returned words
@@ -117,10 +125,8 @@ module lag_blend (
   logic signed [15:0] measured_i;
   logic signed [15:0] measured_q;
 
-  assign rotate = stepping && phase == 3'd0 && slot >= 5'd2;
-
   always_ff @(posedge clk) begin
-    if (rotate)
+    if (slot_shift)
       {measured_q, measured_i} <= head;
   end
 
@@ -157,9 +163,9 @@ module lag_blend (
     if (!rst_n)
       factor_valid <= 1'b0;
     else if (phase[2])
-      factor_valid <= stepping && slot >= 5'd2 && slot <= 5'(LAGS + 1);
+      factor_valid <= active && slot >= 5'd2 && slot <= 5'(LAGS + 1);
     else
-      factor_valid <= stepping && slot >= 5'd1 && slot <= 5'(LAGS);
+      factor_valid <= active && slot >= 5'd1 && slot <= 5'(LAGS);
   end
 
   // Multiplier, as two registered 16x8 partial products and their sum
@@ -250,6 +256,7 @@ module lag_blend (
   logic signed [15:0] blended_i;
   logic signed [15:0] blended_q;
   logic signed [17:0] loaded_i;
+  logic [31:0]        result;
 
   assign blended_i = 16'(sum_i >>> 4);
   assign blended_q = 16'(sum_q >>> 4);
@@ -265,5 +272,9 @@ module lag_blend (
         result <= {blended_q, blended_i};
     end
   end
+
+  // The fill shifts stale results into entries N and up, which the blend
+  // later overwrites with zero.
+  assign tail = result;
 
 endmodule

@@ -62,8 +62,9 @@ even k and in bits 63:32 for odd k. An exponent beat carries the signed
 exponent of b_k in bits 7:0, and its other bits are ignored.
 
 When N is odd, the upper element of the last lag beat and of the last beat
-of every b vector should be zero. The assembly does not rely on it: it
-writes zero there into ``xcorr_ram`` and sets lags N to 23 to zero.
+of every b vector should be zero. The assembly does not rely on it. It
+writes zero there into ``xcorr_ram``, and lags N to 23 come out of the blend
+as zero.
 
 Blend
 -----
@@ -90,15 +91,23 @@ dop[k] = (16384, 16384), the model term is m = (8192, 8192) and the entry is
 
 The bit-accurate reference is ``assemble()`` in ``model/assembly.py``.
 
-The blend runs on one 16x16 multiplier, split into two registered 16x8
+The lag table is a shift register of 24 entries that moves towards entry 0.
+The assembly shifts the measured lags in at entry 23, one entry a cycle, so
+it takes a lag beat only every second cycle and holds the link for one cycle
+per lag beat. When the last lag beat is in, lag 0 sits in entry
+24 − 2 ceil(N/2), and the blend first shifts the table on until lag 0 reaches
+entry 0.
+
+The blend then runs on one 16x16 multiplier, split into two registered 16x8
 partial products to meet the 1.111 ns cycle. It steps through 28 slots of
 eight cycles. In slot t it reads the two kernel words of lag t, forms the
-four products of the model term of lag t−1, and weights lag t−2. The lag
-table rotates by one entry per slot from slot 2 on: entry 0 goes to the
-multiplier and the finished result of lag t−4 enters at entry 23, so after
-26 rotations every lag is back in its own entry. The blend starts with the
-last lag beat and ends 218 cycles later. It runs while the b vectors arrive,
-so it adds no time to messages with at least 218 b beats.
+four products of the model term of lag t−1, and weights lag t−2. From slot 2
+on the table shifts by one entry per slot: lag t−2 leaves entry 0 for the
+multiplier, and the finished entry of lag t−4 enters at entry 23. After 26
+shifts every lag is back in its own entry. The blend starts with the last
+lag beat and ends 242 − 2 ceil(N/2) cycles later (218 cycles for N = 24). It
+runs while the b vectors arrive, so it adds no time to a message whose b
+beats take at least that long.
 
 Lag table and exponent
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -107,7 +116,7 @@ The lag table (``lag_table``, entry k in bits 32k+31:32k) and
 ``lag_exponent`` are registers. They hold their values from ``solve_start``
 until the lag beats of the next solve message, which the assembly cannot
 take before the solver has dropped ``solver_busy``. They change while a
-message is assembled, and during the blend the entries are rotated, so the
+message is assembled, and during the blend the entries are shifted, so the
 solver must read them only while it is busy.
 
 Memory maps
