@@ -135,7 +135,7 @@ A product at N pilots takes ceil(N/LANES) row passes of max(ceil(N/2),
 LANES) cycles, 96 cycles at N = 24 and three lanes. A full solve is 16
 outputs × (1 initial + 6) products = 112 products, 10,752 cycles of lane
 time. One iteration of a side's scalar loop takes about 170 cycles (α 15,
-passes A, B and C 51, 39 and 51 with their setup and drain, β 9, and the
+passes A, B and C 52, 40 and 52 with their setup and drain, β 9, and the
 hand-overs). With four sides that is shorter than the three other sides'
 products (288 cycles), so at N = 24 the lanes are the bottleneck. The unit
 testbench measures these solve times from ``solve_start`` to the fall of
@@ -144,9 +144,9 @@ testbench measures these solve times from ``solve_start`` to the fall of
 ======  ===============  ===================
 lanes   cycles a solve   limit 72,000/LANES
 ======  ===============  ===================
-2       16,798           36,000
-3       12,518           24,000
-4       11,700           18,000
+2       16,839           36,000
+3       12,470           24,000
+4       11,886           18,000
 ======  ===============  ===================
 
 At four lanes the update units set the pace, since a 72-cycle product is
