@@ -1,13 +1,10 @@
-// Sequencer: runs up to four right-hand sides at once, one output each.
-// Side s lives in work RAM s%2 at base 60*(s/2). Each side walks through its
-// warm-start and b loads, the initial residual, and then product, alpha,
-// passes A and B, beta and pass C per iteration, until the iteration cap, the
-// residual threshold or a non-positive p^H q stops it; then its taps are
-// written back and sent, and it takes the next output. Every cycle the
-// sequencer grants the lanes, each update unit, the scalar unit and the
-// shared warm-start/xcorr port to at most one side each. A product and an
-// update pass never start on one RAM in the same cycle, and neither starts
-// while the other holds that RAM's read port.
+// Sequencer: up to four right-hand sides ("sides") run at once, one output
+// each, side s in work RAM s%2 at base 60*(s/2). A side loads its warm start
+// and b, forms the initial residual, then iterates product, alpha, passes A
+// and B, beta and pass C until a stop, writes its taps back and takes the
+// next output. Each cycle the lanes, each update unit, the scalar unit and
+// the shared warm-start/xcorr port are granted to at most one side each, and
+// a product and an update pass never share a RAM's read port.
 module sequencer (
   input  logic               clk,
   input  logic               rst_n,

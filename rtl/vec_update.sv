@@ -1,11 +1,9 @@
-// Vector update unit for the two right-hand sides of one work RAM. It keeps
-// each side's block exponents and step sizes and runs one pass at a time:
-// warm-start and b loads, r - alpha*q at 32 bits (pass A), normalization of
-// that residual with r^H r (pass B), x + alpha*p and r + beta*p (pass C), and
-// the write-back of x to the warm-start banks and the tap output. Its reads
-// and writes stop in every cycle in which the lanes write q to the same RAM;
-// a read is issued only when the cycle after it is known to be free, so the
-// data returned by the RAM is always taken.
+// Vector update unit for the two sides of one work RAM. It keeps their block
+// exponents and step sizes and runs one pass at a time: warm-start and b
+// loads, r - alpha*q at 32 bits (A), its normalization with r^H r (B),
+// x + alpha*p and r + beta*p (C), and the write-back of x. The whole unit
+// holds in each cycle in which the lanes write q to its RAM, and a read is
+// issued only when the next cycle is known to be free of q writes.
 module vec_update (
   input  logic               clk,
   input  logic               rst_n,

@@ -21,8 +21,8 @@ kind  record               fields
 1     ring write           a = register address (``CONFIG_c`` is 0x10 + c), b = 32-bit data
 2     covariance beat      a = ``cov_last``, b = ``cov_data``
 3     expected tap beat    a = sidebands, b = ``tap_data``, c = beat index in the output
-4     solve end            a = 1: the bench waits for every expected beat of the solve
-                           before it goes on; a = 0: it may go on at once
+4     solve end            a = 1 makes the bench wait for every expected beat of the
+                           solve before it goes on, a = 0 lets it go on at once
 10    unit solve           a = configuration c, b = ``CONFIG_c``, c = lag exponent
 11    unit lag             a = lag index, b = lag table entry (32 bits)
 12    unit xcorr word      a = ``xcorr_ram`` address, b = word
@@ -62,8 +62,8 @@ case                contents
 workload            six back-to-back solves, N = 24, M = 16, cap 6, threshold
                     off, configurations 0 to 3 then 0 and 1 again from their
                     stored taps, blend weights 16 and 12, all lanes busy
-warm                one message solved twice on configuration 5; the second
-                    solve starts from the first one's taps
+warm                one message solved twice on configuration 5, the second
+                    time from the first solve's taps
 threshold_one       flat channel, output 0 stops on the threshold after one
                     iteration, outputs 1 to 3 run to the cap
 threshold_pairs     outputs 1 and 3 stop on the threshold while 0 and 2 run
@@ -72,9 +72,9 @@ threshold_pairs     outputs 1 and 3 stop on the threshold while 0 and 2 run
 sizes               N = 1 with M = 1, N = 12 with M = 3, N = 18 with M = 15,
                     and N = 13 with M = 5 at cap 15
 high_snr            flat channel at 30 dB, N = 24
-n_change            configuration 6 at N = 24, 12, 18 and 24 with warm start;
-                    elements N to 23 of the warm start are ignored and
-                    written back as zero
+n_change            configuration 6 at N = 24, 12, 18 and 24 with warm start
+                    (elements N to 23 of a warm start are ignored and
+                    written back as zero)
 warm_threshold      configuration 3 solved to cap 15, then again with t = 12:
                     every output's warm start already meets the threshold and
                     stops before its first iteration

@@ -32,8 +32,8 @@ The lanes form q_i = Σ_j A_ij v_j exactly over the N columns, where A_ij is
 lag[i − j] for i ≥ j and conj(lag[j − i]) otherwise, and v is the direction
 (x for the initial residual, p afterwards) after its normalized read. Each
 component is rounded to 32 bits as (sum + 32) >> 6, so the exponent of q
-is E_lag + E_v + 6. No saturation is needed, since |sum| < 2^36 for
-N ≤ 24. Each lane then forms Re(conj(v_i) q_i) from the rounded q, and the
+is E_lag + E_v + 6. No saturation is needed, since the sum stays below
+2^36 in magnitude for N ≤ 24. Each lane then forms Re(conj(v_i) q_i) from the rounded q, and the
 exact sum over the rows is pᴴq, with exponent E_v + E_q.
 
 Division
@@ -68,7 +68,7 @@ Pass A: residual at 32 bits
 r_wide = r − α q is formed at 32 bits in the q slots. With r read
 normalized (exponent E_r), q normalized at 32 bits and cut to its upper 24
 bits (q'' = (q << s_q) >> 8), and the bound of the α q term
-B = E_α + E_q + 32 − s_q, the pass uses top = max(E_r, B) and writes
+B = E_α + E_q + 32 − s_q, the pass uses top = max(E_r, B) and writes::
 
     r_wide = ((r << 15) >> (top − E_r)) − ((α_m · q'' + 2^(k−1)) >> k),
     k = top − B + 9,
@@ -91,7 +91,7 @@ Pass C: solution and direction
 
 x + α p and r + β p are formed alike. For base u (x or r) and term t·p, with
 bounds E_u and B = E_t + E_p + 16, the new exponent is E = top + 1 when both
-operands are nonzero and E = top otherwise, and each component is
+operands are nonzero and E = top otherwise, and each component is::
 
     round16( ((u << 16) >> (E − E_u)) + ((t_m · p) >> (E − B)) ),
 
@@ -105,10 +105,10 @@ Stopping
 cause                 rule
 ====================  =====================================================
 iteration cap         after pass C of iteration cap (cap 0 is taken as 1)
-residual threshold    t > 0 and rᴴr ≤ bᴴb · 2^−t; checked after the initial
-                      residual and after every pass B; tap_status bit 0
-breakdown             pᴴq ≤ 0; the side stops with its current x;
-                      tap_status bit 1 and BREAKDOWN counts it
+residual threshold    t > 0 and rᴴr ≤ bᴴb · 2^−t, checked after the initial
+                      residual and after each pass B (tap_status bit 0)
+breakdown             pᴴq ≤ 0, and the side stops with its current x
+                      (tap_status bit 1, counted in BREAKDOWN)
 ====================  =====================================================
 
 The threshold compare uses the normalized 16-bit mantissas and exponents:

@@ -7,7 +7,7 @@ It raises ``busy`` in the next cycle and keeps it until the last tap beat of
 the solve has been accepted. Four right-hand sides, which we call sides 0 to
 3, each work on one output at a time, so that the scalar loop of one side
 runs while the lanes form the products of the others. The arithmetic is
-given in the numerics section; this section covers the units, the work RAM
+given in the numerics section, and this one covers the units, the work RAM
 map, the sequencing and the arbitration.
 
 Units
@@ -44,7 +44,7 @@ offset   words     contents
 12       12        r, two elements per word
 24       12        p, two elements per word
 36       24        q, one element per word (I in 31:0, Q in 63:32, 32 bits
-                   each); pass A overwrites it with the 32-bit residual
+                   each), overwritten by pass A with the 32-bit residual
 =======  ========  =========================================================
 
 Sequence of a side
@@ -64,14 +64,15 @@ step   unit              action
 4      update unit       pass A with r = b and α = 1, and bᴴb
 5      scalar unit       normalize bᴴb
 6      update unit       pass B, rᴴr
-7      scalar unit       normalize rᴴr, threshold check; a stop goes to 13
+7      scalar unit       normalize rᴴr and check the threshold (a stop goes
+                         to 13)
 8      update unit       pass C with α = β = 0 (x normalized, p = r)
-9      lanes             q = R p and pᴴq; α follows from the scalar unit,
-                         and pᴴq ≤ 0 goes to 13
+9      lanes             q = R p and pᴴq, then α from the scalar unit
+                         (pᴴq ≤ 0 goes to 13)
 10     update unit       pass A, then pass B with rᴴr
 11     scalar unit       β and the threshold check
-12     update unit       pass C; back to 9 unless the cap is reached or the
-                         threshold was met
+12     update unit       pass C, then back to 9 unless the cap is reached or
+                         the threshold was met
 13     update unit       write-back of 12 words to the warm-start bank and of
                          ceil(N/4) beats to the tap queue, then the exponent
                          word to ``xcorr_ram``, and the valid bit is set
@@ -102,8 +103,8 @@ requests that meet                                        outcome
 product and update pass want to start on one RAM          the product starts, the pass waits
 product wants a RAM whose read port an update pass holds  the product waits and the lanes idle
 update pass wants a RAM during a product's first pass     the pass waits for the first pass to end
-q word and update unit write in one cycle                 q is written; the update unit stops for that
-                                                          cycle and repeats the write in the next
+q word and update unit write in one cycle                 q is written, and the update unit holds for that
+                                                          cycle and repeats its write in the next
 q word due in the next cycle                              the update unit issues no read this cycle
 two sides of one RAM want the update unit                 the side not served last goes first
 both update units want the shared port                    ``work_ram0``'s unit goes first
