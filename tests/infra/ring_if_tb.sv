@@ -207,6 +207,26 @@ module ring_if_tb;
     $display("random traffic: %0d accesses landed", done_count);
   endtask
 
+  // Responses as the next stage sees them; frame_time is the edge that
+  // registered the frame
+  typedef struct {
+    realtime     frame_time;
+    logic [47:0] data;
+  } sent_response_t;
+
+  sent_response_t sent_responses [$];
+  realtime        last_ring_edge = 0;
+
+  always @(posedge ring_clk) begin
+    last_ring_edge = $realtime;
+  end
+
+  always @(negedge ring_clk) begin
+    if (ring_out_valid && ring_out_data[47:46] == 2'd2 && ring_out_data[44:40] == BLOCK) begin
+      sent_responses.push_back('{last_ring_edge, ring_out_data});
+    end
+  end
+
   slot_t sent;
 
   initial begin
@@ -349,6 +369,49 @@ module ring_if_tb;
 
     // Random traffic with retries
     random_traffic(300);
+
+    // Each reset at its minimum length, started in every clk cycle of a
+    // read's crossing: a response is correct and leaves before the reset, or
+    // there is none, and the next access lands
+    for (int offset = 0; offset < 64; offset++) begin
+      for (int which = 0; which < 3; which++) begin
+        logic [31:0] before_value;
+        logic [31:0] after_value;
+        realtime     reset_time;
+        before_value = 32'h0000_1000 + 32'(offset * 4 + which);
+        write_register(8'h13, before_value);
+        idle(12);
+        responses.delete();
+        sent_responses.delete();
+        request(1'b1, 8'h13, 32'h0, 1'b1, "read crossed by a reset");
+        #(1.111 * offset);
+        reset_time = $realtime;
+        if (which != 1) begin
+          rst_n = 1'b0;
+        end
+        if (which != 0) begin
+          ring_rst_n = 1'b0;
+        end
+        #1.111;
+        rst_n = 1'b1;
+        #6.9;
+        ring_rst_n = 1'b1;
+        idle(12);
+        after_value = (which == 1) ? before_value : CONFIG_RESET;
+        foreach (sent_responses[r]) begin
+          check($sformatf("response around reset %0d at %0d", which, offset),
+                sent_responses[r].data, frame(2'd2, 1'b1, BLOCK, 8'h13, before_value));
+          if (sent_responses[r].frame_time > reset_time) begin
+            $error("response sent after reset %0d at offset %0d", which, offset);
+            errors++;
+          end
+        end
+        responses.delete();
+        read_register(8'h13, after_value);
+        write_register(8'h13, 32'h0000_0055);
+        read_register(8'h13, 32'h0000_0055);
+      end
+    end
 
     if (errors != 0) begin
       $fatal(1, "ring_if_tb: %0d errors", errors);
