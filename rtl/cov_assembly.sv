@@ -1,5 +1,5 @@
 // Covariance message parser and lag table. A solve message shifts its
-// measured lags into the lag table, one entry a cycle, and starts lag_blend,
+// measured lags into the lag table, one entry a cycle, then starts lag_blend,
 // which mixes in the kernel terms while the b vectors and their exponents
 // go to xcorr_ram.
 // solve_start follows the last beat once the blend is done. A kernel load
@@ -100,8 +100,10 @@ module cov_assembly (
 
   // A blend left running by a dropped message must finish before the next
   // header, because that header may start a kernel load or a new blend.
+  // in_ready never waits for in_valid, because cov_in closes the link
+  // while in_ready is low.
   assign in_ready = ((state == IDLE && !blend_busy)
-                     || (state == LAGS && lag_high)
+                     || (state == LAGS && !lag_high)
                      || state == B_EXPONENT
                      || state == B_VECTOR
                      || state == KERNEL
@@ -157,13 +159,13 @@ module cov_assembly (
             format_error = 1'b1;
             state_next   = IDLE;
           end else if (last_word) begin
-            blend_start = 1'b1;
-            state_next  = B_EXPONENT;
+            state_next = B_EXPONENT;
           end
         end
       end
 
       B_EXPONENT: begin
+        blend_start = lag_high;
         if (beat) begin
           if (in_last) begin
             format_error = 1'b1;
@@ -338,19 +340,26 @@ module cov_assembly (
     .kernel_rdata   (kernel_rdata)
   );
 
-  // Lag table. A lag beat holds the link for one cycle while its low
-  // element goes in, and is taken with its high element.
+  // Lag table. A lag beat goes in over two cycles: its low element with
+  // the beat, its high element from lag_pending in the next cycle, in which
+  // the link is held. The blend starts after that second shift.
   logic        lag_shift;
   logic [31:0] lag_element;
+  logic [31:0] lag_pending;
 
-  assign lag_shift   = state == LAGS && in_valid && (!lag_high || in_ready);
-  assign lag_element = lag_high ? in_data[63:32] : in_data[31:0];
+  assign lag_shift   = (state == LAGS && beat) || lag_high;
+  assign lag_element = lag_high ? lag_pending : in_data[31:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       lag_high <= 1'b0;
-    else if (lag_shift)
-      lag_high <= !lag_high;
+    else
+      lag_high <= state == LAGS && beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == LAGS && beat)
+      lag_pending <= in_data[63:32];
   end
 
   always_ff @(posedge clk) begin

@@ -1,4 +1,4 @@
-// Covariance input register with a skid buffer, so cov_ready is a flop.
+// Covariance input register with a skid buffer and a registered cov_ready.
 
 module cov_in (
   input  logic        clk,
@@ -16,27 +16,29 @@ module cov_in (
 );
 
   logic        skid_valid;
+  logic        skid_next;
   logic [63:0] skid_data;
   logic        skid_last;
   logic        take;
   logic        advance;
 
-  assign cov_ready = ~skid_valid;
   assign take      = cov_valid & cov_ready;
   assign advance   = out_ready | ~out_valid;
+  assign skid_next = advance ? 1'b0 : (skid_valid | take);
 
-  // Control
+  // cov_ready follows out_ready a cycle late, so the port is closed while
+  // the assembly waits. The beat taken in that cycle goes to the skid
+  // register, which is empty whenever cov_ready is high.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
+      cov_ready  <= 1'b0;
     end else begin
-      if (advance) begin
-        out_valid  <= skid_valid | take;
-        skid_valid <= 1'b0;
-      end else if (take) begin
-        skid_valid <= 1'b1;
-      end
+      if (advance)
+        out_valid <= skid_valid | take;
+      skid_valid <= skid_next;
+      cov_ready  <= out_ready & ~skid_next;
     end
   end
 

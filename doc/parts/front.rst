@@ -14,17 +14,18 @@ Input buffer
 ------------
 
 ``cov_in`` is a two-entry skid buffer. The output register holds the beat
-that the assembly sees, and a second register catches the one beat that can
-arrive in the cycle in which the assembly stops taking beats. ``cov_ready``
-is the inverted full flag of that second register, so it comes straight
-from a flop and the link still runs at one beat per cycle. The top ANDs
-``cov_ready`` with the core reset, so no beat is taken while the core is in
-reset.
+that the assembly sees. ``cov_ready`` is a register that follows the
+assembly's ready (``in_ready``) one cycle late, and the skid register catches
+the one beat that can arrive in the cycle in which ``cov_ready`` is still
+high after the assembly has stopped. While the assembly takes a beat every
+cycle, so does the link. The top ANDs ``cov_ready`` with the core reset, so
+no beat is taken while the core is in reset.
 
-While the assembly holds its ready low (during a solve, an MBIST run, or
-while it finishes a message), the buffer takes at most two further beats and
-then drops ``cov_ready``. Those beats wait in the buffer and are neither lost
-nor reordered.
+The assembly's ready is low while it finishes a message, during a solve and
+during an MBIST run, and it rises again without waiting for a beat. So
+``cov_ready`` is low from the cycle after any of these begins until the
+cycle after it ends, and a beat taken in the first cycle waits in the
+buffer. Beats are never lost or reordered.
 
 Messages
 --------
@@ -92,9 +93,10 @@ dop[k] = (16384, 16384), the model term is m = (8192, 8192) and the entry is
 The bit-accurate reference is ``assemble()`` in ``model/assembly.py``.
 
 The lag table is a shift register of 24 entries that moves towards entry 0.
-The assembly shifts the measured lags in at entry 23, one entry a cycle, so
-it takes a lag beat only every second cycle and holds the link for one cycle
-per lag beat. When the last lag beat is in, lag 0 sits in entry
+The assembly shifts the measured lags in at entry 23, one entry a cycle. The
+low element of a lag beat goes in with the beat and the high element in the
+next cycle, in which the assembly's ready is low, so lag beats are taken at
+most every second cycle. When the last lag beat is in, lag 0 sits in entry
 24 − 2 ceil(N/2), and the blend first shifts the table on until lag 0 reaches
 entry 0.
 
@@ -104,8 +106,9 @@ eight cycles. In slot t it reads the two kernel words of lag t, forms the
 four products of the model term of lag t−1, and weights lag t−2. From slot 2
 on the table shifts by one entry per slot: lag t−2 leaves entry 0 for the
 multiplier, and the finished entry of lag t−4 enters at entry 23. After 26
-shifts every lag is back in its own entry. The blend starts with the last
-lag beat and ends 242 − 2 ceil(N/2) cycles later (218 cycles for N = 24). It
+shifts every lag is back in its own entry. The blend starts in the cycle
+after the last lag beat and takes 242 − 2 ceil(N/2) cycles (218 cycles for
+N = 24). It
 runs while the b vectors arrive, so it adds no time to a message whose b
 beats take at least that long.
 
@@ -204,15 +207,16 @@ Messages against a solve or an MBIST run
 -----------------------------------------
 
 A message that arrives during a solve waits until ``solver_busy`` falls,
-whatever its kind. Up to two of its beats are held in the input buffer.
+whatever its kind. At most one of its beats enters the input buffer, in the
+cycle after the last beat of the previous message.
 
 An MBIST start is accepted only while the core is idle. The front end is
 idle (``idle`` high) when it is between messages, its buffer is empty and no
 blend is running. The MBIST controller raises ``mbist_active`` in the cycle
 after it sees the core idle, and ``mbist_active`` holds the assembly's ready
-low at once. A header that enters the buffer in that cycle therefore waits
-and no message is ever cut by the test. Beats that arrive during the test
-wait in the buffer. The test overwrites ``kernel_ram`` and ``xcorr_ram`` and
+low at once, so no message is ever cut by the test. ``cov_ready`` falls one
+cycle later, and a beat taken in between waits in the buffer until the test
+ends. The test overwrites ``kernel_ram`` and ``xcorr_ram`` and
 clears the kernel-valid bit, so every solve message after it is dropped and
 counted in ``error_count[15:8]`` until a kernel load completes. The lag
 table registers keep their values.
@@ -229,7 +233,7 @@ Ports
 ``cov_in``       Dir  Width  Description
 ===============  ===  =====  ===================================================
 ``cov_valid``    in   1      beat valid on the link
-``cov_ready``    out  1      buffer has room, from a flop
+``cov_ready``    out  1      registered, follows ``out_ready`` a cycle late
 ``cov_data``     in   64     beat
 ``cov_last``     in   1      last beat of a message
 ``out_valid``    out  1      beat valid towards the assembly

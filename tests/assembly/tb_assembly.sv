@@ -223,6 +223,8 @@ module tb_assembly;
       @(negedge clk);
       if (parse_ready)
         fail("in_ready high during MBIST");
+      if (cov_ready)
+        fail("cov_ready high during MBIST");
     end
     mbist_active = 1'b0;
   endtask
@@ -317,6 +319,8 @@ module tb_assembly;
         fail("lag table changed while busy");
       if (parse_ready)
         fail("in_ready high while busy");
+      if (cov_ready)
+        fail("cov_ready high while busy");
       busy_cycles--;
       if (busy_cycles == 0)
         solver_busy <= 1'b0;
