@@ -33,6 +33,7 @@ module ce_solver_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 1.111;
     void'($urandom(seed));
+    $timeformat(-9, 1, " ns", 0);
   end
 
   // Clocks
@@ -139,9 +140,13 @@ module ce_solver_tb;
   int error_total = 0;
 
   task automatic fail(input string message);
-    $display("BENCH FAIL %0t ns %s", $realtime, message);
+    $display("BENCH FAIL %0t %s", $realtime, message);
     error_total++;
     if (error_total >= 10) finish_run();
+  endtask
+
+  task automatic step(input string what);
+    $display("%0t %s", $realtime, what);
   endtask
 
   task automatic check(input bit condition, input string message);
@@ -155,7 +160,7 @@ module ce_solver_tb;
   endtask
 
   // Watchdog
-  real watchdog_us = 2000.0;
+  real watchdog_us = 400.0;
 
   initial begin
     #1;
@@ -222,7 +227,7 @@ module ce_solver_tb;
   endtask
 
   task automatic cov_wait_sent();
-    wait (cov_queue.size() == 0 && !cov_pending);
+    while (cov_queue.size() != 0 || cov_pending) @(negedge clk);
   endtask
 
   function automatic int ceil_half(input int value);
@@ -244,9 +249,11 @@ module ce_solver_tb;
   endtask
 
   // A syntactically correct solve message with random lags and vectors
-  task automatic cov_push_random_solve(input int config_index, input int pilots, input int outputs);
+  logic [31:0] config_shadow[8];
+
+  task automatic cov_push_random_solve(input int config_index);
     int beats;
-    beats = solve_message_beats(pilots, outputs);
+    beats = solve_message_beats(config_shadow[config_index][4:0], config_shadow[config_index][9:5]);
     cov_queue.push_back({beats == 1, 32'h0, 16'h0100, 8'hFE, 3'b000, 3'(config_index), 2'b00});
     for (int beat = 1; beat < beats; beat++) begin
       cov_queue.push_back({beat == beats - 1, 16'h0, 16'($urandom_range(2000)), 16'h0, 16'($urandom_range(2000))});
@@ -428,12 +435,12 @@ module ce_solver_tb;
   endfunction
 
   task automatic ring_wait_outcome(input int frame_number, output int outcome);
-    wait (ring_outcome.exists(frame_number));
+    while (!ring_outcome.exists(frame_number)) @(negedge ring_clk);
     outcome = ring_outcome[frame_number];
   endtask
 
   task automatic ring_wait_read(input int frame_number, output logic [31:0] data);
-    wait (ring_read_data.exists(frame_number));
+    while (!ring_read_data.exists(frame_number)) @(negedge ring_clk);
     data = ring_read_data[frame_number];
   endtask
 
@@ -582,6 +589,7 @@ module ce_solver_tb;
   // chain to Run-Test/Idle.
   task automatic power_up();
     logic unused;
+    foreach (config_shadow[index]) config_shadow[index] = CONFIG_RESET;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     jtag_trst_n = 1'b0;
@@ -599,6 +607,17 @@ module ce_solver_tb;
     repeat (4) @(negedge ring_clk);
   endtask
 
+  // Core reset alone, at its minimum length
+  task automatic core_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    foreach (config_shadow[index]) config_shadow[index] = CONFIG_RESET;
+    cov_flush();
+    tap_flush();
+    repeat (core_reset_cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
   //--------------------------------------------------------------------------
   // TAP run
   //--------------------------------------------------------------------------
@@ -608,18 +627,18 @@ module ce_solver_tb;
     logic [63:0]  captured;
     logic [3:0]   others[$];
 
-    // IDCODE of all three TAPs, selected by the reset
+    step("IDCODE of all three TAPs, selected by the reset");
     power_up();
     jtag_dr_scan('0, 96, bits_out);
     check(bits_out[31:0] == 32'h0490_1093, $sformatf("downstream IDCODE %h", bits_out[31:0]));
     check(bits_out[63:32] == IDCODE, $sformatf("ce_solver IDCODE %h after TRST", bits_out[63:32]));
     check(bits_out[95:64] == 32'h4BA0_0477, $sformatf("upstream IDCODE %h", bits_out[95:64]));
 
-    // IDCODE by instruction
+    step("IDCODE by instruction");
     jtag_read(IR_IDCODE, 32, captured);
     check(captured[31:0] == IDCODE, $sformatf("IDCODE %h by instruction", captured[31:0]));
 
-    // BYPASS delays by one bit and captures 0
+    step("BYPASS delays by one bit and captures 0");
     jtag_instruction(IR_BYPASS);
     begin
       logic [127:0] pattern;
@@ -629,7 +648,7 @@ module ce_solver_tb;
       check(bits_out[39:3] == pattern[36:0], "BYPASS chain is not three bits long");
     end
 
-    // Every undefined code selects BYPASS
+    step("Every undefined code selects BYPASS");
     others = '{4'b0000, 4'b0001, 4'b0011, 4'b0100, 4'b0101, 4'b0110, 4'b0111, 4'b1100, 4'b1101, 4'b1110};
     foreach (others[index]) begin
       logic [127:0] pattern;
@@ -640,10 +659,459 @@ module ce_solver_tb;
             $sformatf("instruction %b does not act as BYPASS", others[index]));
     end
 
-    // Test-Logic-Reset by TMS selects IDCODE again
+    step("Test-Logic-Reset by TMS selects IDCODE again");
     jtag_reset_by_tms();
     jtag_dr_scan('0, 96, bits_out);
     check(bits_out[63:32] == IDCODE, $sformatf("ce_solver IDCODE %h after TMS reset", bits_out[63:32]));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Solve bookkeeping
+  //--------------------------------------------------------------------------
+
+  function automatic logic [31:0] config_word(input int pilots, input int outputs, input int cap,
+                                               input int threshold, input int weight, input int spread,
+                                               input int doppler, input bit warm);
+    return {2'b00, warm, 2'(doppler), 2'(spread), 5'(weight), 6'(threshold), 4'(cap), 5'(outputs), 5'(pilots)};
+  endfunction
+
+  localparam logic [31:0] CONFIG_RESET = {2'b00, 1'b1, 2'd0, 2'd0, 5'd16, 6'd0, 4'd6, 5'd16, 5'd24};
+
+  // A claimed write has not reached the core yet, so the host reads the
+  // register back before it sends a message that depends on it.
+  task automatic write_config(input int config_index, input logic [31:0] value);
+    ring_write(REG_CONFIG + 8'(config_index), value);
+    config_shadow[config_index] = value;
+    ring_expect(REG_CONFIG + 8'(config_index), value, "CONFIG read back");
+  endtask
+
+  task automatic random_kernel();
+    foreach (kernel_words[word]) begin
+      kernel_words[word] = word < 96 ? {1'b0, 15'($urandom), 1'b0, 15'($urandom), 1'b0, 15'($urandom), 1'b0, 15'($urandom)} : 64'h0;
+    end
+  endtask
+
+  // Wait for the outputs of one solve and check their shape: every output
+  // once, ceil(N/4) beats each, the solve's configuration on the sideband
+  // and taps N to 23 zero.
+  task automatic expect_solve_shape(input int config_index, output longint last_cycle);
+    bit seen[16];
+    int pilots;
+    int outputs;
+    pilots = config_shadow[config_index][4:0];
+    outputs = config_shadow[config_index][9:5];
+    foreach (seen[index]) seen[index] = 1'b0;
+    last_cycle = 0;
+    for (int count = 0; count < outputs; count++) begin
+      tap_vector_t vector;
+      while (tap_vectors.size() == 0) @(negedge clk);
+      vector = tap_vectors.pop_front();
+      last_cycle = vector.last_cycle;
+      check(vector.config_index == 3'(config_index),
+            $sformatf("tap vector of configuration %0d, expected %0d", vector.config_index, config_index));
+      check(int'(vector.output_index) < outputs && !seen[vector.output_index],
+            $sformatf("tap output %0d unexpected or repeated (M = %0d)", vector.output_index, outputs));
+      seen[vector.output_index] = 1'b1;
+      check(vector.beats == (pilots + 3) / 4,
+            $sformatf("output %0d has %0d beats for N = %0d", vector.output_index, vector.beats, pilots));
+      for (int tap = pilots; tap < 24; tap++) begin
+        check(vector.taps[tap] == '0, $sformatf("output %0d tap %0d beyond N is %h", vector.output_index, tap,
+                                                vector.taps[tap]));
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Ring run
+  //--------------------------------------------------------------------------
+
+  task automatic run_ring();
+    logic [31:0] info;
+    logic [31:0] data;
+    logic [31:0] written[8];
+    int          numbers[$];
+    int          outcome;
+
+    power_up();
+
+    step("Identity and reset values");
+    ring_read(REG_INFO, info);
+    check(info[7:0] == 8'h01 && info[31:12] == '0, $sformatf("INFO reads %h", info));
+    check(info[11:8] >= 4'd2 && info[11:8] <= 4'd4, $sformatf("INFO gives %0d lanes", info[11:8]));
+    for (int index = 0; index < 8; index++) ring_expect(REG_CONFIG + 8'(index), CONFIG_RESET, "CONFIG reset value");
+    ring_expect(REG_SOLVE_COUNT, 32'h0, "SOLVE_COUNT after reset");
+    ring_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT after reset");
+    ring_expect(REG_BREAKDOWN, 32'h0, "BREAKDOWN after reset");
+    ring_expect(REG_CONTROL, 32'h0, "CONTROL after reset");
+
+    step("Configuration registers hold what was written");
+    foreach (written[index]) begin
+      written[index] = config_word($urandom_range(1, 24), $urandom_range(1, 16), $urandom_range(15),
+                                   $urandom_range(63), $urandom_range(31), $urandom_range(3),
+                                   $urandom_range(3), 1'($urandom));
+      write_config(index, written[index]);
+    end
+    foreach (written[index]) ring_expect(REG_CONFIG + 8'(index), written[index], "CONFIG written");
+
+    step("Read-only and undefined registers ignore writes and read 0");
+    ring_write(REG_INFO, 32'hFFFF_FFFF);
+    ring_write(REG_SOLVE_COUNT, 32'hFFFF_FFFF);
+    ring_write(REG_BREAKDOWN, 32'hFFFF_FFFF);
+    ring_write(REG_STATUS, 32'hFFFF_FFFF);
+    ring_write(REG_CONTROL, 32'hFFFF_FFFE);
+    ring_expect(REG_SOLVE_COUNT, 32'h0, "SOLVE_COUNT after a write");
+    ring_expect(REG_BREAKDOWN, 32'h0, "BREAKDOWN after a write");
+    ring_expect(REG_CONTROL, 32'h0, "CONTROL after a write");
+    ring_read(REG_INFO, data);
+    check(data[7:0] == 8'h01, "INFO changed by a write");
+    begin
+      logic [7:0] undefined[$];
+      undefined = '{8'h06, 8'h07, 8'h0F, 8'h18, 8'h1F, 8'h20, 8'h40, 8'h80, 8'h90, 8'hFF};
+      foreach (undefined[index]) ring_write(undefined[index], 32'hFFFF_FFFF);
+      foreach (undefined[index]) ring_expect(undefined[index], 32'h0, "undefined address");
+    end
+    foreach (written[index]) ring_expect(REG_CONFIG + 8'(index), written[index], "CONFIG after other writes");
+
+    step("Longest burst of four reads, and a fifth refused");
+    @(negedge ring_clk);
+    numbers.delete();
+    for (int index = 0; index < 5; index++) begin
+      numbers.push_back(ring_send(ring_frame(2'd1, 1'b0, BLOCK_ID, REG_CONFIG + 8'(index), $urandom)));
+    end
+    for (int index = 0; index < 5; index++) begin
+      ring_wait_outcome(numbers[index], outcome);
+      check(outcome == (index < 4 ? RING_CLAIMED : RING_FORWARDED),
+            $sformatf("burst access %0d: outcome %0d", index, outcome));
+    end
+    for (int index = 0; index < 4; index++) begin
+      ring_wait_read(numbers[index], data);
+      check(data == written[index], $sformatf("burst read %0d gave %h", index, data));
+    end
+
+    step("Four back-to-back writes, then their values");
+    numbers.delete();
+    for (int index = 0; index < 4; index++) begin
+      written[index] = config_word($urandom_range(1, 24), $urandom_range(1, 16), $urandom_range(15), 0, 16, 0, 0, 1'b1);
+      numbers.push_back(ring_send(ring_frame(2'd0, 1'b0, BLOCK_ID, REG_CONFIG + 8'(index), written[index])));
+    end
+    foreach (numbers[index]) begin
+      ring_wait_outcome(numbers[index], outcome);
+      check(outcome == RING_CLAIMED, $sformatf("burst write %0d not claimed", index));
+    end
+    foreach (written[index]) ring_expect(REG_CONFIG + 8'(index), written[index], "CONFIG after a write burst");
+
+    // Frames of other blocks, already claimed requests, responses and the
+    // reserved kind pass unchanged
+    numbers.delete();
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      numbers.push_back(ring_send(ring_frame(2'd1, 1'b0, BLOCK_ID ^ (5'd1 << bit_index), REG_INFO, $urandom)));
+      numbers.push_back(ring_send(ring_frame(2'd0, 1'b0, BLOCK_ID ^ (5'd1 << bit_index), REG_CONFIG, $urandom)));
+    end
+    numbers.push_back(ring_send(ring_frame(2'd0, 1'b1, BLOCK_ID, REG_CONFIG, $urandom)));
+    numbers.push_back(ring_send(ring_frame(2'd1, 1'b1, BLOCK_ID, REG_CONFIG, $urandom)));
+    numbers.push_back(ring_send(ring_frame(2'd2, 1'b1, BLOCK_ID ^ 5'd3, REG_CONFIG, $urandom)));
+    numbers.push_back(ring_send(ring_frame(2'd2, 1'b0, BLOCK_ID, REG_CONFIG, $urandom)));
+    numbers.push_back(ring_send(ring_frame(2'd3, 1'b0, BLOCK_ID, REG_CONFIG, $urandom)));
+    numbers.push_back(ring_send(ring_frame(2'd3, 1'b1, BLOCK_ID, REG_CONFIG + 8'd1, $urandom)));
+    foreach (numbers[index]) begin
+      ring_wait_outcome(numbers[index], outcome);
+      check(outcome == RING_FORWARDED, $sformatf("foreign frame %0d outcome %0d", index, outcome));
+    end
+    ring_expect(REG_CONFIG, written[0], "CONFIG after foreign writes");
+
+    step("Read data waits for an empty slot");
+    numbers.delete();
+    numbers.push_back(ring_send(ring_frame(2'd1, 1'b0, BLOCK_ID, REG_CONFIG + 8'd1, $urandom)));
+    repeat (40) void'(ring_send(ring_frame(2'd0, 1'b0, BLOCK_ID ^ 5'd16, REG_CONFIG, $urandom)));
+    ring_wait_outcome(numbers[0], outcome);
+    check(outcome == RING_CLAIMED, "read before a full stretch not claimed");
+    while (ring_queue.size() != 0) @(negedge ring_clk);
+    check(!ring_read_data.exists(numbers[0]), "read data arrived inside a full stretch");
+    ring_wait_read(numbers[0], data);
+    check(data == written[1], $sformatf("read after a full stretch gave %h", data));
+
+    step("Requests while the core is in reset pass unclaimed");
+    @(negedge clk);
+    rst_n = 1'b0;
+    foreach (config_shadow[index]) config_shadow[index] = CONFIG_RESET;
+    repeat (4) @(negedge ring_clk);
+    numbers.delete();
+    for (int index = 0; index < 6; index++) begin
+      numbers.push_back(ring_send(ring_frame(2'(index & 1), 1'b0, BLOCK_ID, REG_CONFIG, $urandom)));
+    end
+    foreach (numbers[index]) begin
+      ring_wait_outcome(numbers[index], outcome);
+      check(outcome == RING_FORWARDED, $sformatf("request %0d claimed while the core is in reset", index));
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    ring_expect(REG_CONFIG, CONFIG_RESET, "CONFIG after a core reset");
+    ring_expect(REG_INFO, info, "INFO after a core reset");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Covariance message errors
+  //--------------------------------------------------------------------------
+
+  localparam logic [31:0] STATUS_SOLVER_BUSY  = 32'h1;
+  localparam logic [31:0] STATUS_KERNEL_VALID = 32'h2;
+  localparam logic [31:0] STATUS_MBIST_ACTIVE = 32'h4;
+  localparam logic [31:0] STATUS_FRONT_BUSY   = 32'h8;
+
+  task automatic wait_kernel_valid(input bit expected);
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      ring_read(REG_STATUS, status);
+      polls++;
+    end while (((status & STATUS_KERNEL_VALID) != 0) != expected && polls < 20);
+    check(((status & STATUS_KERNEL_VALID) != 0) == expected,
+          $sformatf("kernel-valid bit is not %0d (STATUS %h)", expected, status));
+  endtask
+
+  // Errors leave no trace but the count, so every message is followed by a
+  // read of ERROR_COUNT once the link has taken it.
+  task automatic expect_errors(input int format_errors, input int kernel_errors, input string what);
+    cov_wait_sent();
+    repeat (20) @(negedge clk);
+    ring_expect(REG_ERROR_COUNT, {16'h0, 8'(kernel_errors), 8'(format_errors)}, what);
+  endtask
+
+  task automatic run_errors();
+    longint last_cycle;
+    int     solves_before;
+
+    power_up();
+    random_kernel();
+
+    step("Solve before any kernel load");
+    cov_push_random_solve(0);
+    expect_errors(0, 1, "solve before a kernel load");
+    cov_push_kernel_load();
+    cov_wait_sent();
+    wait_kernel_valid(1'b1);
+
+    step("Reserved kinds, with and without body beats");
+    cov_queue.push_back({1'b0, 62'h0, 2'd2});
+    repeat (3) cov_queue.push_back({1'b0, 32'h0, $urandom});
+    cov_queue.push_back({1'b1, 32'h0, $urandom});
+    expect_errors(1, 1, "reserved kind 2");
+    cov_queue.push_back({1'b1, 62'h0, 2'd3});
+    expect_errors(2, 1, "reserved kind 3");
+
+    step("Early and missing cov_last on a solve message");
+    write_config(2, config_word(10, 3, 2, 0, 16, 0, 0, 1'b0));
+    for (int beat = 0; beat < 9; beat++) begin
+      cov_queue.push_back({beat == 8, beat == 0 ? {32'h0, 16'h0100, 8'h00, 6'(2 << 2)} : {$urandom, $urandom}});
+    end
+    expect_errors(3, 1, "solve message with an early cov_last");
+    for (int beat = 0; beat < solve_message_beats(10, 3) + 3; beat++) begin
+      cov_queue.push_back({beat == solve_message_beats(10, 3) + 2,
+                           beat == 0 ? {32'h0, 16'h0100, 8'h00, 6'(2 << 2)} : {$urandom, $urandom}});
+    end
+    expect_errors(4, 1, "solve message with a missing cov_last");
+    check(tap_vectors.size() == 0 && tap_beats_taken == 0, "a discarded message started a solve");
+
+    step("A kernel load cut short clears the kernel, so the next solve is refused");
+    cov_queue.push_back({1'b0, 64'h1});
+    for (int word = 0; word < 60; word++) cov_queue.push_back({word == 59, kernel_words[word]});
+    expect_errors(5, 1, "kernel load with an early cov_last");
+    wait_kernel_valid(1'b0);
+    cov_push_random_solve(2);
+    expect_errors(5, 2, "solve after a broken kernel load");
+    cov_queue.push_back({1'b0, 64'h1});
+    for (int word = 0; word < 131; word++) cov_queue.push_back({word == 130, kernel_words[word % 128]});
+    expect_errors(6, 2, "kernel load with a missing cov_last");
+    wait_kernel_valid(1'b0);
+    cov_push_kernel_load();
+    cov_wait_sent();
+    wait_kernel_valid(1'b1);
+
+    step("Pilot and output counts out of range");
+    begin
+      int counts[4][2];
+      counts = '{'{0, 4}, '{25, 4}, '{8, 0}, '{8, 17}};
+      foreach (counts[index]) begin
+        write_config(5, {2'b00, 1'b0, 2'd0, 2'd0, 5'd16, 6'd0, 4'd2, 5'(counts[index][1]),
+                                       5'(counts[index][0])});
+        for (int beat = 0; beat < 12; beat++) begin
+          cov_queue.push_back({beat == 11, beat == 0 ? {32'h0, 16'h0100, 8'h00, 6'(5 << 2)} : {$urandom, $urandom}});
+        end
+        expect_errors(7 + index, 2, $sformatf("N = %0d, M = %0d", counts[index][0], counts[index][1]));
+      end
+    end
+    check(tap_beats_taken == 0, "a discarded message started a solve");
+
+    step("The link still works: a solve of configuration 2 runs");
+    ring_read(REG_SOLVE_COUNT, solves_before);
+    cov_push_random_solve(2);
+    expect_solve_shape(2, last_cycle);
+    expect_errors(10, 2, "after a good solve");
+    ring_expect(REG_SOLVE_COUNT, solves_before + 1, "SOLVE_COUNT after a solve");
+
+    step("A write of any value clears the count");
+    ring_write(REG_ERROR_COUNT, $urandom);
+    ring_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT after a clear");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Memory BIST
+  //--------------------------------------------------------------------------
+
+  localparam int MBIST_DONE    = 0;
+  localparam int MBIST_PASS    = 1;
+  localparam int MBIST_REFUSED = 2;
+
+  task automatic mbist_request();
+    jtag_write(IR_MBIST_CONTROL, 64'h0, 1);
+    jtag_write(IR_MBIST_CONTROL, 64'h1, 1);
+  endtask
+
+  task automatic mbist_wait_done(output logic [12:0] status);
+    int polls = 0;
+    do begin
+      jtag_idle(50);
+      mbist_status(status);
+      polls++;
+    end while (!status[MBIST_DONE] && polls < 400);
+    check(status[MBIST_DONE], "MBIST never done");
+  endtask
+
+  task automatic run_mbist();
+    logic [12:0] status;
+    logic [31:0] register;
+    longint      last_cycle;
+    int          beats_before;
+
+    power_up();
+    random_kernel();
+    cov_push_kernel_load();
+    cov_wait_sent();
+    wait_kernel_valid(1'b1);
+    cov_push_random_solve(1);
+    expect_solve_shape(1, last_cycle);
+
+    step("Nothing requested yet");
+    mbist_status(status);
+    check(status[MBIST_REFUSED] == 1'b0 && status[12:3] == '0, $sformatf("MBIST status %b after reset", status));
+
+    step("Run on all ten macros with a kernel load waiting on the link");
+    mbist_request();
+    jtag_idle(10);
+    ring_read(REG_STATUS, register);
+    check((register & STATUS_MBIST_ACTIVE) != 0, $sformatf("STATUS %h while MBIST runs", register));
+    beats_before = cov_beats_taken;
+    cov_push_kernel_load();
+    repeat (1000) begin
+      @(negedge clk);
+      #(strobe_ns());
+      check(!cov_ready, "cov_ready high while MBIST runs");
+    end
+    mbist_wait_done(status);
+    check(status[MBIST_PASS] && !status[MBIST_REFUSED] && status[12:3] == '0,
+          $sformatf("MBIST status %b (fail map, refused, pass, done)", status));
+    cov_wait_sent();
+    check(cov_beats_taken == beats_before + 129, "kernel load not taken after MBIST");
+    wait_kernel_valid(1'b1);
+    ring_read(REG_STATUS, register);
+    check((register & STATUS_MBIST_ACTIVE) == 0, $sformatf("STATUS %h after MBIST", register));
+
+    step("The MBIST clears the kernel: a solve before the reload is discarded");
+    mbist_request();
+    mbist_wait_done(status);
+    check(status[MBIST_PASS] && !status[MBIST_REFUSED], $sformatf("second MBIST status %b", status));
+    wait_kernel_valid(1'b0);
+    cov_push_random_solve(1);
+    expect_errors(0, 1, "solve after MBIST without a kernel reload");
+    check(tap_beats_taken == 16 * 6, "taps after a discarded solve");
+    cov_push_kernel_load();
+    write_config(1, config_word(8, 4, 2, 0, 16, 0, 0, 1'b1));
+    cov_push_random_solve(1);
+    expect_solve_shape(1, last_cycle);
+
+    step("Refused while a solve runs, and the solve goes on");
+    write_config(1, CONFIG_RESET);
+    cov_push_random_solve(1);
+    cov_wait_sent();
+    mbist_request();
+    mbist_status(status);
+    check(status[MBIST_REFUSED] == 1'b1, $sformatf("MBIST during a solve: status %b", status));
+    expect_solve_shape(1, last_cycle);
+    wait_kernel_valid(1'b1);
+
+    step("The next request clears the refusal");
+    mbist_request();
+    mbist_wait_done(status);
+    check(status[MBIST_PASS] && !status[MBIST_REFUSED], $sformatf("MBIST after a refusal: status %b", status));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Scan shift
+  //--------------------------------------------------------------------------
+
+  task automatic run_shift();
+    logic [63:0] captured;
+    logic [31:0] info;
+    longint      last_cycle;
+
+    power_up();
+    ring_read(REG_INFO, info);
+
+    step("Scan inputs do nothing in func, and scan_out stays 0");
+    fork
+      repeat (300) begin
+        @(negedge clk);
+        scan_en = 1'($urandom);
+        scan_in = 16'($urandom);
+        #(strobe_ns());
+        check(scan_out === 16'h0, $sformatf("scan_out %h in func", scan_out));
+      end
+      begin
+        write_config(3, config_word(6, 2, 1, 0, 16, 0, 0, 1'b1));
+        ring_expect(REG_CONFIG + 8'd3, config_word(6, 2, 1, 0, 16, 0, 0, 1'b1), "CONFIG with scan inputs toggling");
+      end
+    join
+    scan_en = 1'b0;
+
+    // Scan mode with all four groups, then a few hundred shift cycles of
+    // random fill
+    jtag_read(IR_GROUP_SELECT, 4, captured);
+    check(captured[3:0] == 4'hF, $sformatf("GROUP_SELECT reads %h after reset", captured[3:0]));
+    jtag_write(IR_SCAN_MODE, 64'h1, 1);
+    jtag_read(IR_SCAN_MODE, 1, captured);
+    check(captured[0] == 1'b1, "SCAN_MODE does not read back 1");
+    jtag_write(IR_SCAN_MODE, 64'h1, 1);
+    repeat (400) begin
+      @(negedge jtag_tck);
+      scan_en = 1'b1;
+      scan_in = 16'($urandom);
+      #(TCK_PERIOD_NS / 4.0);
+      check(!$isunknown(scan_out), "scan_out unknown in shift");
+    end
+    repeat (8) begin
+      @(negedge jtag_tck);
+      scan_en = 1'b0;
+    end
+
+    step("Back to func, with a core reset before use");
+    jtag_write(IR_SCAN_MODE, 64'h0, 1);
+    jtag_read(IR_SCAN_MODE, 1, captured);
+    check(captured[0] == 1'b0, "SCAN_MODE does not read back 0");
+    jtag_write(IR_SCAN_MODE, 64'h0, 1);
+    core_reset();
+    repeat (50) begin
+      @(negedge clk);
+      scan_in = 16'($urandom);
+      #(strobe_ns());
+      check(scan_out === 16'h0, $sformatf("scan_out %h after scan mode", scan_out));
+    end
+    ring_expect(REG_INFO, info, "INFO after scan mode");
+    ring_expect(REG_CONFIG + 8'd3, CONFIG_RESET, "CONFIG after scan mode and reset");
+    random_kernel();
+    cov_push_kernel_load();
+    write_config(3, config_word(24, 3, 2, 0, 16, 0, 0, 1'b1));
+    cov_push_random_solve(3);
+    expect_solve_shape(3, last_cycle);
   endtask
 
   //--------------------------------------------------------------------------
@@ -655,6 +1123,10 @@ module ce_solver_tb;
     $display("run %s seed %0d clock %0.3f ns", test_name, seed, clk_period_ns);
     case (test_name)
       "tap":      run_tap();
+      "ring":     run_ring();
+      "errors":   run_errors();
+      "mbist":    run_mbist();
+      "shift":    run_shift();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
