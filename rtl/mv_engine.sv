@@ -49,12 +49,18 @@ module mv_engine #(
   output logic                last_partial
 );
 
-  // Pass geometry
+  // Pass geometry, registered from N, which holds during a solve
   logic [3:0] words;
   logic [4:0] pass_length;
+  logic [4:0] last_col;
+  logic [4:0] last_word;
 
-  assign words       = 4'((n + 5'd1) >> 1);
-  assign pass_length = (5'(words) > 5'(LANES)) ? 5'(words) : 5'(LANES);
+  always_ff @(posedge clk) begin
+    words       <= 4'((n + 5'd1) >> 1);
+    pass_length <= (5'(words) > 5'(LANES)) ? 5'(words) : 5'(LANES);
+    last_col    <= pass_length - 5'd1;
+    last_word   <= 5'(words) - 5'd1;
+  end
 
   // Issue stage
   logic       active;
@@ -69,9 +75,7 @@ module mv_engine #(
   logic       last_pass;
   logic       pass_end;
 
-  assign last_pass = (6'(row_base) + 6'(LANES)) >= 6'(n);
-  assign pass_end  = col == pass_length - 5'd1;
-  assign ready     = !active || (last_pass && pass_end);
+  assign ready = !active || (last_pass && pass_end);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,13 +97,18 @@ module mv_engine #(
       col        <= 5'd0;
       row_base   <= 5'd0;
       first_pass <= 1'b1;
+      pass_end   <= 1'b0;
+      last_pass  <= 6'(LANES) >= 6'(n);
     end else if (active) begin
       if (pass_end) begin
         col        <= 5'd0;
         row_base   <= row_base + 5'(LANES);
         first_pass <= 1'b0;
+        pass_end   <= 1'b0;
+        last_pass  <= (6'(row_base) + 6'(2 * LANES)) >= 6'(n);
       end else begin
-        col <= col + 5'd1;
+        col      <= col + 5'd1;
+        pass_end <= col + 5'd1 == last_col;
       end
     end
   end
@@ -147,7 +156,7 @@ module mv_engine #(
 
   always_ff @(posedge clk) begin
     first_s[1] <= col == 5'd0;
-    lastw_s[1] <= col == 5'(words) - 5'd1;
+    lastw_s[1] <= col == last_word;
     pass0_s[1] <= first_pass;
     lastp_s[1] <= last_pass;
     col_s[1]   <= col[3:0];

@@ -209,25 +209,36 @@ module sequencer (
   assign mv_slot  = mv_grant_slot;
   assign mv_init  = state[mv_grant_slot] == F_PRODI;
 
-  // Update unit grants: one side per RAM, the shared port to one RAM at a
-  // time (RAM 0 first), a write-back only into an empty tap queue
+  // Update unit grants: one side per RAM. A RAM that a product could start
+  // on this cycle is left to the lanes, and the shared port goes to one RAM
+  // at a time, alternating when both want it. Every term here comes from
+  // registers, so the grants do not wait for the lane arbitration.
   logic       ext_busy;
   logic       ext_ram;
+  logic       ext_turn;
   logic [3:0] vu_ok;
   logic [1:0] vu_grant;
   logic [1:0] vu_grant_local;
   logic [1:0] vu_turn;
   logic [1:0] vu_uses_ext;
+  logic [3:0] ext_ready;
+  logic [1:0] ext_want;
+  logic [1:0] lanes_want;
 
   always_comb begin
-    logic ext_first;
-    ext_first = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      ext_ready[s] = vu_ext[s] && want_vu[s] && !(vu_op[s] == OP_WRITE && !tap_empty);
+    end
+    for (int r = 0; r < 2; r++) begin
+      ext_want[r]   = vu_idle[r] && (ext_ready[r] || ext_ready[r+2]);
+      lanes_want[r] = mv_ready && (want_mv[r] || want_mv[r+2]);
+    end
     for (int s = 0; s < 4; s++) begin
       vu_ok[s] = want_vu[s] && vu_idle[s % 2];
-      if (vu_reads[s] && (mv_read_hold[s % 2] || (mv_grant && mv_grant_slot[0] == 1'(s % 2)))) begin
+      if (vu_reads[s] && (mv_read_hold[s % 2] || lanes_want[s % 2])) begin
         vu_ok[s] = 1'b0;
       end
-      if (vu_ext[s] && (ext_busy || starting)) begin
+      if (vu_ext[s] && (ext_busy || starting || (ext_turn != 1'(s % 2) && ext_want[1 - s % 2]))) begin
         vu_ok[s] = 1'b0;
       end
       if (vu_op[s] == OP_WRITE && !tap_empty) begin
@@ -235,24 +246,21 @@ module sequencer (
       end
     end
     for (int r = 0; r < 2; r++) begin
-      logic first_ok;
-      logic second_ok;
-      first_ok  = vu_ok[{vu_turn[r], 1'(r)}];
-      second_ok = vu_ok[{!vu_turn[r], 1'(r)}];
-      if (r == 1 && ext_first) begin
-        first_ok  = first_ok && !vu_ext[{vu_turn[r], 1'(r)}];
-        second_ok = second_ok && !vu_ext[{!vu_turn[r], 1'(r)}];
-      end
-      vu_grant[r]       = first_ok || second_ok;
-      vu_grant_local[r] = first_ok ? vu_turn[r] : !vu_turn[r];
-      if (r == 0) begin
-        ext_first = vu_grant[0] && vu_ext[{vu_grant_local[0], 1'b0}];
-      end
+      vu_grant[r]       = vu_ok[{vu_turn[r], 1'(r)}] || vu_ok[{!vu_turn[r], 1'(r)}];
+      vu_grant_local[r] = vu_ok[{vu_turn[r], 1'(r)}] ? vu_turn[r] : !vu_turn[r];
     end
   end
 
   assign vu_uses_ext[0] = vu_grant[0] && vu_ext[{vu_grant_local[0], 1'b0}];
   assign vu_uses_ext[1] = vu_grant[1] && vu_ext[{vu_grant_local[1], 1'b1}];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ext_turn <= 1'b0;
+    end else if (vu_uses_ext[0] || vu_uses_ext[1]) begin
+      ext_turn <= !vu_uses_ext[1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -266,20 +274,23 @@ module sequencer (
     end
   end
 
+  // Command fields of each side, fixed when it takes its output
+  logic [10:0] side_ws_addr [4];
+  logic [7:0]  side_xc_addr [4];
+  logic [7:0]  side_b_exp   [4];
+  logic [7:0]  side_w_exp   [4];
+  logic        side_zero    [4];
+
   for (genvar r = 0; r < 2; r++) begin : g_cmd
     logic [1:0] s;
-    logic [3:0] k;
     assign s = {vu_grant_local[r], 1'(r)};
-    assign k = out_index[s];
     assign vu_cmd_valid[r]    = vu_grant[r];
     assign vu_cmd_op[r]       = vu_op[s];
     assign vu_cmd_local[r]    = vu_grant_local[r];
     assign vu_cmd_init[r]     = state[s] == F_PAI || state[s] == F_PBI || state[s] == F_PCI;
-    assign vu_cmd_zero[r]     = !(warm_enable && warm_valid[{config_id, k}]);
-    assign vu_cmd_exp[r]      = (vu_op[s] == OP_LOADB) ? b_exp_word[k[3]][8*k[2:0] +: 8]
-                                                       : warm_exp_word[k[3]][8*k[2:0] +: 8];
-    assign vu_cmd_ext_addr[r] = (vu_op[s] == OP_LOADB) ? 11'(12 * k)
-                                                       : 11'(192 * config_id) + 11'(12 * k);
+    assign vu_cmd_zero[r]     = side_zero[s];
+    assign vu_cmd_exp[r]      = (state[s] == F_LOADB) ? side_b_exp[s] : side_w_exp[s];
+    assign vu_cmd_ext_addr[r] = (state[s] == F_LOADB) ? {3'd0, side_xc_addr[s]} : side_ws_addr[s];
   end
 
   // Ownership of the warm-start/xcorr port
@@ -518,10 +529,15 @@ module sequencer (
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (state[s] == F_IDLE && assign_any && assign_side == 2'(s)) begin
-        out_index[s] <= 4'(next_output);
-        iteration[s] <= 4'd0;
-        status[s]    <= 2'd0;
-        stop[s]      <= 1'b0;
+        out_index[s]    <= 4'(next_output);
+        iteration[s]    <= 4'd0;
+        status[s]       <= 2'd0;
+        stop[s]         <= 1'b0;
+        side_ws_addr[s] <= 11'(192 * config_id) + 11'(12 * next_output[3:0]);
+        side_xc_addr[s] <= 8'(12 * next_output[3:0]);
+        side_b_exp[s]   <= b_exp_word[next_output[3]][8*next_output[2:0] +: 8];
+        side_w_exp[s]   <= warm_exp_word[next_output[3]][8*next_output[2:0] +: 8];
+        side_zero[s]    <= !(warm_enable && warm_valid[{config_id, next_output[3:0]}]);
       end
       if ((state[s] == F_PAI_RUN || state[s] == F_PBI_RUN || state[s] == F_PB_RUN) && vu_done[s % 2]) begin
         squares[s]     <= vu_squares[s % 2];

@@ -37,7 +37,10 @@ module tap_out (
   logic [2:0]       count;
   logic             pop;
 
-  assign beats   = 4'((n + 5'd3) >> 2);
+  always_ff @(posedge clk) begin
+    beats <= 4'((n + 5'd3) >> 2);
+  end
+
   assign enqueue = push && push_index[0] && (push_index[3:1] < beats[2:0]);
   assign pop     = tap_valid && tap_ready;
 

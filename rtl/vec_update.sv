@@ -218,7 +218,10 @@ module vec_update (
   logic               pipe_busy;
   logic [6:0]         base;
 
-  assign words  = 4'((n + 5'd1) >> 1);
+  always_ff @(posedge clk) begin
+    words <= 4'((n + 5'd1) >> 1);
+  end
+
   assign groups = (op == OP_WRITE) ? 4'd12 : words;
   assign steps  = (op == OP_PASSA || op == OP_PASSC) ? 2'd2 : ((op == OP_PASSB) ? 2'd1 : 2'd0);
   assign base   = side ? 7'd60 : 7'd0;
