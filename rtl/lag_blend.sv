@@ -29,8 +29,8 @@ module lag_blend (
 );
 
   localparam int LAGS      = 24;
-  localparam int ROTATIONS = LAGS + 2;
-  localparam int SLOTS     = ROTATIONS + 2;
+  localparam int SHIFTS    = LAGS + 2;
+  localparam int SLOTS     = SHIFTS + 2;
 
   // The request is registered once more in cov_assembly before the macro,
   // and the macro returns data the cycle after the access.
