@@ -38,7 +38,7 @@ module ring_if (
     .rst_out_n (ring_rst_sync_n)
   );
 
-  reset_sync u_core_reset (
+  reset_sync u_core_reset_ring (
     .clk       (ring_clk),
     .rst_n     (core_rst_n),
     .test_mode (1'b0),
@@ -51,7 +51,7 @@ module ring_if (
   logic [1:0]  in_kind;
   logic        in_claimed;
   logic [4:0]  in_block;
-  logic        for_us;
+  logic        addressed;
   logic        accept;
   logic        insert;
 
@@ -75,8 +75,8 @@ module ring_if (
   logic [31:0]      read_data_core;
   logic [38:0]      head;
 
-  assign for_us = ring_in_valid & ~in_kind[1] & ~in_claimed & (in_block == ring_block_id);
-  assign accept = for_us & (fill != 3'(DEPTH)) & queue_rst_n;
+  assign addressed = ring_in_valid & ~in_kind[1] & ~in_claimed & (in_block == ring_block_id);
+  assign accept = addressed & (fill != 3'(DEPTH)) & queue_rst_n;
   assign insert = ~ring_in_valid & response_pending;
   assign head   = fifo_entry[read_pointer];
   assign pop    = request & acknowledge_ring;

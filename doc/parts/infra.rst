@@ -492,7 +492,7 @@ Clock domain crossings
        is high
    * - core reset into the ring stage
      - clk to ring_clk
-     - reset synchronizer ``u_ring_if.u_core_reset``
+     - reset synchronizer ``u_ring_if.u_core_reset_ring``
    * - MBIST run bit
      - tck to clk
      - two-flop synchronizer ``u_mbist.u_run_sync``
