@@ -191,6 +191,7 @@ module ce_solver_tb;
   int          cov_beats_taken = 0;
   int          cov_messages_taken = 0;
   longint      cov_last_cycle = 0;
+  longint      cov_message_cycle[int];
   bit          cov_pending = 1'b0;
   bit          cov_hold_in_reset = 1'b0;
 
@@ -213,6 +214,7 @@ module ce_solver_tb;
         cov_pending = 1'b0;
         cov_beats_taken++;
         if (cov_last) begin
+          cov_message_cycle[cov_messages_taken] = cycle;
           cov_messages_taken++;
           cov_last_cycle = cycle;
         end
@@ -225,6 +227,13 @@ module ce_solver_tb;
     cov_pending = 1'b0;
     cov_valid = 1'b0;
   endtask
+
+  // Number of the next message to be queued
+  function automatic int cov_next_message();
+    int count = cov_messages_taken + int'(cov_pending && cov_last);
+    foreach (cov_queue[index]) count += cov_queue[index][64];
+    return count;
+  endfunction
 
   task automatic cov_wait_sent();
     while (cov_queue.size() != 0 || cov_pending) @(negedge clk);
@@ -248,7 +257,7 @@ module ce_solver_tb;
     end
   endtask
 
-  // A syntactically correct solve message with random lags and vectors
+  // A syntactically correct solve_number message with random lags and vectors
   logic [31:0] config_shadow[8];
 
   task automatic cov_push_random_solve(input int config_index);
@@ -298,7 +307,10 @@ module ce_solver_tb;
       tap_waiting = tap_valid && !tap_ready;
       tap_waiting_beat = {tap_data, tap_last, tap_exponent, tap_config, tap_output, tap_status};
 
-      if (tap_valid && tap_ready) begin
+      if (tap_valid && tap_ready && scoreboard_on) begin
+        tap_beats_taken++;
+        score_beat();
+      end else if (tap_valid && tap_ready) begin
         tap_beats_taken++;
         if (!tap_in_vector) begin
           tap_current.config_index = tap_config;
@@ -691,8 +703,8 @@ module ce_solver_tb;
     end
   endtask
 
-  // Wait for the outputs of one solve and check their shape: every output
-  // once, ceil(N/4) beats each, the solve's configuration on the sideband
+  // Wait for the outputs of one solve_number and check their shape: every output
+  // once, ceil(N/4) beats each, the solve_number's configuration on the sideband
   // and taps N to 23 zero.
   task automatic expect_solve_shape(input int config_index, output longint last_cycle);
     bit seen[16];
@@ -719,6 +731,238 @@ module ce_solver_tb;
                                                 vector.taps[tap]));
       end
     end
+  endtask
+
+
+  //--------------------------------------------------------------------------
+  // Scoreboard
+  //--------------------------------------------------------------------------
+
+  // Expected beats are queued per (configuration, output), in beat order,
+  // because the solver sends the outputs of a solve_number in any order.
+  typedef struct packed {
+    logic [17:0]  sidebands;
+    logic [127:0] data;
+    logic [2:0]   index;
+    logic [15:0]  solve_number;
+  } expected_beat_t;
+
+  bit             scoreboard_on = 1'b0;
+  expected_beat_t expected_beats[128][$];
+  int             expected_open = 0;
+  int             solve_open[int];
+  longint         solve_done_cycle[int];
+  int             solve_message[int];
+  int             solves_queued = 0;
+  int             received_index[128];
+
+  function automatic logic [17:0] tap_sidebands();
+    return {tap_status, tap_output, tap_config, tap_exponent, tap_last};
+  endfunction
+
+  task automatic score_beat();
+    int             key;
+    expected_beat_t expected;
+    key = {tap_config, tap_output};
+    if (expected_beats[key].size() == 0) begin
+      fail($sformatf("unexpected tap beat: configuration %0d output %0d last %0d", tap_config, tap_output, tap_last));
+      return;
+    end
+    expected = expected_beats[key].pop_front();
+    check(int'(expected.index) == received_index[key],
+          $sformatf("configuration %0d output %0d: beat %0d arrived as beat %0d", tap_config, tap_output,
+                    expected.index, received_index[key]));
+    received_index[key] = tap_last ? 0 : received_index[key] + 1;
+    if (tap_sidebands() !== expected.sidebands || tap_data !== expected.data) begin
+      fail($sformatf("solve %0d configuration %0d output %0d beat %0d: got %h %h, expected %h %h",
+                     expected.solve_number, tap_config, tap_output, expected.index, tap_sidebands(), tap_data,
+                     expected.sidebands, expected.data));
+    end
+    expected_open--;
+    solve_open[expected.solve_number]--;
+    if (solve_open[expected.solve_number] == 0) solve_done_cycle[expected.solve_number] = cycle;
+  endtask
+
+  task automatic scoreboard_clear();
+    foreach (expected_beats[key]) begin
+      expected_beats[key].delete();
+      received_index[key] = 0;
+    end
+    expected_open = 0;
+  endtask
+
+  task automatic wait_expected(input int solve_number);
+    while (solve_open[solve_number] != 0) @(negedge clk);
+  endtask
+
+  task automatic wait_all_expected();
+    while (expected_open != 0) @(negedge clk);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Model cases
+  //--------------------------------------------------------------------------
+
+  localparam int CASE_WORDS = 16384;
+
+  logic [127:0] case_words[CASE_WORDS];
+  int           case_breakdowns;
+  int           case_solves;
+
+  // Play one case file through the links. Ring writes wait until the
+  // messages queued before them have been taken, because the assembly reads
+  // CONFIG_c when it takes a header.
+  task automatic run_case(input string name);
+    int record = 0;
+    int solve_number = -1;
+    string path;
+    path = {"tests/cases/solve_", name, ".hex"};
+    foreach (case_words[index]) case_words[index] = '0;
+    $readmemh(path, case_words);
+    check(case_words[0] == 128'd2, $sformatf("case %s does not start with a covariance beat", path));
+    step($sformatf("case %s", name));
+    scoreboard_on = 1'b1;
+    case_breakdowns = 0;
+    case_solves = 0;
+    forever begin
+      logic [127:0] kind;
+      logic [127:0] a;
+      logic [127:0] b;
+      logic [127:0] c;
+      kind = case_words[4 * record];
+      a = case_words[4 * record + 1];
+      b = case_words[4 * record + 2];
+      c = case_words[4 * record + 3];
+      record++;
+      if (kind == 0) break;
+      case (kind)
+        1: begin
+          cov_wait_sent();
+          if (a[7:0] >= REG_CONFIG && a[7:0] < REG_CONFIG + 8) write_config(int'(a[2:0]), b[31:0]);
+          else ring_write(a[7:0], b[31:0]);
+        end
+        2: cov_queue.push_back({a[0], b[63:0]});
+        3: begin
+          expected_beat_t beat;
+          if (solve_number < solves_queued) begin
+            solve_number = solves_queued;
+            solve_open[solve_number] = 0;
+            solve_message[solve_number] = cov_next_message() - 1;
+          end
+          beat.sidebands = a[17:0];
+          beat.data = b;
+          beat.index = c[2:0];
+          beat.solve_number = 16'(solve_number);
+          expected_beats[{a[11:9], a[15:12]}].push_back(beat);
+          expected_open++;
+          solve_open[solve_number]++;
+          if (a[0] && a[17]) case_breakdowns++;
+        end
+        4: begin
+          if (solve_number < solves_queued) begin
+            solve_number = solves_queued;
+            solve_open[solve_number] = 0;
+            solve_message[solve_number] = cov_next_message() - 1;
+          end
+          solves_queued++;
+          case_solves++;
+          if (a[0]) wait_expected(solve_number);
+        end
+        default: fail($sformatf("case %s record %0d has kind %0d", name, record - 1, kind));
+      endcase
+    end
+    cov_wait_sent();
+    wait_all_expected();
+    repeat (20) @(negedge clk);
+    check(tap_valid === 1'b0, "tap_valid high after the last expected beat");
+  endtask
+
+  // Largest solve_number time of the solves queued from the given one on
+  function automatic longint longest_solve(input int first);
+    longint longest = 0;
+    for (int solve_number = first; solve_number < solves_queued; solve_number++) begin
+      longint cycles;
+      cycles = solve_done_cycle[solve_number] - cov_message_cycle[solve_message[solve_number]];
+      if (cycles > longest) longest = cycles;
+    end
+    return longest;
+  endfunction
+
+  // Warm-start valid bits and counters between independent cases
+  task automatic case_separate();
+    ring_write(REG_CONTROL, 32'h1);
+    ring_write(REG_ERROR_COUNT, 32'h0);
+    ring_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT between cases");
+  endtask
+
+  // Counters after a case played from a clean start
+  task automatic case_counters(input int solves_before);
+    ring_expect(REG_SOLVE_COUNT, 32'(solves_before + case_solves), "SOLVE_COUNT after a case");
+    ring_expect(REG_BREAKDOWN, 32'(case_breakdowns), "BREAKDOWN after a case");
+    ring_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT after a case");
+  endtask
+
+
+  //--------------------------------------------------------------------------
+  // Solver runs
+  //--------------------------------------------------------------------------
+
+  // Back-to-back solves with every lane busy
+  task automatic run_workload();
+    logic [31:0] info;
+    int          first;
+
+    power_up();
+    ring_read(REG_INFO, info);
+    first = solves_queued;
+    run_case("workload");
+    case_counters(0);
+    $display("FIGURE solve_cycles %0d", longest_solve(first));
+    $display("FIGURE lanes %0d", info[11:8]);
+  endtask
+
+  // Every other case, with ring traffic running beside the solves
+  task automatic run_solves();
+    string       names[$];
+    logic [31:0] solves;
+    bit          done = 1'b0;
+
+    power_up();
+    names = '{"warm", "threshold_one", "threshold_pairs", "sizes", "high_snr", "n_change", "warm_threshold",
+              "breakdown"};
+    fork
+      foreach (names[index]) begin
+        ring_read(REG_SOLVE_COUNT, solves);
+        run_case(names[index]);
+        case_counters(solves);
+        case_separate();
+      end
+      ring_traffic(0);
+    join_any
+    ring_traffic_stop = 1'b1;
+    wait (ring_traffic_running == 1'b0);
+  endtask
+
+  // Reads of every register and writes of a CONFIG register that no case
+  // of the run uses, while solves run. It must read back the last value
+  // written.
+  bit ring_traffic_stop = 1'b0;
+  bit ring_traffic_running = 1'b0;
+
+  task automatic ring_traffic(input int config_index);
+    logic [31:0] value;
+    logic [31:0] data;
+    ring_traffic_running = 1'b1;
+    ring_traffic_stop = 1'b0;
+    while (!ring_traffic_stop) begin
+      value = config_word($urandom_range(1, 24), $urandom_range(1, 16), $urandom_range(15), $urandom_range(63),
+                          $urandom_range(31), $urandom_range(3), $urandom_range(3), 1'($urandom));
+      ring_write(REG_CONFIG + 8'(config_index), value);
+      ring_expect(REG_CONFIG + 8'(config_index), value, "CONFIG during a solve");
+      ring_read(8'($urandom_range(5)), data);
+      repeat ($urandom_range(20)) @(negedge ring_clk);
+    end
+    ring_traffic_running = 1'b0;
   endtask
 
   //--------------------------------------------------------------------------
@@ -1122,6 +1366,8 @@ module ce_solver_tb;
     #0.5;
     $display("run %s seed %0d clock %0.3f ns", test_name, seed, clk_period_ns);
     case (test_name)
+      "workload": run_workload();
+      "solves":   run_solves();
       "tap":      run_tap();
       "ring":     run_ring();
       "errors":   run_errors();
