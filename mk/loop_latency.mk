@@ -3,7 +3,8 @@
 
 LOOP_DIR := build/solver/loop_latency
 LOOP_RTL := rtl/solver_core.sv rtl/sequencer.sv rtl/mv_engine.sv rtl/mv_lane.sv \
-            rtl/mult_pipe.sv rtl/reduce_scalar.sv rtl/seed_table.sv rtl/vec_update.sv rtl/tap_out.sv
+            rtl/mult_pipe.sv rtl/reduce_scalar.sv rtl/seed_table.sv rtl/vec_update.sv rtl/tap_out.sv \
+            rtl/leading_zeros.sv
 LOOP_LIMIT ?= 16
 
 .PHONY: loop-latency solver-unit

@@ -334,14 +334,11 @@ module mv_engine #(
     end
   end
 
-  always_comb begin
-    fold_lead = 5'd31;
-    for (int b = 0; b < 31; b++) begin
-      if (sum_fold[b]) begin
-        fold_lead = 5'(30 - b);
-      end
-    end
-  end
+  leading_zeros #(.W(31)) u_fold_lead (
+    .value   (sum_fold),
+    .count   (fold_lead),
+    .shifted ()
+  );
 
   logic signed [11:0] q_exp_s11;
 

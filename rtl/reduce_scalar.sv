@@ -61,16 +61,11 @@ module reduce_scalar (
   assign raw_exp   = alpha_valid ? alpha_exp : req_exp;
   assign breakdown = alpha_valid && (alpha_phq[53] || alpha_phq == 54'sd0);
 
-  always_comb begin
-    lead = 6'd53;
-    for (int b = 0; b < 53; b++) begin
-      if (raw[b]) begin
-        lead = 6'(52 - b);
-      end
-    end
-  end
-
-  assign raw_shifted = raw << lead;
+  leading_zeros #(.W(53)) u_normalize (
+    .value   (raw),
+    .count   (lead),
+    .shifted (raw_shifted)
+  );
 
   logic               valid_1;
   logic [1:0]         op_1;

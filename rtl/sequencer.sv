@@ -338,15 +338,30 @@ module sequencer (
     end
   end
 
-  assign scalar_req_valid   = scalar_any;
-  assign scalar_req_bb      = state[scalar_pick] == F_BB;
-  assign scalar_req_slot    = scalar_pick;
-  assign scalar_req_squares = squares[scalar_pick];
-  assign scalar_req_exp     = squares_exp[scalar_pick];
-
+  // One request register in front of the scalar unit; a side moves on once
+  // its request is in the register
   logic scalar_taken;
 
-  assign scalar_taken = scalar_any && scalar_req_ready;
+  assign scalar_taken = scalar_any && (!scalar_req_valid || scalar_req_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scalar_req_valid <= 1'b0;
+    end else if (scalar_taken) begin
+      scalar_req_valid <= 1'b1;
+    end else if (scalar_req_ready) begin
+      scalar_req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scalar_taken) begin
+      scalar_req_bb      <= state[scalar_pick] == F_BB;
+      scalar_req_slot    <= scalar_pick;
+      scalar_req_squares <= squares[scalar_pick];
+      scalar_req_exp     <= squares_exp[scalar_pick];
+    end
+  end
 
   // Exponent write after a write-back
   always_comb begin

@@ -128,25 +128,6 @@ module vec_update (
     end
   endfunction
 
-  // Leading sign copies of a folded magnitude
-  function automatic logic [4:0] lead31(input logic [30:0] fold);
-    lead31 = 5'd31;
-    for (int b = 0; b < 31; b++) begin
-      if (fold[b]) begin
-        lead31 = 5'(30 - b);
-      end
-    end
-  endfunction
-
-  function automatic logic [3:0] lead15(input logic [14:0] fold);
-    lead15 = 4'd15;
-    for (int b = 0; b < 15; b++) begin
-      if (fold[b]) begin
-        lead15 = 4'(14 - b);
-      end
-    end
-  endfunction
-
   function automatic logic [14:0] fold16(input logic [15:0] value);
     fold16 = value[14:0] ^ {15{value[15]}};
   endfunction
@@ -1055,6 +1036,15 @@ module vec_update (
     end
   end
 
+  // Leading sign copies of what was written
+  logic [4:0] lead_a;
+  logic [3:0] lead_b;
+  logic [3:0] lead_c;
+
+  leading_zeros #(.W(31)) u_lead_a (.value(fold_a), .count(lead_a), .shifted());
+  leading_zeros #(.W(15)) u_lead_b (.value(fold_b), .count(lead_b), .shifted());
+  leading_zeros #(.W(15)) u_lead_c (.value(fold_c), .count(lead_c), .shifted());
+
   assign pipe_busy = v1_valid || v2_valid || v3_valid || pend_valid || v4_valid || v5_valid || v6_valid
                   || v7_valid || v8_valid || wcmd_valid || x_pending || ws_valid || sq_valid
                   || sq_valid_10 || sq_valid_11;
@@ -1079,30 +1069,30 @@ module vec_update (
       case (op)
         OP_LOADX: begin
           x_e[side] <= zero_load ? 12'sd0 : 12'(load_exp) - 12'sd15;
-          x_s[side] <= nonzero_b ? lead15(fold_b) : 4'd0;
+          x_s[side] <= nonzero_b ? lead_b : 4'd0;
           x_z[side] <= !nonzero_b;
         end
         OP_LOADB: begin
           r_e[side] <= 12'(load_exp) - 12'sd15;
-          r_s[side] <= nonzero_b ? lead15(fold_b) : 4'd0;
+          r_s[side] <= nonzero_b ? lead_b : 4'd0;
           r_z[side] <= !nonzero_b;
         end
         OP_PASSA: begin
           q_e[side] <= wide_exp;
-          q_s[side] <= nonzero_a ? lead31(fold_a) : 5'd0;
+          q_s[side] <= nonzero_a ? lead_a : 5'd0;
           q_z[side] <= !nonzero_a;
         end
         OP_PASSB: begin
           r_e[side] <= r_new_exp;
-          r_s[side] <= nonzero_b ? lead15(fold_b) : 4'd0;
+          r_s[side] <= nonzero_b ? lead_b : 4'd0;
           r_z[side] <= !nonzero_b;
         end
         OP_PASSC: begin
           x_e[side] <= 12'(new_x);
-          x_s[side] <= nonzero_b ? lead15(fold_b) : 4'd0;
+          x_s[side] <= nonzero_b ? lead_b : 4'd0;
           x_z[side] <= !nonzero_b;
           p_e[side] <= 12'(new_p);
-          p_s[side] <= nonzero_c ? lead15(fold_c) : 4'd0;
+          p_s[side] <= nonzero_c ? lead_c : 4'd0;
           p_z[side] <= !nonzero_c;
         end
         default: begin
