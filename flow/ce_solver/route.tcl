@@ -1,0 +1,2 @@
+# Global routing settings
+source flow/ce_solver/setup.tcl

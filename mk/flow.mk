@@ -1,0 +1,95 @@
+# Physical flow: ORFS on asap7 with the project's own hooks under flow/ce_solver
+
+FLOW_WORK   := build/flow
+LANES       ?= 3
+FLOW_VARIANT = $(if $(filter 3,$(LANES)),base,lanes$(LANES))
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/ce_solver/$(FLOW_VARIANT)
+FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/ce_solver/$(FLOW_VARIANT)
+FLOW_STAMPS  = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+FLOW_CONFIG  = flow/ce_solver/config.mk
+
+# Yosys maps flops to DFFHQx4, which has no scan twin. The platform sets
+# DONT_USE_CELLS itself, so the full list goes on the command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Eight threads, so that runs repeat exactly
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  LANES=$(LANES) NUM_CORES=8 DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# Stage inputs: files, and the stage's sections of the configuration
+settings = sed -n $(foreach section,$(1),-e '/^\# $(section)/,/^$$/p') $(FLOW_CONFIG)
+SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) flow/ce_solver/synth.tcl
+FLOORPLAN_INPUTS = $(wildcard flow/lib/*.tcl) flow/ce_solver/setup.tcl flow/ce_solver/keep.tcl \
+  flow/ce_solver/floorplan.tcl flow/ce_solver/pdn.tcl doc/parts/pins.rst constraints/func.sdc \
+  $(wildcard flow/scan/swap.tcl)
+PLACE_INPUTS     = flow/ce_solver/place.tcl flow/ce_solver/place_repair.tcl $(wildcard flow/scan/stitch.tcl)
+CTS_INPUTS       = flow/ce_solver/clock.tcl flow/ce_solver/clock_repair.tcl
+ROUTE_INPUTS     = flow/ce_solver/route.tcl
+
+# A stamp changes only when the content of its inputs changes, so a stage
+# reruns on an edit and not on a checkout or a touch.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: flow-force
+$(FLOW_STAMPS)/synth: flow-force
+	$(call content_stamp,$(SYNTH_INPUTS),$(call settings,Sources Macros Synthesis); echo 'LANES=$(LANES) $(FLOW_DONT_USE)')
+$(FLOW_STAMPS)/floorplan: flow-force
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(call settings,Floorplan Power))
+$(FLOW_STAMPS)/place: flow-force
+	$(call content_stamp,$(PLACE_INPUTS),$(call settings,Placement))
+$(FLOW_STAMPS)/cts: flow-force
+	$(call content_stamp,$(CTS_INPUTS),$(call settings,Clock))
+$(FLOW_STAMPS)/route: flow-force
+	$(call content_stamp,$(ROUTE_INPUTS),$(call settings,Routing))
+
+# Stages, each saving its database
+.PHONY: synth floorplan place cts route gds early check-floorplan
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	@grep -E "Number of cells|Chip area" $(FLOW_WORK)/reports/asap7/ce_solver/$(FLOW_VARIANT)/synth_stat.txt | tail -2
+
+# The flow reads its SDC from the synthesis results: refresh that copy so
+# that a constraint edit reruns the floorplan without a new synthesis.
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan
+	cp constraints/func.sdc $(FLOW_RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
+
+place: $(FLOW_RESULTS)/3_place.odb
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place
+	$(ORFS) do-place
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
+	$(ORFS) do-cts
+
+route: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
+	$(ORFS) do-route
+
+gds: $(FLOW_RESULTS)/6_final.gds
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+early: $(FLOW_RESULTS)/3_place.odb
+	signoff run signoff/ce_solver.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
+check-floorplan: $(CHECK_ODB)
+	$(foreach name,$(FLOW_OUTLINE_VARS) CORE_INSET PIN_TABLE MAX_ROUTING_LAYER TARGET_UTILIZATION,$(name)=$$(sed -nE 's/^export $(name) *\??= *//p' $(FLOW_CONFIG))) \
+	  CHECK_ODB=$(CHECK_ODB) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# Bump feed points in the sign-off configuration, from the flow's outline
+FLOW_OUTLINE_VARS = OUTLINE_WIDTH OUTLINE_HEIGHT BUMP_PITCH BUMP_X0 BUMP_Y0 BUMP_PAD MESH_STRAP_WIDTH MESH_STRAP_SPACING
+.PHONY: power-sources
+power-sources:
+	$(foreach name,$(FLOW_OUTLINE_VARS),$(name)=$$(sed -nE 's/^export $(name) *\??= *//p' $(FLOW_CONFIG))) \
+	  tclsh scripts/power_sources.tcl signoff/ce_solver.toml
