@@ -1,9 +1,9 @@
 // Vector update unit for the two sides of one work RAM. It keeps their block
-// exponents and step sizes and runs one pass at a time: warm-start and b
-// loads, r - alpha*q at 32 bits (A), its normalization with r^H r (B),
-// x + alpha*p and r + beta*p (C), and the write-back of x. The whole unit
-// holds in each cycle in which the lanes write q to its RAM, and a read is
-// issued only when the next cycle is known to be free of q writes.
+// exponents and step sizes and runs one pass at a time through one datapath
+// of the form base + factor * vector: r - alpha*q at 32 bits (pass A), its
+// normalization with r^H r (pass B), x + alpha*p and r + beta*p (pass C),
+// plus the loads and the write-back. The unit holds in each cycle in which
+// the lanes write q to its RAM, and reads only when the next cycle is free.
 module vec_update (
   input  logic               clk,
   input  logic               rst_n,
@@ -82,6 +82,7 @@ module vec_update (
   localparam logic [2:0] TAG_P     = 3'd4;
   localparam logic [2:0] TAG_X     = 3'd5;
   localparam logic [2:0] TAG_WRITE = 3'd6;
+  localparam logic [2:0] TAG_GAP   = 3'd7;
 
   localparam logic [1:0] SRC_NONE  = 2'd0;
   localparam logic [1:0] SRC_WORK  = 2'd1;
@@ -204,7 +205,7 @@ module vec_update (
   end
 
   assign groups = (op == OP_WRITE) ? 4'd12 : words;
-  assign steps  = (op == OP_PASSA || op == OP_PASSC) ? 2'd2 : ((op == OP_PASSB) ? 2'd1 : 2'd0);
+  assign steps  = (op == OP_PASSC) ? 2'd3 : ((op == OP_PASSA) ? 2'd2 : ((op == OP_PASSB) ? 2'd1 : 2'd0));
   assign base   = side ? 7'd60 : 7'd0;
   assign adv    = !freeze;
   assign issue  = (state == S_RUN) && !freeze && !freeze_next;
@@ -276,7 +277,7 @@ module vec_update (
   logic signed [13:0] top_a;
   logic signed [13:0] new_x;
   logic signed [13:0] new_p;
-  logic [4:0]         shift_r_a;
+  logic [5:0]         shift_r_a;
   logic [5:0]         shift_q_a;
   logic [4:0]         shift_xb;
   logic [4:0]         shift_xt;
@@ -339,7 +340,7 @@ module vec_update (
 
   always_ff @(posedge clk) begin
     if (state == S_SETUP4) begin
-      shift_r_a  <= 5'(clamp(top_a - rx_exp, 14'd31));
+      shift_r_a  <= 6'(clamp(top_a - rx_exp, 14'd31)) + 6'd1;
       shift_q_a  <= 6'(clamp(top_a - bound_q + 14'sd8, 14'd40));
       shift_xb   <= 5'(clamp(new_x - xx_exp, 14'd31));
       shift_xt   <= 5'(clamp(new_x - bound_x, 14'd31));
@@ -405,11 +406,14 @@ module vec_update (
         addr0 = base + OFF_Q + 7'({group, 1'b0}) + 7'(step);
       end
       OP_PASSC: begin
+        // Four steps a word pair: r, p and x reads, then a gap, because the
+        // pair takes four element operations
         src0 = SRC_WORK;
         case (step)
           2'd0:    begin tag0 = TAG_R; addr0 = base + OFF_R + 7'(group); end
           2'd1:    begin tag0 = TAG_P; addr0 = base + OFF_P + 7'(group); end
-          default: begin tag0 = TAG_X; addr0 = base + OFF_X + 7'(group); end
+          2'd2:    begin tag0 = TAG_X; addr0 = base + OFF_X + 7'(group); end
+          default: begin tag0 = TAG_GAP; src0 = SRC_NONE; end
         endcase
       end
       default: begin
@@ -452,7 +456,7 @@ module vec_update (
     if (!rst_n) begin
       v1_valid <= 1'b0;
     end else if (adv) begin
-      v1_valid <= issue;
+      v1_valid <= issue && tag0 != TAG_GAP;
     end
   end
 
@@ -495,29 +499,6 @@ module vec_update (
     end
   end
 
-  // Stage 3: operands of one element (or one word for loads and write-back)
-  logic [4:0]  elem_index;
-  logic        low_used;
-  logic        high_used;
-  logic [63:0] load_word;
-  logic [63:0] x_word;
-  logic [63:0] r_hold;
-  logic [63:0] p_hold;
-  logic [31:0] q_re_shifted;
-  logic [31:0] q_im_shifted;
-  logic [31:0] wide_re_shifted;
-  logic [31:0] wide_im_shifted;
-
-  assign elem_index      = 5'({v2_group, v2_elem});
-  assign low_used        = 5'({v2_group, 1'b0}) < n;
-  assign high_used       = 5'({v2_group, 1'b1}) < n;
-  assign load_word       = {high_used ? v2_data[63:32] : 32'd0, low_used ? v2_data[31:0] : 32'd0};
-  assign x_word          = shift_word(v2_data, shift_x);
-  assign q_re_shifted    = v2_data[31:0] << shift_q;
-  assign q_im_shifted    = v2_data[63:32] << shift_q;
-  assign wide_re_shifted = v2_data[31:0] << shift_wide;
-  assign wide_im_shifted = v2_data[63:32] << shift_wide;
-
   // Saturation and flush of the write-back
   function automatic logic [15:0] clip(input logic [15:0] value, input logic [1:0] mode);
     if (mode == 2'd1 || value == 16'd0) begin
@@ -529,295 +510,407 @@ module vec_update (
     end
   endfunction
 
+  // Word path of the loads and the write-back, written from stage 3
+  logic        low_used;
+  logic        high_used;
+  logic [63:0] x_norm;
+  logic        w3_valid;
+  logic [3:0]  w3_group;
+  logic [63:0] w3_word;
+
+  assign low_used  = 5'({v2_group, 1'b0}) < n;
+  assign high_used = 5'({v2_group, 1'b1}) < n;
+  assign x_norm    = shift_word(v2_data, shift_x);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w3_valid <= 1'b0;
+    end else if (adv) begin
+      w3_valid <= v2_valid && (v2_tag == TAG_LOAD || v2_tag == TAG_WRITE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (adv) begin
+      w3_group <= v2_group;
+      if (v2_tag == TAG_WRITE) begin
+        for (int c = 0; c < 4; c++) begin
+          w3_word[16*c +: 16] <= clip(x_norm[16*c +: 16], write_mode);
+        end
+      end else begin
+        w3_word <= {high_used ? v2_data[63:32] : 32'd0, low_used ? v2_data[31:0] : 32'd0};
+      end
+    end
+  end
+
+  // Stage 3: element operations. Pass C turns each word pair into x and p
+  // operations for element 0 and then element 1, from a four-cycle queue.
+  localparam logic [1:0] KIND_A = 2'd0;
+  localparam logic [1:0] KIND_B = 2'd1;
+  localparam logic [1:0] KIND_X = 2'd2;
+  localparam logic [1:0] KIND_P = 2'd3;
+
+  logic [63:0] r_hold;
+  logic [63:0] p_hold;
+  logic [63:0] pend_r;
+  logic [63:0] pend_p;
+  logic [63:0] pend_x;
+  logic [3:0]  pend_group;
+  logic [1:0]  pend_count;
+
+  logic        op_valid;
+  logic [1:0]  op_kind;
+  logic        op_elem;
+  logic [3:0]  op_group;
+  logic [15:0] op_base_re;
+  logic [15:0] op_base_im;
+  logic [31:0] op_vec_re;
+  logic [31:0] op_vec_im;
+  logic [3:0]  op_base_shift;
+  logic [4:0]  op_vec_shift;
+  logic        op_in_range;
+
+  always_comb begin
+    op_valid      = 1'b0;
+    op_kind       = KIND_A;
+    op_elem       = v2_elem;
+    op_group      = v2_group;
+    op_base_re    = 16'd0;
+    op_base_im    = 16'd0;
+    op_vec_re     = 32'd0;
+    op_vec_im     = 32'd0;
+    op_base_shift = shift_r;
+    op_vec_shift  = shift_q;
+    op_in_range   = 5'({v2_group, v2_elem}) < n;
+    if (pend_count != 2'd0) begin
+      op_valid     = 1'b1;
+      op_group     = pend_group;
+      op_kind      = pend_count[0] ? KIND_P : KIND_X;
+      op_elem      = pend_count != 2'd1;
+      op_in_range  = 1'b1;
+      op_vec_shift = 5'(shift_p);
+      op_vec_re    = 32'($signed(op_elem ? pend_p[47:32] : pend_p[15:0]));
+      op_vec_im    = 32'($signed(op_elem ? pend_p[63:48] : pend_p[31:16]));
+      if (op_kind == KIND_X) begin
+        op_base_shift = shift_x;
+        op_base_re    = op_elem ? pend_x[47:32] : pend_x[15:0];
+        op_base_im    = op_elem ? pend_x[63:48] : pend_x[31:16];
+      end else begin
+        op_base_re = op_elem ? pend_r[47:32] : pend_r[15:0];
+        op_base_im = op_elem ? pend_r[63:48] : pend_r[31:16];
+      end
+    end else if (v2_valid) begin
+      case (v2_tag)
+        TAG_Q: begin
+          op_valid   = 1'b1;
+          op_kind    = KIND_A;
+          op_base_re = v2_elem ? r_hold[47:32] : r_hold[15:0];
+          op_base_im = v2_elem ? r_hold[63:48] : r_hold[31:16];
+          op_vec_re  = v2_data[31:0];
+          op_vec_im  = v2_data[63:32];
+        end
+        TAG_WIDE: begin
+          op_valid     = 1'b1;
+          op_kind      = KIND_B;
+          op_vec_shift = shift_wide;
+          op_vec_re    = v2_data[31:0];
+          op_vec_im    = v2_data[63:32];
+        end
+        TAG_X: begin
+          op_valid      = 1'b1;
+          op_kind       = KIND_X;
+          op_elem       = 1'b0;
+          op_base_shift = shift_x;
+          op_base_re    = v2_data[15:0];
+          op_base_im    = v2_data[31:16];
+          op_vec_shift  = 5'(shift_p);
+          op_vec_re     = 32'($signed(p_hold[15:0]));
+          op_vec_im     = 32'($signed(p_hold[31:16]));
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
   logic        v3_valid;
-  logic [2:0]  v3_kind;
+  logic [1:0]  v3_kind;
   logic [3:0]  v3_group;
   logic        v3_elem;
-  logic [63:0] v3_word;
-  logic signed [31:0] v3_a_re;
-  logic signed [31:0] v3_a_im;
-  logic signed [15:0] v3_r_re;
-  logic signed [15:0] v3_r_im;
-  logic signed [15:0] v3_x_re;
-  logic signed [15:0] v3_x_im;
-  logic        pend_valid;
-  logic [3:0]  pend_group;
-  logic [31:0] pend_r;
-  logic [31:0] pend_p;
-  logic [31:0] pend_x;
+  logic signed [15:0] v3_base_re;
+  logic signed [15:0] v3_base_im;
+  logic signed [31:0] v3_vec_re;
+  logic signed [31:0] v3_vec_im;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       v3_valid   <= 1'b0;
-      pend_valid <= 1'b0;
+      pend_count <= 2'd0;
     end else if (adv) begin
-      v3_valid   <= (v2_valid && (v2_tag == TAG_LOAD || v2_tag == TAG_Q || v2_tag == TAG_WIDE
-                                  || v2_tag == TAG_X || v2_tag == TAG_WRITE)) || pend_valid;
-      pend_valid <= v2_valid && v2_tag == TAG_X;
+      v3_valid <= op_valid;
+      if (pend_count != 2'd0) begin
+        pend_count <= pend_count + 2'd1;
+      end else if (v2_valid && v2_tag == TAG_X) begin
+        pend_count <= 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (adv) begin
       if (v2_valid && v2_tag == TAG_R) begin
-        r_hold <= shift_word(v2_data, shift_r);
+        r_hold <= v2_data;
       end
       if (v2_valid && v2_tag == TAG_P) begin
-        p_hold <= shift_word(v2_data, shift_p);
+        p_hold <= v2_data;
       end
-      if (v2_valid && v2_tag == TAG_X) begin
+      if (pend_count == 2'd0 && v2_valid && v2_tag == TAG_X) begin
+        pend_r     <= r_hold;
+        pend_p     <= p_hold;
+        pend_x     <= v2_data;
         pend_group <= v2_group;
-        pend_r     <= r_hold[63:32];
-        pend_p     <= p_hold[63:32];
-        pend_x     <= x_word[63:32];
       end
-
-      v3_group <= v2_group;
-      v3_elem  <= v2_elem;
-      v3_kind  <= v2_tag;
-      v3_word  <= load_word;
-      v3_a_re  <= 32'd0;
-      v3_a_im  <= 32'd0;
-      v3_r_re  <= 16'd0;
-      v3_r_im  <= 16'd0;
-      v3_x_re  <= 16'd0;
-      v3_x_im  <= 16'd0;
-      if (pend_valid) begin
-        v3_kind  <= TAG_X;
-        v3_group <= pend_group;
-        v3_elem  <= 1'b1;
-        v3_a_re  <= 32'($signed(pend_p[15:0]));
-        v3_a_im  <= 32'($signed(pend_p[31:16]));
-        v3_r_re  <= pend_r[15:0];
-        v3_r_im  <= pend_r[31:16];
-        v3_x_re  <= pend_x[15:0];
-        v3_x_im  <= pend_x[31:16];
+      v3_kind  <= op_kind;
+      v3_group <= op_group;
+      v3_elem  <= op_elem;
+      if (op_in_range) begin
+        v3_base_re <= op_base_re << op_base_shift;
+        v3_base_im <= op_base_im << op_base_shift;
+        v3_vec_re  <= op_vec_re << op_vec_shift;
+        v3_vec_im  <= op_vec_im << op_vec_shift;
       end else begin
-        case (v2_tag)
-          TAG_Q: begin
-            if (elem_index < n) begin
-              v3_a_re <= 32'($signed(q_re_shifted[31:8]));
-              v3_a_im <= 32'($signed(q_im_shifted[31:8]));
-              v3_r_re <= v2_elem ? r_hold[47:32] : r_hold[15:0];
-              v3_r_im <= v2_elem ? r_hold[63:48] : r_hold[31:16];
-            end
-          end
-          TAG_WIDE: begin
-            v3_a_re <= wide_re_shifted;
-            v3_a_im <= wide_im_shifted;
-          end
-          TAG_X: begin
-            v3_elem <= 1'b0;
-            v3_a_re <= 32'($signed(p_hold[15:0]));
-            v3_a_im <= 32'($signed(p_hold[31:16]));
-            v3_r_re <= r_hold[15:0];
-            v3_r_im <= r_hold[31:16];
-            v3_x_re <= x_word[15:0];
-            v3_x_im <= x_word[31:16];
-          end
-          TAG_WRITE: begin
-            for (int c = 0; c < 4; c++) begin
-              v3_word[16*c +: 16] <= clip(x_word[16*c +: 16], write_mode);
-            end
-          end
-          default: begin
-          end
-        endcase
+        v3_base_re <= 16'sd0;
+        v3_base_im <= 16'sd0;
+        v3_vec_re  <= 32'sd0;
+        v3_vec_im  <= 32'sd0;
       end
     end
   end
 
-  // Stages 4 and 5: alpha and beta products
-  logic signed [40:0] alpha_re;
-  logic signed [40:0] alpha_im;
-  logic signed [32:0] beta_re;
-  logic signed [32:0] beta_im;
-  logic signed [16:0] a_factor;
-  logic signed [16:0] b_factor;
+  // Stage 4: multiplier operands, pass B rounding, base alignment. The
+  // initial pass A has alpha = 1, so its multipliers square b instead.
+  logic signed [16:0] mul_a_re;
+  logic signed [16:0] mul_a_im;
+  logic signed [23:0] mul_b_re;
+  logic signed [23:0] mul_b_im;
+  logic signed [15:0] rounded_re;
+  logic signed [15:0] rounded_im;
+  logic [5:0]         base_shift;
+  logic               base_zero;
 
-  assign a_factor = $signed({1'b0, a_m});
-  assign b_factor = $signed({1'b0, b_m});
+  assign rounded_re = round16(v3_vec_re);
+  assign rounded_im = round16(v3_vec_im);
 
-  mult_pipe #(.AW(17), .BW(24)) u_alpha_re (.clk(clk), .en(adv), .a(a_factor), .b(v3_a_re[23:0]), .p(alpha_re));
-  mult_pipe #(.AW(17), .BW(24)) u_alpha_im (.clk(clk), .en(adv), .a(a_factor), .b(v3_a_im[23:0]), .p(alpha_im));
-  mult_pipe #(.AW(17), .BW(16)) u_beta_re  (.clk(clk), .en(adv), .a(b_factor), .b(v3_a_re[15:0]), .p(beta_re));
-  mult_pipe #(.AW(17), .BW(16)) u_beta_im  (.clk(clk), .en(adv), .a(b_factor), .b(v3_a_im[15:0]), .p(beta_im));
+  always_comb begin
+    case (v3_kind)
+      KIND_A: begin
+        base_shift = shift_r_a;
+        base_zero  = 1'b0;
+      end
+      KIND_X: begin
+        base_shift = 6'(shift_xb);
+        base_zero  = x_z[side];
+      end
+      default: begin
+        base_shift = 6'(shift_pb);
+        base_zero  = r_z[side];
+      end
+    endcase
+  end
 
   logic        v4_valid;
-  logic        v5_valid;
-  logic [2:0]  v4_kind;
-  logic [2:0]  v5_kind;
+  logic [1:0]  v4_kind;
   logic [3:0]  v4_group;
-  logic [3:0]  v5_group;
   logic        v4_elem;
-  logic        v5_elem;
-  logic [63:0] v4_word;
-  logic [63:0] v5_word;
-  logic [31:0] v4_a_re;
-  logic [31:0] v4_a_im;
-  logic [31:0] v5_a_re;
-  logic [31:0] v5_a_im;
-  logic [31:0] v4_rx;
-  logic [31:0] v5_rx;
-  logic [31:0] v4_xx;
-  logic [31:0] v5_xx;
+  logic signed [15:0] v4_out_re;
+  logic signed [15:0] v4_out_im;
+  logic signed [31:0] v4_base_re;
+  logic signed [31:0] v4_base_im;
+  logic signed [23:0] v4_vec_re;
+  logic signed [23:0] v4_vec_im;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       v4_valid <= 1'b0;
-      v5_valid <= 1'b0;
     end else if (adv) begin
       v4_valid <= v3_valid;
-      v5_valid <= v4_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (adv) begin
-      v4_kind  <= v3_kind;
-      v4_group <= v3_group;
-      v4_elem  <= v3_elem;
-      v4_word  <= v3_word;
-      v4_a_re  <= v3_a_re;
-      v4_a_im  <= v3_a_im;
-      v4_rx    <= {v3_r_im, v3_r_re};
-      v4_xx    <= {v3_x_im, v3_x_re};
-      v5_kind  <= v4_kind;
-      v5_group <= v4_group;
-      v5_elem  <= v4_elem;
-      v5_word  <= v4_word;
-      v5_a_re  <= v4_a_re;
-      v5_a_im  <= v4_a_im;
-      v5_rx    <= v4_rx;
-      v5_xx    <= v4_xx;
+      v4_kind   <= v3_kind;
+      v4_group  <= v3_group;
+      v4_elem   <= v3_elem;
+      v4_out_re <= rounded_re;
+      v4_out_im <= rounded_im;
+      v4_vec_re <= v3_vec_re[31:8];
+      v4_vec_im <= v3_vec_im[31:8];
+      v4_base_re <= base_zero ? 32'sd0 : ($signed({v3_base_re, 16'd0}) >>> base_shift);
+      v4_base_im <= base_zero ? 32'sd0 : ($signed({v3_base_im, 16'd0}) >>> base_shift);
+      case (v3_kind)
+        KIND_A: begin
+          mul_a_re <= init ? 17'(v3_base_re) : $signed({1'b0, a_m});
+          mul_a_im <= init ? 17'(v3_base_im) : $signed({1'b0, a_m});
+          mul_b_re <= init ? 24'(v3_base_re) : v3_vec_re[31:8];
+          mul_b_im <= init ? 24'(v3_base_im) : v3_vec_im[31:8];
+        end
+        KIND_B: begin
+          mul_a_re <= 17'(rounded_re);
+          mul_a_im <= 17'(rounded_im);
+          mul_b_re <= 24'(rounded_re);
+          mul_b_im <= 24'(rounded_im);
+        end
+        KIND_X: begin
+          mul_a_re <= $signed({1'b0, a_m});
+          mul_a_im <= $signed({1'b0, a_m});
+          mul_b_re <= 24'(v3_vec_re);
+          mul_b_im <= 24'(v3_vec_im);
+        end
+        default: begin
+          mul_a_re <= $signed({1'b0, b_m});
+          mul_a_im <= $signed({1'b0, b_m});
+          mul_b_re <= 24'(v3_vec_re);
+          mul_b_im <= 24'(v3_vec_im);
+        end
+      endcase
     end
   end
 
-  // Stage 6: alignment shifts
+  // Stages 5 and 6: the two products
+  logic signed [40:0] prod_re;
+  logic signed [40:0] prod_im;
+
+  mult_pipe #(.AW(17), .BW(24)) u_mul_re (.clk(clk), .en(adv), .a(mul_a_re), .b(mul_b_re), .p(prod_re));
+  mult_pipe #(.AW(17), .BW(24)) u_mul_im (.clk(clk), .en(adv), .a(mul_a_im), .b(mul_b_im), .p(prod_im));
+
+  logic        v5_valid;
   logic        v6_valid;
-  logic [2:0]  v6_kind;
+  logic [1:0]  v5_kind;
+  logic [1:0]  v6_kind;
+  logic [3:0]  v5_group;
   logic [3:0]  v6_group;
+  logic        v5_elem;
   logic        v6_elem;
-  logic [63:0] v6_word;
-  logic signed [31:0] v6_s0_re;
-  logic signed [31:0] v6_s0_im;
-  logic signed [31:0] v6_s1_re;
-  logic signed [31:0] v6_s1_im;
-  logic signed [31:0] v6_s2_re;
-  logic signed [31:0] v6_s2_im;
-  logic signed [31:0] v6_s3_re;
-  logic signed [31:0] v6_s3_im;
-  logic [31:0] v6_rx;
-
-  logic signed [15:0] r5_re;
-  logic signed [15:0] r5_im;
-  logic signed [15:0] x5_re;
-  logic signed [15:0] x5_im;
-
-  assign r5_re = v5_rx[15:0];
-  assign r5_im = v5_rx[31:16];
-  assign x5_re = v5_xx[15:0];
-  assign x5_im = v5_xx[31:16];
+  logic [31:0] v5_out;
+  logic [31:0] v6_out;
+  logic signed [31:0] v5_base_re;
+  logic signed [31:0] v5_base_im;
+  logic signed [31:0] v6_base_re;
+  logic signed [31:0] v6_base_im;
+  logic signed [23:0] v5_vec_re;
+  logic signed [23:0] v5_vec_im;
+  logic signed [23:0] v6_vec_re;
+  logic signed [23:0] v6_vec_im;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      v5_valid <= 1'b0;
       v6_valid <= 1'b0;
     end else if (adv) begin
+      v5_valid <= v4_valid;
       v6_valid <= v5_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (adv) begin
-      v6_kind  <= v5_kind;
-      v6_group <= v5_group;
-      v6_elem  <= v5_elem;
-      v6_word  <= v5_word;
-      v6_rx    <= v5_rx;
-      case (v5_kind)
-        TAG_Q: begin
-          v6_s0_re <= $signed({r5_re[15], r5_re, 15'd0}) >>> shift_r_a;
-          v6_s0_im <= $signed({r5_im[15], r5_im, 15'd0}) >>> shift_r_a;
-          v6_s1_re <= zero_q ? 32'sd0 : 32'(alpha_re >>> shift_q_a);
-          v6_s1_im <= zero_q ? 32'sd0 : 32'(alpha_im >>> shift_q_a);
-        end
-        TAG_WIDE: begin
-          v6_s0_re <= 32'($signed(round16(v5_a_re)));
-          v6_s0_im <= 32'($signed(round16(v5_a_im)));
-        end
-        default: begin
-          v6_s0_re <= x_z[side] ? 32'sd0 : ($signed({x5_re, 16'd0}) >>> shift_xb);
-          v6_s0_im <= x_z[side] ? 32'sd0 : ($signed({x5_im, 16'd0}) >>> shift_xb);
-          v6_s1_re <= zero_x ? 32'sd0 : 32'(alpha_re >>> shift_xt);
-          v6_s1_im <= zero_x ? 32'sd0 : 32'(alpha_im >>> shift_xt);
-          v6_s2_re <= r_z[side] ? 32'sd0 : ($signed({r5_re, 16'd0}) >>> shift_pb);
-          v6_s2_im <= r_z[side] ? 32'sd0 : ($signed({r5_im, 16'd0}) >>> shift_pb);
-          v6_s3_re <= zero_p ? 32'sd0 : 32'(beta_re >>> shift_pt);
-          v6_s3_im <= zero_p ? 32'sd0 : 32'(beta_im >>> shift_pt);
-        end
-      endcase
+      v5_kind    <= v4_kind;
+      v5_group   <= v4_group;
+      v5_elem    <= v4_elem;
+      v5_out     <= {v4_out_im, v4_out_re};
+      v5_base_re <= v4_base_re;
+      v5_base_im <= v4_base_im;
+      v5_vec_re  <= v4_vec_re;
+      v5_vec_im  <= v4_vec_im;
+      v6_kind    <= v5_kind;
+      v6_group   <= v5_group;
+      v6_elem    <= v5_elem;
+      v6_out     <= v5_out;
+      v6_base_re <= v5_base_re;
+      v6_base_im <= v5_base_im;
+      v6_vec_re  <= v5_vec_re;
+      v6_vec_im  <= v5_vec_im;
     end
   end
 
-  // Stage 7: rounding of the alpha*q term, sums of pass C
+  // Stage 7: term alignment; squares leave here for r^H r and b^H b
+  logic signed [40:0] term_re;
+  logic signed [40:0] term_im;
+  logic [5:0]         term_shift;
+  logic               term_zero;
+
+  always_comb begin
+    term_re    = prod_re;
+    term_im    = prod_im;
+    term_shift = shift_q_a;
+    term_zero  = zero_q;
+    case (v6_kind)
+      KIND_A: begin
+        if (init) begin
+          term_re = $signed({v6_vec_re[23], v6_vec_re, 16'd0}) >>> 1;
+          term_im = $signed({v6_vec_im[23], v6_vec_im, 16'd0}) >>> 1;
+        end
+      end
+      KIND_X: begin
+        term_shift = 6'(shift_xt);
+        term_zero  = zero_x;
+      end
+      default: begin
+        term_shift = 6'(shift_pt);
+        term_zero  = zero_p;
+      end
+    endcase
+  end
+
   logic        v7_valid;
-  logic [2:0]  v7_kind;
+  logic [1:0]  v7_kind;
   logic [3:0]  v7_group;
   logic        v7_elem;
-  logic [63:0] v7_word;
-  logic signed [31:0] v7_t0_re;
-  logic signed [31:0] v7_t0_im;
-  logic signed [31:0] v7_t1_re;
-  logic signed [31:0] v7_t1_im;
-  logic [31:0] v7_rx;
+  logic [31:0] v7_out;
+  logic signed [31:0] v7_base_re;
+  logic signed [31:0] v7_base_im;
+  logic signed [31:0] v7_term_re;
+  logic signed [31:0] v7_term_im;
+  logic        sq_valid;
+  logic signed [40:0] sq_re;
+  logic signed [40:0] sq_im;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       v7_valid <= 1'b0;
+      sq_valid <= 1'b0;
     end else if (adv) begin
       v7_valid <= v6_valid;
+      sq_valid <= v6_valid && (v6_kind == KIND_B || (v6_kind == KIND_A && init));
     end
   end
 
   always_ff @(posedge clk) begin
     if (adv) begin
-      v7_kind  <= v6_kind;
-      v7_group <= v6_group;
-      v7_elem  <= v6_elem;
-      v7_word  <= v6_word;
-      v7_rx    <= v6_rx;
-      case (v6_kind)
-        TAG_Q: begin
-          v7_t0_re <= v6_s0_re;
-          v7_t0_im <= v6_s0_im;
-          v7_t1_re <= (v6_s1_re + 32'sd1) >>> 1;
-          v7_t1_im <= (v6_s1_im + 32'sd1) >>> 1;
-        end
-        TAG_WIDE: begin
-          v7_t0_re <= v6_s0_re;
-          v7_t0_im <= v6_s0_im;
-        end
-        default: begin
-          v7_t0_re <= v6_s0_re + v6_s1_re;
-          v7_t0_im <= v6_s0_im + v6_s1_im;
-          v7_t1_re <= v6_s2_re + v6_s3_re;
-          v7_t1_im <= v6_s2_im + v6_s3_im;
-        end
-      endcase
+      v7_kind    <= v6_kind;
+      v7_group   <= v6_group;
+      v7_elem    <= v6_elem;
+      v7_out     <= v6_out;
+      v7_base_re <= v6_base_re;
+      v7_base_im <= v6_base_im;
+      v7_term_re <= term_zero ? 32'sd0 : 32'(term_re >>> term_shift);
+      v7_term_im <= term_zero ? 32'sd0 : 32'(term_im >>> term_shift);
+      sq_re      <= prod_re;
+      sq_im      <= prod_im;
     end
   end
 
-  // Stage 8: residual difference, rounding of pass C
+  // Stage 8: half-up rounding of the alpha*q term, or the pass C sum
   logic        v8_valid;
-  logic [2:0]  v8_kind;
+  logic [1:0]  v8_kind;
   logic [3:0]  v8_group;
   logic        v8_elem;
-  logic [63:0] v8_word;
-  logic [31:0] v8_rx;
-  logic signed [31:0] v8_u_re;
-  logic signed [31:0] v8_u_im;
-  logic [15:0] v8_v_re;
-  logic [15:0] v8_v_im;
+  logic [31:0] v8_out;
+  logic signed [31:0] v8_base_re;
+  logic signed [31:0] v8_base_im;
+  logic signed [31:0] v8_sum_re;
+  logic signed [31:0] v8_sum_im;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -829,45 +922,59 @@ module vec_update (
 
   always_ff @(posedge clk) begin
     if (adv) begin
-      v8_kind  <= v7_kind;
-      v8_group <= v7_group;
-      v8_elem  <= v7_elem;
-      v8_word  <= v7_word;
-      v8_rx    <= v7_rx;
-      case (v7_kind)
-        TAG_Q: begin
-          v8_u_re <= v7_t0_re - v7_t1_re;
-          v8_u_im <= v7_t0_im - v7_t1_im;
-        end
-        TAG_WIDE: begin
-          v8_u_re <= v7_t0_re;
-          v8_u_im <= v7_t0_im;
-        end
-        default: begin
-          v8_u_re <= 32'($signed(round16(v7_t0_re)));
-          v8_u_im <= 32'($signed(round16(v7_t0_im)));
-          v8_v_re <= round16(v7_t1_re);
-          v8_v_im <= round16(v7_t1_im);
-        end
+      v8_kind    <= v7_kind;
+      v8_group   <= v7_group;
+      v8_elem    <= v7_elem;
+      v8_out     <= v7_out;
+      v8_base_re <= v7_base_re;
+      v8_base_im <= v7_base_im;
+      if (v7_kind == KIND_A) begin
+        v8_sum_re <= (v7_term_re + 32'sd1) >>> 1;
+        v8_sum_im <= (v7_term_im + 32'sd1) >>> 1;
+      end else begin
+        v8_sum_re <= v7_base_re + v7_term_re;
+        v8_sum_im <= v7_base_im + v7_term_im;
+      end
+    end
+  end
+
+  // Stage 9: residual difference, or rounding to 16 bits
+  logic        v9_valid;
+  logic [1:0]  v9_kind;
+  logic [3:0]  v9_group;
+  logic        v9_elem;
+  logic [63:0] v9_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      v9_valid <= 1'b0;
+    end else if (adv) begin
+      v9_valid <= v8_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (adv) begin
+      v9_kind  <= v8_kind;
+      v9_group <= v8_group;
+      v9_elem  <= v8_elem;
+      case (v8_kind)
+        KIND_A:  v9_data <= {v8_base_im - v8_sum_im, v8_base_re - v8_sum_re};
+        KIND_B:  v9_data <= {32'd0, v8_out};
+        default: v9_data <= {32'd0, round16(v8_sum_im), round16(v8_sum_re)};
       endcase
     end
   end
 
-  // Stage 9: write commands, magnitude folds and square operands
+  // Stage 10: write commands, magnitude folds
   logic        wcmd_valid;
   logic [6:0]  wcmd_addr;
   logic [63:0] wcmd_data;
-  logic        x_pending;
-  logic [63:0] x_pending_data;
-  logic [6:0]  x_pending_addr;
-  logic [31:0] low_hold;
-  logic [31:0] low_hold_p;
+  logic [31:0] low_x;
+  logic [31:0] low_p;
   logic        ws_valid;
   logic [3:0]  ws_group;
   logic [63:0] ws_data;
-  logic        sq_valid;
-  logic signed [15:0] sq_re;
-  logic signed [15:0] sq_im;
   logic [30:0] fold_a;
   logic [14:0] fold_b;
   logic [14:0] fold_c;
@@ -875,93 +982,61 @@ module vec_update (
   logic        nonzero_b;
   logic        nonzero_c;
   logic        start_pass;
+  logic [15:0] v9_re;
+  logic [15:0] v9_im;
 
   assign start_pass = state == S_SETUP1;
+  assign v9_re      = v9_data[15:0];
+  assign v9_im      = v9_data[31:16];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wcmd_valid <= 1'b0;
-      x_pending  <= 1'b0;
       ws_valid   <= 1'b0;
-      sq_valid   <= 1'b0;
     end else if (adv) begin
-      wcmd_valid <= 1'b0;
-      ws_valid   <= 1'b0;
-      sq_valid   <= 1'b0;
-      if (x_pending) begin
-        wcmd_valid <= 1'b1;
-        x_pending  <= 1'b0;
-      end
-      if (v8_valid) begin
-        case (v8_kind)
-          TAG_LOAD: begin
-            wcmd_valid <= 1'b1;
-          end
-          TAG_Q: begin
-            wcmd_valid <= 1'b1;
-            sq_valid   <= init;
-          end
-          TAG_WIDE: begin
-            wcmd_valid <= v8_elem;
-            sq_valid   <= 1'b1;
-          end
-          TAG_X: begin
-            wcmd_valid <= v8_elem;
-            x_pending  <= v8_elem;
-          end
-          default: begin
-            ws_valid <= 1'b1;
-          end
-        endcase
-      end
+      wcmd_valid <= (w3_valid && (op == OP_LOADX || op == OP_LOADB))
+                 || (v9_valid && (v9_kind == KIND_A || v9_elem));
+      ws_valid   <= w3_valid && op == OP_WRITE;
     end
   end
 
   always_ff @(posedge clk) begin
     if (adv) begin
-      if (x_pending) begin
-        wcmd_addr <= x_pending_addr;
-        wcmd_data <= x_pending_data;
+      if (w3_valid) begin
+        wcmd_addr <= base + ((op == OP_LOADX) ? OFF_X : OFF_R) + 7'(w3_group);
+        wcmd_data <= w3_word;
+        ws_group  <= w3_group;
+        ws_data   <= w3_word;
+      end else begin
+        case (v9_kind)
+          KIND_A: begin
+            wcmd_addr <= base + OFF_Q + 7'({v9_group, v9_elem});
+            wcmd_data <= v9_data;
+          end
+          KIND_B: begin
+            wcmd_addr <= base + OFF_R + 7'(v9_group);
+            wcmd_data <= {v9_data[31:0], low_x};
+          end
+          KIND_X: begin
+            wcmd_addr <= base + OFF_X + 7'(v9_group);
+            wcmd_data <= {v9_data[31:0], low_x};
+          end
+          default: begin
+            wcmd_addr <= base + OFF_P + 7'(v9_group);
+            wcmd_data <= {v9_data[31:0], low_p};
+          end
+        endcase
       end
-      case (v8_kind)
-        TAG_LOAD: begin
-          wcmd_addr <= base + ((op == OP_LOADX) ? OFF_X : OFF_R) + 7'(v8_group);
-          wcmd_data <= v8_word;
+      if (v9_valid && !v9_elem) begin
+        if (v9_kind == KIND_P) begin
+          low_p <= v9_data[31:0];
+        end else begin
+          low_x <= v9_data[31:0];
         end
-        TAG_Q: begin
-          wcmd_addr <= base + OFF_Q + 7'({v8_group, v8_elem});
-          wcmd_data <= {v8_u_im, v8_u_re};
-          sq_re     <= v8_rx[15:0];
-          sq_im     <= v8_rx[31:16];
-        end
-        TAG_WIDE: begin
-          wcmd_addr <= base + OFF_R + 7'(v8_group);
-          wcmd_data <= {v8_u_im[15:0], v8_u_re[15:0], low_hold};
-          sq_re     <= v8_u_re[15:0];
-          sq_im     <= v8_u_im[15:0];
-          if (!v8_elem) begin
-            low_hold <= {v8_u_im[15:0], v8_u_re[15:0]};
-          end
-        end
-        TAG_X: begin
-          wcmd_addr      <= base + OFF_P + 7'(v8_group);
-          wcmd_data      <= {v8_v_im, v8_v_re, low_hold_p};
-          x_pending_addr <= base + OFF_X + 7'(v8_group);
-          x_pending_data <= {v8_u_im[15:0], v8_u_re[15:0], low_hold};
-          if (!v8_elem) begin
-            low_hold   <= {v8_u_im[15:0], v8_u_re[15:0]};
-            low_hold_p <= {v8_v_im, v8_v_re};
-          end
-        end
-        default: begin
-          ws_group <= v8_group;
-          ws_data  <= v8_word;
-        end
-      endcase
+      end
     end
   end
 
-  // Magnitude folds of what is written, for the next normalization
   always_ff @(posedge clk) begin
     if (start_pass) begin
       fold_a    <= 31'd0;
@@ -970,30 +1045,28 @@ module vec_update (
       nonzero_a <= 1'b0;
       nonzero_b <= 1'b0;
       nonzero_c <= 1'b0;
-    end else if (adv && v8_valid) begin
-      case (v8_kind)
-        TAG_LOAD: begin
-          fold_b <= fold_b | fold16(v8_word[15:0]) | fold16(v8_word[31:16])
-                  | fold16(v8_word[47:32]) | fold16(v8_word[63:48]);
-          nonzero_b <= nonzero_b || (v8_word != 64'd0);
-        end
-        TAG_Q: begin
-          fold_a    <= fold_a | (v8_u_re[30:0] ^ {31{v8_u_re[31]}}) | (v8_u_im[30:0] ^ {31{v8_u_im[31]}});
-          nonzero_a <= nonzero_a || (v8_u_re != 32'sd0) || (v8_u_im != 32'sd0);
-        end
-        TAG_WIDE: begin
-          fold_b    <= fold_b | fold16(v8_u_re[15:0]) | fold16(v8_u_im[15:0]);
-          nonzero_b <= nonzero_b || (v8_u_re[15:0] != 16'd0) || (v8_u_im[15:0] != 16'd0);
-        end
-        TAG_X: begin
-          fold_b    <= fold_b | fold16(v8_u_re[15:0]) | fold16(v8_u_im[15:0]);
-          nonzero_b <= nonzero_b || (v8_u_re[15:0] != 16'd0) || (v8_u_im[15:0] != 16'd0);
-          fold_c    <= fold_c | fold16(v8_v_re) | fold16(v8_v_im);
-          nonzero_c <= nonzero_c || (v8_v_re != 16'd0) || (v8_v_im != 16'd0);
-        end
-        default: begin
-        end
-      endcase
+    end else if (adv) begin
+      if (w3_valid) begin
+        fold_b <= fold_b | fold16(w3_word[15:0]) | fold16(w3_word[31:16])
+                | fold16(w3_word[47:32]) | fold16(w3_word[63:48]);
+        nonzero_b <= nonzero_b || (w3_word != 64'd0);
+      end
+      if (v9_valid) begin
+        case (v9_kind)
+          KIND_A: begin
+            fold_a    <= fold_a | (v9_data[30:0] ^ {31{v9_data[31]}}) | (v9_data[62:32] ^ {31{v9_data[63]}});
+            nonzero_a <= nonzero_a || (v9_data != 64'd0);
+          end
+          KIND_P: begin
+            fold_c    <= fold_c | fold16(v9_re) | fold16(v9_im);
+            nonzero_c <= nonzero_c || (v9_data[31:0] != 32'd0);
+          end
+          default: begin
+            fold_b    <= fold_b | fold16(v9_re) | fold16(v9_im);
+            nonzero_b <= nonzero_b || (v9_data[31:0] != 32'd0);
+          end
+        endcase
+      end
     end
   end
 
@@ -1008,31 +1081,14 @@ module vec_update (
   assign tap_index     = ws_group;
   assign tap_word      = ws_data;
 
-  // Stages 10 to 12: sum of squares
-  logic signed [31:0] sq_re_prod;
-  logic signed [31:0] sq_im_prod;
-  logic               sq_valid_10;
-  logic               sq_valid_11;
-  logic [35:0]        squares;
-
-  mult_pipe #(.AW(16), .BW(16)) u_sq_re (.clk(clk), .en(adv), .a(sq_re), .b(sq_re), .p(sq_re_prod));
-  mult_pipe #(.AW(16), .BW(16)) u_sq_im (.clk(clk), .en(adv), .a(sq_im), .b(sq_im), .p(sq_im_prod));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sq_valid_10 <= 1'b0;
-      sq_valid_11 <= 1'b0;
-    end else if (adv) begin
-      sq_valid_10 <= sq_valid;
-      sq_valid_11 <= sq_valid_10;
-    end
-  end
+  // Sum of squares: r^H r in pass B, b^H b in the initial pass A
+  logic [35:0] squares;
 
   always_ff @(posedge clk) begin
     if (start_pass) begin
       squares <= 36'd0;
-    end else if (adv && sq_valid_11) begin
-      squares <= squares + 36'(sq_re_prod) + 36'(sq_im_prod);
+    end else if (adv && sq_valid) begin
+      squares <= squares + 36'(sq_re) + 36'(sq_im);
     end
   end
 
@@ -1045,9 +1101,9 @@ module vec_update (
   leading_zeros #(.W(15)) u_lead_b (.value(fold_b), .count(lead_b), .shifted());
   leading_zeros #(.W(15)) u_lead_c (.value(fold_c), .count(lead_c), .shifted());
 
-  assign pipe_busy = v1_valid || v2_valid || v3_valid || pend_valid || v4_valid || v5_valid || v6_valid
-                  || v7_valid || v8_valid || wcmd_valid || x_pending || ws_valid || sq_valid
-                  || sq_valid_10 || sq_valid_11;
+  assign pipe_busy = v1_valid || v2_valid || w3_valid || v3_valid || pend_count != 2'd0 || v4_valid
+                  || v5_valid || v6_valid || v7_valid || sq_valid || v8_valid || v9_valid
+                  || wcmd_valid || ws_valid;
 
   // Results of the pass, and the side's new exponents
   logic signed [11:0] wide_exp;

@@ -106,6 +106,7 @@ module solver_tb;
                                           dut.vu_cmd_op[r], dut.vu_cmd_local[r], dut.vu_cmd_init[r], dut.vu_cmd_zero[r], $signed(dut.vu_cmd_exp[r]));
         if (dut.vu_done[r]) $display("%0t vu%0d done sq %0d sqexp %0d", $time, r, dut.vu_squares[r], $signed(dut.vu_squares_exp[r]));
         if (work_wen[r]) $display("%0t   w%0d [%0d] <= %h", $time, r, work_waddr[r], work_wdata[r]);
+        if (work_ren[r]) $display("%0t   r%0d [%0d]", $time, r, work_raddr[r]);
       end
     end
   end
