@@ -24,8 +24,10 @@ unit               operation
                    q write queue and the cross-lane sums
 ``reduce_scalar``  normalization, divider for α and β, threshold compare,
                    per-side rᴴr and bᴴb
-``vec_update``     one per work RAM: loads, passes A, B and C, write-back,
-                   and the exponents and step sizes of its two sides
+``vec_update``     one per work RAM: loads, passes A, B and C and the
+                   write-back through one base + factor × vector datapath
+                   with two multipliers, and the exponents and step sizes of
+                   its two sides
 ``tap_out``        six-beat queue that packs the write-back's words into
                    tap beats
 =================  ==========================================================
@@ -135,23 +137,27 @@ Cycle budget
 A product at N pilots takes ceil(N/LANES) row passes of max(ceil(N/2),
 LANES) cycles, 96 cycles at N = 24 and three lanes. A full solve is 16
 outputs × (1 initial + 6) products = 112 products, 10,752 cycles of lane
-time. One iteration of a side's scalar loop takes about 170 cycles (α 15,
-passes A, B and C 52, 40 and 52 with their setup and drain, β 9, and the
-hand-overs). With four sides that is shorter than the three other sides'
-products (288 cycles), so at N = 24 the lanes are the bottleneck. The unit
+time. Pass A reads three words for each pair of elements, pass B two, and
+pass C three words with one idle cycle, because it forms four results (x
+and p for both elements) through the one datapath. One iteration of a
+side's scalar loop therefore takes about 180 cycles (α 15, passes A, B and
+C 52, 40 and 64 with their setup and drain, β 9, and the hand-overs). That
+is shorter than the three other sides' products (288 cycles), so at N = 24
+and three lanes the lanes set the pace. The unit
 testbench measures these solve times from ``solve_start`` to the fall of
 ``busy`` with ``tap_ready`` high.
 
 ======  ===============  ===================
 lanes   cycles a solve   limit 72,000/LANES
 ======  ===============  ===================
-2       16,839           36,000
-3       12,470           24,000
-4       11,886           18,000
+2       16,491           36,000
+3       13,073           24,000
+4       12,442           18,000
 ======  ===============  ===================
 
-At four lanes the update units set the pace, since a 72-cycle product is
-shorter than the scalar loop.
+At four lanes the update units set the pace, since two sides' update
+passes (about 2 × 165 cycles) take longer than a round of four 72-cycle
+products.
 
 Loop latency
 ------------
