@@ -5,7 +5,9 @@
 // next output. Each cycle the lanes, each update unit, the scalar unit and
 // the shared warm-start/xcorr port are granted to at most one side each, and
 // a product and an update pass never share a RAM's read port.
-module sequencer (
+module sequencer #(
+  parameter int UNITS = 1
+) (
   input  logic               clk,
   input  logic               rst_n,
 
@@ -40,13 +42,13 @@ module sequencer (
   input  logic [1:0][7:0]    vu_out_exp,
   output logic [1:0]         vu_cmd_valid,
   output logic [1:0][2:0]    vu_cmd_op,
-  output logic [1:0]         vu_cmd_local,
+  output logic [1:0][1:0]    vu_cmd_side,
   output logic [1:0]         vu_cmd_init,
   output logic [1:0]         vu_cmd_zero,
   output logic [1:0][7:0]    vu_cmd_exp,
   output logic [1:0][10:0]   vu_cmd_ext_addr,
   output logic               ext_vu,
-  output logic               ext_vu_ram,
+  output logic               ext_vu_unit,
 
   // Scalar unit
   output logic               scalar_req_valid,
@@ -209,17 +211,22 @@ module sequencer (
   assign mv_slot  = mv_grant_slot;
   assign mv_init  = state[mv_grant_slot] == F_PRODI;
 
-  // Update unit grants: one side per RAM. A RAM that a product could start
-  // on this cycle is left to the lanes, and the shared port goes to one RAM
+  // Update unit grants: with one unit it serves all four sides, with two
+  // unit u serves the sides of work RAM u. A RAM that a product could start
+  // on this cycle is left to the lanes, and the shared port goes to one unit
   // at a time, alternating when both want it. Every term here comes from
   // registers, so the grants do not wait for the lane arbitration.
+  function automatic logic unit_of(input int side);
+    unit_of = (UNITS == 2) ? 1'(side % 2) : 1'b0;
+  endfunction
+
   logic       ext_busy;
-  logic       ext_ram;
+  logic       ext_unit;
   logic       ext_turn;
   logic [3:0] vu_ok;
   logic [1:0] vu_grant;
-  logic [1:0] vu_grant_local;
-  logic [1:0] vu_turn;
+  logic [1:0][1:0] vu_grant_side;
+  logic [1:0][1:0] vu_pointer;
   logic [1:0] vu_uses_ext;
   logic [3:0] ext_ready;
   logic [1:0] ext_want;
@@ -229,30 +236,43 @@ module sequencer (
     for (int s = 0; s < 4; s++) begin
       ext_ready[s] = vu_ext[s] && want_vu[s] && !(vu_op[s] == OP_WRITE && !tap_empty);
     end
+    ext_want = 2'b00;
+    for (int s = 0; s < 4; s++) begin
+      if (ext_ready[s] && vu_idle[unit_of(s)]) begin
+        ext_want[unit_of(s)] = 1'b1;
+      end
+    end
     for (int r = 0; r < 2; r++) begin
-      ext_want[r]   = vu_idle[r] && (ext_ready[r] || ext_ready[r+2]);
       lanes_want[r] = mv_ready && (want_mv[r] || want_mv[r+2]);
     end
     for (int s = 0; s < 4; s++) begin
-      vu_ok[s] = want_vu[s] && vu_idle[s % 2];
+      vu_ok[s] = want_vu[s] && vu_idle[unit_of(s)];
       if (vu_reads[s] && (mv_read_hold[s % 2] || lanes_want[s % 2])) begin
         vu_ok[s] = 1'b0;
       end
-      if (vu_ext[s] && (ext_busy || starting || (ext_turn != 1'(s % 2) && ext_want[1 - s % 2]))) begin
+      if (vu_ext[s] && (ext_busy || starting || (ext_turn != unit_of(s) && ext_want[!unit_of(s)]))) begin
         vu_ok[s] = 1'b0;
       end
       if (vu_op[s] == OP_WRITE && !tap_empty) begin
         vu_ok[s] = 1'b0;
       end
     end
-    for (int r = 0; r < 2; r++) begin
-      vu_grant[r]       = vu_ok[{vu_turn[r], 1'(r)}] || vu_ok[{!vu_turn[r], 1'(r)}];
-      vu_grant_local[r] = vu_ok[{vu_turn[r], 1'(r)}] ? vu_turn[r] : !vu_turn[r];
+    vu_grant      = 2'b00;
+    vu_grant_side = '0;
+    for (int u = 0; u < UNITS; u++) begin
+      for (int k = 3; k >= 0; k--) begin
+        logic [1:0] s;
+        s = vu_pointer[u] + 2'(k);
+        if (unit_of(int'(s)) == 1'(u) && vu_ok[s]) begin
+          vu_grant[u]      = 1'b1;
+          vu_grant_side[u] = s;
+        end
+      end
     end
   end
 
-  assign vu_uses_ext[0] = vu_grant[0] && vu_ext[{vu_grant_local[0], 1'b0}];
-  assign vu_uses_ext[1] = vu_grant[1] && vu_ext[{vu_grant_local[1], 1'b1}];
+  assign vu_uses_ext[0] = vu_grant[0] && vu_ext[vu_grant_side[0]];
+  assign vu_uses_ext[1] = vu_grant[1] && vu_ext[vu_grant_side[1]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -264,11 +284,11 @@ module sequencer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      vu_turn <= 2'b00;
+      vu_pointer <= '0;
     end else begin
-      for (int r = 0; r < 2; r++) begin
-        if (vu_grant[r]) begin
-          vu_turn[r] <= !vu_grant_local[r];
+      for (int u = 0; u < 2; u++) begin
+        if (vu_grant[u]) begin
+          vu_pointer[u] <= vu_grant_side[u] + 2'd1;
         end
       end
     end
@@ -283,10 +303,10 @@ module sequencer (
 
   for (genvar r = 0; r < 2; r++) begin : g_cmd
     logic [1:0] s;
-    assign s = {vu_grant_local[r], 1'(r)};
+    assign s = vu_grant_side[r];
     assign vu_cmd_valid[r]    = vu_grant[r];
     assign vu_cmd_op[r]       = vu_op[s];
-    assign vu_cmd_local[r]    = vu_grant_local[r];
+    assign vu_cmd_side[r]     = s;
     assign vu_cmd_init[r]     = state[s] == F_PAI || state[s] == F_PBI || state[s] == F_PCI;
     assign vu_cmd_zero[r]     = side_zero[s];
     assign vu_cmd_exp[r]      = (state[s] == F_LOADB) ? side_b_exp[s] : side_w_exp[s];
@@ -300,19 +320,19 @@ module sequencer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ext_busy <= 1'b0;
-      ext_ram  <= 1'b0;
+      ext_unit <= 1'b0;
     end else begin
       if (vu_uses_ext[0]) begin
         ext_busy <= 1'b1;
-        ext_ram  <= 1'b0;
+        ext_unit <= 1'b0;
       end else if (vu_uses_ext[1]) begin
         ext_busy <= 1'b1;
-        ext_ram  <= 1'b1;
+        ext_unit <= 1'b1;
       end else if (expw_active) begin
         ext_busy <= 1'b0;
-      end else if (ext_busy && vu_done[ext_ram]) begin
+      end else if (ext_busy && vu_done[ext_unit]) begin
         for (int s = 0; s < 4; s++) begin
-          if (s[0] == ext_ram && (state[s] == F_LOADX_RUN || state[s] == F_LOADB_RUN)) begin
+          if (unit_of(s) == ext_unit && (state[s] == F_LOADX_RUN || state[s] == F_LOADB_RUN)) begin
             ext_busy <= 1'b0;
           end
         end
@@ -321,7 +341,7 @@ module sequencer (
   end
 
   assign ext_vu     = ext_busy && !expw_active;
-  assign ext_vu_ram = ext_ram;
+  assign ext_vu_unit = ext_unit;
 
   // Scalar requests, lowest side first
   logic [1:0] scalar_pick;
@@ -442,8 +462,8 @@ module sequencer (
       endcase
     end else begin
       for (int s = 0; s < 4; s++) begin
-        if (state[s] == F_WB_RUN && vu_done[s[0]]) begin
-          warm_exp_word[out_index[s][3]][8*out_index[s][2:0] +: 8] <= vu_out_exp[s[0]];
+        if (state[s] == F_WB_RUN && vu_done[unit_of(s)]) begin
+          warm_exp_word[out_index[s][3]][8*out_index[s][2:0] +: 8] <= vu_out_exp[unit_of(s)];
         end
       end
     end
@@ -485,8 +505,8 @@ module sequencer (
       for (int s = 0; s < 4; s++) begin
         logic vu_granted;
         logic done_here;
-        vu_granted = vu_grant[s % 2] && vu_grant_local[s % 2] == 1'(s / 2);
-        done_here  = vu_done[s % 2];
+        vu_granted = vu_grant[unit_of(s)] && vu_grant_side[unit_of(s)] == 2'(s);
+        done_here  = vu_done[unit_of(s)];
         case (state[s])
           F_IDLE:       if (assign_any && assign_side == 2'(s)) state[s] <= F_LOADX;
           F_LOADX:      if (vu_granted) state[s] <= F_LOADX_RUN;
@@ -554,9 +574,9 @@ module sequencer (
         side_w_exp[s]   <= warm_exp_word[next_output[3]][8*next_output[2:0] +: 8];
         side_zero[s]    <= !(warm_enable && warm_valid[{config_id, next_output[3:0]}]);
       end
-      if ((state[s] == F_PAI_RUN || state[s] == F_PBI_RUN || state[s] == F_PB_RUN) && vu_done[s % 2]) begin
-        squares[s]     <= vu_squares[s % 2];
-        squares_exp[s] <= vu_squares_exp[s % 2];
+      if ((state[s] == F_PAI_RUN || state[s] == F_PBI_RUN || state[s] == F_PB_RUN) && vu_done[unit_of(s)]) begin
+        squares[s]     <= vu_squares[unit_of(s)];
+        squares_exp[s] <= vu_squares_exp[unit_of(s)];
       end
       if ((state[s] == F_BETAI_WAIT || state[s] == F_BETA_WAIT)
           && scalar_valid && !scalar_alpha && scalar_slot == 2'(s)) begin
@@ -569,7 +589,7 @@ module sequencer (
           && scalar_breakdown) begin
         status[s][1] <= 1'b1;
       end
-      if (state[s] == F_PC_RUN && vu_done[s % 2]) begin
+      if (state[s] == F_PC_RUN && vu_done[unit_of(s)]) begin
         iteration[s] <= iteration[s] + 4'd1;
       end
     end
@@ -581,7 +601,7 @@ module sequencer (
       warm_valid <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        if (state[s] == F_WB && vu_grant[s % 2] && vu_grant_local[s % 2] == 1'(s / 2)) begin
+        if (state[s] == F_WB && vu_grant[unit_of(s)] && vu_grant_side[unit_of(s)] == 2'(s)) begin
           warm_valid[{config_id, out_index[s]}] <= 1'b0;
         end
         if (state[s] == F_EXPW && expw_slot == 2'(s)) begin

@@ -1,6 +1,7 @@
-// Solver core: the sequencer, the lanes, the scalar unit, one update unit per
-// work RAM and the tap output, with the muxes that share the RAM ports. In
-// each work RAM the lanes' q writes come first and the update unit waits.
+// Solver core: the sequencer, the lanes, the scalar unit, the update unit and
+// the tap output, with the muxes that share the RAM ports. In each work RAM
+// the lanes' q writes come first and the update unit waits. One update unit
+// keeps up with up to three lanes; four lanes get one unit per work RAM.
 module solver_core #(
   parameter int LANES = 3
 ) (
@@ -48,6 +49,8 @@ module solver_core #(
   output logic [1:0]        tap_status
 );
 
+  localparam int UNITS = (LANES >= 4) ? 2 : 1;
+
   logic [4:0] n;
   logic [5:0] threshold;
 
@@ -80,7 +83,7 @@ module solver_core #(
   // Update units
   logic [1:0]         vu_cmd_valid;
   logic [1:0][2:0]    vu_cmd_op;
-  logic [1:0]         vu_cmd_local;
+  logic [1:0][1:0]    vu_cmd_side;
   logic [1:0]         vu_cmd_init;
   logic [1:0]         vu_cmd_zero;
   logic [1:0][7:0]    vu_cmd_exp;
@@ -91,10 +94,12 @@ module solver_core #(
   logic [1:0][35:0]   vu_squares;
   logic [1:0][11:0]   vu_squares_exp;
   logic [1:0][7:0]    vu_out_exp;
-  logic [1:0][1:0][3:0]  vu_p_shift;
-  logic [1:0][1:0][11:0] vu_p_exp;
-  logic [1:0][1:0][3:0]  vu_x_shift;
-  logic [1:0][1:0][11:0] vu_x_exp;
+  logic [1:0][3:0][3:0]  vu_p_shift;
+  logic [1:0][3:0][11:0] vu_p_exp;
+  logic [1:0][3:0][3:0]  vu_x_shift;
+  logic [1:0][3:0][11:0] vu_x_exp;
+  logic [1:0]         vu_hold;
+  logic [1:0]         vu_ram;
   logic [1:0]         vu_ren;
   logic [1:0][6:0]    vu_raddr;
   logic [1:0]         vu_wen;
@@ -110,7 +115,7 @@ module solver_core #(
   logic [1:0][3:0]    vu_tap_index;
   logic [1:0][63:0]   vu_tap_word;
   logic               ext_vu;
-  logic               ext_vu_ram;
+  logic               ext_vu_unit;
 
   // Scalar unit
   logic               scalar_req_valid;
@@ -137,7 +142,9 @@ module solver_core #(
   logic [3:0]         wb_output;
   logic [1:0]         wb_status;
 
-  sequencer u_sequencer (
+  sequencer #(
+    .UNITS (UNITS)
+  ) u_sequencer (
     .clk                (clk),
     .rst_n              (rst_n),
     .solve_start        (solve_start),
@@ -166,13 +173,13 @@ module solver_core #(
     .vu_out_exp         (vu_out_exp),
     .vu_cmd_valid       (vu_cmd_valid),
     .vu_cmd_op          (vu_cmd_op),
-    .vu_cmd_local       (vu_cmd_local),
+    .vu_cmd_side        (vu_cmd_side),
     .vu_cmd_init        (vu_cmd_init),
     .vu_cmd_zero        (vu_cmd_zero),
     .vu_cmd_exp         (vu_cmd_exp),
     .vu_cmd_ext_addr    (vu_cmd_ext_addr),
     .ext_vu             (ext_vu),
-    .ext_vu_ram         (ext_vu_ram),
+    .ext_vu_unit        (ext_vu_unit),
     .scalar_req_valid   (scalar_req_valid),
     .scalar_req_bb      (scalar_req_bb),
     .scalar_req_slot    (scalar_req_slot),
@@ -199,20 +206,20 @@ module solver_core #(
 
   // Direction of a product: x for the initial residual, p otherwise
   always_comb begin
-    logic [1:0][3:0]  x_shift_side;
-    logic [1:0][3:0]  p_shift_side;
-    logic [1:0][11:0] x_exp_side;
-    logic [1:0][11:0] p_exp_side;
-    x_shift_side = mv_slot[0] ? vu_x_shift[1] : vu_x_shift[0];
-    p_shift_side = mv_slot[0] ? vu_p_shift[1] : vu_p_shift[0];
-    x_exp_side   = mv_slot[0] ? vu_x_exp[1] : vu_x_exp[0];
-    p_exp_side   = mv_slot[0] ? vu_p_exp[1] : vu_p_exp[0];
+    logic [3:0][3:0]  x_shift_unit;
+    logic [3:0][3:0]  p_shift_unit;
+    logic [3:0][11:0] x_exp_unit;
+    logic [3:0][11:0] p_exp_unit;
+    x_shift_unit = (UNITS == 2 && mv_slot[0]) ? vu_x_shift[1] : vu_x_shift[0];
+    p_shift_unit = (UNITS == 2 && mv_slot[0]) ? vu_p_shift[1] : vu_p_shift[0];
+    x_exp_unit   = (UNITS == 2 && mv_slot[0]) ? vu_x_exp[1] : vu_x_exp[0];
+    p_exp_unit   = (UNITS == 2 && mv_slot[0]) ? vu_p_exp[1] : vu_p_exp[0];
     if (mv_init) begin
-      start_shift = mv_slot[1] ? x_shift_side[1] : x_shift_side[0];
-      start_exp   = mv_slot[1] ? x_exp_side[1] : x_exp_side[0];
+      start_shift = x_shift_unit[mv_slot];
+      start_exp   = x_exp_unit[mv_slot];
     end else begin
-      start_shift = mv_slot[1] ? p_shift_side[1] : p_shift_side[0];
-      start_exp   = mv_slot[1] ? p_exp_side[1] : p_exp_side[0];
+      start_shift = p_shift_unit[mv_slot];
+      start_exp   = p_exp_unit[mv_slot];
     end
   end
   assign start_base  = mv_slot[1] ? 7'd60 : 7'd0;
@@ -276,65 +283,101 @@ module solver_core #(
     .result_stop      (scalar_stop)
   );
 
-  for (genvar r = 0; r < 2; r++) begin : g_update
-    vec_update u_vec_update (
-      .clk              (clk),
-      .rst_n            (rst_n),
-      .n                (n),
-      .cmd_valid        (vu_cmd_valid[r]),
-      .cmd_op           (vu_cmd_op[r]),
-      .cmd_local        (vu_cmd_local[r]),
-      .cmd_init         (vu_cmd_init[r]),
-      .cmd_zero         (vu_cmd_zero[r]),
-      .cmd_exp          (vu_cmd_exp[r]),
-      .cmd_ext_addr     (vu_cmd_ext_addr[r]),
-      .idle             (vu_idle[r]),
-      .read_hold        (vu_read_hold[r]),
-      .done             (vu_done[r]),
-      .done_squares     (vu_squares[r]),
-      .done_squares_exp (vu_squares_exp[r]),
-      .out_exp          (vu_out_exp[r]),
-      .p_shift          (vu_p_shift[r]),
-      .p_exp            (vu_p_exp[r]),
-      .x_shift          (vu_x_shift[r]),
-      .x_exp            (vu_x_exp[r]),
-      .prod_valid       (mv_done && mv_done_slot[0] == 1'(r)),
-      .prod_local       (mv_done_slot[1]),
-      .prod_q_exp       (mv_done_q_exp),
-      .prod_q_shift     (mv_done_q_shift),
-      .prod_q_zero      (mv_done_q_zero),
-      .scalar_valid     (scalar_valid && scalar_slot[0] == 1'(r)),
-      .scalar_local     (scalar_slot[1]),
-      .scalar_alpha     (scalar_alpha),
-      .scalar_mantissa  (scalar_mantissa),
-      .scalar_exp       (scalar_exp),
-      .freeze           (q_busy[r]),
-      .freeze_next      (q_busy_next[r]),
-      .ren              (vu_ren[r]),
-      .raddr            (vu_raddr[r]),
-      .rdata            (work_rdata[r]),
-      .wen              (vu_wen[r]),
-      .waddr            (vu_waddr[r]),
-      .wdata            (vu_wdata[r]),
-      .ws_ce            (vu_ws_ce[r]),
-      .ws_we            (vu_ws_we[r]),
-      .ws_addr          (vu_ws_addr[r]),
-      .ws_wdata         (vu_ws_wdata[r]),
-      .ws_rdata         (ws_rdata),
-      .xc_ce            (vu_xc_ce[r]),
-      .xc_addr          (vu_xc_addr[r]),
-      .xc_rdata         (xcorr_rdata),
-      .tap_push         (vu_tap_push[r]),
-      .tap_index        (vu_tap_index[r]),
-      .tap_word         (vu_tap_word[r])
-    );
+  for (genvar u = 0; u < 2; u++) begin : g_update
+    if (u < UNITS) begin : g_unit
+      vec_update u_vec_update (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .n                (n),
+        .cmd_valid        (vu_cmd_valid[u]),
+        .cmd_op           (vu_cmd_op[u]),
+        .cmd_side         (vu_cmd_side[u]),
+        .cmd_init         (vu_cmd_init[u]),
+        .cmd_zero         (vu_cmd_zero[u]),
+        .cmd_exp          (vu_cmd_exp[u]),
+        .cmd_ext_addr     (vu_cmd_ext_addr[u]),
+        .idle             (vu_idle[u]),
+        .read_hold        (vu_hold[u]),
+        .ram              (vu_ram[u]),
+        .done             (vu_done[u]),
+        .done_squares     (vu_squares[u]),
+        .done_squares_exp (vu_squares_exp[u]),
+        .out_exp          (vu_out_exp[u]),
+        .p_shift          (vu_p_shift[u]),
+        .p_exp            (vu_p_exp[u]),
+        .x_shift          (vu_x_shift[u]),
+        .x_exp            (vu_x_exp[u]),
+        .prod_valid       (mv_done),
+        .prod_side        (mv_done_slot),
+        .prod_q_exp       (mv_done_q_exp),
+        .prod_q_shift     (mv_done_q_shift),
+        .prod_q_zero      (mv_done_q_zero),
+        .scalar_valid     (scalar_valid),
+        .scalar_side      (scalar_slot),
+        .scalar_alpha     (scalar_alpha),
+        .scalar_mantissa  (scalar_mantissa),
+        .scalar_exp       (scalar_exp),
+        .freeze           (q_busy),
+        .freeze_next      (q_busy_next),
+        .ren              (vu_ren[u]),
+        .raddr            (vu_raddr[u]),
+        .rdata            (work_rdata),
+        .wen              (vu_wen[u]),
+        .waddr            (vu_waddr[u]),
+        .wdata            (vu_wdata[u]),
+        .ws_ce            (vu_ws_ce[u]),
+        .ws_we            (vu_ws_we[u]),
+        .ws_addr          (vu_ws_addr[u]),
+        .ws_wdata         (vu_ws_wdata[u]),
+        .ws_rdata         (ws_rdata),
+        .xc_ce            (vu_xc_ce[u]),
+        .xc_addr          (vu_xc_addr[u]),
+        .xc_rdata         (xcorr_rdata),
+        .tap_push         (vu_tap_push[u]),
+        .tap_index        (vu_tap_index[u]),
+        .tap_word         (vu_tap_word[u])
+      );
+    end else begin : g_none
+      assign vu_idle[u]        = 1'b1;
+      assign vu_hold[u]        = 1'b0;
+      assign vu_ram[u]         = 1'b0;
+      assign vu_done[u]        = 1'b0;
+      assign vu_squares[u]     = '0;
+      assign vu_squares_exp[u] = '0;
+      assign vu_out_exp[u]     = '0;
+      assign vu_p_shift[u]     = '0;
+      assign vu_p_exp[u]       = '0;
+      assign vu_x_shift[u]     = '0;
+      assign vu_x_exp[u]       = '0;
+      assign vu_ren[u]         = 1'b0;
+      assign vu_raddr[u]       = '0;
+      assign vu_wen[u]         = 1'b0;
+      assign vu_waddr[u]       = '0;
+      assign vu_wdata[u]       = '0;
+      assign vu_ws_ce[u]       = 1'b0;
+      assign vu_ws_we[u]       = 1'b0;
+      assign vu_ws_addr[u]     = '0;
+      assign vu_ws_wdata[u]    = '0;
+      assign vu_xc_ce[u]       = 1'b0;
+      assign vu_xc_addr[u]     = '0;
+      assign vu_tap_push[u]    = 1'b0;
+      assign vu_tap_index[u]   = '0;
+      assign vu_tap_word[u]    = '0;
+    end
+  end
 
-    // Work RAM ports: q words first
-    assign work_ren[r]   = dir_ren[r] || vu_ren[r];
-    assign work_raddr[r] = dir_ren[r] ? dir_raddr : vu_raddr[r];
-    assign work_wen[r]   = q_busy[r] ? q_wen : vu_wen[r];
-    assign work_waddr[r] = q_busy[r] ? q_waddr : vu_waddr[r];
-    assign work_wdata[r] = q_busy[r] ? q_wdata : vu_wdata[r];
+  // Work RAM ports: q words first. RAM r is served by unit r when there are
+  // two units, else by the single unit when its pass is on RAM r.
+  for (genvar r = 0; r < 2; r++) begin : g_port
+    localparam int U = (UNITS == 2) ? r : 0;
+    logic on_ram;
+    assign on_ram          = vu_ram[U] == 1'(r);
+    assign vu_read_hold[r] = vu_hold[U] && on_ram;
+    assign work_ren[r]     = dir_ren[r] || (vu_ren[U] && on_ram);
+    assign work_raddr[r]   = dir_ren[r] ? dir_raddr : vu_raddr[U];
+    assign work_wen[r]     = q_busy[r] ? q_wen : (vu_wen[U] && on_ram);
+    assign work_waddr[r]   = q_busy[r] ? q_waddr : vu_waddr[U];
+    assign work_wdata[r]   = q_busy[r] ? q_wdata : vu_wdata[U];
   end
 
   // Warm-start banks: the update unit that owns the port drives it
@@ -342,11 +385,11 @@ module solver_core #(
   logic        ws_write;
   logic [10:0] ws_global;
 
-  assign ws_any    = ext_vu && vu_ws_ce[ext_vu_ram];
-  assign ws_write  = vu_ws_we[ext_vu_ram];
-  assign ws_global = vu_ws_addr[ext_vu_ram];
+  assign ws_any    = ext_vu && vu_ws_ce[ext_vu_unit];
+  assign ws_write  = vu_ws_we[ext_vu_unit];
+  assign ws_global = vu_ws_addr[ext_vu_unit];
   assign ws_addr   = ws_global[7:0];
-  assign ws_wdata  = vu_ws_wdata[ext_vu_ram];
+  assign ws_wdata  = vu_ws_wdata[ext_vu_unit];
 
   for (genvar b = 0; b < 6; b++) begin : g_bank
     assign ws_ce[b] = ws_any && ws_global[10:8] == 3'(b);
@@ -355,10 +398,10 @@ module solver_core #(
 
   // xcorr_ram: b loads from the owning update unit, else the sequencer
   always_comb begin
-    if (ext_vu && vu_xc_ce[ext_vu_ram]) begin
+    if (ext_vu && vu_xc_ce[ext_vu_unit]) begin
       xcorr_ce    = 1'b1;
       xcorr_we    = 1'b0;
-      xcorr_addr  = vu_xc_addr[ext_vu_ram];
+      xcorr_addr  = vu_xc_addr[ext_vu_unit];
       xcorr_wdata = 64'd0;
     end else begin
       xcorr_ce    = seq_xc_ce;
@@ -372,10 +415,10 @@ module solver_core #(
     .clk           (clk),
     .rst_n         (rst_n),
     .n             (n),
-    .push          (ext_vu && vu_tap_push[ext_vu_ram]),
-    .push_index    (vu_tap_index[ext_vu_ram]),
-    .push_word     (vu_tap_word[ext_vu_ram]),
-    .push_exponent (vu_out_exp[ext_vu_ram]),
+    .push          (ext_vu && vu_tap_push[ext_vu_unit]),
+    .push_index    (vu_tap_index[ext_vu_unit]),
+    .push_word     (vu_tap_word[ext_vu_unit]),
+    .push_exponent (vu_out_exp[ext_vu_unit]),
     .push_config   (wb_config),
     .push_output   (wb_output),
     .push_status   (wb_status),

@@ -1,9 +1,9 @@
-// Vector update unit for the two sides of one work RAM. It keeps their block
-// exponents and step sizes and runs one pass at a time through one datapath
-// of the form base + factor * vector: r - alpha*q at 32 bits (pass A), its
+// Vector update unit. It keeps every side's block exponents and step sizes
+// and runs one pass at a time, for one side, through one datapath of the
+// form base + factor * vector: r - alpha*q at 32 bits (pass A), its
 // normalization with r^H r (pass B), x + alpha*p and r + beta*p (pass C),
-// plus the loads and the write-back. The unit holds in each cycle in which
-// the lanes write q to its RAM, and reads only when the next cycle is free.
+// plus the loads and the write-back. It holds in each cycle in which the
+// lanes write q to the pass's RAM, and reads only when the next is free.
 module vec_update (
   input  logic               clk,
   input  logic               rst_n,
@@ -12,42 +12,43 @@ module vec_update (
   // Pass command
   input  logic               cmd_valid,
   input  logic [2:0]         cmd_op,
-  input  logic               cmd_local,
+  input  logic [1:0]         cmd_side,
   input  logic               cmd_init,
   input  logic               cmd_zero,
   input  logic signed [7:0]  cmd_exp,
   input  logic [10:0]        cmd_ext_addr,
   output logic               idle,
   output logic               read_hold,
+  output logic               ram,
   output logic               done,
   output logic [35:0]        done_squares,
   output logic signed [11:0] done_squares_exp,
   output logic signed [7:0]  out_exp,
 
   // Direction shifts and exponents for the lanes
-  output logic [1:0][3:0]    p_shift,
-  output logic [1:0][11:0]   p_exp,
-  output logic [1:0][3:0]    x_shift,
-  output logic [1:0][11:0]   x_exp,
+  output logic [3:0][3:0]    p_shift,
+  output logic [3:0][11:0]   p_exp,
+  output logic [3:0][3:0]    x_shift,
+  output logic [3:0][11:0]   x_exp,
 
-  // Product results and step sizes of this RAM's sides
+  // Product results and step sizes
   input  logic               prod_valid,
-  input  logic               prod_local,
+  input  logic [1:0]         prod_side,
   input  logic signed [11:0] prod_q_exp,
   input  logic [4:0]         prod_q_shift,
   input  logic               prod_q_zero,
   input  logic               scalar_valid,
-  input  logic               scalar_local,
+  input  logic [1:0]         scalar_side,
   input  logic               scalar_alpha,
   input  logic [15:0]        scalar_mantissa,
   input  logic signed [11:0] scalar_exp,
 
-  // Work RAM
-  input  logic               freeze,
-  input  logic               freeze_next,
+  // Work RAMs; the pass uses the one of its side
+  input  logic [1:0]         freeze,
+  input  logic [1:0]         freeze_next,
   output logic               ren,
   output logic [6:0]         raddr,
-  input  logic [63:0]        rdata,
+  input  logic [1:0][63:0]   rdata,
   output logic               wen,
   output logic [6:0]         waddr,
   output logic [63:0]        wdata,
@@ -134,24 +135,24 @@ module vec_update (
   endfunction
 
   // Per-side state
-  logic signed [11:0] x_e [2];
-  logic [3:0]         x_s [2];
-  logic               x_z [2];
-  logic signed [11:0] r_e [2];
-  logic [3:0]         r_s [2];
-  logic               r_z [2];
-  logic signed [11:0] p_e [2];
-  logic [3:0]         p_s [2];
-  logic               p_z [2];
-  logic signed [11:0] q_e [2];
-  logic [4:0]         q_s [2];
-  logic               q_z [2];
-  logic [15:0]        alpha_m [2];
-  logic signed [11:0] alpha_e [2];
-  logic [15:0]        beta_m  [2];
-  logic signed [11:0] beta_e  [2];
+  logic signed [11:0] x_e [4];
+  logic [3:0]         x_s [4];
+  logic               x_z [4];
+  logic signed [11:0] r_e [4];
+  logic [3:0]         r_s [4];
+  logic               r_z [4];
+  logic signed [11:0] p_e [4];
+  logic [3:0]         p_s [4];
+  logic               p_z [4];
+  logic signed [11:0] q_e [4];
+  logic [4:0]         q_s [4];
+  logic               q_z [4];
+  logic [15:0]        alpha_m [4];
+  logic signed [11:0] alpha_e [4];
+  logic [15:0]        beta_m  [4];
+  logic signed [11:0] beta_e  [4];
 
-  for (genvar h = 0; h < 2; h++) begin : g_dir
+  for (genvar h = 0; h < 4; h++) begin : g_dir
     assign p_shift[h] = p_s[h];
     assign p_exp[h]   = p_e[h] - 12'(p_s[h]);
     assign x_shift[h] = x_s[h];
@@ -162,11 +163,11 @@ module vec_update (
   always_ff @(posedge clk) begin
     if (scalar_valid) begin
       if (scalar_alpha) begin
-        alpha_m[scalar_local] <= scalar_mantissa;
-        alpha_e[scalar_local] <= scalar_exp;
+        alpha_m[scalar_side] <= scalar_mantissa;
+        alpha_e[scalar_side] <= scalar_exp;
       end else begin
-        beta_m[scalar_local] <= scalar_mantissa;
-        beta_e[scalar_local] <= scalar_exp;
+        beta_m[scalar_side] <= scalar_mantissa;
+        beta_e[scalar_side] <= scalar_exp;
       end
     end
   end
@@ -184,7 +185,7 @@ module vec_update (
 
   state_t             state;
   logic [2:0]         op;
-  logic               side;
+  logic [1:0]         side;
   logic               init;
   logic               zero_load;
   logic signed [7:0]  load_exp;
@@ -206,9 +207,10 @@ module vec_update (
 
   assign groups = (op == OP_WRITE) ? 4'd12 : words;
   assign steps  = (op == OP_PASSC) ? 2'd3 : ((op == OP_PASSA) ? 2'd2 : ((op == OP_PASSB) ? 2'd1 : 2'd0));
-  assign base   = side ? 7'd60 : 7'd0;
-  assign adv    = !freeze;
-  assign issue  = (state == S_RUN) && !freeze && !freeze_next;
+  assign base   = side[1] ? 7'd60 : 7'd0;
+  assign ram    = side[0];
+  assign adv    = !freeze[ram];
+  assign issue  = (state == S_RUN) && !freeze[ram] && !freeze_next[ram];
   assign last_issue = (group == groups - 4'd1) && (step == steps);
   assign idle   = state == S_IDLE;
   assign read_hold = (state != S_IDLE) && (state != S_DRAIN) && (op != OP_LOADX) && (op != OP_LOADB);
@@ -241,7 +243,7 @@ module vec_update (
   always_ff @(posedge clk) begin
     if (state == S_IDLE && cmd_valid) begin
       op        <= cmd_op;
-      side      <= cmd_local;
+      side      <= cmd_side;
       init      <= cmd_init;
       zero_load <= cmd_zero;
       load_exp  <= cmd_exp;
@@ -491,7 +493,7 @@ module vec_update (
       v2_group <= v1_group;
       v2_elem  <= v1_elem;
       case (v1_src)
-        SRC_WORK: v2_data <= rdata;
+        SRC_WORK: v2_data <= rdata[ram];
         SRC_WS:   v2_data <= ws_rdata[v1_bank];
         SRC_XC:   v2_data <= xc_rdata;
         default:  v2_data <= 64'd0;
@@ -1117,9 +1119,9 @@ module vec_update (
 
   always_ff @(posedge clk) begin
     if (prod_valid) begin
-      q_e[prod_local] <= prod_q_exp;
-      q_s[prod_local] <= prod_q_shift;
-      q_z[prod_local] <= prod_q_zero;
+      q_e[prod_side] <= prod_q_exp;
+      q_s[prod_side] <= prod_q_shift;
+      q_z[prod_side] <= prod_q_zero;
     end
     if (state == S_DRAIN && !pipe_busy) begin
       case (op)

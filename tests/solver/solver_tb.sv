@@ -102,8 +102,8 @@ module solver_tb;
       if (dut.scalar_req_valid && dut.scalar_req_ready) $display("%0t scalar req slot %0d bb %0d sq %0d exp %0d",
                                      $time, dut.scalar_req_slot, dut.scalar_req_bb, dut.scalar_req_squares, dut.scalar_req_exp);
       for (int r = 0; r < 2; r++) begin
-        if (dut.vu_cmd_valid[r]) $display("%0t vu%0d cmd op %0d local %0d init %0d zero %0d exp %0d", $time, r,
-                                          dut.vu_cmd_op[r], dut.vu_cmd_local[r], dut.vu_cmd_init[r], dut.vu_cmd_zero[r], $signed(dut.vu_cmd_exp[r]));
+        if (dut.vu_cmd_valid[r]) $display("%0t vu%0d cmd op %0d side %0d init %0d zero %0d exp %0d", $time, r,
+                                          dut.vu_cmd_op[r], dut.vu_cmd_side[r], dut.vu_cmd_init[r], dut.vu_cmd_zero[r], $signed(dut.vu_cmd_exp[r]));
         if (dut.vu_done[r]) $display("%0t vu%0d done sq %0d sqexp %0d", $time, r, dut.vu_squares[r], $signed(dut.vu_squares_exp[r]));
         if (work_wen[r]) $display("%0t   w%0d [%0d] <= %h", $time, r, work_waddr[r], work_wdata[r]);
         if (work_ren[r]) $display("%0t   r%0d [%0d]", $time, r, work_raddr[r]);
