@@ -24,10 +24,11 @@ unit               operation
                    q write queue and the cross-lane sums
 ``reduce_scalar``  normalization, divider for α and β, threshold compare,
                    per-side rᴴr and bᴴb
-``vec_update``     one per work RAM: loads, passes A, B and C and the
-                   write-back through one base + factor × vector datapath
-                   with two multipliers, and the exponents and step sizes of
-                   its two sides
+``vec_update``     loads, passes A, B and C and the write-back through one
+                   base + factor × vector datapath with two multipliers, and
+                   the exponents and step sizes of the sides; one unit
+                   serves all four sides up to three lanes, and at four
+                   lanes there is one unit per work RAM
 ``tap_out``        six-beat queue that packs the write-back's words into
                    tap beats
 =================  ==========================================================
@@ -105,11 +106,13 @@ requests that meet                                        outcome
 product and update pass want to start on one RAM          the product starts, the pass waits
 product wants a RAM whose read port an update pass holds  the product waits and the lanes idle
 update pass wants a RAM during a product's first pass     the pass waits for the first pass to end
+update pass wants a RAM that a side wants a product on,   the pass waits, even if the lanes then take a
+while the lanes are ready                                 side of the other RAM
 q word and update unit write in one cycle                 q is written, and the update unit holds for that
                                                           cycle and repeats its write in the next
 q word due in the next cycle                              the update unit issues no read this cycle
-two sides of one RAM want the update unit                 the side not served last goes first
-both update units want the shared port                    ``work_ram0``'s unit goes first
+several sides want one update unit                        rotating, from the side after the last served
+both update units want the shared port (four lanes)       they alternate
 several sides want the lanes                              rotating, from the side after the last granted
 α and a β or bᴴb request at the scalar unit               α enters, the request waits one cycle
 several β or bᴴb requests                                 lowest side first
@@ -137,27 +140,27 @@ Cycle budget
 A product at N pilots takes ceil(N/LANES) row passes of max(ceil(N/2),
 LANES) cycles, 96 cycles at N = 24 and three lanes. A full solve is 16
 outputs × (1 initial + 6) products = 112 products, 10,752 cycles of lane
-time. Pass A reads three words for each pair of elements, pass B two, and
-pass C three words with one idle cycle, because it forms four results (x
-and p for both elements) through the one datapath. One iteration of a
-side's scalar loop therefore takes about 180 cycles (α 15, passes A, B and
-C 52, 40 and 64 with their setup and drain, β 9, and the hand-overs). That
-is shorter than the three other sides' products (288 cycles), so at N = 24
-and three lanes the lanes set the pace. The unit
-testbench measures these solve times from ``solve_start`` to the fall of
-``busy`` with ``tap_ready`` high.
+time at three lanes. Pass A reads three words for each pair of elements,
+pass B two, and pass C three words with one idle cycle, because it forms
+four results (x and p for both elements) through the one datapath. With
+four setup cycles and about twelve cycles of pipeline drain per pass, one
+iteration holds the update unit for about 9 × ceil(N/2) + 50 cycles, 160 at
+N = 24. Four sides then need about 640 update cycles per round of four
+products, so with one update unit the solve is set by the update unit
+rather than by the lanes. The unit testbench measures these solve times
+from ``solve_start`` to the fall of ``busy`` with ``tap_ready`` high.
 
-======  ===============  ===================
-lanes   cycles a solve   limit 72,000/LANES
-======  ===============  ===================
-2       16,491           36,000
-3       13,073           24,000
-4       12,442           18,000
-======  ===============  ===================
+======  =============  ===============  ===================
+lanes   update units   cycles a solve   limit 72,000/LANES
+======  =============  ===============  ===================
+2       1              20,439           36,000
+3       1              20,693           24,000
+4       2              12,442           18,000
+======  =============  ===============  ===================
 
-At four lanes the update units set the pace, since two sides' update
-passes (about 2 × 165 cycles) take longer than a round of four 72-cycle
-products.
+A second update unit at two or three lanes would bring the solve close to
+the lane time (13,073 cycles at three lanes) for about 19,000 more cells;
+the choice is the ``UNITS`` parameter in ``solver_core``.
 
 Loop latency
 ------------
