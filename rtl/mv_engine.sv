@@ -182,7 +182,9 @@ module mv_engine #(
   // Stage 2: RAM word registered, normalized by the direction's shift
   logic [63:0] ram_word_s2;
   logic [63:0] norm_word_s2;
+  logic [63:0] next_word_s2;
   logic [63:0] word_s3;
+  logic [67:0] pre_s3;
   logic [63:0] copy [12];
 
   always_ff @(posedge clk) begin
@@ -193,8 +195,16 @@ module mv_engine #(
     assign norm_word_s2[16*c +: 16] = ram_word_s2[16*c +: 16] << shift_s[2];
   end
 
+  assign next_word_s2 = pass0_s[2] ? norm_word_s2 : copy[col_s[2]];
+
+  // Direction word and the sums d - c and c + d of each element, which the
+  // lanes' three-multiplier complex products use
   always_ff @(posedge clk) begin
-    word_s3 <= pass0_s[2] ? norm_word_s2 : copy[col_s[2]];
+    word_s3 <= next_word_s2;
+    for (int e = 0; e < 2; e++) begin
+      pre_s3[34*e +: 17]      <= 17'($signed(next_word_s2[32*e+16 +: 16])) - 17'($signed(next_word_s2[32*e +: 16]));
+      pre_s3[34*e + 17 +: 17] <= 17'($signed(next_word_s2[32*e+16 +: 16])) + 17'($signed(next_word_s2[32*e +: 16]));
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -226,6 +236,7 @@ module mv_engine #(
       .valid_s3      (valid_s[3]),
       .last_word_s3  (lastw_s[3]),
       .word_s3       (word_s3),
+      .pre_s3        (pre_s3),
       .col_s3        (col_s[3]),
       .row_base_s3   (rbase_s[3]),
       .valid_s6      (valid_s[6]),

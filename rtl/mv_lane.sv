@@ -1,8 +1,9 @@
 // One matrix-vector lane. Each cycle it multiplies one direction word (two
 // elements) by the pair of Toeplitz entries of its row, accumulates the row,
 // and at the row's end forms its share of p^H q from the row's own direction
-// element. The conjugation of negative lags is folded into the signs of the
-// partial sums, so a lag Q of -32768 stays exact.
+// element. Each complex product takes three multipliers: with lag a + jb and
+// element c + jd, k1 = c(a +- b), k2 = a(d - c) and k3 = b(c + d) give
+// re = k1 -+ k3 and im = k1 + k2, the lower signs for a conjugated lag.
 module mv_lane #(
   parameter int LANE = 0
 ) (
@@ -19,6 +20,7 @@ module mv_lane #(
   input  logic                 valid_s3,
   input  logic                 last_word_s3,
   input  logic [63:0]          word_s3,
+  input  logic [67:0]          pre_s3,
   input  logic [3:0]           col_s3,
   input  logic [4:0]           row_base_s3,
 
@@ -61,15 +63,26 @@ module mv_lane #(
     range1_s2 <= (dist0_s1 > -23) && (dist0_s1 < 25);
   end
 
-  // Registered 24-way lag selection
+  // Registered 24-way lag selection, with a + b (or a - b when conjugated)
+  logic [31:0] lag0_s2;
+  logic [31:0] lag1_s2;
   logic [31:0] lag0_s3;
   logic [31:0] lag1_s3;
+  logic [17:0] mix0_s3;
+  logic [17:0] mix1_s3;
   logic        conj0_s3;
   logic        conj1_s3;
 
+  assign lag0_s2 = range0_s2 ? lag_table[32*index0_s2 +: 32] : 32'd0;
+  assign lag1_s2 = range1_s2 ? lag_table[32*index1_s2 +: 32] : 32'd0;
+
   always_ff @(posedge clk) begin
-    lag0_s3  <= range0_s2 ? lag_table[32*index0_s2 +: 32] : 32'd0;
-    lag1_s3  <= range1_s2 ? lag_table[32*index1_s2 +: 32] : 32'd0;
+    lag0_s3  <= lag0_s2;
+    lag1_s3  <= lag1_s2;
+    mix0_s3  <= conj0_s2 ? 18'($signed(lag0_s2[15:0])) - 18'($signed(lag0_s2[31:16]))
+                         : 18'($signed(lag0_s2[15:0])) + 18'($signed(lag0_s2[31:16]));
+    mix1_s3  <= conj1_s2 ? 18'($signed(lag1_s2[15:0])) - 18'($signed(lag1_s2[31:16]))
+                         : 18'($signed(lag1_s2[15:0])) + 18'($signed(lag1_s2[31:16]));
     conj0_s3 <= conj0_s2;
     conj1_s3 <= conj1_s2;
   end
@@ -78,26 +91,30 @@ module mv_lane #(
   logic signed [15:0] a_re [2];
   logic signed [15:0] a_im [2];
   logic signed [15:0] v_re [2];
-  logic signed [15:0] v_im [2];
-  logic signed [31:0] rr_prod [2];
-  logic signed [31:0] ii_prod [2];
-  logic signed [31:0] ri_prod [2];
-  logic signed [31:0] ir_prod [2];
+  logic signed [17:0] mix  [2];
+  logic signed [16:0] d_minus_c [2];
+  logic signed [16:0] c_plus_d  [2];
+  logic signed [33:0] k1 [2];
+  logic signed [32:0] k2 [2];
+  logic signed [32:0] k3 [2];
 
-  assign a_re[0] = lag0_s3[15:0];
-  assign a_im[0] = lag0_s3[31:16];
-  assign a_re[1] = lag1_s3[15:0];
-  assign a_im[1] = lag1_s3[31:16];
-  assign v_re[0] = word_s3[15:0];
-  assign v_im[0] = word_s3[31:16];
-  assign v_re[1] = word_s3[47:32];
-  assign v_im[1] = word_s3[63:48];
+  assign a_re[0]      = lag0_s3[15:0];
+  assign a_im[0]      = lag0_s3[31:16];
+  assign a_re[1]      = lag1_s3[15:0];
+  assign a_im[1]      = lag1_s3[31:16];
+  assign mix[0]       = mix0_s3;
+  assign mix[1]       = mix1_s3;
+  assign v_re[0]      = word_s3[15:0];
+  assign v_re[1]      = word_s3[47:32];
+  assign d_minus_c[0] = pre_s3[16:0];
+  assign c_plus_d[0]  = pre_s3[33:17];
+  assign d_minus_c[1] = pre_s3[50:34];
+  assign c_plus_d[1]  = pre_s3[67:51];
 
   for (genvar e = 0; e < 2; e++) begin : g_mul
-    mult_pipe #(.AW(16), .BW(16)) u_rr (.clk(clk), .en(1'b1), .a(a_re[e]), .b(v_re[e]), .p(rr_prod[e]));
-    mult_pipe #(.AW(16), .BW(16)) u_ii (.clk(clk), .en(1'b1), .a(a_im[e]), .b(v_im[e]), .p(ii_prod[e]));
-    mult_pipe #(.AW(16), .BW(16)) u_ri (.clk(clk), .en(1'b1), .a(a_re[e]), .b(v_im[e]), .p(ri_prod[e]));
-    mult_pipe #(.AW(16), .BW(16)) u_ir (.clk(clk), .en(1'b1), .a(a_im[e]), .b(v_re[e]), .p(ir_prod[e]));
+    mult_pipe #(.AW(18), .BW(16)) u_k1 (.clk(clk), .en(1'b1), .a(mix[e]),       .b(v_re[e]), .p(k1[e]));
+    mult_pipe #(.AW(17), .BW(16)) u_k2 (.clk(clk), .en(1'b1), .a(d_minus_c[e]), .b(a_re[e]), .p(k2[e]));
+    mult_pipe #(.AW(17), .BW(16)) u_k3 (.clk(clk), .en(1'b1), .a(c_plus_d[e]),  .b(a_im[e]), .p(k3[e]));
   end
 
   logic conj0_s4;
@@ -112,22 +129,23 @@ module mv_lane #(
     conj1_s5 <= conj1_s4;
   end
 
-  // Partial sum of the two complex MACs, stage 6
+  // Partial sum of the two complex MACs, stage 6. The sums are exact in 34
+  // bits although k1 and k3 alone can need 34.
+  logic signed [35:0] re0_term;
+  logic signed [35:0] re1_term;
+  logic signed [35:0] part_re;
+  logic signed [35:0] part_im;
   logic signed [33:0] part_re_s6;
   logic signed [33:0] part_im_s6;
-  logic signed [33:0] im0_term;
-  logic signed [33:0] im1_term;
-  logic signed [33:0] ii0_term;
-  logic signed [33:0] ii1_term;
 
-  assign ii0_term = conj0_s5 ? -34'(ii_prod[0]) : 34'(ii_prod[0]);
-  assign ii1_term = conj1_s5 ? -34'(ii_prod[1]) : 34'(ii_prod[1]);
-  assign im0_term = conj0_s5 ? -34'(ir_prod[0]) : 34'(ir_prod[0]);
-  assign im1_term = conj1_s5 ? -34'(ir_prod[1]) : 34'(ir_prod[1]);
+  assign re0_term = conj0_s5 ? 36'(k1[0]) + 36'(k3[0]) : 36'(k1[0]) - 36'(k3[0]);
+  assign re1_term = conj1_s5 ? 36'(k1[1]) + 36'(k3[1]) : 36'(k1[1]) - 36'(k3[1]);
+  assign part_re  = re0_term + re1_term;
+  assign part_im  = 36'(k1[0]) + 36'(k2[0]) + 36'(k1[1]) + 36'(k2[1]);
 
   always_ff @(posedge clk) begin
-    part_re_s6 <= 34'(rr_prod[0]) - ii0_term + 34'(rr_prod[1]) - ii1_term;
-    part_im_s6 <= 34'(ri_prod[0]) + im0_term + 34'(ri_prod[1]) + im1_term;
+    part_re_s6 <= part_re[33:0];
+    part_im_s6 <= part_im[33:0];
   end
 
   // Row accumulation, stage 7. The rounding constant of the q shift is the
