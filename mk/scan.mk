@@ -42,8 +42,11 @@ $(SCAN_SIM)/chains.txt: $(SCAN_CHAINS)
 	mkdir -p $(SCAN_SIM)
 	$(PYTHON) scripts/check_chains.py $< --table $@ --names $(SCAN_SIM)/flops.txt
 
+# The flat netlist compiles six times faster without C++ optimization, and
+# the run is still short
 scan-sim: $(SCAN_SIM)/netlist.v $(SCAN_SIM)/cells.v $(SCAN_SIM)/scan_masters.sv $(SCAN_SIM)/chains.txt
-	verilator --binary --timing -j 3 -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -I. \
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -I. \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  --top-module scan_shift_tb -Mdir $(SCAN_SIM)/obj $(SCAN_SIM)/scan_masters.sv $(SCAN_SIM)/cells.v \
 	  $(SCAN_MACROS) $(SCAN_SIM)/netlist.v tests/scan/scan_shift_tb.sv > $(SCAN_SIM)/build.log 2>&1 \
 	  || { tail -30 $(SCAN_SIM)/build.log; exit 1; }

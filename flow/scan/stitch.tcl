@@ -197,6 +197,13 @@ for { set g 0 } { $g < 4 } { incr g } {
     # Head: scan_in port through its test_mode gate
     set head [lindex $links 0 4]
     set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    while { [llength [$in_net getITerms]] == 1 } {
+      set load [lindex [$in_net getITerms] 0]
+      if { ![$load isInputSignal] || ![string match BUF* [[[$load getInst] getMaster] getName]] } {
+        break
+      }
+      set in_net [[[$load getInst] findITerm Y] getNet]
+    }
     set in_gate [odb::dbInst_create $block $and_master "u_scan_in_gate_$chain"]
     set chain_in [odb::dbNet_create $block "scan_chain_in_$chain"]
     [$in_gate findITerm A] connect $in_net

@@ -35,8 +35,21 @@ proc scan_driver { net } {
   return NULL
 }
 
-# Follow a net back through buffers and inverters to its source, an iterm or a port
+# Follow a net back through buffers and inverters to its source, an iterm or
+# a port. A clock net has thousands of pins, so each net is traced once.
 proc scan_source { net } {
+  global scan_sources
+  if { $net == "NULL" } {
+    return [list none ""]
+  }
+  set key [$net getName]
+  if { ![info exists scan_sources($key)] } {
+    set scan_sources($key) [scan_trace $net]
+  }
+  return $scan_sources($key)
+}
+
+proc scan_trace { net } {
   for { set depth 0 } { $depth < 16 && $net != "NULL" } { incr depth } {
     set driver [scan_driver $net]
     if { $driver == "NULL" } {
@@ -130,7 +143,7 @@ foreach inst [$block getInsts] {
     } elseif { [string match DFFL* $master_name] } {
       set reason "falling-edge register"
     } else {
-      set reason "no scan twin for $master_name"
+      utl::error FLW 918 "Scan: $name on a group clock has no scan twin ($master_name); keep that master out of synthesis"
     }
   }
 
