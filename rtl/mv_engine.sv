@@ -1,10 +1,9 @@
-// Matrix-vector engine: q = A v for one right-hand side at a time, where A is
-// the Hermitian Toeplitz matrix of the lag table. Lane l computes rows l,
-// l+LANES, ...; every pass over the rows streams the direction words 0..W-1
-// to all lanes. The first pass reads them from the work RAM into a 12-word
-// copy that feeds the later passes, so the RAM read port is held for one pass
-// only. A pass lasts max(W, LANES) cycles so that the LANES q words of a pass
-// leave through the single write port before the next pass ends.
+// Matrix-vector engine: q = A v for one side at a time, A being the Hermitian
+// Toeplitz matrix of the lag table, with rows l, l+LANES, ... in lane l. Each
+// pass over the rows streams direction words 0..W-1 to all lanes, and the
+// first pass also loads them into a 12-word copy that feeds the later ones.
+// A pass lasts max(W, LANES) cycles, so its LANES q words can leave through
+// the one write port before the next pass ends.
 module mv_engine #(
   parameter int LANES = 3
 ) (

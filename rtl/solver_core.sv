@@ -1,7 +1,7 @@
 // Solver core: the sequencer, the lanes, the scalar unit, the update unit and
 // the tap output, with the muxes that share the RAM ports. In each work RAM
 // the lanes' q writes come first and the update unit waits. One update unit
-// keeps up with up to three lanes; four lanes get one unit per work RAM.
+// serves up to three lanes, and four lanes get one unit per work RAM.
 module solver_core #(
   parameter int LANES = 3
 ) (
