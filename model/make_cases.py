@@ -315,6 +315,19 @@ def cases():
     indefinite.b_vectors[0] = [(0, 0)] * 8
     indefinite.b_exponents[0] = 0
     plan["breakdown"] = ("p^H q = 0 for a zero b and p^H q < 0 for an indefinite matrix", [indefinite])
+
+    # Random sizes, caps, thresholds and warm-start enables on three
+    # configurations, so that sides finish out of step
+    chance = random.Random(31)
+    mixed = []
+    for index in range(12):
+        config = chance.choice([1, 5, 7])
+        mixed.append(make_solve(config, chance.randint(1, 24), chance.randint(1, 16), chance.randint(0, 9),
+                                chance.choice([0, 0, 4, 9, 14]), spread=chance.uniform(0.8, 4.0),
+                                doppler=chance.uniform(0.0, 0.4), snr_db=chance.uniform(5, 30),
+                                weight=chance.randint(0, 16), delay_table=chance.randint(0, 3),
+                                doppler_table=chance.randint(0, 3), warm=chance.randint(0, 1), rng=rng))
+    plan["random"] = ("twelve solves of random sizes, caps, thresholds and warm starts", mixed)
     return plan, kernel
 
 
