@@ -182,6 +182,24 @@ module ce_solver_tb;
     return clk_period_ns / 4.0;
   endfunction
 
+  // No port takes or offers a transfer while its logic is in reset
+  initial begin
+    forever begin
+      @(negedge clk);
+      #(strobe_ns());
+      if (!rst_n) check(cov_ready === 1'b0 && tap_valid === 1'b0, "cov_ready or tap_valid high in core reset");
+    end
+  end
+
+  always @(posedge ring_clk or negedge ring_clk) begin
+    if (!ring_rst_n) check(ring_out_valid === 1'b0, "ring_out_valid high in ring reset");
+  end
+
+  always @(posedge jtag_tck or negedge jtag_tck) begin
+    if (!jtag_trst_n) check(jtag_tdo === 1'b0 && jtag_tdo_en === 1'b0, "jtag_tdo or jtag_tdo_en high in TAP reset");
+    if (jtag_trst_n && !jtag_tdo_en) check(jtag_tdo === 1'b0, "jtag_tdo high outside a shift state");
+  end
+
   //--------------------------------------------------------------------------
   // Covariance driver
   //--------------------------------------------------------------------------
@@ -372,6 +390,7 @@ module ce_solver_tb;
   int          ring_responses = 0;
   int          ring_stray_responses = 0;
   logic [7:0]  ring_sent_address[int];
+  int          ring_flushed_upto = -1;
 
   function automatic logic [47:0] ring_frame(input logic [1:0] kind, input logic claimed,
                                              input logic [4:0] block, input logic [7:0] address,
@@ -397,7 +416,9 @@ module ce_solver_tb;
         end else if (ring_is_own_request(ring_previous_frame) &&
                      ring_out_data == (ring_previous_frame | 48'h2000_0000_0000)) begin
           ring_outcome[ring_previous_sequence] = RING_CLAIMED;
-          if (ring_previous_frame[46]) ring_reads_open.push_back(ring_previous_sequence);
+          if (ring_previous_frame[46] && ring_previous_sequence > ring_flushed_upto) begin
+            ring_reads_open.push_back(ring_previous_sequence);
+          end
         end else begin
           fail($sformatf("ring frame %h forwarded as %h", ring_previous_frame, ring_out_data));
           ring_outcome[ring_previous_sequence] = RING_LOST;
@@ -451,9 +472,30 @@ module ce_solver_tb;
     outcome = ring_outcome[frame_number];
   endtask
 
+  // A reset may drop a read; the host then gives up after a while
+  int ring_resets = 0;
+
   task automatic ring_wait_read(input int frame_number, output logic [31:0] data);
-    while (!ring_read_data.exists(frame_number)) @(negedge ring_clk);
-    data = ring_read_data[frame_number];
+    int waited = 0;
+    int resets_before = ring_resets;
+    while (!ring_read_data.exists(frame_number) && waited < 400) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    data = ring_read_data.exists(frame_number) ? ring_read_data[frame_number] : 32'hDEAD_BEEF;
+    check(ring_read_data.exists(frame_number) || ring_resets != resets_before,
+          $sformatf("no response to ring read %0d", frame_number));
+  endtask
+
+  // Frames still queued are dropped and reads in flight forgotten, also
+  // the one that the stage is forwarding as the reset comes
+  task automatic ring_flush();
+    ring_flushed_upto = ring_frames_sent - 1;
+    foreach (ring_queue[index]) ring_outcome[ring_frames_sent + index] = RING_LOST;
+    ring_frames_sent += ring_queue.size();
+    ring_queue.delete();
+    ring_reads_open.delete();
+    ring_resets++;
   endtask
 
   // A host retries a refused access after a few cycles
@@ -788,6 +830,7 @@ module ce_solver_tb;
       expected_beats[key].delete();
       received_index[key] = 0;
     end
+    foreach (solve_open[number]) solve_open[number] = 0;
     expected_open = 0;
   endtask
 
@@ -809,12 +852,10 @@ module ce_solver_tb;
   int           case_breakdowns;
   int           case_solves;
 
-  // Play one case file through the links. Ring writes wait until the
-  // messages queued before them have been taken, because the assembly reads
-  // CONFIG_c when it takes a header.
-  task automatic run_case(input string name);
-    int record = 0;
-    int solve_number = -1;
+  int case_record = 0;
+  int case_solve = -1;
+
+  task automatic case_load(input string name);
     string path;
     path = {"tests/cases/solve_", name, ".hex"};
     foreach (case_words[index]) case_words[index] = '0;
@@ -822,19 +863,30 @@ module ce_solver_tb;
     check(case_words[0] == 128'd2, $sformatf("case %s does not start with a covariance beat", path));
     step($sformatf("case %s", name));
     scoreboard_on = 1'b1;
+    case_record = 0;
+    case_solve = -1;
     case_breakdowns = 0;
     case_solves = 0;
-    forever begin
+  endtask
+
+  // Play records until the given number of solve ends has passed. Ring
+  // writes wait until the messages queued before them have been taken,
+  // because the assembly reads CONFIG_c when it takes a header. Without
+  // waiting, the solve ends that ask for it are skipped, for a caller that
+  // resets the design in the middle.
+  task automatic case_play(input int solve_limit, input bit waiting);
+    int solve_ends = 0;
+    while (solve_ends < solve_limit) begin
       logic [127:0] kind;
       logic [127:0] a;
       logic [127:0] b;
       logic [127:0] c;
-      kind = case_words[4 * record];
-      a = case_words[4 * record + 1];
-      b = case_words[4 * record + 2];
-      c = case_words[4 * record + 3];
-      record++;
+      kind = case_words[4 * case_record];
+      a = case_words[4 * case_record + 1];
+      b = case_words[4 * case_record + 2];
+      c = case_words[4 * case_record + 3];
       if (kind == 0) break;
+      case_record++;
       case (kind)
         1: begin
           cov_wait_sent();
@@ -844,40 +896,50 @@ module ce_solver_tb;
         2: cov_queue.push_back({a[0], b[63:0]});
         3: begin
           expected_beat_t beat;
-          if (solve_number < solves_queued) begin
-            solve_number = solves_queued;
-            solve_open[solve_number] = 0;
-            solve_message[solve_number] = cov_next_message() - 1;
+          if (case_solve < solves_queued) begin
+            case_solve = solves_queued;
+            solve_open[case_solve] = 0;
+            solve_message[case_solve] = cov_next_message() - 1;
           end
           beat.sidebands = a[17:0];
           beat.data = b;
           beat.index = c[2:0];
-          beat.solve_number = 16'(solve_number);
+          beat.solve_number = 16'(case_solve);
           expected_beats[{a[11:9], a[15:12]}].push_back(beat);
           expected_open++;
-          solve_open[solve_number]++;
+          solve_open[case_solve]++;
           if (a[0] && a[17]) case_breakdowns++;
         end
         4: begin
-          if (solve_number < solves_queued) begin
-            solve_number = solves_queued;
-            solve_open[solve_number] = 0;
-            solve_message[solve_number] = cov_next_message() - 1;
+          if (case_solve < solves_queued) begin
+            case_solve = solves_queued;
+            solve_open[case_solve] = 0;
+            solve_message[case_solve] = cov_next_message() - 1;
           end
           solves_queued++;
           case_solves++;
-          if (a[0]) wait_expected(solve_number);
+          solve_ends++;
+          if (a[0] && waiting) wait_expected(case_solve);
         end
-        default: fail($sformatf("case %s record %0d has kind %0d", name, record - 1, kind));
+        default: fail($sformatf("case record %0d has kind %0d", case_record - 1, kind));
       endcase
     end
+  endtask
+
+  task automatic case_finish();
     cov_wait_sent();
     wait_all_expected();
     repeat (20) @(negedge clk);
     check(tap_valid === 1'b0, "tap_valid high after the last expected beat");
   endtask
 
-  // Largest solve_number time of the solves queued from the given one on
+  task automatic run_case(input string name);
+    case_load(name);
+    case_play(1000, 1'b1);
+    case_finish();
+  endtask
+
+  // Largest solve time of the solves queued from the given one on
   function automatic longint longest_solve(input int first);
     longint longest = 0;
     for (int solve_number = first; solve_number < solves_queued; solve_number++) begin
@@ -963,6 +1025,281 @@ module ce_solver_tb;
       repeat ($urandom_range(20)) @(negedge ring_clk);
     end
     ring_traffic_running = 1'b0;
+  endtask
+
+
+  //--------------------------------------------------------------------------
+  // Reset runs
+  //--------------------------------------------------------------------------
+
+  // Host side of a core reset
+  task automatic core_reset_host();
+    cov_flush();
+    scoreboard_clear();
+    tap_flush();
+    foreach (config_shadow[index]) config_shadow[index] = CONFIG_RESET;
+  endtask
+
+  // Returns an eighth of a period after a falling edge in which tap_valid
+  // and tap_ready are both high
+  task automatic wait_tap_offer(input bit last_beat, input int beats_before);
+    forever begin
+      @(negedge clk);
+      #(clk_period_ns / 16.0);
+      if (tap_valid && tap_ready && tap_last == last_beat && tap_beats_taken >= beats_before) break;
+    end
+    #(clk_period_ns / 16.0);
+  endtask
+
+  task automatic wait_cov_offer(input int beats_before);
+    forever begin
+      @(negedge clk);
+      #(clk_period_ns / 16.0);
+      if (cov_valid && cov_ready && cov_beats_taken >= beats_before) break;
+    end
+    #(clk_period_ns / 16.0);
+  endtask
+
+  // Read of a ring register in the first ring cycle after a reset ends,
+  // expected to be dropped or refused, then the usual retry
+  task automatic ring_first_access(input int expected_outcome, input logic [31:0] expected, input string what);
+    int          number;
+    int          outcome;
+    logic [31:0] data;
+    number = ring_send(ring_frame(2'd1, 1'b0, BLOCK_ID, REG_CONFIG, $urandom));
+    ring_wait_outcome(number, outcome);
+    check(outcome == expected_outcome, $sformatf("%s: first ring access outcome %0d, expected %0d", what, outcome,
+                                                 expected_outcome));
+    ring_loss_allowed = 1'b0;
+    ring_read(REG_CONFIG, data);
+    check(data == expected, $sformatf("%s: CONFIG_0 reads %h, expected %h", what, data, expected));
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [63:0] captured;
+    logic [127:0] bits_out;
+    logic        unused;
+
+    power_up();
+    tap_ready_percent = 100;
+
+    step("Core reset at the last beat of an output, with tap_valid and tap_ready high");
+    case_load("warm");
+    case_play(1, 1'b0);
+    wait_tap_offer(1'b1, 9);
+    rst_n = 1'b0;
+    ring_loss_allowed = 1'b1;
+    #(clk_period_ns / 16.0);
+    check(tap_valid === 1'b0 && cov_ready === 1'b0, "tap_valid or cov_ready still high after rst_n fell");
+    core_reset_host();
+    #(clk_period_ns - clk_period_ns / 16.0);
+    rst_n = 1'b1;
+
+    // Access in the first cycle after the reset: the covariance link gets
+    // the kernel load of the replay at once, the ring a read that must go
+    // unclaimed, because claims start on the third ring_clk edge.
+    fork
+      begin
+        case_load("warm");
+        case_play(1000, 1'b1);
+        case_finish();
+      end
+      begin
+        @(posedge ring_clk);
+        ring_first_access(RING_FORWARDED, CONFIG_RESET, "core reset");
+      end
+    join
+
+    step("Core reset with cov_valid and cov_ready high");
+    random_kernel();
+    cov_push_kernel_load();
+    wait_cov_offer(cov_beats_taken + 40);
+    rst_n = 1'b0;
+    ring_loss_allowed = 1'b1;
+    #(clk_period_ns / 16.0);
+    check(cov_ready === 1'b0, "cov_ready still high after rst_n fell");
+    #(clk_period_ns - clk_period_ns / 16.0);
+    rst_n = 1'b1;
+    core_reset_host();
+    ring_flush();
+    @(posedge ring_clk);
+    ring_first_access(RING_FORWARDED, CONFIG_RESET, "second core reset");
+    wait_kernel_valid(1'b0);
+    ring_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT after a core reset");
+
+    step("MBIST run bit held through a core reset starts nothing");
+    mbist_request();
+    core_reset();
+    jtag_idle(300);
+    mbist_status(captured[12:0]);
+    check(captured[12:0] == 13'h0, $sformatf("MBIST status %h after a core reset", captured[12:0]));
+    jtag_write(IR_MBIST_CONTROL, 64'h0, 1);
+
+    step("Ring reset in mid-traffic with ring_out_valid high");
+    value = config_word(9, 4, 3, 0, 7, 1, 2, 1'b1);
+    write_config(0, value);
+    fork
+      run_case("threshold_one");
+      begin
+        while (tap_beats_taken < 20) @(negedge clk);
+        for (int index = 0; index < 8; index++) begin
+          void'(ring_send(ring_frame(2'(index & 1), 1'b0, BLOCK_ID ^ 5'(index == 3 ? 0 : 1), REG_CONFIG, $urandom)));
+        end
+        repeat (4) @(negedge ring_clk);
+        #1.0;
+        check(ring_out_valid === 1'b1, "no frame on ring_out before the ring reset");
+        ring_rst_n = 1'b0;
+        ring_loss_allowed = 1'b1;
+        #0.5;
+        check(ring_out_valid === 1'b0, "ring_out_valid still high after ring_rst_n fell");
+        ring_flush();
+        #(RING_PERIOD_NS - 0.5);
+        ring_rst_n = 1'b1;
+
+        // Frames on the first two edges after the release are dropped. The
+        // first edge has gone by when the read below is sent.
+        ring_first_access(RING_LOST, value, "ring reset");
+      end
+    join
+
+    step("TAP reset in the middle of a DR scan");
+    fork
+      run_case("high_snr");
+      begin
+        jtag_write(IR_GROUP_SELECT, 64'b0101, 4);
+        jtag_read(IR_GROUP_SELECT, 4, captured);
+        check(captured[3:0] == 4'b0101, $sformatf("GROUP_SELECT reads %b", captured[3:0]));
+        jtag_write(IR_GROUP_SELECT, 64'b1111, 4);
+        jtag_write(IR_GROUP_SELECT, 64'b0110, 4);
+        jtag_instruction(IR_IDCODE);
+        jtag_cycle(1'b1, 1'b0, unused);
+        jtag_cycle(1'b0, 1'b0, unused);
+        jtag_cycle(1'b0, 1'b0, unused);
+        repeat (3) jtag_cycle(1'b0, 1'b0, unused);
+        @(negedge jtag_tck);
+        #(TCK_PERIOD_NS / 4.0);
+        check(jtag_tdo_en === 1'b1, "jtag_tdo_en low in Shift-DR");
+        jtag_trst_n = 1'b0;
+        #0.5;
+        check(jtag_tdo_en === 1'b0 && jtag_tdo === 1'b0, "TDO still driven after jtag_trst_n fell");
+        jtag_tms = 1'b0;
+        #(TCK_PERIOD_NS - 0.5);
+        jtag_trst_n = 1'b1;
+        jtag_dr_scan('0, 96, bits_out);
+        check(bits_out[63:32] == IDCODE, $sformatf("IDCODE %h after a TAP reset", bits_out[63:32]));
+        check(bits_out[31:0] == 32'h0490_1093 && bits_out[95:64] == 32'h4BA0_0477, "neighbour IDCODEs after a TAP reset");
+        jtag_read(IR_GROUP_SELECT, 4, captured);
+        check(captured[3:0] == 4'hF, $sformatf("GROUP_SELECT reads %b after a TAP reset", captured[3:0]));
+        jtag_write(IR_GROUP_SELECT, 64'hF, 4);
+      end
+    join
+    ring_expect(REG_CONFIG, value, "CONFIG_0 after the ring and TAP resets");
+  endtask
+
+  // All resets start together and each ends after its own minimum length
+  task automatic all_resets(input bit core, input bit ring, input bit tap);
+    ring_loss_allowed = 1'b1;
+    fork
+      if (core) begin
+        rst_n = 1'b0;
+        #(clk_period_ns);
+        rst_n = 1'b1;
+      end
+      if (ring) begin
+        ring_rst_n = 1'b0;
+        #(RING_PERIOD_NS);
+        ring_rst_n = 1'b1;
+      end
+      if (tap) begin
+        jtag_trst_n = 1'b0;
+        #(TCK_PERIOD_NS);
+        jtag_trst_n = 1'b1;
+      end
+      begin
+        #0.01;
+        if (core) core_reset_host();
+        if (core || ring) ring_flush();
+      end
+    join
+  endtask
+
+  task automatic run_reset_sweep();
+    logic [31:0]  old_value;
+    logic [31:0]  new_value;
+    logic [31:0]  data;
+    logic [63:0]  captured;
+    logic [127:0] bits_out;
+    logic         unused;
+    string        names[3];
+
+    power_up();
+    names = '{"sizes", "threshold_pairs", "high_snr"};
+
+    step("All resets together from random start states");
+    for (int round = 0; round < 3; round++) begin
+      case_separate();
+      case_load(names[round]);
+      case_play($urandom_range(1, 3), 1'b0);
+      repeat ($urandom_range(4, 12)) begin
+        void'(ring_send(ring_frame(2'($urandom_range(1)), 1'b0, $urandom_range(1) ? BLOCK_ID : 5'($urandom),
+                                   8'($urandom_range(5)) | ($urandom_range(1) ? REG_CONFIG : 8'h0),
+                                   config_word(24, 16, 6, 0, 16, 0, 0, 1'b1))));
+      end
+      repeat ($urandom_range(50, 900)) jtag_cycle(1'($urandom), 1'($urandom), unused);
+      #($urandom_range(0, 9));
+      all_resets(1'b1, 1'b1, 1'b1);
+      jtag_tms = 1'b0;
+      repeat (4) @(negedge ring_clk);
+      ring_loss_allowed = 1'b0;
+
+      jtag_dr_scan('0, 96, bits_out);
+      check(bits_out[63:32] == IDCODE, $sformatf("IDCODE %h after all resets", bits_out[63:32]));
+      jtag_read(IR_GROUP_SELECT, 4, captured);
+      check(captured[3:0] == 4'hF, "GROUP_SELECT after all resets");
+      jtag_write(IR_GROUP_SELECT, 64'hF, 4);
+      jtag_read(IR_SCAN_MODE, 1, captured);
+      check(captured[0] == 1'b0, "SCAN_MODE after all resets");
+      jtag_write(IR_SCAN_MODE, 64'h0, 1);
+      mbist_status(captured[12:0]);
+      check(captured[12:0] == 13'h0, "MBIST status after all resets");
+      for (int index = 0; index < 8; index++) ring_expect(REG_CONFIG + 8'(index), CONFIG_RESET, "CONFIG after all resets");
+      ring_expect(REG_STATUS, 32'h0, "STATUS after all resets");
+      ring_expect(REG_SOLVE_COUNT, 32'h0, "SOLVE_COUNT after all resets");
+      ring_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT after all resets");
+      ring_expect(REG_BREAKDOWN, 32'h0, "BREAKDOWN after all resets");
+      run_case("threshold_one");
+    end
+
+    step("Resets in each core cycle of a ring write and read");
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int delay = 0; delay < 96; delay++) begin
+        old_value = config_word($urandom_range(1, 24), $urandom_range(1, 16), 5, 0, 16, 0, 0, 1'b1);
+        new_value = old_value ^ 32'h0000_0400;
+        write_config(0, old_value);
+        @(posedge ring_clk);
+        void'(ring_send(ring_frame(2'd0, 1'b0, BLOCK_ID, REG_CONFIG, new_value)));
+        void'(ring_send(ring_frame(2'd1, 1'b0, BLOCK_ID, REG_CONFIG, $urandom)));
+        @(negedge ring_clk);
+        repeat (delay) @(posedge clk);
+        #(clk_period_ns * 0.3);
+        all_resets(variant != 2, variant != 1, variant == 0);
+        repeat (4) @(negedge ring_clk);
+        ring_loss_allowed = 1'b0;
+        ring_read(REG_CONFIG, data);
+        if (variant == 2) begin
+          check(data == old_value || data == new_value,
+                $sformatf("ring reset at cycle %0d: CONFIG_0 reads %h, written %h over %h", delay, data, new_value,
+                          old_value));
+        end else begin
+          check(data == CONFIG_RESET, $sformatf("reset %0d at cycle %0d: CONFIG_0 reads %h", variant, delay, data));
+        end
+        config_shadow[0] = data;
+      end
+    end
+    jtag_dr_scan('0, 96, bits_out);
+    check(bits_out[63:32] == IDCODE, "IDCODE after the sweep");
+    run_case("threshold_one");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1368,6 +1705,8 @@ module ce_solver_tb;
     case (test_name)
       "workload": run_workload();
       "solves":   run_solves();
+      "resets":   run_resets();
+      "reset_sweep": run_reset_sweep();
       "tap":      run_tap();
       "ring":     run_ring();
       "errors":   run_errors();
