@@ -20,8 +20,9 @@ unit               operation
                    lanes, update units, scalar unit and the shared
                    warm-start/xcorr port, warm-start valid bits, exponent
                    words, solve and breakdown counts
-``mv_engine``      LANES lanes (``mv_lane``), the 12-word direction copy, the
-                   q write queue and the cross-lane sums
+``mv_engine``      LANES lanes (``mv_lane``, three multipliers per complex
+                   product and two for its pᴴq terms), the 12-word direction
+                   copy, the q write queue and the cross-lane sums
 ``reduce_scalar``  normalization, divider for α and β, threshold compare,
                    per-side rᴴr and bᴴb
 ``vec_update``     loads, passes A, B and C and the write-back through one
@@ -159,8 +160,33 @@ lanes   update units   cycles a solve   limit 72,000/LANES
 ======  =============  ===============  ===================
 
 A second update unit at two or three lanes would bring the solve close to
-the lane time (13,073 cycles at three lanes) for about 19,000 more cells;
-the choice is the ``UNITS`` parameter in ``solver_core``.
+the lane time (13,073 cycles at three lanes) for about 19,000 more cells.
+``solver_core`` sets the number of units from LANES in one line.
+
+Size
+----
+
+The lanes and the update unit hold most of the logic, and within them the
+multipliers. The counts below come from Yosys with Booth multipliers and ABC
+mapped to the ASAP7 LVT cells at the slow corner with a 1.111 ns delay
+target, before placement and buffering.
+
+=====================  ==========
+unit                   cells
+=====================  ==========
+``mv_lane``            19,100
+``vec_update``         19,200
+``reduce_scalar``      5,900
+``sequencer``          6,500
+``tap_out``            2,500
+``solver_core``, 2     77,400
+lanes
+``solver_core``, 3     97,100
+lanes
+=====================  ==========
+
+Each further lane adds about 19,700 cells, of which 8,900 are its six
+product multipliers and 5,700 its two pᴴq multipliers (32 × 16 bits).
 
 Loop latency
 ------------
