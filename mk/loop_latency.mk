@@ -26,7 +26,7 @@ loop-latency: $(LOOP_DIR)/loop_latency_tb
 
 # Unit testbench of the solver core against the model's cases
 solver-unit: $(LOOP_DIR)/loop_latency_tb
-	for c in sizes warm high_snr threshold_one threshold_pairs n_change warm_threshold breakdown random workload; do \
+	for c in sizes warm high_snr threshold_one threshold_pairs n_change warm_threshold breakdown exponents random workload; do \
 	  for ready in 100 40; do \
 	    $(LOOP_DIR)/loop_latency_tb +case=tests/solver/cases/$$c.hex +ready=$$ready > $(LOOP_DIR)/unit.log 2>&1; \
 	    printf "%-16s ready %3s%%: " $$c $$ready; tail -n 20 $(LOOP_DIR)/unit.log | grep -E "BENCH (PASS|FAIL)" | tail -1; \

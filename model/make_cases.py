@@ -316,6 +316,16 @@ def cases():
     indefinite.b_exponents[0] = 0
     plan["breakdown"] = ("p^H q = 0 for a zero b and p^H q < 0 for an indefinite matrix", [indefinite])
 
+    # Extreme exponents: taps below 2^-128 are flushed to zero, taps above
+    # 2^127 saturate
+    tiny = make_solve(2, 8, 2, 3, 0, spread=2.0, doppler=0.1, snr_db=20, warm=0, rng=rng)
+    tiny.lag_exponent = 100
+    tiny.b_exponents = [-100, -100]
+    huge = make_solve(3, 8, 2, 3, 0, spread=2.0, doppler=0.1, snr_db=20, warm=0, rng=rng)
+    huge.lag_exponent = -100
+    huge.b_exponents = [100, 100]
+    plan["exponents"] = ("tap exponents below -128 and above 127", [tiny, huge])
+
     # Random sizes, caps, thresholds and warm-start enables on three
     # configurations, so that sides finish out of step
     chance = random.Random(31)

@@ -66,10 +66,10 @@ def divide_error(table):
 
 def test_seed_table():
     text = open(os.path.join(ROOT, "rtl", "seed_table.sv")).read()
-    entries = {int(i): int(v) for i, v in re.findall(r"7'd(\d+): seed = 9'd(\d+);", text)}
+    # Entries are listed from 127 down to 0
+    entries = [int(v) for v in re.findall(r"9'd(\d+)", text)][::-1]
     check(len(entries) == 128, "seed table in the RTL has %d entries" % len(entries))
-    check(all(entries.get(i) == v for i, v in enumerate(solver.SEED_TABLE)),
-          "seed table in the RTL differs from the model's")
+    check(entries == solver.SEED_TABLE, "seed table in the RTL differs from the model's")
 
 
 def test_divide():

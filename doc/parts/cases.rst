@@ -80,6 +80,9 @@ warm_threshold      configuration 3 solved to cap 15, then again with t = 12:
                     stops before its first iteration
 breakdown           N = 8 with a zero b (pᴴq = 0 at once) and an indefinite
                     matrix (pᴴq < 0 after some iterations)
+exponents           an 8-pilot solve whose taps fall below 2^−128 (written as
+                    zero with exponent −128) and one whose taps exceed 2^127
+                    (saturated, exponent 127)
 random              twelve solves on configurations 1, 5 and 7 with random
                     N, M, cap, threshold, blend weight, tables and
                     warm-start enable
