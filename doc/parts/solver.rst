@@ -149,7 +149,9 @@ iteration holds the update unit for about 9 × ceil(N/2) + 50 cycles, 160 at
 N = 24. Four sides then need about 640 update cycles per round of four
 products, so with one update unit the solve is set by the update unit
 rather than by the lanes. The unit testbench measures these solve times
-from ``solve_start`` to the fall of ``busy`` with ``tap_ready`` high.
+from ``solve_start`` to the fall of ``busy`` with ``tap_ready`` high. The
+top-level workload run, counted from the last covariance beat to the last
+tap beat, gives 20,702 cycles at three lanes.
 
 ======  =============  ===============  ===================
 lanes   update units   cycles a solve   limit 72,000/LANES
