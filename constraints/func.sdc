@@ -15,9 +15,15 @@ set root_mux [get_cells -filter "ref_name =~ AO22x*" *u_root_mux.u_output]
 set_case_analysis 1 [get_pins -of_objects $root_mux -filter "lib_pin_name == A2"]
 set_case_analysis 0 [get_pins -of_objects $root_mux -filter "lib_pin_name == B2"]
 
-# Scan enable
-# Scan is off in this mode.
+# Scan enable and scan ports
+# Scan is off in this mode. The scan port gates (added when the chains are
+# stitched) are held closed on their test_mode pin, since test_mode is a
+# register output, so scan_in and scan_out are constant.
 set_case_analysis 0 [get_ports scan_en]
+set scan_port_gates [get_cells -quiet {u_scan_in_gate_* u_scan_out_gate_*}]
+if {[llength $scan_port_gates]} {
+  set_case_analysis 0 [get_pins -of_objects $scan_port_gates -filter "lib_pin_name == B"]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -24,6 +24,15 @@ foreach gate [get_cells -filter "ref_name =~ ICGx*" *g_group*] {
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# Scan port gates
+# The scan port gates are open in the test modes. Their test_mode pin comes
+# from a TAP register, so it is held open here to time scan_in and scan_out
+# through them.
+set scan_port_gates [get_cells -quiet {u_scan_in_gate_* u_scan_out_gate_*}]
+if {[llength $scan_port_gates]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_port_gates -filter "lib_pin_name == B"]
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4.0 [all_outputs]

@@ -97,5 +97,5 @@ place_pin_row {clk rst_n} south 0 [expr {$clock_x - 1.0}] [expr {$clock_x + 1.0}
 if {[file exists flow/scan/swap.tcl]} {
   source flow/scan/swap.tcl
 } else {
-  utl::warn FLW 904 "flow/scan/swap.tcl is missing: no scan flops"
+  utl::warn FLW 954 "flow/scan/swap.tcl is missing: no scan flops"
 }

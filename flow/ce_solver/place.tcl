@@ -4,5 +4,5 @@ source flow/ce_solver/setup.tcl
 if {[file exists flow/scan/stitch.tcl]} {
   source flow/scan/stitch.tcl
 } else {
-  utl::warn FLW 907 "flow/scan/stitch.tcl is missing: chains are not stitched"
+  utl::warn FLW 957 "flow/scan/stitch.tcl is missing: chains are not stitched"
 }

@@ -20,7 +20,7 @@ proc macro_by_name {expression} {
     if {[[$inst getMaster] isBlock] && [regexp -- $expression [plain_name $inst]]} { lappend found $inst }
   }
   if {[llength $found] != 1} {
-    utl::error FLW 901 "macro query '$expression' matched [llength $found] instances"
+    utl::error FLW 951 "macro query '$expression' matched [llength $found] instances"
   }
   return [lindex $found 0]
 }
@@ -34,11 +34,13 @@ proc macro_size {inst} {
 # Lower-left corner in um; the orientation keeps the pin edge vertical.
 proc place_fixed_macro {inst x y orientation halo} {
   if {$orientation ni {R0 MY MX R180}} {
-    utl::error FLW 902 "[$inst getName]: orientation $orientation turns the pin edge horizontal"
+    utl::error FLW 952 "[$inst getName]: orientation $orientation turns the pin edge horizontal"
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
-  set_macro_halo -macro_name [$inst getName] -halo [list $halo $halo]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set width [expr {round($halo * $dbu)}]
+  odb::dbBox_create $inst $width $width $width $width
 }
 
 # Pins in the given order along one die edge, from start to end (um along
@@ -60,7 +62,7 @@ proc place_pin_row {pins edge fixed from to} {
   set inward [expr {$edge in {west south} ? $length / 2.0 : -$length / 2.0}]
   set step [expr {($to - $from) / double($count)}]
   if {abs($step) < 2 * $pitch} {
-    utl::error FLW 903 "$count pins do not fit between $from and $to on the $edge edge"
+    utl::error FLW 953 "$count pins do not fit between $from and $to on the $edge edge"
   }
   set index 0
   foreach pin $pins {
@@ -117,10 +119,10 @@ proc pin_table {path} {
     set pins [expand_pins [lrange $line 2 end]]
     lassign [split [lindex $line 1] -] first last
     if {$last - $first + 1 != [llength $pins]} {
-      utl::error FLW 905 "pin table row '$line' lists [llength $pins] pins for slots $first-$last"
+      utl::error FLW 955 "pin table row '$line' lists [llength $pins] pins for slots $first-$last"
     }
     dict lappend table [lindex $line 0] {*}$pins
   }
-  if {![dict size $table]} { utl::error FLW 906 "no pin table in $path" }
+  if {![dict size $table]} { utl::error FLW 956 "no pin table in $path" }
   return $table
 }
