@@ -1,8 +1,8 @@
 # Physical flow: ORFS on asap7 with the project's own hooks under flow/ce_solver
 
 FLOW_WORK   := build/flow
-LANES       ?= 3
-FLOW_VARIANT = $(if $(filter 3,$(LANES)),base,lanes$(LANES))
+LANES       ?= 2
+FLOW_VARIANT = $(if $(filter 2,$(LANES)),base,lanes$(LANES))
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/ce_solver/$(FLOW_VARIANT)
 FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/ce_solver/$(FLOW_VARIANT)
 FLOW_STAMPS  = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)

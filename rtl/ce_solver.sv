@@ -4,7 +4,7 @@
 // sits on group clock 0.
 
 module ce_solver #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

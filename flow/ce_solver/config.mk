@@ -6,7 +6,7 @@ export PLATFORM        = asap7
 BLOCK_DIR := flow/ce_solver
 
 # Sources
-LANES ?= 3
+LANES ?= 2
 export VERILOG_FILES      ?= $(sort $(wildcard rtl/*.sv))
 export VERILOG_TOP_PARAMS  = LANES $(LANES)
 export SYNTH_HDL_FRONTEND  = slang
@@ -23,9 +23,9 @@ export GDS_ALLOW_EMPTY = fake.*
 # Synthesis
 export ASAP7_USE_VT           = LVT RVT SLVT
 export CORNER                 = WC
-export ADDER_MAP_FILE         =
+export ADDER_MAP_FILE         = $(PLATFORM_DIR)/yoSys/cells_adders_L.v
 export SYNTH_ARGS             = -noabc
-export ABC_AREA              ?= 0
+export ABC_AREA              ?= 1
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_CANONICALIZE_TCL = $(BLOCK_DIR)/synth.tcl
