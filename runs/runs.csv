@@ -1,0 +1,5 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,utilization_pct
+r01,2026-12-24,7e64f98,synth,,,,,,22591,184738,
+r02-l2,2026-12-24,efeb963,synth,,,,,,19121,154087,
+r02-l3,2026-12-24,efeb963,synth,,,,,,22815,185570,
+r02-l4,2026-12-24,efeb963,synth,,,,,,25588,206904,
