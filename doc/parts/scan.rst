@@ -15,15 +15,19 @@ Groups and chains
 With T scan flops and c = ⌊T/16⌋, every group holds between 4c and 4c + 4
 flops and every chain holds c or c + 1. The remainder T − 16c (0 to 15) is
 shared out one flop at a time, at most four to a group, and inside a group
-the longer chains come first. For example, T = 15,650 gives c = 978 and a
-remainder of 2, so groups 0 and 1 hold 3,913 flops each, groups 2 and 3 hold
-3,912, and chains 0 and 4 are 979 long while the other 14 are 978.
+the longer chains come first. For example, the two-lane netlist has
+T = 15,457 scan flops, so c = 966 and the remainder is 1. Group 0 then holds
+3,865 flops and the other groups 3,864, chain 0 is 967 long and the other 15
+chains are 966.
 
 A group is a compact region of the placement. The placed scan flops are cut
-in two along the longer side of the core, at the point that leaves exactly
+in two by a vertical or a horizontal line, at the point that leaves exactly
 the flop count of groups 0 and 1 on the low side, and each half is cut again
-along its own longer side. Each group is one of the four rectangles, and its
-flops are moved from group clock 0 to the output of their group's clock gate
+in the same way. Of the two directions, each cut takes the one whose parts
+have the smaller bounding boxes (sum of half-perimeters), because on the L
+outline the longer side of a region says little about where its flops lie.
+Each group is one of the four rectangles, and its flops are moved from group
+clock 0 to the output of their group's clock gate
 (``u_clock_control.g_group[g].u_group_gate``). A chain never leaves its group,
 so every hop of a chain is timed within one shift clock and no lockup latch is
 needed.

@@ -52,21 +52,35 @@ for { set g 0 } { $g < 4 } { incr g } {
   lappend group_size [expr { 4 * $base + $spare / 4 + ($g < $spare % 4 ? 1 : 0) }]
 }
 
-# Split a set of flops in two along its longer side. Returns the two
-# sets and their regions, the first holding exactly count flops.
+# Half-perimeter of the bounding box of a list of {x y ...}
+proc scan_extent { flops } {
+  set xs [lsort -integer [lmap flop $flops { lindex $flop 0 }]]
+  set ys [lsort -integer [lmap flop $flops { lindex $flop 1 }]]
+  return [expr { [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] }]
+}
+
+# Split a set of flops in two, the first part holding exactly count flops,
+# by a vertical or a horizontal cut, whichever leaves the smaller bounding
+# boxes. On the L outline the longer side of a region is a poor guide.
+# Returns both parts with their regions.
 proc scan_bisect { flops count region } {
   lassign $region x0 y0 x1 y1
-  set axis [expr { ($x1 - $x0) >= ($y1 - $y0) ? 0 : 1 }]
-  set other [expr { 1 - $axis }]
-  set sorted [lsort -integer -index $other $flops]
-  set sorted [lsort -integer -index $axis $sorted]
-  set low [lrange $sorted 0 [expr { $count - 1 }]]
-  set high [lrange $sorted $count end]
-  set cut [expr { ([lindex $low end $axis] + [lindex $high 0 $axis]) / 2 }]
-  if { $axis == 0 } {
-    return [list $low [list $x0 $y0 $cut $y1] $high [list $cut $y0 $x1 $y1]]
+  set best ""
+  foreach axis {0 1} {
+    set sorted [lsort -integer -index $axis [lsort -integer -index [expr { 1 - $axis }] $flops]]
+    set low [lrange $sorted 0 [expr { $count - 1 }]]
+    set high [lrange $sorted $count end]
+    set extent [expr { [scan_extent $low] + [scan_extent $high] }]
+    if { $best == "" || $extent < [lindex $best 0] } {
+      set cut [expr { ([lindex $low end $axis] + [lindex $high 0 $axis]) / 2 }]
+      if { $axis == 0 } {
+        set best [list $extent $low [list $x0 $y0 $cut $y1] $high [list $cut $y0 $x1 $y1]]
+      } else {
+        set best [list $extent $low [list $x0 $y0 $x1 $cut] $high [list $x0 $cut $x1 $y1]]
+      }
+    }
   }
-  return [list $low [list $x0 $y0 $x1 $cut] $high [list $x0 $cut $x1 $y1]]
+  return [lrange $best 1 end]
 }
 
 set core [$block getCoreArea]
@@ -94,10 +108,14 @@ if { [info exists ::env(SCAN_TEST_MODE_NET)] } {
   set test_mode [$block findNet $::env(SCAN_TEST_MODE_NET)]
 } else {
   set test_mode NULL
+  set mode_flop NULL
   foreach inst [$block getInsts] {
     if { [string match u_jtag_tap.test_mode* [$inst getName]] && [string match DFF* [[$inst getMaster] getName]] } {
       set mode_flop $inst
     }
+  }
+  if { $mode_flop == "NULL" } {
+    utl::error FLW 926 "Scan: no u_jtag_tap.test_mode register"
   }
   set inverted [[$mode_flop findITerm QN] getNet]
   foreach iterm [$inverted getITerms] {

@@ -51,7 +51,6 @@ module scan_shift_tb;
   int chain_group[CHAINS];
   int chain_length[CHAINS];
   int chain_parity[CHAINS];
-  string chain_flops[CHAINS][$];
   int longest = 0;
   int total = 0;
   int phase_zero;
@@ -61,20 +60,16 @@ module scan_shift_tb;
     if (errors <= 20) $display("scan: FAIL %s", message);
   endtask
 
-  // Chain table and flop order
-  task automatic read_description();
+  // Chain table. The netlist names each scan flop scan_flop_CHAIN_POSITION,
+  // counted from the head.
+  task automatic read_table();
     string table_file;
-    string names_file;
     int handle;
     int chain;
     int group;
     int length;
     int parity;
-    int position;
-    string name;
-    if (!$value$plusargs("table=%s", table_file) || !$value$plusargs("names=%s", names_file)) begin
-      $fatal(1, "scan: +table= and +names= are required");
-    end
+    if (!$value$plusargs("table=%s", table_file)) $fatal(1, "scan: +table= is required");
     handle = $fopen(table_file, "r");
     if (handle == 0) $fatal(1, "scan: cannot read %s", table_file);
     while ($fscanf(handle, "%d %d %d %d", chain, group, length, parity) == 4) begin
@@ -85,17 +80,6 @@ module scan_shift_tb;
       total += length;
     end
     $fclose(handle);
-    handle = $fopen(names_file, "r");
-    if (handle == 0) $fatal(1, "scan: cannot read %s", names_file);
-    while ($fscanf(handle, "%d %d %s", chain, position, name) == 3) begin
-      chain_flops[chain].push_back(name);
-    end
-    $fclose(handle);
-    for (int k = 0; k < CHAINS; k++) begin
-      if (chain_flops[k].size() != chain_length[k]) begin
-        $fatal(1, "scan: chain %0d lists %0d names for length %0d", k, chain_flops[k].size(), chain_length[k]);
-      end
-    end
   endtask
 
   // TAP access, TMS and TDI change on the falling edge
@@ -269,7 +253,7 @@ module scan_shift_tb;
         for (int k = 0; k < CHAINS; k++) begin
           scan_in[k] = 1'($urandom);
           if (chain_group[k] == phase && unload < chain_length[k]) begin
-            key = {"scan_shift_tb.dut.", chain_flops[k][chain_length[k] - 1 - unload]};
+            key = $sformatf("scan_shift_tb.dut.scan_flop_%0d_%0d", k, chain_length[k] - 1 - unload);
             if (!scan_probe::captured.exists(key)) begin
               fail($sformatf("no capture seen for %s", key));
             end else if (tail_bits[k] != (scan_probe::captured[key] ^ 1'(unload % 2))) begin
@@ -285,7 +269,7 @@ module scan_shift_tb;
   endtask
 
   initial begin
-    read_description();
+    read_table();
     $display("scan: %0d flops, chains up to %0d long", total, longest);
 
     #100;
