@@ -2,8 +2,8 @@
 // The raw operand is normalized to a 16-bit mantissa, a seven-bit table seed
 // scales numerator and denominator together, and one Goldschmidt step
 // multiplies the numerator by 2 - d*T, so the last product is the quotient.
-// One operation can enter each cycle; a product result has priority because
-// the loop latency budget leaves it no cycle to wait.
+// One operation can enter each cycle, and a product result has priority
+// because the loop latency budget leaves it no cycle to wait.
 module reduce_scalar (
   input  logic               clk,
   input  logic               rst_n,
@@ -23,12 +23,17 @@ module reduce_scalar (
   input  logic [5:0]         req_threshold,
   output logic               req_ready,
 
-  // result
+  // Step size for the update unit
+  output logic               step_valid,
+  output logic               step_alpha,
+  output logic [1:0]         step_slot,
+  output logic [15:0]        step_mantissa,
+  output logic signed [11:0] step_exp,
+
+  // Result for the sequencer, one cycle later
   output logic               result_valid,
   output logic               result_alpha,
   output logic [1:0]         result_slot,
-  output logic [15:0]        result_mantissa,
-  output logic signed [11:0] result_exp,
   output logic               result_breakdown,
   output logic               result_stop
 );
@@ -43,15 +48,17 @@ module reduce_scalar (
   logic [15:0]        bb_mantissa [4];
   logic signed [11:0] bb_exp      [4];
 
-  // Stage 1: normalize the raw operand
+  // Stages 1a and 1b: normalize the raw operand, the shifts by 32, 16 and 8
+  // in the first cycle and by 4, 2 and 1 in the second
   logic               take;
   logic [1:0]         op;
   logic [1:0]         slot;
   logic [52:0]        raw;
   logic signed [11:0] raw_exp;
   logic               breakdown;
-  logic [5:0]         lead;
-  logic [52:0]        raw_shifted;
+  logic [63:0]        coarse_mark [4];
+  logic [63:0]        coarse_plain [4];
+  logic [2:0]         lead_high;
 
   assign req_ready = !alpha_valid;
   assign take      = alpha_valid || req_valid;
@@ -61,11 +68,61 @@ module reduce_scalar (
   assign raw_exp   = alpha_valid ? alpha_exp : req_exp;
   assign breakdown = alpha_valid && (alpha_phq[53] || alpha_phq == 54'sd0);
 
-  leading_zeros #(.W(53)) u_normalize (
-    .value   (raw),
-    .count   (lead),
-    .shifted (raw_shifted)
-  );
+  // A one below the value stops the count at 53
+  assign coarse_mark[0]  = {raw, 1'b1, 10'd0};
+  assign coarse_plain[0] = {raw, 11'd0};
+
+  for (genvar k = 0; k < 3; k++) begin : g_coarse
+    localparam int HALF = 32 >> k;
+    assign lead_high[2-k]     = coarse_mark[k][63 -: HALF] == '0;
+    assign coarse_mark[k+1]  = lead_high[2-k] ? (coarse_mark[k] << HALF) : coarse_mark[k];
+    assign coarse_plain[k+1] = lead_high[2-k] ? (coarse_plain[k] << HALF) : coarse_plain[k];
+  end
+
+  logic               valid_0;
+  logic [1:0]         op_0;
+  logic [1:0]         slot_0;
+  logic [22:0]        mark_0;
+  logic [22:0]        plain_0;
+  logic [2:0]         lead_high_0;
+  logic               zero_0;
+  logic signed [11:0] raw_exp_0;
+  logic               breakdown_0;
+  logic [5:0]         threshold_0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_0 <= 1'b0;
+    end else begin
+      valid_0 <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op_0        <= op;
+    slot_0      <= slot;
+    mark_0      <= coarse_mark[3][63:41];
+    plain_0     <= coarse_plain[3][63:41];
+    lead_high_0 <= lead_high;
+    zero_0      <= raw == 53'd0;
+    raw_exp_0   <= raw_exp;
+    breakdown_0 <= breakdown;
+    threshold_0 <= req_threshold;
+  end
+
+  logic [22:0] fine_mark  [4];
+  logic [22:0] fine_plain [4];
+  logic [2:0]  lead_low;
+
+  assign fine_mark[0]  = mark_0;
+  assign fine_plain[0] = plain_0;
+
+  for (genvar k = 0; k < 3; k++) begin : g_fine
+    localparam int HALF = 4 >> k;
+    assign lead_low[2-k]    = fine_mark[k][22 -: HALF] == '0;
+    assign fine_mark[k+1]  = lead_low[2-k] ? (fine_mark[k] << HALF) : fine_mark[k];
+    assign fine_plain[k+1] = lead_low[2-k] ? (fine_plain[k] << HALF) : fine_plain[k];
+  end
 
   logic               valid_1;
   logic [1:0]         op_1;
@@ -79,17 +136,17 @@ module reduce_scalar (
     if (!rst_n) begin
       valid_1 <= 1'b0;
     end else begin
-      valid_1 <= take;
+      valid_1 <= valid_0;
     end
   end
 
   always_ff @(posedge clk) begin
-    op_1        <= op;
-    slot_1      <= slot;
-    norm_1      <= raw_shifted[52:37];
-    norm_exp_1  <= (raw == 53'd0) ? raw_exp : raw_exp + 12'sd37 - 12'(lead);
-    breakdown_1 <= breakdown;
-    threshold_1 <= req_threshold;
+    op_1        <= op_0;
+    slot_1      <= slot_0;
+    norm_1      <= fine_plain[3][22:7];
+    norm_exp_1  <= zero_0 ? raw_exp_0 : raw_exp_0 + 12'sd37 - 12'({lead_high_0, lead_low});
+    breakdown_1 <= breakdown_0;
+    threshold_1 <= threshold_0;
   end
 
   // Stage 2: pick numerator and denominator, seed, threshold compare
@@ -232,7 +289,14 @@ module reduce_scalar (
     end
   end
 
-  // Stage 8: quotient mantissa and result register
+  // Stage 8: the quotient goes straight into the update unit's step-size
+  // register, and the result register follows for the sequencer
+  assign step_valid    = valid_t[7] && (op_t[7] != 2'(OP_BB));
+  assign step_alpha    = op_t[7] == 2'(OP_ALPHA);
+  assign step_slot     = slot_t[7];
+  assign step_mantissa = quotient[40] ? quotient[40:25] : quotient[39:24];
+  assign step_exp      = exp_t[7] + (quotient[40] ? 12'sd25 : 12'sd24);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
@@ -242,10 +306,8 @@ module reduce_scalar (
   end
 
   always_ff @(posedge clk) begin
-    result_alpha     <= op_t[7] == 2'(OP_ALPHA);
-    result_slot      <= slot_t[7];
-    result_mantissa  <= quotient[40] ? quotient[40:25] : quotient[39:24];
-    result_exp       <= exp_t[7] + (quotient[40] ? 12'sd25 : 12'sd24);
+    result_alpha     <= step_alpha;
+    result_slot      <= step_slot;
     result_breakdown <= brk_t[7];
     result_stop      <= stop_t[7];
   end

@@ -127,8 +127,11 @@ module solver_core #(
   logic               scalar_valid;
   logic               scalar_alpha;
   logic [1:0]         scalar_slot;
-  logic [15:0]        scalar_mantissa;
-  logic signed [11:0] scalar_exp;
+  logic               step_valid;
+  logic               step_alpha;
+  logic [1:0]         step_slot;
+  logic [15:0]        step_mantissa;
+  logic signed [11:0] step_exp;
   logic               scalar_breakdown;
   logic               scalar_stop;
 
@@ -274,11 +277,15 @@ module solver_core #(
     .req_exp          (scalar_req_exp),
     .req_threshold    (threshold),
     .req_ready        (scalar_req_ready),
+    .step_valid       (step_valid),
+    .step_alpha       (step_alpha),
+    .step_slot        (step_slot),
+    .step_mantissa    (step_mantissa),
+    .step_exp         (step_exp),
     .result_valid     (scalar_valid),
     .result_alpha     (scalar_alpha),
     .result_slot      (scalar_slot),
-    .result_mantissa  (scalar_mantissa),
-    .result_exp       (scalar_exp),
+
     .result_breakdown (scalar_breakdown),
     .result_stop      (scalar_stop)
   );
@@ -312,11 +319,11 @@ module solver_core #(
         .prod_q_exp       (mv_done_q_exp),
         .prod_q_shift     (mv_done_q_shift),
         .prod_q_zero      (mv_done_q_zero),
-        .scalar_valid     (scalar_valid),
-        .scalar_side      (scalar_slot),
-        .scalar_alpha     (scalar_alpha),
-        .scalar_mantissa  (scalar_mantissa),
-        .scalar_exp       (scalar_exp),
+        .scalar_valid     (step_valid),
+        .scalar_side      (step_slot),
+        .scalar_alpha     (step_alpha),
+        .scalar_mantissa  (step_mantissa),
+        .scalar_exp       (step_exp),
         .freeze           (q_busy),
         .freeze_next      (q_busy_next),
         .ren              (vu_ren[u]),

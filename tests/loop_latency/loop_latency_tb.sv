@@ -24,10 +24,10 @@ module loop_latency_tb;
     if (bench.dut.u_mv_engine.last_partial && !bench.dut.u_mv_engine.init_s[6]) begin
       started[bench.dut.u_mv_engine.slot_s[6]] = cycle;
     end
-    if (bench.dut.scalar_valid && bench.dut.scalar_alpha) begin
+    if (bench.dut.step_valid && bench.dut.step_alpha) begin
       int s;
       int latency;
-      s = int'(bench.dut.scalar_slot);
+      s = int'(bench.dut.step_slot);
       if (started[s] < 0) begin
         $display("LOOP FAIL alpha for side %0d without a product", s);
         $error("alpha without a product");

@@ -97,7 +97,7 @@ module solver_tb;
                                 $time, dut.mv_done_slot, dut.mv_done_init, dut.mv_done_phq, dut.mv_done_phq_exp,
                                 dut.mv_done_q_exp, dut.mv_done_q_shift, dut.mv_done_q_zero);
       if (dut.scalar_valid) $display("%0t scalar slot %0d alpha %0d m %0d e %0d brk %0d stop %0d", $time,
-                                     dut.scalar_slot, dut.scalar_alpha, dut.scalar_mantissa, dut.scalar_exp,
+                                     dut.scalar_slot, dut.scalar_alpha, dut.step_mantissa, dut.step_exp,
                                      dut.scalar_breakdown, dut.scalar_stop);
       if (dut.scalar_req_valid && dut.scalar_req_ready) $display("%0t scalar req slot %0d bb %0d sq %0d exp %0d",
                                      $time, dut.scalar_req_slot, dut.scalar_req_bb, dut.scalar_req_squares, dut.scalar_req_exp);
