@@ -197,18 +197,20 @@ The loop latency runs from a lane's last partial product of a product to α
 standing in the update unit's step-size register. ``make loop-latency``
 measures it on every product of three unit cases.
 
-=============================  ======  ============================
+=============================  ======  ==============================
 stage                          cycles  register
-=============================  ======  ============================
+=============================  ======  ==============================
 row accumulate                 1       lane accumulator (q)
 conj(p_i) q_i products         2       lane pᴴq multipliers
 lane pᴴq sum                   1       lane pᴴq accumulator
 cross-lane wire and sum        2       engine wire and sum stages
-normalize pᴴq                  1       divider stage 1
+normalize pᴴq                  2       shifts by 32/16/8, then 4/2/1
 seed, scale, correction,       6       divider stages 2 to 7
 quotient
-result and broadcast           2       divider result, step size
-=============================  ======  ============================
+step size                      1       update unit's α register
+=============================  ======  ==============================
 
-The total is 15 cycles against the specification's 16. α has priority at
-the divider's input, so a β request never delays it.
+The total is 15 cycles against the specification's 16. The quotient goes
+from the divider's last multiplier straight into the step-size register,
+and the sequencer sees the result one cycle later. α has priority at the
+divider's input, so a β request never delays it.
