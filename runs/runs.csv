@@ -3,3 +3,4 @@ r01,2026-12-24,7e64f98,synth,,,,,,22591,184738,
 r02-l2,2026-12-24,efeb963,synth,,,,,,19121,154087,
 r02-l3,2026-12-24,efeb963,synth,,,,,,22815,185570,
 r02-l4,2026-12-24,efeb963,synth,,,,,,25588,206904,
+r03,2026-12-25,5fa912f,floorplan,,,,,,21934,184738,47.5

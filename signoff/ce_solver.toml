@@ -75,14 +75,6 @@ sources.VDD = [
   ["M9", 227.200, 23.000],
   ["M9", 227.200, 25.000],
   ["M9", 227.200, 27.000],
-  ["M9", 327.200, 13.000],
-  ["M9", 327.200, 15.000],
-  ["M9", 327.200, 17.000],
-  ["M9", 327.200, 19.000],
-  ["M9", 327.200, 21.000],
-  ["M9", 327.200, 23.000],
-  ["M9", 327.200, 25.000],
-  ["M9", 327.200, 27.000],
   ["M9", 77.200, 63.000],
   ["M9", 77.200, 65.000],
   ["M9", 77.200, 67.000],
@@ -99,14 +91,6 @@ sources.VDD = [
   ["M9", 177.200, 73.000],
   ["M9", 177.200, 75.000],
   ["M9", 177.200, 77.000],
-  ["M9", 277.200, 63.000],
-  ["M9", 277.200, 65.000],
-  ["M9", 277.200, 67.000],
-  ["M9", 277.200, 69.000],
-  ["M9", 277.200, 71.000],
-  ["M9", 277.200, 73.000],
-  ["M9", 277.200, 75.000],
-  ["M9", 277.200, 77.000],
   ["M9", 27.200, 113.000],
   ["M9", 27.200, 115.000],
   ["M9", 27.200, 117.000],
@@ -131,22 +115,6 @@ sources.VDD = [
   ["M9", 77.200, 173.000],
   ["M9", 77.200, 175.000],
   ["M9", 77.200, 177.000],
-  ["M9", 27.200, 213.000],
-  ["M9", 27.200, 215.000],
-  ["M9", 27.200, 217.000],
-  ["M9", 27.200, 219.000],
-  ["M9", 27.200, 221.000],
-  ["M9", 27.200, 223.000],
-  ["M9", 27.200, 225.000],
-  ["M9", 27.200, 227.000],
-  ["M9", 127.200, 213.000],
-  ["M9", 127.200, 215.000],
-  ["M9", 127.200, 217.000],
-  ["M9", 127.200, 219.000],
-  ["M9", 127.200, 221.000],
-  ["M9", 127.200, 223.000],
-  ["M9", 127.200, 225.000],
-  ["M9", 127.200, 227.000],
 ]
 sources.VSS = [
   ["M9", 82.800, 13.000],
@@ -165,14 +133,6 @@ sources.VSS = [
   ["M9", 182.800, 23.000],
   ["M9", 182.800, 25.000],
   ["M9", 182.800, 27.000],
-  ["M9", 282.800, 13.000],
-  ["M9", 282.800, 15.000],
-  ["M9", 282.800, 17.000],
-  ["M9", 282.800, 19.000],
-  ["M9", 282.800, 21.000],
-  ["M9", 282.800, 23.000],
-  ["M9", 282.800, 25.000],
-  ["M9", 282.800, 27.000],
   ["M9", 32.800, 63.000],
   ["M9", 32.800, 65.000],
   ["M9", 32.800, 67.000],
@@ -197,14 +157,6 @@ sources.VSS = [
   ["M9", 232.800, 73.000],
   ["M9", 232.800, 75.000],
   ["M9", 232.800, 77.000],
-  ["M9", 332.800, 63.000],
-  ["M9", 332.800, 65.000],
-  ["M9", 332.800, 67.000],
-  ["M9", 332.800, 69.000],
-  ["M9", 332.800, 71.000],
-  ["M9", 332.800, 73.000],
-  ["M9", 332.800, 75.000],
-  ["M9", 332.800, 77.000],
   ["M9", 82.800, 113.000],
   ["M9", 82.800, 115.000],
   ["M9", 82.800, 117.000],
@@ -229,13 +181,5 @@ sources.VSS = [
   ["M9", 132.800, 173.000],
   ["M9", 132.800, 175.000],
   ["M9", 132.800, 177.000],
-  ["M9", 82.800, 213.000],
-  ["M9", 82.800, 215.000],
-  ["M9", 82.800, 217.000],
-  ["M9", 82.800, 219.000],
-  ["M9", 82.800, 221.000],
-  ["M9", 82.800, 223.000],
-  ["M9", 82.800, 225.000],
-  ["M9", 82.800, 227.000],
 ]
 

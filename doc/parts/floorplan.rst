@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The block is an L: a 3:2 rectangle, 345.6 um wide and 230.58 um high, whose
-north-east quarter (172.8 x 115.29 um) is left to the interpolator's memory.
+The block is an L: a 3:2 rectangle, 283.608 um wide and 189.0 um high, whose
+north-east quarter (141.804 x 94.5 um) is left to the interpolator's memory.
 The die is that polygon itself, so rows, taps, the power grid and the pins
 all follow the notch. The core is inset by 1.08 um on every edge, four rows
 and twenty sites, so that every core corner lies on the site grid. The flow
@@ -14,26 +14,27 @@ Size
 
 Utilization is 52% of the L's core, counting standard cells after the scan
 swap, tap cells and macros, read on the placed database. The outline was
-sized from the first synthesis at three lanes.
+sized from the synthesis at two lanes, and the width and height are
+multiples of 0.216 um and 0.54 um so that the notch's corner also lies on the
+site grid.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area
-   * - Standard cells after synthesis (184,738 cells, LANES = 3)
-     - 22,590 um2
-   * - Scan swap, 16,934 flops from DFFHQNx1 to SDFHx1
-     - +1,234 um2
+   * - Standard cells after synthesis (114,951 cells, LANES = 2)
+     - 12,840 um2
+   * - Scan swap, up to 12,343 flops from DFFHQNx1 to SDFHx1
+     - +900 um2
    * - Ten macros (7 x 702.2, 361.2, 2 x 280.9)
      - 5,837 um2
-   * - L core, (345.6 - 2.16) x (230.58 - 2.16) - 172.8 x 115.29
-     - 58,527 um2
+   * - L core, (283.608 - 2.16) x (189.0 - 2.16) - 141.804 x 94.5
+     - 39,185 um2
 
-Before placement repair that is 50.7%, and the repair and taps bring it to
-the target. With the plan's 8,600 um2 of cells the box would have been
-240 x 160 um. The synthesized design is 2.6 times that, so the outline
-grew by the square root of the total area.
+That is 50.0% before placement, and the timing repair and tap cells bring it
+to the target. The plan's estimate of 8,600 um2 of cells gave a box of about
+240 x 160 um; the synthesized design is half as large again.
 
 Macros
 ------
@@ -84,7 +85,8 @@ the deck's cut spacing.
 
 VDD and VSS bumps alternate in a checkerboard on a 50 um grid, the first at
 (30, 20) um from the die's origin, with 16 um pads. Only sites whose pad lies
-wholly over the L are used, which gives 12 VDD and 11 VSS bumps. A pair of M9
+wholly over the L are used, which gives 8 VDD and 8 VSS bumps, none over the
+notch. A pair of M9
 straps is centred under every bump column and a pair of M8 straps under every
 bump row, so each pad covers a strap of its own net. The sign-off
 configuration feeds each bump at eight points 2 um apart on that M9 strap

@@ -28,7 +28,7 @@ each centred on a routing track.
      - South, after JTAG and west of the warm-start banks
    * - Core clock and reset
      - ``clk``, ``rst_n``
-     - South, in the channel of the westmost bank pair, below the inner corner
+     - South, below the notch's inner corner, or just west of the warm-start banks where they reach under it
 
 Tap order
 ---------

@@ -81,14 +81,8 @@ set ring [concat ring_clk ring_rst_n [bus_bits ring_block_id 5] ring_in_valid [b
 set jtag {jtag_tck jtag_trst_n jtag_tms jtag_tdi jtag_tdo jtag_tdo_en}
 set scan [concat scan_en [bus_bits scan_in 16] [bus_bits scan_out 16]]
 # The core clock and reset enter below the inner corner, where the clock
-# root sits, or through the nearest bank channel where the wall reaches
-# under the corner.
-set clock_x $notch_x
-if {$wall_left < $notch_x + 2.0} {
-  foreach centre $channel_centres {
-    if {$clock_x == $notch_x || abs($centre - $notch_x) < abs($clock_x - $notch_x)} { set clock_x $centre }
-  }
-}
+# root sits, or just west of the bank wall where it reaches under the corner.
+set clock_x [expr {min($notch_x, $wall_left - 3.0)}]
 set south_end [expr {min($wall_left, $clock_x - 4.0) - $corner_gap}]
 place_pin_row [concat $ring $jtag $scan] south 0 $corner_gap $south_end
 place_pin_row {clk rst_n} south 0 [expr {$clock_x - 1.0}] [expr {$clock_x + 1.0}]
