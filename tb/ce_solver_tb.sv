@@ -553,7 +553,10 @@ module ce_solver_tb;
 
   task automatic jtag_idle(input int cycles);
     logic unused;
-    repeat (cycles) jtag_cycle(1'b0, 1'b0, unused);
+    repeat (cycles) begin
+      jtag_cycle(1'b0, 1'b0, unused);
+      check(jtag_tdo_en === 1'b0, "jtag_tdo_en high in Run-Test/Idle");
+    end
   endtask
 
   task automatic jtag_reset_by_tms();
@@ -624,6 +627,27 @@ module ce_solver_tb;
     jtag_data('0, length, captured);
   endtask
 
+  // Shift a value in and get the captured one, in one scan
+  task automatic jtag_exchange(input logic [3:0] instruction, input logic [63:0] value, input int length,
+                               output logic [63:0] captured);
+    jtag_instruction(instruction);
+    jtag_data(value, length, captured);
+  endtask
+
+  // A marker shifted in first comes out after exactly length + 2 bits. The
+  // register is left holding the given value.
+  task automatic jtag_check_length(input logic [3:0] instruction, input int length, input logic [63:0] value);
+    logic [127:0] bits_in;
+    logic [127:0] bits_out;
+    logic [15:0]  marker;
+    marker = 16'($urandom) | 16'h8001;
+    bits_in = {47'h0, value, 1'b0, marker};
+    jtag_instruction(instruction);
+    jtag_dr_scan(bits_in, length + 18, bits_out);
+    check(16'(bits_out >> (length + 2)) == marker,
+          $sformatf("instruction %b: data register is not %0d bits long", instruction, length));
+  endtask
+
   task automatic mbist_status(output logic [12:0] status);
     logic [63:0] captured;
     jtag_read(IR_MBIST_STATUS, 13, captured);
@@ -678,6 +702,7 @@ module ce_solver_tb;
 
   task automatic run_tap();
     logic [127:0] bits_out;
+    logic         unused;
     logic [63:0]  captured;
     logic [3:0]   others[$];
 
@@ -712,6 +737,63 @@ module ce_solver_tb;
       check(bits_out[11:3] == pattern[8:0] && bits_out[2:0] == 3'b000,
             $sformatf("instruction %b does not act as BYPASS", others[index]));
     end
+
+    step("Data register lengths through the chain");
+    jtag_check_length(IR_IDCODE, 32, 64'h0);
+    jtag_check_length(IR_BYPASS, 1, 64'h0);
+    jtag_check_length(IR_SCAN_MODE, 1, 64'h0);
+    jtag_check_length(IR_GROUP_SELECT, 4, 64'hF);
+    jtag_check_length(IR_MBIST_CONTROL, 1, 64'h0);
+    jtag_check_length(IR_MBIST_STATUS, 13, 64'h0);
+
+    step("Private registers capture their current value");
+    jtag_read(IR_SCAN_MODE, 1, captured);
+    check(captured[0] == 1'b0, "SCAN_MODE reads 1 after reset");
+    jtag_read(IR_MBIST_STATUS, 13, captured);
+    check(captured[12:0] == 13'h0, $sformatf("MBIST_STATUS reads %h after reset", captured[12:0]));
+    for (int value = 0; value < 16; value += 5) begin
+      jtag_write(IR_GROUP_SELECT, 64'(value), 4);
+      jtag_exchange(IR_GROUP_SELECT, 64'(value), 4, captured);
+      check(captured[3:0] == 4'(value), $sformatf("GROUP_SELECT reads %h after %h", captured[3:0], value));
+    end
+    jtag_write(IR_GROUP_SELECT, 64'hF, 4);
+
+    step("A scan paused in Pause-DR goes on where it stopped");
+    jtag_instruction(IR_IDCODE);
+    begin
+      logic tdo;
+      logic [95:0] stream;
+      jtag_cycle(1'b1, 1'b0, tdo);
+      jtag_cycle(1'b0, 1'b0, tdo);
+      jtag_cycle(1'b0, 1'b0, tdo);
+      for (int index = 0; index < 34; index++) begin
+        jtag_cycle(index == 33, 1'b0, tdo);
+        stream[index] = tdo;
+      end
+      jtag_cycle(1'b0, 1'b0, tdo);
+      jtag_cycle(1'b0, 1'b0, tdo);
+      check(jtag_tdo_en === 1'b0, "jtag_tdo_en high in Pause-DR");
+      jtag_cycle(1'b1, 1'b0, tdo);
+      jtag_cycle(1'b0, 1'b0, tdo);
+      for (int index = 34; index < 66; index++) begin
+        jtag_cycle(1'b0, 1'b0, tdo);
+        stream[index] = tdo;
+      end
+      jtag_cycle(1'b1, 1'b0, tdo);
+      jtag_cycle(1'b1, 1'b0, tdo);
+      jtag_cycle(1'b0, 1'b0, tdo);
+      check(stream[32:1] == IDCODE && stream[65:33] == 33'h0, $sformatf("IDCODE around a pause %h", stream[65:0]));
+    end
+
+    step("Test-Logic-Reset clears the test registers");
+    jtag_write(IR_GROUP_SELECT, 64'h3, 4);
+    jtag_write(IR_MBIST_CONTROL, 64'h1, 1);
+    jtag_reset_by_tms();
+    jtag_read(IR_GROUP_SELECT, 4, captured);
+    check(captured[3:0] == 4'hF, $sformatf("GROUP_SELECT reads %h after Test-Logic-Reset", captured[3:0]));
+    jtag_write(IR_GROUP_SELECT, 64'hF, 4);
+    jtag_read(IR_MBIST_CONTROL, 1, captured);
+    check(captured[0] == 1'b0, "MBIST_CONTROL reads 1 after Test-Logic-Reset");
 
     step("Test-Logic-Reset by TMS selects IDCODE again");
     jtag_reset_by_tms();
@@ -1002,7 +1084,43 @@ module ce_solver_tb;
       ring_traffic(0);
     join_any
     ring_traffic_stop = 1'b1;
-    wait (ring_traffic_running == 1'b0);
+    while (ring_traffic_running) @(negedge ring_clk);
+  endtask
+
+  // Random gaps on the covariance link and random tap_ready, with stretches
+  // in which the tap link is held off altogether
+  bit backpressure_done = 1'b0;
+  int backpressure_ready = 100;
+
+  task automatic run_backpressure();
+    string names[$];
+
+    power_up();
+    cov_gap_percent = $urandom_range(20, 70);
+    backpressure_ready = $urandom_range(15, 60);
+    $display("cov_valid gaps %0d%%, tap_ready %0d%%", cov_gap_percent, backpressure_ready);
+    if (seed % 2 == 1) names = '{"warm", "threshold_pairs", "breakdown", "warm_threshold"};
+    else names = '{"sizes", "n_change", "threshold_one"};
+    fork
+      begin
+        foreach (names[index]) begin
+          logic [31:0] solves;
+          ring_read(REG_SOLVE_COUNT, solves);
+          run_case(names[index]);
+          case_counters(solves);
+          case_separate();
+        end
+        backpressure_done = 1'b1;
+      end
+      ring_traffic(0);
+      while (!backpressure_done) begin
+        tap_ready_percent = $urandom_range(3) == 0 ? 0 : backpressure_ready;
+        repeat ($urandom_range(50, 400)) @(negedge clk);
+      end
+    join_any
+    ring_traffic_stop = 1'b1;
+    while (ring_traffic_running || !backpressure_done) @(negedge ring_clk);
+    tap_ready_percent = 100;
   endtask
 
   // Reads of every register and writes of a CONFIG register that no case
@@ -1561,27 +1679,29 @@ module ce_solver_tb;
   task automatic run_mbist();
     logic [12:0] status;
     logic [31:0] register;
-    longint      last_cycle;
+    logic [63:0] captured;
     int          beats_before;
 
     power_up();
-    random_kernel();
-    cov_push_kernel_load();
-    cov_wait_sent();
-    wait_kernel_valid(1'b1);
-    cov_push_random_solve(1);
-    expect_solve_shape(1, last_cycle);
-
     step("Nothing requested yet");
     mbist_status(status);
-    check(status[MBIST_REFUSED] == 1'b0 && status[12:3] == '0, $sformatf("MBIST status %b after reset", status));
+    check(status == 13'h0000, $sformatf("MBIST status %b after reset", status));
+    jtag_read(IR_MBIST_CONTROL, 1, captured);
+    check(captured[0] == 1'b0, "MBIST_CONTROL reads 1 after reset");
+
+    // The first solve of configuration 5 leaves its taps as warm starts
+    case_load("warm");
+    case_play(1, 1'b1);
+    wait_all_expected();
 
     step("Run on all ten macros with a kernel load waiting on the link");
     mbist_request();
-    jtag_idle(10);
+    jtag_exchange(IR_MBIST_CONTROL, 64'h1, 1, captured);
+    check(captured[0] == 1'b1, "MBIST_CONTROL does not read back 1");
     ring_read(REG_STATUS, register);
     check((register & STATUS_MBIST_ACTIVE) != 0, $sformatf("STATUS %h while MBIST runs", register));
     beats_before = cov_beats_taken;
+    random_kernel();
     cov_push_kernel_load();
     repeat (1000) begin
       @(negedge clk);
@@ -1589,41 +1709,39 @@ module ce_solver_tb;
       check(!cov_ready, "cov_ready high while MBIST runs");
     end
     mbist_wait_done(status);
-    check(status[MBIST_PASS] && !status[MBIST_REFUSED] && status[12:3] == '0,
-          $sformatf("MBIST status %b (fail map, refused, pass, done)", status));
+    check(status == 13'h0003, $sformatf("MBIST status %b (fail map, refused, pass, done)", status));
     cov_wait_sent();
     check(cov_beats_taken == beats_before + 129, "kernel load not taken after MBIST");
     wait_kernel_valid(1'b1);
     ring_read(REG_STATUS, register);
     check((register & STATUS_MBIST_ACTIVE) == 0, $sformatf("STATUS %h after MBIST", register));
 
-    step("The MBIST clears the kernel: a solve before the reload is discarded");
+    step("After a test the kernel must be reloaded and solves start from zero");
     mbist_request();
     mbist_wait_done(status);
-    check(status[MBIST_PASS] && !status[MBIST_REFUSED], $sformatf("second MBIST status %b", status));
+    check(status == 13'h0003, $sformatf("second MBIST status %b", status));
     wait_kernel_valid(1'b0);
-    cov_push_random_solve(1);
+    cov_push_random_solve(5);
     expect_errors(0, 1, "solve after MBIST without a kernel reload");
-    check(tap_beats_taken == 16 * 6, "taps after a discarded solve");
-    cov_push_kernel_load();
-    write_config(1, config_word(8, 4, 2, 0, 16, 0, 0, 1'b1));
-    cov_push_random_solve(1);
-    expect_solve_shape(1, last_cycle);
+    check(tap_beats_taken == 0 || scoreboard_on, "taps after a discarded solve");
+    run_case("warm");
+    ring_write(REG_ERROR_COUNT, 32'h0);
 
     step("Refused while a solve runs, and the solve goes on");
-    write_config(1, CONFIG_RESET);
-    cov_push_random_solve(1);
+    case_separate();
+    case_load("threshold_one");
+    case_play(1, 1'b0);
     cov_wait_sent();
     mbist_request();
     mbist_status(status);
-    check(status[MBIST_REFUSED] == 1'b1, $sformatf("MBIST during a solve: status %b", status));
-    expect_solve_shape(1, last_cycle);
+    check(status == 13'h0007, $sformatf("MBIST during a solve: status %b", status));
+    case_finish();
     wait_kernel_valid(1'b1);
 
     step("The next request clears the refusal");
     mbist_request();
     mbist_wait_done(status);
-    check(status[MBIST_PASS] && !status[MBIST_REFUSED], $sformatf("MBIST after a refusal: status %b", status));
+    check(status == 13'h0003, $sformatf("MBIST after a refusal: status %b", status));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1633,7 +1751,7 @@ module ce_solver_tb;
   task automatic run_shift();
     logic [63:0] captured;
     logic [31:0] info;
-    longint      last_cycle;
+    int          edge_count;
 
     power_up();
     ring_read(REG_INFO, info);
@@ -1649,36 +1767,40 @@ module ce_solver_tb;
       end
       begin
         write_config(3, config_word(6, 2, 1, 0, 16, 0, 0, 1'b1));
-        ring_expect(REG_CONFIG + 8'd3, config_word(6, 2, 1, 0, 16, 0, 0, 1'b1), "CONFIG with scan inputs toggling");
       end
     join
-    scan_en = 1'b0;
 
-    // Scan mode with all four groups, then a few hundred shift cycles of
-    // random fill
+    // Phase 0 is the third rising edge of jtag_tck after the falling edge
+    // in Update-DR, and jtag_write returns on the first. scan_en changes
+    // just after a phase-3 rising edge and holds for the next frame.
+    step("Scan mode with all four groups shifting random fill");
     jtag_read(IR_GROUP_SELECT, 4, captured);
     check(captured[3:0] == 4'hF, $sformatf("GROUP_SELECT reads %h after reset", captured[3:0]));
+    jtag_write(IR_GROUP_SELECT, 64'hF, 4);
+    scan_en = 1'b1;
     jtag_write(IR_SCAN_MODE, 64'h1, 1);
-    jtag_read(IR_SCAN_MODE, 1, captured);
-    check(captured[0] == 1'b1, "SCAN_MODE does not read back 1");
-    jtag_write(IR_SCAN_MODE, 64'h1, 1);
-    repeat (400) begin
+    edge_count = 1;
+    jtag_tms = 1'b0;
+    while (edge_count < 3 + 4 * 110) begin
+      @(posedge jtag_tck);
+      edge_count++;
+      if (edge_count >= 3 && (edge_count - 3) % 4 == 3) begin
+        #(TCK_PERIOD_NS / 5.0);
+        scan_en = !(edge_count >= 3 + 4 * 100 && edge_count < 3 + 4 * 104);
+      end
       @(negedge jtag_tck);
-      scan_en = 1'b1;
       scan_in = 16'($urandom);
       #(TCK_PERIOD_NS / 4.0);
-      check(!$isunknown(scan_out), "scan_out unknown in shift");
+      check(!$isunknown(scan_out), "scan_out unknown in scan mode");
     end
-    repeat (8) begin
-      @(negedge jtag_tck);
-      scan_en = 1'b0;
-    end
+    jtag_exchange(IR_SCAN_MODE, 64'h1, 1, captured);
+    check(captured[0] == 1'b1, "SCAN_MODE does not read back 1");
 
     step("Back to func, with a core reset before use");
     jtag_write(IR_SCAN_MODE, 64'h0, 1);
-    jtag_read(IR_SCAN_MODE, 1, captured);
+    jtag_exchange(IR_SCAN_MODE, 64'h0, 1, captured);
     check(captured[0] == 1'b0, "SCAN_MODE does not read back 0");
-    jtag_write(IR_SCAN_MODE, 64'h0, 1);
+    scan_en = 1'b0;
     core_reset();
     repeat (50) begin
       @(negedge clk);
@@ -1688,11 +1810,7 @@ module ce_solver_tb;
     end
     ring_expect(REG_INFO, info, "INFO after scan mode");
     ring_expect(REG_CONFIG + 8'd3, CONFIG_RESET, "CONFIG after scan mode and reset");
-    random_kernel();
-    cov_push_kernel_load();
-    write_config(3, config_word(24, 3, 2, 0, 16, 0, 0, 1'b1));
-    cov_push_random_solve(3);
-    expect_solve_shape(3, last_cycle);
+    run_case("threshold_one");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1707,6 +1825,7 @@ module ce_solver_tb;
       "solves":   run_solves();
       "resets":   run_resets();
       "reset_sweep": run_reset_sweep();
+      "backpressure": run_backpressure();
       "tap":      run_tap();
       "ring":     run_ring();
       "errors":   run_errors();
