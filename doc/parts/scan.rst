@@ -102,8 +102,9 @@ window of the capture frame. Because every group pulses at phase 0 of the
 capture frame, all flops capture on the same edge and paths between groups
 see an ordinary single-cycle capture.
 
-An example with one chain of three flops in group 1 (tck period 10 ns, frame
-start at 0 ns) loads the pattern 1, 0, 1 (head to tail) and captures:
+In an example with one chain of three flops in group 1, the tester shifts in
+0, 1, 1 and captures. Times are within each 40 ns frame, so group 1 pulses at
+10 ns of a shift frame.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +220,7 @@ check on ``tests/scan/unbalanced.json``, a description with a chain of c + 2
 and a group of 4c + 5, and fails if that one passes.
 
 ``make scan-sim`` simulates the netlist written from the flow's database
-(``SCAN_DB``, the placed database by default) in Verilator, with cell
+(``SCAN_DB``, the final database by default) in Verilator, with cell
 functions read from the Liberty views and the scan flops and clock gates
 modelled in ``tests/scan/scan_cells.sv``. The testbench enters scan mode
 through the TAP, finds the frame phase from the outputs, checks that each
@@ -229,4 +230,75 @@ edge, and compares every output bit with the length and parity of the
 description. It then loads random data, runs one capture frame, checks that
 every scan flop captured exactly once and all on the same edge, and unloads,
 comparing each bit with the captured state of the flop that the description
-puts at that place in the chain.
+puts at that place in the chain. For this the netlist is written with every
+scan flop renamed after its chain and place (``scan_flop_5_12``), because
+Verilator hashes long instance names, and a description name that the
+database does not hold stops the run.
+
+Results
+-------
+
+The checks have been run on the two-lane netlist after global placement (an
+outline larger than the plan's, on which the cells of that netlist fit), not
+yet on a routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - two-lane netlist
+   * - scan flops T, c
+     - 15,457, 966
+   * - group sizes
+     - 3,865, 3,864, 3,864, 3,864
+   * - chain lengths
+     - 967 (chain 0), 966 (the other 15)
+   * - registers outside the chains
+     - 366 (258 ring stage, 64 TAP, 26 TAP-domain synchronizers, 16 clock
+       control, 2 core reset synchronizer)
+   * - scanned synchronizer first stages
+     - 2, neither at a chain end
+   * - mean hop between chained flops
+     - 1.8 to 2.1 µm
+   * - swap and stitch
+     - 5 s and under 20 s
+   * - ``scan-sim``
+     - pass, 2,909 shift frames and one capture, 14 min to build, 37 s to run
+
+Flow
+----
+
+The floorplan hook sources ``flow/scan/swap.tcl`` after pin placement, and the
+global placement hook sources ``flow/scan/stitch.tcl``, each with the design
+loaded. Both scripts read these environment variables, and all are optional.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - use
+   * - ``SCAN_DIR``
+     - ``RESULTS_DIR``
+     - folder of both files below
+   * - ``SCAN_CHAINS_FILE``
+     - ``SCAN_DIR/scan_chains.json``
+     - the description
+   * - ``SCAN_UNSCANNED_FILE``
+     - ``SCAN_DIR/scan_unscanned.tsv``
+     - the registers outside the chains, written by the swap and read by
+       the stitch
+   * - ``SCAN_EXCLUDED``
+     - none
+     - further {pattern reason} pairs, matched ahead of the built-in rules
+   * - ``SCAN_TEST_MODE_NET``
+     - the inverter after ``u_jtag_tap.test_mode``
+     - net for the port gates' B pins
+   * - ``SCAN_FIRST_STAGE``
+     - ``*.sync_meta*``
+     - patterns of synchronizer first stages
+
+The four group clock gates must survive synthesis and the floorplan's
+dead-logic sweep, since gates 1 to 3 have no loads until the stitch. The
+functional-mode constraints hold the B pins of ``u_scan_in_gate_*`` and
+``u_scan_out_gate_*`` at 0.

@@ -168,7 +168,7 @@ for { set g 0 } { $g < 4 } { incr g } {
   set group_net [[$gate findITerm GCLK] getNet]
   set members $group($g)
 
-  # Serpentine over the group in strips about as high as three flop pitches
+  # Serpentine over the group in strips 1.7 flop pitches high
   lassign $region($g) x0 y0 x1 y1
   set xs [lsort -integer [lmap flop $members { lindex $flop 0 }]]
   set ys [lsort -integer [lmap flop $members { lindex $flop 1 }]]
@@ -246,20 +246,26 @@ for { set g 0 } { $g < 4 } { incr g } {
       set previous $inst
     }
 
-    # Tail: replace the constant on scan_out by its test_mode gate
-    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    # Tail: the constant on scan_out gives way to its test_mode gate. One tie
+    # may serve several outputs, so this port's path moves to a net of its own.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set load $port
+    set out_net [$port getNet]
     set driver [scan_driver $out_net]
     while { $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
-      set out_net [[[$driver getInst] findITerm A] getNet]
+      set load [[$driver getInst] findITerm A]
+      set out_net [$load getNet]
       set driver [scan_driver $out_net]
     }
     if { $driver != "NULL" } {
       if { ![string match TIE* [[[$driver getInst] getMaster] getName]] } {
         utl::error FLW 924 "Scan: scan_out\[$chain\] is driven by [[$driver getInst] getName], not a constant"
       }
-      $driver disconnect
       lappend stitched_ties [$driver getInst]
     }
+    set out_net [odb::dbNet_create $block "scan_chain_out_$chain"]
+    $load disconnect
+    $load connect $out_net
     set qn [$previous findITerm QN]
     set tail_net [$qn getNet]
     if { $tail_net == "NULL" } {
@@ -283,7 +289,8 @@ foreach tie [concat $stitched_ties [list [$block findInst scan_si_tie]]] {
   }
   set used 0
   foreach iterm [$tie getITerms] {
-    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [llength [[$iterm getNet] getITerms]] > 1 } {
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] && $net != "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0) } {
       set used 1
     }
   }

@@ -195,7 +195,11 @@ foreach inst $swaps {
 utl::info FLW 917 "Scan: [llength $swaps] registers swapped, [llength $unscanned] not scanned"
 
 # Registers left out, with the reason
-set out [open $scan_dir/scan_unscanned.tsv w]
+set unscanned_file $scan_dir/scan_unscanned.tsv
+if { [info exists ::env(SCAN_UNSCANNED_FILE)] } {
+  set unscanned_file $::env(SCAN_UNSCANNED_FILE)
+}
+set out [open $unscanned_file w]
 puts $out "instance\tmaster\treason"
 foreach entry [lsort -index 0 $unscanned] {
   puts $out [join $entry "\t"]
