@@ -1,6 +1,7 @@
 # Holds a placed database and the flow's settings to the floorplan targets.
-# A bad input fails it, for example a database with one pin moved:
-#   CHECK_ODB=build/flow/bad_pin.odb make check-floorplan
+# To see it fail, move a pin or turn a macro in a copy of the database (for
+# example place_pin cov_valid on the south edge, setOrient R90 on kernel_ram,
+# write_db) and run: make check-floorplan CHECK_ODB=<that copy>
 source flow/lib/outline.tcl
 source flow/lib/floorplan.tcl
 
@@ -22,15 +23,16 @@ set notch_y [expr {$height / 2.0}]
 proc um {value} { return [expr {double($value) / $::dbu}] }
 
 # Outline
-set die [lmap value [l_outline $width $height] { expr {round($value * $dbu)} }]
+set die {}
+foreach {x y} [l_outline $width $height] { lappend die [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]] }
 set die_points {}
 set corners [[$block getDieAreaPolygon] getPoints]
 for {set index 0} {$index < [$corners size]} {incr index} {
   set point [$corners get $index]
-  lappend die_points [$point getX] [$point getY]
+  lappend die_points [list [$point getX] [$point getY]]
 }
-if {[lsort -integer $die_points] ne [lsort -integer $die]} {
-  fail "die outline [lmap value $die_points { um $value }] is not the L of $width x $height"
+if {[lsort -unique $die_points] ne [lsort -unique $die]} {
+  fail "die outline $die_points is not the L of $width x $height"
 }
 
 # Utilization over the L's core
