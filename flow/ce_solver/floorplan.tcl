@@ -30,10 +30,12 @@ for {set pair 0} {$pair < 3} {incr pair} {
   set channel_left [expr {$west_x + $bank_width}]
   lappend channel_centres [expr {$channel_left + $channel / 2.0}]
 
-  # Soft blockage keeps the placer from filling the channel, so the pin
-  # buffers and hold buffers still fit after repair.
+  # A soft blockage keeps the global placer out of the channel, so the pin
+  # and hold buffers still fit after repair. The legalizer may use it; a
+  # partial blockage (-max_density) is hard to the legalizer, which then
+  # failed on 124 cells placed there.
   create_blockage -region [list [expr {$channel_left + $halo}] [expr {$core_bottom + 1.0}] \
-    [expr {$channel_left + $channel - $halo}] [expr {$core_bottom + $bank_height}]] -max_density 40
+    [expr {$channel_left + $channel - $halo}] [expr {$core_bottom + $bank_height}]] -soft
 }
 set wall_left [expr {$core_right - 3 * $pair_width}]
 
