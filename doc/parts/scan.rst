@@ -238,32 +238,42 @@ database does not hold stops the run.
 Results
 -------
 
-The checks have been run on the two-lane netlist after global placement (an
-outline larger than the plan's, on which the cells of that netlist fit), not
-yet on a routed database.
+The checks have been run after global placement, on the flow's three-lane
+database and on a two-lane netlist placed in a larger outline, not yet on a
+routed database.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - two-lane netlist
+     - three lanes
+     - two lanes
    * - scan flops T, c
+     - 12,001, 750
      - 15,457, 966
    * - group sizes
+     - 3,001, 3,000, 3,000, 3,000
      - 3,865, 3,864, 3,864, 3,864
    * - chain lengths
-     - 967 (chain 0), 966 (the other 15)
+     - 751 (chain 0), 750
+     - 967 (chain 0), 966
    * - registers outside the chains
-     - 366 (258 ring stage, 64 TAP, 26 TAP-domain synchronizers, 16 clock
-       control, 2 core reset synchronizer)
-   * - scanned synchronizer first stages
-     - 2, neither at a chain end
+     - 366
+     - 366
+   * - scanned synchronizer first stages, at a chain end
+     - 2, none
+     - 2, none
    * - mean hop between chained flops
+     - 1.4 to 2.0 µm
      - 1.8 to 2.1 µm
-   * - swap and stitch
-     - 5 s and under 20 s
    * - ``scan-sim``
-     - pass, 2,909 shift frames and one capture, 14 min to build, 37 s to run
+     - pass, 2,261 shift frames, 7 min to build, 10 s to run
+     - pass, 2,909 shift frames, 14 min to build, 37 s to run
+
+The 366 registers outside the chains are 258 of the ring stage, 64 of the
+TAP, 26 in the MBIST status synchronizers on ``jtag_tck``, 16 in clock control
+and the 2 of the core reset synchronizer. The swap takes 5 s and the stitch
+under 20 s.
 
 Flow
 ----
