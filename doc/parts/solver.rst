@@ -169,15 +169,19 @@ Size
 ----
 
 The lanes and the update unit hold most of the logic, and within them the
-multipliers. The counts below come from Yosys with Booth multipliers and ABC
-mapped to the ASAP7 LVT cells at the slow corner with a 1.111 ns delay
-target, before placement and buffering.
+multipliers. Every multiplier is a two-stage ``mult_pipe``: radix-4 Booth
+partial products and a carry-save tree in the first stage, the
+carry-propagate add in the second. Alone, each one meets 1.111 ns at the
+slow corner with at least 109 ps to spare. The counts below come from Yosys
+with Kogge-Stone carry lookahead and ABC mapped to the ASAP7 LVT cells at
+the slow corner with a 1.111 ns delay target, before placement and
+buffering.
 
 =====================  ==========
 unit                   cells
 =====================  ==========
-``mv_lane``            19,100
-``vec_update``         19,200
+``mv_lane``            17,800
+``vec_update``         20,900
 ``reduce_scalar``      5,900
 ``sequencer``          6,500
 ``tap_out``            2,500
@@ -187,8 +191,11 @@ lanes
 lanes
 =====================  ==========
 
-Each further lane adds about 19,700 cells, of which 8,900 are its six
-product multipliers and 5,700 its two pᴴq multipliers (32 × 16 bits).
+The two ``solver_core`` figures were taken before the multiplier and
+carry-lookahead changes, which moved the unit figures by a few percent in
+either direction. Each further lane adds about 18,000 cells, about 13,000
+of them in its six product multipliers and two pᴴq multipliers (32 × 16
+bits).
 
 Loop latency
 ------------
