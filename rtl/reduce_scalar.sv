@@ -48,16 +48,14 @@ module reduce_scalar (
   logic [15:0]        bb_mantissa [4];
   logic signed [11:0] bb_exp      [4];
 
-  // Stages 1a and 1b: normalize the raw operand, the shifts by 32, 16 and 8
-  // in the first cycle and by 4, 2 and 1 in the second
+  // Stages 1a and 1b: normalize the raw operand, by whole bytes in the first
+  // cycle and by 0 to 7 bits in the second
   logic               take;
   logic [1:0]         op;
   logic [1:0]         slot;
   logic [52:0]        raw;
   logic signed [11:0] raw_exp;
   logic               breakdown;
-  logic [63:0]        coarse_mark [4];
-  logic [63:0]        coarse_plain [4];
   logic [2:0]         lead_high;
 
   assign req_ready = !alpha_valid;
@@ -68,21 +66,34 @@ module reduce_scalar (
   assign raw_exp   = alpha_valid ? alpha_exp : req_exp;
   assign breakdown = alpha_valid && (alpha_phq[53] || alpha_phq == 54'sd0);
 
-  // A one below the value stops the count at 53
-  assign coarse_mark[0]  = {raw, 1'b1, 10'd0};
-  assign coarse_plain[0] = {raw, 11'd0};
+  // Coarse step: the first nonzero byte of the value, found in parallel, and
+  // one 8:1 select. A one below the value stops the count at 53.
+  logic [63:0] coarse_mark;
+  logic [63:0] coarse_plain;
+  logic [7:0]  byte_nonzero;
+  logic [63:0] coarse_shifted;
 
-  for (genvar k = 0; k < 3; k++) begin : g_coarse
-    localparam int HALF = 32 >> k;
-    assign lead_high[2-k]     = coarse_mark[k][63 -: HALF] == '0;
-    assign coarse_mark[k+1]  = lead_high[2-k] ? (coarse_mark[k] << HALF) : coarse_mark[k];
-    assign coarse_plain[k+1] = lead_high[2-k] ? (coarse_plain[k] << HALF) : coarse_plain[k];
+  assign coarse_mark  = {raw, 1'b1, 10'd0};
+  assign coarse_plain = {raw, 11'd0};
+
+  for (genvar k = 0; k < 8; k++) begin : g_byte
+    assign byte_nonzero[k] = coarse_mark[63 - 8*k -: 8] != '0;
   end
+
+  always_comb begin
+    lead_high = 3'd7;
+    for (int k = 7; k >= 0; k--) begin
+      if (byte_nonzero[k]) begin
+        lead_high = 3'(k);
+      end
+    end
+  end
+
+  assign coarse_shifted = coarse_plain << {lead_high, 3'd0};
 
   logic               valid_0;
   logic [1:0]         op_0;
   logic [1:0]         slot_0;
-  logic [22:0]        mark_0;
   logic [22:0]        plain_0;
   logic [2:0]         lead_high_0;
   logic               zero_0;
@@ -101,8 +112,7 @@ module reduce_scalar (
   always_ff @(posedge clk) begin
     op_0        <= op;
     slot_0      <= slot;
-    mark_0      <= coarse_mark[3][63:41];
-    plain_0     <= coarse_plain[3][63:41];
+    plain_0     <= coarse_shifted[63:41];
     lead_high_0 <= lead_high;
     zero_0      <= raw == 53'd0;
     raw_exp_0   <= raw_exp;
@@ -110,19 +120,20 @@ module reduce_scalar (
     threshold_0 <= req_threshold;
   end
 
-  logic [22:0] fine_mark  [4];
-  logic [22:0] fine_plain [4];
+  // Fine step: the leading one among the top eight bits
   logic [2:0]  lead_low;
+  logic [22:0] fine_shifted;
 
-  assign fine_mark[0]  = mark_0;
-  assign fine_plain[0] = plain_0;
-
-  for (genvar k = 0; k < 3; k++) begin : g_fine
-    localparam int HALF = 4 >> k;
-    assign lead_low[2-k]    = fine_mark[k][22 -: HALF] == '0;
-    assign fine_mark[k+1]  = lead_low[2-k] ? (fine_mark[k] << HALF) : fine_mark[k];
-    assign fine_plain[k+1] = lead_low[2-k] ? (fine_plain[k] << HALF) : fine_plain[k];
+  always_comb begin
+    lead_low = 3'd7;
+    for (int k = 7; k >= 0; k--) begin
+      if (plain_0[22 - k]) begin
+        lead_low = 3'(k);
+      end
+    end
   end
+
+  assign fine_shifted = plain_0 << lead_low;
 
   logic               valid_1;
   logic [1:0]         op_1;
@@ -143,7 +154,7 @@ module reduce_scalar (
   always_ff @(posedge clk) begin
     op_1        <= op_0;
     slot_1      <= slot_0;
-    norm_1      <= fine_plain[3][22:7];
+    norm_1      <= fine_shifted[22:7];
     norm_exp_1  <= zero_0 ? raw_exp_0 : raw_exp_0 + 12'sd37 - 12'({lead_high_0, lead_low});
     breakdown_1 <= breakdown_0;
     threshold_1 <= threshold_0;
