@@ -8,6 +8,7 @@
     "rtl/cov_in.sv",
     "rtl/jtag_tap.sv",
     "rtl/lag_blend.sv",
+    "rtl/leading_zeros.sv",
     "rtl/mbist.sv",
     "rtl/mult_pipe.sv",
     "rtl/mv_engine.sv",
@@ -80,6 +81,9 @@
     "plusargs": [
       "+test=workload",
       "+test=solves",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=backpressure",
       "+test=tap",
       "+test=ring",
       "+test=errors",
