@@ -1451,6 +1451,8 @@ module ce_solver_tb;
       write_config(index, written[index]);
     end
     foreach (written[index]) ring_expect(REG_CONFIG + 8'(index), written[index], "CONFIG written");
+    ring_write(REG_CONFIG + 8'd6, written[6] | 32'hC000_0000);
+    ring_expect(REG_CONFIG + 8'd6, written[6], "CONFIG bits 31:30");
 
     step("Read-only and undefined registers ignore writes and read 0");
     ring_write(REG_INFO, 32'hFFFF_FFFF);

@@ -1,0 +1,194 @@
+Verification
+============
+
+The top-level testbench (``tb/ce_solver_tb.sv``) checks ce_solver from its
+ports alone, against this specification and the model's cases. It was written
+from the documents, not from the RTL. It instantiates the block once as
+``dut``, with a behavioural IEEE 1149.1 TAP (``tb/jtag_neighbour.sv``) on each
+side of it on the JTAG chain, and it drives every clock at its own period:
+``clk`` from the ``+period_ns`` argument, ``ring_clk`` at 8.0 ns and
+``jtag_tck`` at 10.0 ns. A run is chosen with ``+test=NAME`` and, where it
+draws random numbers, ``+seed=N``. It ends with ``BENCH PASS``, or with one
+``BENCH FAIL`` line for every failed check. A watchdog ends a run that hangs
+after 400 µs of simulated time.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - job
+   * - covariance driver
+     - sends queued beats, with random gaps when asked, holds each beat until
+       it is taken and records the cycle in which every message's last beat
+       is taken
+   * - tap scoreboard
+     - drives ``tap_ready`` at a given percentage, checks that a beat offered
+       and not taken stays unchanged, and matches every beat by
+       (``tap_config``, ``tap_output``) to the expected beats of the case, in
+       beat order, comparing data and all sidebands
+   * - ring host
+     - sends frames and fills the other slots with random data, and checks
+       every frame one ``ring_clk`` later: forwarded unchanged, claimed (only
+       an own unclaimed request), dropped (only in a ring reset) or a read
+       response in an empty slot, in the order of the claimed reads. A
+       refused access is sent again.
+   * - JTAG host
+     - IR and DR scans through the three-device chain with both neighbours in
+       BYPASS, and checks ``jtag_tdo_en`` on every edge of a scan
+   * - reset monitors
+     - ``cov_ready`` and ``tap_valid`` low while ``rst_n`` is low,
+       ``ring_out_valid`` low while ``ring_rst_n`` is low, ``jtag_tdo`` and
+       ``jtag_tdo_en`` low while ``jtag_trst_n`` is low, and ``jtag_tdo`` low
+       whenever ``jtag_tdo_en`` is low
+   * - case player
+     - reads a file of ``tests/cases`` with ``$readmemh`` and plays its ring
+       writes, covariance beats and expected beats in order, as the test cases
+       section describes
+
+Inputs change on the falling edge of their clock. A handshake on the core
+links is judged a quarter period after the falling edge, where every input has
+settled and the rising edge that takes the beat is still to come, so a reset
+asserted earlier in the cycle can be seen to withdraw ``cov_ready`` or
+``tap_valid`` before the edge. Before the host sends a message that depends on
+a ``CONFIG_c`` write, it reads the register back, because a claimed write has
+not reached the core yet.
+
+The workload run prints ``FIGURE solve_cycles N`` and ``FIGURE lanes L``.
+N is the longest solve of the run, counted in ``clk`` cycles from the cycle in
+which the last beat of its message is taken to the cycle in which its last
+tap beat is taken, with ``tap_ready`` held high. L is read from INFO over the
+ring.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - run
+     - what it checks
+     - rule or review finding
+   * - ``workload``
+     - the workload case: six back-to-back solves at N = 24, M = 16, cap 6,
+       threshold off, on configurations 0 to 3 and again on 0 and 1 from their
+       stored taps. Every tap against the model, SOLVE_COUNT, BREAKDOWN and
+       ERROR_COUNT afterwards, and the two figures. Its activity is the
+       functional power load.
+     - throughput limit, solver core (cycle budget)
+   * - ``solves``
+     - the cases warm, threshold_one, threshold_pairs, sizes, high_snr,
+       n_change, warm_threshold and breakdown one after the other, each from
+       cleared warm starts (a CONTROL write), with the counters checked after
+       each. Ring reads of every register and writes of an unused CONFIG
+       register run beside the solves.
+     - DR-2 (one or three sides busy, M = 3, N = 12 and 18), DR-3 (high SNR),
+       numerics (stopping, breakdown), warm start, registers during a solve
+   * - ``backpressure``, seeds 1 and 2
+     - the same cases with random ``cov_valid`` gaps (20 to 70%),
+       ``tap_ready`` at 15 to 60% and stretches with ``tap_ready`` low,
+       plus the ring traffic
+     - valid/ready rules of both links, tap order free
+   * - ``resets``
+     - ``rst_n`` for one ``clk`` period at the last beat of an output with
+       ``tap_valid`` and ``tap_ready`` high, then a kernel load in the next
+       cycle and a ring read on the next ``ring_clk`` edge (refused), and the
+       warm case replayed, whose first solve must start from x0 = 0.
+       ``rst_n`` with ``cov_valid`` and ``cov_ready`` high in a kernel load.
+       An MBIST run bit held through a core reset starts nothing.
+       ``ring_rst_n`` for 8 ns with ``ring_out_valid`` high while a solve
+       runs, then frames from the first cycle after it (the first dropped,
+       the rest claimed) and CONFIG kept. ``jtag_trst_n`` for 10 ns in
+       Shift-DR while a solve runs, then TMS = 0 on the first edge and the
+       three IDCODEs.
+     - resets (minimum lengths, ports while asserted, release and the first
+       access), DR-4, DR-5
+   * - ``reset_sweep``
+     - all three resets together, each at its minimum length, from three
+       random start states (a case cut short, random ring frames, the TAP left
+       in a random state by random TMS), then every reset value and a case
+       from cold. Then all resets together, ``rst_n`` alone and
+       ``ring_rst_n`` alone in each of 96 ``clk`` cycles of a ring write and
+       read: no lost or stray frame afterwards, CONFIG_0 at its reset value
+       after a core reset and at the old or new value after a ring reset.
+     - resets, clock domain crossings
+   * - ``ring``
+     - INFO, reset values, CONFIG read and write, bits 31:30 of CONFIG,
+       read-only and undefined addresses, four back-to-back reads claimed and
+       a fifth refused, a burst of four writes, frames of other blocks and
+       claimed, response and reserved frames passed unchanged, a response
+       held back through 40 full slots, requests refused while the core is in
+       reset
+     - register ring stage, DR-6
+   * - ``tap``
+     - the three IDCODEs after TRST is released with TMS at 1 and a TMS of 0
+       on the first edge, IDCODE by instruction, BYPASS and the ten undefined
+       codes, the length of every data register through the chain, capture and
+       update of SCAN_MODE, GROUP_SELECT and MBIST_STATUS, a scan paused in
+       Pause-DR, and Test-Logic-Reset by TMS clearing the test registers
+     - JTAG TAP ("JTAG chain and boundary scan", section 3.3, and
+       "Programming devices in a JTAG daisy chain topology", section
+       "Daisy-chain IR and DR scans")
+   * - ``mbist``
+     - status 0 after reset, a test on all ten macros with a kernel load
+       waiting (``cov_ready`` low, STATUS bit 2, status 0x0003), the kernel
+       cleared by a test (a solve before the reload counted in
+       ``error_count[15:8]``), the warm case after a test matching the model
+       from x0 = 0, a request during a solve refused (0x0007) with the solve
+       unharmed, and the next request accepted
+     - memory BIST, DR-4
+   * - ``shift``
+     - ``scan_out`` at 0 in func with ``scan_en`` and ``scan_in`` toggling
+       while the ring works, scan mode with all four groups for 100 shift
+       frames of random fill, 4 capture frames and 10 more shift frames, with
+       ``scan_en`` changed after the phase-3 edge, then func again, a core
+       reset, ``scan_out`` at 0 and a case matching the model
+     - clocking and scan, DR-11
+   * - ``errors``
+     - a solve before any kernel load, reserved kinds 2 and 3, early and
+       missing ``cov_last`` on a solve and on a kernel load (which leaves the
+       kernel invalid), N = 0, N = 25, M = 0 and M = 17, each counted in the
+       right byte of ERROR_COUNT with no solve started, then a good solve and
+       a clear of the counters
+     - covariance input and assembly (errors, kernel-valid bit)
+
+The warm-start rules are covered from several sides: warm and n_change
+(stored taps, N growing and shrinking), warm_threshold (a warm start that
+already meets the threshold), the CONTROL write between cases (a stale warm
+start would change the next case's taps), and the cold starts after a core
+reset and after an MBIST run.
+
+Four-state check
+----------------
+
+``make fourstate`` runs ``tests/fourstate/ce_solver_fourstate_tb.sv`` in Icarus
+with the macro models. After the three resets it reads IDCODE, plays the kernel
+load and the N = 1 solve of the sizes case and waits for its tap beat. On every
+edge of their clocks it fails on an unknown value of ``cov_ready``,
+``tap_valid``, ``ring_out_valid``, ``jtag_tdo``, ``jtag_tdo_en`` and
+``scan_out``, and, while a beat is valid, of ``tap_last``, ``tap_config``,
+``tap_output``, ``tap_status`` and the kind, claimed and id fields of a ring
+frame. The target then runs it again with ``+skip_reset`` (``rst_n`` never
+asserted) and requires that run to fail.
+
+Not checked
+-----------
+
+* Scan shifting through the chains. The RTL has no stitched chains, so the
+  ``shift`` run only gives the shift activity and checks ``scan_out``. The
+  chains are checked by the scan shift simulation on the netlist.
+* The group clock pulses, the shift and capture frame pattern and the
+  GROUP_SELECT enables, which are not seen at the ports in the RTL.
+* The MBIST fail map with a faulty macro. No fault can be injected from the
+  ports, so only the passing status is seen.
+* The loop latency and the work RAM arbitration cycle by cycle, which the
+  solver's own unit bench and ``make loop-latency`` measure.
+* Saturation of the error counters at 255 and an error in the same cycle as a
+  clear, which the assembly's unit bench covers.
+* A ``CONFIG_c`` write while a message of that configuration is in flight,
+  which the specification forbids.
+* ``tap_data`` and ``tap_exponent`` in the four-state check, which are data and
+  may be unknown while ``tap_valid`` is low.
