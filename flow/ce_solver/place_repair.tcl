@@ -4,7 +4,7 @@ source flow/ce_solver/setup.tcl
 # Only the worst fifth of the failing endpoints are worked on here. The rest
 # waits for the built tree, where the clock arrivals are real.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 20 -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+repair_timing -setup -repair_tns 20 -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement
