@@ -9,6 +9,8 @@ module mult_pipe #(
   input  logic                 en,
   input  logic signed [AW-1:0] a,
   input  logic signed [BW-1:0] b,
+  output logic [AW+BW-1:0]        sum_row,
+  output logic [AW+BW-1:0]        carry_row,
   output logic signed [AW+BW-1:0] p
 );
 
@@ -110,10 +112,8 @@ module mult_pipe #(
     end
   end
 
-  // Stage 1: two rows; stage 2: their sum
-  logic [W-1:0] sum_row;
-  logic [W-1:0] carry_row;
-
+  // Stage 1: two rows, which a caller can also take and add further rows to
+  // before its own carry-propagate add; stage 2: their sum
   always_ff @(posedge clk) begin
     if (en) begin
       sum_row   <= tree[LEVELS*ROWS];

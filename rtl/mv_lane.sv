@@ -43,27 +43,35 @@ module mv_lane #(
 
   logic [5:0] row_s1;
   logic signed [6:0] dist0_s1;
-  logic [4:0] index0_s2;
-  logic [4:0] index1_s2;
+  logic [23:0] pick0_s2;
+  logic [23:0] pick1_s2;
   logic       conj0_s2;
   logic       conj1_s2;
-  logic       range0_s2;
-  logic       range1_s2;
 
   assign row_s1   = 6'(row_base_s1) + 6'(LANE);
   assign dist0_s1 = $signed({1'b0, row_s1}) - $signed({2'b0, col_s1, 1'b0});
 
-  // Lag index and conjugation for both elements of the word
+  // Lag index and conjugation for both elements of the word. The index is
+  // registered one-hot, so that each select bit drives 32 mux inputs, and a
+  // lag outside the table selects nothing.
+  logic [4:0] index0_s1;
+  logic [4:0] index1_s1;
+  logic       range0_s1;
+  logic       range1_s1;
+
+  assign index0_s1 = (dist0_s1 < 0) ? 5'(-dist0_s1) : 5'(dist0_s1);
+  assign index1_s1 = (dist0_s1 < 1) ? 5'(1 - dist0_s1) : 5'(dist0_s1 - 1);
+  assign range0_s1 = (dist0_s1 > -24) && (dist0_s1 < 24);
+  assign range1_s1 = (dist0_s1 > -23) && (dist0_s1 < 25);
+
   always_ff @(posedge clk) begin
-    conj0_s2  <= dist0_s1 < 0;
-    conj1_s2  <= dist0_s1 < 1;
-    index0_s2 <= (dist0_s1 < 0) ? 5'(-dist0_s1) : 5'(dist0_s1);
-    index1_s2 <= (dist0_s1 < 1) ? 5'(1 - dist0_s1) : 5'(dist0_s1 - 1);
-    range0_s2 <= (dist0_s1 > -24) && (dist0_s1 < 24);
-    range1_s2 <= (dist0_s1 > -23) && (dist0_s1 < 25);
+    conj0_s2 <= dist0_s1 < 0;
+    conj1_s2 <= dist0_s1 < 1;
+    pick0_s2 <= range0_s1 ? 24'd1 << index0_s1 : 24'd0;
+    pick1_s2 <= range1_s1 ? 24'd1 << index1_s1 : 24'd0;
   end
 
-  // Registered 24-way lag selection, with a + b (or a - b when conjugated)
+  // Lag selection, with a + b (or a - b when conjugated)
   logic [31:0] lag0_s2;
   logic [31:0] lag1_s2;
   logic [31:0] lag0_s3;
@@ -73,8 +81,14 @@ module mv_lane #(
   logic        conj0_s3;
   logic        conj1_s3;
 
-  assign lag0_s2 = range0_s2 ? lag_table[32*index0_s2 +: 32] : 32'd0;
-  assign lag1_s2 = range1_s2 ? lag_table[32*index1_s2 +: 32] : 32'd0;
+  always_comb begin
+    lag0_s2 = '0;
+    lag1_s2 = '0;
+    for (int k = 0; k < 24; k++) begin
+      lag0_s2 = lag0_s2 | (lag_table[32*k +: 32] & {32{pick0_s2[k]}});
+      lag1_s2 = lag1_s2 | (lag_table[32*k +: 32] & {32{pick1_s2[k]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     lag0_s3  <= lag0_s2;
@@ -87,16 +101,20 @@ module mv_lane #(
     conj1_s3 <= conj1_s2;
   end
 
-  // Products, stages 4 and 5
+  // Products, stage 4, left as carry-save rows. k2 and k3 are formed at 34
+  // bits like k1, so that every row pair sums to its product modulo 2^34.
   logic signed [15:0] a_re [2];
   logic signed [15:0] a_im [2];
   logic signed [15:0] v_re [2];
   logic signed [17:0] mix  [2];
-  logic signed [16:0] d_minus_c [2];
-  logic signed [16:0] c_plus_d  [2];
-  logic signed [33:0] k1 [2];
-  logic signed [32:0] k2 [2];
-  logic signed [32:0] k3 [2];
+  logic signed [17:0] d_minus_c [2];
+  logic signed [17:0] c_plus_d  [2];
+  logic [33:0] k1_sum [2];
+  logic [33:0] k1_carry [2];
+  logic [33:0] k2_sum [2];
+  logic [33:0] k2_carry [2];
+  logic [33:0] k3_sum [2];
+  logic [33:0] k3_carry [2];
 
   assign a_re[0]      = lag0_s3[15:0];
   assign a_im[0]      = lag0_s3[31:16];
@@ -106,46 +124,91 @@ module mv_lane #(
   assign mix[1]       = mix1_s3;
   assign v_re[0]      = word_s3[15:0];
   assign v_re[1]      = word_s3[47:32];
-  assign d_minus_c[0] = pre_s3[16:0];
-  assign c_plus_d[0]  = pre_s3[33:17];
-  assign d_minus_c[1] = pre_s3[50:34];
-  assign c_plus_d[1]  = pre_s3[67:51];
+  assign d_minus_c[0] = 18'($signed(pre_s3[16:0]));
+  assign c_plus_d[0]  = 18'($signed(pre_s3[33:17]));
+  assign d_minus_c[1] = 18'($signed(pre_s3[50:34]));
+  assign c_plus_d[1]  = 18'($signed(pre_s3[67:51]));
 
   for (genvar e = 0; e < 2; e++) begin : g_mul
-    mult_pipe #(.AW(18), .BW(16)) u_k1 (.clk(clk), .en(1'b1), .a(mix[e]),       .b(v_re[e]), .p(k1[e]));
-    mult_pipe #(.AW(17), .BW(16)) u_k2 (.clk(clk), .en(1'b1), .a(d_minus_c[e]), .b(a_re[e]), .p(k2[e]));
-    mult_pipe #(.AW(17), .BW(16)) u_k3 (.clk(clk), .en(1'b1), .a(c_plus_d[e]),  .b(a_im[e]), .p(k3[e]));
+    mult_pipe #(.AW(18), .BW(16)) u_k1 (
+      .clk (clk), .en (1'b1), .a (mix[e]), .b (v_re[e]),
+      .sum_row (k1_sum[e]), .carry_row (k1_carry[e]), .p ()
+    );
+    mult_pipe #(.AW(18), .BW(16)) u_k2 (
+      .clk (clk), .en (1'b1), .a (d_minus_c[e]), .b (a_re[e]),
+      .sum_row (k2_sum[e]), .carry_row (k2_carry[e]), .p ()
+    );
+    mult_pipe #(.AW(18), .BW(16)) u_k3 (
+      .clk (clk), .en (1'b1), .a (c_plus_d[e]), .b (a_im[e]),
+      .sum_row (k3_sum[e]), .carry_row (k3_carry[e]), .p ()
+    );
   end
 
   logic conj0_s4;
   logic conj1_s4;
-  logic conj0_s5;
-  logic conj1_s5;
 
   always_ff @(posedge clk) begin
     conj0_s4 <= conj0_s3;
     conj1_s4 <= conj1_s3;
-    conj0_s5 <= conj0_s4;
-    conj1_s5 <= conj1_s4;
   end
 
-  // Partial sum of the two complex MACs, stage 6. The sums are exact in 34
-  // bits although k1 and k3 alone can need 34.
-  logic signed [35:0] re0_term;
-  logic signed [35:0] re1_term;
-  logic signed [35:0] part_re;
-  logic signed [35:0] part_im;
+  // Partial sums of the two complex MACs, stage 5, reduced to two rows each.
+  // k3 is subtracted as its inverted rows plus 2, and the result is exact in
+  // 34 bits although k1 and k3 alone can need 34.
+  function automatic logic [67:0] compress(input logic [33:0] x, input logic [33:0] y,
+                                           input logic [33:0] z);
+    return {(x & y | x & z | y & z) << 1, x ^ y ^ z};
+  endfunction
+
+  logic [33:0] k3_sum_signed [2];
+  logic [33:0] k3_carry_signed [2];
+  logic [33:0] negate_row;
+
+  assign k3_sum_signed[0]   = conj0_s4 ? k3_sum[0] : ~k3_sum[0];
+  assign k3_carry_signed[0] = conj0_s4 ? k3_carry[0] : ~k3_carry[0];
+  assign k3_sum_signed[1]   = conj1_s4 ? k3_sum[1] : ~k3_sum[1];
+  assign k3_carry_signed[1] = conj1_s4 ? k3_carry[1] : ~k3_carry[1];
+  assign negate_row         = {31'd0, !conj0_s4 && !conj1_s4, conj0_s4 != conj1_s4, 1'b0};
+
+  logic [67:0] re_level1 [3];
+  logic [67:0] re_level2 [2];
+  logic [67:0] re_level3;
+  logic [67:0] re_level4;
+  logic [67:0] im_level1 [2];
+  logic [67:0] im_level2 [2];
+  logic [67:0] im_level3;
+  logic [67:0] im_level4;
+
+  assign re_level1[0] = compress(k1_sum[0], k1_carry[0], k3_sum_signed[0]);
+  assign re_level1[1] = compress(k1_sum[1], k1_carry[1], k3_sum_signed[1]);
+  assign re_level1[2] = compress(k3_carry_signed[0], k3_carry_signed[1], negate_row);
+  assign re_level2[0] = compress(re_level1[0][33:0], re_level1[0][67:34], re_level1[1][33:0]);
+  assign re_level2[1] = compress(re_level1[1][67:34], re_level1[2][33:0], re_level1[2][67:34]);
+  assign re_level3    = compress(re_level2[0][33:0], re_level2[0][67:34], re_level2[1][33:0]);
+  assign re_level4    = compress(re_level3[33:0], re_level3[67:34], re_level2[1][67:34]);
+
+  assign im_level1[0] = compress(k1_sum[0], k1_carry[0], k2_sum[0]);
+  assign im_level1[1] = compress(k1_sum[1], k1_carry[1], k2_sum[1]);
+  assign im_level2[0] = compress(im_level1[0][33:0], im_level1[0][67:34], im_level1[1][33:0]);
+  assign im_level2[1] = compress(im_level1[1][67:34], k2_carry[0], k2_carry[1]);
+  assign im_level3    = compress(im_level2[0][33:0], im_level2[0][67:34], im_level2[1][33:0]);
+  assign im_level4    = compress(im_level3[33:0], im_level3[67:34], im_level2[1][67:34]);
+
+  logic [67:0] re_rows_s5;
+  logic [67:0] im_rows_s5;
+
+  always_ff @(posedge clk) begin
+    re_rows_s5 <= re_level4;
+    im_rows_s5 <= im_level4;
+  end
+
+  // Carry-propagate add, stage 6
   logic signed [33:0] part_re_s6;
   logic signed [33:0] part_im_s6;
 
-  assign re0_term = conj0_s5 ? 36'(k1[0]) + 36'(k3[0]) : 36'(k1[0]) - 36'(k3[0]);
-  assign re1_term = conj1_s5 ? 36'(k1[1]) + 36'(k3[1]) : 36'(k1[1]) - 36'(k3[1]);
-  assign part_re  = re0_term + re1_term;
-  assign part_im  = 36'(k1[0]) + 36'(k2[0]) + 36'(k1[1]) + 36'(k2[1]);
-
   always_ff @(posedge clk) begin
-    part_re_s6 <= part_re[33:0];
-    part_im_s6 <= part_im[33:0];
+    part_re_s6 <= re_rows_s5[33:0] + re_rows_s5[67:34];
+    part_im_s6 <= im_rows_s5[33:0] + im_rows_s5[67:34];
   end
 
   // Row accumulation, stage 7. The rounding constant of the q shift is the

@@ -197,6 +197,13 @@ either direction. Each further lane adds about 18,000 cells, about 13,000
 of them in its six product multipliers and two pᴴq multipliers (32 × 16
 bits).
 
+The lane's six product multipliers skip their own adds. Their carry-save
+rows go through one more carry-save tree per component, so that the real
+and imaginary partial sums of the two complex products stand as two rows
+each after stage 5, and one carry-propagate add per component in stage 6
+forms the sums. Four finished products added in one stage missed the clock
+by 275 ps after placement.
+
 Loop latency
 ------------
 
