@@ -209,10 +209,24 @@ module vec_update (
   assign steps  = (op == OP_PASSC) ? 2'd3 : ((op == OP_PASSA) ? 2'd2 : ((op == OP_PASSB) ? 2'd1 : 2'd0));
   assign base   = side[1] ? 7'd60 : 7'd0;
   assign ram    = side[0];
-  assign adv    = !freeze[ram];
   assign issue  = (state == S_RUN) && !freeze[ram] && !freeze_next[ram];
   assign last_issue = (group == groups - 4'd1) && (step == steps);
   assign idle   = state == S_IDLE;
+
+  // The pipeline enable reaches about 2,600 flops, so it comes straight from
+  // a register. The lanes' queue tells one cycle ahead whether a q word
+  // will hold the RAM, and the side changes only when a command is taken.
+  logic next_ram;
+
+  assign next_ram = (state == S_IDLE && cmd_valid) ? cmd_side[0] : side[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      adv <= 1'b1;
+    end else begin
+      adv <= !freeze_next[next_ram];
+    end
+  end
   assign read_hold = (state != S_IDLE) && (state != S_DRAIN) && (op != OP_LOADX) && (op != OP_LOADB);
 
   always_ff @(posedge clk) begin
@@ -292,6 +306,7 @@ module vec_update (
   logic [4:0]         shift_wide;
   logic [1:0]         write_mode;
   logic signed [13:0] tap_exp;
+  logic signed [13:0] q_bias;
 
   always_ff @(posedge clk) begin
     if (state == S_SETUP1) begin
@@ -302,6 +317,7 @@ module vec_update (
       shift_p <= p_s[side];
       shift_x <= x_s[side];
       shift_q <= q_s[side];
+      q_bias  <= 14'(q_e[side]) + 14'sd32 - 14'(q_s[side]);
       if (op == OP_PASSA && init) begin
         a_m    <= 16'h8000;
         a_e    <= -14'sd15;
@@ -323,7 +339,7 @@ module vec_update (
 
   always_ff @(posedge clk) begin
     if (state == S_SETUP2) begin
-      bound_q <= a_e + 14'(q_e[side]) + 14'sd32 - 14'(shift_q);
+      bound_q <= a_e + q_bias;
       zero_q  <= q_z[side] || a_zero;
       bound_x <= a_e + px_exp + 14'sd16;
       zero_x  <= a_zero || p_z[side];
@@ -1112,7 +1128,7 @@ module vec_update (
   logic signed [11:0] r_new_exp;
 
   assign wide_exp  = 12'(top_a - 14'sd15);
-  assign r_new_exp = q_e[side] - 12'(q_s[side]) + 12'sd16;
+  assign r_new_exp = 12'(q_bias) - 12'sd16;
 
   assign done_squares     = squares;
   assign done_squares_exp = (op == OP_PASSA) ? 12'(rx_exp + rx_exp) : 12'(r_new_exp + r_new_exp);
