@@ -142,6 +142,9 @@ module reduce_scalar (
   logic signed [11:0] norm_exp_1;
   logic               breakdown_1;
   logic [5:0]         threshold_1;
+  logic signed [13:0] limit_1;
+  logic [15:0]        bb_mantissa_1;
+  logic               bb_zero_1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,28 +163,34 @@ module reduce_scalar (
     threshold_1 <= threshold_0;
   end
 
+  // The side's b^H b bound is read a cycle early for the threshold compare.
+  // Its b^H b is written many cycles before any beta request of that side.
+  always_ff @(posedge clk) begin
+    limit_1       <= 14'(bb_exp[slot_0]) - 14'(threshold_0);
+    bb_mantissa_1 <= bb_mantissa[slot_0];
+    bb_zero_1     <= bb_mantissa[slot_0] == 16'd0;
+  end
+
   // Stage 2: pick numerator and denominator, seed, threshold compare
   logic [15:0]        num;
   logic [15:0]        den;
   logic signed [11:0] num_exp;
   logic signed [11:0] den_exp;
-  logic signed [13:0] limit;
   logic               below;
 
   assign num     = (op_1 == 2'(OP_ALPHA)) ? rr_mantissa[slot_1] : norm_1;
   assign num_exp = (op_1 == 2'(OP_ALPHA)) ? rr_exp[slot_1] : norm_exp_1;
   assign den     = (op_1 == 2'(OP_ALPHA)) ? norm_1 : rr_mantissa[slot_1];
   assign den_exp = (op_1 == 2'(OP_ALPHA)) ? norm_exp_1 : rr_exp[slot_1];
-  assign limit   = 14'(bb_exp[slot_1]) - 14'(threshold_1);
 
   always_comb begin
     below = 1'b0;
     if (threshold_1 != 6'd0) begin
       if (norm_1 == 16'd0) begin
         below = 1'b1;
-      end else if (bb_mantissa[slot_1] != 16'd0) begin
-        below = (14'(norm_exp_1) < limit)
-             || ((14'(norm_exp_1) == limit) && (norm_1 <= bb_mantissa[slot_1]));
+      end else if (!bb_zero_1) begin
+        below = (14'(norm_exp_1) < limit_1)
+             || ((14'(norm_exp_1) == limit_1) && (norm_1 <= bb_mantissa_1));
       end
     end
   end
