@@ -186,15 +186,28 @@ module mv_engine #(
   logic [67:0] pre_s3;
   logic [63:0] copy [12];
 
+  // The copy word is picked by a one-hot select registered a stage early, so
+  // that no select bit drives all 768 mux inputs.
+  logic [11:0] copy_pick_s2;
+  logic [63:0] copy_word_s2;
+
   always_ff @(posedge clk) begin
-    ram_word_s2 <= work_rdata[slot_s[1][0]];
+    ram_word_s2  <= work_rdata[slot_s[1][0]];
+    copy_pick_s2 <= 12'd1 << col_s[1];
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_norm
     assign norm_word_s2[16*c +: 16] = ram_word_s2[16*c +: 16] << shift_s[2];
   end
 
-  assign next_word_s2 = pass0_s[2] ? norm_word_s2 : copy[col_s[2]];
+  always_comb begin
+    copy_word_s2 = '0;
+    for (int w = 0; w < 12; w++) begin
+      copy_word_s2 = copy_word_s2 | (copy[w] & {64{copy_pick_s2[w]}});
+    end
+  end
+
+  assign next_word_s2 = pass0_s[2] ? norm_word_s2 : copy_word_s2;
 
   // Direction word and the sums d - c and c + d of each element, which the
   // lanes' three-multiplier complex products use
@@ -305,6 +318,7 @@ module mv_engine #(
   logic               wire_nonzero [LANES];
   logic [1:0]         slot_s11;
   logic               init_s11;
+  logic signed [11:0] dir_exp_s11;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -318,8 +332,9 @@ module mv_engine #(
 
   always_ff @(posedge clk) begin
     if (product_end_s10) begin
-      slot_s11 <= slot_s[10];
-      init_s11 <= init_s[10];
+      slot_s11    <= slot_s[10];
+      init_s11    <= init_s[10];
+      dir_exp_s11 <= slot_exp[slot_s[10]];
       for (int l = 0; l < LANES; l++) begin
         wire_phq[l]     <= lane_phq[l];
         wire_fold[l]    <= lane_fold[l];
@@ -352,7 +367,7 @@ module mv_engine #(
 
   logic signed [11:0] q_exp_s11;
 
-  assign q_exp_s11 = 12'($signed(lag_exponent)) - 12'sd15 + slot_exp[slot_s11] + 12'sd6;
+  assign q_exp_s11 = 12'($signed(lag_exponent)) - 12'sd9 + dir_exp_s11;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -368,7 +383,7 @@ module mv_engine #(
       done_init    <= init_s11;
       done_phq     <= sum_phq;
       done_q_exp   <= q_exp_s11;
-      done_phq_exp <= q_exp_s11 + slot_exp[slot_s11];
+      done_phq_exp <= q_exp_s11 + dir_exp_s11;
       done_q_shift <= sum_nonzero ? fold_lead : 5'd0;
       done_q_zero  <= !sum_nonzero;
     end
