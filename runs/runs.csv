@@ -4,3 +4,5 @@ r02-l2,2026-12-24,efeb963,synth,,,,,,19121,154087,
 r02-l3,2026-12-24,efeb963,synth,,,,,,22815,185570,
 r02-l4,2026-12-24,efeb963,synth,,,,,,25588,206904,
 r03,2026-12-25,5fa912f,floorplan,,,,,,21934,184738,47.5
+r04,2026-12-25,3acc169,place,-0.8,-0.8,32.3,,,13821,115260,50.6
+r05,2026-12-25,2120694,place,0.7,0.0,31.9,,,12917,101177,48.3

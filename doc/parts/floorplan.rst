@@ -32,9 +32,12 @@ site grid.
    * - L core, (283.608 - 2.16) x (189.0 - 2.16) - 141.804 x 94.5
      - 39,185 um2
 
-That is 50.0% before placement, and the timing repair and tap cells bring it
-to the target. The plan's estimate of 8,600 um2 of cells gave a box of about
-240 x 160 um; the synthesized design is half as large again.
+That is 50.0% before placement, and the timing repair and tap cells were to
+bring it to the target. Placed, the two-lane netlist filled 50.6% of the L.
+The RTL has shrunk since (13,069 um2 of cells and taps, 48.3% placed), so
+the outline is to be sized again at RTL freeze. The plan's estimate of
+8,600 um2 of cells gave a box of about 240 x 160 um; the synthesized design
+is half as large again.
 
 Macros
 ------
