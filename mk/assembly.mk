@@ -1,7 +1,7 @@
 # cov_in and cov_assembly unit test against the assembly model
 
 ASSEMBLY_BUILD := build/front/assembly
-ASSEMBLY_RTL   := rtl/cov_in.sv rtl/lag_blend.sv rtl/cov_assembly.sv
+ASSEMBLY_RTL   := rtl/cov_in.sv rtl/mult_pipe.sv rtl/lag_blend.sv rtl/cov_assembly.sv
 ASSEMBLY_CASES := $(sort $(wildcard tests/cases/assembly/*.txt))
 ASSEMBLY_SIM   := $(ASSEMBLY_BUILD)/Vtb_assembly
 
@@ -9,7 +9,7 @@ ASSEMBLY_SIM   := $(ASSEMBLY_BUILD)/Vtb_assembly
 
 assembly-lint:
 	verilator --lint-only -Wall rtl/cov_in.sv
-	verilator --lint-only -Wall --top-module cov_assembly rtl/lag_blend.sv rtl/cov_assembly.sv
+	verilator --lint-only -Wall --top-module cov_assembly rtl/mult_pipe.sv rtl/lag_blend.sv rtl/cov_assembly.sv
 
 assembly-test: assembly-lint $(ASSEMBLY_SIM)
 	python3 model/test_assembly.py

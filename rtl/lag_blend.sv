@@ -168,9 +168,7 @@ module lag_blend (
       factor_valid <= active && slot >= 5'd1 && slot <= 5'(LAGS);
   end
 
-  // Multiplier, as two registered 16x8 partial products and their sum
-  logic signed [23:0] partial_high;
-  logic signed [23:0] partial_low;
+  // Multiplier, carry-save rows in the first stage and their sum in the second
   logic signed [31:0] product;
   logic               partial_valid;
   logic               product_valid;
@@ -179,12 +177,13 @@ module lag_blend (
   logic [4:0]         partial_lag;
   logic [4:0]         product_lag;
 
+  /* verilator lint_off PINMISSING */
+  mult_pipe #(.AW(16), .BW(16)) u_multiplier (.clk(clk), .en(1'b1), .a(factor_a), .b(factor_b), .p(product));
+  /* verilator lint_on PINMISSING */
+
   always_ff @(posedge clk) begin
-    partial_high  <= factor_a * $signed(factor_b[15:8]);
-    partial_low   <= factor_a * $signed({1'b0, factor_b[7:0]});
     partial_phase <= factor_phase;
     partial_lag   <= factor_lag;
-    product       <= (32'(partial_high) <<< 8) + 32'(partial_low);
     product_phase <= partial_phase;
     product_lag   <= partial_lag;
   end
