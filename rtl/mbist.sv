@@ -124,10 +124,10 @@ module mbist (
         end
         FINISH: begin
           drain <= drain + 3'd1;
-          if (drain == 3'd3) begin
+          if (drain == 3'd4) begin
             pass <= fail_map == '0;
           end
-          if (drain == 3'd4) begin
+          if (drain == 3'd5) begin
             done   <= 1'b1;
             active <= 1'b0;
             state  <= IDLE;
@@ -149,6 +149,10 @@ module mbist (
   logic       check_value;
   logic [9:0] compare_ce;
   logic       compare_value;
+  logic [9:0] solid_ones;
+  logic [9:0] solid_zeros;
+  logic [9:0] flag_ce;
+  logic       flag_value;
   logic [9:0] mismatch;
 
   assign issue = state == MARCH;
@@ -171,19 +175,30 @@ module mbist (
     end
   end
 
-  // Compare the cycle after the macros register their read data
+  // Compare. The read data is first reduced to all-ones and all-zeros flags
+  // per macro and registered, so that each reduction is placed at its own
+  // macro and only one bit per flag crosses the die to the fail map.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 10; m++) begin
+      solid_ones[m]  <= &mem_rdata[m];
+      solid_zeros[m] <= ~|mem_rdata[m];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare_ce    <= '0;
       compare_value <= 1'b0;
+      flag_ce       <= '0;
+      flag_value    <= 1'b0;
       mismatch      <= '0;
       fail_map      <= '0;
     end else begin
       compare_ce    <= mem_ce & {10{check_read}};
       compare_value <= check_value;
-      for (int m = 0; m < 10; m++) begin
-        mismatch[m] <= compare_ce[m] && mem_rdata[m] != {64{compare_value}};
-      end
+      flag_ce       <= compare_ce;
+      flag_value    <= compare_value;
+      mismatch      <= flag_ce & ~(flag_value ? solid_ones : solid_zeros);
       if (state == START) begin
         fail_map <= '0;
       end else begin

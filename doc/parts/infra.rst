@@ -236,7 +236,9 @@ the 64 bits). It runs the six elements up(w0), up(r0, w1), up(r1, w0),
 down(r0, w1), down(r1, w0) and up(r0) over the addresses 0 to 255, one
 operation per cycle. The 128-word macros (``kernel_ram``, ``work_ram0``,
 ``work_ram1``) are not accessed at addresses 128 to 255. Read data is taken the
-cycle after the read, as the macros return it, and compared one cycle later.
+cycle after the read, as the macros return it. It is reduced next to each
+macro to two registered flags (all ones and all zeros), and these are compared
+with the expected background one cycle later.
 A macro whose read data ever differs from the expected word sets its bit in
 the fail map.
 
@@ -265,8 +267,8 @@ accepted request clears done, pulses ``mbist_clear`` for one cycle (which
 clears the kernel-valid bit and every warm-start valid bit), raises
 ``mbist_active`` and, one cycle later, clears refused, pass and the fail map.
 ``mbist_active`` holds ``cov_ready`` low and gives the macros to the MBIST
-until the test ends. A test takes 2,566 core cycles from the request being
-accepted to done (2,560 operations, one start cycle and five cycles to drain
+until the test ends. A test takes 2,567 core cycles from the request being
+accepted to done (2,560 operations, one start cycle and six cycles to drain
 the compare pipeline), about 2.9 µs at 900 MHz. Pass is set when the fail
 map is zero. The macros hold zeros after a test, so the kernel tables must be
 loaded again before the next solve.
@@ -284,7 +286,7 @@ sticky until the next request is accepted.
 For example, a host runs a test with these scans:
 
 #. IR = MBIST_CONTROL, DR = 0, then DR = 1 (a rising edge of the run bit).
-#. Wait at least 300 ``jtag_tck`` cycles in Run-Test/Idle (2,566 core cycles
+#. Wait at least 300 ``jtag_tck`` cycles in Run-Test/Idle (2,567 core cycles
    and the synchronizers).
 #. IR = MBIST_STATUS, DR scan of 13 bits. 0x0003 means done and pass. 0x0005
    means the request was refused. 0x0009 means done with ``ws_bank0``
