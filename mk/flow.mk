@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 settings = sed -n $(foreach section,$(1),-e '/^\# $(section)/,/^$$/p') $(FLOW_CONFIG)
 SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) flow/ce_solver/synth.tcl
 FLOORPLAN_INPUTS = $(wildcard flow/lib/*.tcl) flow/ce_solver/setup.tcl flow/ce_solver/keep.tcl \
-  flow/ce_solver/floorplan.tcl flow/ce_solver/pdn.tcl doc/parts/pins.rst constraints/func.sdc \
+  flow/ce_solver/floorplan.tcl flow/ce_solver/pdn.tcl doc/pins.rst constraints/func.sdc \
   $(wildcard flow/scan/swap.tcl)
 PLACE_INPUTS     = flow/ce_solver/place.tcl flow/ce_solver/place_repair.tcl $(wildcard flow/scan/stitch.tcl)
 CTS_INPUTS       = flow/ce_solver/clock.tcl flow/ce_solver/clock_repair.tcl
