@@ -466,7 +466,7 @@ module vec_update (
   logic       v1_valid;
   logic [2:0] v1_tag;
   logic [1:0] v1_src;
-  logic [2:0] v1_bank;
+  logic [5:0] v1_bank;
   logic [3:0] v1_group;
   logic       v1_elem;
 
@@ -482,9 +482,48 @@ module vec_update (
     if (adv) begin
       v1_tag   <= tag0;
       v1_src   <= src0;
-      v1_bank  <= 3'(ext_addr0 >> 8);
+      v1_bank  <= 6'd1 << ext_addr0[10:8];
       v1_group <= group;
       v1_elem  <= elem0;
+    end
+  end
+
+  // Warm-start read data. The six banks span the macro area, so their words
+  // are picked by a one-hot AND-OR and registered before the update unit,
+  // and a warm-start read reaches stage 2 one cycle later than the others.
+  // A pass reads from one source only and drains before the next, so the
+  // two latencies never meet in the pipeline.
+  logic        bank_valid;
+  logic [2:0]  bank_tag;
+  logic [3:0]  bank_group;
+  logic        bank_elem;
+  logic [63:0] bank_word;
+  logic [63:0] bank_pick;
+  logic        v1_ws;
+
+  assign v1_ws = v1_src == SRC_WS;
+
+  always_comb begin
+    bank_pick = 64'd0;
+    for (int b = 0; b < 6; b++) begin
+      bank_pick = bank_pick | (ws_rdata[b] & {64{v1_bank[b]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_valid <= 1'b0;
+    end else if (adv) begin
+      bank_valid <= v1_valid && v1_ws;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (adv) begin
+      bank_tag   <= v1_tag;
+      bank_group <= v1_group;
+      bank_elem  <= v1_elem;
+      bank_word  <= bank_pick;
     end
   end
 
@@ -499,21 +538,27 @@ module vec_update (
     if (!rst_n) begin
       v2_valid <= 1'b0;
     end else if (adv) begin
-      v2_valid <= v1_valid;
+      v2_valid <= (v1_valid && !v1_ws) || bank_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (adv) begin
-      v2_tag   <= v1_tag;
-      v2_group <= v1_group;
-      v2_elem  <= v1_elem;
-      case (v1_src)
-        SRC_WORK: v2_data <= rdata[ram];
-        SRC_WS:   v2_data <= ws_rdata[v1_bank];
-        SRC_XC:   v2_data <= xc_rdata;
-        default:  v2_data <= 64'd0;
-      endcase
+      if (bank_valid) begin
+        v2_tag   <= bank_tag;
+        v2_group <= bank_group;
+        v2_elem  <= bank_elem;
+        v2_data  <= bank_word;
+      end else begin
+        v2_tag   <= v1_tag;
+        v2_group <= v1_group;
+        v2_elem  <= v1_elem;
+        case (v1_src)
+          SRC_WORK: v2_data <= rdata[ram];
+          SRC_XC:   v2_data <= xc_rdata;
+          default:  v2_data <= 64'd0;
+        endcase
+      end
     end
   end
 
@@ -1119,7 +1164,7 @@ module vec_update (
   leading_zeros #(.W(15)) u_lead_b (.value(fold_b), .count(lead_b), .shifted());
   leading_zeros #(.W(15)) u_lead_c (.value(fold_c), .count(lead_c), .shifted());
 
-  assign pipe_busy = v1_valid || v2_valid || w3_valid || v3_valid || pend_count != 2'd0 || v4_valid
+  assign pipe_busy = v1_valid || bank_valid || v2_valid || w3_valid || v3_valid || pend_count != 2'd0 || v4_valid
                   || v5_valid || v6_valid || v7_valid || sq_valid || v8_valid || v9_valid
                   || wcmd_valid || ws_valid;
 
