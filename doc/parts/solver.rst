@@ -127,6 +127,13 @@ out, the whole update pipeline holds, and reads are issued only when the
 next cycle is known to be free of q words, so the RAM's read data is always
 taken in the cycle it arrives.
 
+The six warm-start banks are spread over the macro area, so the update unit
+picks the word of the addressed bank with a one-hot AND-OR and registers it
+before its stage 2. A warm-start load therefore reaches stage 2 one cycle
+later than reads of the work RAMs and ``xcorr_ram``. Every pass reads from
+one source and drains before the next starts, so the two latencies never
+meet in the pipeline, and a warm solve takes about 14 cycles more.
+
 Tap order
 ---------
 
@@ -156,9 +163,9 @@ tap beat, gives 20,702 cycles at three lanes.
 ======  =============  ===============  ===================
 lanes   update units   cycles a solve   limit 72,000/LANES
 ======  =============  ===============  ===================
-2       1              20,439           36,000
-3       1              20,693           24,000
-4       2              12,442           18,000
+2       1              20,455           36,000
+3       1              20,709           24,000
+4       2              12,476           18,000
 ======  =============  ===============  ===================
 
 A second update unit at two or three lanes would bring the solve close to
