@@ -100,17 +100,16 @@ most every second cycle. When the last lag beat is in, lag 0 sits in entry
 24 − 2 ceil(N/2), and the blend first shifts the table on until lag 0 reaches
 entry 0.
 
-The blend then runs on one 16x16 multiplier, the two-stage ``mult_pipe``
-that the solver also uses, to meet the 1.111 ns cycle. It steps through 28
-slots of eight cycles. In slot t it reads the two kernel words of lag t, forms the
-four products of the model term of lag t−1, and weights lag t−2. From slot 2
-on the table shifts by one entry per slot: lag t−2 leaves entry 0 for the
-multiplier, and the finished entry of lag t−4 enters at entry 23. After 26
-shifts every lag is back in its own entry. The blend starts in the cycle
-after the last lag beat and takes 242 − 2 ceil(N/2) cycles (218 cycles for
-N = 24). It
-runs while the b vectors arrive, so it adds no time to a message whose b
-beats take at least that long.
+The blend then runs on one 16x16 multiplier, the two-stage ``mult_pipe`` that
+the solver also uses, to meet the 1.111 ns cycle. It steps through 28 slots of
+eight cycles. In slot t it reads the two kernel words of lag t, forms the four
+products of the model term of lag t−1, and weights lag t−2. From slot 2 on the
+table shifts by one entry per slot: lag t−2 leaves entry 0 for the multiplier,
+and the finished entry of lag t−4 enters at entry 23. After 26 shifts every
+lag is back in its own entry. The blend starts in the cycle after the last lag
+beat and takes 242 − 2 ceil(N/2) cycles (218 cycles for N = 24). It runs while
+the b vectors arrive, so it adds no time to a message whose b beats take at
+least that long.
 
 Lag table and exponent
 ^^^^^^^^^^^^^^^^^^^^^^
