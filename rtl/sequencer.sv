@@ -463,8 +463,8 @@ module sequencer #(
     end else begin
       for (int s = 0; s < 4; s++) begin
         // The byte is picked by compare, not by a variable part-select, because
-        // Yosys turns that write into a shift by a negative offset, which a
-        // Verilator build with --x-assign unique reads wrongly.
+        // Yosys turns that write into a shift by a negative offset, and the
+        // mutant bench built from it with --x-assign unique gets it wrong.
         for (int b = 0; b < 8; b++) begin
           if (state[s] == F_WB_RUN && vu_done[unit_of(s)] && out_index[s][2:0] == 3'(b)) begin
             warm_exp_word[out_index[s][3]][8*b +: 8] <= vu_out_exp[unit_of(s)];
