@@ -99,14 +99,6 @@ sources.VDD = [
   ["M9", 27.200, 123.000],
   ["M9", 27.200, 125.000],
   ["M9", 27.200, 127.000],
-  ["M9", 127.200, 113.000],
-  ["M9", 127.200, 115.000],
-  ["M9", 127.200, 117.000],
-  ["M9", 127.200, 119.000],
-  ["M9", 127.200, 121.000],
-  ["M9", 127.200, 123.000],
-  ["M9", 127.200, 125.000],
-  ["M9", 127.200, 127.000],
   ["M9", 77.200, 163.000],
   ["M9", 77.200, 165.000],
   ["M9", 77.200, 167.000],
@@ -173,13 +165,5 @@ sources.VSS = [
   ["M9", 32.800, 173.000],
   ["M9", 32.800, 175.000],
   ["M9", 32.800, 177.000],
-  ["M9", 132.800, 163.000],
-  ["M9", 132.800, 165.000],
-  ["M9", 132.800, 167.000],
-  ["M9", 132.800, 169.000],
-  ["M9", 132.800, 171.000],
-  ["M9", 132.800, 173.000],
-  ["M9", 132.800, 175.000],
-  ["M9", 132.800, 177.000],
 ]
 

@@ -34,8 +34,8 @@ export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # Floorplan: an L of OUTLINE_WIDTH x OUTLINE_HEIGHT um without its north-east quarter
-export OUTLINE_WIDTH      ?= 283.608
-export OUTLINE_HEIGHT     ?= 189.0
+export OUTLINE_WIDTH      ?= 273.24
+export OUTLINE_HEIGHT     ?= 182.52
 export CORE_INSET          = 1.08
 export DIE_AREA            = $(shell tclsh flow/lib/outline.tcl die $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT))
 export CORE_AREA           = $(shell tclsh flow/lib/outline.tcl core $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT) $(CORE_INSET))
