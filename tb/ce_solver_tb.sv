@@ -50,9 +50,9 @@ module ce_solver_tb;
   initial forever #(TCK_PERIOD_NS / 2.0) jtag_tck = ~jtag_tck;
 
   // Design and its JTAG neighbours
-  logic         rst_n = 1'b0;
-  logic         ring_rst_n = 1'b0;
-  logic         jtag_trst_n = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         ring_rst_n = 1'b1;
+  logic         jtag_trst_n = 1'b1;
   logic         cov_valid = 1'b0;
   logic         cov_ready;
   logic [63:0]  cov_data = '0;
@@ -182,22 +182,26 @@ module ce_solver_tb;
     return clk_period_ns / 4.0;
   endfunction
 
-  // No port takes or offers a transfer while its logic is in reset
+  // No port takes or offers a transfer while its logic is in reset. The
+  // resets start high, so that their first fall is an edge for every
+  // asynchronous reset flop, and ports are judged from that fall on.
+  bit resets_applied = 1'b0;
+
   initial begin
     forever begin
       @(negedge clk);
       #(strobe_ns());
-      if (!rst_n) check(cov_ready === 1'b0 && tap_valid === 1'b0, "cov_ready or tap_valid high in core reset");
+      if (!rst_n && resets_applied) check(cov_ready === 1'b0 && tap_valid === 1'b0, "cov_ready or tap_valid high in core reset");
     end
   end
 
   always @(posedge ring_clk or negedge ring_clk) begin
-    if (!ring_rst_n) check(ring_out_valid === 1'b0, "ring_out_valid high in ring reset");
+    if (!ring_rst_n && resets_applied) check(ring_out_valid === 1'b0, "ring_out_valid high in ring reset");
   end
 
   always @(posedge jtag_tck or negedge jtag_tck) begin
-    if (!jtag_trst_n) check(jtag_tdo === 1'b0 && jtag_tdo_en === 1'b0, "jtag_tdo or jtag_tdo_en high in TAP reset");
-    if (jtag_trst_n && !jtag_tdo_en) check(jtag_tdo === 1'b0, "jtag_tdo high outside a shift state");
+    if (!jtag_trst_n && resets_applied) check(jtag_tdo === 1'b0 && jtag_tdo_en === 1'b0, "jtag_tdo or jtag_tdo_en high in TAP reset");
+    if (jtag_trst_n && !jtag_tdo_en && resets_applied) check(jtag_tdo === 1'b0, "jtag_tdo high outside a shift state");
   end
 
   //--------------------------------------------------------------------------
@@ -302,6 +306,7 @@ module ce_solver_tb;
   } tap_vector_t;
 
   tap_vector_t tap_vectors[$];
+  bit          tap_judged = 1'b1;
   int          tap_ready_percent = 100;
   int          tap_beats_taken = 0;
   int          tap_vectors_taken = 0;
@@ -325,7 +330,9 @@ module ce_solver_tb;
       tap_waiting = tap_valid && !tap_ready;
       tap_waiting_beat = {tap_data, tap_last, tap_exponent, tap_config, tap_output, tap_status};
 
-      if (tap_valid && tap_ready && scoreboard_on) begin
+      if (tap_valid && tap_ready && !tap_judged) begin
+        tap_beats_taken++;
+      end else if (tap_valid && tap_ready && scoreboard_on) begin
         tap_beats_taken++;
         score_beat();
       end else if (tap_valid && tap_ready) begin
@@ -668,6 +675,7 @@ module ce_solver_tb;
   task automatic power_up();
     logic unused;
     foreach (config_shadow[index]) config_shadow[index] = CONFIG_RESET;
+    scoreboard_clear();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     jtag_trst_n = 1'b0;
@@ -678,7 +686,12 @@ module ce_solver_tb;
     #(TCK_PERIOD_NS / 8.0);
     jtag_tms = 1'b0;
     @(posedge jtag_tck);
-    @(negedge ring_clk);
+
+    // From power-up state a flop whose reset was already low has seen no
+    // reset edge, so ports are judged only once every clock has ticked in
+    // reset, and the core and ring resets stay low a while longer.
+    resets_applied = 1'b1;
+    repeat (2) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
@@ -1359,14 +1372,22 @@ module ce_solver_tb;
       case_separate();
       case_load(names[round]);
       case_play($urandom_range(1, 3), 1'b0);
+
+      // The case is played without its waits, so a configuration may change
+      // in flight and the taps before the reset are not judged
+      tap_judged = 1'b0;
       repeat ($urandom_range(4, 12)) begin
-        void'(ring_send(ring_frame(2'($urandom_range(1)), 1'b0, $urandom_range(1) ? BLOCK_ID : 5'($urandom),
-                                   8'($urandom_range(5)) | ($urandom_range(1) ? REG_CONFIG : 8'h0),
-                                   config_word(24, 16, 6, 0, 16, 0, 0, 1'b1))));
+        logic [1:0] kind;
+        kind = 2'($urandom_range(1));
+        void'(ring_send(ring_frame(kind, 1'b0, $urandom_range(1) ? BLOCK_ID : 5'($urandom),
+                                   kind == 2'd1 ? 8'($urandom_range(5)) | ($urandom_range(1) ? REG_CONFIG : 8'h0)
+                                                : 8'($urandom_range(3, 15)),
+                                   $urandom)));
       end
       repeat ($urandom_range(50, 900)) jtag_cycle(1'($urandom), 1'($urandom), unused);
       #($urandom_range(0, 9));
       all_resets(1'b1, 1'b1, 1'b1);
+      tap_judged = 1'b1;
       jtag_tms = 1'b0;
       repeat (4) @(negedge ring_clk);
       ring_loss_allowed = 1'b0;

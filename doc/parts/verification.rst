@@ -7,7 +7,9 @@ from the documents, not from the RTL. It instantiates the block once as
 ``dut``, with a behavioural IEEE 1149.1 TAP (``tb/jtag_neighbour.sv``) on each
 side of it on the JTAG chain, and it drives every clock at its own period:
 ``clk`` from the ``+period_ns`` argument, ``ring_clk`` at 8.0 ns and
-``jtag_tck`` at 10.0 ns. A run is chosen with ``+test=NAME`` and, where it
+``jtag_tck`` at 10.0 ns. The three resets start high and fall at once, so
+that every asynchronous reset flop sees an edge, and the ports are judged from
+the first clock edges in reset on. A run is chosen with ``+test=NAME`` and, where it
 draws random numbers, ``+seed=N``. It ends with ``BENCH PASS``, or with one
 ``BENCH FAIL`` line for every failed check. A watchdog ends a run that hangs
 after 400 µs of simulated time.
@@ -182,6 +184,10 @@ Not checked
   chains are checked by the scan shift simulation on the netlist.
 * The group clock pulses, the shift and capture frame pattern and the
   GROUP_SELECT enables, which are not seen at the ports in the RTL.
+* The clearing of the warm-start valid bits by an MBIST run. A test leaves
+  every macro at zero, so a warm start read from a bank after it is also
+  x0 = 0 and gives the same taps. The run checks the cold start after a test,
+  and the clearing by reset and by CONTROL is seen in the taps.
 * The MBIST fail map with a faulty macro. No fault can be injected from the
   ports, so only the passing status is seen.
 * The loop latency and the work RAM arbitration cycle by cycle, which the
