@@ -37,8 +37,9 @@ First review
      - The lanes keep a 12-word register copy of the direction. The
        sequencer starts a product only when its right-hand side's loop is done
        and the RAM's read port is free.
-     - bench:edges (N = 12, N = 18, M = 3, M = 15), bench:threshold (RHS 1 and
-       3 stop on the threshold while 0 and 2 run on, and the reverse)
+     - bench:solves, cases sizes (N = 12, N = 18, M = 3, M = 15) and
+       threshold_pairs (RHS 1 and 3 stop on the threshold while 0 and 2 run
+       on, and the reverse)
    * - DR-3
      - q stored at 16 bits before its exponent was known lost about all of
        its precision at N = 24, flat channel, 30 dB.
@@ -46,7 +47,7 @@ First review
      - q is kept at 32-bit I and Q and scaled on read. r is renormalized in
        the p pass.
      - ``make model-test`` (error bound against a double-precision solve),
-       bench:highsnr (RTL against the model)
+       bench:solves, case high_snr (RTL against the model)
    * - DR-4
      - After reset or MBIST the warm-start banks hold fill or March data, so
        the first solve of a configuration was unpredictable. A reset between
@@ -129,7 +130,7 @@ Second review
      - high
      - The sequencer arbitrates the write port as well as the read port. q
        words have priority and the update stalls for those cycles.
-     - bench:threshold
+     - bench:solves, case threshold_pairs
    * - R2-2
      - A BIST start accepted while the assembly is halfway through a message
        overwrites the cross-correlation vectors and the kernel tables, and
@@ -151,7 +152,8 @@ Second review
        the last write-back never wrote.
      - medium
      - Every write-back stores all 12 words, with elements N to 23 at zero.
-     - bench:warm (N grows and shrinks on one configuration)
+     - bench:solves, case n_change (N grows and shrinks on one
+       configuration)
    * - R2-5
      - A synchronized release of jtag_trst_n keeps this TAP in
        Test-Logic-Reset for two more edges, so it falls out of step with

@@ -9,12 +9,17 @@ output positions over a window of up to 24 pilots. R is a Toeplitz matrix
 built from a lag table, which blends measured lag estimates with delay-spread
 and Doppler model kernels. The solver runs conjugate gradients in block
 floating point (16-bit I and Q, one exponent per vector) and interleaves four
-right-hand sides so that the scalar loop of one is hidden behind the
+right-hand sides, so that the scalar loop of one is hidden behind the
 matrix-vector products of the others. The modem carries two copies of the
 block, one per carrier group, told apart by their ring address strap.
 
-The block is one flat level on ASAP7 with about 50,000 cells and ten SRAM
-macros, clocked at 900 MHz at the slow corner (SS, 0.63 V, 100 °C).
+The block is one flat level on ASAP7 with ten SRAM macros, clocked at
+900 MHz at the slow corner (SS, 0.63 V, 100 °C). The plan estimated about
+50,000 cells. The synthesized design has about 103,000 cells at two lanes,
+twice the estimate, and the section "Lane count and size" gives the counts.
+Everything seen at the ports and registers is given in the ce_solver
+interface document, and what a chip integrator needs in the ce_solver
+integration notes.
 
 Data flow
 =========
@@ -23,17 +28,18 @@ A solve starts with a covariance message on the 64-bit input link. The
 input unit (``cov_in``) passes its beats through a skid buffer to the
 assembly unit (``cov_assembly``), which blends the measured lags with the
 kernel terms into the lag table registers and writes the cross-correlation
-vectors b_k and their exponents into ``xcorr_ram``. When the last beat has
-been taken, the assembly hands the configuration to the solver core.
+vectors b_k and their exponents into ``xcorr_ram``. When the message is
+complete and the blend has finished, the assembly hands the configuration to
+the solver core (``solver_core``).
 
-The sequencer loads each output's warm start from the weight banks, forms
-r0 = b − R x0 and runs conjugate gradients until the iteration cap or the
-residual threshold stops it. The matrix-vector engine (``mv_engine``) forms
-q = R p in LANES lanes, each lane doing two complex MACs a cycle. The
+The sequencer loads each output's warm start from the warm-start banks,
+forms r0 = b − R x0 and runs conjugate gradients until the iteration cap or
+the residual threshold stops it. The matrix-vector engine (``mv_engine``)
+forms q = R p in LANES lanes, each lane doing two complex MACs a cycle. The
 reduction and scalar unit (``reduce_scalar``) forms pᴴq and rᴴr and the step
 sizes α and β. The vector update unit (``vec_update``) advances x, r and p in
-the work RAMs. When an output stops, its taps are written back to the weight
-banks and sent on the 128-bit output link by ``tap_out``.
+the work RAMs. When an output stops, its taps are written back to the
+warm-start banks and sent on the 128-bit output link by ``tap_out``.
 
 Configuration and status pass through the register ring (``ring_if``), and
 test access goes through the JTAG TAP (``jtag_tap``), which also starts the
@@ -45,42 +51,1639 @@ memory BIST (``mbist``) and selects scan mode.
    * - unit
      - job
    * - ``cov_in``
-     - 64-bit valid/ready input with a skid buffer
+     - 64-bit valid/ready input with a two-entry skid buffer
    * - ``cov_assembly``
-     - message parser, kernel blend, lag table, xcorr and kernel RAM writes
-   * - ``mv_engine``
-     - LANES lanes of two complex MACs each, with the direction copy and the
-       per-lane lag selection
-   * - ``reduce_scalar``
-     - cross-lane sums, rᴴr, α and β by table seed and Newton-Raphson
-   * - ``vec_update``
-     - x, r and p updates, exponent alignment, residual compare
+     - message parser, kernel blend (``lag_blend``), lag table, error
+       counters, kernel-valid bit, ``xcorr_ram`` and ``kernel_ram`` writes
    * - ``sequencer``
-     - four interleaved right-hand sides, warm start, stopping, write-back,
-       work RAM arbitration
+     - the four sides, output assignment, grants of the lanes, update units,
+       scalar unit and shared memory port, warm-start valid bits, exponent
+       words, solve and breakdown counts
+   * - ``mv_engine``
+     - LANES lanes (``mv_lane``), the 12-word direction copy, the q write
+       queue and the cross-lane sums
+   * - ``reduce_scalar``
+     - normalization, the divider for α and β, threshold compare, rᴴr and
+       bᴴb of each side
+   * - ``vec_update``
+     - loads, passes A, B and C and the write-back through one
+       base + factor × vector datapath, exponents and step sizes of the sides
    * - ``tap_out``
-     - 128-bit valid/ready output, four taps a beat
+     - six-beat queue that packs the write-back's words into tap beats
    * - ``ring_if``
-     - ring stage, request FIFO, crossing to the core, configuration registers
+     - ring stage, request FIFO, crossing to the core, configuration
+       registers (``ring_regs``)
    * - ``jtag_tap``
      - IEEE 1149.1 TAP with IDCODE, BYPASS and the private test instructions
    * - ``mbist``
-     - March test of all ten macros
+     - March C- test of all ten macros
    * - ``clock_control``
-     - glitch-free root clock mux, four scan group clock gates, shift phase
-       counter
+     - glitch-free root clock multiplexer, four scan group clock gates,
+       shift frame sequencer
+
+Every SRAM, clock gate, clock multiplexer and synchronizer is instantiated
+through a wrapper (``sram_256x64``, ``sram_128x64``, ``regfile_128x64``,
+``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``).
 
 Main sizes
 ==========
 
-The weight banks hold 8 configurations × 16 outputs × 24 taps × 32 bits =
-98,304 bits, exactly six 256x64 macros. Each work RAM holds two right-hand
-sides of x, r and p at 16 bits (12 words each) and q at 32 bits (24 words),
-120 of its 128 words.
+The warm-start banks hold 8 configurations × 16 outputs × 24 taps × 32 bits
+= 98,304 bits, which is exactly six 256x64 macros. ``xcorr_ram`` holds 16
+vectors of 24 elements, two to a word, in 192 words, and the exponent words
+above them. Each work RAM holds two sides, each with x, r and p at 16 bits
+(12 words each) and q at 32 bits (24 words), so 120 of its 128 words are
+used.
 
-A matrix-vector product at N pilots takes N² / (2 × LANES) cycles, 96 cycles
-at N = 24 and three lanes. A full solve (N = 24, 16 outputs, six iterations)
-is 16 × (1 initial residual + 6 iterations) = 112 products, or 10,752 cycles
-of lane time at three lanes, against the specification's 24,000 cycles
-(72,000 / LANES in general). The rest of the budget covers assembly, the
-scalar loop bubbles, write-back and the output.
+A matrix-vector product at N pilots takes ceil(N/LANES) row passes of
+max(ceil(N/2), LANES) cycles. At N = 24 that is 144 cycles at two lanes, 96
+at three and 72 at four. A full solve at N = 24, 16 outputs and six
+iterations is 16 × (1 initial residual + 6) = 112 products, or 16,128 cycles
+of lane time at two lanes. The specification allows 72,000 / LANES cycles for
+that solve, 36,000 at two lanes. The update unit, not the lanes, sets the
+solve time (section "Cycle budget"), and the workload measures 20,450 cycles
+at two lanes, 43% below the limit.
+
+Numerics
+========
+
+The solver runs conjugate gradients on (R + σ²I) w = b with every vector in
+block floating point. The reference model (``model/solver.py``) and the RTL
+agree bit for bit, and this section gives every rule that the agreement rests
+on. Inside the solver an exponent E is the weight of a mantissa's LSB, so a
+Q1.15 vector with interface exponent e has E = e − 15. Exponents are held in
+12-bit two's complement registers and wrap there. Shift amounts and
+comparisons are formed from those registers without wrapping.
+
+Vectors
+-------
+
+A stored vector (x, r or p, 16-bit I and Q) carries its exponent E, a read
+shift s and a zero flag. The unit that writes the vector folds every
+component it writes (c XOR its sign, bits 14:0) into one OR, and s is the
+number of leading zeros of that OR, 0 to 15. A vector whose components are
+all zero has s = 0 and the zero flag set. Every read shifts each component
+left by s, which never overflows, and uses the exponent E − s. We call that
+the normalized read. The 32-bit q and wide residual vectors are tracked the
+same way with s from 0 to 31.
+
+In the rules below, "top" is the larger of two bound exponents, except that a
+zero operand does not count. With one operand zero the other's bound is used,
+and with both zero the first one's.
+
+Matrix-vector product
+---------------------
+
+The lanes form q_i = Σ_j A_ij v_j exactly over the N columns, where A_ij is
+lag[i − j] for i ≥ j and conj(lag[j − i]) otherwise, and v is the direction
+(x for the initial residual, p afterwards) after its normalized read. Each
+component is rounded to 32 bits as (sum + 32) >> 6, so the exponent of q is
+E_lag + E_v + 6. No saturation is needed, since the sum stays below 2^36 in
+magnitude for N ≤ 24. Each lane then forms Re(conj(v_i) q_i) from the
+rounded q, and the exact sum over the rows is pᴴq, with exponent E_v + E_q.
+
+Reciprocal and division
+-----------------------
+
+α = rᴴr / pᴴq and β = rᴴr(new) / rᴴr(old) use one divider. A raw operand is
+normalized to a 16-bit mantissa m with bit 15 set by truncation (pᴴq taken as
+a 53-bit unsigned number, rᴴr and bᴴb as 36-bit). For a value v of width W
+with k leading zeros, m = (v << k) >> (W − 16), and its exponent grows by
+W − 16 − k. A zero operand gives m = 0 and keeps its exponent.
+
+With numerator n and denominator d, both normalized, the quotient is formed
+from a reciprocal seed and one Goldschmidt step, with the numerator carried
+alongside so that the last multiplication gives the quotient.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - value
+   * - seed
+     - T = floor(2^16 / (128 + i + 0.5) + 0.5), i = d[14:8]
+   * - scale
+     - D1 = d·T, N1 = n·T
+   * - correction
+     - F = (2^25 − D1) >> 8
+   * - quotient
+     - Q = N1·F
+   * - mantissa
+     - Q[40:25] if Q[40] is set, else Q[39:24]
+   * - exponent
+     - E_n − E_d − 40 + 25 (or + 24)
+
+The seed is accurate to about 2^−8, and the Goldschmidt step brings the
+quotient to within 2^−13.9 of n/d over every d. A zero numerator gives a zero
+step size, which the updates treat as a zero operand.
+
+Rounding in the updates
+-----------------------
+
+Pass A forms the residual at 32 bits, r_wide = r − α q, in the q slots. With
+r read normalized (exponent E_r), q normalized at 32 bits and cut to its
+upper 24 bits (q'' = (q << s_q) >> 8), and the bound of the α q term
+B = E_α + E_q + 32 − s_q, the pass uses top = max(E_r, B) and writes::
+
+    r_wide = ((r << 15) >> (top − E_r)) − ((α_m · q'' + 2^(k−1)) >> k),
+    k = top − B + 9,
+
+with exponent top − 15. Shifts are arithmetic, and shifts of 31 or more (41
+or more for the product) give the sign. The result always fits 32 bits.
+Elements N and above are zero. For the initial residual the pass runs with
+r = b and α = 1 (mantissa 2^15, exponent −15), and it also sums the squares
+of the normalized b, which gives bᴴb.
+
+Pass B shifts each element of r_wide left by its vector's s and rounds it to
+16 bits as min((c + 2^15) >> 16, 32767). The exponent is E_wide − s + 16.
+rᴴr is the exact sum of the squares of the stored 16-bit components.
+
+Pass C forms x + α p and r + β p alike. For base u (x or r) and term t·p,
+with bounds E_u and B = E_t + E_p + 16, the new exponent is E = top + 1 when
+both operands are nonzero and E = top otherwise, and each component is::
+
+    round16( ((u << 16) >> (E − E_u)) + ((t_m · p) >> (E − B)) ),
+
+with floor shifts and the rounding of pass B. After the initial residual,
+pass C runs with α = β = 0, so x is rewritten normalized and p = r.
+
+Stopping
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - rule
+   * - iteration cap
+     - after pass C of iteration cap (a cap of 0 is taken as 1)
+   * - residual threshold
+     - t > 0 and rᴴr ≤ bᴴb · 2^−t, checked after the initial residual and
+       after each pass B (``tap_status`` bit 0)
+   * - breakdown
+     - pᴴq ≤ 0, and the side stops with its current x (``tap_status`` bit 1,
+       counted in BREAKDOWN)
+
+The threshold compare uses the normalized 16-bit mantissas and exponents.
+The residual is below the threshold when its mantissa is zero, or when bᴴb is
+nonzero and (E_rr, m_rr) ≤ (E_bb − t, m_bb) in that order. When the threshold
+stops a side after an iteration, pass C still updates x before the
+write-back. A residual that reaches exactly zero with t = 0 makes the next
+pᴴq zero, so that side ends as a breakdown with its exact x.
+
+The taps are x after its normalized read, with exponent e = E_x − s_x + 15.
+The range of e at the port, with its saturation, is given in the interface
+document, section "Tap link".
+
+Accuracy
+--------
+
+For a flat channel at 30 dB SNR (N = 24, cap 6) the model's taps stay within
+2^−12 of the double-precision solution of the same quantized system,
+relative to the largest tap (2^−14.1 measured over eight right-hand sides).
+On well-conditioned random systems the model follows double-precision
+conjugate gradients with the same iteration count to within 2^−9.
+``make model-test`` checks both bounds, the divider, and that the RTL seed
+table holds the formula above.
+
+Solver core
+===========
+
+The solver core takes over when the assembly pulses ``solve_start`` and
+solves one tap vector per output of the configuration. It raises
+``solver_busy`` in the next cycle and keeps it until the last tap beat of the
+solve has been accepted. Four right-hand sides, which we call sides 0 to 3,
+each work on one output at a time, so that the scalar loop of one side runs
+while the lanes form the products of the others. N, M, the cap, the threshold
+and the warm-start enable of ``CONFIG_c`` are copied at ``solve_start``.
+
+Each lane performs two complex MACs a cycle for one row, from one 64-bit word
+of the direction broadcast to every lane, and its own registered 24-way
+selection of a pair of lags (conjugated for negative lags). Lane l handles
+rows l, l + LANES, and so on. The direction is read from its work RAM once per
+product, in the first row pass, into the 12-word direction copy that feeds
+the later passes. Each lane latches conj(p_i) for its rows and forms its own
+pᴴq terms. One update unit serves all four sides at two and three lanes, and
+at four lanes there is one update unit per work RAM.
+
+Work RAM map
+------------
+
+Side s uses ``work_ram`` s mod 2, at base 60 × (s div 2), so sides 0 and 2
+share ``work_ram0`` and sides 1 and 3 share ``work_ram1``. Words 120 to 127
+are unused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - words
+     - contents
+   * - 0
+     - 12
+     - x, two elements per word
+   * - 12
+     - 12
+     - r, two elements per word
+   * - 24
+     - 12
+     - p, two elements per word
+   * - 36
+     - 24
+     - q, one element per word (I in bits 31:0, Q in bits 63:32, 32 bits
+       each), overwritten by pass A with the 32-bit residual
+
+Sequence of a side
+------------------
+
+When a side is free and outputs remain, it takes the next output k in
+increasing order. It then runs these steps, each of which waits for its unit
+to be granted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - unit
+     - action
+   * - 1
+     - update unit
+     - load x0 from the warm-start bank, or zeros when the output's valid bit
+       is clear or warm start is off
+   * - 2
+     - update unit
+     - load b_k from ``xcorr_ram``
+   * - 3
+     - lanes
+     - q = R x0
+   * - 4
+     - update unit
+     - pass A with r = b and α = 1, and bᴴb
+   * - 5
+     - scalar unit
+     - normalize bᴴb
+   * - 6
+     - update unit
+     - pass B, rᴴr
+   * - 7
+     - scalar unit
+     - normalize rᴴr and check the threshold (a stop goes to 13)
+   * - 8
+     - update unit
+     - pass C with α = β = 0 (x normalized, p = r)
+   * - 9
+     - lanes
+     - q = R p and pᴴq, then α from the scalar unit (pᴴq ≤ 0 goes to 13)
+   * - 10
+     - update unit
+     - pass A, then pass B with rᴴr
+   * - 11
+     - scalar unit
+     - β and the threshold check
+   * - 12
+     - update unit
+     - pass C, then back to 9 unless the cap is reached or the threshold was
+       met
+   * - 13
+     - update unit
+     - write-back of 12 words to the warm-start bank and of ceil(N/4) beats
+       to the tap queue, then the exponent word to ``xcorr_ram``, and the
+       valid bit is set
+
+The warm-start banks are addressed by the global address
+A = 192c + 12k + t for configuration c, output k and word t (0 to 11), in
+bank A >> 8 at row A & 255. Every write-back stores all 12 words, with
+elements N to 23 at zero, so a later solve with a larger N reads no stale
+words.
+
+The exponent words of the solve (b exponents at words 208 and 209,
+warm-start exponents of the configuration at words 192 + 2c and 193 + 2c) are
+read into registers in the four cycles after ``solve_start``. The write-back
+updates the output's byte in the register copy and writes the whole word
+back.
+
+Each (configuration, output) pair has a warm-start valid bit, 128 in all. A
+bit is cleared by the core reset, by ``mbist_clear``, by a CONTROL write
+(``cfg_clear_warm``) and when the output's write-back is granted. It is set
+in the cycle of the exponent write, so a reset in between leaves it clear. A
+clear of every bit wins over a set in the same cycle. An output whose bit is
+clear, or whose configuration has warm start off, starts from x0 = 0 and
+r0 = b.
+
+Arbitration
+-----------
+
+Every cycle the sequencer grants the lanes, each update unit, the scalar
+unit and the shared warm-start and ``xcorr_ram`` port to at most one side
+each. A product holds its work RAM's read port for its first pass only
+(ceil(N/2) reads into the direction copy), and an update pass holds it from
+its grant to its last read. The lanes' q words are written through a queue
+that is loaded with one word per lane at the end of each row pass and drains
+one word a cycle. A row pass lasts max(ceil(N/2), LANES) cycles, so the queue
+is always empty before it is loaded again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - a product and an update pass want to start on one work RAM
+     - the product starts, the pass waits
+   * - a product wants a work RAM whose read port an update pass holds
+     - the product waits and the lanes idle
+   * - an update pass wants a work RAM during a product's first pass
+     - the pass waits for the first pass to end
+   * - an update pass wants a work RAM on which a side wants a product, while
+       the lanes are ready
+     - the pass waits, even if the lanes then take a side of the other RAM
+   * - a q word and an update unit write in one cycle
+     - q is written, and the update unit holds for that cycle and repeats its
+       write in the next
+   * - a q word is due in the next cycle
+     - the update unit issues no read this cycle
+   * - several sides want one update unit
+     - rotating, from the side after the last served
+   * - both update units want the shared port (four lanes)
+     - they alternate
+   * - several sides want the lanes
+     - rotating, from the side after the last granted
+   * - α and a β or bᴴb request at the scalar unit
+     - α enters, the request waits one cycle
+   * - several β or bᴴb requests
+     - lowest side first
+   * - a write-back while the tap queue holds beats
+     - the write-back waits for an empty queue
+
+The q hazard is worth an example. With sides 1 and 3 stopped, sides 0 and 2
+alternate in ``work_ram0``. The lanes write the q words of side 0 while the
+update unit writes r, p and x of side 2. In every cycle that a q word goes
+out, the whole update pipeline holds, and reads are issued only when the
+next cycle is known to be free of q words, so the RAM's read data is always
+taken in the cycle it arrives.
+
+The six warm-start banks are spread over the macro area, so the update unit
+picks the word of the addressed bank with a one-hot AND-OR and registers it
+before its stage 2. A warm-start load therefore reaches stage 2 one cycle
+later than reads of the work RAMs and ``xcorr_ram``. Every pass reads from
+one source and drains before the next starts, so the two latencies never meet
+in the pipeline, and a warm solve takes about 14 cycles more.
+
+The order in which outputs finish depends on when each side stops, so the
+tap link sends outputs in no fixed order. The beats of one output are
+contiguous.
+
+Cycle budget
+------------
+
+Pass A reads three words for each pair of elements, pass B two, and pass C
+three words with one idle cycle, because it forms four results (x and p for
+both elements) through the one datapath. With four setup cycles and about
+twelve cycles of pipeline drain per pass, one iteration holds the update
+unit for about 9 × ceil(N/2) + 50 cycles, 158 at N = 24. Four sides then need
+about 630 update cycles for every round of four products, against 576 cycles
+of lane time at two lanes and 384 at three. With one update unit the solve
+is therefore set by the update unit, which is why two and three lanes give
+almost the same solve time, and a second update unit is what makes four
+lanes faster. The measured figures are in the section "Lane count and size".
+
+Multipliers
+-----------
+
+The lanes and the update unit hold most of the logic, and within them the
+multipliers. Every multiplier is a two-stage ``mult_pipe``: radix-4 Booth
+partial products and a carry-save tree in the first stage, the
+carry-propagate add in the second. The lane's six product multipliers skip
+their own adds. Their carry-save rows go through one more carry-save tree per
+component, so that the real and imaginary partial sums of the two complex
+products stand as two rows each after stage 5, and one carry-propagate add
+per component in stage 6 forms the sums. Four finished products added in one
+stage missed the clock by 275 ps after placement.
+
+Loop latency
+------------
+
+The loop latency runs from a lane's last partial product of a product to α
+standing in the update unit's step-size register. The specification allows
+16 cycles, and the loop takes 15, one cycle of margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+     - register
+   * - row accumulate
+     - 1
+     - lane accumulator (q)
+   * - conj(p_i) q_i products
+     - 2
+     - lane pᴴq multipliers
+   * - lane pᴴq sum
+     - 1
+     - lane pᴴq accumulator
+   * - cross-lane wire and sum
+     - 2
+     - engine wire and sum stages
+   * - normalize pᴴq
+     - 2
+     - shifts by 32, 16 and 8, then by 4, 2 and 1
+   * - seed, scale, correction, quotient
+     - 6
+     - divider stages 2 to 7
+   * - step size
+     - 1
+     - update unit's α register
+   * - total
+     - 15
+     -
+
+The quotient goes from the divider's last multiplier straight into the
+step-size register, and the sequencer sees the result one cycle later. α has
+priority at the divider's input, so a β request never delays it.
+``make loop-latency`` measures the latency on every product of three unit
+cases and fails above 16 cycles.
+
+Covariance front end
+====================
+
+Input buffer
+------------
+
+``cov_in`` is a two-entry skid buffer. The output register holds the beat
+that the assembly sees. ``cov_ready`` is a register that follows the
+assembly's ready (``in_ready``) one cycle late, and the skid register catches
+the one beat that can arrive in the cycle in which ``cov_ready`` is still
+high after the assembly has stopped. While the assembly takes a beat every
+cycle, so does the link. The top ANDs ``cov_ready`` with the core reset, so
+no beat is taken while the core is in reset.
+
+The assembly's ready is low while it finishes a message, during a solve and
+during an MBIST run, and it rises again without waiting for a beat. So
+``cov_ready`` is low from the cycle after any of these begins until the cycle
+after it ends, and a beat taken in the first cycle waits in the buffer. Beats
+are never lost or reordered.
+
+Assembly
+--------
+
+The assembly reads N, M, the blend weight w and the table selects d and f of
+``CONFIG_c`` when it takes the header. The lag table (``lag_table``, entry k
+in bits 32k+31:32k) is a shift register of 24 entries that moves towards
+entry 0. The measured lags are shifted in at entry 23, one entry a cycle. The
+low element of a lag beat goes in with the beat and the high element in the
+next cycle, in which the assembly's ready is low, so lag beats are taken at
+most every second cycle. When the last lag beat is in, lag 0 sits in entry
+24 − 2 ceil(N/2), and the blend first shifts the table on until lag 0 reaches
+entry 0. The b vectors and their exponents go to ``xcorr_ram`` as they
+arrive.
+
+.. list-table:: ``xcorr_ram`` (256 x 64)
+   :header-rows: 1
+
+   * - words
+     - contents
+   * - 12k + j
+     - b_k elements 2j and 2j+1 (k = 0 to 15, j = 0 to ceil(N/2) − 1)
+   * - 192 + 2c, 193 + 2c
+     - warm-start exponents of configuration c, byte k mod 8 of word
+       192 + 2c + k/8 for output k (signed), written by the solver
+   * - 208, 209
+     - b exponents, byte k mod 8 of word 208 + k/8 (signed)
+
+A solve message writes only words 12k to 12k + ceil(N/2) − 1 for k < M, and
+exponent word 209 only when M > 8. Every other word keeps its old contents.
+In each exponent word that is written, the bytes of outputs M and above are
+zero. When N is odd, the assembly writes zero into the upper element of the
+last word of every b vector, whatever the beat carried.
+
+Blend
+-----
+
+Lag table entry k (k = 0 to 23) is formed from the measured lag meas[k], the
+delay-spread term ds[k] of table d and the Doppler term dop[k] of table f.
+Every quantity is a Q1.15 complex pair, and every step works on the two's
+complement integers.
+
+#. The model term is the complex product m = ds[k] · dop[k]. Each component
+   is the sum of its two 32-bit products plus 2^14, shifted right by 15
+   (arithmetic), then saturated to 16 bits. The sum is formed at 33 bits, so
+   (−1 − 1j) · (−1 − 1j) gives Q = 32767 and not a wrapped value.
+#. Each component of the blend is (w · meas + (16 − w) · m + 8) shifted right
+   by 4 (arithmetic). A weight above 16 is taken as 16. The result always
+   lies between meas and m, so it fits in 16 bits.
+#. Entry 0 then gets I = sat16(I + sigma2) and Q = 0.
+#. Entries N to 23 are zero.
+
+For example, for an entry k > 0 with w = 4, meas[k] = (1000, −200),
+ds[k] = (16384, 0) and dop[k] = (16384, 16384), the model term is
+m = (8192, 8192) and the entry is
+((4 · 1000 + 12 · 8192 + 8) >> 4, (4 · (−200) + 12 · 8192 + 8) >> 4) =
+(6394, 6094). The bit-accurate reference is ``assemble()`` in
+``model/assembly.py``.
+
+The blend runs on one 16x16 two-stage ``mult_pipe``. It steps through 28
+slots of eight cycles. In slot t it reads the two kernel words of lag t,
+forms the four products of the model term of lag t − 1, and weights lag
+t − 2. From slot 2 on the table shifts by one entry per slot. Lag t − 2 leaves
+entry 0 for the multiplier, and the finished entry of lag t − 4 enters at
+entry 23, so after 26 shifts every lag is back in its own entry. The blend
+starts in the cycle after the last lag beat and takes 242 − 2 ceil(N/2)
+cycles (218 cycles for N = 24). It runs while the b vectors arrive, so it
+adds no time to a message whose b beats take at least that long.
+
+Handing over to the solver
+--------------------------
+
+``solve_start`` is a one-cycle pulse, two cycles after the assembly takes
+the last beat, or later if the blend is still running. ``solve_config``
+holds c from the header of the message. The lag table and ``lag_exponent``
+hold their values from ``solve_start`` until the lag beats of the next solve
+message, and the solver reads them only while ``solver_busy`` is high. While
+busy, the solver also owns ``xcorr_ram``, and the top multiplexes the port on
+``solver_busy``. The assembly holds its ready low from the last beat until it
+sees ``solver_busy`` high, and then while ``solver_busy`` stays high, so the
+next message of either kind waits in the input buffer.
+
+Kernel-valid bit
+----------------
+
+The kernel-valid bit (``kernel_valid``, STATUS bit 1) tells whether
+``kernel_ram`` holds a complete kernel load. A solve message that arrives
+while it is clear is dropped and counted in ``error_count[15:8]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - kernel-valid
+   * - core reset
+     - cleared
+   * - ``mbist_clear`` at the start of an MBIST run
+     - cleared
+   * - header of a kernel load
+     - cleared
+   * - kernel load ends with ``cov_last`` on word 127
+     - set
+
+The front end is idle (``idle`` high) when it is between messages, its
+buffer is empty and no blend is running. The MBIST controller raises
+``mbist_active`` in the cycle after it sees the core idle, and
+``mbist_active`` holds the assembly's ready low at once, so no message is
+ever cut by the test. The lag table registers keep their values through a
+test.
+
+``make assembly-test`` checks the model against hand-worked vectors, then
+runs ``cov_in`` and ``cov_assembly`` with behavioural memories and a solver
+stand-in on message streams from ``tests/assembly/gen_cases.py``. At every
+``solve_start`` it compares the lag table, the lag exponent, the
+configuration and the written ``xcorr_ram`` words with the model, and it
+checks that the lag table does not change and ready stays low while the
+solver is busy.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name)
+     - source
+     - period
+     - domain
+   * - ``clk``
+     - port ``clk``
+     - 1.111 ns
+     - core
+   * - ``ring_clk``
+     - port ``ring_clk``
+     - 8.0 ns
+     - ring stage
+   * - ``tck``
+     - port ``jtag_tck``
+     - 10.0 ns
+     - TAP, and the core tree in the test modes
+   * - ``shift_clk0`` to ``shift_clk3``
+     - generated from ``tck`` at the group gates
+     - 40.0 ns, rising at 0, 10, 20 and 30 ns
+     - scan shift
+
+The three source clocks are mutually asynchronous. Every core register runs
+on one of the four group clocks that ``clock_control`` makes from a root
+clock. In the RTL every core register uses group clock 0, and the flow moves
+each flop to the clock of its placement group. The RTL has no functional
+clock gates.
+
+Root clock and group gates
+--------------------------
+
+The root clock is ``clk`` in functional mode and ``jtag_tck`` in test mode,
+selected by a glitch-free multiplexer. Each side has an enable flop on its
+own falling edge, set only after a two-flop synchronizer shows that the other
+side is off, so the root clock stays low while it changes over. The output
+gate is one AO22 cell whose A2 pin (``clk`` side) and B2 pin (``tck`` side)
+carry the enables, and the timing constraints select the path by case
+analysis on these pins. The multiplexer needs both clocks running while it
+changes over. The ``clk`` side turns off within three ``clk`` cycles after
+the test mode bit rises, and it turns on again within three ``clk`` cycles
+after the ``jtag_tck`` side has turned off. The ``clk`` side has no reset,
+and ``jtag_trst_n`` turns the ``jtag_tck`` side off, which is why
+``jtag_trst_n`` must be asserted at power-up.
+
+Under the root sit four integrated clock gates, one per scan group
+(``u_clock_control.g_group[g].u_group_gate``). Their enables come from flops
+on the falling edge of ``jtag_tck``, never from a constant, so static timing
+sees a clock through every gate. In functional mode every enable is 1.
+
+Clock domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - scheme
+   * - ring request (``u_ring_if.request``)
+     - ``ring_clk`` to ``clk``
+     - two-flop synchronizer ``u_ring_regs.u_request_sync``
+   * - FIFO head (read flag, address, data)
+     - ``ring_clk`` to ``clk``
+     - held while the request is high, used in the cycle after the
+       synchronized request rises
+   * - acknowledge (``u_ring_regs.acknowledge``)
+     - ``clk`` to ``ring_clk``
+     - two-flop synchronizer ``u_acknowledge_sync``
+   * - read data (``u_ring_regs.read_data``)
+     - ``clk`` to ``ring_clk``
+     - held until the next access, taken when the synchronized acknowledge
+       is high
+   * - core reset into the ring stage
+     - ``clk`` to ``ring_clk``
+     - reset synchronizer ``u_ring_if.u_core_reset_ring``
+   * - MBIST run bit
+     - ``tck`` to ``clk``
+     - two-flop synchronizer ``u_mbist.u_run_sync``
+   * - MBIST status (13 bits)
+     - ``clk`` to ``tck``
+     - two-flop synchronizers ``u_mbist.u_status_sync``, quasi-static with
+       done as the qualifier
+   * - test mode bit
+     - ``tck`` to ``clk``
+     - static, changes only when scan mode is entered or left, while the core
+       holds no functional state
+   * - group gate enables
+     - ``tck`` to the root clock
+     - static in functional mode (all 1). In test mode the root clock is
+       ``jtag_tck`` itself
+   * - root multiplexer enables
+     - ``clk`` to ``tck`` and back
+     - two-flop synchronizers inside ``u_root_mux``
+
+Resets
+======
+
+The three resets are independent, and each can be asserted alone. Each is
+asserted asynchronously. The core reset is released through a synchronizer
+on the core clock (``u_core_reset``), and the ring stage has its own copies of
+the ring reset and of the core reset, released on ``ring_clk``. Core
+registers take a synchronous reset from the synchronizer output, because no
+ASAP7 scan flop has an asynchronous reset, and datapath registers have none.
+Memory contents survive every reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum low time
+     - ports while asserted
+   * - ``rst_n``
+     - every core control register: CONFIG registers (to their reset
+       values), counters, kernel-valid and warm-start valid bits, the front
+       end, the solver, the core side of the ring handshake, the MBIST
+       controller and its status. In the ring domain, the request FIFO, the
+       pending request and a pending read response.
+     - one ``clk`` period (1.111 ns)
+     - ``cov_ready`` and ``tap_valid`` low, ring requests forwarded
+       unclaimed
+   * - ``ring_rst_n``
+     - the ring stage: output frame, request FIFO, pending request and
+       response. The core registers keep their values.
+     - one ``ring_clk`` period (8 ns)
+     - ``ring_out_valid`` low, frames entering are dropped
+   * - ``jtag_trst_n``
+     - the TAP (Test-Logic-Reset, IDCODE, test mode 0, group enables 1111,
+       run bit 0), the frame sequencer, the ``jtag_tck`` side of the root
+       multiplexer and the MBIST status synchronizers
+     - one ``jtag_tck`` period (10 ns)
+     - ``jtag_tdo`` and ``jtag_tdo_en`` low
+
+The minimum lengths follow from what each reset must clear. ``rst_n`` reaches
+the reset synchronizer flops at once, and their two-stage release then holds
+the core reset for two more ``clk`` edges, so every synchronous-reset
+register of the core is reset at least twice whatever the pulse length. The
+ring domain's copy of the core reset also asserts at once and empties the
+FIFO without a ``ring_clk`` edge. For ``ring_rst_n``, the ring side drops its
+request at once, and the core side lowers its acknowledge within three
+``clk`` cycles (3.3 ns). The ring stage leaves reset only on the second
+``ring_clk`` edge after the release, at least 8 ns later, so its acknowledge
+synchronizer restarts from a settled acknowledge. ``jtag_trst_n`` acts on
+asynchronous flops only. Each figure in the table is one period of the clock
+involved, so that a driver on that clock's grid always produces a valid
+pulse, and each is far above the minimum reset pulse width of the flops.
+
+Release and the first access
+----------------------------
+
+After ``rst_n`` rises, the core leaves reset on the second ``clk`` edge, and
+the ring stage claims requests from the third ``ring_clk`` edge after that. A
+request that arrives earlier is forwarded unclaimed and must be retried. A
+covariance beat can be taken from the first cycle in which ``cov_ready`` is
+high.
+
+After ``ring_rst_n`` rises, frames that enter on the first two ``ring_clk``
+edges are dropped (``ring_out_valid`` stays low). From the third edge on,
+frames are forwarded and requests are claimed as usual.
+
+After ``jtag_trst_n`` rises, the TAP takes TMS on the first rising edge of
+``jtag_tck``.
+
+A reset in the middle of traffic drops whatever the reset domain holds. A
+core reset ends a solve without its remaining tap beats, discards the queued
+ring requests and any read response not yet sent (the host sees no response
+and times out), and leaves the warm-start valid bit of an output in
+write-back clear. A ring reset discards the queue in the same way, and an
+access whose request was already raised may or may not have been carried out
+in the core. A ring host that is reset together with the ring stage sees
+neither case. A run bit that stays at 1 through a core reset starts no MBIST
+afterwards, because the run synchronizer and its edge detector keep running
+in reset.
+
+Scan modes and clocking
+=======================
+
+The block is closed in three modes: ``func``, ``shift`` and ``capture``. In
+``func`` the root multiplexer selects ``clk`` and every group gate is open. In
+the two test modes the root multiplexer selects ``jtag_tck`` and the group
+gates pass at most one group per ``jtag_tck`` pulse.
+
+Test mode signal
+----------------
+
+The test mode bit of the TAP (SCAN_MODE) is the select of the root
+multiplexer and the static ``test_mode`` of the core. In the core it opens the
+scan port gates, makes the memory wrappers return their registered write data
+in place of read data (and keeps the macros idle, to save shift power), and
+holds the core reset synchronizer output inactive, so capture is not
+disturbed by ``rst_n``.
+
+Shift and capture frames
+------------------------
+
+Pulses of ``jtag_tck`` are grouped into frames of four rising edges, phases 0
+to 3. In a shift frame group g pulses at phase g, so each group shifts once
+per 40 ns frame at its own quarter. In a capture frame every enabled group
+pulses at phase 0 and nothing pulses at phases 1 to 3. A group whose
+GROUP_SELECT bit is 0 never pulses. ``scan_en`` is sampled on the falling
+edge after the phase-3 rising edge and chooses the kind of the next frame (1
+shift, 0 capture). Phase 0 is the first rising edge of ``jtag_tck`` that
+reaches the groups after scan mode is entered.
+
+.. list-table:: Example, all groups enabled
+   :header-rows: 1
+
+   * - time (ns)
+     - 0
+     - 10
+     - 20
+     - 30
+     - 40
+     - 50
+     - 60
+     - 70
+     - 80
+   * - phase
+     - 0
+     - 1
+     - 2
+     - 3
+     - 0
+     - 1
+     - 2
+     - 3
+     - 0
+   * - ``scan_en``
+     - 1
+     - 1
+     - 1
+     - 1, then 0
+     - 0
+     - 0
+     - 0
+     - 0, then 1
+     - 1
+   * - groups pulsing
+     - 0
+     - 1
+     - 2
+     - 3
+     - 0, 1, 2, 3
+     - none
+     - none
+     - none
+     - 0
+
+The tester changes ``scan_en`` between a phase-3 rising edge and the falling
+edge 5 ns later, and holds it for the whole next frame, because the scan
+flops of each group use it at their own pulse. Because every group pulses at
+phase 0 of a capture frame, all flops capture on the same edge, and paths
+between groups see an ordinary single-cycle capture.
+
+To enter scan mode the host writes SCAN_MODE = 1 and then stays in
+Run-Test/Idle with ``jtag_tck`` running, which keeps the TAP out of
+Test-Logic-Reset. ``clk`` must run while scan mode is entered. With ``clk``
+at 900 MHz, phase 0 falls on the third rising edge of ``jtag_tck`` after the
+falling edge in Update-DR, and the first two edges reach no register. To
+leave scan mode the host writes SCAN_MODE = 0. The groups may pulse once more
+on the next rising edge, the ``jtag_tck`` side turns off on the falling edge
+after it, and ``clk`` returns within three ``clk`` cycles. The core must be
+reset after a scan test. A scan test must never pass through
+Test-Logic-Reset, which clears the test mode bit.
+
+A test loads every chain with c + 1 shift frames (c is defined in the next
+section), runs one capture frame and unloads with c + 1 shift frames,
+overlapping the next load. A chain of group g takes its ``scan_in`` bit at
+the phase-g edge and shows its next ``scan_out`` bit right after it, so the
+tester holds ``scan_in[k]`` around that edge only and reads ``scan_out[k]``
+before the next phase-g edge.
+
+In an example with one chain of three flops in group 1, the tester shifts in
+0, 1, 1 and captures. Times are within each 40 ns frame, so group 1 pulses at
+10 ns of a shift frame. Every stage inverts (see "Scan flops and inversion"
+below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - ``scan_en``
+     - ``scan_in`` at 10 ns
+     - QN of flops 0, 1, 2 after 10 ns
+     - ``scan_out`` after 10 ns
+   * - 0 (shift)
+     - 1
+     - 0
+     - 1, x, x
+     - x
+   * - 1 (shift)
+     - 1
+     - 1
+     - 0, 0, x
+     - x
+   * - 2 (shift)
+     - 1, 0 at 31 ns
+     - 1
+     - 0, 1, 1
+     - 1
+   * - 3 (capture)
+     - 0, 1 at 31 ns
+     - any
+     - D0, D1, D2 inverted at 0 ns
+     - inverse of D2
+   * - 4 (unload)
+     - 1
+     - next load
+     - shifted
+     - D1
+
+In frame 3 the chain captures at 0 ns with the other groups, and nothing
+pulses at 10 ns. The unload reads the captured tail before the first unload
+edge, and each later bit one flop further up the chain with one more
+inversion, so the tester expects ``scan_out`` to be the captured QN of flop
+L − 1 − u, inverted u times, before unload edge u.
+
+Scan chains and groups
+======================
+
+Every core register that can be scanned becomes an ASAP7 scan flop and sits
+in one of 16 chains. The chains form four groups of four, one group per group
+clock. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` and belongs to
+group k / 4 (chain 4g + i is chain i of group g). The RTL has no scan logic
+beyond the port gates. The flow swaps the flops after floorplan and builds
+the groups and chains from the placement.
+
+Groups and chains
+-----------------
+
+With T scan flops and c = ⌊T/16⌋, every group holds between 4c and 4c + 4
+flops and every chain holds c or c + 1. The remainder T − 16c (0 to 15) is
+shared out so that each group gets ⌊r/4⌋ of the remainder r and the first
+r mod 4 groups one more, and inside a group the longer chains come first. For example, the two-lane design of run r05 has
+T = 12,246 scan flops, so c = 765 and the remainder is 6. Groups 0 and 1 then
+hold 3,062 flops and groups 2 and 3 hold 3,061. Chains 0, 1, 4, 5, 8 and 12
+are 766 long and the other ten are 765.
+
+A group is a compact region of the placement. The placed scan flops are cut in
+two by a vertical or a horizontal line, at the point that leaves exactly the
+flop count of groups 0 and 1 on the low side, and each half is cut again in
+the same way. Each cut takes the direction whose parts have the smaller
+bounding boxes (sum of half-perimeters), because on the L outline the longer
+side of a region says little about where its flops lie. Each group is one of
+the four rectangles, and its flops are moved from group clock 0 to the output
+of their group's clock gate. A chain never leaves its group, so every hop of
+a chain is timed within one shift clock and no lockup latch is needed.
+
+Inside a group the flops are ordered along a serpentine of horizontal strips
+about 1.7 flop pitches high, left to right in even strips and right to left in
+odd ones. The serpentine is cut into the four chains in order, so each chain
+covers a band of the group. A synchronizer's first stage (``*.sync_meta*``)
+may sit inside a chain but never at its end, because the crossing check
+requires its output to reach only the second stage and flops. Where a cut
+would end a chain on one, the nearest earlier flop that is not a first stage
+moves to the end.
+
+Scan flops and inversion
+------------------------
+
+DFFHQNx1, x2 and x3 become SDFHx1, x2 and x3 of the same threshold voltage
+after floorplan. The SDFH cell has only the QN output, and in shift QN takes
+the inverse of SI, so every stage of a chain inverts. A bit that enters
+``scan_in[k]`` leaves ``scan_out[k]`` inverted once per flop of the chain,
+and a chain of odd length returns it inverted. The chain description gives
+this as the chain's inversion parity (length mod 2).
+
+Between the swap and the stitch, every SI pin is tied low by one TIELO cell
+(``scan_si_tie``) and every SE pin is on the ``scan_en`` net. The tie cell is
+removed when the chains are stitched after global placement. SE stays on the
+port net and is buffered by the placement repair like any other high-fanout
+net.
+
+Port gates
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - path
+   * - ``scan_en``
+     - to SE of every scan flop and to the frame sequencer in
+       ``clock_control``
+   * - ``scan_in[k]``
+     - AND with ``test_mode`` in ``u_scan_in_gate_k``, then SI of the head of
+       chain k
+   * - ``scan_out[k]``
+     - QN of the tail of chain k, AND with ``test_mode`` in
+       ``u_scan_out_gate_k``
+
+Synthesis removes the RTL's scan port gates, since their inputs feed nothing
+and ``scan_out`` is constant 0, so the stitch script creates both gates as
+AND2x2 cells. It takes ``test_mode`` from the inverter after the TAP's test
+mode register (``u_jtag_tap.test_mode``), whose flop has only QN. In
+functional mode the gates' ``test_mode`` pins (B) hold both ends of the chains
+at 0, so the scan ports carry no functional timing.
+
+Registers outside the chains
+----------------------------
+
+The swap script decides for every register in this order, and the first rule
+that applies gives the reason written to the description.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - reason in the description
+   * - instance under ``u_jtag_tap``
+     - TAP register, on jtag_tck and reset by jtag_trst_n
+   * - instance under ``u_clock_control``
+     - test-control register in clock_control
+   * - instance under ``u_core_reset``
+     - reset synchronizer
+   * - clock traced back to ``ring_clk``
+     - ring stage, on ring_clk
+   * - clock traced back to ``jtag_tck``
+     - TAP domain, on jtag_tck
+   * - clock not from a group clock gate
+     - not on a group clock, or clocked from port NAME, not a group clock
+   * - DFFASRHQN master
+     - asynchronous reset, no scan twin
+   * - falling-edge master
+     - falling-edge register
+
+Every other register on a group clock with a DFFHQNx1, x2 or x3 master is
+swapped. A register under another master (DFFHQx4, for one) stops the swap
+with an error, because the flow must keep that master out of synthesis. In the
+two-lane design 366 registers stay outside the chains: 258 of the ring stage,
+64 of the TAP, 26 in the MBIST status synchronizers on ``jtag_tck``, 16 in
+clock control and the 2 of the core reset synchronizer. The core-domain parts
+of these units (the ring registers and their request synchronizer, the MBIST
+controller and its run synchronizer, and the memory wrappers' write data
+registers) are ordinary scan flops.
+
+Chain description
+-----------------
+
+The stitch script writes ``scan_chains.json`` to the flow's results folder
+(``SCAN_CHAINS_FILE`` names another path). Names are plain instance names
+without escapes, and places are cell centres in µm at the time of stitching.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - contents
+   * - ``scan_flops``
+     - T
+   * - ``chain_length``
+     - c
+   * - ``scan_enable``
+     - ``scan_en``
+   * - ``groups``
+     - per group: ``group``, ``flops``, ``clock_gate``, ``clock_net`` and
+       ``region`` [x0, y0, x1, y1]
+   * - ``chains``
+     - per chain: ``chain``, ``group``, ``length``, ``scan_in``,
+       ``scan_out``, ``inversions`` (the length), ``parity`` and ``flops``,
+       a list of [name, x, y] from head to tail
+   * - ``first_stages``
+     - synchronizer first stages inside the chains
+   * - ``unscanned``
+     - per register outside the chains: ``instance``, ``master``,
+       ``reason``
+
+The floorplan hook sources ``flow/scan/swap.tcl`` after pin placement, and
+the global placement hook sources ``flow/scan/stitch.tcl``. Both read these
+optional environment variables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - use
+   * - ``SCAN_DIR``
+     - ``RESULTS_DIR``
+     - folder of both files below
+   * - ``SCAN_CHAINS_FILE``
+     - ``SCAN_DIR/scan_chains.json``
+     - the description
+   * - ``SCAN_UNSCANNED_FILE``
+     - ``SCAN_DIR/scan_unscanned.tsv``
+     - the registers outside the chains, written by the swap and read by the
+       stitch
+   * - ``SCAN_EXCLUDED``
+     - none
+     - further {pattern reason} pairs, matched ahead of the built-in rules
+   * - ``SCAN_TEST_MODE_NET``
+     - the inverter after ``u_jtag_tap.test_mode``
+     - net for the port gates' B pins
+   * - ``SCAN_FIRST_STAGE``
+     - ``*.sync_meta*``
+     - patterns of synchronizer first stages
+
+The four group clock gates must survive synthesis and the floorplan's
+dead-logic sweep, since gates 1 to 3 have no loads until the stitch.
+
+Checks
+------
+
+``make scan-check`` reads the description and fails unless every group holds
+4c to 4c + 4 flops, every chain c or c + 1, every flop lies in its group's
+region, no chain ends on a synchronizer first stage, every scan flop is in
+exactly one chain and none is also listed as unscanned. It then runs the same
+check on ``tests/scan/unbalanced.json``, a description with a chain of c + 2
+and a group of 4c + 5, and fails if that one passes.
+
+``make scan-sim`` simulates the netlist written from the flow's database
+(``SCAN_DB``, the final database by default) in Verilator, with cell
+functions read from the Liberty views and the scan flops and clock gates
+modelled in ``tests/scan/scan_cells.sv``. The testbench enters scan mode
+through the TAP, finds the frame phase from the outputs, checks that each
+group shifts at its own phase, shifts a flush pattern (0011) and a random
+pattern through all 16 chains with each input valid only around its group's
+edge, and compares every output bit with the length and parity of the
+description. It then loads random data, runs one capture frame, checks that
+every scan flop captured exactly once and all on the same edge, and unloads,
+comparing each bit with the captured state of the flop that the description
+puts at that place in the chain. The netlist is written with every scan flop
+renamed after its chain and place (``scan_flop_5_12``), because Verilator
+hashes long instance names, and a description name that the database does not
+hold stops the run. Both checks have passed on placed databases but not yet
+on a routed one.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - size (µm)
+     - contents
+   * - ``ws_bank0`` to ``ws_bank5``
+     - fakeram_256x64
+     - 16.72 × 42.0
+     - warm-start taps, addressed as in "Sequence of a side"
+   * - ``xcorr_ram``
+     - fakeram_256x64
+     - 16.72 × 42.0
+     - cross-correlation vectors and exponent words
+   * - ``kernel_ram``
+     - fakeram7_128x64
+     - 16.72 × 21.6
+     - delay-spread and Doppler kernel tables
+   * - ``work_ram0``, ``work_ram1``
+     - fakeregfile_128x64 (1R1W)
+     - 8.36 × 33.6
+     - x, r, p and q of two sides each
+
+Read data arrives the cycle after the access, registered in the macro. The
+register file wrapper runs both of its clocks on ``clk`` with the write mask
+all ones. Every wrapper multiplexes the MBIST controller over the functional
+access while ``mbist_active`` is high, and in test mode it returns its
+registered write data in place of read data, so that the logic around the
+macro can be tested. The fakeram Liberty views are typical only. The flow
+derates them by 10%, and every timing and power figure that rests on them is
+an estimate.
+
+Floorplan
+=========
+
+The block is an L: a 3:2 rectangle whose north-east quarter is left to the
+interpolator's memory. The die is that polygon itself, so rows, tap cells,
+the power grid and the pins all follow the notch. The core is inset by
+1.08 µm on every edge, four rows and twenty sites, so that every core corner
+lies on the site grid. The flow computes both polygons from
+``OUTLINE_WIDTH`` and ``OUTLINE_HEIGHT`` (``flow/lib/outline.tcl``), whose
+values must be multiples of 0.216 µm and 0.54 µm so that the notch's corner
+also lies on the site grid. The present outline is 283.608 × 189.0 µm, with a
+notch of 141.804 × 94.5 µm.
+
+Size
+----
+
+Utilization is 52% of the L's core, counting standard cells after the scan
+swap, tap cells and macros, read on the placed database. The scan swap
+replaces DFFHQNx1 (0.2916 µm²) by SDFHx1 (0.3645 µm²), 0.073 µm² more per
+flop. The present outline was sized from an earlier two-lane synthesis, and
+run r05 measures the current netlist in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (µm²)
+   * - L core, (283.608 − 2.16) × (189.0 − 2.16) − 141.804 × 94.5
+     - 39,185
+   * - ten macros, 7 × 702.24 + 361.15 + 2 × 280.90
+     - 5,839
+   * - standard and tap cells, placed, scan flops in (r05)
+     - 13,069
+   * - utilization, (13,069 + 5,839) / 39,185
+     - 48.3%
+
+At 52% the same cells and macros need (13,069 + 5,839) / 0.52 = 36,362 µm²
+of core. For a 3:2 L with the 1.08 µm inset, the core is
+(W − 2.16)(2W/3 − 2.16) − W²/6, which reaches that area at W = 273.4 µm, so
+the outline at RTL freeze will be about 273.4 × 182.3 µm. The plan's estimate
+of 8,600 µm² of cells gave a box of about 240 × 160 µm.
+
+Macros
+------
+
+The scripts find each macro by its instance name and master and place it
+relative to the core edges, so that the placement follows the outline when
+it is resized. fakeram pins all lie on one vertical edge on M4, so every macro
+is R0, MY, MX or R180, which keeps that edge vertical. A macro sits flush with
+a core edge or at least 14 µm from it, because shorter rows beside a macro get
+no tap cell. Each macro has a 3 µm halo, and rows stop 1 µm short of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - place
+     - orientation
+   * - ``ws_bank0`` to ``ws_bank5`` (``g_ws[*]``)
+     - south edge of the long arm, flush with the south and east core edges,
+       in three pairs with a 14 µm channel inside each pair
+     - even banks MY, odd banks R0, so both pin edges of a pair face its
+       channel
+   * - ``kernel_ram``
+     - north edge of the short arm, 30% of the way from the west core edge to
+       the notch
+     - R0, pins facing the covariance logic on the west
+   * - ``xcorr_ram``
+     - north edge of the short arm, 62% of the way to the notch
+     - MY, pins facing the centre
+   * - ``work_ram0``, ``work_ram1``
+     - back to back, centred on the notch's height, 16 µm west of the notch
+     - R0 and MY, pins facing the lanes and the update unit
+
+The channels inside the bank pairs carry the banks' pin buffers and hold
+buffers, so a soft blockage (40% density) keeps the global placer from
+filling them. The logic follows the data flow. The covariance input and
+assembly sit on the short arm near the west pins and the kernel and xcorr
+RAMs, the lanes and the lag table fill the south-west, the scalar unit,
+update unit, sequencer and work RAMs sit at the notch's inner corner with the
+clock root, and ``tap_out`` sits along the notch's south edge above the
+warm-start banks.
+
+Pins
+----
+
+The pins document gives the edge of every interface and the slot of every
+tap pin, and the floorplan script places the tap pins from its table. The
+covariance pins are on the west edge of the short arm, the tap pins on the
+notch's two inner edges in the interpolator's order, and the ring, JTAG, scan
+and core clock pins on the south edge. Every clk-domain link port starts with
+``cov_`` or ``tap_``, because the port budgets bind by prefix.
+
+Routing layers
+--------------
+
+Signals are routed on M2 to M7 and clock nets on M4 to M7. M8 and M9 carry
+only the supply mesh.
+
+Power grid and bumps
+====================
+
+M1 and M2 carry the rails. M5 (0.12 µm straps at 2.16 µm) and M6 (0.288 µm at
+4.32 µm) are the lower straps, as in the platform's own grid. Over each macro,
+M5 straps at 2.16 µm join the M4 supply bars to the M6 straps. M7, M8 and M9
+carry pairs of VDD and VSS straps every 12.5 µm, 0.544 µm wide on M7 and
+1.6 µm wide on M8 and M9, 4 µm apart within a pair. V6 arrays use a cut
+pitch of 0.34 × 0.08 µm and V8 arrays 0.114 µm, because pdngen's default
+arrays break the deck's cut spacing.
+
+VDD and VSS bumps alternate in a checkerboard on a 50 µm grid, the first at
+(30, 20) µm from the die's origin, with 16 µm pads. Only sites whose pad lies
+wholly over the L are used. On the present outline that leaves five columns
+(x = 30 to 230 µm) in the two southern rows and three (x = 30 to 130 µm) in
+the two northern rows, 16 bumps in all, 8 VDD and 8 VSS, none over the notch.
+Each rail therefore has a bump every 100 µm along a row and on the 70 µm
+diagonals. A pair of M9 straps is centred under every bump column and a pair
+of M8 straps under every bump row, so each pad covers a strap of its own net.
+The sign-off configuration feeds each bump at eight points 2 µm apart on that
+M9 strap (``scripts/power_sources.tcl``), because one point per bump reads
+about twice the drop.
+
+The specification allows 3% of static drop per rail at 1.25 times the
+heaviest load of each mode. Drop is linear in load, so the limit at the
+measured load is 3 / 1.25 = 2.4%. The functional load is the testbench's
+workload run, over a window of whole solves, and the shift load is random
+fill with all four groups shifting. Each 256x64 macro counts 3.0 mW and each
+128x64 macro 2.0 mW in ``func``, 7 × 3.0 + 3 × 2.0 = 27 mW in all, and every
+macro 0.2 mW in ``shift``, 2 mW in all. The sign-off configuration adds
+``macro_mw`` to each macro's own Liberty power, so it is set to bring every
+macro's total to at least those figures. Shift IR is a second variant of the
+configuration, since one configuration carries one power table.
+
+Timing constraints
+==================
+
+Every mode has its own SDC under ``constraints/`` (``func.sdc``,
+``shift.sdc`` and ``capture.sdc``), in ASAP7's units of ps and fF. Every mode
+is timed at the slow and the fast corner with 5% derates on cells and nets,
+early and late, and 10% on the three fakeram macros. Every clock has 33 ps of
+setup and 10 ps of hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - modes
+   * - ``clk``
+     - port ``clk``
+     - 1111 ps
+     - all (in the test modes it only clocks the root multiplexer's
+       ``clk``-side enables)
+   * - ``ring_clk``
+     - port ``ring_clk``
+     - 8000 ps
+     - all
+   * - ``tck``
+     - port ``jtag_tck``
+     - 10000 ps
+     - all
+   * - ``shift_clk0`` to ``shift_clk3``
+     - ``tck`` at the GCLK pin of group gate g
+     - 40000 ps, rising at g × 10000 ps
+     - shift
+
+In ``func`` the root multiplexer's enable pins are held so that ``clk``
+reaches the core and ``tck`` does not, and in ``shift`` and ``capture`` they
+are held the other way. No other clock pin is held by case analysis. The group
+gates' enables are never held, because OpenSTA passes no edge through an ICG
+whose enable is held at 1, and those registers would go untimed. In ``func``
+``scan_en`` is held at 0 and the scan port gates closed on their
+``test_mode`` pins. In the test modes the port gates are held open, and
+``scan_en`` is free and timed as a test port.
+
+In ``shift`` each group gate passes the ``tck`` pulse of its own phase, so
+``shift_clkg`` is generated with the edges 2g+1, 2g+2 and 2g+9 of ``tck``.
+Paths between groups then see 10 ns or more for setup, and hold between groups
+is relaxed by the same stagger. In ``capture`` every enabled gate passes the
+same pulse, and capture is timed on ``tck`` itself through the gates, which
+is stricter than the 40 ns frame.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers. Every input
+is driven by BUFx4_ASAP7_75t_L. Outputs carry 4 fF, and the ring, JTAG and
+scan outputs 10 fF. The minimum delay is 0 everywhere, so every clocked port
+keeps its hold check. The time left inside is the period (or the half period
+for the falling-edge TDO) less the outside delay and the 33 ps setup
+uncertainty. For example, a covariance input has 1111 − 500 − 33 = 578 ps
+from the port to its first register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - modes
+     - clock
+     - outside
+     - left inside
+   * - ``cov_valid``, ``cov_data``, ``cov_last`` (in), ``cov_ready`` (out)
+     - func
+     - ``clk``
+     - 500 ps
+     - 578 ps
+   * - ``tap_*`` outputs, ``tap_ready`` (in)
+     - func
+     - ``clk``
+     - 445 ps
+     - 633 ps
+   * - ``ring_in_*`` (in), ``ring_out_*`` (out)
+     - all
+     - ``ring_clk``
+     - 4000 ps
+     - 3967 ps
+   * - ``jtag_tms``, ``jtag_tdi`` (in)
+     - all
+     - ``tck``
+     - 4000 ps
+     - 5967 ps
+   * - ``jtag_tdo``, ``jtag_tdo_en`` (out, falling edge)
+     - all
+     - ``tck``
+     - 4000 ps
+     - 967 ps
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - shift
+     - ``shift_clk`` of group k / 4
+     - 4000 ps
+     - 35967 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - capture
+     - ``tck``
+     - 4000 ps
+     - 5967 ps
+   * - ``scan_en``, ``cov_*``, ``tap_*``
+     - shift, capture
+     - ``tck``
+     - 4000 ps
+     - 5967 ps
+
+In ``func`` the scan ports carry no budget, because they are constant there.
+
+Exceptions
+----------
+
+Every exception sits under a comment with its reason. Asynchronous inputs and
+clock crossings are bounded with ``set_max_delay -ignore_clock_latency`` and
+have ``set_false_path -hold``. No path is declared false for setup, and no
+clock group is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - bound
+     - reason
+   * - ``rst_n``
+     - anywhere
+     - 1111 ps
+     - asserted asynchronously and released by ``reset_sync``. It also bounds the
+       gated ``cov_ready`` and ``tap_valid``
+   * - ``ring_rst_n``, ``ring_block_id``
+     - anywhere
+     - 8000 ps
+     - ring reset and static strap
+   * - ``jtag_trst_n``
+     - anywhere
+     - 5000 ps
+     - the TAP resets registers on both edges of ``tck``
+   * - ``clk``
+     - ``ring_clk``, ``tck`` and back
+     - 1111 ps
+     - two-flop synchronizers and data held by a synchronized handshake
+   * - ``ring_clk``
+     - ``tck``, ``shift_clk*`` and back
+     - 8000 ps
+     - as above, in the test modes
+
+The flow reads ``func.sdc``. After the clock tree is built the flow sources
+it again with ``clock_tree_built`` set, so that the port budgets move to the
+built tree's mean arrival.
+
+Other targets
+-------------
+
+The project's own scripts measure the targets that sign-off does not: skew of
+at most 80 ps in the core domain and in each shift group, hold buffers at
+most 8% of cell area, SLVT at most 25% of cells (LVT is the base flavour),
+utilization over the L, chain balance and the shift simulation, the tap pin
+order, and the loop latency.
+
+Lane count and size
+===================
+
+The lane count was chosen by synthesizing the full design at two, three and
+four lanes (ORFS synthesis, ASAP7 slow corner). The first set maps with no
+adder map and without ABC (``-noabc``). The second uses the kit's adder cells
+and ABC's area script, which is the flow's setting, and its four-lane design
+has two update units.
+
+.. list-table:: Cells
+   :header-rows: 1
+
+   * - LANES
+     - no adder map, ``-noabc`` (RTL of efeb963)
+     - kit adders, ABC area script (RTL of 81ad402)
+   * - 2
+     - 154,087
+     - 114,532 (18,496 µm²)
+   * - 3
+     - 185,570
+     - 140,234 (21,135 µm²)
+   * - 4
+     - 206,904
+     - 186,647 (26,197 µm², two update units)
+
+After the multiplier rewrite (RTL of 2120694, run r05) the two-lane design
+synthesizes to 103,074 cells, of which about 12,600 are registers.
+
+The workload run of the top-level testbench (N = 24, M = 16, cap 6) gave
+these solve times, against the specification's limit of 72,000 / LANES
+cycles. The registered warm-start bank pick, added after these runs, makes a
+warm solve about 14 cycles longer.
+
+.. list-table:: Solve cycles
+   :header-rows: 1
+
+   * - LANES
+     - update units
+     - cycles a solve
+     - limit
+     - margin
+   * - 2
+     - 1
+     - 20,450
+     - 36,000
+     - 43%
+   * - 3
+     - 1
+     - 20,702
+     - 24,000
+     - 14%
+   * - 4
+     - 2
+     - 12,442
+     - 18,000
+     - 31%
+
+The design uses LANES = 2, the default of the top and of the flow. Two lanes
+come nearest the plan's estimate of 50,000 cells, and they meet the
+throughput limit with the largest margin. Because the update unit sets the
+solve time, a third lane buys nothing: it adds 25,702 cells, and the workload
+takes 252 cycles longer. A second update unit at two or three lanes would
+bring the solve near the lane time, but at about 20,000 more cells it is not
+needed for throughput.
+
+The plan's three lanes came from that estimate, and the synthesized design
+exceeds it by about a factor of two even at two lanes (103,074 cells against
+50,000). The specification's cell limit is 100,000, twice the estimate, and
+the two-lane design is just above it, with 103,074 cells after synthesis and
+101,177 after placement in run r05. Fewer registers are the main lever left.
+
+Test cases
+==========
+
+The solver's cases are written by ``model/make_cases.py`` from the assembly
+and solver models, and both the files and the generator are in the
+repository. ``make cases`` rewrites them, and ``make model-test`` fails when
+a committed file differs from a fresh run. Top-level cases are
+``tests/cases/solve_*.hex``. Unit cases for the solver core alone are
+``tests/solver/cases/*.hex``.
+
+File format
+-----------
+
+A file is read with ``$readmemh`` into an array of 128-bit words. Its first
+line is a comment that names the generator. Every record is four words: kind,
+a, b and c. A record of kind 0 ends the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - record
+     - fields
+   * - 1
+     - ring write
+     - a = register address (``CONFIG_c`` is 0x10 + c), b = 32-bit data
+   * - 2
+     - covariance beat
+     - a = ``cov_last``, b = ``cov_data``
+   * - 3
+     - expected tap beat
+     - a = sidebands, b = ``tap_data``, c = beat index in the output
+   * - 4
+     - solve end
+     - a = 1 makes the testbench wait for every expected beat of the solve
+       before it goes on, a = 0 lets it go on at once
+   * - 10
+     - unit solve
+     - a = configuration c, b = ``CONFIG_c``, c = lag exponent
+   * - 11
+     - unit lag
+     - a = lag index, b = lag table entry (32 bits)
+   * - 12
+     - unit xcorr word
+     - a = ``xcorr_ram`` address, b = word
+   * - 13
+     - unit start
+     - the unit testbench pulses ``solve_start``
+
+The sidebands of a tap beat are packed as bit 0 ``tap_last``, bits 8:1
+``tap_exponent``, bits 11:9 ``tap_config``, bits 15:12 ``tap_output`` and
+bits 17:16 ``tap_status``. Kinds 10 to 13 occur only in unit cases, and kinds
+1 and 2 only in top-level cases.
+
+A top-level case starts with a kernel load message. Each solve then has its
+``CONFIG_c`` write, the beats of its solve message, its expected tap beats
+and a solve end. The testbench sends the records in order, and the ring write
+of a solve goes out before its first covariance beat. A solve end has a = 1
+when the next solve rewrites the same ``CONFIG_c`` with other fields,
+because the running solve copies its fields only at its start. Otherwise the
+next message may follow at once, which keeps the solves back to back in the
+workload. The expected beats of one solve are listed by output, and a
+testbench matches them as the interface document describes for the tap link.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - contents
+   * - workload
+     - six back-to-back solves, N = 24, M = 16, cap 6, threshold off,
+       configurations 0 to 3 then 0 and 1 again from their stored taps, blend
+       weights 16 and 12, all lanes busy
+   * - warm
+     - one message solved twice on configuration 5, the second time from the
+       first solve's taps
+   * - threshold_one
+     - flat channel, output 0 stops on the threshold after one iteration,
+       outputs 1 to 3 run to the cap
+   * - threshold_pairs
+     - outputs 1 and 3 stop on the threshold while 0 and 2 run on, then
+       (configuration 5) outputs 0 and 2 stop while 1 and 3 run on
+   * - sizes
+     - N = 1 with M = 1, N = 12 with M = 3, N = 18 with M = 15, and N = 13
+       with M = 5 at cap 15
+   * - high_snr
+     - flat channel at 30 dB, N = 24
+   * - n_change
+     - configuration 6 at N = 24, 12, 18 and 24 with warm start (elements N
+       to 23 of a warm start are ignored and written back as zero)
+   * - warm_threshold
+     - configuration 3 solved to cap 15, then again with t = 12, where every
+       output's warm start already meets the threshold and stops before its
+       first iteration
+   * - breakdown
+     - N = 8 with a zero b (pᴴq = 0 at once) and an indefinite matrix
+       (pᴴq < 0 after some iterations)
+   * - exponents
+     - an 8-pilot solve whose taps fall below 2^−128 (written as zero with
+       exponent −128) and one whose taps exceed 2^127 (saturated, exponent
+       127)
+   * - random
+     - twelve solves on configurations 1, 5 and 7 with random N, M, cap,
+       threshold, blend weight, tables and warm-start enable
+
+The unit testbench (``tests/solver/solver_tb.sv``) runs each unit case
+against ``solver_core`` with RAM models that start filled with noise,
+optionally with ``tap_ready`` low at random (``+ready=40``), and prints the
+solve time of each solve. ``make solver-unit`` runs every case at full and at
+40% ``tap_ready``.

@@ -3,7 +3,7 @@
 
 Top-level cases go to tests/cases/solve_*.hex and unit cases for the solver
 core to tests/solver/cases/*.hex. Both formats are described in the
-specification part on test cases. Run from the repository root.
+specification, section "Test cases". Run from the repository root.
 """
 
 import cmath
