@@ -1568,9 +1568,9 @@ takes 252 cycles longer. A second update unit at two or three lanes would
 bring the solve near the lane time, but at about 20,000 more cells it is not
 needed for throughput.
 
-The plan's three lanes came from that estimate, and the synthesized design
-exceeds it by about a factor of two even at two lanes (103,074 cells against
-50,000). The specification's cell limit is 100,000, twice the estimate, and
+The plan called for three lanes and accepted two to four once trial
+synthesis gave the area. The synthesized design exceeds the plan's estimate
+by about a factor of two even at two lanes (103,074 cells against 50,000). The specification's cell limit is 100,000, twice the estimate, and
 the two-lane design is just above it, with 103,074 cells after synthesis and
 101,177 after placement in run r05. Fewer registers are the main lever left.
 
