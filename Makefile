@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/ce_solver.toml
 export TMPDIR := /tmp
 
-.PHONY: all test ci-function ci-flow model-test cases signoff release-views clean
+.PHONY: all test ci-function ci-flow model-test cases signoff clean
 
 all: test
 

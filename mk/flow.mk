@@ -78,6 +78,21 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
 gds: $(FLOW_RESULTS)/6_final.gds
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# Hand-off views. Each corner's abstract is written in a session of its own,
+# because with several corners loaded the fast view gets the slow corner's
+# clock-to-output and hides hold misses at the top.
+.PHONY: views
+views: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p build/views
+	for corner in slow fast; do \
+	  $(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(FLOW_RESULTS)/ce_solver.lib build/views/ce_solver_$$corner.lib || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/ce_solver.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
+	  $(FLOW_RESULTS)/6_final.sdc build/views/
+	cp $(FLOW_RESULTS)/scan_chains.json $(FLOW_RESULTS)/scan_unscanned.tsv build/views/
 
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/ce_solver.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
