@@ -47,8 +47,8 @@ Testbench
        whenever ``jtag_tdo_en`` is low
    * - case player
      - reads a file of ``tests/cases`` with ``$readmemh`` and plays its ring
-       writes, covariance beats and expected beats in order, as the test cases
-       section describes
+       writes, covariance beats and expected beats in order, as the
+       specification's Test cases section describes
 
 Inputs change on the falling edge of their clock. A handshake on the core
 links is judged a quarter period after the falling edge, where every input has
@@ -80,7 +80,7 @@ Runs
        stored taps. Every tap against the model, SOLVE_COUNT, BREAKDOWN and
        ERROR_COUNT afterwards, and the two figures. Its activity is the
        functional power load.
-     - throughput limit, solver core (cycle budget)
+     - specification, Cycle budget
    * - ``solves``
      - the cases warm, threshold_one, threshold_pairs, sizes, high_snr,
        n_change, warm_threshold and breakdown one after the other, each from
@@ -88,12 +88,12 @@ Runs
        each. Ring reads of every register and writes of an unused CONFIG
        register run beside the solves.
      - DR-2 (one or three sides busy, M = 3, N = 12 and 18), DR-3 (high SNR),
-       numerics (stopping, breakdown), warm start, registers during a solve
+       specification, Stopping, interface, Warm start and Registers
    * - ``backpressure``, seeds 1 and 2
      - the same cases with random ``cov_valid`` gaps (20 to 70%),
        ``tap_ready`` at 15 to 60% and stretches with ``tap_ready`` low,
        plus the ring traffic
-     - valid/ready rules of both links, tap order free
+     - interface, Flow control and Tap link
    * - ``resets``
      - ``rst_n`` for one ``clk`` period at the last beat of an output with
        ``tap_valid`` and ``tap_ready`` high, then a kernel load in the next
@@ -106,8 +106,7 @@ Runs
        the rest claimed) and CONFIG kept. ``jtag_trst_n`` for 10 ns in
        Shift-DR while a solve runs, then TMS = 0 on the first edge and the
        three IDCODEs.
-     - resets (minimum lengths, ports while asserted, release and the first
-       access), DR-4, DR-5
+     - specification, Resets and Release and the first access, DR-4, DR-5
    * - ``reset_sweep``
      - all three resets together, each at its minimum length, from three
        random start states (a case cut short, random ring frames, the TAP left
@@ -116,7 +115,7 @@ Runs
        ``ring_rst_n`` alone in each of 96 ``clk`` cycles of a ring write and
        read: no lost or stray frame afterwards, CONFIG_0 at its reset value
        after a core reset and at the old or new value after a ring reset.
-     - resets, clock domain crossings
+     - specification, Resets and Clock domain crossings
    * - ``ring``
      - INFO, reset values, CONFIG read and write, bits 31:30 of CONFIG,
        read-only and undefined addresses, four back-to-back reads claimed and
@@ -124,14 +123,14 @@ Runs
        claimed, response and reserved frames passed unchanged, a response
        held back through 40 full slots, requests refused while the core is in
        reset
-     - register ring stage, DR-6
+     - interface, Register ring, DR-6
    * - ``tap``
      - the three IDCODEs after TRST is released with TMS at 1 and a TMS of 0
        on the first edge, IDCODE by instruction, BYPASS and the ten undefined
        codes, the length of every data register through the chain, capture and
        update of SCAN_MODE, GROUP_SELECT and MBIST_STATUS, a scan paused in
        Pause-DR, and Test-Logic-Reset by TMS clearing the test registers
-     - JTAG TAP ("JTAG chain and boundary scan", section 3.3, and
+     - interface, JTAG TAP ("JTAG chain and boundary scan", section 3.3, and
        "Programming devices in a JTAG daisy chain topology", section
        "Daisy-chain IR and DR scans")
    * - ``mbist``
@@ -141,21 +140,21 @@ Runs
        ``error_count[15:8]``), the warm case after a test matching the model
        from x0 = 0, a request during a solve refused (0x0007) with the solve
        unharmed, and the next request accepted
-     - memory BIST, DR-4
+     - interface, Memory BIST, DR-4
    * - ``shift``
      - ``scan_out`` at 0 in func with ``scan_en`` and ``scan_in`` toggling
        while the ring works, scan mode with all four groups for 100 shift
        frames of random fill, 4 capture frames and 10 more shift frames, with
        ``scan_en`` changed after the phase-3 edge, then func again, a core
        reset, ``scan_out`` at 0 and a case matching the model
-     - clocking and scan, DR-11
+     - specification, Scan modes and clocking, DR-11
    * - ``errors``
      - a solve before any kernel load, reserved kinds 2 and 3, early and
        missing ``cov_last`` on a solve and on a kernel load (which leaves the
        kernel invalid), N = 0, N = 25, M = 0 and M = 17, each counted in the
        right byte of ERROR_COUNT with no solve started, then a good solve and
        a clear of the counters
-     - covariance input and assembly (errors, kernel-valid bit)
+     - interface, Errors, specification, Kernel-valid bit
 
 The warm-start rules are covered from several sides: warm and n_change
 (stored taps, N growing and shrinking), warm_threshold (a warm start that
