@@ -81,14 +81,15 @@
     "plusargs": [
       "+test=workload",
       "+test=solves",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=backpressure",
-      "+test=tap",
       "+test=ring",
-      "+test=errors",
+      "+test=tap",
       "+test=mbist",
-      "+test=shift"
+      "+test=shift",
+      "+test=errors"
     ]
   },
   "spec": "doc/spec.rst",
