@@ -6,3 +6,4 @@ r02-l4,2026-12-24,efeb963,synth,,,,,,25588,206904,
 r03,2026-12-25,5fa912f,floorplan,,,,,,21934,184738,47.5
 r04,2026-12-25,3acc169,place,-0.8,-0.8,32.3,,,13821,115260,50.6
 r05,2026-12-25,2120694,place,0.7,0.0,31.9,,,12917,101177,48.3
+r06,2026-12-25,2120694,groute (trial),-32,-1685,10.0,0,,,119011,
