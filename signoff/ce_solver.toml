@@ -167,3 +167,13 @@ sources.VSS = [
   ["M9", 32.800, 177.000],
 ]
 
+
+[[extra_bench]]
+top = "ce_solver_extra_tb"
+files = [
+  "models/macros/fakeram_256x64.v",
+  "models/macros/fakeram7_128x64.v",
+  "models/macros/fakeregfile_128x64.v",
+  "tests/extra/ce_solver_extra_tb.sv",
+]
+plusargs = ["+test=count", "+test=groups", "+test=responses"]
