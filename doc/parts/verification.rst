@@ -197,3 +197,81 @@ Not checked
   which the specification forbids.
 * ``tap_data`` and ``tap_exponent`` in the four-state check, which are data and
   may be unknown while ``tap_valid`` is low.
+
+Mutants
+-------
+
+The sign-off draws 30 mutants over all modules and 20 more in control logic
+and runs every bench run against each. The bars are 26 of 30 and 14 of 20
+caught. A second testbench of the same top (``tests/extra/ce_solver_extra_tb.sv``,
+listed under ``[[extra_bench]]`` in the sign-off configuration) holds the
+checks that the first draw showed missing. It has three short runs.
+
+================  ===========================================================
+run               what it checks
+================  ===========================================================
+``count``         130 solves of one N = 1, M = 1 message on configuration 5
+                  with cap 0, the first alone and the rest back to back with
+                  ``cov_valid`` held high, so that beats pass through the
+                  input's skid register. Every tap beat must equal the first
+                  one, SOLVE_COUNT must read 130 (past bit 7) and ERROR_COUNT
+                  must read 0.
+``groups``        a reserved one-beat message offered in scan mode for 40
+                  ``jtag_tck`` cycles. With group 0 off in GROUP_SELECT the
+                  core must not move (ERROR_COUNT 0), and with it on the
+                  message must be counted, which shows that the check can
+                  fail.
+``responses``     two reads claimed in consecutive slots and then 60 full
+                  slots. The second read must wait for the first response,
+                  and both responses must come back in order with their data.
+================  ===========================================================
+
+Before the mutants could be drawn, the bench failed on the RTL as Yosys reads
+it, in the n_change case (solve 11, configuration 6, output 1). The sequencer
+wrote a warm-start exponent byte with a variable part-select. Yosys turns that
+write into a shift by a negative offset, and the mutant bench, which Verilator
+builds with ``--x-assign unique``, then stored a wrong byte for outputs 1 to
+7 of each exponent word. Output 1 of n_change was the first whose warm start
+read such a byte. The result did not depend on the seed or on the initial
+values of registers and RAMs. The byte is
+now picked by comparing the output index with each byte number.
+
+=====================  ==============  ==============
+figure                 first draw      now
+=====================  ==============  ==============
+all modules            22 of 30        27 of 30
+control logic          18 of 20        18 of 20
+run time               893 s           850 s
+=====================  ==============  ==============
+
+The mutant check alone takes about 15 minutes with four threads. The
+surviving mutants are listed below with the reason that no port test was
+added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - reason
+   * - ``sram_128x64`` ``wdata_q[31]`` stuck at 1
+     - The registered write data is read only in scan capture, and the RTL
+       has no chains to show it. The netlist scan simulation (load, capture,
+       unload) covers it.
+   * - ``clock_mux`` synchronizer clock inverted
+     - The switch-over moves by half a clock, which a zero-delay simulation
+       of the ports cannot see.
+   * - ``vec_update`` ``nonzero_c`` stuck at 1
+     - The zero flag of p matters only for an all-zero p, which occurs only
+       with r = 0, and then pᴴq = 0 ends the side whatever the flag says.
+   * - ``mbist`` ``drain[2]`` stuck at 1 (control)
+     - A longer drain after each march element only lengthens the test, and
+       no test time is specified.
+   * - ``sequencer`` ``ext_busy`` release on ``F_LOADB_RUN`` stuck at 1
+       (control)
+     - At two lanes one update unit serves every side, so the first done
+       after a load is the load's own.
+
+Note that the extra testbench does not count at a release, and the top-level
+testbench alone catches 23 of 30 (76.7%) and 18 of 20. The three runs above
+must move into ``tb/ce_solver_tb.sv`` before a release.
