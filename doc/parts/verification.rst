@@ -275,3 +275,10 @@ added.
 Note that the extra testbench does not count at a release, and the top-level
 testbench alone catches 23 of 30 (76.7%) and 18 of 20. The three runs above
 must move into ``tb/ce_solver_tb.sv`` before a release.
+
+All runs of both testbenches reach 98.5% of the RTL's lines (1,811 of 1,838)
+and 97.6% of its branches (997 of 1,022). Most of what stays uncovered is
+the flush and saturation of the tap exponent, which only the exponents case
+reaches and which the top-level runs do not play, early and missing
+``cov_last`` in some assembly states, and case defaults of state registers
+whose codes are all used.
