@@ -108,6 +108,14 @@ proc pin_location {name} {
   set box [$bterm getBBox]
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
+# The bank wall can reach under the inner corner, and then the clock pins
+# sit just west of it, as the pin table states
+set bank_wall_left 1e9
+foreach inst [$block getInsts] {
+  if {[string match {g_ws*} [$inst getName]] && [[$inst getMaster] isBlock]} {
+    set bank_wall_left [expr {min($bank_wall_left, [um [[$inst getBBox] xMin]])}]
+  }
+}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -119,8 +127,9 @@ foreach bterm [$block getBTerms] {
     set side [expr {(abs($y - $notch_y) < 0.5 && $x > $notch_x) || (abs($x - $notch_x) < 0.5 && $y > $notch_y)}]
     set want "notch edges"
   } elseif {$name in {clk rst_n}} {
-    set side [expr {$y < 0.5 && abs($x - $notch_x) < 10.0}]
-    set want "south edge below the inner corner"
+    set clock_x [expr {min($notch_x, $bank_wall_left)}]
+    set side [expr {$y < 0.5 && abs($x - $clock_x) < 10.0}]
+    set want "south edge below the inner corner or just west of the bank wall"
   } else {
     set side [expr {$y < 0.5}]
     set want "south edge"
