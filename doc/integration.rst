@@ -124,10 +124,9 @@ Inputs are characterized with a BUFx4_ASAP7_75t_L driver, and outputs with
 Placement, pins and power
 =========================
 
-The outline is a 3:2 rectangle without its north-east quarter, at present
-283.608 × 189.0 µm. It is resized once at RTL freeze to keep 52%
-utilization, so the integrator should take its size from the LEF of the
-release. The interpolator abuts the notch's two inner edges, which carry the
+The outline is a 3:2 rectangle without its north-east quarter, 273.24 ×
+182.52 µm, sized for 52% utilization. The integrator should still take its
+size from the LEF of the release. The interpolator abuts the notch's two inner edges, which carry the
 tap pins in the interpolator's order as the pins document gives them. The
 covariance pins are on the west edge of the short arm, and the ring, JTAG,
 scan, clock and reset pins on the south edge.

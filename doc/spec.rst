@@ -1218,8 +1218,9 @@ the power grid and the pins all follow the notch. The core is inset by
 lies on the site grid. The flow computes both polygons from
 ``OUTLINE_WIDTH`` and ``OUTLINE_HEIGHT`` (``flow/lib/outline.tcl``), whose
 values must be multiples of 0.216 µm and 0.54 µm so that the notch's corner
-also lies on the site grid. The present outline is 283.608 × 189.0 µm, with a
-notch of 141.804 × 94.5 µm.
+also lies on the site grid. The outline is 273.24 × 182.52 µm, with a
+notch of 136.62 × 91.26 µm, so the L covers 37,404 µm² of a 49,872 µm²
+bounding box.
 
 Size
 ----
@@ -1227,28 +1228,33 @@ Size
 Utilization is 52% of the L's core, counting standard cells after the scan
 swap, tap cells and macros, read on the placed database. The scan swap
 replaces DFFHQNx1 (0.2916 µm²) by SDFHx1 (0.3645 µm²), 0.073 µm² more per
-flop. The present outline was sized from an earlier two-lane synthesis, and
-run r05 measures the current netlist in it.
+flop. We sized the outline from run r05, which placed the two-lane netlist in
+a 283.608 × 189.0 µm L at 48.3% (13,069 µm² of standard and tap cells and
+5,839 µm² of macros in 39,185 µm² of core). At 52% the same cells and macros
+need (13,069 + 5,839) / 0.52 = 36,362 µm² of core. For a 3:2 L with the
+1.08 µm inset the core is (W − 2.16)(2W/3 − 2.16) − W²/6, which reaches that
+area at W = 273.4 µm. Rounded to the site and row grid, that is the outline
+above. Run r07 measures it.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (µm²)
-   * - L core, (283.608 − 2.16) × (189.0 − 2.16) − 141.804 × 94.5
-     - 39,185
+   * - L core, (273.24 − 2.16) × (182.52 − 2.16) − 136.62 × 91.26
+     - 36,424
    * - ten macros, 7 × 702.24 + 361.15 + 2 × 280.90
      - 5,839
-   * - standard and tap cells, placed, scan flops in (r05)
-     - 13,069
-   * - utilization, (13,069 + 5,839) / 39,185
-     - 48.3%
+   * - standard and tap cells, placed, scan flops in (r07)
+     - 12,653
+   * - utilization, (12,653 + 5,839) / 36,424
+     - 50.8%
 
-At 52% the same cells and macros need (13,069 + 5,839) / 0.52 = 36,362 µm²
-of core. For a 3:2 L with the 1.08 µm inset, the core is
-(W − 2.16)(2W/3 − 2.16) − W²/6, which reaches that area at W = 273.4 µm, so
-the outline at RTL freeze will be about 273.4 × 182.3 µm. The plan's estimate
-of 8,600 µm² of cells gave a box of about 240 × 160 µm.
+The placed figure sits 1.2 points under the target because the RTL's timing
+fixes after r05 took about 400 µm² out of the netlist. The clock tree and
+hold repair add cells, so we keep the outline and read it again after
+routing. The plan's estimate of 8,600 µm² of cells gave a box of about
+240 × 160 µm.
 
 Macros
 ------
