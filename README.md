@@ -31,7 +31,7 @@ runs are in [runs/](runs); "bench" is `signoff run --only lock,design,bench`.
 | loop latency ≤ 16 cycles | 15 cycles | `make loop-latency`, df82adc |
 | utilization 52% of the L | 50.8% (12,653 µm² cells, 5,839 µm² macros, 36,424 µm² core) | r07, 0b6cfc5 |
 | L outline, 3:2, north-east quarter removed | 273.24 × 182.52 µm box, 37,404 µm² of L | r07, 0b6cfc5 |
-| 16 scan chains in four groups, within one flop | 12,328 scan flops, groups of 3,082, chains of 770 or 771; shift and load-capture-unload simulation pass on r05's placed netlist | r07; scan-sim on r05 |
+| 16 scan chains in four groups, within one flop | 12,328 scan flops, groups of 3,082, chains of 770 or 771 (r07); shift and load-capture-unload simulation pass on earlier placed two- and three-lane netlists, not yet on r07 | r07, 0b6cfc5; `make scan-sim` on earlier runs |
 | SLVT ≤ 25% of cells | 9.2% at synthesis | r07, 0b6cfc5 |
 | hold buffers ≤ 8% of cell area | 0.8% (2,218 buffers) after the trial tree | r06, 2120694 |
 | skew ≤ 80 ps in the core and per shift group | not measured | |
