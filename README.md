@@ -24,7 +24,7 @@ runs are in [runs/](runs); "bench" is `signoff run --only lock,design,bench`.
 | target (specification) | measured | run, commit |
 | --- | --- | --- |
 | core clock 900 MHz at SS, setup met in func | +27.0 ps worst setup slack after placement, ideal clocks, 5% OCV, 33 ps uncertainty, scan flops in | r07, 0b6cfc5 |
-| hold met (10 ps uncertainty) | +10.0 ps after the trial clock tree (r05's placement); not measured on r07 | r06, 2120694 |
+| hold met (10 ps uncertainty) | +10.0 ps at SS in func after the clock tree and its repair (setup then +0.37 ps); fast corner not measured | r08, 0b6cfc5 |
 | shift and capture modes closed at SS and FF | constraints pass the early run in every mode; slack not measured | r07, 0b6cfc5 |
 | about 50,000 cells, LANES 2 to 4 nearest it | 98,303 cells at LANES = 2 (114,532 / 140,234 / 186,647 for 2 / 3 / 4 on earlier RTL) | r07; synthesis table in doc/spec.rst |
 | solve ≤ 72,000 / LANES cycles | 20,464 cycles at 2 lanes (40,928 of 72,000 lane-cycles) | bench workload, df82adc |
@@ -33,7 +33,7 @@ runs are in [runs/](runs); "bench" is `signoff run --only lock,design,bench`.
 | L outline, 3:2, north-east quarter removed | 273.24 × 182.52 µm box, 37,404 µm² of L | r07, 0b6cfc5 |
 | 16 scan chains in four groups, within one flop | 12,328 scan flops, groups of 3,082, chains of 770 or 771 (r07); shift and load-capture-unload simulation pass on earlier placed two- and three-lane netlists, not yet on r07 | r07, 0b6cfc5; `make scan-sim` on earlier runs |
 | SLVT ≤ 25% of cells | 9.2% at synthesis | r07, 0b6cfc5 |
-| hold buffers ≤ 8% of cell area | 0.8% (2,218 buffers) after the trial tree | r06, 2120694 |
+| hold buffers ≤ 8% of cell area | 0.9% (2,272 buffers) after the clock tree, from the repair log | r08, 0b6cfc5 |
 | skew ≤ 80 ps in the core and per shift group | not measured | |
 | static IR ≤ 3% at 1.25 × load (2.4% at load) | not run | |
 | signals on M1 to M7, M8 and M9 power only | trial global route on M2 to M7 without overflow | r06, 2120694 |
