@@ -56,7 +56,8 @@ First review
      - 128 valid bits, cleared by reset, by MBIST and at the start of each
        write-back, set after the last word and exponent.
      - bench:mbist, bench:resets (core reset during a write-back), gate-level
-       simulation from random and all-ones fill (signoff gatesim)
+       simulation from random and all-ones fill (signoff gatesim, not run
+       yet)
    * - DR-5
      - cov_ready was a register with a synchronous reset, so a beat offered
        with valid and ready high as rst_n fell was counted by the sender and
@@ -89,8 +90,9 @@ First review
        power density, against 2.4%.
      - medium
      - Each bump is a set of feed points on the M9 straps under its pad. The
-       mesh is sized for 1.8% from an IR run at placement.
-     - signoff ir (func and shift variants)
+       mesh is to be sized for 1.8% from an IR run at placement.
+     - signoff ir (func and shift variants), not run yet: the feed points are
+       in the sign-off configuration, the IR runs and the shift variant are not
    * - DR-10
      - Holding scan_en at 1 in shift holds every clock gate's test pin at 1,
        so OpenSTA passes no edge and the registers go untimed.

@@ -31,7 +31,7 @@ runs are in [runs/](runs); "bench" is `signoff run --only lock,design,bench`.
 | loop latency ≤ 16 cycles | 15 cycles | `make loop-latency`, df82adc |
 | utilization 52% of the L | 50.8% (12,653 µm² cells, 5,839 µm² macros, 36,424 µm² core) | r07, 0b6cfc5 |
 | L outline, 3:2, north-east quarter removed | 273.24 × 182.52 µm box, 37,404 µm² of L | r07, 0b6cfc5 |
-| 16 scan chains in four groups, within one flop | 12,328 scan flops, groups of 3,082, chains of 770 or 771 (r07); shift and load-capture-unload simulation pass on earlier placed two- and three-lane netlists, not yet on r07 | r07, 0b6cfc5; `make scan-sim` on earlier runs |
+| 16 scan chains in four groups, within one flop | 12,328 scan flops, groups of 3,082, chains of 770 or 771; flush, random pattern and load-capture-unload pass through all 16 chains in the staggered shift clocking on the placed netlist | r07, 0b6cfc5; `make scan-check`, `make scan-sim` |
 | SLVT ≤ 25% of cells | 9.2% at synthesis | r07, 0b6cfc5 |
 | hold buffers ≤ 8% of cell area | 0.9% (2,272 buffers) after the clock tree, from the repair log | r08, 0b6cfc5 |
 | skew ≤ 80 ps in the core and per shift group | not measured | |
@@ -57,8 +57,8 @@ Open, each with its reason in `signoff/pending`:
   at SS and FF in every mode, power and static IR in func and shift are all
   still to run.
 - The project's own scripts for skew, hold-buffer area and SLVT share on the
-  final layout are not written. The shift simulation has run on a placed
-  netlist, not on a final one.
+  final layout are not written. The shift simulation has run on the placed
+  netlist of r07, not yet on a final one.
 - At a release only the design's own bench counts for mutants, and on its
   own it catches 23 of 30. The second bench's three runs must move into it.
 - The design is about twice the plan's estimate of 50,000 cells even at two
