@@ -39,3 +39,18 @@ register tree should close.
 Not measured: skew within the core domain and within each shift group at
 every corner (the project's own script is not written), the fast corner, and
 the shift and capture modes.
+
+Global route
+------------
+
+Global routing of the same database on M2 to M7 (six threads) finished
+without overflow:
+
+.. code-block:: text
+
+   Total          4614613        993469           21.53%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 738551 um
+
+Its timing repair was still running when this record was written, so setup
+and hold after global route are not recorded. Detailed routing was not
+started.

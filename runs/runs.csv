@@ -9,3 +9,4 @@ r05,2026-12-25,2120694,place,0.7,0.0,31.9,,,12917,101177,48.3
 r06,2026-12-25,2120694,groute (trial),-32,-1685,10.0,0,,,119011,
 r07,2026-12-25,0b6cfc5,place,27.0,0.0,,,,12653,98303,50.8
 r08,2026-12-25,0b6cfc5,cts,0.37,0.0,10.0,,,,,
+r08-grt,2026-12-25,0b6cfc5,groute,,,,0,,,,

@@ -36,7 +36,7 @@ runs are in [runs/](runs); "bench" is `signoff run --only lock,design,bench`.
 | hold buffers ≤ 8% of cell area | 0.9% (2,272 buffers) after the clock tree, from the repair log | r08, 0b6cfc5 |
 | skew ≤ 80 ps in the core and per shift group | not measured | |
 | static IR ≤ 3% at 1.25 × load (2.4% at load) | not run | |
-| signals on M1 to M7, M8 and M9 power only | trial global route on M2 to M7 without overflow | r06, 2120694 |
+| signals on M1 to M7, M8 and M9 power only | global route on M2 to M7 without overflow (21.5% of resources) | r08, 0b6cfc5 |
 | bench, mutants, coverage | bench 16 of 16 items; mutants 27 of 30 and 18 of 20 (with the second bench); lines 98.5%, branches 97.6% | sign-off on df82adc and later |
 
 ## Status
