@@ -20,12 +20,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Stage inputs: files, and the stage's sections of the configuration
 settings = sed -n $(foreach section,$(1),-e '/^\# $(section)/,/^$$/p') $(FLOW_CONFIG)
 SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) flow/ce_solver/synth.tcl
-FLOORPLAN_INPUTS = $(wildcard flow/lib/*.tcl) flow/ce_solver/setup.tcl flow/ce_solver/keep.tcl \
+FLOORPLAN_INPUTS = flow/lib/floorplan.tcl flow/lib/outline.tcl flow/ce_solver/setup.tcl flow/ce_solver/keep.tcl \
   flow/ce_solver/floorplan.tcl flow/ce_solver/pdn.tcl doc/pins.rst constraints/func.sdc \
   $(wildcard flow/scan/swap.tcl)
 PLACE_INPUTS     = flow/ce_solver/place.tcl flow/ce_solver/place_repair.tcl $(wildcard flow/scan/stitch.tcl)
-CTS_INPUTS       = flow/ce_solver/clock.tcl flow/ce_solver/clock_repair.tcl
-ROUTE_INPUTS     = flow/ce_solver/route.tcl
+CTS_INPUTS       = flow/lib/clock.tcl flow/ce_solver/clock.tcl flow/ce_solver/clock_repair.tcl \
+  flow/ce_solver/hold_modes.tcl constraints/shift.sdc constraints/capture.sdc
+ROUTE_INPUTS     = flow/ce_solver/route.tcl flow/ce_solver/route_repair.tcl
 
 # A stamp changes only when the content of its inputs changes, so a stage
 # reruns on an edit and not on a checkout or a touch.
@@ -48,7 +49,7 @@ $(FLOW_STAMPS)/route: flow-force
 	$(call content_stamp,$(ROUTE_INPUTS),$(call settings,Routing))
 
 # Stages, each saving its database
-.PHONY: synth floorplan place cts route gds early check-floorplan
+.PHONY: synth floorplan place cts grt route gds early check-floorplan
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth
@@ -67,13 +68,42 @@ place: $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place
 	$(ORFS) do-place
 
+# After the tree, hold is repaired in the test modes, one mode and one
+# corner a session (flow/ce_solver/hold_modes.tcl), and functional setup at
+# the slow corner must not lose more than HOLD_SETUP_LOSS ps to it.
+HOLD_STEPS = shift:fast capture:fast shift:slow capture:slow
+HOLD_SETUP_LOSS = 2
+hold_session = $(ORFS) run RUN_SCRIPT=flow/ce_solver/hold_modes.tcl CORNERS=$(2) \
+  HOLD_MODE=$(1) HOLD_INPUT=$(3) HOLD_OUTPUT=$(4) RUN_LOG_NAME_STEM=$(5)
+func_setup = grep -o 'func at slow before: setup [-0-9.]*' $(FLOW_LOGS)/$(1).log | awk '{print $$NF}'
+
 cts: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
 	$(ORFS) do-cts
+	$(call hold_session,func,slow,4_1_cts.odb,,4_2_setup_before)
+	@input=4_1_cts.odb; step=2; \
+	for entry in $(HOLD_STEPS); do \
+	  mode=$${entry%:*}; corner=$${entry#*:}; output=4_2_hold_$${step}_$${mode}_$${corner}.odb; \
+	  $(call hold_session,$$mode,$$corner,$$input,$$output,4_2_hold_$${step}_$${mode}_$${corner}) || exit 1; \
+	  input=$$output; step=$$((step + 1)); \
+	done; \
+	cp $(FLOW_RESULTS)/$$input $(FLOW_RESULTS)/4_2_hold.odb
+	$(call hold_session,func,slow,4_2_hold.odb,,4_2_setup_after)
+	@before=$$($(call func_setup,4_2_setup_before)); after=$$($(call func_setup,4_2_setup_after)); \
+	echo "func setup at slow: $$before ps after the tree, $$after ps after the hold steps"; \
+	awk -v b="$$before" -v a="$$after" -v loss=$(HOLD_SETUP_LOSS) \
+	  'BEGIN { if (b == "" || a == "" || a < b - loss) exit 1 }' || \
+	  { echo "hold steps cost functional setup (limit $(HOLD_SETUP_LOSS) ps)"; exit 1; }
+	grep -h 'FLW-0971' $(FLOW_LOGS)/4_2_hold_*.log
+	cp $(FLOW_RESULTS)/4_2_hold.odb $(FLOW_RESULTS)/4_cts.odb
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
+	$(ORFS) do-grt
 
 route: $(FLOW_RESULTS)/5_route.odb
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
-	$(ORFS) do-route
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 gds: $(FLOW_RESULTS)/6_final.gds
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb

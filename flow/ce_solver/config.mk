@@ -70,6 +70,13 @@ export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
 
 # Clock tree
+# BUFx12f on M4 to M7: about 300 ps of insertion, where the stock BUFx24
+# tree on the platform's wire estimate gave 590 ps (r08). Leaves drive at
+# most 20 sinks within 40 um.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 40
+export CTS_BUF_DISTANCE       = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock_repair.tcl
@@ -78,4 +85,6 @@ export POST_CTS_TCL           = $(BLOCK_DIR)/clock_repair.tcl
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_repair.tcl
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/setup.tcl

@@ -1,0 +1,35 @@
+# Hold repair in one mode at one corner, after the tree
+#
+# The clock tree stage repairs hold against the functional constraints. The
+# scan hops in shift and the capture paths are repaired here, one mode and
+# one corner a session, because with several corners loaded a generated
+# clock's latency mixes them. HOLD_MODE names the mode's SDC; CORNERS holds
+# the one corner; HOLD_INPUT and HOLD_OUTPUT are databases in RESULTS_DIR.
+# With HOLD_OUTPUT empty the session only reports (the setup check).
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(HOLD_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/ce_solver/setup.tcl
+set_wire_rc -clock -layer M5
+
+set ::clock_tree_built 1
+read_sdc constraints/$::env(HOLD_MODE).sdc
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+
+set mode "$::env(HOLD_MODE) at $::env(CORNERS)"
+proc count_insts {} { return [llength [[ord::get_db_block] getInsts]] }
+utl::info FLW 970 "$mode before: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+
+if {$::env(HOLD_OUTPUT) eq ""} { exit }
+
+set before [count_insts]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
+detailed_placement
+check_placement
+estimate_parasitics -placement
+set added [expr {[count_insts] - $before}]
+utl::info FLW 971 "$mode after: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps, $added hold buffers"
+
+write_db $::env(RESULTS_DIR)/$::env(HOLD_OUTPUT)
