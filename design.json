@@ -89,7 +89,8 @@
       "+test=tap",
       "+test=mbist",
       "+test=shift",
-      "+test=errors"
+      "+test=errors",
+      "+test=shift_power"
     ]
   },
   "spec": "doc/spec.rst",

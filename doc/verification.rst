@@ -25,7 +25,7 @@ Testbench
    * - covariance driver
      - sends queued beats, with random gaps when asked, holds each beat until
        it is taken and records the cycle in which every message's last beat
-       is taken
+       is taken. A run may take the link over and drive it by hand.
    * - tap scoreboard
      - drives ``tap_ready`` at a given percentage, checks that a beat offered
        and not taken stays unchanged, and matches every beat by
@@ -64,6 +64,16 @@ which the last beat of its message is taken to the cycle in which its last
 tap beat is taken, with ``tap_ready`` held high. L is read from INFO over the
 ring.
 
+The shift_power run prints ``FIGURE shift_start_ns T0`` and
+``FIGURE shift_end_ns T1`` around 1,000 shift frames with all four groups
+enabled. T0 is the falling edge of ``jtag_tck`` before the first phase-0 edge,
+where the frame sequencer sets the first enables, and T1 is T0 + 40,000 ns, so
+the window holds whole frames and every group shifts exactly 1,000 times in
+it. That is 36,000 ``clk`` periods and more than one load of the longest
+chain, which holds about 770 flops at two lanes. The run holds every idle input still
+(``cov_data`` and ``cov_last`` at 0, empty ring slots at 0, ``tap_ready``
+high), so the activity in the window is the shift load alone.
+
 Runs
 ----
 
@@ -85,10 +95,16 @@ Runs
      - the cases warm, threshold_one, threshold_pairs, sizes, high_snr,
        n_change, warm_threshold and breakdown one after the other, each from
        cleared warm starts (a CONTROL write), with the counters checked after
-       each. Ring reads of every register and writes of an unused CONFIG
-       register run beside the solves.
+       each. Then 130 solves of one N = 1, M = 1 message on configuration 5
+       with cap 0, the first alone and the rest back to back with
+       ``cov_valid`` held high, so that beats pass through the input's skid
+       register. Every tap vector must equal the first, SOLVE_COUNT must
+       grow by 130 (past bit 7) and ERROR_COUNT must stay 0. Ring reads of
+       every register and writes of an unused CONFIG register run beside the
+       solves.
      - DR-2 (one or three sides busy, M = 3, N = 12 and 18), DR-3 (high SNR),
-       specification, Stopping, interface, Warm start and Registers
+       specification, Stopping, interface, Flow control, Warm start and
+       Registers
    * - ``backpressure``, seeds 1 and 2
      - the same cases with random ``cov_valid`` gaps (20 to 70%),
        ``tap_ready`` at 15 to 60% and stretches with ``tap_ready`` low,
@@ -120,9 +136,10 @@ Runs
      - INFO, reset values, CONFIG read and write, bits 31:30 of CONFIG,
        read-only and undefined addresses, four back-to-back reads claimed and
        a fifth refused, a burst of four writes, frames of other blocks and
-       claimed, response and reserved frames passed unchanged, a response
-       held back through 40 full slots, requests refused while the core is in
-       reset
+       claimed, response and reserved frames passed unchanged, two reads
+       claimed in consecutive slots and held back through 60 full slots (the
+       second must wait for the first response, and both must come back in
+       order with their data), requests refused while the core is in reset
      - interface, Register ring, DR-6
    * - ``tap``
      - the three IDCODEs after TRST is released with TMS at 1 and a TMS of 0
@@ -135,7 +152,8 @@ Runs
        "Daisy-chain IR and DR scans")
    * - ``mbist``
      - status 0 after reset, a test on all ten macros with a kernel load
-       waiting (``cov_ready`` low, STATUS bit 2, status 0x0003), the kernel
+       waiting (``cov_ready`` low for 2,567 cycles within one, STATUS bit 2,
+       status 0x0003), the kernel
        cleared by a test (a solve before the reload counted in
        ``error_count[15:8]``), the warm case after a test matching the model
        from x0 = 0, a request during a solve refused (0x0007) with the solve
@@ -145,8 +163,11 @@ Runs
      - ``scan_out`` at 0 in func with ``scan_en`` and ``scan_in`` toggling
        while the ring works, scan mode with all four groups for 100 shift
        frames of random fill, 4 capture frames and 10 more shift frames, with
-       ``scan_en`` changed after the phase-3 edge, then func again, a core
-       reset, ``scan_out`` at 0 and a case matching the model
+       ``scan_en`` changed after the phase-3 edge, then func again. A
+       reserved one-beat message offered in scan mode for 40 ``jtag_tck``
+       cycles must not be taken with group 0 off in GROUP_SELECT
+       (ERROR_COUNT 0) and must be counted with it on. Then a core reset,
+       ``scan_out`` at 0 and a case matching the model.
      - specification, Scan modes and clocking, DR-11
    * - ``errors``
      - a solve before any kernel load, reserved kinds 2 and 3, early and
@@ -155,6 +176,18 @@ Runs
        right byte of ERROR_COUNT with no solve started, then a good solve and
        a clear of the counters
      - interface, Errors, specification, Kernel-valid bit
+   * - ``shift_power``
+     - scan mode entered through the TAP as a tester does it (GROUP_SELECT
+       written to 1111 and read back, SCAN_MODE = 1, then Run-Test/Idle with
+       ``jtag_tck`` running), ``scan_en`` high and 1,000 shift frames in
+       which the four ``scan_in`` bits of each group change after that
+       group's edge. No output may change in the window, and ``tap_valid``,
+       ``ring_out_valid``, ``jtag_tdo_en`` and ``scan_out`` are low. Then
+       SCAN_MODE reads 1 and after the exit 0, GROUP_SELECT reads 1111,
+       IDCODE is read, and after a core reset INFO, STATUS and CONFIG_0
+       read their values. Its activity is the shift power load.
+     - specification, Scan modes and clocking, integration notes, Test
+       access
 
 The warm-start rules are covered from several sides: warm and n_change
 (stored taps, N growing and shrinking), warm_threshold (a warm start that
@@ -179,10 +212,16 @@ Not checked
 -----------
 
 * Scan shifting through the chains. The RTL has no stitched chains, so the
-  ``shift`` run only gives the shift activity and checks ``scan_out``. The
-  chains are checked by the scan shift simulation on the netlist.
+  ``shift`` and ``shift_power`` runs only give the shift activity and check
+  ``scan_out``. The chains are checked by the scan shift simulation on the
+  netlist. On a netlist with stitched chains the random fill passes through
+  the core registers, so the quiet outputs of the shift_power window and the
+  group 0 check of the shift run hold only on the RTL and the synthesized
+  netlist.
 * The group clock pulses, the shift and capture frame pattern and the
-  GROUP_SELECT enables, which are not seen at the ports in the RTL.
+  enables of groups 1 to 3, which are not seen at the ports in the RTL.
+  Every core register of the RTL is on group clock 0, so only the enable of
+  group 0 shows, as a beat taken or not.
 * The clearing of the warm-start valid bits by an MBIST run. A test leaves
   every macro at zero, so a warm start read from a bank after it is also
   x0 = 0 and gives the same taps. The run checks the cold start after a test,
@@ -203,28 +242,37 @@ Mutants
 
 The sign-off draws 30 mutants over all modules and 20 more in control logic
 and runs every bench run against each. The bars are 26 of 30 and 14 of 20
-caught. A second testbench of the same top (``tests/extra/ce_solver_extra_tb.sv``,
-listed under ``[[extra_bench]]`` in the sign-off configuration) holds the
-checks that the first draw showed missing. It has three short runs.
+caught. The checks that the first draw showed missing were first kept in a
+second testbench of the same top. They are now steps of the top-level runs,
+so the top-level testbench alone reaches the figures below, and the MBIST
+length check was added with them. Each was seen to fail on the mutant that it
+was written for.
 
-================  ===========================================================
-run               what it checks
-================  ===========================================================
-``count``         130 solves of one N = 1, M = 1 message on configuration 5
-                  with cap 0, the first alone and the rest back to back with
-                  ``cov_valid`` held high, so that beats pass through the
-                  input's skid register. Every tap beat must equal the first
-                  one, SOLVE_COUNT must read 130 (past bit 7) and ERROR_COUNT
-                  must read 0.
-``groups``        a reserved one-beat message offered in scan mode for 40
-                  ``jtag_tck`` cycles. With group 0 off in GROUP_SELECT the
-                  core must not move (ERROR_COUNT 0), and with it on the
-                  message must be counted, which shows that the check can
-                  fail.
-``responses``     two reads claimed in consecutive slots and then 60 full
-                  slots. The second read must wait for the first response,
-                  and both responses must come back in order with their data.
-================  ===========================================================
+==========================  ===============  ================================
+check                       run              mutant caught, and what failed
+==========================  ===============  ================================
+130 small solves            ``solves``       bit 7 of the SOLVE_COUNT
+                                             increment stuck at 0 (0x13 read
+                                             for 0x93), and bit 4 of the
+                                             ``cov_in`` skid register stuck
+                                             at 0 (128 tap vectors unlike the
+                                             first)
+two reads held back         ``ring``         ``response_pending`` stuck at 0
+                                             in the ring stage's request
+                                             enable (a response for address
+                                             0x00 while the oldest read was
+                                             0x11)
+group 0 in scan mode        ``shift``        the group 0 gate enable stuck at
+                                             1 (ERROR_COUNT 0x29 with group 0
+                                             off)
+MBIST length                ``mbist``        ``drain[2]`` stuck at 1 (2,563
+                                             cycles)
+shift window                ``shift_power``  none of the draw. It fails on a
+                                             copy of the RTL whose
+                                             ``scan_out`` follows ``scan_in``
+                                             in scan mode (3,751 output
+                                             changes in the window).
+==========================  ===============  ================================
 
 Before the mutants could be drawn, the bench failed on the RTL as Yosys reads
 it, in the n_change case (solve 11, configuration 6, output 1). The sequencer
@@ -236,15 +284,15 @@ read such a byte. The result did not depend on the seed or on the initial
 values of registers and RAMs. The byte is
 now picked by comparing the output index with each byte number.
 
-=====================  ==============  ==============
-figure                 first draw      now
-=====================  ==============  ==============
-all modules            22 of 30        27 of 30
-control logic          18 of 20        18 of 20
-run time               893 s           850 s
-=====================  ==============  ==============
+=====================  ==============  ==================  ==================
+figure                 first draw      both testbenches    top-level alone
+=====================  ==============  ==================  ==================
+all modules            22 of 30        27 of 30            27 of 30
+control logic          18 of 20        18 of 20            19 of 20
+run time               893 s           850 s (4 threads)   1,054 s (3 threads)
+=====================  ==============  ==================  ==================
 
-The mutant check alone takes about 15 minutes with four threads. The
+The mutant check alone takes about 18 minutes with three threads. The
 surviving mutants are listed below with the reason that no port test was
 added.
 
@@ -264,20 +312,13 @@ added.
    * - ``vec_update`` ``nonzero_c`` stuck at 1
      - The zero flag of p matters only for an all-zero p, which occurs only
        with r = 0, and then pᴴq = 0 ends the side whatever the flag says.
-   * - ``mbist`` ``drain[2]`` stuck at 1 (control)
-     - A longer drain after each march element only lengthens the test, and
-       no test time is specified.
    * - ``sequencer`` ``ext_busy`` release on ``F_LOADB_RUN`` stuck at 1
        (control)
      - At two lanes one update unit serves every side, so the first done
        after a load is the load's own.
 
-Note that the extra testbench does not count at a release, and the top-level
-testbench alone catches 23 of 30 (76.7%) and 18 of 20. The three runs above
-must move into ``tb/ce_solver_tb.sv`` before a release.
-
-All runs of both testbenches reach 98.5% of the RTL's lines (1,811 of 1,838)
-and 97.6% of its branches (997 of 1,022). Most of what stays uncovered is
+The runs reach 98.5% of the RTL's lines (1,811 of 1,838) and 97.6% of its
+branches (997 of 1,022). Most of what stays uncovered is
 the flush and saturation of the tap exponent, which only the exponents case
 reaches and which the top-level runs do not play, early and missing
 ``cov_last`` in some assembly states, and case defaults of state registers

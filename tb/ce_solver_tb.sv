@@ -217,22 +217,26 @@ module ce_solver_tb;
   bit          cov_pending = 1'b0;
   bit          cov_hold_in_reset = 1'b0;
 
+  // A run may drive the link by hand, and may hold every idle input still
+  bit          cov_manual = 1'b0;
+  bit          quiet_inputs = 1'b0;
+
   initial begin
     forever begin
       @(negedge clk);
-      if (!cov_pending) begin
+      if (!cov_pending && !cov_manual) begin
         if (cov_queue.size() != 0 && $urandom_range(99) >= cov_gap_percent) begin
           {cov_last, cov_data} = cov_queue.pop_front();
           cov_valid = 1'b1;
           cov_pending = 1'b1;
         end else begin
           cov_valid = 1'b0;
-          cov_last = 1'($urandom);
-          cov_data = {$urandom, $urandom};
+          cov_last = quiet_inputs ? 1'b0 : 1'($urandom);
+          cov_data = quiet_inputs ? 64'h0 : {$urandom, $urandom};
         end
       end
       #(strobe_ns());
-      if (cov_valid && cov_ready) begin
+      if (cov_valid && cov_ready && !cov_manual) begin
         cov_pending = 1'b0;
         cov_beats_taken++;
         if (cov_last) begin
@@ -457,7 +461,7 @@ module ce_solver_tb;
         ring_previous_sequence = ring_frames_sent;
         ring_frames_sent++;
       end else begin
-        ring_in_data = {$urandom, $urandom};
+        ring_in_data = quiet_inputs ? 48'h0 : {$urandom, $urandom};
         ring_in_valid = 1'b0;
       end
       ring_previous_valid = ring_in_valid;
@@ -1078,6 +1082,64 @@ module ce_solver_tb;
     $display("FIGURE lanes %0d", info[11:8]);
   endtask
 
+  // One N = 1, M = 1 solve message of configuration 5: header, lag 0, b
+  // exponent and b element 0. Bit 4 is set in every beat, so that a beat
+  // that passes through the input's skid register is seen whole.
+  localparam int SMALL_CONFIG = 5;
+  localparam int SMALL_SOLVES = 130;
+
+  task automatic cov_push_small_solve();
+    cov_queue.push_back({1'b0, 32'h0, 16'h0100, 8'h00, 3'b000, 3'(SMALL_CONFIG), 2'b00});
+    cov_queue.push_back({1'b0, 32'h0, 16'h0, 16'h2013});
+    cov_queue.push_back({1'b0, 56'h0, 8'h12});
+    cov_queue.push_back({1'b1, 32'h0, 16'h0817, 16'h1015});
+  endtask
+
+  // The first message comes alone. The others follow one another with
+  // cov_valid held high, so each meets a closing port and passes partly
+  // through the skid register. SOLVE_COUNT goes past bit 7.
+  task automatic small_solves();
+    logic [31:0] solves;
+    tap_vector_t first;
+    tap_vector_t vector;
+    int          unlike = 0;
+
+    step($sformatf("%0d solves of one N = 1, M = 1 message", SMALL_SOLVES));
+    scoreboard_on = 1'b0;
+    tap_flush();
+    write_config(SMALL_CONFIG, config_word(1, 1, 0, 0, 16, 0, 0, 1'b0));
+    random_kernel();
+    cov_push_kernel_load();
+    cov_wait_sent();
+    wait_kernel_valid(1'b1);
+    ring_read(REG_SOLVE_COUNT, solves);
+    check(solves < 128, $sformatf("SOLVE_COUNT %0d before the small solves", solves));
+
+    cov_push_small_solve();
+    while (tap_vectors.size() == 0) @(negedge clk);
+    first = tap_vectors[0];
+    check(first.config_index == 3'(SMALL_CONFIG) && first.output_index == 4'd0 && first.beats == 1,
+          $sformatf("small solve: configuration %0d output %0d, %0d beats", first.config_index,
+                    first.output_index, first.beats));
+    repeat (100) @(negedge clk);
+    for (int number = 1; number < SMALL_SOLVES; number++) cov_push_small_solve();
+    cov_wait_sent();
+    while (tap_vectors.size() < SMALL_SOLVES) @(negedge clk);
+    repeat (200) @(negedge clk);
+
+    check(tap_vectors.size() == SMALL_SOLVES,
+          $sformatf("%0d tap vectors for %0d solves", tap_vectors.size(), SMALL_SOLVES));
+    while (tap_vectors.size() != 0) begin
+      vector = tap_vectors.pop_front();
+      if (vector.config_index != first.config_index || vector.output_index != first.output_index ||
+          vector.beats != first.beats || vector.exponent != first.exponent || vector.status != first.status ||
+          vector.taps != first.taps) unlike++;
+    end
+    check(unlike == 0, $sformatf("%0d tap vectors unlike the first", unlike));
+    ring_expect(REG_SOLVE_COUNT, solves + SMALL_SOLVES, "SOLVE_COUNT after the small solves");
+    ring_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT after the small solves");
+  endtask
+
   // Every other case, with ring traffic running beside the solves
   task automatic run_solves();
     string       names[$];
@@ -1088,11 +1150,14 @@ module ce_solver_tb;
     names = '{"warm", "threshold_one", "threshold_pairs", "sizes", "high_snr", "n_change", "warm_threshold",
               "breakdown"};
     fork
-      foreach (names[index]) begin
-        ring_read(REG_SOLVE_COUNT, solves);
-        run_case(names[index]);
-        case_counters(solves);
-        case_separate();
+      begin
+        foreach (names[index]) begin
+          ring_read(REG_SOLVE_COUNT, solves);
+          run_case(names[index]);
+          case_counters(solves);
+          case_separate();
+        end
+        small_solves();
       end
       ring_traffic(0);
     join_any
@@ -1451,6 +1516,7 @@ module ce_solver_tb;
     logic [31:0] written[8];
     int          numbers[$];
     int          outcome;
+    int          responses_before;
 
     power_up();
 
@@ -1541,16 +1607,29 @@ module ce_solver_tb;
     end
     ring_expect(REG_CONFIG, written[0], "CONFIG after foreign writes");
 
-    step("Read data waits for an empty slot");
+    // The second read is claimed while the first response is held, and
+    // must wait for it
+    step("Read data of two reads waits for empty slots, in order");
+    responses_before = ring_responses;
     numbers.delete();
     numbers.push_back(ring_send(ring_frame(2'd1, 1'b0, BLOCK_ID, REG_CONFIG + 8'd1, $urandom)));
-    repeat (40) void'(ring_send(ring_frame(2'd0, 1'b0, BLOCK_ID ^ 5'd16, REG_CONFIG, $urandom)));
-    ring_wait_outcome(numbers[0], outcome);
-    check(outcome == RING_CLAIMED, "read before a full stretch not claimed");
+    numbers.push_back(ring_send(ring_frame(2'd1, 1'b0, BLOCK_ID, REG_INFO, $urandom)));
+    repeat (60) void'(ring_send(ring_frame(2'd0, 1'b0, BLOCK_ID ^ 5'd16, REG_CONFIG, $urandom)));
+    foreach (numbers[index]) begin
+      ring_wait_outcome(numbers[index], outcome);
+      check(outcome == RING_CLAIMED, $sformatf("read %0d before a full stretch not claimed", index));
+    end
     while (ring_queue.size() != 0) @(negedge ring_clk);
-    check(!ring_read_data.exists(numbers[0]), "read data arrived inside a full stretch");
+    foreach (numbers[index]) begin
+      check(!ring_read_data.exists(numbers[index]),
+            $sformatf("read data %0d arrived inside a full stretch", index));
+    end
     ring_wait_read(numbers[0], data);
-    check(data == written[1], $sformatf("read after a full stretch gave %h", data));
+    check(data == written[1], $sformatf("first read after a full stretch gave %h", data));
+    ring_wait_read(numbers[1], data);
+    check(data == info, $sformatf("second read after a full stretch gave %h", data));
+    check(ring_responses == responses_before + 2,
+          $sformatf("%0d responses to two reads", ring_responses - responses_before));
 
     step("Requests while the core is in reset pass unclaimed");
     @(negedge clk);
@@ -1699,6 +1778,26 @@ module ce_solver_tb;
     check(status[MBIST_DONE], "MBIST never done");
   endtask
 
+  // STATUS bit 2 holds cov_ready low for exactly the test, so the low
+  // stretch gives its length in clk cycles
+  localparam int MBIST_CYCLES = 2567;
+
+  longint mbist_busy_cycles = 0;
+
+  task automatic measure_mbist_busy();
+    longint fall;
+    do begin
+      @(negedge clk);
+      #(strobe_ns());
+    end while (cov_ready === 1'b1);
+    fall = cycle;
+    do begin
+      @(negedge clk);
+      #(strobe_ns());
+    end while (cov_ready !== 1'b1);
+    mbist_busy_cycles = cycle - fall;
+  endtask
+
   task automatic run_mbist();
     logic [12:0] status;
     logic [31:0] register;
@@ -1718,6 +1817,15 @@ module ce_solver_tb;
     wait_all_expected();
 
     step("Run on all ten macros with a kernel load waiting on the link");
+    repeat (1000) begin
+      @(negedge clk);
+      #(strobe_ns());
+      if (cov_ready === 1'b1) break;
+    end
+    check(cov_ready === 1'b1, "cov_ready low before MBIST");
+    fork
+      measure_mbist_busy();
+    join_none
     mbist_request();
     jtag_exchange(IR_MBIST_CONTROL, 64'h1, 1, captured);
     check(captured[0] == 1'b1, "MBIST_CONTROL does not read back 1");
@@ -1735,6 +1843,9 @@ module ce_solver_tb;
     check(status == 13'h0003, $sformatf("MBIST status %b (fail map, refused, pass, done)", status));
     cov_wait_sent();
     check(cov_beats_taken == beats_before + 129, "kernel load not taken after MBIST");
+    $display("MBIST held cov_ready low for %0d cycles", mbist_busy_cycles);
+    check(mbist_busy_cycles >= MBIST_CYCLES - 1 && mbist_busy_cycles <= MBIST_CYCLES + 1,
+          $sformatf("MBIST held cov_ready low for %0d cycles, not %0d", mbist_busy_cycles, MBIST_CYCLES));
     wait_kernel_valid(1'b1);
     ring_read(REG_STATUS, register);
     check((register & STATUS_MBIST_ACTIVE) == 0, $sformatf("STATUS %h after MBIST", register));
@@ -1771,9 +1882,31 @@ module ce_solver_tb;
   // Scan shift
   //--------------------------------------------------------------------------
 
+  // A reserved one-beat message held on the link for 40 jtag_tck cycles in
+  // scan mode, with scan_en low so that every frame is a capture frame
+  task automatic offer_in_scan_mode(input logic [3:0] groups);
+    jtag_write(IR_GROUP_SELECT, 64'(groups), 4);
+    jtag_write(IR_SCAN_MODE, 64'h1, 1);
+    jtag_idle(10);
+    cov_wait_sent();
+    @(negedge jtag_tck);
+    cov_manual = 1'b1;
+    cov_data = 64'h2;
+    cov_last = 1'b1;
+    cov_valid = 1'b1;
+    jtag_idle(40);
+    @(negedge jtag_tck);
+    cov_valid = 1'b0;
+    cov_manual = 1'b0;
+    jtag_idle(10);
+    jtag_write(IR_SCAN_MODE, 64'h0, 1);
+    jtag_idle(10);
+  endtask
+
   task automatic run_shift();
     logic [63:0] captured;
     logic [31:0] info;
+    logic [31:0] register;
     int          edge_count;
 
     power_up();
@@ -1819,12 +1952,26 @@ module ce_solver_tb;
     jtag_exchange(IR_SCAN_MODE, 64'h1, 1, captured);
     check(captured[0] == 1'b1, "SCAN_MODE does not read back 1");
 
-    step("Back to func, with a core reset before use");
+    step("Back to func");
     jtag_write(IR_SCAN_MODE, 64'h0, 1);
     jtag_exchange(IR_SCAN_MODE, 64'h0, 1, captured);
     check(captured[0] == 1'b0, "SCAN_MODE does not read back 0");
     scan_en = 1'b0;
+
+    // The RTL has no chains, so the core keeps its state through scan mode
+    // and the counts can be read before the reset
+    step("A beat offered in scan mode is taken only by an enabled group 0");
+    ring_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT after shifting");
+    offer_in_scan_mode(4'b1110);
+    ring_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT after scan mode with group 0 off");
+    offer_in_scan_mode(4'b1111);
+    ring_read(REG_ERROR_COUNT, register);
+    check(register[7:0] != 8'h0 && register[31:8] == '0,
+          $sformatf("ERROR_COUNT reads %h after scan mode with group 0 on", register));
+
+    step("Core reset before use");
     core_reset();
+    ring_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT after scan mode and reset");
     repeat (50) begin
       @(negedge clk);
       scan_in = 16'($urandom);
@@ -1834,6 +1981,93 @@ module ce_solver_tb;
     ring_expect(REG_INFO, info, "INFO after scan mode");
     ring_expect(REG_CONFIG + 8'd3, CONFIG_RESET, "CONFIG after scan mode and reset");
     run_case("threshold_one");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Shift power
+  //--------------------------------------------------------------------------
+
+  localparam int SHIFT_FRAMES = 1000;
+
+  // Any change of an output in the shift window
+  bit shift_window = 1'b0;
+  int shift_window_changes = 0;
+
+  always @(cov_ready or tap_valid or tap_data or tap_last or tap_exponent or tap_config or tap_output or
+           tap_status or ring_out_valid or ring_out_data or scan_out or jtag_tdo or jtag_tdo_en) begin
+    if (shift_window) begin
+      shift_window_changes++;
+      if (shift_window_changes <= 3) begin
+        fail($sformatf("output changed in the shift window: cov_ready %b tap_valid %b ring_out_valid %b scan_out %h",
+                       cov_ready, tap_valid, ring_out_valid, scan_out));
+      end
+    end
+  end
+
+  // Every idle input is held still, so that the window's activity is the
+  // shift alone
+  task automatic run_shift_power();
+    logic [63:0]  captured;
+    logic [31:0]  info;
+    longint       start_ns;
+    longint       end_ns;
+
+    quiet_inputs = 1'b1;
+    power_up();
+    ring_read(REG_INFO, info);
+
+    step("All four groups enabled through the TAP");
+    jtag_read(IR_GROUP_SELECT, 4, captured);
+    check(captured[3:0] == 4'hF, $sformatf("GROUP_SELECT reads %h after reset", captured[3:0]));
+    jtag_write(IR_GROUP_SELECT, 64'hF, 4);
+    jtag_exchange(IR_GROUP_SELECT, 64'hF, 4, captured);
+    check(captured[3:0] == 4'hF, $sformatf("GROUP_SELECT reads %h after a write of F", captured[3:0]));
+    jtag_read(IR_SCAN_MODE, 1, captured);
+    check(captured[0] == 1'b0, "SCAN_MODE reads 1 before scan mode");
+
+    // Phase 0 is the third rising edge of jtag_tck after the falling edge
+    // in Update-DR, and jtag_write returns on the first. The window starts
+    // on the falling edge before phase 0, where the frame sequencer sets
+    // the first enables, and holds whole frames.
+    step($sformatf("Scan mode, %0d shift frames of random fill", SHIFT_FRAMES));
+    scan_en = 1'b1;
+    jtag_write(IR_SCAN_MODE, 64'h1, 1);
+    @(negedge jtag_tck);
+    @(negedge jtag_tck);
+    check(tap_valid === 1'b0 && ring_out_valid === 1'b0 && jtag_tdo_en === 1'b0 && scan_out === 16'h0 &&
+          !$isunknown(cov_ready), "outputs not idle as the shift frames start");
+    start_ns = longint'($realtime);
+    shift_window = 1'b1;
+    $display("FIGURE shift_start_ns %0d", start_ns);
+    for (int frame = 0; frame < SHIFT_FRAMES; frame++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        @(posedge jtag_tck);
+        @(negedge jtag_tck);
+        scan_in[4 * phase +: 4] = 4'($urandom);
+      end
+    end
+    shift_window = 1'b0;
+    end_ns = longint'($realtime);
+    $display("FIGURE shift_end_ns %0d", end_ns);
+    check(end_ns - start_ns == longint'(SHIFT_FRAMES * 4 * TCK_PERIOD_NS),
+          $sformatf("shift window of %0d ns", end_ns - start_ns));
+    check(shift_window_changes == 0, $sformatf("%0d output changes in the shift window", shift_window_changes));
+
+    step("Out of scan mode through the TAP");
+    jtag_exchange(IR_SCAN_MODE, 64'h0, 1, captured);
+    check(captured[0] == 1'b1, "SCAN_MODE does not read back 1 after the shift frames");
+    jtag_exchange(IR_SCAN_MODE, 64'h0, 1, captured);
+    check(captured[0] == 1'b0, "SCAN_MODE does not read back 0");
+    jtag_read(IR_GROUP_SELECT, 4, captured);
+    check(captured[3:0] == 4'hF, $sformatf("GROUP_SELECT reads %h after the shift frames", captured[3:0]));
+    jtag_read(IR_IDCODE, 32, captured);
+    check(captured[31:0] == IDCODE, $sformatf("IDCODE %h after the shift frames", captured[31:0]));
+    scan_en = 1'b0;
+    scan_in = '0;
+    core_reset();
+    ring_expect(REG_INFO, info, "INFO after scan mode");
+    ring_expect(REG_STATUS, 32'h0, "STATUS after scan mode and reset");
+    ring_expect(REG_CONFIG, CONFIG_RESET, "CONFIG_0 after scan mode and reset");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1854,6 +2088,7 @@ module ce_solver_tb;
       "errors":   run_errors();
       "mbist":    run_mbist();
       "shift":    run_shift();
+      "shift_power": run_shift_power();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
