@@ -26,6 +26,7 @@ set scan_enable_x [expr {double([$scan_enable_box xMin] + [$scan_enable_box xMax
 unset_case_analysis [get_ports scan_en]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets scan_en] -location [list $scan_enable_x 2.0] \
   -buffer_name u_scan_en_buffer -net_name scan_en_loads
+estimate_parasitics -placement
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
