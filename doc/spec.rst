@@ -738,6 +738,27 @@ Clock domain crossings
    * - root multiplexer enables
      - ``clk`` to ``tck`` and back
      - two-flop synchronizers inside ``u_root_mux``
+   * - TAP reset (``jtag_trst_n``)
+     - asynchronous to ``tck``
+     - no release synchronizer (see "Resets"). With TMS high at the release,
+       every register that it clears takes its reset value again on the next
+       edge, and a synchronizer's first stage takes the release like any
+       other change of its input
+   * - ring block id (``ring_block_id``)
+     - strap into ``ring_clk``
+     - static, tied at the modem top
+
+The sign-off configuration lists every row, and the synchronizers of the
+core and ring resets, as crossing entries with the modes in which they
+apply. In ``shift`` and ``capture`` the core runs on ``tck``, so the MBIST
+run bit and status stay inside one domain, and the ring handshake and the
+ring stage's copy of the core reset cross between ``ring_clk`` and ``tck``.
+The core reset's synchronizer has one entry for ``func`` and one for the
+test modes, in which ``test_mode`` holds its output inactive. The request
+synchronizer takes the core reset synchronously, so ``test_mode`` reaches
+the logic between its two stages and is listed as one of its gates. On the
+clock-tree database of run r08 every crossing of the three modes falls under
+one of these entries and has its scheme's structure.
 
 Resets
 ======
@@ -1344,8 +1365,39 @@ fill with all four groups shifting. Each 256x64 macro counts 3.0 mW and each
 128x64 macro 2.0 mW in ``func``, 7 × 3.0 + 3 × 2.0 = 27 mW in all, and every
 macro 0.2 mW in ``shift``, 2 mW in all. The sign-off configuration adds
 ``macro_mw`` to each macro's own Liberty power, so it is set to bring every
-macro's total to at least those figures. Shift IR is a second variant of the
-configuration, since one configuration carries one power table.
+macro's total to at least those figures.
+
+Shift IR is a second variant of the configuration (``-D variant=shift``),
+since one configuration carries one power table. The functional window runs
+from the first beat of the workload's first solve message to the last tap
+beat of its last solve, which the workload run prints as
+``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns``, so it holds six
+whole solves back to back. The shift window is the shift_power run's random
+fill, between ``FIGURE shift_start_ns`` and ``FIGURE shift_end_ns``.
+``scan_en`` and ``scan_in`` are ports of the RTL, so the testbench drives
+them on the final netlist as well, and the stitched chains shift the fill.
+
+``make shift-ir`` estimates the shift drop with our own script on any placed
+database (``SHIFT_IR_ODB``, the final one by default), so that it can be read
+before the block is routed. It sets the clock pins by hand, ``tck`` at the
+root multiplexer and one 5 ns pulse per 40 ns frame below each group gate,
+since the timer would otherwise carry ``clk`` through the multiplexer. Every
+scan flop output and ``scan_in`` bit changes on half of its shifts (12.5
+million transitions a second), the other inputs are still, and the timer
+propagates the activity through the logic between. Power is taken at the
+typical corner with placement parasitics, and each macro gets 0.2 mW on top
+of its Liberty power. The whole load is scaled by 1.25 and fed at the
+configuration's points, with 0.4 Ω a square on M8 and M9 as sign-off takes
+it. ``make shift-ir-refuses`` feeds each rail at one bump and must fail.
+
+On the clock-tree database of run r08 the shift load is 9.4 mW (5.3 mW of
+cells and 4.1 mW of macros). At 1.25 times that load the worst drop is 7.3 mV
+(1.04%) on VDD and 9.2 mV (1.31%) on VSS, both at BUFx24 delay buffers of the
+``clk`` trunk beside its pin on the south edge (``delaybuf_23_clk`` and
+``delaybuf_25_clk``). They toggle at 900 MHz, since the estimate keeps
+``clk`` running in scan mode. Two VSS feed points of the bump at (30, 170) µm
+lie beyond the end of their M9 strap at y = 173.6 µm and were left out. Fed
+at one bump a rail, the same load drops 7.8% on VDD and 5.7% on VSS.
 
 Timing constraints
 ==================

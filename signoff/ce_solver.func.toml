@@ -1,0 +1,15 @@
+# Functional power and IR load: back-to-back solves with every lane busy
+[power]
+mode = "func"
+workload = "test=workload"
+
+# Whole solves only, from the first beat of the first solve message to the
+# last tap beat of the last solve
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# Each macro's own Liberty power plus these gives 3.0 mW for a 256x64 macro
+# and 2.0 mW for a 128x64 one.
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram7_128x64 = 2.0
+macro_mw.fakeregfile_128x64 = 2.0
