@@ -323,3 +323,248 @@ the flush and saturation of the tap exponent, which only the exponents case
 reaches and which the top-level runs do not play, early and missing
 ``cov_last`` in some assembly states, and case defaults of state registers
 whose codes are all used.
+
+Layout checks of our own
+------------------------
+
+``make own-checks`` measures the implementation targets that sign-off leaves
+to the project (specification, section "Other targets"): clock skew in the
+core domain and in each scan group, the hold buffers' share of the cell area
+and the SLVT share of the cells. It reads the final database
+(``6_final.odb``) with the parasitics of the last sign-off run
+(``build/signoff/ce_solver/parasitics/SS.spef`` and ``FF.spef``), and
+estimates parasitics from the placement where a SPEF is missing. ``ODB``,
+``SPEF_SLOW`` and ``SPEF_FAST`` name other files, and a database named on
+the command line gets no sign-off SPEF unless one is named too. Every check
+runs even when another fails, and the target fails if any one does. A check
+that cannot measure fails as well: a missing file, a domain without sinks, a
+sink without a clock arrival or a tree net without parasitics.
+
+``scripts/clock_skew.tcl`` runs in OpenROAD with one corner loaded in each
+session, SS or FF, the flow's Liberty lists for that corner with the macros'
+views, and one mode's SDC. The groups are found by walking the clock tree
+from a net through buffers and inverters down to register and macro clock
+pins. In ``func`` the core domain is the tree below the root multiplexer,
+walked through the four group gates, so it holds every flop on a group clock
+and the twelve SRAM clock pins. In ``shift`` each group is the tree below its
+gate's GCLK pin, timed on its own shift clock. The root multiplexer's five
+``clk``-side enable flops sit ahead of it and are listed as ``mux``, and
+``ring_clk`` and ``tck`` are listed as well. These three are not limited.
+Every register clock pin of the design must fall in one of the domains, or
+the check fails, so that a tree the walk missed cannot pass unseen.
+
+A sink's latency is its late propagated arrival at its active edge, less the
+clock's edge time, and a domain's skew is the longest latency less the
+shortest. The limit is 80 ps for the core domain and for each group, at SS
+and at FF. Reading every sink on the late side puts the 5% late derate into
+the spread (about 4 ps here), but never mixes early and late arrivals.
+
+We do not judge by ``report_clock_skew``, which the log shows for comparison
+only. Its setup figure is the late launch less the early capture plus the
+33 ps setup uncertainty, less the common path credit, so the early and the
+late derate on the unshared part of the tree both add to it. Its hold
+figure subtracts that credit where it should add it. For ``shift_clk1`` at
+SS it paired ``u_cov_in.skid_data[10]`` with itself and gave −181.3 ps
+(503.3 − 588.9 − 10 − 85.6), where the right figure is the −10 ps of
+uncertainty.
+
+.. list-table:: Arrival spread and report_clock_skew at SS, r08 (ps)
+   :header-rows: 1
+
+   * - clock
+     - spread of arrivals
+     - report_clock_skew, setup
+     - report_clock_skew, hold
+   * - ``clk`` (func)
+     - 74.3
+     - 138.7
+     - −236.3
+   * - ``shift_clk0``
+     - 74.3
+     - 109.3
+     - −176.1
+   * - ``shift_clk1``
+     - 12.0
+     - 61.7
+     - −181.3
+   * - ``shift_clk2``
+     - 20.2
+     - 66.1
+     - −180.3
+   * - ``shift_clk3``
+     - 26.1
+     - 77.2
+     - −184.1
+
+``scripts/cell_share.tcl`` reads the database alone. The standard cells are
+every instance except macros, fill and decap cells (CORE SPACER in the kit's
+LEF) and tap cells. The hold buffers are the ``hold<N>`` buffers that
+``repair_timing -hold`` inserts, and any HB delay cell, since the flow keeps
+those out of synthesis and the tree. Their area is held to 8% of the
+standard-cell area. SLVT cells are those whose master ends in ``_SL``,
+counted over the same standard cells and held to 25%. Note that the
+resizer's own figure for the hold buffers (0.9% on r08) is taken over the
+design area with the macros, so it reads lower than ours.
+
+No mode's SDC sets ``set_max_transition -clock_path``, so the clock slew is
+not limited by our constraints and is not checked here. ``make
+own-clock-slew`` states this on every run, and fails once an SDC sets such a
+limit, until a script measures it.
+
+The commands are::
+
+    make own-checks                          # final database, sign-off SPEF
+    make own-checks ODB=<database> OWN_THREADS=1 -j4
+    make own-skew-shift-slow SKEW_LIMIT_PS=60
+    make own-cells HOLD_AREA_LIMIT_PCT=1 SLVT_LIMIT_PCT=5
+
+Results on r08
+~~~~~~~~~~~~~~
+
+The clock tree database of r08, not routed, with parasitics estimated from
+the placement, passes every check. Insertion is given as the shortest to the
+longest sink latency.
+
+.. list-table:: Clock insertion and skew, r08 (ps)
+   :header-rows: 1
+
+   * - domain
+     - sinks
+     - SS insertion
+     - SS skew
+     - FF insertion
+     - FF skew
+     - limit
+   * - core (func)
+     - 12,342
+     - 519.6 to 593.9
+     - 74.3
+     - 315.1 to 383.8
+     - 68.7
+     - 80
+   * - core registers alone
+     - 12,330
+     - 549.3 to 588.1
+     - 38.8
+     - 334.2 to 365.3
+     - 31.1
+     -
+   * - group 0 (shift)
+     - 3,096
+     - 527.2 to 601.5
+     - 74.3
+     - 321.1 to 389.9
+     - 68.7
+     - 80
+   * - group 1 (shift)
+     - 3,082
+     - 578.6 to 590.6
+     - 12.0
+     - 352.9 to 363.4
+     - 10.5
+     - 80
+   * - group 2 (shift)
+     - 3,082
+     - 575.4 to 595.7
+     - 20.2
+     - 350.1 to 366.2
+     - 16.0
+     - 80
+   * - group 3 (shift)
+     - 3,082
+     - 568.1 to 594.2
+     - 26.1
+     - 347.7 to 371.3
+     - 23.6
+     - 80
+   * - mux
+     - 5
+     - 609.7 to 704.4
+     - 94.7
+     - 366.1 to 379.0
+     - 12.9
+     -
+   * - ``ring_clk``
+     - 258
+     - 127.7 to 136.0
+     - 8.3
+     - 77.5 to 85.2
+     - 7.7
+     -
+   * - ``tck``
+     - 101
+     - 151.9 to 173.8
+     - 22.0
+     - 87.2 to 99.3
+     - 12.1
+     -
+
+The SRAM clock pins set the core domain's spread and group 0's, from
+``g_work[0]``'s read clock (519.6 ps at SS) to ``g_ws[2]``'s clock
+(593.9 ps), and leave 5.7 ps of margin at SS. r08's record gives about
+450 ps at the work RAMs, which is their early arrival. The mux row's spread
+at SS comes from its falling-edge enable flop.
+
+.. list-table:: Cells, r08
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - limit
+   * - hold buffers
+     - 2,272 BUFx2 (R), 165.6 of 13,124.9 µm², 1.26%
+     - 8%
+   * - SLVT cells
+     - 6,006 of 99,692, 6.02% (LVT 24,882, RVT 68,804)
+     - 25%
+
+The 4,929 tap cells and ten macros are left out, and the database holds no
+fill or decap yet. The four skew sessions took 2 min 43 s side by side
+(``OWN_THREADS=1 -j4``, 93 s for ``func`` and 138 to 162 s for
+``shift``), and 71 to 150 s each alone with four threads. The cell check
+takes 5 s.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each check was run once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - input
+     - printed
+   * - a copy of the r08 database with group 1's leaf buffer
+       ``clkbuf_leaf_92`` (17 sinks) moved 100 µm east and group 3's GCLK pin
+       disconnected, ``make own-checks``
+     - at SS in shift ``FAIL group1: skew 98.7 ps is over 80.0 ps``,
+       ``FAIL group3: no sink of shift_clk3 measured (0 found)`` and
+       ``FAIL 3082 register clock pins lie in no domain, such as ...``, in
+       func ``FAIL core: skew 150.1 ps is over 80.0 ps``, the like at FF
+       (94.7 and 126.4 ps), and ``own checks: FAIL``
+   * - a SPEF of the r08 database written by ``estimate_parasitics
+       -spef_file`` with ``clk`` left ideal, so that part of its tree has no
+       estimate, func at SS
+     - ``FAIL core: 19 nets of the tree have no parasitics, such as
+       u_clock_control.g_group[0].u_group_gate.clk, ...``, and the core row
+       reads unmeasured although its spread (62.4 ps) is under the limit
+   * - ``SKEW_LIMIT_PS=60``, func at FF
+     - ``FAIL core: skew 68.7 ps is over 60.0 ps``
+   * - ``HOLD_AREA_LIMIT_PCT=1 SLVT_LIMIT_PCT=5``
+     - ``FAIL hold buffers take 1.26% of the cell area, over 1.0%`` and
+       ``FAIL SLVT cells are 6.02% of the cells, over 5.0%``
+   * - ``OWN_SDC`` with a file holding ``set_max_transition 60 -clock_path
+       [all_clocks]``
+     - ``clock slew: an SDC limits clock-path slew, and no script of ours
+       measures it``, exit 1
+   * - the default inputs, before the final database exists
+     - ``[ERROR ORD-0007] ... 6_final.odb does not exist``, exit 1
+
+A SPEF written the same way with the ``func`` SDC loaded gave the same
+figures as the estimate (74.3 ps at SS), so the SPEF path reads correctly.
+
+Not measured yet: the routed database and sign-off's extracted parasitics,
+which do not exist yet, and a SPEF with a bar divider, which sign-off writes
+only when a flat name holds a slash. The capture mode has no skew target and
+is not measured.
