@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS = flow/lib/floorplan.tcl flow/lib/outline.tcl flow/ce_solver/se
   flow/ce_solver/floorplan.tcl flow/ce_solver/pdn.tcl doc/pins.rst constraints/func.sdc \
   $(wildcard flow/scan/swap.tcl)
 PLACE_INPUTS     = flow/ce_solver/place.tcl flow/ce_solver/place_repair.tcl $(wildcard flow/scan/stitch.tcl)
-CTS_INPUTS       = flow/lib/clock.tcl flow/ce_solver/clock.tcl flow/ce_solver/clock_repair.tcl \
+CTS_INPUTS       = flow/lib/clock.tcl flow/lib/fanout_tree.tcl flow/ce_solver/clock.tcl flow/ce_solver/clock_repair.tcl \
   flow/ce_solver/hold_modes.tcl constraints/shift.sdc constraints/capture.sdc
 ROUTE_INPUTS     = flow/ce_solver/route.tcl flow/ce_solver/route_repair.tcl
 

@@ -1,6 +1,7 @@
 # After the tree: macro clock pins, port budgets, then repair
 source flow/ce_solver/setup.tcl
 source flow/lib/clock.tcl
+source flow/lib/fanout_tree.tcl
 
 # Macro clock pins onto the nearest leaves of the group subtrees
 set group_roots {}
@@ -17,15 +18,21 @@ estimate_parasitics -placement
 # Scan enable tree
 # scan_en is constant in functional mode, so the port buffers and every
 # repair so far have left its 12,328 SE loads on the bare port, which in
-# shift mode reached them with a 20 ns slew. The port gets a buffer of its
-# own here and the net is repaired with its case analysis lifted.
-set scan_enable [[ord::get_db_block] findBTerm scan_en]
-set scan_enable_box [$scan_enable getBBox]
+# shift mode reached them with a 20 ns slew. repair_design leaves a net of
+# that fanout alone, so the port gets a buffer, the loads get leaf buffers
+# by 10 um tile and trunk buffers by 50 um tile, and repair_design then
+# sizes the tree with the case analysis lifted.
+set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set scan_enable_box [[$block findBTerm scan_en] getBBox]
 set scan_enable_x [expr {double([$scan_enable_box xMin] + [$scan_enable_box xMax]) / 2 / $dbu}]
 unset_case_analysis [get_ports scan_en]
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets scan_en] -location [list $scan_enable_x 2.0] \
-  -buffer_name u_scan_en_buffer -net_name scan_en_loads
+set port_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets scan_en] \
+  -location [list $scan_enable_x 2.0] -buffer_name u_scan_en_buffer -net_name scan_en_loads]
+set scan_enable_loads [[[$block findInst [get_full_name $port_buffer]] findITerm Y] getNet]
+set leaves [buffer_by_tile [$scan_enable_loads getName] BUFx4_ASAP7_75t_L 10.0 scan_en_leaf]
+set trunks [buffer_by_tile [$scan_enable_loads getName] BUFx12f_ASAP7_75t_L 50.0 scan_en_trunk]
+utl::info FLW 963 "scan_en tree: $leaves leaf and $trunks trunk buffers."
 estimate_parasitics -placement
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
