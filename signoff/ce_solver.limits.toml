@@ -124,3 +124,10 @@ load_ff = 4.0
 figure = "solve_lane_cycles"
 value = "bench_solve_cycles * bench_lanes"
 max = 72000
+
+# Outline, fixed at RTL freeze from 52% utilization of the L's core: an L of
+# 273.24 x 182.52 um (a 3:2 box without its north-east quarter). The die
+# area figure counts the bounding box, 273.24 x 182.52 = 49,872 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 49872
