@@ -1346,16 +1346,59 @@ pitch of 0.34 × 0.08 µm and V8 arrays 0.114 µm, because pdngen's default
 arrays break the deck's cut spacing.
 
 VDD and VSS bumps alternate in a checkerboard on a 50 µm grid, the first at
-(30, 20) µm from the die's origin, with 16 µm pads. Only sites whose pad lies
-wholly over the L are used. On the present outline that leaves five columns
-(x = 30 to 230 µm) in the two southern rows and three (x = 30 to 130 µm) in
-the two northern rows, 16 bumps in all, 8 VDD and 8 VSS, none over the notch.
-Each rail therefore has a bump every 100 µm along a row and on the 70 µm
-diagonals. A pair of M9 straps is centred under every bump column and a pair
-of M8 straps under every bump row, so each pad covers a strap of its own net.
-The sign-off configuration feeds each bump at eight points 2 µm apart on that
-M9 strap (``scripts/power_sources.tcl``), because one point per bump reads
-about twice the drop.
+(30, 20) µm from the die's origin, with 16 µm pads. A site is used only when
+its whole pad lies over the L. On the present outline that leaves 14 bumps,
+7 VDD and 7 VSS. The two southern rows hold five each, from x = 30 to 230 µm,
+and the two northern rows only two each, at x = 30 and 80 µm. The pad at
+x = 130 µm in a northern row would reach x = 138 µm and overhang the notch's
+west edge (136.62 µm) by 1.38 µm, so that site is dropped, and the sites east
+of it lie over the notch.
+
+.. list-table:: Bump sites (centres in µm from the die's origin)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - row
+     - x = 30
+     - x = 80
+     - x = 130
+     - x = 180
+     - x = 230
+   * - y = 170
+     - VSS
+     - VDD
+     - dropped, overhangs the notch
+     - over the notch
+     - over the notch
+   * - y = 120
+     - VDD
+     - VSS
+     - dropped, overhangs the notch
+     - over the notch
+     - over the notch
+   * - y = 70
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - y = 20
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+In the southern rows each rail has a bump every 100 µm along a row, and
+every bump has one of its own rail 70.7 µm away on a diagonal. The northern
+rows carry one bump of each rail per row. A pair of M9 straps is centred
+under every bump column and a pair of M8 straps under every bump row, so
+each pad covers a strap of its own net. The sign-off configuration feeds
+each of the 14 bumps at eight points 2 µm apart on that M9 strap
+(``scripts/power_sources.tcl``), because one point per bump reads about
+twice the drop. The short arm's VSS straps on M9 end at y = 173.6 µm, so
+the two highest points of the VSS bump at (30, 170) µm lie beyond its
+strap.
 
 The specification allows 3% of static drop per rail at 1.25 times the
 heaviest load of each mode. Drop is linear in load, so the limit at the
