@@ -23,7 +23,7 @@ cases:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
-test: model-test ci-function loop-latency fourstate place early check-floorplan
+test: ci
 
 # Every result from a clean checkout to GDS, then the whole sign-off
 signoff: gds scan-check scan-sim

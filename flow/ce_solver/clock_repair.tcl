@@ -30,6 +30,20 @@ unset_case_analysis [get_ports scan_en]
 set port_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets scan_en] \
   -location [list $scan_enable_x 2.0] -buffer_name u_scan_en_buffer -net_name scan_en_loads]
 set scan_enable_loads [[[$block findInst [get_full_name $port_buffer]] findITerm Y] getNet]
+
+# scan_en must do nothing outside scan mode, so the port buffer takes it
+# through an AND with test_mode, the signal that opens the scan port gates
+set port_gate [lindex [block_insts AND2x*] [lsearch -glob [lmap inst [block_insts AND2x*] {$inst getName}] u_scan_in_gate_*]]
+set test_mode [[$port_gate findITerm B] getNet]
+set enable_gate [odb::dbInst_create $block [$port_gate getMaster] u_scan_en_gate]
+$enable_gate setLocation [expr {round($scan_enable_x * $dbu)}] [expr {round(2.0 * $dbu)}]
+$enable_gate setPlacementStatus PLACED
+set port_buffer_input [[$block findInst [get_full_name $port_buffer]] findITerm A]
+$port_buffer_input disconnect
+[$enable_gate findITerm A] connect [[$block findBTerm scan_en] getNet]
+[$enable_gate findITerm B] connect $test_mode
+[$enable_gate findITerm Y] connect [odb::dbNet_create $block scan_en_gated]
+$port_buffer_input connect [$block findNet scan_en_gated]
 set leaves [buffer_by_tile [$scan_enable_loads getName] BUFx4_ASAP7_75t_L 10.0 scan_en_leaf]
 set trunks [buffer_by_tile [$scan_enable_loads getName] BUFx12f_ASAP7_75t_L 50.0 scan_en_trunk]
 utl::info FLW 963 "scan_en tree: $leaves leaf and $trunks trunk buffers."
@@ -41,3 +55,4 @@ report_clock_min_period
 repair_timing_helper
 detailed_placement
 check_placement
+global_connect
