@@ -133,7 +133,7 @@ check-floorplan: $(CHECK_ODB)
 	  CHECK_ODB=$(CHECK_ODB) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # Bump feed points in the sign-off configuration, from the flow's outline
-FLOW_OUTLINE_VARS = OUTLINE_WIDTH OUTLINE_HEIGHT BUMP_PITCH BUMP_X0 BUMP_Y0 BUMP_PAD MESH_STRAP_WIDTH MESH_STRAP_SPACING
+FLOW_OUTLINE_VARS = OUTLINE_WIDTH OUTLINE_HEIGHT CORE_INSET BUMP_PITCH BUMP_X0 BUMP_Y0 BUMP_PAD MESH_STRAP_WIDTH MESH_STRAP_SPACING
 .PHONY: power-sources
 power-sources:
 	$(foreach name,$(FLOW_OUTLINE_VARS),$(name)=$$(sed -nE 's/^export $(name) *\??= *//p' $(FLOW_CONFIG))) \

@@ -13,14 +13,44 @@ foreach name {OUTLINE_WIDTH OUTLINE_HEIGHT BUMP_PITCH BUMP_X0 BUMP_Y0 BUMP_PAD M
 # VSS east of it. Each bump feeds its own net's strap at points 2 um apart
 # over the pad's height, since one point per bump reads about twice the drop.
 set strap_offset [expr {($MESH_STRAP_WIDTH + $MESH_STRAP_SPACING) / 2.0}]
+
+# pdngen ends each M9 strap at the last M8 strap of its own net, so a point
+# beyond that is on no wire. The M8 straps repeat every quarter bump pitch,
+# VDD first (flow/ce_solver/pdn.tcl), inside the core, whose top is the
+# notch east of the inner corner.
+set inset $env(CORE_INSET)
+set mesh_pitch [expr {$BUMP_PITCH / 4.0}]
+set pair [expr {$MESH_STRAP_WIDTH + $MESH_STRAP_SPACING}]
+set first_vdd [expr {$inset + fmod($BUMP_Y0 - $inset - $pair / 2.0 + 10 * $mesh_pitch, $mesh_pitch)}]
+proc on_strap {net x y} {
+  upvar OUTLINE_WIDTH width OUTLINE_HEIGHT height MESH_STRAP_WIDTH strap_width
+  upvar inset inset mesh_pitch mesh_pitch pair pair first_vdd first_vdd
+  set top [expr {$x < $width / 2.0 ? $height - $inset : $height / 2.0 - $inset}]
+  set centre [expr {$net eq "VDD" ? $first_vdd : $first_vdd + $pair}]
+  set low [expr {$centre - $strap_width / 2.0}]
+  set high $low
+  while {$centre + $strap_width / 2.0 <= $top} {
+    set high [expr {$centre + $strap_width / 2.0}]
+    set centre [expr {$centre + $mesh_pitch}]
+  }
+  return [expr {$y >= $low && $y <= $high}]
+}
+
 set points {VDD {} VSS {}}
+set dropped {}
 foreach site [bump_sites $OUTLINE_WIDTH $OUTLINE_HEIGHT $BUMP_PITCH $BUMP_X0 $BUMP_Y0 $BUMP_PAD] {
   lassign $site net x y
   set strap_x [expr {$net eq "VDD" ? $x - $strap_offset : $x + $strap_offset}]
   for {set dy [expr {-$BUMP_PAD / 2.0 + 1.0}]} {$dy < $BUMP_PAD / 2.0} {set dy [expr {$dy + 2.0}]} {
-    dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $dy}]]
+    set point_y [expr {$y + $dy}]
+    if {![on_strap $net $strap_x $point_y]} {
+      lappend dropped [format {%s (%.1f, %.1f)} $net $strap_x $point_y]
+      continue
+    }
+    dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
   }
 }
+foreach point $dropped { puts "off the strap's end, left out: $point" }
 
 set lines [list "# Bump feed points, written by scripts/power_sources.tcl"]
 foreach net {VDD VSS} {
@@ -32,8 +62,9 @@ set text [read $file]
 close $file
 set begin "# Bump feed points, written by scripts/power_sources.tcl"
 set start [string first $begin $text]
+if {$start < 0} { error "$config has no generated bump feed points to replace" }
 set end [string first "\n\n" $text $start]
-if {$start < 0 || $end < 0} { error "$config has no generated bump feed points to replace" }
+if {$end < 0} { set end [string length [string trimright $text]] }
 set text "[string range $text 0 [expr {$start - 1}]][join $lines \n][string range $text $end end]"
 set file [open $config w]
 puts -nonewline $file $text

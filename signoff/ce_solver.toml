@@ -281,6 +281,4 @@ sources.VSS = [
   ["M9", 32.800, 169.000],
   ["M9", 32.800, 171.000],
   ["M9", 32.800, 173.000],
-  ["M9", 32.800, 175.000],
-  ["M9", 32.800, 177.000],
 ]
