@@ -25,9 +25,18 @@ ci-function:
 
 test: ci
 
-# Every result from a clean checkout to GDS, then the whole sign-off
-signoff: gds scan-check scan-sim
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/ce_solver
+# Every result from a clean checkout to GDS, then the whole sign-off in the
+# functional variant, power and IR in the shift variant, and our own layout
+# checks. Every part runs, and the target fails if any part failed.
+signoff: gds
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/ce_solver || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=shift --only power,ir --out build/signoff/ce_solver-shift \
+	  || failed="$$failed signoff-shift"; \
+	for target in own-checks scan-check scan-sim ir-maps check-floorplan; do \
+	  $(MAKE) --no-print-directory $$target CHECK_ODB=$(FLOW_RESULTS)/6_final.odb || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf build/*

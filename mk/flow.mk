@@ -12,10 +12,14 @@ FLOW_CONFIG  = flow/ce_solver/config.mk
 # DONT_USE_CELLS itself, so the full list goes on the command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Eight threads, so that runs repeat exactly
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# A fixed thread count, so that runs repeat exactly: eight for the stages
+# that run beside CI's other checks, eleven for detailed routing, which runs
+# alone and takes most of the time
+ORFS_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-  LANES=$(LANES) NUM_CORES=8 DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  LANES=$(LANES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS       = $(ORFS_CALL) NUM_CORES=8
+ORFS_ROUTE = $(ORFS_CALL) NUM_CORES=11
 
 # Stage inputs: files, and the stage's sections of the configuration
 settings = sed -n $(foreach section,$(1),-e '/^\# $(section)/,/^$$/p') $(FLOW_CONFIG)
@@ -24,8 +28,8 @@ FLOORPLAN_INPUTS = flow/lib/floorplan.tcl flow/lib/outline.tcl flow/ce_solver/se
   flow/ce_solver/floorplan.tcl flow/ce_solver/pdn.tcl doc/pins.rst constraints/func.sdc \
   $(wildcard flow/scan/swap.tcl)
 PLACE_INPUTS     = flow/ce_solver/place.tcl flow/ce_solver/place_repair.tcl $(wildcard flow/scan/stitch.tcl)
-CTS_INPUTS       = flow/lib/clock.tcl flow/lib/fanout_tree.tcl flow/ce_solver/clock.tcl flow/ce_solver/clock_repair.tcl \
-  flow/ce_solver/hold_modes.tcl constraints/shift.sdc constraints/capture.sdc
+CTS_INPUTS       = flow/lib/clock.tcl flow/lib/fanout_tree.tcl flow/ce_solver/clock.tcl flow/ce_solver/clock_repair.tcl
+HOLD_INPUTS      = flow/ce_solver/hold_modes.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 ROUTE_INPUTS     = flow/ce_solver/route.tcl flow/ce_solver/route_repair.tcl
 
 # A stamp changes only when the content of its inputs changes, so a stage
@@ -45,6 +49,8 @@ $(FLOW_STAMPS)/place: flow-force
 	$(call content_stamp,$(PLACE_INPUTS),$(call settings,Placement))
 $(FLOW_STAMPS)/cts: flow-force
 	$(call content_stamp,$(CTS_INPUTS),$(call settings,Clock))
+$(FLOW_STAMPS)/hold: flow-force
+	$(call content_stamp,$(HOLD_INPUTS),echo '$(HOLD_STEPS) $(HOLD_SETUP_LOSS)')
 $(FLOW_STAMPS)/route: flow-force
 	$(call content_stamp,$(ROUTE_INPUTS),$(call settings,Routing))
 
@@ -77,9 +83,14 @@ hold_session = $(ORFS) run RUN_SCRIPT=flow/ce_solver/hold_modes.tcl CORNERS=$(2)
   HOLD_MODE=$(1) HOLD_INPUT=$(3) HOLD_OUTPUT=$(4) RUN_LOG_NAME_STEM=$(5)
 func_setup = grep -o 'func at slow before: setup [-0-9.]*' $(FLOW_LOGS)/$(1).log | awk '{print $$NF}'
 
+# The flow's own copy of the tree database is removed, because the hold
+# steps write 4_cts.odb.
 cts: $(FLOW_RESULTS)/4_cts.odb
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
 	$(ORFS) do-cts
+	rm -f $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_STAMPS)/hold
 	$(call hold_session,func,slow,4_1_cts.odb,,4_2_setup_before)
 	@input=4_1_cts.odb; step=2; \
 	for entry in $(HOLD_STEPS); do \
@@ -103,7 +114,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
 
 route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 gds: $(FLOW_RESULTS)/6_final.gds
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
