@@ -24,13 +24,16 @@ utl::info FLW 970 "$mode before: setup [format %.1f [sta::worst_slack -max]] ps,
 
 if {$::env(HOLD_OUTPUT) eq ""} { exit }
 
-# Port paths are left to sign-off here. Their hold in the test modes is
-# judged against a tester edge at the register clock's mean arrival, and
-# the delay that repair puts at a port is paid by the functional port
-# budget as well: on r09, 13 buffers for capture hold on tap_ready cost the
-# tap output registers 248 ps of functional setup.
-set_false_path -hold -from [all_inputs]
-set_false_path -hold -to [all_outputs]
+# The covariance and tap link ports are left to sign-off here. Their hold
+# in the test modes is judged against a tester edge at the register clock's
+# mean arrival, and the delay that repair puts at such a port is paid by the
+# functional budget of 500 or 445 ps as well: on r09, 13 buffers for capture
+# hold on tap_ready cost the tap output registers 248 ps of functional
+# setup. scan_en and scan_in are repaired, since they carry no functional
+# timing.
+set link_ports [get_ports {cov_* tap_*}]
+set_false_path -hold -from $link_ports
+set_false_path -hold -to $link_ports
 
 set before [count_insts]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
