@@ -694,6 +694,53 @@ Under the root sit four integrated clock gates, one per scan group
 on the falling edge of ``jtag_tck``, never from a constant, so static timing
 sees a clock through every gate. In functional mode every enable is 1.
 
+Clock tree
+----------
+
+The tree is built after placement with these choices, set in the flow's
+clock stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - choice
+     - reason
+   * - root
+     - the root mux 6 um inside the notch's inner corner, the four group
+       gates beside it
+     - the corner is near the L's centroid, so every group's subtree starts
+       at one point and runs out to its own region
+   * - buffer
+     - BUFx12f (LVT), one type for every level
+     - BUFx24 (the builder's own pick) loads each level with twice the input
+       capacitance for no gain at these lengths
+   * - wires
+     - M4 to M7, estimated on M5 (19 ohm/um)
+     - the platform's default estimate is 51 ohm/um, and routed on M2 and M3
+       the tree would be slower and compete with the data nets
+   * - leaves
+     - at most 20 sinks within 40 um, buffers at most 60 um apart
+     - keeps leaf slew and wire delay small, so the spread inside a group is
+       set by the trunk
+   * - SRAM clock pins
+     - taken off the tree before it is built and joined to the nearest leaf
+       net of the register tree after it
+     - the builder otherwise gives macros a branch of their own, which
+       clocked ``work_ram0`` 139 ps ahead of the lane registers (run r08)
+
+The SRAMs are clocked in functional mode, so each is joined to the nearest
+leaf of any group subtree. The group a macro lands on matters only in shift
+mode, where the macros are not tested. The skew limit of 80 ps holds over
+the whole core domain in functional mode, because all four group gates are
+open there, and within each group in shift mode. It is measured by our own
+script on the final layout at both corners.
+
+Hold in the test modes is repaired after the tree, one mode and one corner
+at a time (shift and capture at the fast corner, then at the slow corner).
+Scan hops are short, since the chains are stitched by location, so they are
+the main users of hold buffers.
+
 Clock domain crossings
 ----------------------
 
