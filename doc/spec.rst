@@ -1082,9 +1082,13 @@ this as the chain's inversion parity (length mod 2).
 
 Between the swap and the stitch, every SI pin is tied low by one TIELO cell
 (``scan_si_tie``) and every SE pin is on the ``scan_en`` net. The tie cell is
-removed when the chains are stitched after global placement. SE stays on the
-port net and is buffered by the placement repair like any other high-fanout
-net.
+removed when the chains are stitched after global placement. After the clock
+tree, the clock stage puts an AND with ``test_mode`` (``u_scan_en_gate``)
+between the port and the SE pins, so that ``scan_en`` does nothing in
+functional mode, and builds the SE tree by location: one leaf buffer per
+10 um tile of SE pins, one trunk buffer per 50 um tile of leaves, then the
+resizer's repair. The port is constant in functional mode, so no repair
+would buffer it on its own.
 
 Port gates
 ----------
