@@ -1,0 +1,142 @@
+r09: the designed clock tree, hold in every mode, and the route
+===============================================================
+
+r08's tree came from the builder's defaults. For r09 the clock stage was
+written out (doc/spec.rst, Clock tree) and run on r07's placed database:
+the root mux and the four group gates moved to the notch's inner corner, a
+BUFx12f tree with leaves of at most 20 sinks within 40 um, clock wires on
+M4 to M7, and the SRAM clock pins taken off before the tree and hung on the
+nearest register leaf after it. Commits ``fc92716`` to ``2b29386``, eight
+threads.
+
+The scan enable
+---------------
+
+The first pass of the hold steps in shift mode reported -27.2 ns of setup:
+
+.. code-block:: text
+
+   Startpoint: scan_en (input port clocked by tck)
+   Endpoint: u_solver_core.g_update[0].g_unit.u_vec_update.p_hold[38]$_DFFE_PP_
+   16985.3 20755.7 25546.2 49617.4 v scan_en (in)
+                     -27197.6   slack (VIOLATED)
+
+``scan_en`` reached its 12,328 SE pins unbuffered (17 pF, 20 ns of slew).
+It is constant in functional mode, so the port buffers and every repair had
+passed it by, and ``repair_design`` also leaves a net of that fanout alone
+once it has a driver. The clock stage now puts an AND with ``test_mode`` at
+the port (the chains also shifted on ``clk`` in functional mode when
+``scan_en`` toggled, which the interface does not allow), then 254 leaf
+buffers by 10 um tile and 16 trunk buffers by 50 um tile, and repair sizes
+the tree. Shift setup at the fast corner went from -27,198 ps to +473.5 ps.
+
+Hold in the test modes
+----------------------
+
+A stage after the tree repairs hold in shift and capture, one mode and one
+corner a session, and then checks functional setup at the slow corner. Its
+first complete pass failed that check:
+
+.. code-block:: text
+
+   func setup at slow: 4.4 ps after the tree, -248.1 ps after the hold steps
+   hold steps cost functional setup (limit 2 ps)
+
+Capture hold at the fast corner on ``tap_ready`` (-15.4 ps) had been fixed
+with 13 buffers in series at the port, and the port's 445 ps functional
+budget paid for them. The covariance and tap link ports are now left to
+sign-off in these sessions. With that, the stage passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Hold before (ps)
+     - Hold after (ps)
+     - Hold buffers
+   * - Tree, func at both corners (in the clock stage)
+     - +3.5
+     - 
+     - +10.0
+     - 1,943
+   * - shift, fast
+     - +473.5
+     - -147.6
+     - +10.0
+     - 18
+   * - capture, fast
+     - +410.3
+     - -15.4
+     - +10.0
+     - 13
+   * - shift, slow
+     - +372.9
+     - -210.1
+     - +26.8
+     - 1
+   * - capture, slow
+     - +69.1
+     - -8.3
+     - +17.9
+     - 1
+   * - func, slow, after the steps
+     - +4.4
+     - 
+     - +26.6
+     -
+
+The "hold before" figures include the link ports, so the shift mode's
+-210.1 ps at the slow corner is on ``cov_*`` and ``tap_*`` inputs and stays
+for sign-off to judge.
+
+Clock tree figures
+------------------
+
+From our own skew script on the tree's database (parasitics estimated from
+placement, before the hold steps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Domain
+     - Insertion (ps)
+     - Skew (ps)
+   * - func, slow
+     - core (12,342 sinks, 12 SRAM pins)
+     - 388.0 to 479.2
+     - 91.2 (limit 80)
+   * - func, fast
+     - core
+     - 220.0 to 298.2
+     - 78.2
+   * - shift, slow
+     - groups 0 to 3
+     - 404.1 to 495.2
+     - 30.3, 27.1, 46.8, 91.2
+   * - shift, fast
+     - groups 0 to 3
+     - 232.5 to 310.7
+     - 26.4, 21.1, 39.3, 78.2
+
+Insertion fell from r08's 520 to 594 ps to 388 to 479 ps at the slow
+corner. The skew limit is missed at the slow corner in the core domain and
+in group 3, the group that holds six SRAM clock pins. Hold buffers are 1.10%
+of the standard-cell area and SLVT cells 5.85% of the cells.
+
+Global route
+------------
+
+Global routing on M2 to M7, clock nets on M4 to M7, had no overflow:
+
+.. code-block:: text
+
+   Total          4614584        995681           21.58%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 739709 um
+
+The flow's own repair after global routing is replaced by a bounded one
+(``route_repair.tcl``), because on r08 it ran over a thousand iterations on
+one endpoint. Here it found 504 failing endpoints, -40.9 ps and -6,771 ps of
+TNS, and ended at +1.15 ps of setup and +5.1 ps of hold in func (both
+corners loaded), with 17 buffers, 86 resized cells and 36 hold buffers.
