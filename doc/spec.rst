@@ -21,6 +21,11 @@ Everything seen at the ports and registers is given in the ce_solver
 interface document, and what a chip integrator needs in the ce_solver
 integration notes.
 
+The RTL is frozen at commit ``df82adc``, together with the outline of
+273.24 x 182.52 um that the section "Floorplan" derives. From then on an RTL
+change needs a reason from a timing or sign-off report, a review finding or
+a failing test, and the run records give it.
+
 Data flow
 =========
 
