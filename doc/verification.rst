@@ -62,7 +62,13 @@ The workload run prints ``FIGURE solve_cycles N`` and ``FIGURE lanes L``.
 N is the longest solve of the run, counted in ``clk`` cycles from the cycle in
 which the last beat of its message is taken to the cycle in which its last
 tap beat is taken, with ``tap_ready`` held high. L is read from INFO over the
-ring.
+ring. The run also prints ``FIGURE workload_start_ns T0`` and
+``FIGURE workload_end_ns T1``, which bound the functional power window. T0 is
+the rising edge of ``clk`` that takes the last beat of the first solve's
+message, rounded down to a whole ns, and T1 the edge that takes the last tap
+beat of the last solve, rounded up. The window therefore holds the six solves
+whole, and the five messages between them, which wait until the solve before
+has sent its last tap beat. On the RTL it runs from 642 to 138,428 ns.
 
 The shift_power run prints ``FIGURE shift_start_ns T0`` and
 ``FIGURE shift_end_ns T1`` around 1,000 shift frames with all four groups
@@ -88,7 +94,7 @@ Runs
      - the workload case: six back-to-back solves at N = 24, M = 16, cap 6,
        threshold off, on configurations 0 to 3 and again on 0 and 1 from their
        stored taps. Every tap against the model, SOLVE_COUNT, BREAKDOWN and
-       ERROR_COUNT afterwards, and the two figures. Its activity is the
+       ERROR_COUNT afterwards, and the four figures. Its activity is the
        functional power load.
      - specification, Cycle budget
    * - ``solves``
@@ -160,14 +166,18 @@ Runs
        unharmed, and the next request accepted
      - interface, Memory BIST, DR-4
    * - ``shift``
-     - ``scan_out`` at 0 in func with ``scan_en`` and ``scan_in`` toggling
-       while the ring works, scan mode with all four groups for 100 shift
-       frames of random fill, 4 capture frames and 10 more shift frames, with
-       ``scan_en`` changed after the phase-3 edge, then func again. A
-       reserved one-beat message offered in scan mode for 40 ``jtag_tck``
-       cycles must not be taken with group 0 off in GROUP_SELECT
-       (ERROR_COUNT 0) and must be counted with it on. Then a core reset,
-       ``scan_out`` at 0 and a case matching the model.
+     - ``scan_out`` at 0 and no tap beat in func with ``scan_en`` and
+       ``scan_in`` toggling while the ring works. Scan mode with all four
+       groups for 100 shift frames of random fill, 4 capture frames and 10
+       more shift frames, with ``scan_en`` changed after the phase-3 edge,
+       SCAN_MODE and GROUP_SELECT read back, then func, ``scan_out`` at 0,
+       and after a core reset INFO, STATUS, SOLVE_COUNT, ERROR_COUNT and
+       CONFIG_3 at their values. Then a reserved one-beat message offered in
+       scan mode: with every group off in GROUP_SELECT, through 10 shift and
+       10 capture frames, it must not be taken (ERROR_COUNT 0) and CONFIG_3
+       keeps the value written before. With every group on, through 14
+       capture frames, it must be counted and CONFIG_3 still holds. Then a
+       core reset, ``scan_out`` at 0 and a case matching the model.
      - specification, Scan modes and clocking, DR-11
    * - ``errors``
      - a solve before any kernel load, reserved kinds 2 and 3, early and
@@ -181,11 +191,12 @@ Runs
        written to 1111 and read back, SCAN_MODE = 1, then Run-Test/Idle with
        ``jtag_tck`` running), ``scan_en`` high and 1,000 shift frames in
        which the four ``scan_in`` bits of each group change after that
-       group's edge. No output may change in the window, and ``tap_valid``,
-       ``ring_out_valid``, ``jtag_tdo_en`` and ``scan_out`` are low. Then
-       SCAN_MODE reads 1 and after the exit 0, GROUP_SELECT reads 1111,
-       IDCODE is read, and after a core reset INFO, STATUS and CONFIG_0
-       read their values. Its activity is the shift power load.
+       group's edge. ``ring_out_valid``, ``ring_out_data``, ``jtag_tdo``
+       and ``jtag_tdo_en`` may not change in the window, and
+       ``ring_out_valid`` and ``jtag_tdo_en`` are low. Then SCAN_MODE reads
+       1 and after the exit 0, GROUP_SELECT reads 1111, IDCODE is read,
+       ``scan_out`` is 0, and after a core reset INFO, STATUS, ERROR_COUNT
+       and CONFIG_0 read their values. Its activity is the shift power load.
      - specification, Scan modes and clocking, integration notes, Test
        access
 
@@ -194,6 +205,52 @@ The warm-start rules are covered from several sides: warm and n_change
 already meets the threshold), the CONTROL write between cases (a stale warm
 start would change the next case's taps), and the cold starts after a core
 reset and after an MBIST run.
+
+Scan runs
+---------
+
+On the final netlist every scannable core register is a scan flop in one of
+16 chains, and its group follows from where it was placed, so the registers
+of any unit can be in any group. In a shift frame each flop takes the bit of
+the flop before it in its chain. From the first shift frame on, the core
+registers, ``scan_out``, ``cov_ready`` and the tap link therefore carry chain
+data, and only the chain description says which bit shows where. A
+port-level test cannot predict that data, nor what a capture frame does when
+some groups are enabled and others are not. On the RTL every core register is
+on group clock 0 and ``scan_out`` is 0, so such checks pass there and fail on
+the netlist. The ``shift`` and ``shift_power`` runs check only what holds for
+every placement:
+
+* TAP responses in and after scan mode (IR and DR scans, SCAN_MODE and
+  GROUP_SELECT read back, ``jtag_tdo_en`` low in Run-Test/Idle in every
+  frame),
+* outputs that no chain drives, which are ``scan_out`` at 0 outside scan mode
+  and, in the shift_power window, the ring stage and the TAP, with no ring
+  frame sent and no read open,
+* the register values after the exit and a core reset, and a case against
+  the model after them,
+* capture frames from a functional state with all four groups enabled or
+  none. A capture frame pulses every enabled group on the same edge, so with
+  all four the whole core takes one functional step a frame, and with none
+  no core register is clocked in any frame.
+
+From the entry into a shift session to the core reset after it, the tap
+scoreboard only counts beats, and no core output is judged. The chains
+themselves are checked by ``make scan-sim`` on the netlist written from the
+layout database, against the chain description (ce_solver specification,
+section "Scan chains and groups", "Checks"). It loads and unloads every
+chain, checks that each group shifts at its own phase and runs one capture
+frame.
+
+``scan_en`` is raised only after ``clk`` has left the core on the scan-mode
+entry, and lowered at the end of the last frame, before ``clk`` returns. The
+netlist takes the SE pin of every scan flop straight from the port (section
+"Port gates" of the specification), so ``scan_en`` high in func shifts the
+core registers. The interface document gives ``scan_en`` as ignored outside
+scan mode, and the first step of the shift run holds the block to that: it
+toggles ``scan_en`` and ``scan_in`` in func while the ring writes and reads
+CONFIG_3, and no tap beat may appear. On the placed database of the current
+layout this step fails (see "Gate-level runs").
 
 Four-state check
 ----------------
@@ -208,20 +265,56 @@ edge of their clocks it fails on an unknown value of ``cov_ready``,
 frame. The target then runs it again with ``+skip_reset`` (``rst_n`` never
 asserted) and requires that run to fail.
 
+Gate-level runs
+---------------
+
+Sign-off runs every bench run on the synthesized netlist and on the final
+one, from three random starts and from all ones. Until the block is routed,
+the placed database of the current layout (``3_place.odb``, with the 16
+chains stitched and the scan port gates in) stands in for the final netlist.
+
+.. list-table:: Gate-level runs, four starts each
+   :header-rows: 1
+
+   * - run
+     - synthesized
+     - placed, bench before the scan runs were changed
+     - placed
+   * - the ten functional runs
+     - pass
+     - pass
+     - pass
+   * - ``shift``
+     - pass
+     - fails at 140.4 ns, in the func step
+     - fails at 138.2 ns, in the func step
+   * - ``shift_power``
+     - pass
+     - fails at 1,388.1 ns, on tap beats in the first shift frames
+     - pass
+
+The workload and shift_power runs print the same window figures on both
+netlists as on the RTL (642 to 138,428 ns, and 1,690 to 41,690 ns).
+
+The shift run fails from every start with ``BENCH FAIL 138.2 ns tap_valid
+high in func with no solve, while scan_en and scan_in change``. In the placed
+netlist 12,328 scan flops select SI with the ``scan_en`` port net itself,
+with no gate on ``test_mode``, so ``scan_en`` high in func shifts the core and
+the tap output starts sending the shifted state. The interface document gives
+``scan_en`` as ignored outside scan mode, so the netlist is at fault and the
+check stays. A gate on ``test_mode`` in the SE path, as ``scan_in`` has, would
+meet the interface. A copy of the run with ``scan_en`` held low in func
+passes on the placed netlist from all four starts, so the rest of the run
+holds there.
+
 Not checked
 -----------
 
-* Scan shifting through the chains. The RTL has no stitched chains, so the
-  ``shift`` and ``shift_power`` runs only give the shift activity and check
-  ``scan_out``. The chains are checked by the scan shift simulation on the
-  netlist. On a netlist with stitched chains the random fill passes through
-  the core registers, so the quiet outputs of the shift_power window and the
-  group 0 check of the shift run hold only on the RTL and the synthesized
-  netlist.
-* The group clock pulses, the shift and capture frame pattern and the
-  enables of groups 1 to 3, which are not seen at the ports in the RTL.
-  Every core register of the RTL is on group clock 0, so only the enable of
-  group 0 shows, as a beat taken or not.
+* Chain data in scan mode: ``scan_out``, the core registers and the core
+  outputs in shift frames, and capture frames with some groups enabled and
+  others not (see "Scan runs"). ``make scan-sim`` checks the chains.
+* The group clock pulses and the shift and capture frame pattern, which are
+  seen at the ports only through the chains.
 * The clearing of the warm-start valid bits by an MBIST run. A test leaves
   every macro at zero, so a warm start read from a bank after it is also
   x0 = 0 and gives the same taps. The run checks the cold start after a test,
@@ -262,16 +355,16 @@ two reads held back         ``ring``         ``response_pending`` stuck at 0
                                              enable (a response for address
                                              0x00 while the oldest read was
                                              0x11)
-group 0 in scan mode        ``shift``        the group 0 gate enable stuck at
-                                             1 (ERROR_COUNT 0x29 with group 0
-                                             off)
+every group off in scan     ``shift``        the group 0 gate enable stuck at
+                                             1 (ERROR_COUNT 0x40 with every
+                                             group off)
 MBIST length                ``mbist``        ``drain[2]`` stuck at 1 (2,563
                                              cycles)
 shift window                ``shift_power``  none of the draw. It fails on a
-                                             copy of the RTL whose
-                                             ``scan_out`` follows ``scan_in``
-                                             in scan mode (3,751 output
-                                             changes in the window).
+                                             copy of the RTL whose ring stage
+                                             takes ``scan_in`` into its
+                                             empty slots in scan mode (3,751
+                                             output changes in the window).
 ==========================  ===============  ================================
 
 Before the mutants could be drawn, the bench failed on the RTL as Yosys reads
@@ -284,16 +377,17 @@ read such a byte. The result did not depend on the seed or on the initial
 values of registers and RAMs. The byte is
 now picked by comparing the output index with each byte number.
 
-=====================  ==============  ==================  ==================
-figure                 first draw      both testbenches    top-level alone
-=====================  ==============  ==================  ==================
-all modules            22 of 30        27 of 30            27 of 30
-control logic          18 of 20        18 of 20            19 of 20
-run time               893 s           850 s (4 threads)   1,054 s (3 threads)
-=====================  ==============  ==================  ==================
+=====================  ==============  ==================  ===================  ==================
+figure                 first draw      both testbenches    top-level alone      scan runs for any
+                                                                                placement
+=====================  ==============  ==================  ===================  ==================
+all modules            22 of 30        27 of 30            27 of 30             27 of 30
+control logic          18 of 20        18 of 20            19 of 20             19 of 20
+run time               893 s           850 s (4 threads)   1,054 s (3 threads)  864 s (4 threads)
+=====================  ==============  ==================  ===================  ==================
 
-The mutant check alone takes about 18 minutes with three threads. The
-surviving mutants are listed below with the reason that no port test was
+The mutant check alone takes 15 to 18 minutes with three or four threads.
+The surviving mutants are listed below with the reason that no port test was
 added.
 
 .. list-table::

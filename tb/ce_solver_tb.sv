@@ -182,6 +182,11 @@ module ce_solver_tb;
     return clk_period_ns / 4.0;
   endfunction
 
+  // Time of the rising edge that takes a transfer judged at the strobe
+  function automatic real taking_edge_ns();
+    return $realtime + clk_period_ns / 4.0;
+  endfunction
+
   // No port takes or offers a transfer while its logic is in reset. The
   // resets start high, so that their first fall is an edge for every
   // asynchronous reset flop, and ports are judged from that fall on.
@@ -214,6 +219,7 @@ module ce_solver_tb;
   int          cov_messages_taken = 0;
   longint      cov_last_cycle = 0;
   longint      cov_message_cycle[int];
+  real         cov_message_ns[int];
   bit          cov_pending = 1'b0;
   bit          cov_hold_in_reset = 1'b0;
 
@@ -241,6 +247,7 @@ module ce_solver_tb;
         cov_beats_taken++;
         if (cov_last) begin
           cov_message_cycle[cov_messages_taken] = cycle;
+          cov_message_ns[cov_messages_taken] = taking_edge_ns();
           cov_messages_taken++;
           cov_last_cycle = cycle;
         end
@@ -893,6 +900,7 @@ module ce_solver_tb;
   int             expected_open = 0;
   int             solve_open[int];
   longint         solve_done_cycle[int];
+  real            solve_done_ns[int];
   int             solve_message[int];
   int             solves_queued = 0;
   int             received_index[128];
@@ -921,7 +929,10 @@ module ce_solver_tb;
     end
     expected_open--;
     solve_open[expected.solve_number]--;
-    if (solve_open[expected.solve_number] == 0) solve_done_cycle[expected.solve_number] = cycle;
+    if (solve_open[expected.solve_number] == 0) begin
+      solve_done_cycle[expected.solve_number] = cycle;
+      solve_done_ns[expected.solve_number] = taking_edge_ns();
+    end
   endtask
 
   task automatic scoreboard_clear();
@@ -1049,6 +1060,23 @@ module ce_solver_tb;
     return longest;
   endfunction
 
+  // From the edge that takes the last beat of the first solve's message to
+  // the edge that takes the last tap beat of the last solve, widened to
+  // whole ns
+  task automatic print_solve_window(input int first);
+    real start_ns;
+    real end_ns;
+    start_ns = cov_message_ns[solve_message[first]];
+    end_ns = solve_done_ns[first];
+    for (int solve_number = first + 1; solve_number < solves_queued; solve_number++) begin
+      if (cov_message_ns[solve_message[solve_number]] < start_ns) start_ns = cov_message_ns[solve_message[solve_number]];
+      if (solve_done_ns[solve_number] > end_ns) end_ns = solve_done_ns[solve_number];
+    end
+    check(end_ns > start_ns, $sformatf("solve window from %0.3f to %0.3f ns", start_ns, end_ns));
+    $display("FIGURE workload_start_ns %0d", longint'($floor(start_ns)));
+    $display("FIGURE workload_end_ns %0d", longint'($ceil(end_ns)));
+  endtask
+
   // Warm-start valid bits and counters between independent cases
   task automatic case_separate();
     ring_write(REG_CONTROL, 32'h1);
@@ -1080,6 +1108,7 @@ module ce_solver_tb;
     case_counters(0);
     $display("FIGURE solve_cycles %0d", longest_solve(first));
     $display("FIGURE lanes %0d", info[11:8]);
+    print_solve_window(first);
   endtask
 
   // One N = 1, M = 1 solve message of configuration 5: header, lag 0, b
@@ -1882,32 +1911,86 @@ module ce_solver_tb;
   // Scan shift
   //--------------------------------------------------------------------------
 
-  // A reserved one-beat message held on the link for 40 jtag_tck cycles in
-  // scan mode, with scan_en low so that every frame is a capture frame
-  task automatic offer_in_scan_mode(input logic [3:0] groups);
+  // Frames from scan-mode entry. jtag_write returns on the first rising edge
+  // after Update-DR, and phase 0 is the third. Frames capture_first to
+  // capture_first + capture_frames - 1 are capture frames and the others
+  // shift frames. scan_en changes just after the entry and just after each
+  // phase-3 edge, and it is low from the end of the last frame on.
+  //
+  // scan_en rises only once clk has left the core and falls before clk comes
+  // back, because the netlist takes SE of every scan flop straight from the
+  // port (see the func step of the shift run).
+  function automatic bit shift_frame(input int frame, input int frames, input int capture_first,
+                                     input int capture_frames);
+    return frame < frames && !(frame >= capture_first && frame < capture_first + capture_frames);
+  endfunction
+
+  task automatic scan_frames(input int frames, input int capture_first, input int capture_frames);
+    int edge_count = 1;
+    int next_frame;
+    jtag_tms = 1'b0;
+    #(TCK_PERIOD_NS / 5.0);
+    scan_en = shift_frame(0, frames, capture_first, capture_frames);
+    while (edge_count < 4 * frames + 2) begin
+      @(posedge jtag_tck);
+      edge_count++;
+      if (edge_count >= 3 && (edge_count - 3) % 4 == 3) begin
+        next_frame = (edge_count - 3) / 4 + 1;
+        #(TCK_PERIOD_NS / 5.0);
+        scan_en = shift_frame(next_frame, frames, capture_first, capture_frames);
+      end
+      @(negedge jtag_tck);
+      scan_in = 16'($urandom);
+      #(TCK_PERIOD_NS / 4.0);
+      check(jtag_tdo_en === 1'b0, "jtag_tdo_en high in Run-Test/Idle in scan mode");
+    end
+  endtask
+
+  // A reserved one-beat message held on the link in scan mode, from the
+  // tenth jtag_tck cycle after the entry to the next-to-last frame, and
+  // withdrawn before the exit
+  task automatic offer_in_scan_mode(input logic [3:0] groups, input int shift_frames, input int capture_frames);
     jtag_write(IR_GROUP_SELECT, 64'(groups), 4);
-    jtag_write(IR_SCAN_MODE, 64'h1, 1);
-    jtag_idle(10);
     cov_wait_sent();
-    @(negedge jtag_tck);
-    cov_manual = 1'b1;
-    cov_data = 64'h2;
-    cov_last = 1'b1;
-    cov_valid = 1'b1;
-    jtag_idle(40);
-    @(negedge jtag_tck);
-    cov_valid = 1'b0;
-    cov_manual = 1'b0;
-    jtag_idle(10);
+    jtag_write(IR_SCAN_MODE, 64'h1, 1);
+    fork
+      scan_frames(shift_frames + capture_frames, shift_frames, capture_frames);
+      begin
+        repeat (10) @(negedge jtag_tck);
+        cov_manual = 1'b1;
+        cov_data = 64'h2;
+        cov_last = 1'b1;
+        cov_valid = 1'b1;
+        repeat (4 * (shift_frames + capture_frames) - 16) @(negedge jtag_tck);
+        cov_valid = 1'b0;
+        cov_manual = 1'b0;
+      end
+    join
     jtag_write(IR_SCAN_MODE, 64'h0, 1);
+    scan_en = 1'b0;
+    scan_in = '0;
     jtag_idle(10);
   endtask
 
+  task automatic expect_scan_out_low(input int cycles, input string what);
+    repeat (cycles) begin
+      @(negedge clk);
+      scan_in = 16'($urandom);
+      #(strobe_ns());
+      check(scan_out === 16'h0, $sformatf("scan_out %h %s", scan_out, what));
+    end
+  endtask
+
+  // In shift frames the core registers take chain data, so from the entry
+  // to the core reset after the exit the tap monitor only counts beats, and
+  // neither scan_out nor the core links are judged. Capture frames from a
+  // functional state clock either every core register once a frame or, with
+  // every group off, none, whatever group each register was placed in.
   task automatic run_shift();
     logic [63:0] captured;
     logic [31:0] info;
     logic [31:0] register;
-    int          edge_count;
+    logic [31:0] value;
 
     power_up();
     ring_read(REG_INFO, info);
@@ -1920,66 +2003,60 @@ module ce_solver_tb;
         scan_in = 16'($urandom);
         #(strobe_ns());
         check(scan_out === 16'h0, $sformatf("scan_out %h in func", scan_out));
+        check(tap_valid === 1'b0, "tap_valid high in func with no solve, while scan_en and scan_in change");
       end
       begin
         write_config(3, config_word(6, 2, 1, 0, 16, 0, 0, 1'b1));
       end
     join
+    scan_en = 1'b0;
 
-    // Phase 0 is the third rising edge of jtag_tck after the falling edge
-    // in Update-DR, and jtag_write returns on the first. scan_en changes
-    // just after a phase-3 rising edge and holds for the next frame.
-    step("Scan mode with all four groups shifting random fill");
+    step("Scan mode, 100 shift frames of random fill, 4 capture frames and 10 shift frames");
     jtag_read(IR_GROUP_SELECT, 4, captured);
     check(captured[3:0] == 4'hF, $sformatf("GROUP_SELECT reads %h after reset", captured[3:0]));
     jtag_write(IR_GROUP_SELECT, 64'hF, 4);
-    scan_en = 1'b1;
+    tap_judged = 1'b0;
     jtag_write(IR_SCAN_MODE, 64'h1, 1);
-    edge_count = 1;
-    jtag_tms = 1'b0;
-    while (edge_count < 3 + 4 * 110) begin
-      @(posedge jtag_tck);
-      edge_count++;
-      if (edge_count >= 3 && (edge_count - 3) % 4 == 3) begin
-        #(TCK_PERIOD_NS / 5.0);
-        scan_en = !(edge_count >= 3 + 4 * 100 && edge_count < 3 + 4 * 104);
-      end
-      @(negedge jtag_tck);
-      scan_in = 16'($urandom);
-      #(TCK_PERIOD_NS / 4.0);
-      check(!$isunknown(scan_out), "scan_out unknown in scan mode");
-    end
+    scan_frames(114, 100, 4);
     jtag_exchange(IR_SCAN_MODE, 64'h1, 1, captured);
     check(captured[0] == 1'b1, "SCAN_MODE does not read back 1");
+    jtag_read(IR_GROUP_SELECT, 4, captured);
+    check(captured[3:0] == 4'hF, $sformatf("GROUP_SELECT reads %h in scan mode", captured[3:0]));
 
-    step("Back to func");
+    step("Back to func, then a core reset");
     jtag_write(IR_SCAN_MODE, 64'h0, 1);
     jtag_exchange(IR_SCAN_MODE, 64'h0, 1, captured);
     check(captured[0] == 1'b0, "SCAN_MODE does not read back 0");
-    scan_en = 1'b0;
+    expect_scan_out_low(50, "after scan mode");
+    core_reset();
+    tap_judged = 1'b1;
+    ring_expect(REG_INFO, info, "INFO after scan mode");
+    ring_expect(REG_STATUS, 32'h0, "STATUS after scan mode and reset");
+    ring_expect(REG_SOLVE_COUNT, 32'h0, "SOLVE_COUNT after scan mode and reset");
+    ring_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT after scan mode and reset");
+    ring_expect(REG_CONFIG + 8'd3, CONFIG_RESET, "CONFIG after scan mode and reset");
 
-    // The RTL has no chains, so the core keeps its state through scan mode
-    // and the counts can be read before the reset
-    step("A beat offered in scan mode is taken only by an enabled group 0");
-    ring_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT after shifting");
-    offer_in_scan_mode(4'b1110);
-    ring_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT after scan mode with group 0 off");
-    offer_in_scan_mode(4'b1111);
+    step("With every group off, shift and capture frames clock nothing");
+    value = config_word(11, 3, 2, 0, 16, 0, 0, 1'b1);
+    write_config(3, value);
+    offer_in_scan_mode(4'b0000, 10, 10);
+    ring_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT after scan mode with every group off");
+    ring_expect(REG_CONFIG + 8'd3, value, "CONFIG after scan mode with every group off");
+
+    step("With every group on, capture frames take the beat");
+    offer_in_scan_mode(4'b1111, 0, 14);
     ring_read(REG_ERROR_COUNT, register);
     check(register[7:0] != 8'h0 && register[31:8] == '0,
-          $sformatf("ERROR_COUNT reads %h after scan mode with group 0 on", register));
+          $sformatf("ERROR_COUNT reads %h after capture frames with every group on", register));
+    ring_expect(REG_CONFIG + 8'd3, value, "CONFIG after capture frames");
+    jtag_write(IR_GROUP_SELECT, 64'hF, 4);
 
     step("Core reset before use");
     core_reset();
-    ring_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT after scan mode and reset");
-    repeat (50) begin
-      @(negedge clk);
-      scan_in = 16'($urandom);
-      #(strobe_ns());
-      check(scan_out === 16'h0, $sformatf("scan_out %h after scan mode", scan_out));
-    end
+    ring_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT after capture frames and reset");
+    expect_scan_out_low(50, "after scan mode and reset");
     ring_expect(REG_INFO, info, "INFO after scan mode");
-    ring_expect(REG_CONFIG + 8'd3, CONFIG_RESET, "CONFIG after scan mode and reset");
+    ring_expect(REG_CONFIG + 8'd3, CONFIG_RESET, "CONFIG after capture frames and reset");
     run_case("threshold_one");
   endtask
 
@@ -1989,17 +2066,17 @@ module ce_solver_tb;
 
   localparam int SHIFT_FRAMES = 1000;
 
-  // Any change of an output in the shift window
+  // Any change in the shift window of an output that the chains do not
+  // drive: the ring stage and the TAP are outside them
   bit shift_window = 1'b0;
   int shift_window_changes = 0;
 
-  always @(cov_ready or tap_valid or tap_data or tap_last or tap_exponent or tap_config or tap_output or
-           tap_status or ring_out_valid or ring_out_data or scan_out or jtag_tdo or jtag_tdo_en) begin
+  always @(ring_out_valid or ring_out_data or jtag_tdo or jtag_tdo_en) begin
     if (shift_window) begin
       shift_window_changes++;
       if (shift_window_changes <= 3) begin
-        fail($sformatf("output changed in the shift window: cov_ready %b tap_valid %b ring_out_valid %b scan_out %h",
-                       cov_ready, tap_valid, ring_out_valid, scan_out));
+        fail($sformatf("output changed in the shift window: ring_out_valid %b ring_out_data %h jtag_tdo %b jtag_tdo_en %b",
+                       ring_out_valid, ring_out_data, jtag_tdo, jtag_tdo_en));
       end
     end
   end
@@ -2030,12 +2107,14 @@ module ce_solver_tb;
     // on the falling edge before phase 0, where the frame sequencer sets
     // the first enables, and holds whole frames.
     step($sformatf("Scan mode, %0d shift frames of random fill", SHIFT_FRAMES));
-    scan_en = 1'b1;
+    tap_judged = 1'b0;
     jtag_write(IR_SCAN_MODE, 64'h1, 1);
+    #(TCK_PERIOD_NS / 5.0);
+    scan_en = 1'b1;
     @(negedge jtag_tck);
     @(negedge jtag_tck);
-    check(tap_valid === 1'b0 && ring_out_valid === 1'b0 && jtag_tdo_en === 1'b0 && scan_out === 16'h0 &&
-          !$isunknown(cov_ready), "outputs not idle as the shift frames start");
+    check(ring_out_valid === 1'b0 && jtag_tdo_en === 1'b0 && jtag_tdo === 1'b0,
+          "ring or TAP outputs not idle as the shift frames start");
     start_ns = longint'($realtime);
     shift_window = 1'b1;
     $display("FIGURE shift_start_ns %0d", start_ns);
@@ -2053,6 +2132,11 @@ module ce_solver_tb;
           $sformatf("shift window of %0d ns", end_ns - start_ns));
     check(shift_window_changes == 0, $sformatf("%0d output changes in the shift window", shift_window_changes));
 
+    // The next frame shifts as well, and scan_en falls after its phase-3 edge
+    repeat (4) @(posedge jtag_tck);
+    #(TCK_PERIOD_NS / 5.0);
+    scan_en = 1'b0;
+
     step("Out of scan mode through the TAP");
     jtag_exchange(IR_SCAN_MODE, 64'h0, 1, captured);
     check(captured[0] == 1'b1, "SCAN_MODE does not read back 1 after the shift frames");
@@ -2062,11 +2146,13 @@ module ce_solver_tb;
     check(captured[3:0] == 4'hF, $sformatf("GROUP_SELECT reads %h after the shift frames", captured[3:0]));
     jtag_read(IR_IDCODE, 32, captured);
     check(captured[31:0] == IDCODE, $sformatf("IDCODE %h after the shift frames", captured[31:0]));
-    scan_en = 1'b0;
+    expect_scan_out_low(20, "after scan mode");
     scan_in = '0;
     core_reset();
+    tap_judged = 1'b1;
     ring_expect(REG_INFO, info, "INFO after scan mode");
     ring_expect(REG_STATUS, 32'h0, "STATUS after scan mode and reset");
+    ring_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT after scan mode and reset");
     ring_expect(REG_CONFIG, CONFIG_RESET, "CONFIG_0 after scan mode and reset");
   endtask
 
