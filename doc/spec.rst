@@ -1521,8 +1521,9 @@ macro's total to at least those figures.
 
 Shift IR is a second variant of the configuration (``-D variant=shift``),
 since one configuration carries one power table. The functional window runs
-from the first beat of the workload's first solve message to the last tap
-beat of its last solve, which the workload run prints as
+from the edge that takes the last beat of the workload's first solve message
+(where the solve count starts) to the last tap beat of its last solve, which
+the workload run prints as
 ``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns``, so it holds six
 whole solves back to back. The shift window is the shift_power run's random
 fill, between ``FIGURE shift_start_ns`` and ``FIGURE shift_end_ns``.

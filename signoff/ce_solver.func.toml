@@ -3,8 +3,8 @@
 mode = "func"
 workload = "test=workload"
 
-# Whole solves only, from the first beat of the first solve message to the
-# last tap beat of the last solve
+# Whole solves only, from the last beat of the first solve message, where
+# the solve count starts, to the last tap beat of the last solve
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
