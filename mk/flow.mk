@@ -31,6 +31,7 @@ PLACE_INPUTS     = flow/ce_solver/place.tcl flow/ce_solver/place_repair.tcl $(wi
 CTS_INPUTS       = flow/lib/clock.tcl flow/lib/fanout_tree.tcl flow/ce_solver/clock.tcl flow/ce_solver/clock_repair.tcl
 HOLD_INPUTS      = flow/ce_solver/hold_modes.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 ROUTE_INPUTS     = flow/ce_solver/route.tcl flow/ce_solver/route_repair.tcl
+DROUTE_INPUTS    = flow/ce_solver/route_pins.tcl
 
 # A stamp changes only when the content of its inputs changes, so a stage
 # reruns on an edit and not on a checkout or a touch.
@@ -53,6 +54,8 @@ $(FLOW_STAMPS)/hold: flow-force
 	$(call content_stamp,$(HOLD_INPUTS),echo '$(HOLD_STEPS) $(HOLD_SETUP_LOSS)')
 $(FLOW_STAMPS)/route: flow-force
 	$(call content_stamp,$(ROUTE_INPUTS),$(call settings,Routing))
+$(FLOW_STAMPS)/droute: flow-force
+	$(call content_stamp,$(DROUTE_INPUTS),$(call settings,Detailed routing))
 
 # Stages, each saving its database
 .PHONY: synth floorplan place cts grt route gds early check-floorplan
@@ -113,7 +116,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
 	$(ORFS) do-grt
 
 route: $(FLOW_RESULTS)/5_route.odb
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/droute
 	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 gds: $(FLOW_RESULTS)/6_final.gds

@@ -81,6 +81,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock_repair.tcl
 
+# Detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/route_pins.tcl
+
 # Routing
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
