@@ -140,3 +140,23 @@ The flow's own repair after global routing is replaced by a bounded one
 one endpoint. Here it found 504 failing endpoints, -40.9 ps and -6,771 ps of
 TNS, and ended at +1.15 ps of setup and +5.1 ps of hold in func (both
 corners loaded), with 17 buffers, 86 resized cells and 36 hold buffers.
+
+Detailed route
+--------------
+
+The first detailed route (eleven threads, 31 min, 33 GB at its peak) ended
+in the router's connectivity check:
+
+.. code-block:: text
+
+   Error: tap_data[101] 1 pin not visited #guides = 88
+   [ERROR DRT-0206] checkConnectivity error.
+
+57 of the 64 tap pins on the notch's west edge were not reached. The
+floorplan had snapped every pin to the LEF's M4 and M5 pitch and offset,
+which lie 9 nm off the tracks that the platform lays, and on the notch's west
+edge an M5 supply strap runs over the pins as well. The pins on the die's
+own west edge and on the notch's south edge had the same offset and were
+reached. A step before the router (``route_pins.tcl``) now moves every port
+pin across its edge onto the nearest track (361 pins), and detailed routing
+ran again from the same global route.
