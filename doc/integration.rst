@@ -2,42 +2,14 @@
 ce_solver integration notes
 ==============================
 
-ce_solver is one flat hard block on ASAP7, an L-shaped outline whose
-north-east notch holds the interpolator's memory. The modem carries two
-copies, one per carrier group. These notes give what the chip integrator
-needs to place and connect the block. The ports and registers are specified
-in the ce_solver interface document, and the design in the ce_solver
-specification.
-
-Hand-off views
-==============
-
-The flow runs from a clean checkout with ``make gds`` (two lanes, the
-design's value). It leaves its results in
-``build/flow/results/asap7/ce_solver/base/``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file
-   * - routed database
-     - ``6_final.odb``
-   * - netlist, scan-inserted
-     - ``6_final.v``
-   * - parasitics
-     - ``6_final.spef``
-   * - constraints of the flow (functional mode)
-     - ``6_final.sdc``
-   * - scan chain and group description
-     - ``scan_chains.json``, with the unscanned registers in
-       ``scan_unscanned.tsv``
-
-The constraints by mode, which are the ones to use at the modem top, are
-``constraints/func.sdc``, ``constraints/shift.sdc`` and
-``constraints/capture.sdc``. The GDS stream, the LEF abstract and the Liberty
-timing model are not yet written by a make target. See the README for the
-current state of every view.
+ce_solver is one flat hard block on ASAP7 that solves the Wiener
+interpolation taps of the downlink channel estimator at 900 MHz. Its outline
+is an L whose north-east notch holds the interpolator's memory, and the
+interpolator takes the taps from pins on the notch's two inner edges. The
+modem carries two copies, one per carrier group, told apart by their ring
+address strap. The ports and registers are specified in the ce_solver
+interface document and the design in the ce_solver specification. Every
+measured figure below names the run that measured it.
 
 Clocks
 ======
@@ -47,112 +19,499 @@ Clocks
 
    * - port
      - frequency
-     - source
+     - drives
    * - ``clk``
-     - 900 MHz
-     - the modem's core clock
+     - 900 MHz (1.111 ns)
+     - the core in functional mode
    * - ``ring_clk``
-     - 125 MHz
-     - the clock of the register ring
+     - 125 MHz (8.0 ns)
+     - the ring stage
    * - ``jtag_tck``
-     - 100 MHz
-     - the chip's JTAG test clock
+     - 100 MHz (10.0 ns)
+     - the TAP, and the core in scan mode
 
-The three clocks are asynchronous to each other, and the block synchronizes
-every crossing itself. ``jtag_tck`` also drives scan shift, divided by four
-inside the block.
+The three clocks are asynchronous to each other. The block synchronizes
+every crossing itself, so the top needs no phase or frequency relation
+between them.
+
+Root clock
+----------
+
+Every core register runs on a root clock that is ``clk`` in functional mode
+and ``jtag_tck`` in scan mode. A glitch-free multiplexer inside the block
+selects it and changes over by a handshake between the two clocks, so both
+must run while it changes. ``clk`` must therefore keep running when scan
+mode is entered and when it is left.
+
+The ``clk`` side of the multiplexer has no reset, and ``jtag_trst_n`` turns
+the ``jtag_tck`` side off. That is why ``jtag_trst_n`` must be asserted at
+power-up. Once the ``jtag_tck`` side is off, ``clk`` reaches the core within
+three ``clk`` cycles.
+
+The multiplexer sits 6 µm inside the notch's inner corner with the four
+scan group clock gates beside it, and the tree runs out from there on M4 to
+M7. In functional mode r09's tree has an insertion delay of 388.0 to
+479.2 ps at the slow corner and 220.0 to 298.2 ps at the fast corner, with
+parasitics estimated from placement before the hold steps. The routed
+figures are not yet measured. The top's ``clk`` tree should be balanced to
+the latency that the block's Liberty views give, once they are written.
 
 Resets and power-up
 ===================
 
-Each clock domain has its own active-low reset (``rst_n``, ``ring_rst_n``,
-``jtag_trst_n``), and each can be asserted alone. The minimum lengths are one
-period of the clock of the domain: 1.111 ns, 8 ns and 10 ns.
+Each clock domain has its own active-low reset, and each reset can be
+asserted alone. Every reset is asserted asynchronously. ``rst_n`` and
+``ring_rst_n`` are released through synchronizers inside the block, and
+``jtag_trst_n`` acts on the TAP's asynchronous flops directly, like the
+other TAPs on the chain. Memory contents survive all three.
 
-``jtag_trst_n`` must be asserted at power-up. Besides the TAP it resets the
-test-clock side of the block's root clock multiplexer, and only then does
-``clk`` reach the core (within three ``clk`` cycles). Assert all three resets
-at power-up, keep ``clk`` and ``ring_clk`` running, and release the resets in
-any order. After ``rst_n`` rises the core leaves reset on the second ``clk``
-edge, and the ring stage claims requests from the third ``ring_clk`` edge
-after that. ``clk`` must also run whenever scan mode is entered or left,
-because the root multiplexer changes over by a handshake between both clocks.
+.. list-table::
+   :header-rows: 1
 
-After power-up the host must load the kernel tables (a kernel load message)
-before the first solve, and again after every MBIST run.
+   * - reset
+     - clears
+     - minimum low time
+     - ports while asserted
+   * - ``rst_n``
+     - the core's control registers, and the ring stage's queued requests
+       and pending read response
+     - one ``clk`` period (1.111 ns)
+     - ``cov_ready`` and ``tap_valid`` low, ring requests forwarded
+       unclaimed
+   * - ``ring_rst_n``
+     - the ring stage
+     - one ``ring_clk`` period (8 ns)
+     - ``ring_out_valid`` low, entering frames dropped
+   * - ``jtag_trst_n``
+     - the TAP, the scan frame sequencer and the ``jtag_tck`` side of the
+       root multiplexer
+     - one ``jtag_tck`` period (10 ns)
+     - ``jtag_tdo`` and ``jtag_tdo_en`` low
+
+At power-up the top should:
+
+#. hold all three resets low for at least their minimum times, with ``clk``
+   and ``ring_clk`` running,
+#. hold ``jtag_tms`` at 1 around the release of ``jtag_trst_n``, so that the
+   TAP stays in Test-Logic-Reset even if the release lands close to a
+   ``jtag_tck`` edge,
+#. release the resets in any order,
+#. send a kernel load message before the first solve.
+
+After ``rst_n`` rises, the core leaves reset on the second ``clk`` edge, and
+the ring stage claims requests from the third ``ring_clk`` edge after that.
+A request that arrives earlier is forwarded unclaimed and must be retried.
+After ``ring_rst_n`` rises, frames that enter on the first two ``ring_clk``
+edges are dropped. The TAP acts on ``jtag_tms`` from the first rising edge of
+``jtag_tck`` after ``jtag_trst_n`` rises. The kernel tables must be loaded
+again after every MBIST run, because the macros hold zeros after a test.
 
 Ring block id
 =============
 
 ``ring_block_id[4:0]`` is a static strap that gives the block's address on
-the register ring. The two copies in the modem must be tied to different ids,
-each distinct from every other block on the same ring. The strap is timed
-only by an 8 ns bound and must not change while the ring runs.
+the register ring. The two copies must be tied to different ids, and each
+must differ from every other block on the same ring. The strap is timed only
+by an 8 ns bound inside the block and must not change while the ring runs.
 
 Port budgets
 ============
 
-The port budgets are the specification's. They count from the mean clock
-arrival at the block's registers, and the block's own share is given in the
-ce_solver specification, section "Port budgets".
+A port's budget is the share of the clock period that the top may use
+outside the block. The constraints count it from the mean clock arrival at
+the block's registers of that clock, at each corner, and we call that edge
+the reference below. Every port also has a minimum delay of 0, so every
+clocked port keeps its hold check. For the top that means:
+
+* an input may change no earlier than the reference edge and must be stable
+  at the pin no later than the budget after it,
+* an output may change as early as the reference edge, so the register that
+  takes it in the top must meet its own hold with no delay inside the block,
+  and the top must carry the output to that register within the budget,
+  setup included.
+
+The block keeps the rest of the period, less 33 ps of setup uncertainty. The
+ce_solver specification, section "Port budgets", gives that share for every
+port.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
+     - modes
      - clock
-     - outside the block
-   * - ``cov_*``
+     - budget outside
+   * - ``cov_valid``, ``cov_data``, ``cov_last`` (in), ``cov_ready`` (out)
+     - func
      - ``clk``
      - 500 ps
-   * - ``tap_*``
+   * - ``tap_valid``, ``tap_data``, ``tap_last``, ``tap_exponent``,
+       ``tap_config``, ``tap_output``, ``tap_status`` (out), ``tap_ready``
+       (in)
+     - func
      - ``clk``
      - 445 ps
-   * - ``ring_*``
+   * - ``ring_in_valid``, ``ring_in_data`` (in), ``ring_out_valid``,
+       ``ring_out_data`` (out)
+     - all
      - ``ring_clk``
      - 4.0 ns
-   * - ``jtag_*``
-     - ``jtag_tck`` (TDO on the falling edge)
+   * - ``jtag_tms``, ``jtag_tdi`` (in)
+     - all
+     - ``jtag_tck``, rising edge
      - 4.0 ns
-   * - ``scan_*``
-     - the shift clock of the chain's group, or ``jtag_tck`` in capture
+   * - ``jtag_tdo``, ``jtag_tdo_en`` (out)
+     - all
+     - ``jtag_tck``, launched on the falling edge
+     - 4.0 ns
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - shift
+     - shift clock of group k / 4
+     - 4.0 ns
+   * - ``scan_in``, ``scan_out``
+     - capture
+     - ``jtag_tck``
+     - 4.0 ns
+   * - ``scan_en``, and the ``cov_*`` and ``tap_*`` ports
+     - shift, capture
+     - ``jtag_tck``
      - 4.0 ns
 
-Inputs are characterized with a BUFx4_ASAP7_75t_L driver, and outputs with
-4 fF of load (10 fF on the ring, JTAG and scan outputs).
+The budgets hold for inputs driven by BUFx4_ASAP7_75t_L and for outputs
+loaded with 4 fF, or 10 fF on the ring, JTAG and scan outputs. In functional
+mode the scan ports carry no budget, because they are constant there.
+``rst_n``, ``ring_rst_n``, ``jtag_trst_n`` and ``ring_block_id`` have no
+budget. The block bounds their paths inside by 1111 ps, 8000 ps, 5000 ps and
+8000 ps, so the top can drive them without a clock relation.
 
-Placement, pins and power
-=========================
+Hold at the boundary
+====================
 
-The outline is a 3:2 rectangle without its north-east quarter, 273.24 ×
-182.52 µm, sized for 52% utilization. The integrator should still take its
-size from the LEF of the release. The interpolator abuts the notch's two inner edges, which carry the
-tap pins in the interpolator's order as the pins document gives them. The
-covariance pins are on the west edge of the short arm, and the ring, JTAG,
-scan, clock and reset pins on the south edge.
+The block is closed alone, with 10 ps of hold uncertainty on every clock.
+In comparable ASAP7 blocks, hold read 4 to 6 ps worse in flat timing than in
+the block alone. The top should keep that margin, at least 6 ps of hold
+slack, on every path into and out of the block, and judge those paths in
+flat timing, with the block's netlist and SPEF read for each copy under its
+instance path and one corner loaded at a time. The block's own hold after
+routing is not yet measured.
 
-The block routes signals on M2 to M7, with its rails on M1 and M2. M8 and
-M9 carry its power mesh, fed by
-VDD and VSS bumps that alternate on a 50 µm checkerboard over the block's own
-area, the first at (30, 20) µm from the die origin with 16 µm pads, and none
-over the notch. The modem's bump plan must put a bump of the matching net at
-each of these sites. The block is held to the specification's static drop of
-3% per rail at 1.25 times its heaviest load, counted from its bumps, so the
-drop in the modem's bump network adds to it.
+Flat timing of the top must hold the same pins by case analysis as the
+block's constraints of each mode do. In functional mode these are the
+root multiplexer's enable pins (A2 at 1 and B2 at 0 on its AO22 output
+gate), ``scan_en`` at 0 and the B pins of the scan port gates at 0. In
+shift and capture the enable pins are held the other way and the port gates
+open, and ``scan_en`` is free. In shift the four shift clocks are generated
+at the group gates' outputs, as the block's shift constraints do.
+
+Placement and pins
+==================
+
+The outline is a 3:2 box of 273.24 × 182.52 µm without its north-east
+quarter, a notch of 136.62 × 91.26 µm, so the L covers 37,404 µm². The LEF
+abstract of the release gives the exact outline and blockages. Signals are
+routed on M2 to M7 and clock nets on M4 to M7. M1 and M2 carry the rails,
+and M8 and M9 carry only the supply mesh.
+
+Pins on vertical edges are on M4 and pins on horizontal edges on M5, each
+centred on a routing track of its layer. The covariance pins are on the west
+edge of the short arm. The ring, JTAG, scan, clock and reset pins are on the
+south edge. The pins document gives the edge of every interface.
+
+Tap pins at the notch
+---------------------
+
+The interpolator abuts the notch and reads the taps in the order of the
+table in the pins document, section "Tap order", from which the floorplan
+script places the pins. Slot 0 of each edge is the one nearest the notch's
+inner corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - slots run
+     - pins
+   * - notch, south edge
+     - M5
+     - eastwards
+     - handshake, sidebands, then ``tap_data[63:0]``
+   * - notch, west edge
+     - M4
+     - northwards
+     - ``tap_data[127:64]``
+
+Since r09, a step before detailed routing moves every port pin onto the
+nearest track of its layer, because the floorplan had left them 9 nm off. The
+interpolator should therefore take the pin places from the routed block's
+LEF abstract, not from the floorplan.
+
+Power and bumps
+===============
+
+VDD and VSS bumps alternate in a checkerboard on a 50 µm grid, the first at
+(30, 20) µm from the die's origin, with 16 µm pads. A site is used only when
+its whole pad lies over the L, which leaves 14 bumps, 7 VDD and 7 VSS. The
+modem's bump plan must put a bump of the matching net at each used site.
+
+.. list-table:: Bump sites (centres in µm from the die's origin)
+   :header-rows: 1
+
+   * - use
+     - sites
+   * - VDD
+     - (30, 20), (130, 20), (230, 20), (80, 70), (180, 70), (30, 120),
+       (80, 170)
+   * - VSS
+     - (80, 20), (180, 20), (30, 70), (130, 70), (230, 70), (80, 120),
+       (30, 170)
+   * - dropped, the pad would overhang the notch's west edge by 1.38 µm
+     - (130, 120), (130, 170)
+   * - over the notch
+     - (180, 120), (230, 120), (180, 170), (230, 170)
+
+The specification allows 3% of static drop per rail at 1.25 times the
+heaviest load of each mode (2.4% at the measured load), counted from the
+block's own bumps. Drop limits add across levels, so the drop in the modem's
+package and bump network comes on top of the block's. The block's share of
+the chip's budget must be agreed with the top. The only figure so far is our
+own estimate in shift mode on r08's clock-tree database, 1.04% on VDD and
+1.31% on VSS at 1.25 times its 9.4 mW load. The functional drop and the drop
+of the routed block are not yet measured.
 
 Test access
 ===========
 
 The block's TAP joins the chip's JTAG daisy chain (``jtag_tdi`` to
-``jtag_tdo``, with ``jtag_tdo_en`` for the chain's output enable). It has no
-boundary-scan register, and its IDCODE is 0x1CE5_0001. Through it the tester
-runs the memory BIST of all ten macros and enters scan mode. Scan uses the
-chip's scan ports, wired to ``scan_en``, ``scan_in[15:0]`` and
-``scan_out[15:0]``, with 16 chains in four groups, whose shift clocks are
-staggered by a quarter of the 40 ns shift period. ``scan_out`` is 0 outside
-scan mode.
+``jtag_tdo``, with ``jtag_tdo_en`` for the chain's output enable). It has a
+4-bit instruction register, which captures 0001, and no boundary-scan
+register. Test-Logic-Reset selects IDCODE (0x1CE5_0001), and every code not
+listed in the ce_solver interface document, section "JTAG TAP", selects
+BYPASS. Data registers shift LSB first and are updated on the falling edge
+in Update-DR. Through the TAP the tester runs the memory BIST of all ten
+macros and enters scan mode.
+
+.. list-table:: Scan instructions
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+     - reset
+   * - 1000
+     - SCAN_MODE
+     - 1 bit, the test mode bit
+     - 0
+   * - 1001
+     - GROUP_SELECT
+     - 4 bits, bit g enables scan group g
+     - 1111
+
+Entering and leaving scan mode
+------------------------------
+
+With ``clk`` running, the tester:
+
+#. writes GROUP_SELECT (IR 1001, then a 4-bit DR scan) when not every group
+   is to run, before the core runs on ``jtag_tck``,
+#. writes SCAN_MODE = 1 (IR 1000, then a 1-bit DR scan),
+#. stays in Run-Test/Idle with ``jtag_tck`` running, which keeps the TAP out
+   of Test-Logic-Reset,
+#. runs the frames described below,
+#. leaves by writing SCAN_MODE = 0, after which ``clk`` returns to the core
+   within three ``clk`` cycles,
+#. resets the core with ``rst_n``.
+
+With ``clk`` at 900 MHz, phase 0 of the first frame falls on the third
+rising edge of ``jtag_tck`` after the falling edge in Update-DR, and the
+first two edges reach no register. A group whose GROUP_SELECT bit is 0 never
+pulses. A scan test must never pass through Test-Logic-Reset, which clears
+the test mode bit.
+
+Shift and capture frames
+------------------------
+
+In scan mode the pulses of ``jtag_tck`` are grouped into 40 ns frames of four
+rising edges, phases 0 to 3. In a shift frame each group pulses at its own
+phase, so every group shifts once per frame on its quarter. In a capture
+frame every enabled group pulses at phase 0 and nothing pulses after it, so
+all flops capture on the same edge.
+
+.. list-table:: Group pulses within a frame
+   :header-rows: 1
+
+   * - frame
+     - 0 ns (phase 0)
+     - 10 ns (phase 1)
+     - 20 ns (phase 2)
+     - 30 ns (phase 3)
+   * - shift
+     - group 0
+     - group 1
+     - group 2
+     - group 3
+   * - capture
+     - every enabled group
+     - none
+     - none
+     - none
+
+``scan_en`` is sampled on the falling edge after the phase-3 rising edge and
+chooses the next frame (1 shift, 0 capture). The tester changes it between
+the phase-3 rising edge and that falling edge 5 ns later, and holds it for
+the whole next frame, because each group's flops use it at their own pulse.
+The first frame takes ``scan_en`` on the falling edge before its phase 0, so
+the tester raises it after ``clk`` has left the core and before that edge.
+The tester holds ``scan_in[k]`` around the edge of chain k's group only, and
+reads ``scan_out[k]`` after that edge and before the group's next one.
+
+A test loads every chain with c + 1 shift frames, c being the length of the
+shorter chains, runs one capture frame and unloads with c + 1 shift frames,
+overlapping the next load. The ASAP7 scan flop has only an inverted output,
+so every stage of a chain inverts and a chain of odd length returns a bit
+inverted.
+
+Scan ports and chains
+---------------------
+
+The 16 chains form four groups of four, and chain k runs from ``scan_in[k]``
+to ``scan_out[k]`` in group k / 4. The chains are stitched from the
+placement, and the lengths below are those of r07's placement (12,328 scan
+flops, 3,082 a group), which r09 builds on. The lengths follow from the
+scan flop count alone, as the ce_solver specification, section "Groups and
+chains", gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - group
+     - pulse in a shift frame
+     - lengths of the four chains (r07)
+   * - 0 to 3
+     - 0
+     - 0 ns
+     - 771, 771, 770, 770
+   * - 4 to 7
+     - 1
+     - 10 ns
+     - 771, 771, 770, 770
+   * - 8 to 11
+     - 2
+     - 20 ns
+     - 771, 771, 770, 770
+   * - 12 to 15
+     - 3
+     - 30 ns
+     - 771, 771, 770, 770
+
+With these lengths c is 770, so a load takes 771 shift frames. The chain
+description that comes with the views (``scan_chains.json``) gives each
+chain's flops in order and its inversion parity.
+
+Every scan port passes an AND gate with ``test_mode`` at the port. ``scan_en``
+reaches the scan flops' SE pins through one, each ``scan_in[k]`` reaches its
+chain's head through one, and each ``scan_out[k]`` leaves through one. In
+functional mode ``scan_en`` and ``scan_in`` therefore do nothing and
+``scan_out`` is 0, so the top may leave them on the chip's scan network. The
+gate on ``scan_en`` has been in the layout since r09's clock stage.
+
+Memory BIST
+-----------
+
+MBIST_CONTROL (1010) starts a March C- test of all ten macros on a rising
+edge of its run bit, and MBIST_STATUS (1011) reads the 13-bit result. A test
+takes 2,567 core cycles, about 2.9 µs at 900 MHz, and is refused unless the
+core is idle. The ce_solver interface document, section "Memory BIST", gives
+the sequence of scans and the status bits.
+
+SRAM models
+===========
+
+The ten macros (seven fakeram_256x64, one fakeram7_128x64 and two
+fakeregfile_128x64) have a typical Liberty view only. The constraints derate
+their cells by 10%, early and late, at both corners, where the standard
+cells get 5%. Every timing and power figure that rests on the macros is
+therefore an estimate. That covers the block's closure at SS and FF, its
+Liberty views, and the power and IR loads, which count each 256x64 macro at
+no less than 3.0 mW and each 128x64 macro at no less than 2.0 mW in
+functional mode, and every macro at 0.2 mW on top of its Liberty power in
+shift.
+
+Hand-off views
+==============
+
+``make views`` writes the hand-off views to ``build/views/`` from the final
+routed database. No layout view exists yet, because the block is not yet
+routed. The Liberty views are written one corner per session. With several
+corners loaded, the fast view would take the slow corner's clock-to-output
+and hide hold misses at the top. They are written from the final routed
+database only, because a view of an earlier stage carries a clock latency
+that differs from the routed block's, and a top balanced to it can miss
+hold on the final views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - state
+   * - GDS
+     - ``6_final.gds``
+     - not yet built
+   * - LEF abstract
+     - ``ce_solver.lef``
+     - not yet built
+   * - Liberty, SS and FF
+     - ``ce_solver_slow.lib``, ``ce_solver_fast.lib``
+     - not yet built
+   * - netlist, scan-inserted
+     - ``6_final.v``
+     - not yet built
+   * - parasitics, one SPEF per corner
+     - none yet
+     - not yet written by the target
+   * - constraints, one SDC per mode
+     - ``func.sdc``, ``shift.sdc``, ``capture.sdc`` (under
+       ``constraints/``)
+     - in the repository, but the target copies only the flow's functional
+       SDC (``6_final.sdc``)
+   * - scan chain description
+     - ``scan_chains.json``, with the registers outside the chains in
+       ``scan_unscanned.tsv``
+     - written for r07's placement
+
+The Liberty views must be written from an SDC without ``set_driving_cell``,
+because the timing model counts the input driver into every arc, the clock
+port's included, and so shows the top better hold than flat timing does.
+The target does not do this yet. It writes them from the flow's SDC, which
+drives every input with BUFx4_ASAP7_75t_L.
 
 Open items
 ==========
 
-The design is not yet signed off. See the README for the current status.
+The block is not signed off. Each check that has not yet passed is listed
+with its reason in the sign-off configuration's pending list
+(``signoff/pending``). In short:
+
+* The block is not yet routed. The first detailed route of r09 stopped on
+  notch pins off their tracks. The pins are now moved onto the tracks before
+  the router, and the second route is not yet recorded.
+* No GDS, final netlist, extracted parasitics or hand-off view exists, so
+  DRC, LVS, timing at SS and FF in every mode, power and static IR have not
+  run on the final block.
+* ``make views`` does not yet write the SPEF of each corner or the SDC of
+  each mode, and it writes the Liberty views from an SDC with
+  ``set_driving_cell``.
+* r09's clock tree, with parasitics estimated from placement, misses the
+  80 ps skew limit at the slow corner in the core domain and in scan
+  group 3.
+* Hold on the covariance and tap link ports in the test modes is left to
+  sign-off and not yet judged.
+* The gate-level shift run is recorded as failing on netlists without the
+  ``scan_en`` gate, and no result on a netlist with the gate is recorded
+  yet. The shift simulation has passed on placed databases only.
+* The block's share of the chip's IR-drop budget is not yet agreed with the
+  top.
+* Flat timing of the top with both copies is not yet measured.
+* Every macro timing and power figure rests on typical-only models.
