@@ -8,8 +8,8 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# Each macro's own Liberty power plus these gives 3.0 mW for a 256x64 macro
-# and 2.0 mW for a 128x64 one.
+# Added to each macro's own Liberty power, so that every 256x64 macro draws
+# at least 3.0 mW and every 128x64 one at least 2.0 mW.
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_128x64 = 2.0
 macro_mw.fakeregfile_128x64 = 2.0
