@@ -10,3 +10,6 @@ r06,2026-12-25,2120694,groute (trial),-32,-1685,10.0,0,,,119011,
 r07,2026-12-25,0b6cfc5,place,27.0,0.0,,,,12653,98303,50.8
 r08,2026-12-25,0b6cfc5,cts,0.37,0.0,10.0,,,,,
 r08-grt,2026-12-25,0b6cfc5,groute,,,,0,,,,
+r09-cts,2026-12-25,2b29386,cts + hold steps,4.4,0.0,10.0,,,,,
+r09-grt,2026-12-25,2b29386,groute,1.15,0.0,5.1,0,,13055,103977,51.9
+r09-drt1,2026-12-25,2b29386,droute (stopped: DRT-0206),,,,,,,,
