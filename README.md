@@ -12,57 +12,58 @@ BIST and 16 scan chains in four staggered shift groups.
 
 ![placed ce_solver](doc/layout.png)
 
-The block is **not signed off**. The placed design meets setup and hold at
-the slow corner in functional mode. The clock tree, routing, GDS and the
-whole sign-off run in every mode are still open (see Status).
+The block is **not signed off**. The RTL is frozen at `df82adc`. The
+designed clock tree, hold repair in every mode and global routing are done
+(r09); detailed routing, the GDS and the whole sign-off run in every mode
+are still open (see Status).
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it was made on. The
 runs are in [runs/](runs); "bench" is `signoff run --only lock,design,bench`.
+Figures at the tree and at global route use estimated parasitics, and every
+figure that involves an SRAM rests on the typical-only macro models, so it
+is an estimate.
 
 | target (specification) | measured | run, commit |
 | --- | --- | --- |
-| core clock 900 MHz at SS, setup met in func | +27.0 ps worst setup slack after placement, ideal clocks, 5% OCV, 33 ps uncertainty, scan flops in | r07, 0b6cfc5 |
-| hold met (10 ps uncertainty) | +10.0 ps at SS in func after the clock tree and its repair (setup then +0.37 ps); fast corner not measured | r08, 0b6cfc5 |
-| shift and capture modes closed at SS and FF | constraints pass the early run in every mode; slack not measured | r07, 0b6cfc5 |
-| about 50,000 cells, LANES 2 to 4 nearest it | 98,303 cells at LANES = 2 (114,532 / 140,234 / 186,647 for 2 / 3 / 4 on earlier RTL) | r07; synthesis table in doc/spec.rst |
+| core clock 900 MHz at SS, setup met in func | +1.15 ps after global route (r09), +4.4 ps after the tree and the hold steps; 5% OCV, 33 ps uncertainty | r09, 2b29386 |
+| hold met (10 ps uncertainty) | func +5.1 ps after global route (both corners); shift and capture repaired after the tree at FF and SS (+10.0 ps at FF), except the covariance and tap link ports, which are left to sign-off | r09, 2b29386 |
+| shift and capture modes closed at SS and FF | setup +372.9 ps (shift) and +69.1 ps (capture) at SS after the tree; link-port hold in shift -210.1 ps at SS before the hold steps, not repaired | r09, 2b29386 |
+| about 50,000 cells, LANES 2 to 4 nearest it | 98,303 cells at LANES = 2 (114,532 / 140,234 / 186,647 for 2 / 3 / 4 on earlier RTL), 103,977 after global route | r07, r09; synthesis table in doc/spec.rst |
 | solve ≤ 72,000 / LANES cycles | 20,464 cycles at 2 lanes (40,928 of 72,000 lane-cycles) | bench workload, df82adc |
 | loop latency ≤ 16 cycles | 15 cycles | `make loop-latency`, df82adc |
-| utilization 52% of the L | 50.8% (12,653 µm² cells, 5,839 µm² macros, 36,424 µm² core) | r07, 0b6cfc5 |
-| L outline, 3:2, north-east quarter removed | 273.24 × 182.52 µm box, 37,404 µm² of L | r07, 0b6cfc5 |
-| 16 scan chains in four groups, within one flop | 12,328 scan flops, groups of 3,082, chains of 770 or 771; flush, random pattern and load-capture-unload pass through all 16 chains in the staggered shift clocking on the placed netlist | r07, 0b6cfc5; `make scan-check`, `make scan-sim` |
-| SLVT ≤ 25% of cells | 9.2% at synthesis | r07, 0b6cfc5 |
-| hold buffers ≤ 8% of cell area | 0.9% (2,272 buffers) after the clock tree, from the repair log | r08, 0b6cfc5 |
-| skew ≤ 80 ps in the core and per shift group | not measured | |
-| static IR ≤ 3% at 1.25 × load (2.4% at load) | not run | |
-| signals on M1 to M7, M8 and M9 power only | global route on M2 to M7 without overflow (21.5% of resources) | r08, 0b6cfc5 |
-| bench, mutants, coverage | bench 16 of 16 items; mutants 27 of 30 and 18 of 20 (with the second bench); lines 98.5%, branches 97.6% | sign-off on df82adc and later |
+| utilization 52% of the L | 50.8% placed, 51.9% after global route (cells 13,055 µm², macros 5,839 µm², core 36,424 µm²) | r07, r09 |
+| L outline, 3:2, north-east quarter removed | 273.24 × 182.52 µm box (49,872 µm², the locked goal), 37,404 µm² of L | r07, 0b6cfc5 |
+| 16 scan chains in four groups, within one flop | 12,328 scan flops, groups of 3,082, chains of 770 or 771; flush, random pattern and load-capture-unload pass through all 16 chains on the placed netlist | r07; `make scan-check`, `make scan-sim` |
+| SLVT ≤ 25% of cells | 5.85% (own script) | r09 tree, 2b29386 |
+| hold buffers ≤ 8% of cell area | 1.10% after the tree (own script); 1,943 + 33 buffers in the tree and hold steps, 36 more at global route | r09, 2b29386 |
+| skew ≤ 80 ps in the core and per shift group | missed: 91.2 ps at SS in the core domain and in group 3 (78.2 ps at FF); groups 0 to 2 at 27 to 47 ps; insertion 388 to 479 ps at SS | r09 tree, own script |
+| static IR ≤ 3% at 1.25 × load (2.4% at load) | not run by the sign-off command yet; own shift estimate 1.04% (VDD) and 1.31% (VSS) on the r08 tree | `make shift-ir` |
+| signals on M1 to M7, M8 and M9 power only | global route on M2 to M7 (clock on M4 to M7) without overflow, 21.6% of resources, 740 mm | r09, 2b29386 |
+| bench, mutants, coverage | bench 17 of 17 items (12 runs) and mutants 27 of 30 and 19 of 20 with the design's own bench, on 2395262; lines 98.5%, branches 97.6%, on 53380cf | `signoff run --only` |
 
 ## Status
 
-The RTL, the reference model, both testbenches, the constraints for the
-three modes and the flow through placement are in place, and every check
-that CI runs passes. The placed design meets setup at the slow corner in
-functional mode, and `signoff run --early` passes on it in every mode and
-corner.
+The RTL, the reference model, the testbench, the constraints for the three
+modes and the flow through global routing are in place, and every check
+that CI runs passes.
 
-Open, each with its reason in `signoff/pending`:
+Open, each with its figure in `signoff/pending`:
 
-- The clock tree has only been tried (r06, and on r07 without routing). The
-  SRAM clock pins are not yet moved onto the register tree, and skew has not
-  been measured per domain and group.
-- No detailed route, GDS, LEF or Liberty view exists yet, so no whole
-  sign-off run has been made. The layout checks, DRC, LVS, extracted timing
-  at SS and FF in every mode, power and static IR in func and shift are all
-  still to run.
-- The project's own scripts for skew, hold-buffer area and SLVT share on the
-  final layout are not written. The shift simulation has run on the placed
-  netlist of r07, not yet on a final one.
-- At a release only the design's own bench counts for mutants, and on its
-  own it catches 23 of 30. The second bench's three runs must move into it.
+- Detailed routing of r09 is still to finish; its first attempt stopped
+  because 57 notch pins sat off their tracks, which the flow now corrects.
+  No GDS, LEF or Liberty view exists yet, so no whole sign-off run has been
+  made: layout checks, DRC, LVS, extracted timing at SS and FF in every
+  mode, power and static IR in func and shift are all still to run.
+- Skew misses the 80 ps limit at SS in the core domain and in shift
+  group 3, set by the SRAM clock pins on far leaves.
+- Hold on the covariance and tap link ports in shift and capture is left
+  to sign-off and the ECO stage.
 - The design is about twice the plan's estimate of 50,000 cells even at two
-  lanes, as the specification explains.
+  lanes, as the specification explains, so the size check fails.
+- CI takes about 43 minutes against the 20 it aims at: synthesis, floorplan
+  and global placement alone take about 30.
 
 ## Documents
 
@@ -81,7 +82,8 @@ Open, each with its reason in `signoff/pending`:
 The project needs these tools on the machine: `signoff` (the sign-off
 command, which judges everything the build makes), OpenROAD with
 OpenROAD-flow-scripts and its asap7 platform in `$FLOW_HOME`, Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
+read_slang, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy
+(and matplotlib for `make ir-maps`).
 Only SIGNOFF PASS from `signoff` counts as signed off.
 
 ## Use
@@ -94,13 +96,18 @@ It runs the model's own tests, `signoff run signoff/ce_solver.toml --only
 lock,design,bench,mutants`, the loop latency test, the four-state Icarus
 check, the flow through placement (synthesis, floorplan with the scan swap,
 global placement with the chains stitched, detailed placement with timing
-repair), `signoff run --early` on the placed database and the floorplan
-check. It takes about an hour on eight cores.
+repair), `signoff run --early` on the globally placed database and the
+floorplan check on the detailed one, with the function checks running beside the flow. It takes about
+43 minutes on this machine.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`
+Other targets: `make synth`, `floorplan`, `place`, `cts` (the tree and
+the hold steps in the test modes), `grt`, `route`, `gds`
 (each saves its database under `build/flow/` and reruns only when the content
 of its inputs changes), `make scan-check` and `make scan-sim` (chain balance
 and the shift simulation through every chain), `make loop-latency`,
 `make solver-unit`, `make assembly-test`, `make infra-test`, `make fourstate`,
-`make cases` (regenerates tests/cases from the model) and `make signoff`
-(everything to GDS, then the whole sign-off run).
+`make cases` (regenerates tests/cases from the model), `make own-checks`
+(skew per domain and group, hold-buffer area and SLVT share on the final
+layout), `make ir-maps` and `make signoff` (everything to GDS, then the
+whole sign-off run in the func variant, power and IR in the shift variant,
+and our own layout checks; it fails where any of them fails).
