@@ -124,19 +124,30 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
-# Hand-off views. Each corner's abstract is written in a session of its own,
-# because with several corners loaded the fast view gets the slow corner's
-# clock-to-output and hides hold misses at the top.
+# Hand-off views, from the final database and the sign-off run's parasitics.
+# Each corner's timing model is written in a session of its own, because with
+# several corners loaded the fast model gets the slow corner's clock-to-output
+# and hides hold misses at the top.
+VIEW_DIR        = build/views
+VIEW_SPEF_DIR  ?= build/signoff/ce_solver/parasitics
+VIEW_SPEF_slow ?= $(VIEW_SPEF_DIR)/SS.spef
+VIEW_SPEF_fast ?= $(VIEW_SPEF_DIR)/FF.spef
+
 .PHONY: views
 views: $(FLOW_RESULTS)/6_final.gds
-	mkdir -p build/views
+	mkdir -p $(VIEW_DIR)
+	grep -v set_driving_cell constraints/func.sdc > $(VIEW_DIR)/func_views.sdc
 	for corner in slow fast; do \
-	  $(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
-	  cp $(FLOW_RESULTS)/ce_solver.lib build/views/ce_solver_$$corner.lib || exit 1; \
+	  spef=$$([ $$corner = slow ] && echo $(VIEW_SPEF_slow) || echo $(VIEW_SPEF_fast)); \
+	  test -f $$spef || { echo "views: no parasitics $$spef; run make signoff first"; exit 1; }; \
+	  $(ORFS) run RUN_SCRIPT=flow/ce_solver/views.tcl CORNERS=$$corner VIEW_SDC=$(VIEW_DIR)/func_views.sdc \
+	    VIEW_SPEF=$$spef VIEW_DIR=$(VIEW_DIR) VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
+	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	  cp $$spef $(VIEW_DIR)/ce_solver_$$corner.spef; \
 	done
-	cp $(FLOW_RESULTS)/ce_solver.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
-	  $(FLOW_RESULTS)/6_final.sdc build/views/
-	cp $(FLOW_RESULTS)/scan_chains.json $(FLOW_RESULTS)/scan_unscanned.tsv build/views/
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(VIEW_DIR)/
+	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(VIEW_DIR)/
+	cp $(FLOW_RESULTS)/scan_chains.json $(FLOW_RESULTS)/scan_unscanned.tsv $(VIEW_DIR)/
 
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/ce_solver.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
