@@ -1,4 +1,5 @@
-# Renders a DEF of the block to a small PNG (klayout -zz -r, with -rd def=, lefs=, out=)
+# Renders a DEF of the block to a small PNG (klayout -zz -r, with -rd def=, lefs=, out=,
+# and optionally layers= naming the metals to show)
 import pya
 
 lefs = lefs.split()
@@ -15,7 +16,7 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
 # Outline, cells, macros and the top mesh
-shown = {"M1", "M8", "M9", "M5"}
+shown = set(layers.split()) if "layers" in globals() else {"M1", "M8", "M9", "M5"}
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current()

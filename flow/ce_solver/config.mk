@@ -81,6 +81,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock_repair.tcl
 
+# Final report
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
+
 # Detailed routing
 export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/route_pins.tcl
 
@@ -90,4 +93,3 @@ export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_repair.tcl
-export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/setup.tcl
