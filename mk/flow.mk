@@ -149,18 +149,6 @@ views: $(FLOW_RESULTS)/6_final.gds
 	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(VIEW_DIR)/
 	cp $(FLOW_RESULTS)/scan_chains.json $(FLOW_RESULTS)/scan_unscanned.tsv $(VIEW_DIR)/
 
-# The routed layout as a picture (doc/layout.png): cells, the signal
-# layers M2 to M7 and the macros
-PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
-.PHONY: layout-picture
-layout-picture: $(FLOW_RESULTS)/6_final.gds
-	klayout -zz -r scripts/layout_picture.py -rd def=$(FLOW_RESULTS)/6_final.def \
-	  -rd lefs="$(PICTURE_LEFS)" -rd layers="M1 M2 M3 M4 M5 M6 M7" -rd out=doc/layout.png
-
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/ce_solver.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
