@@ -11,3 +11,16 @@ proc odb::dbObstruction_destroy {obstruction} {
     odb::dbObstruction_destroy_any $obstruction
   }
 }
+
+# A net that shares its name with an instance cannot be written to Verilog
+# next to it (the scan enable tree's buffers and nets took one base name), so
+# such nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+utl::info FLW 965 "Renamed $renamed nets that shared an instance's name."
