@@ -61,7 +61,8 @@ Open, each with its figure in `signoff/pending`:
 - Hold on the covariance and tap link ports in shift and capture is left
   to sign-off and the ECO stage.
 - The design is about twice the plan's estimate of 50,000 cells even at two
-  lanes, as the specification explains, so the size check fails.
+  lanes, as the specification explains; it stays within the locked limit of
+  100,000 synthesized cells.
 - CI takes about 43 minutes against the 20 it aims at: synthesis, floorplan
   and global placement alone take about 30.
 
