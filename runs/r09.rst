@@ -196,3 +196,76 @@ finished clean after six iterations, in 1 h 45 min at eleven threads and
    Total number of vias = 982559.
 
 The violations of the early iterations sat on M1 to M3 around pin access.
+
+Final stage
+-----------
+
+The flow's final report stopped twice. It deletes every obstruction before
+writing the DEF, and the L die's notch is an obstruction that OpenROAD owns
+(ODB-1111), so the final stage (``final.tcl``) now skips those. Then the
+netlist readers of the sign-off run refused the final netlist, because the
+scan enable tree's buffers and nets had taken one base name
+(``scan_en_leaf8917`` was both); the final stage renames the 268 nets that
+share an instance's name. The flow's own report of the final database gives
++12.5 ps of setup and no TNS (one extracted SPEF, both corners loaded).
+
+First sign-off run
+------------------
+
+``signoff run signoff/ce_solver.toml -j 12 --record`` on the routed
+database, with ``-D variant=shift --only power,ir`` beside it (commit
+``4e87411``). What had come in when this record was written:
+
+.. code-block:: text
+
+   PASS  placement, size, design, lock
+   FAIL  structure, crossings, lvs, parasitics, corners, power (shift), ir (shift):
+         every item passes; only the pending rows written before the run fail
+   OPEN  equiv  fail registers: 9246 of 12698 registers' next states differ from the
+                synthesised netlist ... note: compared only with scan_en = 0
+                fail macros: 12 of 891 macro inputs differ: u_xcorr_ram.u_macro/clk, ...
+   OPEN  electrical  fail slew/func/SS: 2469 pins over; worst scan_en_trunk9175/A 0.9354 ns
+                fail port_buffers: 22 ports meet logic with no buffer or pad between: scan_in[11], ...
+   OPEN  slack  65 of 72 items passed; setup met in every mode at every corner
+                fail hold/func/FF: -0.003078 ns, ...v6_base_re[2] QN to v5_base_re[4] SI; 1 endpoint
+                fail hold/shift/SS: -0.20164 ns, cov_data[7] to u_cov_in.skid_data[7] D; 1011 endpoints
+                fail hold/capture/SS: -0.017182 ns, scan_in[11] to ...carry_row[26] SI; 1 endpoint
+   ir (shift): 0.43% (2.99 mV) on VSS, 0.32% on VDD, at 6.62 mW
+
+The failures sort into these classes, largest first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Figure
+     - Cause
+   * - hold in shift on the link ports
+     - -201.6 ps at SS, 1,011 endpoints
+     - the covariance and tap inputs are timed against the TAP registers'
+       mean arrival, 300 ps ahead of the core flops, and reach D pins that
+       no shift frame selects; left out of the hold steps on purpose
+   * - equivalence
+     - 9,246 of 12,698 registers, 12 macro clock pins
+     - the layout moves each flop, and now each SRAM clock pin, from group
+       gate 0 to the gate of its placement group, so the clocks differ from
+       the synthesized netlist's
+   * - slew on the scan enable tree
+     - 0.935 ns against 0.32 ns, 2,469 pins at SS
+     - the trunk buffers by 50 um tile are driven by one port buffer, and the
+       repair in the clock stage did not size them
+   * - port buffers
+     - 22 ports
+     - the scan ports enter the port gates directly
+   * - hold in capture and func
+     - -17.2 ps (scan_in[11]) and -3.1 ps (one scan hop)
+     - found after routing
+   * - skew (own script)
+     - 91.2 ps at SS against 80
+     - SRAM clock pins on far leaves
+
+The shift IR is well inside the 2.4% limit at the measured load. Each
+class above is the start of the closure work, where the fixes go to the
+constraints (shift link ports, with a written reason), the clock stage
+(scan enable sizing, SRAM leaf buffers, port buffers on the scan ports) and
+the ECO stage on the routed database.
