@@ -12,10 +12,12 @@ BIST and 16 scan chains in four staggered shift groups.
 
 ![placed ce_solver](doc/layout.png)
 
-The block is **not signed off**. The RTL is frozen at `df82adc`. The
-designed clock tree, hold repair in every mode and global routing are done
-(r09); detailed routing, the GDS and the whole sign-off run in every mode
-are still open (see Status).
+The block is **not signed off**. The RTL is frozen at `df82adc`. Run r09
+took it through the designed clock tree, hold repair in every mode, a clean
+detailed route and the GDS, and its first whole sign-off run meets setup in
+every mode at every corner. Hold on the link ports in shift mode, the
+equivalence of the re-clocked registers, the scan enable tree's slew and the
+skew limit are still missed (see Status and `signoff/pending`).
 
 ## Targets and results
 
@@ -27,9 +29,9 @@ is an estimate.
 
 | target (specification) | measured | run, commit |
 | --- | --- | --- |
-| core clock 900 MHz at SS, setup met in func | +1.15 ps after global route (r09), +4.4 ps after the tree and the hold steps; 5% OCV, 33 ps uncertainty | r09, 2b29386 |
-| hold met (10 ps uncertainty) | func +5.1 ps after global route (both corners); shift and capture repaired after the tree at FF and SS (+10.0 ps at FF), except the covariance and tap link ports, which are left to sign-off | r09, 2b29386 |
-| shift and capture modes closed at SS and FF | setup +372.9 ps (shift) and +69.1 ps (capture) at SS after the tree; link-port hold in shift -210.1 ps at SS before the hold steps, not repaired | r09, 2b29386 |
+| core clock 900 MHz at SS, setup met in func | met at SS, TT and FF in func, shift and capture (sign-off, extracted); +12.5 ps in the flow's own final report | r09, 4e87411 |
+| hold met (10 ps uncertainty) | missed: func -3.1 ps at FF (one scan hop), capture -17.2 ps at SS (scan_in[11]), shift -201.6 ps at SS on the covariance inputs (1,011 endpoints) | r09 sign-off, 4e87411 |
+| shift and capture modes closed at SS and FF | setup met; hold as above | r09 sign-off, 4e87411 |
 | about 50,000 cells, LANES 2 to 4 nearest it | 98,303 cells at LANES = 2 (114,532 / 140,234 / 186,647 for 2 / 3 / 4 on earlier RTL), 103,977 after global route | r07, r09; synthesis table in doc/spec.rst |
 | solve ≤ 72,000 / LANES cycles | 20,464 cycles at 2 lanes (40,928 of 72,000 lane-cycles) | bench workload, df82adc |
 | loop latency ≤ 16 cycles | 15 cycles | `make loop-latency`, df82adc |
@@ -39,30 +41,34 @@ is an estimate.
 | SLVT ≤ 25% of cells | 5.85% (own script) | r09 tree, 2b29386 |
 | hold buffers ≤ 8% of cell area | 1.10% after the tree (own script); 1,943 + 33 buffers in the tree and hold steps, 36 more at global route | r09, 2b29386 |
 | skew ≤ 80 ps in the core and per shift group | missed: 91.2 ps at SS in the core domain and in group 3 (78.2 ps at FF); groups 0 to 2 at 27 to 47 ps; insertion 388 to 479 ps at SS | r09 tree, own script |
-| static IR ≤ 3% at 1.25 × load (2.4% at load) | not run by the sign-off command yet; own shift estimate 1.04% (VDD) and 1.31% (VSS) on the r08 tree | `make shift-ir` |
-| signals on M1 to M7, M8 and M9 power only | global route on M2 to M7 (clock on M4 to M7) without overflow, 21.6% of resources, 740 mm | r09, 2b29386 |
+| static IR ≤ 3% at 1.25 × load (2.4% at load) | shift: 0.43% on VSS and 0.32% on VDD at 6.62 mW ([maps](doc/ir_shift_VSS.png)); func not yet read | r09 sign-off, shift variant, 4e87411 |
+| signals on M1 to M7, M8 and M9 power only | routed on M2 to M7 (clock on M4 to M7) with no router violation, 577 mm, 982,559 vias; global route 21.6% of resources | r09 |
 | bench, mutants, coverage | bench 17 of 17 items (12 runs) and mutants 27 of 30 and 19 of 20 with the design's own bench, on 2395262; lines 98.5%, branches 97.6%, on 53380cf | `signoff run --only` |
 
 ## Status
 
 The RTL, the reference model, the testbench, the constraints for the three
-modes and the flow through global routing are in place, and every check
-that CI runs passes.
+modes and the flow to a routed GDS are in place, and every check that CI
+runs passes. The first whole sign-off run of r09 (runs/r09.rst) passes lock,
+design, bench, size, placement, structure, crossings and LVS, and meets setup
+everywhere.
 
 Open, each with its figure in `signoff/pending`:
 
-- Detailed routing of r09 is still to finish; its first attempt stopped
-  because 57 notch pins sat off their tracks, which the flow now corrects.
-  No GDS, LEF or Liberty view exists yet, so no whole sign-off run has been
-  made: layout checks, DRC, LVS, extracted timing at SS and FF in every
-  mode, power and static IR in func and shift are all still to run.
+- Hold in shift mode on the covariance and tap inputs (-201.6 ps at SS).
+  They are timed against the TAP registers' mean arrival and reach only D
+  pins that no shift frame selects; the constraint needs its written
+  exception, and the capture and functional misses a small ECO.
+- Equivalence: the layout moves flops and SRAM clock pins from group gate 0
+  to the gate of their placement group, so 9,246 registers' clocks differ
+  from the synthesized netlist's.
+- Slew on the scan enable tree's trunks (0.935 ns against 0.32 ns), and the
+  scan ports reach their port gates without a buffer.
 - Skew misses the 80 ps limit at SS in the core domain and in shift
-  group 3, set by the SRAM clock pins on far leaves.
-- Hold on the covariance and tap link ports in shift and capture is left
-  to sign-off and the ECO stage.
-- The design is about twice the plan's estimate of 50,000 cells even at two
-  lanes, as the specification explains; it stays within the locked limit of
-  100,000 synthesized cells.
+  group 3, set by the SRAM clock pins on far leaves (91.2 ps).
+- Power and IR in func, DRC, gate-level simulation of the final netlist,
+  mutants, coverage and the clock checks of the first run had not finished
+  when this was written; the hand-off views are not built.
 - CI takes about 43 minutes against the 20 it aims at: synthesis, floorplan
   and global placement alone take about 30.
 
