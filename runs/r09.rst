@@ -231,6 +231,11 @@ database, with ``-D variant=shift --only power,ir`` beside it (commit
                 fail hold/shift/SS: -0.20164 ns, cov_data[7] to u_cov_in.skid_data[7] D; 1011 endpoints
                 fail hold/capture/SS: -0.017182 ns, scan_in[11] to ...carry_row[26] SI; 1 endpoint
    ir (shift): 0.43% (2.99 mV) on VSS, 0.32% on VDD, at 6.62 mW
+   PASS  bench 17 of 17, coverage 3 of 3, constrained 26 of 26, exceptions 3 of 3, sdc 31 of 31
+   FAIL  gatesim, grid, power: every item passes; only the pending rows fail
+   OPEN  clocks  fail slew/func/TT: 91.064 ps (at most 60), ...u_vec_update.p_hold[12]$_DFFE_PP_/CLK; 28 of 12694 pins over
+   OPEN  ir     fail drop/VSS: 4.3816 % (at most 2.4), 30.7 mV at g_ws[5].u_ws_bank.u_macro (263.8, 21.888)
+                fail drop/VDD: 3.9653 % (at most 2.4), 27.8 mV at g_work[0].u_work_ram.u_macro (108.08, 91.44)
 
 The failures sort into these classes, largest first:
 
@@ -260,11 +265,21 @@ The failures sort into these classes, largest first:
    * - hold in capture and func
      - -17.2 ps (scan_in[11]) and -3.1 ps (one scan hop)
      - found after routing
+   * - static IR in func
+     - 4.38% (VSS), 3.97% (VDD) against 2.4%
+     - each SRAM's 3.0 or 2.0 mW enters at its supply pins, and the east
+       bank lies 30 um beyond the last bump column
    * - skew (own script)
      - 91.2 ps at SS against 80
      - SRAM clock pins on far leaves
+   * - clock slew at TT
+     - 91.1 ps against 60 ps, 28 pins
+     - not yet read
 
-The shift IR is well inside the 2.4% limit at the measured load. Each
+The shift IR is well inside the 2.4% limit at the measured load, and the
+gate-level simulation passes every run on both netlists from every start.
+Routing, DRC, mutants and the macro and RTL checks had not reported when
+this record was written, so the run is not in runs/signoff.csv. Each
 class above is the start of the closure work, where the fixes go to the
 constraints (shift link ports, with a written reason), the clock stage
 (scan enable sizing, SRAM leaf buffers, port buffers on the scan ports) and

@@ -41,7 +41,7 @@ is an estimate.
 | SLVT ≤ 25% of cells | 5.85% (own script) | r09 tree, 2b29386 |
 | hold buffers ≤ 8% of cell area | 1.10% after the tree (own script); 1,943 + 33 buffers in the tree and hold steps, 36 more at global route | r09, 2b29386 |
 | skew ≤ 80 ps in the core and per shift group | missed: 91.2 ps at SS in the core domain and in group 3 (78.2 ps at FF); groups 0 to 2 at 27 to 47 ps; insertion 388 to 479 ps at SS | r09 tree, own script |
-| static IR ≤ 3% at 1.25 × load (2.4% at load) | shift: 0.43% on VSS and 0.32% on VDD at 6.62 mW ([maps](doc/ir_shift_VSS.png)); func not yet read | r09 sign-off, shift variant, 4e87411 |
+| static IR ≤ 3% at 1.25 × load (2.4% at load) | shift: met, 0.43% on VSS and 0.32% on VDD at 6.62 mW; func: missed, 4.38% on VSS at the east warm-start bank and 3.97% on VDD at work_ram0 (maps: [func VSS](doc/ir_func_VSS.png), [func VDD](doc/ir_func_VDD.png), [shift VSS](doc/ir_shift_VSS.png), [shift VDD](doc/ir_shift_VDD.png)) | r09 sign-off, 4e87411 |
 | signals on M1 to M7, M8 and M9 power only | routed on M2 to M7 (clock on M4 to M7) with no router violation, 577 mm, 982,559 vias; global route 21.6% of resources | r09 |
 | bench, mutants, coverage | bench 17 of 17 items (12 runs) and mutants 27 of 30 and 19 of 20 with the design's own bench, on 2395262; lines 98.5%, branches 97.6%, on 53380cf | `signoff run --only` |
 
@@ -50,8 +50,9 @@ is an estimate.
 The RTL, the reference model, the testbench, the constraints for the three
 modes and the flow to a routed GDS are in place, and every check that CI
 runs passes. The first whole sign-off run of r09 (runs/r09.rst) passes lock,
-design, bench, size, placement, structure, crossings and LVS, and meets setup
-everywhere.
+design, bench, coverage, gate-level simulation on both netlists, size,
+placement, structure, crossings, grid, LVS, power, sdc, constrained and
+exceptions, and meets setup everywhere.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -66,9 +67,13 @@ Open, each with its figure in `signoff/pending`:
   scan ports reach their port gates without a buffer.
 - Skew misses the 80 ps limit at SS in the core domain and in shift
   group 3, set by the SRAM clock pins on far leaves (91.2 ps).
-- Power and IR in func, DRC, gate-level simulation of the final netlist,
-  mutants, coverage and the clock checks of the first run had not finished
-  when this was written; the hand-off views are not built.
+- Static IR in func: 4.38% on VSS and 3.97% on VDD against 2.4%, at the
+  SRAMs, whose power enters at their pins; the east bank lies 30 um beyond
+  the last bump column.
+- Clock slew at TT: 91.1 ps against 60 ps on 28 clock pins.
+- Routing, DRC, mutants and the macro and RTL checks of the first run had
+  not finished when this was written, so runs/signoff.csv holds no record
+  yet; the hand-off views are not built.
 - CI takes about 43 minutes against the 20 it aims at: synthesis, floorplan
   and global placement alone take about 30.
 
