@@ -14,3 +14,4 @@ r09-cts,2026-12-25,2b29386,cts + hold steps,4.4,0.0,10.0,,,,,
 r09-grt,2026-12-25,2b29386,groute,1.15,0.0,5.1,0,,13055,103977,51.9
 r09-drt1,2026-12-25,2b29386,droute (stopped: DRT-0206),,,,,,,,
 r09-drt,2026-12-25,2b29386,droute,,,,,0,,,
+r09-final,2026-12-25,4e87411,final (sign-off),,,-201.6,,,,,
