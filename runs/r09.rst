@@ -232,7 +232,8 @@ database, with ``-D variant=shift --only power,ir`` beside it (commit
                 fail hold/capture/SS: -0.017182 ns, scan_in[11] to ...carry_row[26] SI; 1 endpoint
    ir (shift): 0.43% (2.99 mV) on VSS, 0.32% on VDD, at 6.62 mW
    PASS  bench 17 of 17, coverage 3 of 3, constrained 26 of 26, exceptions 3 of 3, sdc 31 of 31
-   FAIL  gatesim, grid, power: every item passes; only the pending rows fail
+   FAIL  gatesim, grid, power, macros, drc, routing: every item passes; only the pending rows fail
+   PASS  mutants  2 of 2 items (survivors 18, 20, 30 and 102, as before)
    OPEN  clocks  fail slew/func/TT: 91.064 ps (at most 60), ...u_vec_update.p_hold[12]$_DFFE_PP_/CLK; 28 of 12694 pins over
    OPEN  ir     fail drop/VSS: 4.3816 % (at most 2.4), 30.7 mV at g_ws[5].u_ws_bank.u_macro (263.8, 21.888)
                 fail drop/VDD: 3.9653 % (at most 2.4), 27.8 mV at g_work[0].u_work_ram.u_macro (108.08, 91.44)
@@ -278,8 +279,8 @@ The failures sort into these classes, largest first:
 
 The shift IR is well inside the 2.4% limit at the measured load, and the
 gate-level simulation passes every run on both netlists from every start.
-Routing, DRC, mutants and the macro and RTL checks had not reported when
-this record was written, so the run is not in runs/signoff.csv. Each
+The RTL check and the record had not reported when this record was
+written, so the run is not in runs/signoff.csv. Each
 class above is the start of the closure work, where the fixes go to the
 constraints (shift link ports, with a written reason), the clock stage
 (scan enable sizing, SRAM leaf buffers, port buffers on the scan ports) and

@@ -50,9 +50,9 @@ is an estimate.
 The RTL, the reference model, the testbench, the constraints for the three
 modes and the flow to a routed GDS are in place, and every check that CI
 runs passes. The first whole sign-off run of r09 (runs/r09.rst) passes lock,
-design, bench, coverage, gate-level simulation on both netlists, size,
-placement, structure, crossings, grid, LVS, power, sdc, constrained and
-exceptions, and meets setup everywhere.
+design, bench, coverage, mutants, gate-level simulation on both netlists,
+size, placement, structure, crossings, macros, grid, routing, DRC, LVS,
+power, sdc, constrained and exceptions, and meets setup everywhere.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -71,9 +71,9 @@ Open, each with its figure in `signoff/pending`:
   SRAMs, whose power enters at their pins; the east bank lies 30 um beyond
   the last bump column.
 - Clock slew at TT: 91.1 ps against 60 ps on 28 clock pins.
-- Routing, DRC, mutants and the macro and RTL checks of the first run had
-  not finished when this was written, so runs/signoff.csv holds no record
-  yet; the hand-off views are not built.
+- The RTL check and the record of the first run had not reported when this
+  was written, so runs/signoff.csv holds no record yet; the hand-off views
+  are not built.
 - CI takes about 43 minutes against the 20 it aims at: synthesis, floorplan
   and global placement alone take about 30.
 
