@@ -279,8 +279,12 @@ The failures sort into these classes, largest first:
 
 The shift IR is well inside the 2.4% limit at the measured load, and the
 gate-level simulation passes every run on both netlists from every start.
-The RTL check and the record had not reported when this record was
-written, so the run is not in runs/signoff.csv. Each
+The run ended in 49 minutes with SIGNOFF FAIL: every FAIL is a pending row
+written before the run with nothing under it (removed since), and the open
+items are equiv, rtl (9,762 of 12,566 registers and 742 of 891 macro inputs
+differ from the RTL, 995 and 601 registers unpaired), ir (func), slack,
+clocks and electrical. goals pass, and the run's figures are in
+runs/signoff.csv. Each
 class above is the start of the closure work, where the fixes go to the
 constraints (shift link ports, with a written reason), the clock stage
 (scan enable sizing, SRAM leaf buffers, port buffers on the scan ports) and

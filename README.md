@@ -71,9 +71,9 @@ Open, each with its figure in `signoff/pending`:
   SRAMs, whose power enters at their pins; the east bank lies 30 um beyond
   the last bump column.
 - Clock slew at TT: 91.1 ps against 60 ps on 28 clock pins.
-- The RTL check and the record of the first run had not reported when this
-  was written, so runs/signoff.csv holds no record yet; the hand-off views
-  are not built.
+- The RTL check finds 9,762 registers whose next state differs from the
+  RTL's, with the same re-clocking among its causes. The first run's
+  figures are in runs/signoff.csv. The hand-off views are not built.
 - CI takes about 43 minutes against the 20 it aims at: synthesis, floorplan
   and global placement alone take about 30.
 
