@@ -159,11 +159,16 @@ from = ["ring_block_id"]
 modes = ["func", "shift", "capture"]
 reason = "ring address strap, tied at the modem top"
 
+# In func the frame sequencer holds every group gate's enable at 1 (set by
+# jtag_trst_n and again on each tck fall while tck is not the root), so a
+# register that the layout moves onto its group's gate sees the same clock as
+# on gate 0. The test modes' own gating is covered by the shift simulation
+# through every chain and by gatesim on the final netlist.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_clock_control.g_group[*].u_group_gate.u_icg/ENA" = 1 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and the chains stitched by location after global placement"
+reason = "scan flops are swapped after the floorplan, the chains stitched by location after global placement, and each flop and SRAM clock pin moved onto its placement group's gate"
 
 # Mode, workload and macro power come from the variant's file
 [power]
