@@ -59,14 +59,46 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_output_delay {*}$group_clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# Test ports on tck: scan enable, JTAG and the functional links
+# Test ports on tck: scan enable and JTAG
 set test [at_mean_arrival tck]
-set test_in [get_ports {scan_en jtag_tms jtag_tdi cov_valid cov_data* cov_last tap_ready}]
-set test_out [get_ports {jtag_tdo jtag_tdo_en cov_ready tap_valid tap_data* tap_last tap_exponent* tap_config* tap_output* tap_status*}]
+set test_in [get_ports {scan_en jtag_tms jtag_tdi}]
+set test_out [get_ports {jtag_tdo jtag_tdo_en}]
 set_input_delay {*}$test -max 4000 $test_in
 set_input_delay {*}$test -min 0 $test_in
 set_output_delay {*}$test -max 4000 $test_out
 set_output_delay {*}$test -min 0 $test_out
+
+# Functional links
+# The link registers shift on the clock of their scan group, so the tester
+# drives and samples each link on that group's edge. The placement keeps all
+# registers of one link in one group, and the shift clock is read from the
+# registers that the link's inputs reach.
+proc link_clock {inputs} {
+  set clocks {}
+  foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only -flat] {
+    set register [get_cells -of_objects $pin]
+    set clock_pin [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
+    foreach clock [get_property $clock_pin clocks] {
+      set name [get_name $clock]
+      if {$name ni $clocks} { lappend clocks $name }
+    }
+  }
+  if {[llength $clocks] != 1} {
+    error "link inputs $inputs reach registers on [llength $clocks] clocks ($clocks), not one shift clock"
+  }
+  return [lindex $clocks 0]
+}
+
+foreach {inputs outputs} {
+  {cov_valid cov_data* cov_last} {cov_ready}
+  {tap_ready} {tap_valid tap_data* tap_last tap_exponent* tap_config* tap_output* tap_status*}
+} {
+  set link [at_mean_arrival [link_clock $inputs]]
+  set_input_delay {*}$link -max 4000 [get_ports $inputs]
+  set_input_delay {*}$link -min 0 [get_ports $inputs]
+  set_output_delay {*}$link -max 4000 [get_ports $outputs]
+  set_output_delay {*}$link -min 0 [get_ports $outputs]
+}
 
 # Ring
 set ring [at_mean_arrival ring_clk]

@@ -90,6 +90,134 @@ lassign [scan_bisect $flops [expr { [lindex $group_size 0] + [lindex $group_size
 lassign [scan_bisect $half_a [lindex $group_size 0] $region_a] group(0) region(0) group(1) region(1)
 lassign [scan_bisect $half_b [lindex $group_size 2] $region_b] group(2) region(2) group(3) region(3)
 
+# Link registers
+# In shift the covariance and tap links are timed against the clock of the
+# group that holds their registers (constraints/shift.sdc), so every scan
+# flop that a link input reaches joins the group that holds most of them.
+# Each stray trades places with the nearest flop of that group, which keeps
+# the group sizes.
+proc scan_link_registers { block ports } {
+  set found [dict create]
+  set visited [dict create]
+  set pending {}
+  foreach name $ports {
+    set bterm [$block findBTerm $name]
+    if { $bterm == "NULL" } {
+      utl::error FLW 927 "Scan: no port $name"
+    }
+    lappend pending [$bterm getNet]
+  }
+  while { [llength $pending] } {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if { [dict exists $visited [$net getId]] } {
+      continue
+    }
+    dict set visited [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [$master isBlock] } {
+        continue
+      }
+      if { [$master isSequential] } {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc scan_keep_together { link names pinned } {
+  upvar group group
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set counts {}
+  for { set g 0 } { $g < 4 } { incr g } {
+    set count 0
+    foreach flop $group($g) {
+      if { [dict exists $wanted [[lindex $flop 2] getName]] } {
+        incr count
+      }
+    }
+    lappend counts $count
+  }
+  set target [lsearch -exact $counts [tcl::mathfunc::max {*}$counts]]
+  set moved 0
+  for { set g 0 } { $g < 4 } { incr g } {
+    if { $g == $target } {
+      continue
+    }
+    for { set index 0 } { $index < [llength $group($g)] } { incr index } {
+      lassign [lindex $group($g) $index] x y inst
+      if { ![dict exists $wanted [$inst getName]] } {
+        continue
+      }
+      set best -1
+      set best_distance 0
+      set partner_index 0
+      foreach partner $group($target) {
+        set name [[lindex $partner 2] getName]
+        if { ![dict exists $wanted $name] && ![dict exists $pinned $name] } {
+          set distance [expr { abs([lindex $partner 0] - $x) + abs([lindex $partner 1] - $y) }]
+          if { $best < 0 || $distance < $best_distance } {
+            set best $partner_index
+            set best_distance $distance
+          }
+        }
+        incr partner_index
+      }
+      set partner [lindex $group($target) $best]
+      lset group($target) $best [lindex $group($g) $index]
+      lset group($g) $index $partner
+      incr moved
+    }
+  }
+  utl::info FLW 928 "Scan: [llength $names] $link link registers in group $target, $moved moved there (counts $counts)"
+  return $target
+}
+
+set link_inputs {
+  covariance {cov_valid cov_data cov_last}
+  tap {tap_ready}
+}
+set pinned [dict create]
+foreach {link ports} $link_inputs {
+  set bits {}
+  foreach port $ports {
+    foreach bterm [$block getBTerms] {
+      regsub {\[\d+\]$} [$bterm getName] {} bus
+      if { $bus eq $port } {
+        lappend bits [$bterm getName]
+      }
+    }
+  }
+  set names {}
+  foreach name [scan_link_registers $block $bits] {
+    if { [string match SDFH* [[[$block findInst $name] getMaster] getName]] } {
+      lappend names $name
+    }
+  }
+  if { ![llength $names] } {
+    utl::error FLW 929 "Scan: the $link link inputs reach no scan flop"
+  }
+  scan_keep_together $link $names $pinned
+  foreach name $names {
+    dict set pinned $name 1
+  }
+}
+
 # Group clock nets
 set gates {}
 foreach inst [$block getInsts] {
@@ -154,6 +282,18 @@ proc scan_first_stage { name patterns } {
 
 set vt_suffix [lindex [split [[[lindex $flops 0 2] getMaster] getName] _] end]
 set and_master [$db findMaster AND2x2_ASAP7_75t_$vt_suffix]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_$vt_suffix]
+
+# Inside the core next to a port pin
+proc scan_place_at_port { inst bterm } {
+  set block [ord::get_db_block]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr { max([$core xMin], min([$core xMax] - 2000, ([$pin xMin] + [$pin xMax]) / 2)) }]
+  set y [expr { max([$core yMin], min([$core yMax] - 2000, ([$pin yMin] + [$pin yMax]) / 2)) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
 
 proc scan_place_near { inst anchor } {
   set box [$anchor getBBox]
@@ -214,13 +354,23 @@ for { set g 0 } { $g < 4 } { incr g } {
 
     # Head: scan_in port through its test_mode gate
     set head [lindex $links 0 4]
-    set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set in_net [$in_port getNet]
     while { [llength [$in_net getITerms]] == 1 } {
       set load [lindex [$in_net getITerms] 0]
       if { ![$load isInputSignal] || ![string match BUF* [[[$load getInst] getMaster] getName]] } {
         break
       }
       set in_net [[[$load getInst] findITerm Y] getNet]
+    }
+
+    # Every scan port meets a buffer before any logic
+    if { $in_net == [$in_port getNet] } {
+      set in_buffer [odb::dbInst_create $block $buffer_master "u_scan_in_buffer_$chain"]
+      [$in_buffer findITerm A] connect $in_net
+      set in_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+      [$in_buffer findITerm Y] connect $in_net
+      scan_place_at_port $in_buffer $in_port
     }
     set in_gate [odb::dbInst_create $block $and_master "u_scan_in_gate_$chain"]
     set chain_in [odb::dbNet_create $block "scan_chain_in_$chain"]
@@ -265,6 +415,14 @@ for { set g 0 } { $g < 4 } { incr g } {
     }
     set out_net [odb::dbNet_create $block "scan_chain_out_$chain"]
     $load disconnect
+    if { $load == $port } {
+      set out_buffer [odb::dbInst_create $block $buffer_master "u_scan_out_buffer_$chain"]
+      set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+      $port connect $port_net
+      [$out_buffer findITerm Y] connect $port_net
+      scan_place_at_port $out_buffer $port
+      set load [$out_buffer findITerm A]
+    }
     $load connect $out_net
     set qn [$previous findITerm QN]
     set tail_net [$qn getNet]
