@@ -9,28 +9,30 @@ foreach name {OUTLINE_WIDTH OUTLINE_HEIGHT BUMP_PITCH BUMP_X0 BUMP_Y0 BUMP_PAD M
   set $name $env($name)
 }
 
-# A pad covers one M9 strap of each net: VDD west of the bump's centre line,
-# VSS east of it. Each bump feeds its own net's strap at points 2 um apart
-# over the pad's height, since one point per bump reads about twice the drop.
-set strap_offset [expr {($MESH_STRAP_WIDTH + $MESH_STRAP_SPACING) / 2.0}]
+# Straps as flow/ce_solver/pdn.tcl lays them: each net every eighth of the
+# bump pitch, VDD and VSS alternating at half that, and a bump's centre midway
+# between a VDD strap and the VSS strap east of it. Each bump feeds every whole
+# strap of its own net under its pad, at points 2 um apart over the pad's
+# height, since one point per bump reads about twice the drop.
+set inset $env(CORE_INSET)
+set mesh_pitch [expr {$BUMP_PITCH / 8.0}]
+set pair [expr {$MESH_STRAP_WIDTH + $MESH_STRAP_SPACING}]
+set half_pad [expr {$BUMP_PAD / 2.0}]
+set half_strap [expr {$MESH_STRAP_WIDTH / 2.0}]
 
 # pdngen ends each M9 strap at the last M8 strap of its own net, so a point
-# beyond that is on no wire. The M8 straps repeat every quarter bump pitch,
-# VDD first (flow/ce_solver/pdn.tcl), inside the core, whose top is the
-# notch east of the inner corner.
-set inset $env(CORE_INSET)
-set mesh_pitch [expr {$BUMP_PITCH / 4.0}]
-set pair [expr {$MESH_STRAP_WIDTH + $MESH_STRAP_SPACING}]
-set first_vdd [expr {$inset + fmod($BUMP_Y0 - $inset - $pair / 2.0 + 10 * $mesh_pitch, $mesh_pitch)}]
+# beyond that is on no wire. The core's top is the notch east of the inner
+# corner.
+set first_vdd [expr {$inset + fmod($BUMP_Y0 - $inset - $pair / 2.0 + $BUMP_PITCH, $mesh_pitch)}]
 proc on_strap {net x y} {
-  upvar OUTLINE_WIDTH width OUTLINE_HEIGHT height MESH_STRAP_WIDTH strap_width
+  upvar OUTLINE_WIDTH width OUTLINE_HEIGHT height half_strap half_strap
   upvar inset inset mesh_pitch mesh_pitch pair pair first_vdd first_vdd
   set top [expr {$x < $width / 2.0 ? $height - $inset : $height / 2.0 - $inset}]
   set centre [expr {$net eq "VDD" ? $first_vdd : $first_vdd + $pair}]
-  set low [expr {$centre - $strap_width / 2.0}]
+  set low [expr {$centre - $half_strap}]
   set high $low
-  while {$centre + $strap_width / 2.0 <= $top} {
-    set high [expr {$centre + $strap_width / 2.0}]
+  while {$centre + $half_strap <= $top} {
+    set high [expr {$centre + $half_strap}]
     set centre [expr {$centre + $mesh_pitch}]
   }
   return [expr {$y >= $low && $y <= $high}]
@@ -40,17 +42,27 @@ set points {VDD {} VSS {}}
 set dropped {}
 foreach site [bump_sites $OUTLINE_WIDTH $OUTLINE_HEIGHT $BUMP_PITCH $BUMP_X0 $BUMP_Y0 $BUMP_PAD] {
   lassign $site net x y
-  set strap_x [expr {$net eq "VDD" ? $x - $strap_offset : $x + $strap_offset}]
-  for {set dy [expr {-$BUMP_PAD / 2.0 + 1.0}]} {$dy < $BUMP_PAD / 2.0} {set dy [expr {$dy + 2.0}]} {
-    set point_y [expr {$y + $dy}]
-    if {![on_strap $net $strap_x $point_y]} {
-      lappend dropped [format {%s (%.1f, %.1f)} $net $strap_x $point_y]
-      continue
+  set nearest [expr {$net eq "VDD" ? $x - $pair / 2.0 : $x + $pair / 2.0}]
+  for {set k -4} {$k <= 4} {incr k} {
+    set strap_x [expr {$nearest + $k * $mesh_pitch}]
+    if {abs($strap_x - $x) + $half_strap > $half_pad} continue
+    for {set dy [expr {-$half_pad + 1.0}]} {$dy < $half_pad} {set dy [expr {$dy + 2.0}]} {
+      set point_y [expr {$y + $dy}]
+      if {![on_strap $net $strap_x $point_y]} {
+        lappend dropped [format {%s (%.2f, %.2f)} $net $strap_x $point_y]
+        continue
+      }
+      dict lappend points $net [format {["M9", %.4f, %.3f]} $strap_x $point_y]
     }
-    dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
   }
 }
-foreach point $dropped { puts "off the strap's end, left out: $point" }
+
+# A point off its strap means the mesh's phase no longer matches the bumps,
+# and sign-off would feed the grid at fewer points than the pads give.
+if {[llength $dropped]} {
+  puts stderr "[llength $dropped] feed points lie beyond their straps' ends: [join $dropped {, }]"
+  exit 1
+}
 
 set lines [list "# Bump feed points, written by scripts/power_sources.tcl"]
 foreach net {VDD VSS} {

@@ -174,116 +174,294 @@ reason = "scan flops are swapped after the floorplan, the chains stitched by loc
 [power]
 # Bump feed points, written by scripts/power_sources.tcl
 sources.VDD = [
-  ["M9", 27.200, 13.000],
-  ["M9", 27.200, 15.000],
-  ["M9", 27.200, 17.000],
-  ["M9", 27.200, 19.000],
-  ["M9", 27.200, 21.000],
-  ["M9", 27.200, 23.000],
-  ["M9", 27.200, 25.000],
-  ["M9", 27.200, 27.000],
-  ["M9", 127.200, 13.000],
-  ["M9", 127.200, 15.000],
-  ["M9", 127.200, 17.000],
-  ["M9", 127.200, 19.000],
-  ["M9", 127.200, 21.000],
-  ["M9", 127.200, 23.000],
-  ["M9", 127.200, 25.000],
-  ["M9", 127.200, 27.000],
-  ["M9", 227.200, 13.000],
-  ["M9", 227.200, 15.000],
-  ["M9", 227.200, 17.000],
-  ["M9", 227.200, 19.000],
-  ["M9", 227.200, 21.000],
-  ["M9", 227.200, 23.000],
-  ["M9", 227.200, 25.000],
-  ["M9", 227.200, 27.000],
-  ["M9", 77.200, 63.000],
-  ["M9", 77.200, 65.000],
-  ["M9", 77.200, 67.000],
-  ["M9", 77.200, 69.000],
-  ["M9", 77.200, 71.000],
-  ["M9", 77.200, 73.000],
-  ["M9", 77.200, 75.000],
-  ["M9", 77.200, 77.000],
-  ["M9", 177.200, 63.000],
-  ["M9", 177.200, 65.000],
-  ["M9", 177.200, 67.000],
-  ["M9", 177.200, 69.000],
-  ["M9", 177.200, 71.000],
-  ["M9", 177.200, 73.000],
-  ["M9", 177.200, 75.000],
-  ["M9", 177.200, 77.000],
-  ["M9", 27.200, 113.000],
-  ["M9", 27.200, 115.000],
-  ["M9", 27.200, 117.000],
-  ["M9", 27.200, 119.000],
-  ["M9", 27.200, 121.000],
-  ["M9", 27.200, 123.000],
-  ["M9", 27.200, 125.000],
-  ["M9", 27.200, 127.000],
-  ["M9", 77.200, 163.000],
-  ["M9", 77.200, 165.000],
-  ["M9", 77.200, 167.000],
-  ["M9", 77.200, 169.000],
-  ["M9", 77.200, 171.000],
-  ["M9", 77.200, 173.000],
-  ["M9", 77.200, 175.000],
-  ["M9", 77.200, 177.000],
+  ["M9", 10.0575, 9.260],
+  ["M9", 10.0575, 11.260],
+  ["M9", 10.0575, 13.260],
+  ["M9", 10.0575, 15.260],
+  ["M9", 10.0575, 17.260],
+  ["M9", 10.0575, 19.260],
+  ["M9", 10.0575, 21.260],
+  ["M9", 10.0575, 23.260],
+  ["M9", 16.3075, 9.260],
+  ["M9", 16.3075, 11.260],
+  ["M9", 16.3075, 13.260],
+  ["M9", 16.3075, 15.260],
+  ["M9", 16.3075, 17.260],
+  ["M9", 16.3075, 19.260],
+  ["M9", 16.3075, 21.260],
+  ["M9", 16.3075, 23.260],
+  ["M9", 110.0575, 9.260],
+  ["M9", 110.0575, 11.260],
+  ["M9", 110.0575, 13.260],
+  ["M9", 110.0575, 15.260],
+  ["M9", 110.0575, 17.260],
+  ["M9", 110.0575, 19.260],
+  ["M9", 110.0575, 21.260],
+  ["M9", 110.0575, 23.260],
+  ["M9", 116.3075, 9.260],
+  ["M9", 116.3075, 11.260],
+  ["M9", 116.3075, 13.260],
+  ["M9", 116.3075, 15.260],
+  ["M9", 116.3075, 17.260],
+  ["M9", 116.3075, 19.260],
+  ["M9", 116.3075, 21.260],
+  ["M9", 116.3075, 23.260],
+  ["M9", 210.0575, 9.260],
+  ["M9", 210.0575, 11.260],
+  ["M9", 210.0575, 13.260],
+  ["M9", 210.0575, 15.260],
+  ["M9", 210.0575, 17.260],
+  ["M9", 210.0575, 19.260],
+  ["M9", 210.0575, 21.260],
+  ["M9", 210.0575, 23.260],
+  ["M9", 216.3075, 9.260],
+  ["M9", 216.3075, 11.260],
+  ["M9", 216.3075, 13.260],
+  ["M9", 216.3075, 15.260],
+  ["M9", 216.3075, 17.260],
+  ["M9", 216.3075, 19.260],
+  ["M9", 216.3075, 21.260],
+  ["M9", 216.3075, 23.260],
+  ["M9", 60.0575, 59.260],
+  ["M9", 60.0575, 61.260],
+  ["M9", 60.0575, 63.260],
+  ["M9", 60.0575, 65.260],
+  ["M9", 60.0575, 67.260],
+  ["M9", 60.0575, 69.260],
+  ["M9", 60.0575, 71.260],
+  ["M9", 60.0575, 73.260],
+  ["M9", 66.3075, 59.260],
+  ["M9", 66.3075, 61.260],
+  ["M9", 66.3075, 63.260],
+  ["M9", 66.3075, 65.260],
+  ["M9", 66.3075, 67.260],
+  ["M9", 66.3075, 69.260],
+  ["M9", 66.3075, 71.260],
+  ["M9", 66.3075, 73.260],
+  ["M9", 160.0575, 59.260],
+  ["M9", 160.0575, 61.260],
+  ["M9", 160.0575, 63.260],
+  ["M9", 160.0575, 65.260],
+  ["M9", 160.0575, 67.260],
+  ["M9", 160.0575, 69.260],
+  ["M9", 160.0575, 71.260],
+  ["M9", 160.0575, 73.260],
+  ["M9", 166.3075, 59.260],
+  ["M9", 166.3075, 61.260],
+  ["M9", 166.3075, 63.260],
+  ["M9", 166.3075, 65.260],
+  ["M9", 166.3075, 67.260],
+  ["M9", 166.3075, 69.260],
+  ["M9", 166.3075, 71.260],
+  ["M9", 166.3075, 73.260],
+  ["M9", 260.0575, 59.260],
+  ["M9", 260.0575, 61.260],
+  ["M9", 260.0575, 63.260],
+  ["M9", 260.0575, 65.260],
+  ["M9", 260.0575, 67.260],
+  ["M9", 260.0575, 69.260],
+  ["M9", 260.0575, 71.260],
+  ["M9", 260.0575, 73.260],
+  ["M9", 266.3075, 59.260],
+  ["M9", 266.3075, 61.260],
+  ["M9", 266.3075, 63.260],
+  ["M9", 266.3075, 65.260],
+  ["M9", 266.3075, 67.260],
+  ["M9", 266.3075, 69.260],
+  ["M9", 266.3075, 71.260],
+  ["M9", 266.3075, 73.260],
+  ["M9", 10.0575, 109.260],
+  ["M9", 10.0575, 111.260],
+  ["M9", 10.0575, 113.260],
+  ["M9", 10.0575, 115.260],
+  ["M9", 10.0575, 117.260],
+  ["M9", 10.0575, 119.260],
+  ["M9", 10.0575, 121.260],
+  ["M9", 10.0575, 123.260],
+  ["M9", 16.3075, 109.260],
+  ["M9", 16.3075, 111.260],
+  ["M9", 16.3075, 113.260],
+  ["M9", 16.3075, 115.260],
+  ["M9", 16.3075, 117.260],
+  ["M9", 16.3075, 119.260],
+  ["M9", 16.3075, 121.260],
+  ["M9", 16.3075, 123.260],
+  ["M9", 110.0575, 109.260],
+  ["M9", 110.0575, 111.260],
+  ["M9", 110.0575, 113.260],
+  ["M9", 110.0575, 115.260],
+  ["M9", 110.0575, 117.260],
+  ["M9", 110.0575, 119.260],
+  ["M9", 110.0575, 121.260],
+  ["M9", 110.0575, 123.260],
+  ["M9", 116.3075, 109.260],
+  ["M9", 116.3075, 111.260],
+  ["M9", 116.3075, 113.260],
+  ["M9", 116.3075, 115.260],
+  ["M9", 116.3075, 117.260],
+  ["M9", 116.3075, 119.260],
+  ["M9", 116.3075, 121.260],
+  ["M9", 116.3075, 123.260],
+  ["M9", 60.0575, 159.260],
+  ["M9", 60.0575, 161.260],
+  ["M9", 60.0575, 163.260],
+  ["M9", 60.0575, 165.260],
+  ["M9", 60.0575, 167.260],
+  ["M9", 60.0575, 169.260],
+  ["M9", 60.0575, 171.260],
+  ["M9", 60.0575, 173.260],
+  ["M9", 66.3075, 159.260],
+  ["M9", 66.3075, 161.260],
+  ["M9", 66.3075, 163.260],
+  ["M9", 66.3075, 165.260],
+  ["M9", 66.3075, 167.260],
+  ["M9", 66.3075, 169.260],
+  ["M9", 66.3075, 171.260],
+  ["M9", 66.3075, 173.260],
 ]
 sources.VSS = [
-  ["M9", 82.800, 13.000],
-  ["M9", 82.800, 15.000],
-  ["M9", 82.800, 17.000],
-  ["M9", 82.800, 19.000],
-  ["M9", 82.800, 21.000],
-  ["M9", 82.800, 23.000],
-  ["M9", 82.800, 25.000],
-  ["M9", 82.800, 27.000],
-  ["M9", 182.800, 13.000],
-  ["M9", 182.800, 15.000],
-  ["M9", 182.800, 17.000],
-  ["M9", 182.800, 19.000],
-  ["M9", 182.800, 21.000],
-  ["M9", 182.800, 23.000],
-  ["M9", 182.800, 25.000],
-  ["M9", 182.800, 27.000],
-  ["M9", 32.800, 63.000],
-  ["M9", 32.800, 65.000],
-  ["M9", 32.800, 67.000],
-  ["M9", 32.800, 69.000],
-  ["M9", 32.800, 71.000],
-  ["M9", 32.800, 73.000],
-  ["M9", 32.800, 75.000],
-  ["M9", 32.800, 77.000],
-  ["M9", 132.800, 63.000],
-  ["M9", 132.800, 65.000],
-  ["M9", 132.800, 67.000],
-  ["M9", 132.800, 69.000],
-  ["M9", 132.800, 71.000],
-  ["M9", 132.800, 73.000],
-  ["M9", 132.800, 75.000],
-  ["M9", 132.800, 77.000],
-  ["M9", 232.800, 63.000],
-  ["M9", 232.800, 65.000],
-  ["M9", 232.800, 67.000],
-  ["M9", 232.800, 69.000],
-  ["M9", 232.800, 71.000],
-  ["M9", 232.800, 73.000],
-  ["M9", 232.800, 75.000],
-  ["M9", 232.800, 77.000],
-  ["M9", 82.800, 113.000],
-  ["M9", 82.800, 115.000],
-  ["M9", 82.800, 117.000],
-  ["M9", 82.800, 119.000],
-  ["M9", 82.800, 121.000],
-  ["M9", 82.800, 123.000],
-  ["M9", 82.800, 125.000],
-  ["M9", 82.800, 127.000],
-  ["M9", 32.800, 163.000],
-  ["M9", 32.800, 165.000],
-  ["M9", 32.800, 167.000],
-  ["M9", 32.800, 169.000],
-  ["M9", 32.800, 171.000],
-  ["M9", 32.800, 173.000],
+  ["M9", 56.9325, 9.260],
+  ["M9", 56.9325, 11.260],
+  ["M9", 56.9325, 13.260],
+  ["M9", 56.9325, 15.260],
+  ["M9", 56.9325, 17.260],
+  ["M9", 56.9325, 19.260],
+  ["M9", 56.9325, 21.260],
+  ["M9", 56.9325, 23.260],
+  ["M9", 63.1825, 9.260],
+  ["M9", 63.1825, 11.260],
+  ["M9", 63.1825, 13.260],
+  ["M9", 63.1825, 15.260],
+  ["M9", 63.1825, 17.260],
+  ["M9", 63.1825, 19.260],
+  ["M9", 63.1825, 21.260],
+  ["M9", 63.1825, 23.260],
+  ["M9", 156.9325, 9.260],
+  ["M9", 156.9325, 11.260],
+  ["M9", 156.9325, 13.260],
+  ["M9", 156.9325, 15.260],
+  ["M9", 156.9325, 17.260],
+  ["M9", 156.9325, 19.260],
+  ["M9", 156.9325, 21.260],
+  ["M9", 156.9325, 23.260],
+  ["M9", 163.1825, 9.260],
+  ["M9", 163.1825, 11.260],
+  ["M9", 163.1825, 13.260],
+  ["M9", 163.1825, 15.260],
+  ["M9", 163.1825, 17.260],
+  ["M9", 163.1825, 19.260],
+  ["M9", 163.1825, 21.260],
+  ["M9", 163.1825, 23.260],
+  ["M9", 256.9325, 9.260],
+  ["M9", 256.9325, 11.260],
+  ["M9", 256.9325, 13.260],
+  ["M9", 256.9325, 15.260],
+  ["M9", 256.9325, 17.260],
+  ["M9", 256.9325, 19.260],
+  ["M9", 256.9325, 21.260],
+  ["M9", 256.9325, 23.260],
+  ["M9", 263.1825, 9.260],
+  ["M9", 263.1825, 11.260],
+  ["M9", 263.1825, 13.260],
+  ["M9", 263.1825, 15.260],
+  ["M9", 263.1825, 17.260],
+  ["M9", 263.1825, 19.260],
+  ["M9", 263.1825, 21.260],
+  ["M9", 263.1825, 23.260],
+  ["M9", 6.9325, 59.260],
+  ["M9", 6.9325, 61.260],
+  ["M9", 6.9325, 63.260],
+  ["M9", 6.9325, 65.260],
+  ["M9", 6.9325, 67.260],
+  ["M9", 6.9325, 69.260],
+  ["M9", 6.9325, 71.260],
+  ["M9", 6.9325, 73.260],
+  ["M9", 13.1825, 59.260],
+  ["M9", 13.1825, 61.260],
+  ["M9", 13.1825, 63.260],
+  ["M9", 13.1825, 65.260],
+  ["M9", 13.1825, 67.260],
+  ["M9", 13.1825, 69.260],
+  ["M9", 13.1825, 71.260],
+  ["M9", 13.1825, 73.260],
+  ["M9", 106.9325, 59.260],
+  ["M9", 106.9325, 61.260],
+  ["M9", 106.9325, 63.260],
+  ["M9", 106.9325, 65.260],
+  ["M9", 106.9325, 67.260],
+  ["M9", 106.9325, 69.260],
+  ["M9", 106.9325, 71.260],
+  ["M9", 106.9325, 73.260],
+  ["M9", 113.1825, 59.260],
+  ["M9", 113.1825, 61.260],
+  ["M9", 113.1825, 63.260],
+  ["M9", 113.1825, 65.260],
+  ["M9", 113.1825, 67.260],
+  ["M9", 113.1825, 69.260],
+  ["M9", 113.1825, 71.260],
+  ["M9", 113.1825, 73.260],
+  ["M9", 206.9325, 59.260],
+  ["M9", 206.9325, 61.260],
+  ["M9", 206.9325, 63.260],
+  ["M9", 206.9325, 65.260],
+  ["M9", 206.9325, 67.260],
+  ["M9", 206.9325, 69.260],
+  ["M9", 206.9325, 71.260],
+  ["M9", 206.9325, 73.260],
+  ["M9", 213.1825, 59.260],
+  ["M9", 213.1825, 61.260],
+  ["M9", 213.1825, 63.260],
+  ["M9", 213.1825, 65.260],
+  ["M9", 213.1825, 67.260],
+  ["M9", 213.1825, 69.260],
+  ["M9", 213.1825, 71.260],
+  ["M9", 213.1825, 73.260],
+  ["M9", 56.9325, 109.260],
+  ["M9", 56.9325, 111.260],
+  ["M9", 56.9325, 113.260],
+  ["M9", 56.9325, 115.260],
+  ["M9", 56.9325, 117.260],
+  ["M9", 56.9325, 119.260],
+  ["M9", 56.9325, 121.260],
+  ["M9", 56.9325, 123.260],
+  ["M9", 63.1825, 109.260],
+  ["M9", 63.1825, 111.260],
+  ["M9", 63.1825, 113.260],
+  ["M9", 63.1825, 115.260],
+  ["M9", 63.1825, 117.260],
+  ["M9", 63.1825, 119.260],
+  ["M9", 63.1825, 121.260],
+  ["M9", 63.1825, 123.260],
+  ["M9", 6.9325, 159.260],
+  ["M9", 6.9325, 161.260],
+  ["M9", 6.9325, 163.260],
+  ["M9", 6.9325, 165.260],
+  ["M9", 6.9325, 167.260],
+  ["M9", 6.9325, 169.260],
+  ["M9", 6.9325, 171.260],
+  ["M9", 6.9325, 173.260],
+  ["M9", 13.1825, 159.260],
+  ["M9", 13.1825, 161.260],
+  ["M9", 13.1825, 163.260],
+  ["M9", 13.1825, 165.260],
+  ["M9", 13.1825, 167.260],
+  ["M9", 13.1825, 169.260],
+  ["M9", 13.1825, 171.260],
+  ["M9", 13.1825, 173.260],
+  ["M9", 106.9325, 159.260],
+  ["M9", 106.9325, 161.260],
+  ["M9", 106.9325, 163.260],
+  ["M9", 106.9325, 165.260],
+  ["M9", 106.9325, 167.260],
+  ["M9", 106.9325, 169.260],
+  ["M9", 106.9325, 171.260],
+  ["M9", 106.9325, 173.260],
+  ["M9", 113.1825, 159.260],
+  ["M9", 113.1825, 161.260],
+  ["M9", 113.1825, 163.260],
+  ["M9", 113.1825, 165.260],
+  ["M9", 113.1825, 167.260],
+  ["M9", 113.1825, 169.260],
+  ["M9", 113.1825, 171.260],
+  ["M9", 113.1825, 173.260],
 ]

@@ -50,14 +50,21 @@ export POST_FLOORPLAN_TCL  = $(BLOCK_DIR)/floorplan.tcl
 export REMOVE_ABC_BUFFERS  = 1
 
 # Power grid: VDD and VSS bumps alternate on a BUMP_PITCH checkerboard whose
-# first site is at BUMP_X0, BUMP_Y0 (die coordinates, um)
+# first site is at BUMP_X0, BUMP_Y0 (die coordinates, um). The array is
+# centred on the outline, six columns by four rows, and the modem top places
+# the block on its bump grid at this offset.
 export PDN_TCL            = $(BLOCK_DIR)/pdn.tcl
+export POST_PDN_TCL       = $(BLOCK_DIR)/route_pins.tcl
 export BUMP_PITCH         = 50.0
-export BUMP_X0            = 30.0
-export BUMP_Y0            = 20.0
+export BUMP_X0            = 11.62
+export BUMP_Y0            = 16.26
 export BUMP_PAD           = 16.0
+# M8 and M9 straps alternate VDD and VSS every BUMP_PITCH / 16, so width and
+# spacing add up to 3.125. The layers take 2.0 um, but 1.6 um is the width
+# that has passed the sign-off DRC, and it stays below the deck's two-cut rule
+# for wires from 1.805 um.
 export MESH_STRAP_WIDTH   = 1.6
-export MESH_STRAP_SPACING = 4.0
+export MESH_STRAP_SPACING = 1.525
 
 # Placement
 export PLACE_DENSITY         ?= 0.62

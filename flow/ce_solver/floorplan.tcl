@@ -89,9 +89,10 @@ set south_end [expr {min($wall_left, $clock_x - 4.0) - $corner_gap}]
 place_pin_row [concat $ring $jtag $scan] south 0 $corner_gap $south_end
 place_pin_row {clk rst_n} south 0 [expr {$clock_x - 1.0}] [expr {$clock_x + 1.0}]
 
+check_pins_on_tracks
+
 # Scan flop swap
-if {[file exists flow/scan/swap.tcl]} {
-  source flow/scan/swap.tcl
-} else {
-  utl::warn FLW 954 "flow/scan/swap.tcl is missing: no scan flops"
+if {![file exists flow/scan/swap.tcl]} {
+  utl::error FLW 954 "flow/scan/swap.tcl is missing: the floorplan would have no scan flops"
 }
+source flow/scan/swap.tcl

@@ -44,10 +44,11 @@ proc place_fixed_macro {inst x y orientation halo} {
 }
 
 # Pins in the given order along one die edge, from start to end (um along
-# the edge), each on the edge's layer and snapped to that layer's tracks.
-# The notch edges are inner edges of the polygon die, so pins are placed at
-# their exact centres: force_to_die_boundary would move them to the bounding
-# box.
+# the edge), each on the edge's layer and centred on one of the block's
+# routing tracks. The tracks are make_tracks', which lie 9 nm off the LEF's
+# pitch and offset, so the LEF's are not used. The notch edges are inner
+# edges of the polygon die, so pins are placed at their exact centres:
+# force_to_die_boundary would move them to the bounding box.
 proc place_pin_row {pins edge fixed from to} {
   set count [llength $pins]
   if {$count == 0} return
@@ -56,18 +57,17 @@ proc place_pin_row {pins edge fixed from to} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set width [expr {double([$layer getWidth]) / $dbu}]
-  set pitch [expr {double([$layer getPitch]) / $dbu}]
-  set offset [expr {double([$layer getOffset]) / $dbu}]
+  set tracks [layer_tracks $layer_name]
   set length 0.3
   set inward [expr {$edge in {west south} ? $length / 2.0 : -$length / 2.0}]
   set step [expr {($to - $from) / double($count)}]
+  set pitch [expr {double([lindex $tracks 1] - [lindex $tracks 0]) / $dbu}]
   if {abs($step) < 2 * $pitch} {
     utl::error FLW 953 "$count pins do not fit between $from and $to on the $edge edge"
   }
   set index 0
   foreach pin $pins {
-    set along [expr {$from + ($index + 0.5) * $step}]
-    set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
+    set along [expr {double([nearest_track $tracks [expr {round(($from + ($index + 0.5) * $step) * $dbu)}]]) / $dbu}]
     if {$vertical} {
       set location [list [expr {$fixed + $inward}] $along]
       set size [list $length $width]
@@ -78,6 +78,58 @@ proc place_pin_row {pins edge fixed from to} {
     place_pin -pin_name $pin -layer $layer_name -location $location -pin_size $size
     incr index
   }
+}
+
+# Track positions (database units, ascending) that cross a pin on the layer:
+# y for a horizontal layer, x for a vertical one
+proc layer_tracks {layer_name} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL"} { utl::error FLW 957 "no routing tracks on $layer_name" }
+  set tracks [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+  return [lsort -integer -unique $tracks]
+}
+
+proc nearest_track {tracks position} {
+  set index [lsearch -sorted -integer -bisect $tracks $position]
+  set below [lindex $tracks [expr {max($index, 0)}]]
+  set above [lindex $tracks [expr {min($index + 1, [llength $tracks] - 1)}]]
+  return [expr {abs($above - $position) < abs($position - $below) ? $above : $below}]
+}
+
+# Every signal pin's centre on a track of its layer, and no two pins on one
+# track of the same edge
+proc check_pins_on_tracks {} {
+  set block [ord::get_db_block]
+  set off {}
+  set pins 0
+  set seen {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set layer_name [$layer getName]
+        if {![dict exists $seen $layer_name]} { dict set seen $layer_name [layer_tracks $layer_name] }
+        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+        set centre [expr {$horizontal ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+        set across [expr {$horizontal ? [$box xMin] : [$box yMin]}]
+        set tracks [dict get $seen $layer_name]
+        if {[lsearch -sorted -integer -exact $tracks $centre] < 0} {
+          lappend off "[$bterm getName] ($layer_name at $centre)"
+        }
+        set key "$layer_name $centre $across"
+        if {[dict exists $seen $key]} { lappend off "[$bterm getName] shares a track with [dict get $seen $key]" }
+        dict set seen $key [$bterm getName]
+        incr pins
+      }
+    }
+  }
+  if {[llength $off]} {
+    utl::error FLW 958 "[llength $off] of $pins pins are off their tracks: [join [lrange $off 0 9] {, }]"
+  }
+  utl::info FLW 959 "All $pins signal pins lie on routing tracks."
 }
 
 # Bus bits in ascending order, as the netlist names them.
