@@ -24,13 +24,13 @@ ORFS_ROUTE = $(ORFS_CALL) NUM_CORES=11
 # Stage inputs: files, and the stage's sections of the configuration
 settings = sed -n $(foreach section,$(1),-e '/^\# $(section)/,/^$$/p') $(FLOW_CONFIG)
 SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) flow/ce_solver/synth.tcl
-FLOORPLAN_INPUTS = flow/lib/floorplan.tcl flow/lib/outline.tcl flow/ce_solver/setup.tcl flow/ce_solver/keep.tcl \
+FLOORPLAN_INPUTS = flow/lib/floorplan.tcl flow/lib/outline.tcl flow/ce_solver/setup.tcl flow/ce_solver/keep.tcl flow/ce_solver/route_pins.tcl \
   flow/ce_solver/floorplan.tcl flow/ce_solver/pdn.tcl doc/pins.rst constraints/func.sdc \
-  $(wildcard flow/scan/swap.tcl)
-PLACE_INPUTS     = flow/ce_solver/place.tcl flow/ce_solver/place_repair.tcl $(wildcard flow/scan/stitch.tcl)
-CTS_INPUTS       = flow/lib/clock.tcl flow/lib/fanout_tree.tcl flow/ce_solver/clock.tcl flow/ce_solver/clock_repair.tcl
-HOLD_INPUTS      = flow/ce_solver/hold_modes.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
-ROUTE_INPUTS     = flow/ce_solver/route.tcl flow/ce_solver/route_repair.tcl
+  flow/scan/swap.tcl
+PLACE_INPUTS     = flow/ce_solver/place.tcl flow/ce_solver/place_repair.tcl flow/scan/stitch.tcl
+CTS_INPUTS       = flow/lib/clock.tcl flow/lib/fanout_tree.tcl flow/lib/repair.tcl flow/ce_solver/clock.tcl flow/ce_solver/clock_repair.tcl
+HOLD_INPUTS      = flow/ce_solver/hold_modes.tcl flow/lib/repair.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
+ROUTE_INPUTS     = flow/ce_solver/route.tcl flow/ce_solver/route_repair.tcl flow/lib/repair.tcl
 DROUTE_INPUTS    = flow/ce_solver/route_pins.tcl
 
 # A stamp changes only when the content of its inputs changes, so a stage
@@ -127,27 +127,56 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 # Hand-off views, from the final database and the sign-off run's parasitics.
 # Each corner's timing model is written in a session of its own, because with
 # several corners loaded the fast model gets the slow corner's clock-to-output
-# and hides hold misses at the top.
-VIEW_DIR        = build/views
-VIEW_SPEF_DIR  ?= build/signoff/ce_solver/parasitics
-VIEW_SPEF_slow ?= $(VIEW_SPEF_DIR)/SS.spef
-VIEW_SPEF_fast ?= $(VIEW_SPEF_DIR)/FF.spef
+# and hides hold misses at the top. The models' SDC has no set_driving_cell,
+# which write_timing_model would count into every arc.
+VIEW_RESULTS  ?= $(FLOW_RESULTS)
+VIEW_SPEF_DIR ?= build/signoff/ce_solver/parasitics
+VIEW_DIR      ?= build/views
+VIEW_SPEF_slow = SS
+VIEW_SPEF_fast = FF
+VIEW_ORFS = $(ORFS_CALL) NUM_CORES=4 RESULTS_DIR=$(abspath $(VIEW_RESULTS)) \
+  LOG_DIR=$(abspath $(VIEW_DIR))/logs REPORTS_DIR=$(abspath $(VIEW_DIR))/logs OBJECTS_DIR=$(abspath $(VIEW_DIR))/objects
 
 .PHONY: views
-views: $(FLOW_RESULTS)/6_final.gds
-	mkdir -p $(VIEW_DIR)
-	grep -v set_driving_cell constraints/func.sdc > $(VIEW_DIR)/func_views.sdc
-	for corner in slow fast; do \
-	  spef=$$([ $$corner = slow ] && echo $(VIEW_SPEF_slow) || echo $(VIEW_SPEF_fast)); \
-	  test -f $$spef || { echo "views: no parasitics $$spef; run make signoff first"; exit 1; }; \
-	  $(ORFS) run RUN_SCRIPT=flow/ce_solver/views.tcl CORNERS=$$corner VIEW_SDC=$(VIEW_DIR)/func_views.sdc \
-	    VIEW_SPEF=$$spef VIEW_DIR=$(VIEW_DIR) VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
-	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
-	  cp $$spef $(VIEW_DIR)/ce_solver_$$corner.spef; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(VIEW_DIR)/
+views: $(addprefix $(VIEW_RESULTS)/,6_final.odb 6_final.gds 6_final.v scan_chains.json scan_unscanned.tsv)
+	@for corner in SS FF TT; do test -f $(VIEW_SPEF_DIR)/$$corner.spef || \
+	  { echo "views: no parasitics $(VIEW_SPEF_DIR)/$$corner.spef; run the sign-off extraction first"; exit 1; }; done
+	mkdir -p $(VIEW_DIR)/logs
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_DIR)/ce_solver.gds
+	cp $(VIEW_RESULTS)/6_final.v $(VIEW_DIR)/ce_solver.v
 	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(VIEW_DIR)/
-	cp $(FLOW_RESULTS)/scan_chains.json $(FLOW_RESULTS)/scan_unscanned.tsv $(VIEW_DIR)/
+	for corner in SS FF TT; do cp $(VIEW_SPEF_DIR)/$$corner.spef $(VIEW_DIR)/ce_solver_$$corner.spef || exit 1; done
+	grep -v set_driving_cell constraints/func.sdc > $(VIEW_DIR)/func_views.sdc
+
+	$(VIEW_ORFS) run RUN_SCRIPT=scripts/view_abstract.tcl VIEW_DIR=$(VIEW_DIR) RUN_LOG_NAME_STEM=abstract
+	$(PYTHON) scripts/scan_views.py $(VIEW_RESULTS)/scan_chains.json $(VIEW_RESULTS)/scan_unscanned.tsv \
+	  constraints/shift.sdc $(VIEW_DIR)/scan_trace.tsv $(VIEW_DIR)/scan_chains.json
+	cp $(VIEW_RESULTS)/scan_unscanned.tsv $(VIEW_DIR)/
+	$(PYTHON) scripts/check_chains.py $(VIEW_DIR)/scan_chains.json
+	$(PYTHON) scripts/abstract_lef.py $(VIEW_DIR)/ce_solver_raw.lef $(VIEW_DIR)/supply_pins.tsv \
+	  "$$(cat $(VIEW_DIR)/outline.txt)" $(VIEW_DIR)/ce_solver.lef
+	$(VIEW_ORFS) run RUN_SCRIPT=scripts/check_abstract.tcl LEF=$(VIEW_DIR)/ce_solver.lef VIEW_DIR=$(VIEW_DIR) \
+	  OUTLINE="$$(cat $(VIEW_DIR)/outline.txt)" RUN_LOG_NAME_STEM=lef_check
+	grep -q '^lef: PASS' $(VIEW_DIR)/logs/lef_check.log
+
+	for corner in slow fast; do \
+	  spef=$(VIEW_SPEF_DIR)/$$([ $$corner = slow ] && echo $(VIEW_SPEF_slow) || echo $(VIEW_SPEF_fast)).spef; \
+	  $(VIEW_ORFS) run RUN_SCRIPT=flow/ce_solver/views.tcl CORNERS=$$corner VIEW_SDC=$(VIEW_DIR)/func_views.sdc \
+	    VIEW_SPEF=$$spef VIEW_DIR=$(VIEW_DIR) RUN_LOG_NAME_STEM=model_$$corner || exit 1; \
+	  test -s $(VIEW_DIR)/ce_solver_$$corner.lib || { echo "views: no timing model at $$corner"; exit 1; }; \
+	done
+
+	$(PYTHON) scripts/view_arcs.py wrapper $(VIEW_RESULTS)/6_final.v $(VIEW_DIR)/view_top.v
+	for corner in slow fast; do \
+	  spef=$(VIEW_SPEF_DIR)/$$([ $$corner = slow ] && echo $(VIEW_SPEF_slow) || echo $(VIEW_SPEF_fast)).spef; \
+	  $(VIEW_ORFS) run RUN_SCRIPT=scripts/view_arcs.tcl CORNERS=$$corner ARC_SIDE=block ARC_SPEF=$$spef \
+	    ARC_OUT=$(VIEW_DIR)/arcs_$${corner}_block.tsv RUN_LOG_NAME_STEM=arcs_$${corner}_block || exit 1; \
+	  $(VIEW_ORFS) run RUN_SCRIPT=scripts/view_arcs.tcl CORNERS=$$corner ARC_SIDE=model ARC_MODEL=$(VIEW_DIR)/ce_solver_$$corner.lib \
+	    ARC_LEF=$(VIEW_DIR)/ce_solver.lef ARC_WRAPPER=$(VIEW_DIR)/view_top.v \
+	    ARC_OUT=$(VIEW_DIR)/arcs_$${corner}_model.tsv RUN_LOG_NAME_STEM=arcs_$${corner}_model || exit 1; \
+	done
+	$(PYTHON) scripts/view_arcs.py table $(VIEW_DIR)/arcs.tsv $(VIEW_DIR)/arcs_slow_*.tsv $(VIEW_DIR)/arcs_fast_*.tsv
+	$(PYTHON) scripts/check_views.py $(VIEW_DIR) $(VIEW_RESULTS) $(VIEW_SPEF_DIR)
 
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/ce_solver.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early

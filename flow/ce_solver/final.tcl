@@ -12,15 +12,15 @@ proc odb::dbObstruction_destroy {obstruction} {
   }
 }
 
+# Netlist names
 # A net that shares its name with an instance cannot be written to Verilog
-# next to it (the scan enable tree's buffers and nets took one base name), so
-# such nets take a suffix.
+# next to it, and the netlist readers of sign-off refuse it. The tree builders
+# name their cells and nets apart, so a clash here is an error.
 set block [ord::get_db_block]
-set renamed 0
+set clashes {}
 foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
+  if {[$block findInst [$net getName]] ne "NULL"} { lappend clashes [$net getName] }
 }
-utl::info FLW 965 "Renamed $renamed nets that shared an instance's name."
+if {[llength $clashes]} {
+  utl::error FLW 968 "[llength $clashes] nets share an instance's name: [join [lrange $clashes 0 9] {, }]"
+}

@@ -11,6 +11,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(HOLD_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/ce_solver/setup.tcl
+source flow/lib/repair.tcl
 set_wire_rc -clock -layer M5
 
 set ::clock_tree_built 1
@@ -36,7 +37,7 @@ set_false_path -hold -from $link_ports
 set_false_path -hold -to $link_ports
 
 set before [count_insts]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
+repair_hold_around_adders repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -55,32 +55,100 @@ proc net_driver_location {net} {
   return {}
 }
 
-# Each detached macro clock pin goes onto the nearest leaf net of the
-# register tree below the given roots, so that the macro is clocked with its
-# neighbouring flops
-proc attach_macro_clocks {detached roots} {
-  set leaves {}
-  foreach root $roots { lappend leaves {*}[clock_leaf_nets $root] }
-  if {![llength $leaves]} {
-    utl::error FLW 961 "No leaf nets found below the clock roots."
+proc pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc mean {values} {
+  return [expr {double([tcl::mathop::+ {*}$values]) / [llength $values]}]
+}
+
+# Each detached macro clock pin gets a leaf buffer of its own in the subtree
+# of the group whose registers lie nearest, as every scan flop is clocked by
+# its placement group. The buffer hangs on a net one level above the register
+# leaves, chosen for its leaves' mean arrival near the group's mean and for a
+# short distance to the pin, and sits halfway between that net's driver and
+# the pin. Its size is then chosen for the arrival at the pin nearest the
+# group's mean. Needs propagated clocks and parasitics. The pins stay off the
+# register leaves, since a macro clock pin is 25 fF, as much as fifty
+# register clock pins.
+proc attach_macro_clock_leaves {detached roots sizes max_slew} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set leaf_master [[ord::get_db] findMaster [lindex $sizes end]]
+
+  # Leaf parents of every group and each group's mean register arrival
+  set parents {}
+  set targets [dict create]
+  foreach root $roots {
+    set register_times {}
+    foreach leaf [clock_leaf_nets $root] {
+      set times {}
+      foreach load [$leaf getITerms] {
+        if {[[$load getMTerm] getIoType] ne "INPUT" || [string match BUF* [[[$load getInst] getMaster] getName]]} { continue }
+        set time [pin_arrival $load]
+        if {[string is double -strict $time] && abs($time) < 1e6} { lappend times $time }
+      }
+      if {![llength $times]} { continue }
+      lappend register_times {*}$times
+      set leaf_driver {}
+      foreach pin [$leaf getITerms] {
+        if {[[$pin getMTerm] getIoType] eq "OUTPUT"} { set leaf_driver [$pin getInst] }
+      }
+      if {$leaf_driver eq "" || $leaf eq $root} { continue }
+      set parent [[$leaf_driver findITerm A] getNet]
+      lappend parents [list [$root getName] [$parent getName] [mean $times] {*}[$leaf_driver getLocation]]
+    }
+    if {![llength $register_times]} {
+      utl::error FLW 965 "No register leaves below [$root getName]."
+    }
+    dict set targets [$root getName] [mean $register_times]
   }
+
+  set attached {}
   foreach entry $detached {
     lassign $entry iterm original
-    lassign [$iterm getAvgXY] found x y
+    set macro [$iterm getInst]
+
+    # Leaf parent: near the pin first, then near its group's mean
+    lassign [$iterm getAvgXY] found pin_x pin_y
     set best {}
-    set best_distance {}
-    foreach net $leaves {
-      set location [net_driver_location $net]
-      if {![llength $location]} { continue }
-      lassign $location driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+    foreach candidate $parents {
+      lassign $candidate root_name name time x y
+      set error [expr {abs($time - [dict get $targets $root_name])}]
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      set cost [expr {max($error, 10.0) + 0.5 * $distance / $dbu}]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $root_name $name $error $distance $x $y] }
     }
-    $iterm connect $best
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    utl::info FLW 962 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], driver [format %.1f [expr {double($best_distance) / $dbu}]] um away."
+    lassign $best cost root_name parent_name error distance driver_x driver_y
+    set target [dict get $targets $root_name]
+
+    # Buffer halfway between the parent's driver and the pin
+    set buffer [tree_buffer $leaf_master clock_macro [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]]
+    set net [[$buffer findITerm Y] getNet]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $parent_name]
+    $iterm connect $net
+    lappend attached [list $iterm $buffer $target]
+    utl::info FLW 962 [format "%s/%s on %s from %s (below %s), its leaves %.1f ps from the group mean, %.1f um away." \
+      [plain_name $macro] [[$iterm getMTerm] getName] [$buffer getName] $parent_name $root_name $error [expr {double($distance) / $dbu}]]
+  }
+  estimate_parasitics -placement
+
+  # Buffer size for the arrival nearest the group's mean
+  foreach entry $attached {
+    lassign $entry iterm buffer target
+    set best {}
+    foreach size $sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      set offset [expr {[pin_arrival $iterm] - $target}]
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$slew > $max_slew && $size ne [lindex $sizes end]} { continue }
+      if {$best eq "" || abs($offset) < abs([lindex $best 1])} { set best [list $size $offset] }
+    }
+    lassign $best size offset
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    utl::info FLW 966 [format "%s/%s: %s, %+.1f ps from the group mean of %.1f ps." \
+      [plain_name [$iterm getInst]] [[$iterm getMTerm] getName] $size $offset $target]
   }
 }
