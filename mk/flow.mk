@@ -142,8 +142,7 @@ views: $(addprefix $(VIEW_RESULTS)/,6_final.odb 6_final.gds 6_final.v scan_chain
 	@for corner in SS FF TT; do test -f $(VIEW_SPEF_DIR)/$$corner.spef || \
 	  { echo "views: no parasitics $(VIEW_SPEF_DIR)/$$corner.spef; run the sign-off extraction first"; exit 1; }; done
 	mkdir -p $(VIEW_DIR)/logs
-	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_DIR)/ce_solver.gds
-	cp $(VIEW_RESULTS)/6_final.v $(VIEW_DIR)/ce_solver.v
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_RESULTS)/6_final.v $(VIEW_DIR)/
 	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(VIEW_DIR)/
 	for corner in SS FF TT; do cp $(VIEW_SPEF_DIR)/$$corner.spef $(VIEW_DIR)/ce_solver_$$corner.spef || exit 1; done
 	grep -v set_driving_cell constraints/func.sdc > $(VIEW_DIR)/func_views.sdc
@@ -177,6 +176,11 @@ views: $(addprefix $(VIEW_RESULTS)/,6_final.odb 6_final.gds 6_final.v scan_chain
 	done
 	$(PYTHON) scripts/view_arcs.py table $(VIEW_DIR)/arcs.tsv $(VIEW_DIR)/arcs_slow_*.tsv $(VIEW_DIR)/arcs_fast_*.tsv
 	$(PYTHON) scripts/check_views.py $(VIEW_DIR) $(VIEW_RESULTS) $(VIEW_SPEF_DIR)
+
+	status=0; for mode in shift capture; do \
+	  $(VIEW_ORFS) run RUN_SCRIPT=scripts/check_mode_sdc.tcl CORNERS=slow SDC_MODE=$$mode SDC_SPEF=$(VIEW_SPEF_DIR)/$(VIEW_SPEF_slow).spef \
+	    RUN_LOG_NAME_STEM=sdc_$$mode || status=1; \
+	done; grep -h '^sdc:' $(VIEW_DIR)/logs/sdc_shift.log $(VIEW_DIR)/logs/sdc_capture.log; exit $$status
 
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/ce_solver.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
