@@ -1,72 +1,189 @@
-# ECO on the routed database: timing repair against extracted parasitics
+# ECO on the routed database against the sign-off parasitics
 #
-# ECO_MODE names the mode's SDC and CORNERS its corners (one corner for a
-# test mode, since a generated clock's latency mixes corners). ECO_INPUT and
-# ECO_OUTPUT are databases in RESULTS_DIR. Each corner's parasitics come
-# from the sign-off run's SPEF in ECO_SPEF_DIR (CORNER.spef, as slow or fast
-# maps to SS or FF).
+# One mode at one corner a session, because with several corners loaded a
+# generated clock's latency mixes them. ECO_MODE names the mode's SDC,
+# CORNERS the corner and ECO_SPEF its parasitics. ECO_INPUT and ECO_OUTPUT
+# are databases in RESULTS_DIR. A session with ECO_OUTPUT empty only
+# reports, and one with ECO_ROUTE = 1 routes what the repair sessions left
+# unrouted.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/ce_solver/setup.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-set ::clock_tree_built 1
-read_sdc constraints/$::env(ECO_MODE).sdc
-foreach corner $::env(CORNERS) {
-  set spef $::env(ECO_SPEF_DIR)/[dict get {slow SS fast FF} $corner].spef
-  read_spef -corner $corner $spef
+proc elapsed {start} { format "%.1f min" [expr {([clock seconds] - $start) / 60.0}] }
+
+# Route session
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} { continue }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+  }
+  utl::info FLW 984 "ECO route: $unrouted nets without wires."
+
+  # The router can stop with DRT-1231 on a pin of a net that the ECO did not
+  # touch (on r09 the scan enable leaf at u_kernel_ram.wdata_q[19], whose D
+  # net was routed again), after pin access has taken twenty minutes. The
+  # wires of the nets in ECO_REROUTE_NETS go first, and those of the nets
+  # that such a message names go before the router runs again.
+  foreach name [expr {[info exists ::env(ECO_REROUTE_NETS)] ? $::env(ECO_REROUTE_NETS) : ""}] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  set attempt 1
+  while {1} {
+    set start [clock seconds]
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    } message]
+    utl::info FLW 985 "ECO route: detailed_route attempt $attempt took [elapsed $start]."
+    if {!$failed} { break }
+    if {!([string match *1231* $message] || [string match "*access point*" $message]) || $attempt >= 3} {
+      error $message
+    }
+    set freed 0
+    foreach word [regexp -all -inline {[^\s,;'"()]+} $message] {
+      set net [$block findNet $word]
+      if {$net eq "NULL"} {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL"} { set net [$iterm getNet] }
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+    if {$freed == 0} { error $message }
+    utl::warn FLW 986 "ECO route: DRT-1231, $freed nets to route again."
+    incr attempt
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  exit
 }
+
+# Timing in this mode and corner
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC_DIR)/$::env(ECO_MODE).sdc
+read_spef -corner $::env(CORNERS) $::env(ECO_SPEF)
 set_dont_use $::env(DONT_USE_CELLS)
-report_worst_slack -max
-report_worst_slack -min
+
+set mode "$::env(ECO_MODE) at $::env(CORNERS)"
+proc slack {side} { format %.1f [sta::worst_slack -$side] }
+set hold_all [slack min]
+
+# The covariance and tap link ports are judged by sign-off only: their hold
+# in the test modes is being settled in the constraints, and a delay at such
+# a port is paid by its functional budget as well.
+set_false_path -hold -from [get_ports -filter "direction == input" {cov_* tap_*}]
+set_false_path -hold -to [get_ports -filter "direction == output" {cov_* tap_*}]
+utl::info FLW 980 "$mode before: setup [slack max] ps, hold [slack min] ps off the link ports, $hold_all ps with them"
 report_tns
 
-# Only new and resized cells may move
-set block [ord::get_db_block]
-set unchanged {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-  }
-}
-remove_fillers
-global_route -start_incremental
+if {$::env(ECO_OUTPUT) eq ""} { exit }
 
+# Repair, unchanged cells locked
+set start [clock seconds]
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-# Buffers stay, so that no net gains the loads of a removed one unseen
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 1000 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
-foreach inst $unchanged {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+remove_fillers
+global_route -start_incremental
 
-# The wires of every net on a new, resized or moved cell are routed again
-set touched [dict create]
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 1000 -skip_buffer_removal -verbose
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
+
+set changed {}
+set locked {}
 foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} { continue }
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# Nets to route again
+# Besides the nets of every new, resized or moved cell, the signal nets of
+# the cells beside them in the row (within a micron) lose their wires, as a
+# guard against DRT-1231 at an access that a new cell covers.
+set reach $dbu
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set spans [dict create]
+set area_added 0.0
+set added 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  dict lappend spans [expr {[$box yMin] / $row_height}] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+  if {![dict exists $cells_before [$inst getName]]} {
+    incr added
+    set master [$inst getMaster]
+    set area_added [expr {$area_added + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set touched [dict create]
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
     dict set touched [$net getName] $net
   }
 }
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  if {![dict exists $spans $row] || [lsearch -exact $changed $inst] >= 0} { continue }
+  set near 0
+  foreach span [dict get $spans $row] {
+    if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} { set near 1; break }
+  }
+  if {!$near} { continue }
+  incr neighbours
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+    dict set touched [$net getName] $net
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-set touched [dict size $touched]
-utl::info FLW 980 "ECO in $::env(ECO_MODE): $touched nets to route again."
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+
+set unguided 0
+dict for {name net} $touched {
+  if {[llength [$net getGuides]] == 0} { incr unguided }
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} { continue }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+utl::info FLW 981 "$mode: [llength $changed] new or changed cells ($added new, [format %.2f $area_added] um2,\
+  [format %.3f [expr {100 * $area_added / $cell_area}]]% of [format %.0f $cell_area] um2 of cells), $neighbours neighbours,\
+  [dict size $touched] nets to route again, $unguided of them without a guide, in [elapsed $start]"
+
+# The new nets have no parasitics in this session, so these figures are rough
+utl::info FLW 982 "$mode after: setup [slack max] ps, hold [slack min] ps off the link ports"
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

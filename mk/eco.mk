@@ -1,0 +1,93 @@
+# ECO on the routed database, and the final stage on its result
+#
+# After the first sign-off run has extracted the routed database, the last
+# setup and hold misses are repaired against its parasitics, one mode and one
+# corner a session (flow/ce_solver/eco.tcl). The result becomes the
+# 5_route.odb of the variant ECO_VARIANT, so that the flow's own final stage
+# (fill, report, GDS) runs on it there.
+
+# This file is read before mk/flow.mk, so its targets cannot use the flow's
+# variables: the work folder is named here again, and the base results are
+# expanded a second time.
+ECO_VARIANT    ?= $(if $(filter-out 2,$(or $(LANES),2)),lanes$(LANES)_eco,eco)
+ECO_WORK       := build/flow
+ECO_RESULTS     = $(ECO_WORK)/results/asap7/ce_solver/$(ECO_VARIANT)
+ECO_LOGS        = $(ECO_WORK)/logs/asap7/ce_solver/$(ECO_VARIANT)
+ECO_STAMPS      = $(ECO_WORK)/stamps/$(ECO_VARIANT)
+ECO_SPEF_DIR   ?= build/signoff/ce_solver/parasitics
+ECO_SDC_DIR    ?= constraints
+ECO_CORES      ?= 4
+ECO_ROUTE_CORES ?= $(ECO_CORES)
+ECO_STEPS       = func:fast capture:slow capture:fast shift:slow
+ECO_HOLD_MARGIN = 5
+ECO_REROUTE_NETS ?=
+ECO_INPUTS      = flow/ce_solver/eco.tcl flow/ce_solver/setup.tcl \
+  $(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/shift.sdc $(ECO_SDC_DIR)/capture.sdc \
+  $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef
+
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
+  LANES=$(LANES) DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(ECO_CORES)
+
+# $(1) mode, $(2) corner, $(3) input, $(4) output (empty: report only),
+# $(5) parasitics, $(6) log
+eco_session = /usr/bin/time -f "$(6): %e s, %M kB" $(ECO_ORFS) run RUN_SCRIPT=flow/ce_solver/eco.tcl \
+  ECO_MODE=$(1) CORNERS=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_SPEF=$(5) ECO_SDC_DIR=$(ECO_SDC_DIR) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_LOG_NAME_STEM=$(6)
+spef_of = $$([ $(1) = slow ] && echo SS || echo FF)
+
+$(ECO_STAMPS)/eco: flow-force
+	$(call content_stamp,$(ECO_INPUTS),echo '$(ECO_STEPS) $(ECO_HOLD_MARGIN) $(FLOW_VARIANT) $(ECO_SDC_DIR)')
+
+.PHONY: eco eco-final eco-check
+eco: $(ECO_RESULTS)/5_route.odb
+eco-final: $(ECO_RESULTS)/6_final.gds
+
+# Each repair session writes a database of its own, and the route session
+# routes the nets that they left without wires. The router passes over the
+# whole die however few nets changed (on r09 at four threads, twenty minutes
+# of pin access and over an hour for the first pass): give the route session
+# the route stage's eleven threads when it runs alone.
+.SECONDEXPANSION:
+$(ECO_RESULTS)/5_route.odb: $$(FLOW_RESULTS)/6_final.odb $(ECO_STAMPS)/eco
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	rm -f $(ECO_RESULTS)/5_eco_*.odb $(ECO_RESULTS)/6_* $(ECO_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_0_input.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	@input=5_eco_0_input.odb; step=1; \
+	for entry in $(ECO_STEPS); do \
+	  mode=$${entry%:*}; corner=$${entry#*:}; output=5_eco_$${step}_$${mode}_$${corner}.odb; \
+	  spef=$(ECO_SPEF_DIR)/$(call spef_of,$$corner).spef; \
+	  $(call eco_session,$$mode,$$corner,$$input,$$output,$$spef,5_eco_$${step}_$${mode}_$${corner}) || exit 1; \
+	  input=$$output; step=$$((step + 1)); \
+	done; \
+	$(call eco_session,func,slow,$$input,5_eco_route.odb,,5_eco_route) ECO_ROUTE=1 \
+	  NUM_CORES=$(ECO_ROUTE_CORES) ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" || exit 1
+	grep -h 'FLW-098[0-6]' $(ECO_LOGS)/5_eco_*.log
+	cp $(ECO_RESULTS)/5_eco_route.odb $(ECO_RESULTS)/5_route.odb
+
+# The final stage, then the check: functional setup at the slow corner and
+# hold in every repaired mode and corner, on the final report's extraction
+ECO_SETUP_FLOOR = 0
+ECO_CHECKS      = func:slow $(ECO_STEPS)
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) do-finish
+	$(MAKE) --no-print-directory eco-check
+
+eco-check:
+	@for entry in $(ECO_CHECKS); do \
+	  mode=$${entry%:*}; corner=$${entry#*:}; \
+	  $(call eco_session,$$mode,$$corner,6_final.odb,,$(ECO_RESULTS)/6_final.spef,6_check_$${mode}_$${corner}) \
+	    > /dev/null || exit 1; \
+	done
+	@grep -h 'FLW-0980' $(ECO_LOGS)/6_check_*.log | sed 's/ before:/:/'
+	@setup=$$(grep -ho 'func at slow before: setup [-0-9.]*' $(ECO_LOGS)/6_check_func_slow.log | awk '{print $$NF}'); \
+	hold=$$(grep -ho 'hold [-0-9.]* ps off' $(ECO_LOGS)/6_check_*.log | awk '{print $$2}' | sort -g | head -1); \
+	echo "after the ECO: func setup at slow $$setup ps, worst hold off the link ports $$hold ps"; \
+	awk -v s="$$setup" -v h="$$hold" -v floor=$(ECO_SETUP_FLOOR) \
+	  'BEGIN { if (s == "" || h == "" || s < floor || h < 0) exit 1 }' || \
+	  { echo "ECO check failed"; exit 1; }
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) do-gds
