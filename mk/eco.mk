@@ -54,6 +54,7 @@ $(ECO_RESULTS)/5_route.odb: $$(FLOW_RESULTS)/6_final.odb $(ECO_STAMPS)/eco
 	rm -f $(ECO_RESULTS)/5_eco_*.odb $(ECO_RESULTS)/6_* $(ECO_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_0_input.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/scan_chains.json $(FLOW_RESULTS)/scan_unscanned.tsv $(ECO_RESULTS)/
 	@input=5_eco_0_input.odb; step=1; \
 	for entry in $(ECO_STEPS); do \
 	  mode=$${entry%:*}; corner=$${entry#*:}; output=5_eco_$${step}_$${mode}_$${corner}.odb; \

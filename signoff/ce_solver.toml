@@ -2,14 +2,16 @@ include = ["signoff/ce_solver.limits.toml", "signoff/ce_solver.$variant.toml"]
 name = "ce_solver-$variant"
 design = "design.json"
 
-# The power and IR load: func, or shift with -D variant=shift
+# The power and IR load: func, or shift with -D variant=shift. The layout is
+# the ECO's result; -D stage=base judges the routed database before it.
 [vars]
 variant = "func"
+stage = "eco"
 
 [files]
 synth = "build/flow/results/asap7/ce_solver/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ce_solver/base/6_final.odb"
-gds = "build/flow/results/asap7/ce_solver/base/6_final.gds"
+odb = "build/flow/results/asap7/ce_solver/$stage/6_final.odb"
+gds = "build/flow/results/asap7/ce_solver/$stage/6_final.gds"
 
 [[mode]]
 name = "func"
