@@ -56,8 +56,8 @@ First review
      - 128 valid bits, cleared by reset, by MBIST and at the start of each
        write-back, set after the last word and exponent.
      - bench:mbist, bench:resets (core reset during a write-back), gate-level
-       simulation from random and all-ones fill (signoff gatesim, not run
-       yet)
+       simulation from random and all-ones fill (signoff gatesim, passed on
+       both of r09's netlists)
    * - DR-5
      - cov_ready was a register with a synchronous reset, so a beat offered
        with valid and ready high as rst_n fell was counted by the sender and
@@ -78,28 +78,30 @@ First review
      - A tolerance of four flops between groups allowed chains two flops apart.
      - medium
      - With T scan flops and c = ⌊T/16⌋, each group holds 4c to 4c + 4 flops.
-     - ``make scan-check``
+     - ``make scan-check`` (r10: groups of 3,082, chains of 770 or 771)
    * - DR-8
      - The outline was sized from the synthesized flops, and the scan swap
        adds about 600 µm², so utilization came out near 54%.
      - medium
      - Utilization is read at placement, after the scan swap, with tap cells.
-     - ``make check-floorplan``
+     - ``make check-floorplan`` (r10's placement: 50.8% of the L)
    * - DR-9
      - One feed point per bump reads about 3.7% of drop at the estimated
        power density, against 2.4%.
      - medium
      - Each bump is a set of feed points on the M9 straps under its pad. The
        mesh is to be sized for 1.8% from an IR run at placement.
-     - signoff ir (func and shift variants), not run yet: the feed points are
-       in the sign-off configuration, the IR runs and the shift variant are not
+     - ``make ir-estimate`` on r10's globally routed database (1.49% VDD,
+       1.60% VSS at r09's load, against the 1.8% it was sized for), and
+       signoff ir in the func and shift variants on r10 (runs/r10.rst)
    * - DR-10
      - Holding scan_en at 1 in shift holds every clock gate's test pin at 1,
        so OpenSTA passes no edge and the registers go untimed.
      - medium
      - scan_en is left free in shift and capture. Case analysis goes only on
        the root mux select, on scan_en in func and on the scan port gates.
-     - ``signoff run --early`` in CI (every register timed in every mode)
+     - ``signoff run --early`` in CI (every register timed in every mode),
+       passed on r10's global placement
    * - DR-11
      - scan_out is a clk-domain output that no locked budget covers in func.
      - medium

@@ -48,13 +48,13 @@ the ``jtag_tck`` side off. That is why ``jtag_trst_n`` must be asserted at
 power-up. Once the ``jtag_tck`` side is off, ``clk`` reaches the core within
 three ``clk`` cycles.
 
-The multiplexer sits 6 µm inside the notch's inner corner with the four
-scan group clock gates beside it, and the tree runs out from there on M4 to
-M7. In functional mode r09's tree has an insertion delay of 388.0 to
-479.2 ps at the slow corner and 220.0 to 298.2 ps at the fast corner, with
-parasitics estimated from placement before the hold steps. The routed
-figures are not yet measured. The top's ``clk`` tree should be balanced to
-the latency that the block's Liberty views give, once they are written.
+The multiplexer sits 6 µm inside the notch's inner corner, and the tree
+builder places each scan group's clock gate at the centre of its group, so
+the four subtrees run out from their gates on M4 to M7. In functional mode
+r10's tree has an insertion delay of 382 to 423 ps at the slow corner and
+219 to 255 ps at the fast corner, with parasitics estimated at global route.
+The routed figures follow with the sign-off extraction. The top's ``clk``
+tree should be balanced to the latency that the block's Liberty views give.
 
 Resets and power-up
 ===================
@@ -172,8 +172,22 @@ port.
      - capture
      - ``jtag_tck``
      - 4.0 ns
-   * - ``scan_en``, and the ``cov_*`` and ``tap_*`` ports
+   * - ``scan_en``
      - shift, capture
+     - ``jtag_tck``
+     - 4.0 ns
+   * - ``cov_*`` ports
+     - shift
+     - shift clock of the group that holds the covariance registers
+       (group 1 on r09's placement)
+     - 4.0 ns
+   * - ``tap_*`` ports
+     - shift
+     - shift clock of the group that holds the tap output registers
+       (group 3 on r09's placement)
+     - 4.0 ns
+   * - ``cov_*`` and ``tap_*`` ports
+     - capture
      - ``jtag_tck``
      - 4.0 ns
 
@@ -202,6 +216,14 @@ gate), ``scan_en`` at 0 and the B pins of the scan port gates at 0. In
 shift and capture the enable pins are held the other way and the port gates
 open, and ``scan_en`` is free. In shift the four shift clocks are generated
 at the group gates' outputs, as the block's shift constraints do.
+
+In shift each functional link is timed against the shift clock of the group
+that holds its registers, because those registers only shift on that
+group's quarter of the frame. The placement keeps all registers that a
+link's inputs reach in one group, and the shift constraints read the group
+from the layout and stop if a link's registers sit on two clocks. The
+chain description lists the group of every register, so the tester drives
+and samples ``cov_*`` and ``tap_*`` on that group's edge.
 
 Placement and pins
 ==================
@@ -241,17 +263,19 @@ inner corner.
      - northwards
      - ``tap_data[127:64]``
 
-Since r09, a step before detailed routing moves every port pin onto the
-nearest track of its layer, because the floorplan had left them 9 nm off. The
-interpolator should therefore take the pin places from the routed block's
-LEF abstract, not from the floorplan.
+Since r10 the floorplan places every port pin on a routing track of its
+layer and checks it, so the floorplan's pin places, the routed block's and
+the LEF abstract's are the same. (r09's floorplan had left them 9 nm off the
+tracks, and a step before detailed routing moved them.)
 
 Power and bumps
 ===============
 
-VDD and VSS bumps alternate in a checkerboard on a 50 µm grid, the first at
-(30, 20) µm from the die's origin, with 16 µm pads. A site is used only when
-its whole pad lies over the L, which leaves 14 bumps, 7 VDD and 7 VSS. The
+VDD and VSS bumps alternate in a checkerboard on a 50 µm grid with 16 µm
+pads. The array is centred on the block's outline, so the first site is at
+(11.62, 16.26) µm from the die's origin, and the modem top must place the
+block on its own bump grid at that offset. A site is used only when its
+whole pad lies over the L, which leaves 18 bumps, 9 VDD and 9 VSS. The
 modem's bump plan must put a bump of the matching net at each used site.
 
 .. list-table:: Bump sites (centres in µm from the die's origin)
@@ -260,15 +284,16 @@ modem's bump plan must put a bump of the matching net at each used site.
    * - use
      - sites
    * - VDD
-     - (30, 20), (130, 20), (230, 20), (80, 70), (180, 70), (30, 120),
-       (80, 170)
+     - (11.62, 16.26), (111.62, 16.26), (211.62, 16.26), (61.62, 66.26),
+       (161.62, 66.26), (261.62, 66.26), (11.62, 116.26), (111.62, 116.26),
+       (61.62, 166.26)
    * - VSS
-     - (80, 20), (180, 20), (30, 70), (130, 70), (230, 70), (80, 120),
-       (30, 170)
-   * - dropped, the pad would overhang the notch's west edge by 1.38 µm
-     - (130, 120), (130, 170)
+     - (61.62, 16.26), (161.62, 16.26), (261.62, 16.26), (11.62, 66.26),
+       (111.62, 66.26), (211.62, 66.26), (61.62, 116.26), (11.62, 166.26),
+       (111.62, 166.26)
    * - over the notch
-     - (180, 120), (230, 120), (180, 170), (230, 170)
+     - (161.62, 116.26), (211.62, 116.26), (261.62, 116.26),
+       (161.62, 166.26), (211.62, 166.26), (261.62, 166.26)
 
 The specification allows 3% of static drop per rail at 1.25 times the
 heaviest load of each mode (2.4% at the measured load), counted from the
@@ -442,50 +467,53 @@ Hand-off views
 ==============
 
 ``make views`` writes the hand-off views to ``build/views/`` from the final
-routed database. No layout view exists yet, because the block is not yet
-routed. The Liberty views are written one corner per session. With several
-corners loaded, the fast view would take the slow corner's clock-to-output
-and hide hold misses at the top. They are written from the final routed
-database only, because a view of an earlier stage carries a clock latency
-that differs from the routed block's, and a top balanced to it can miss
-hold on the final views.
+routed database and the parasitics of the sign-off run, and checks each of
+them. The Liberty views are written one corner per session, from the
+functional SDC without ``set_driving_cell``. With several corners loaded,
+the fast view would take the slow corner's clock-to-output and hide hold
+misses at the top, and a driving cell on the clock port would be counted
+into every arc. The target was proven on r09 (runs/views-r09.rst). The
+release views come from the final database of the closure run.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - state
+     - check
    * - GDS
      - ``6_final.gds``
-     - not yet built
+     - one top cell, the outline's extent, nothing inside the notch
    * - LEF abstract
      - ``ce_solver.lef``
-     - not yet built
+     - read back into OpenROAD as a macro: the L as obstruction polygons with
+       the notch free, every signal pin on its edge and layer, the M9 supply
+       pins at the bump sites
    * - Liberty, SS and FF
      - ``ce_solver_slow.lib``, ``ce_solver_fast.lib``
-     - not yet built
+     - ports equal to the database's, boundary arcs compared with the
+       block's own timing
    * - netlist, scan-inserted
      - ``6_final.v``
-     - not yet built
+     - ports equal to the database's
    * - parasitics, one SPEF per corner
-     - none yet
-     - not yet written by the target
+     - ``ce_solver_SS.spef``, ``ce_solver_FF.spef``, ``ce_solver_TT.spef``
+     - equal to the sign-off extraction
    * - constraints, one SDC per mode
-     - ``func.sdc``, ``shift.sdc``, ``capture.sdc`` (under
-       ``constraints/``)
-     - in the repository, but the target copies only the flow's functional
-       SDC (``6_final.sdc``)
+     - ``func.sdc``, ``shift.sdc``, ``capture.sdc``
+     - each read on the routed block
    * - scan chain description
      - ``scan_chains.json``, with the registers outside the chains in
        ``scan_unscanned.tsv``
-     - written for r07's placement
+     - every chain traced in the routed netlist, each group's shift edge
+       added
 
-The Liberty views must be written from an SDC without ``set_driving_cell``,
-because the timing model counts the input driver into every arc, the clock
-port's included, and so shows the top better hold than flat timing does.
-The target does not do this yet. It writes them from the flow's SDC, which
-drives every input with BUFx4_ASAP7_75t_L.
+On r09 the models read the covariance input's setup requirement 26 to
+34 ps tighter than the block's own timing and the tap outputs' early
+clock-to-output 45 to 73 ps later. ``write_timing_model`` leaves out the
+SDC's timing derates and keeps one (late) delay table per output. The top
+should judge hold across the boundary in flat timing, as the section on hold
+above says, and not from the models.
 
 Open items
 ==========

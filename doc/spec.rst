@@ -712,10 +712,10 @@ clock stage:
      - choice
      - reason
    * - root
-     - the root mux 6 um inside the notch's inner corner, the four group
-       gates beside it
-     - the corner is near the L's centroid, so every group's subtree starts
-       at one point and runs out to its own region
+     - the root mux 6 um inside the notch's inner corner; the builder then
+       moves each group gate to the centre of its group's sinks
+     - the corner is near the L's centroid. A group gate at its group's
+       centre keeps the four subtrees alike in depth
    * - buffer
      - BUFx12f (LVT), one type for every level
      - BUFx24 (the builder's own pick) loads each level with twice the input
@@ -729,22 +729,101 @@ clock stage:
      - keeps leaf slew and wire delay small, so the spread inside a group is
        set by the trunk
    * - SRAM clock pins
-     - taken off the tree before it is built and joined to the nearest leaf
-       net of the register tree after it
+     - taken off the tree before it is built, and after it each on a leaf
+       buffer of its own in its own group's subtree
      - the builder otherwise gives macros a branch of their own, which
-       clocked ``work_ram0`` 139 ps ahead of the lane registers (run r08)
+       clocked ``work_ram0`` 139 ps ahead of the lane registers (run r08),
+       and a pin of 25 fF on a register leaf broke the clock slew limit
+       (run r09)
 
-The SRAMs are clocked in functional mode, so each is joined to the nearest
-leaf of any group subtree. The group a macro lands on matters only in shift
-mode, where the macros are not tested. The skew limit of 80 ps holds over
-the whole core domain in functional mode, because all four group gates are
-open there, and within each group in shift mode. It is measured by our own
-script on the final layout at both corners.
+Each of the twelve SRAM clock pins (eight ``clk`` of the fakerams, and
+``rclk`` and ``wclk`` of the two register files) joins the subtree of the
+group around it, as every scan flop is clocked by its placement group. In
+the netlist every macro is on group 0, whose subtree covers only the
+south-west, and a first try that kept them there hung the east banks on
+170 um of wire, 50 to 100 ps after the group's registers. The leaf buffer
+hangs on a net one level above the register leaves, so that it is a sibling
+of the register leaf buffers, and sits halfway between that net's driver and
+the pin. The net is chosen for a short distance to the pin and for its
+registers' arrival near the group's mean. The buffer is then sized (BUFx4,
+BUFx6f, BUFx8 or BUFx12f) for the arrival at the pin nearest the group's
+mean at the slow corner, keeping the pin's slew under 50 ps there. The
+macros are idle in the test modes, so the group that clocks them there does
+not matter, and in func every group gate is open.
+
+The group gates' SE pins, tied low, get a tie cell each beside the gate
+after the tree: one shared tie, left where placement put it, reached the
+moved gates with 358 ps of slew.
+
+Measured by our own scripts on r09's placement with this stage (placement
+parasitics), the core domain's skew in func was 50.2 ps at the slow corner
+(insertion 388 to 438 ps) and 41.1 ps at the fast corner, the worst clock
+pin slew 48.0 ps at the slow corner and 41.4 ps at the typical one, the
+scan enable tree's worst slew 121.5 ps and hold buffers 0.98% of the cell
+area. On r09's own tree the skew was 91.2 ps.
+
+The skew limit of 80 ps holds over the whole core domain in functional
+mode, because all four group gates are open there, and within each group in
+shift mode. It is measured by our own script on the final layout at both
+corners. Clock slew at register and SRAM clock pins is held to the
+specification's limit of 60 ps at the typical corner, and the tree is built
+to meet it at the slow corner.
 
 Hold in the test modes is repaired after the tree, one mode and one corner
 at a time (shift and capture at the fast corner, then at the slow corner).
 Scan hops are short, since the chains are stitched by location, so they are
 the main users of hold buffers.
+
+Scan enable tree
+----------------
+
+``scan_en`` reaches 12,330 SE pins (1.05 fF each, 13 pF in all) over the
+whole L. The functional constraints hold it at 0, so the flow's repair never
+buffers it. The clock stage builds its tree from the placed loads, bottom
+up, with the case analysis lifted while it is sized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - grouping
+     - load at the slow corner
+   * - leaf
+     - BUFx12f
+     - up to 36 SE pins in a 12 um tile
+     - 38 fF of pins and about 50 um of wire (9 fF), 47 fF, for about
+       55 ps of slew
+   * - branch
+     - BUFx12f
+     - up to 12 leaves in a 36 um tile
+     - 27 fF of pins and about 90 um of wire (15 fF), 42 fF, for about
+       50 ps
+   * - trunk
+     - BUFx16f
+     - up to 8 nodes in 72 um and 144 um tiles, then one over the L
+     - up to about 60 fF, for about 60 ps at the driver
+   * - repeater
+     - BUFx16f
+     - on any wire longer than 70 um, along an L-shaped route inside the
+       outline
+     - 70 um of wire is 2.3 kOhm and 12 fF on the signal estimate
+       (32 Ohm/um, 0.17 fF/um), about 20 ps of wire delay
+   * - root
+     - AND2x2 with ``test_mode``, then BUFx16f
+     - beside the port buffer on the south edge
+     - the top trunk through repeaters
+
+The slew budget is the Liberty limit of 320 ps, and the tree is built for
+200 ps on placement parasitics, which leaves room for routing. The r09 tree
+had one port buffer driving 16 unsized trunk buffers across the L and
+reached 935 ps at their inputs.
+
+The AND with ``test_mode`` keeps ``scan_en`` from acting outside scan mode.
+Every cell and net of the tree is named at creation, instances
+``u_scan_en_LEVEL_N`` and nets ``scan_en_LEVEL_N_net``, and the script stops
+if a name is taken already, as an instance or as a net. The same holds for
+the SRAM leaf buffers (``u_clock_macro_N`` and ``clock_macro_N_net``).
 
 Clock domain crossings
 ----------------------
@@ -1065,6 +1144,18 @@ side of a region says little about where its flops lie. Each group is one of
 the four rectangles, and its flops are moved from group clock 0 to the output
 of their group's clock gate. A chain never leaves its group, so every hop of
 a chain is timed within one shift clock and no lockup latch is needed.
+
+The registers of each functional link stay in one group, because the shift
+constraints time a link against its group's clock. After the cuts, the
+stitch step traces every scan flop that a covariance input or ``tap_ready``
+reaches and moves the strays into the group that holds most of them. Each
+stray trades places with that group's nearest flop that belongs to no link,
+so the group sizes do not change. On r09's placement this moved three
+covariance registers (``u_cov_in.out_data[2:4]``) from group 0 to group 1.
+
+Every ``scan_in`` port meets a buffer before its ``test_mode`` gate, and
+every ``scan_out`` port is driven by a buffer after its gate, placed next to
+the pin (``u_scan_in_buffer_k``, ``u_scan_out_buffer_k``).
 
 Inside a group the flops are ordered along a serpentine of horizontal strips
 about 1.7 flop pitches high, left to right in even strips and right to left in
@@ -1446,68 +1537,168 @@ only the supply mesh.
 Power grid and bumps
 ====================
 
-M1 and M2 carry the rails. M5 (0.12 µm straps at 2.16 µm) and M6 (0.288 µm at
-4.32 µm) are the lower straps, as in the platform's own grid. Over each macro,
-M5 straps at 2.16 µm join the M4 supply bars to the M6 straps. M7, M8 and M9
-carry pairs of VDD and VSS straps every 12.5 µm, 0.544 µm wide on M7 and
-1.6 µm wide on M8 and M9, 4 µm apart within a pair. V6 arrays use a cut
-pitch of 0.34 × 0.08 µm and V8 arrays 0.114 µm, because pdngen's default
-arrays break the deck's cut spacing.
+M1 and M2 carry the rails, and M5 and M6 are the lower straps, as in the
+platform's own grid. M7, M8 and M9 form the bump mesh. On M8 and M9, VDD and
+VSS straps alternate every 3.125 µm, a sixteenth of the bump pitch, so each
+net repeats every 6.25 µm and covers half of both layers. M7 has a pair of
+straps under every other pair of M9 straps, and takes 8.7% of the layer,
+since signals are routed on it. Offsets are set from the bump array (next
+paragraphs), so that a bump's centre lies midway between a VDD strap and the
+VSS strap east of it (on M9) or above it (on M8).
 
-VDD and VSS bumps alternate in a checkerboard on a 50 µm grid, the first at
-(30, 20) µm from the die's origin, with 16 µm pads. A site is used only when
-its whole pad lies over the L. On the present outline that leaves 14 bumps,
-7 VDD and 7 VSS. The two southern rows hold five each, from x = 30 to 230 µm,
-and the two northern rows only two each, at x = 30 and 80 µm. The pad at
-x = 130 µm in a northern row would reach x = 138 µm and overhang the notch's
-west edge (136.62 µm) by 1.38 µm, so that site is dropped, and the sites east
-of it lie over the notch.
+.. list-table:: Supply straps (pitch between straps of one net)
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (µm)
+     - pitch (µm)
+     - share of the layer
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - cell rows
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - 11%
+   * - M6
+     - horizontal
+     - 0.288
+     - 4.32
+     - 13%
+   * - M7
+     - vertical
+     - 0.544
+     - 12.5
+     - 8.7%
+   * - M8
+     - horizontal
+     - 1.6
+     - 6.25
+     - 51%
+   * - M9
+     - vertical
+     - 1.6
+     - 6.25
+     - 51%
+   * - M5 over macros
+     - vertical
+     - 0.216
+     - 1.08
+     - 40% over the macros
+   * - M6 over macros
+     - horizontal
+     - 0.288
+     - 2.16
+     - 27% over the macros
+
+The memories' supply pins are M4 bars across their width. Over each macro and
+its 1 µm halo the macro grid's M5 straps join every bar, and its M6 straps
+join those to the mesh's M7. The M8 and M9 straps could be 2.0 µm wide, but
+1.6 µm is the width that has passed the sign-off DRC, and it stays below the
+deck's two-cut rule for wires from 1.805 µm wide. V6 arrays, in the core and
+over the macros, use a cut pitch of 0.34 × 0.08 µm and V8 arrays 0.114 µm,
+because pdngen's default arrays break the deck's cut spacing. The other via
+arrays are pdngen's defaults.
+
+VDD and VSS bumps alternate in a checkerboard on a 50 µm grid with 16 µm
+pads. The array is centred on the outline on purpose: six columns span
+250 µm of the 273.24 µm width and four rows 150 µm of the 182.52 µm height,
+so the first site is at (11.62, 16.26) µm from the die's origin. A site is
+used only when its whole pad lies over the L. The six sites over the notch
+are dropped, which leaves 18 bumps, 9 VDD and 9 VSS, with a column over the
+east end of the long arm.
 
 .. list-table:: Bump sites (centres in µm from the die's origin)
    :header-rows: 1
    :stub-columns: 1
 
    * - row
-     - x = 30
-     - x = 80
-     - x = 130
-     - x = 180
-     - x = 230
-   * - y = 170
+     - x = 11.62
+     - x = 61.62
+     - x = 111.62
+     - x = 161.62
+     - x = 211.62
+     - x = 261.62
+   * - y = 166.26
      - VSS
      - VDD
-     - dropped, overhangs the notch
+     - VSS
      - over the notch
      - over the notch
-   * - y = 120
+     - over the notch
+   * - y = 116.26
      - VDD
      - VSS
-     - dropped, overhangs the notch
+     - VDD
      - over the notch
      - over the notch
-   * - y = 70
+     - over the notch
+   * - y = 66.26
      - VSS
      - VDD
      - VSS
      - VDD
      - VSS
-   * - y = 20
+     - VDD
+   * - y = 16.26
      - VDD
      - VSS
      - VDD
      - VSS
      - VDD
+     - VSS
 
-In the southern rows each rail has a bump every 100 µm along a row, and
-every bump has one of its own rail 70.7 µm away on a diagonal. The northern
-rows carry one bump of each rail per row. A pair of M9 straps is centred
-under every bump column and a pair of M8 straps under every bump row, so
-each pad covers a strap of its own net. The sign-off configuration feeds
-each of the 14 bumps at eight points 2 µm apart on that M9 strap
-(``scripts/power_sources.tcl``), because one point per bump reads about
-twice the drop. The short arm's VSS straps on M9 end at y = 173.6 µm, so
-the two highest points of the VSS bump at (30, 170) µm lie beyond its
-strap.
+Run r09 had its first site at (30, 20) µm. Five columns then covered the L,
+the warm-start bank at the east end lay beyond the last VSS column, and 14
+bumps fed the block. Its sign-off drop in ``func`` was 4.38% on VSS at
+``g_ws[5]`` and 3.97% on VDD at ``g_work[0]``, at 90.3 mW.
+
+Every pad covers two whole M9 straps of its own net. The sign-off
+configuration feeds each bump at eight points 2 µm apart on each of them, 16
+points a bump and 144 a rail (``make power-sources`` writes them). One point
+per bump reads about twice the drop. pdngen ends each M9 strap at the last M8
+strap of its own net, so the phase also keeps an M8 strap of each net below
+the bottom row's pads and above the top row's, and no feed point falls off a
+strap end. The script stops if one does.
+
+The grid was sized with ``make ir-estimate``, which rebuilds the flow's grid
+on a copy of a database, loads it with a sign-off run's instance powers plus
+the macro powers below, and solves each rail fed only at the configuration's
+points, with the sign-off's layer and via resistances. The solve runs in a
+session of its own, because the flow's session setup gives M8 and M9 the
+extraction rules' resistance, and the drop then reads far too low. On r09's
+own grid and bumps it gives the sign-off's figures. All rows below are on
+r09's globally routed database with r09's sign-off instance powers, 90.3 mW
+in all (57.3 mW of macros).
+
+.. list-table:: Static drop in ``func`` at the measured load
+   :header-rows: 1
+
+   * - grid and bumps
+     - VDD
+     - VSS
+   * - r09 (sign-off)
+     - 3.97% at ``g_work[0]``
+     - 4.38% at ``g_ws[5]``
+   * - r09's grid, centred bumps
+     - 2.80% at ``g_work[1]``
+     - 3.18% at ``g_work[0]``
+   * - this grid, centred bumps
+     - 1.49% at ``g_ws[5]``
+     - 1.60% at ``g_work[1]``
+
+On r09's grid the drop was spread over the whole mesh, 6 to 10 mV between the
+bumps and up to 14 mV in the logic around the work memories, with about 5 mV
+more inside the memories' own grid. Each bump then fed a single 1.6 µm M9
+strap, and the mesh had a strap of each net every 12.5 µm. We size for about
+1.8% a rail, which leaves a quarter of the limit for the load's growth and the
+difference to sign-off. An M7 pair every 6.25 µm would bring both rails to
+about 1.2%, at twice the M7 it takes. ``make ir-estimate-refuses`` feeds each
+rail at its first bump only and must fail on the drop.
 
 The specification allows 3% of static drop per rail at 1.25 times the
 heaviest load of each mode. Drop is linear in load, so the limit at the
@@ -1548,9 +1739,10 @@ cells and 4.1 mW of macros). At 1.25 times that load the worst drop is 7.3 mV
 (1.04%) on VDD and 9.2 mV (1.31%) on VSS, both at BUFx24 delay buffers of the
 ``clk`` trunk beside its pin on the south edge (``delaybuf_23_clk`` and
 ``delaybuf_25_clk``). They toggle at 900 MHz, since the estimate keeps
-``clk`` running in scan mode. Two VSS feed points of the bump at (30, 170) µm
-lie beyond the end of their M9 strap at y = 173.6 µm and were left out. Fed
-at one bump a rail, the same load drops 7.8% on VDD and 5.7% on VSS.
+``clk`` running in scan mode. Fed at one bump a rail, the same load drops
+7.8% on VDD and 5.7% on VSS. These figures were made with r08's grid and its
+bump array, whose first site was at (30, 20) µm, and have not been redone on
+the present grid.
 
 Timing constraints
 ==================
@@ -1656,13 +1848,33 @@ from the port to its first register.
      - ``tck``
      - 4000 ps
      - 5967 ps
-   * - ``scan_en``, ``cov_*``, ``tap_*``
+   * - ``scan_en``
      - shift, capture
+     - ``tck``
+     - 4000 ps
+     - 5967 ps
+   * - ``cov_*``, ``tap_*``
+     - shift
+     - ``shift_clk`` of the group that holds the link's registers
+     - 4000 ps
+     - 35967 ps
+   * - ``cov_*``, ``tap_*``
+     - capture
      - ``tck``
      - 4000 ps
      - 5967 ps
 
 In ``func`` the scan ports carry no budget, because they are constant there.
+
+In ``shift`` a link's registers shift only on their group's quarter of the
+frame, so each link is timed against that group's shift clock, like the
+scan ports. Timed against ``tck`` instead, the launch sat at the TAP
+registers' mean arrival, about 300 ps ahead of the core tree, and r09 missed
+hold by 201.6 ps on the covariance inputs. The stitch step keeps every scan
+flop that a link input reaches in one group (it moves strays into the group
+that holds most of them, trading places with that group's nearest flop), and
+``shift.sdc`` reads the clock from those registers and stops if they sit on
+two clocks.
 
 Exceptions
 ----------
