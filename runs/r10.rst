@@ -172,3 +172,41 @@ read:
        instance powers, 90.2 mW)
      - 3.97% / 4.38% (r09 sign-off)
      - 1.490% at ``g_ws[5]`` / 1.599% at ``g_work[1]``
+
+Detailed route
+--------------
+
+Detailed routing ran from the global route without a pin step (the pins
+were on their tracks from the floorplan), eleven threads, 1 h 49 min and
+37.9 GB at its peak, and finished clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - r09, violations after it
+     - r10, violations after it
+   * - 0
+     - 32,617
+     - 32,233
+   * - 1
+     - 5,510
+     - 5,436
+   * - 2
+     - 3,947
+     - 4,107
+   * - 3
+     - 137
+     - 138
+   * - 4
+     - 1
+     - 4
+   * - 5
+     - 0
+     - 0
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 585155 um.
+   Total number of vias = 981874.
