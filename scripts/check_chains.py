@@ -42,6 +42,8 @@ def check(description, first_stage_patterns):
 
     # Chains
     group_count = {group: 0 for group in groups}
+    link_moves = {move["flop"]: move["group"] for move in description.get("link_moves", [])}
+    traded = 0
     for chain in chains:
         number = chain["chain"]
         length = len(chain["flops"])
@@ -58,12 +60,17 @@ def check(description, first_stage_patterns):
         if chain["group"] in group_count:
             group_count[chain["group"]] += length
 
+        # A link register and the flop it traded places with may sit outside
+        # their group's region, and only those that the description lists
         region = groups.get(chain["group"], {}).get("region")
         if region:
             x0, y0, x1, y1 = region
             for name, x, y in chain["flops"]:
                 if not (x0 - TOLERANCE_UM <= x <= x1 + TOLERANCE_UM and y0 - TOLERANCE_UM <= y <= y1 + TOLERANCE_UM):
-                    errors.append(f"chain {number}: {name} at ({x}, {y}) is outside group {chain['group']} {region}")
+                    if link_moves.get(name) == chain["group"]:
+                        traded += 1
+                    else:
+                        errors.append(f"chain {number}: {name} at ({x}, {y}) is outside group {chain['group']} {region}")
 
         if chain["flops"]:
             tail = chain["flops"][-1][0]

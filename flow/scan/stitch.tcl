@@ -139,6 +139,7 @@ proc scan_link_registers { block ports } {
 
 proc scan_keep_together { link names pinned } {
   upvar group group
+  upvar link_moves link_moves
   set wanted [dict create]
   foreach name $names {
     dict set wanted $name 1
@@ -181,6 +182,7 @@ proc scan_keep_together { link names pinned } {
       set partner [lindex $group($target) $best]
       lset group($target) $best [lindex $group($g) $index]
       lset group($g) $index $partner
+      lappend link_moves [list [$inst getName] $target $link] [list [[lindex $partner 2] getName] $g $link]
       incr moved
     }
   }
@@ -193,6 +195,7 @@ set link_inputs {
   tap {tap_ready}
 }
 set pinned [dict create]
+set link_moves {}
 foreach {link ports} $link_inputs {
   set bits {}
   foreach port $ports {
@@ -506,6 +509,16 @@ foreach record $chain_records {
   }
 }
 puts $out "  \"first_stages\": \[[join $names ", "]\],"
+set lines {}
+foreach move $link_moves {
+  lassign $move name g link
+  lappend lines "    \{\"flop\": [scan_json $name], \"group\": $g, \"link\": \"$link\"\}"
+}
+puts $out "  \"link_moves\": \["
+if { [llength $lines] } {
+  puts $out [join $lines ",\n"]
+}
+puts $out "  \],"
 puts $out "  \"unscanned\": \["
 set lines {}
 set unscanned_file $scan_dir/scan_unscanned.tsv
