@@ -520,26 +520,15 @@ Open items
 
 The block is not signed off. Each check that has not yet passed is listed
 with its reason in the sign-off configuration's pending list
-(``signoff/pending``). In short:
+(``signoff/pending``). In short, for r10:
 
-* The block is not yet routed. The first detailed route of r09 stopped on
-  notch pins off their tracks. The pins are now moved onto the tracks before
-  the router, and the second route is not yet recorded.
-* No GDS, final netlist, extracted parasitics or hand-off view exists, so
-  DRC, LVS, timing at SS and FF in every mode, power and static IR have not
-  run on the final block.
-* ``make views`` does not yet write the SPEF of each corner or the SDC of
-  each mode, and it writes the Liberty views from an SDC with
-  ``set_driving_cell``.
-* r09's clock tree, with parasitics estimated from placement, misses the
-  80 ps skew limit at the slow corner in the core domain and in scan
-  group 3.
-* Hold on the covariance and tap link ports in the test modes is left to
-  sign-off and not yet judged.
-* The gate-level shift run is recorded as failing on netlists without the
-  ``scan_en`` gate, and no result on a netlist with the gate is recorded
-  yet. The shift simulation has passed on placed databases only.
-* The block's share of the chip's IR-drop budget is not yet agreed with the
-  top.
+* Slew on three buffered nets of the lag-table selects reaches 0.385 ns at
+  SS against the Liberty limit of 0.32 ns. Every other sign-off check
+  passes, setup and hold included in every mode at SS, TT and FF.
+* The hand-off views of r10 are not yet built (the target was proven on
+  r09), and no release is made.
+* Static IR in func is 1.49% on VDD and 1.54% on VSS at the measured load
+  (the limit is 2.4%), from the block alone with ideal bumps. The block's
+  share of the chip's IR-drop budget is not yet agreed with the top.
 * Flat timing of the top with both copies is not yet measured.
 * Every macro timing and power figure rests on typical-only models.

@@ -210,3 +210,90 @@ were on their tracks from the floorplan), eleven threads, 1 h 49 min and
    [INFO DRT-0199]   Number of violations = 0.
    Total wire length = 585155 um.
    Total number of vias = 981874.
+
+Final stage and sign-off
+------------------------
+
+The flow's final report read +21.25 ps of setup and no TNS. The final
+stage's check for nets that share an instance's name found none, so no net
+was renamed. The whole sign-off run (``signoff run signoff/ce_solver.toml
+-D stage=base -j 12 --record``, commit ``01a2044``, 57 minutes) and the
+shift variant beside it (``-D variant=shift --only power,ir``) gave:
+
+.. code-block:: text
+
+   PASS  size, placement, structure, design, crossings, grid, lvs, parasitics, corners,
+         bench, coverage, macros, constrained, exceptions, sdc, power, gatesim, drc,
+         equiv, mutants, routing, rtl, goals
+   FAIL  slack        72 of 73 items passed: only the pending row written for r09
+   FAIL  clocks       39 of 40 items passed: only the pending row written for r09
+   FAIL  ir           2 of 3 items passed: only the pending row written for r09
+   OPEN  electrical   10 of 19 items passed
+           fail slew/func/SS: 108 pins over; worst _118160_/B 0.3847 ns (at most 0.32)
+   SIGNOFF FAIL ce_solver-func (not signed off): 24 passed; failed: ir, slack, clocks; open: electrical
+   ir (shift): VSS 0.21071 % (at most 2.4), VDD 0.20429 %, at 6.61 mW
+
+Every FAIL is a pending row from r09 under which nothing fails any more,
+and those rows are removed. The run's figures, recorded in
+runs/signoff.csv:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r09
+     - r10
+   * - setup, func at SS
+     - +12.5 ps
+     - +21.3 ps
+   * - worst hold (all modes and corners)
+     - -201.6 ps (shift, SS, link ports)
+     - +2.1 ps (func and capture, FF)
+   * - hold, shift at SS / capture at SS
+     - -201.6 / -17.2 ps
+     - +22.2 / +7.1 ps
+   * - clock pin slew at TT
+     - 91.1 ps (28 pins over 60)
+     - 24.9 ps
+   * - static IR in func, VDD / VSS at 90.3 mW
+     - 3.97% / 4.38%
+     - 1.49% / 1.54%
+   * - static IR in shift, VDD / VSS
+     - 0.32% / 0.43% at 6.62 mW
+     - 0.20% / 0.21% at 6.61 mW
+   * - equiv, rtl
+     - 9,246 and 9,762 registers differ
+     - pass
+   * - slew over the Liberty limit
+     - 2,469 pins at SS (scan enable trunks, 0.935 ns)
+     - 108 pins at SS on three nets (0.385 ns)
+   * - scan ports without a buffer
+     - 22
+     - 0
+   * - wire length
+     - 577 mm
+     - 585 mm
+
+Our own checks on the final database with the sign-off parasitics (``make
+own-checks``): core skew 43.0 ps at SS (insertion 362.6 to 405.5 ps) and
+the shift groups 24.5, 33.2, 34.6 and 42.9 ps at SS, hold buffers 1.03% of
+the cell area, SLVT 5.81% of the cells, all passing. ``make scan-sim`` on the
+final netlist passed flush, random shift and load-capture-unload through
+all 16 chains (``SCAN SHIFT PASS``), run with a copy of the chain
+description to which the six link moves were added by hand, because
+``make scan-check`` refuses r10's description (below). ``make
+check-floorplan`` passed on the final database (52.2% of the L).
+
+What is still open
+------------------
+
+* Slew: three buffered nets of the lag-table selects (``net5954``,
+  ``net5955``, ``net5958``, 102 to 146 loads, driven by BUFx10 and BUFx24
+  from the placement repair) route to 0.385 ns at SS and 0.422 ns at FF
+  against 0.32 ns. The placement repair now keeps a fifth of the slew and
+  capacitance limits in hand, for the next run, and the ECO on r10's routed
+  database can split these nets. Neither has run.
+* The chain description of r10 has no list of the flops that the link rule
+  moved, which the stitch step writes since ``71e65f0``, so ``make
+  scan-check`` finds six flops outside their group's region.
+* The ECO stage has not routed on any database yet (runs/r09-eco.rst).

@@ -19,3 +19,4 @@ r10-place,2026-12-25,5c8b949,place,,,,,,12653,98303,50.8
 r10-cts,2026-12-25,5c8b949,cts + hold steps,11.7,0.0,10.0,,,,,
 r10-grt,2026-12-25,5c8b949,groute,0.87,0.0,5.11,0,,,,
 r10-drt,2026-12-25,5c8b949,droute,,,,,0,,,
+r10-final,2026-12-25,01a2044,final (sign-off),21.3,0.0,2.1,,0,13028,,52.2

@@ -12,68 +12,74 @@ BIST and 16 scan chains in four staggered shift groups.
 
 ![routed ce_solver](doc/layout.png)
 
-The routed r09 layout (`make layout-picture`), showing the standard cells
+The routed r10 layout (`make layout-picture`), showing the standard cells
 without fill, decap and tap cells, the ten SRAM macros, the M8 and M9 power
-mesh and r09's 14 bump sites at BUMP_X0 = 30 µm, BUMP_Y0 = 20 µm. The placed
-cells coloured by unit are in [doc/layout_units.png](doc/layout_units.png).
+mesh and the 18 bump sites of the centred array. The placed cells coloured
+by unit are in [doc/layout_units.png](doc/layout_units.png).
 
 The block is **not signed off**. The RTL is frozen at `df82adc`. Run r10
 (runs/r10.rst) reran the flow from the floorplan with a fix for each of
-r09's sign-off misses and is in detailed routing; its sign-off run is the
-next result (see Status and `signoff/pending`).
+r09's sign-off misses, and its whole sign-off run on commit `01a2044` passes
+every check but one: slew on three buffered nets (0.385 ns against 0.32 ns
+on 108 pins), which stands in `signoff/pending`. Setup and hold are met in
+func, shift and capture at SS, TT and FF, and static IR is met in func and
+shift. The ECO that would take the last nets has not run yet.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it was made on. The
-runs are in [runs/](runs). Figures at the tree and at global route use
-estimated parasitics, and every figure that involves an SRAM rests on the
-typical-only macro models, so it is an estimate.
+runs are in [runs/](runs). "r10 sign-off" is `signoff run
+signoff/ce_solver.toml -D stage=base --record` on r10's final database,
+commit 01a2044, with extracted parasitics. Every figure that involves an
+SRAM rests on the typical-only macro models, so it is an estimate.
 
 | target (specification) | measured | run, commit |
 | --- | --- | --- |
-| core clock 900 MHz at SS, setup met in func | +0.87 ps at global route (both corners, estimated); r09 met setup at SS, TT and FF in every mode at sign-off | r10 grt, 5c8b949; r09 sign-off, 4e87411 |
-| hold met (10 ps uncertainty) | +5.11 ps in func at global route; r09 sign-off missed func -3.1 ps at FF, capture -17.2 ps at SS and shift -201.6 ps on the link ports, each fixed at its cause in r10 | r10 grt, 5c8b949; r09 sign-off |
-| shift and capture closed at SS and FF | hold steps after the tree: shift +10.0 / +21.1 ps and capture +10.0 / +18.2 ps at FF / SS (33 buffers); r09's link-port miss read +76.3 ps with r10's constraints | r10 cts, 5c8b949; r09 |
-| about 50,000 cells, LANES 2 to 4 nearest it | 98,303 cells at LANES = 2 (114,532 / 140,234 / 186,647 for 2 / 3 / 4 on earlier RTL) | r07, r10; synthesis table in doc/spec.rst |
-| solve ≤ 72,000 / LANES cycles | 20,464 cycles at 2 lanes (40,928 of 72,000 lane-cycles) | bench workload, df82adc |
+| core clock 900 MHz at SS, setup met in func | +21.3 ps at SS, +187.1 ps at TT, +255.3 ps at FF | r10 sign-off, 01a2044 |
+| hold met (10 ps uncertainty) | +2.1 ps worst (func and capture at FF); func +22.2 ps at SS | r10 sign-off, 01a2044 |
+| shift and capture closed at SS and FF | shift setup +348.8 / +475.8 ps, hold +22.2 / +3.4 ps; capture setup +81.0 / +433.3 ps, hold +7.1 / +2.1 ps at SS / FF | r10 sign-off, 01a2044 |
+| about 50,000 cells, LANES 2 to 4 nearest it | 98,293 cells at LANES = 2 (114,532 / 140,234 / 186,647 for 2 / 3 / 4 on earlier RTL) | r10 sign-off; synthesis table in doc/spec.rst |
+| solve ≤ 72,000 / LANES cycles | 20,464 cycles at 2 lanes (40,928 of 72,000 lane-cycles) | r10 sign-off bench, df82adc |
 | loop latency ≤ 16 cycles | 15 cycles | `make loop-latency`, df82adc |
-| utilization 52% of the L | 50.8% placed (cells 12,653 µm², macros 5,839 µm², core 36,424 µm²) | r10 place, `make check-floorplan` |
-| L outline, 3:2, north-east quarter removed | 273.24 × 182.52 µm box (49,872 µm², the locked goal), 37,404 µm² of L | r07, 0b6cfc5 |
-| 16 scan chains in four groups, within one flop | 12,328 scan flops, groups of 3,082, chains of 770 or 771; each functional link's registers in one group | r10 place |
-| SLVT ≤ 25% of cells | 5.81% | r10 grt, `make own-checks` |
-| hold buffers ≤ 8% of cell area | 1.03% | r10 grt, `make own-checks` |
-| skew ≤ 80 ps in the core and per shift group | core 41.1 ps at SS, 36.5 ps at FF; groups 0 to 3 at SS 26.1, 34.0, 33.4, 41.1 ps (r09: 91.2 ps) | r10 grt, `make own-checks` |
-| static IR ≤ 3% at 1.25 × load (2.4% at load) | func estimate 1.49% VDD, 1.60% VSS at 90.2 mW (`make ir-estimate`, r09's instance powers); r09 sign-off read 4.38% with the old bumps and grid; shift 0.43% on r09 | r10 grt, 057f265 |
-| signals on M1 to M7, M8 and M9 power only | global route on M2 to M7 (clock M4 to M7), no overflow, 22.13% of resources, 749 mm | r10 grt |
-| bench, mutants, coverage | bench 17 of 17 items (12 runs) and mutants 27 of 30 and 19 of 20 with the design's own bench; lines 98.5%, branches 97.6% | r09 sign-off |
-| equivalence and RTL match | equiv and rtl pass all six items (ports, outputs, registers, clocks, resets, macros) on r09's layout with the group gates' enables held at 1 (9,246 and 9,762 registers differed before) | `signoff run --only equiv`, `--only rtl`, 5e03d48 |
+| utilization 52% of the L | 50.8% placed, 52.2% final (cells 13,172 µm², macros 5,839 µm², core 36,424 µm²) | r10, `make check-floorplan` |
+| L outline, 3:2, north-east quarter removed | 273.24 × 182.52 µm box (49,872 µm², the locked goal), 37,404 µm² of L | r10 sign-off goals |
+| 16 scan chains in four groups, within one flop | 12,328 scan flops, groups of 3,082, chains of 770 or 771, each functional link's registers in one group; shift simulation through all 16 chains passes on the final netlist | r10, `make scan-sim` |
+| SLVT ≤ 25% of cells | 5.81% | r10 final, `make own-checks` |
+| hold buffers ≤ 8% of cell area | 1.03% | r10 final, `make own-checks` |
+| skew ≤ 80 ps in the core and per shift group | core 43.0 ps at SS; shift groups 0 to 3 at 24.5, 33.2, 34.6, 42.9 ps at SS (extracted parasitics); clock pin slew 24.9 ps at TT | r10 final, `make own-checks`; r10 sign-off |
+| static IR ≤ 3% at 1.25 × load (2.4% at load) | func 1.49% VDD, 1.54% VSS at 90.3 mW ([VDD](doc/ir_func_VDD.png), [VSS](doc/ir_func_VSS.png)); shift 0.20% VDD, 0.21% VSS at 6.61 mW ([VDD](doc/ir_shift_VDD.png), [VSS](doc/ir_shift_VSS.png)) | r10 sign-off, both variants |
+| signals on M1 to M7, M8 and M9 power only | routed on M2 to M7 (clock M4 to M7), no router violation, 585 mm, 981,874 vias; DRC and LVS pass | r10 sign-off |
+| slew, capacitance, port buffers | capacitance and port buffers pass; slew 0.385 ns on 108 pins of three nets against 0.32 ns (open) | r10 sign-off |
+| bench, mutants, coverage, gate-level | bench 17 of 17 items, mutants 2 of 2 items, coverage 3 of 3, gatesim 24 of 24 on both netlists | r10 sign-off |
+| equivalence and RTL match | equiv and rtl pass all six items, with the group gates' enables held at 1 as in func | r10 sign-off |
 
 ## Status
 
-The RTL, the reference model, the testbench, the constraints for the three
-modes and the flow to a routed GDS are in place. r09's whole sign-off run
-sorted the misses into six classes, and r10 carries a fix for each
-(runs/r10.rst):
+r09's whole sign-off run sorted the misses into six classes, and r10
+carries a fix for each (runs/r10.rst):
 
 - Link ports in shift are timed against the shift clock of the group that
   holds their registers, and the stitch step keeps each link's registers in
-  one group.
+  one group: shift hold went from -201.6 ps to +22.2 ps at SS.
 - The sign-off configuration holds the four group gates' enables at 1, as
-  the frame sequencer does in func; equiv and rtl now pass on r09.
+  the frame sequencer does in func; equiv and rtl pass.
 - The scan enable tree is designed level by level, and every scan port has
   a buffer.
-- The SRAM clock pins have leaves of their own in the group around them.
-- The bump array is centred on the outline and the mesh is sized for 1.8%.
-- An ECO stage on the routed database repairs what remains
-  (`make eco`, runs/r09-eco.rst). Its repair worked on r09; its detailed
-  route there was stopped at over 30 GB and has not yet finished on any
-  database.
+- The SRAM clock pins have leaves of their own in the group around them:
+  core skew 43.0 ps, clock pin slew 24.9 ps.
+- The bump array is centred on the outline and the mesh sized for 1.8%:
+  func IR 1.54%.
+- The ECO stage on the routed database (`make eco`, runs/r09-eco.rst)
+  repaired hold on r09, but its detailed route has not finished on any
+  database, and r10 needed no timing repair.
 
-Open, each with its figure in `signoff/pending`: r10's routed figures and
-its whole sign-off run. `make views` builds and checks every hand-off view
-and was proven on r09 (runs/views-r09.rst); the release views wait for the
-final database. CI takes about 45 minutes against the 20 it aims at:
-synthesis, floorplan and global placement alone take about 30.
+Open, each in `signoff/pending`: slew on three buffered nets of the
+lag-table selects (0.385 ns against 0.32 ns); the next run's placement
+repair keeps a 20% margin, and the ECO can split them on r10. r10's chain
+description predates the list of link moves, so `make scan-check` refuses
+six flops on it. `make views` builds and checks every hand-off view and was
+proven on r09 (runs/views-r09.rst); r10's views and the release are not yet
+made. CI takes about 45 minutes against the 20 it aims at.
 
 ## Documents
 
