@@ -17,13 +17,19 @@ ECO_STAMPS      = $(ECO_WORK)/stamps/$(ECO_VARIANT)
 ECO_SPEF_DIR   ?= build/signoff/ce_solver/parasitics
 ECO_SDC_DIR    ?= constraints
 ECO_CORES      ?= 4
-ECO_ROUTE_CORES ?= $(ECO_CORES)
+ECO_ROUTE_CORES ?= 11
 ECO_STEPS       = func:fast capture:slow capture:fast shift:slow
 ECO_HOLD_MARGIN = 5
+# A net over the slew limit is split into parts of at most ECO_SLEW_PINS
+# loads, each driven by an ECO_SLEW_BUFFER at its centre
+ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
+ECO_SLEW_PINS   = 32
 ECO_REROUTE_NETS ?=
-ECO_INPUTS      = flow/ce_solver/eco.tcl flow/ce_solver/setup.tcl \
-  $(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/shift.sdc $(ECO_SDC_DIR)/capture.sdc \
-  $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef
+ECO_INPUTS      = flow/ce_solver/eco.tcl flow/ce_solver/setup.tcl flow/ce_solver/route.tcl flow/lib/repair.tcl \
+  $(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/shift.sdc $(ECO_SDC_DIR)/capture.sdc
+# The parasitics count without their header's date, which each extraction
+# writes anew
+ECO_SPEFS       = $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef
 
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
@@ -33,11 +39,13 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(5) parasitics, $(6) log
 eco_session = /usr/bin/time -f "$(6): %e s, %M kB" $(ECO_ORFS) run RUN_SCRIPT=flow/ce_solver/eco.tcl \
   ECO_MODE=$(1) CORNERS=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_SPEF=$(5) ECO_SDC_DIR=$(ECO_SDC_DIR) \
-  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_LOG_NAME_STEM=$(6)
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_SLEW_PINS=$(ECO_SLEW_PINS) \
+  RUN_LOG_NAME_STEM=$(6)
 spef_of = $$([ $(1) = slow ] && echo SS || echo FF)
 
 $(ECO_STAMPS)/eco: flow-force
-	$(call content_stamp,$(ECO_INPUTS),echo '$(ECO_STEPS) $(ECO_HOLD_MARGIN) $(FLOW_VARIANT) $(ECO_SDC_DIR)')
+	$(call content_stamp,$(ECO_INPUTS),for f in $(ECO_SPEFS); do test -f $$f || exit 1; grep -v '^\*DATE' $$f | sha256sum | sed "s|-|$$f|"; done; \
+	  echo '$(ECO_STEPS) $(ECO_HOLD_MARGIN) $(ECO_SLEW_BUFFER) $(ECO_SLEW_PINS) $(FLOW_VARIANT) $(ECO_SDC_DIR)')
 
 .PHONY: eco eco-final eco-check
 eco: $(ECO_RESULTS)/5_route.odb
@@ -49,7 +57,7 @@ eco-final: $(ECO_RESULTS)/6_final.gds
 # of pin access and over an hour for the first pass): give the route session
 # the route stage's eleven threads when it runs alone.
 .SECONDEXPANSION:
-$(ECO_RESULTS)/5_route.odb: $$(FLOW_RESULTS)/6_final.odb $(ECO_STAMPS)/eco
+$(ECO_RESULTS)/5_eco_repaired.odb: $$(FLOW_RESULTS)/6_final.odb $(ECO_STAMPS)/eco
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/5_eco_*.odb $(ECO_RESULTS)/6_* $(ECO_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_0_input.odb
@@ -62,10 +70,17 @@ $(ECO_RESULTS)/5_route.odb: $$(FLOW_RESULTS)/6_final.odb $(ECO_STAMPS)/eco
 	  $(call eco_session,$$mode,$$corner,$$input,$$output,$$spef,5_eco_$${step}_$${mode}_$${corner}) || exit 1; \
 	  input=$$output; step=$$((step + 1)); \
 	done; \
-	$(call eco_session,func,slow,$$input,5_eco_route.odb,,5_eco_route) ECO_ROUTE=1 \
-	  NUM_CORES=$(ECO_ROUTE_CORES) ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" || exit 1
-	grep -h 'FLW-098[0-6]' $(ECO_LOGS)/5_eco_*.log
-	cp $(ECO_RESULTS)/5_eco_route.odb $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_RESULTS)/$$input $@
+
+# The route session on its own target, so that a route stopped by DRT-1231
+# starts again from the repaired database (with ECO_REROUTE_NETS naming the
+# nets whose wires go first)
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_repaired.odb
+	rm -f $(ECO_RESULTS)/5_eco_route.odb
+	$(call eco_session,func,slow,5_eco_repaired.odb,5_eco_route.odb,,5_eco_route) ECO_ROUTE=1 \
+	  NUM_CORES=$(ECO_ROUTE_CORES) ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)"
+	grep -hE 'FLW-09(8[0-8]|9[13])' $(ECO_LOGS)/5_eco_*.log
+	cp $(ECO_RESULTS)/5_eco_route.odb $@
 
 # The final stage, then the check: functional setup at the slow corner and
 # hold in every repaired mode and corner, on the final report's extraction
@@ -85,9 +100,10 @@ eco-check:
 	@grep -h 'FLW-0980' $(ECO_LOGS)/6_check_*.log | sed 's/ before:/:/'
 	@setup=$$(grep -ho 'func at slow before: setup [-0-9.]*' $(ECO_LOGS)/6_check_func_slow.log | awk '{print $$NF}'); \
 	hold=$$(grep -ho 'hold [-0-9.]* ps off' $(ECO_LOGS)/6_check_*.log | awk '{print $$2}' | sort -g | head -1); \
-	echo "after the ECO: func setup at slow $$setup ps, worst hold off the link ports $$hold ps"; \
-	awk -v s="$$setup" -v h="$$hold" -v floor=$(ECO_SETUP_FLOOR) \
-	  'BEGIN { if (s == "" || h == "" || s < floor || h < 0) exit 1 }' || \
+	slew=$$(grep -ho '[0-9]* pins over the slew limit' $(ECO_LOGS)/6_check_*.log | awk '{print $$1}' | sort -g | tail -1); \
+	echo "after the ECO: func setup at slow $$setup ps, worst hold off the link ports $$hold ps, $$slew pins over the slew limit"; \
+	awk -v s="$$setup" -v h="$$hold" -v n="$$slew" -v floor=$(ECO_SETUP_FLOOR) \
+	  'BEGIN { if (s == "" || h == "" || n == "" || s < floor || h < 0 || n > 0) exit 1 }' || \
 	  { echo "ECO check failed"; exit 1; }
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb

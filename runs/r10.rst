@@ -284,6 +284,31 @@ description to which the six link moves were added by hand, because
 ``make scan-check`` refuses r10's description (below). ``make
 check-floorplan`` passed on the final database (52.2% of the L).
 
+Chain description
+-----------------
+
+r10's placement ran before the stitch step wrote its list of link moves
+(``71e65f0``), and that commit changed nothing else in the step. To give
+r10 the list, global placement ran again from r10's own floorplan database
+and pin placement (``3_2_place_iop.odb``) with the current stitch step, in a
+variant of its own at r10's eight threads. It stitched the same chains: every
+part of the new description (chains, groups, scan enable, first stages,
+unscanned registers) equals r10's, and it adds the six link moves that the
+log of both runs names (three covariance link registers, ``u_cov_in.out_data[2:4]``,
+placed in group 0's region and moved into group 1, and the three flops of
+``u_mv_engine`` in group 1's region that took their places in group 0). The new description replaced r10's, and ``make scan-check`` passes
+on it:
+
+.. code-block:: text
+
+   [INFO FLW-0928] Scan: 132 covariance link registers in group 1, 3 moved there (counts 3 129 0 0)
+   [INFO FLW-0928] Scan: 879 tap link registers in group 3, 0 moved there (counts 0 0 0 879)
+   scan: PASS, 12328 flops, c = 770, chain lengths [770, 771], groups [3082, 3082, 3082, 3082]
+
+The placement stage's content stamp was renewed for the new step, and the
+later databases were touched in order, so that the make targets take r10's
+databases as current.
+
 What is still open
 ------------------
 

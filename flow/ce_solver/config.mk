@@ -75,11 +75,6 @@ export POST_DETAIL_PLACE_TCL  = $(BLOCK_DIR)/place_repair.tcl
 export TNS_END_PERCENT        = 100
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
-# repair_design judges slew on estimated wires, and on r10 three buffered
-# nets of 102 to 146 loads routed to 0.385 ns against the 0.32 ns limit, so
-# it keeps a fifth of the limit in hand
-export SLEW_MARGIN            = 20
-export CAP_MARGIN             = 20
 
 # Clock tree
 # BUFx12f on M4 to M7: about 300 ps of insertion, where the stock BUFx24

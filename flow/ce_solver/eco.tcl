@@ -11,6 +11,11 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/ce_solver/setup.tcl
+source flow/lib/repair.tcl
+# The routing layers and adjustments of the route stage, for the incremental
+# global routes and the detailed route
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} { source $::env(FASTROUTE_TCL) }
+source flow/ce_solver/route.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -18,42 +23,54 @@ proc elapsed {start} { format "%.1f min" [expr {([clock seconds] - $start) / 60.
 
 # Route session
 if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)} {
+  # The router can stop with DRT-1231 on a pin of a net that the ECO did not
+  # touch (on r09 the scan enable leaf at u_kernel_ram.wdata_q[19], whose D
+  # net was routed again; on r10 the leaf at a register of g_update[0], with
+  # no new cell within a micron), after pin access and most of its first
+  # pass. The wires of the nets in ECO_REROUTE_NETS go first, and those of
+  # the nets whose pins such a message names go before the router runs
+  # again.
+  foreach name [expr {[info exists ::env(ECO_REROUTE_NETS)] ? $::env(ECO_REROUTE_NETS) : ""}] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
   set unrouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} { continue }
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
   }
   utl::info FLW 984 "ECO route: $unrouted nets without wires."
-
-  # The router can stop with DRT-1231 on a pin of a net that the ECO did not
-  # touch (on r09 the scan enable leaf at u_kernel_ram.wdata_q[19], whose D
-  # net was routed again), after pin access has taken twenty minutes. The
-  # wires of the nets in ECO_REROUTE_NETS go first, and those of the nets
-  # that such a message names go before the router runs again.
-  foreach name [expr {[info exists ::env(ECO_REROUTE_NETS)] ? $::env(ECO_REROUTE_NETS) : ""}] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
+  # The route stage's arguments (the flow's detail_route.tcl)
+  set additional_args ""
+  append_env_var additional_args dbProcessNode -db_process_node 1
+  append_env_var additional_args OR_SEED -or_seed 1
+  append_env_var additional_args OR_K -or_k 1
+  append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   set attempt 1
-  while {1} {
+  while {$unrouted > 0} {
     set start [clock seconds]
+    # The router's messages are kept, since the error itself names no pin
+    utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+      detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$additional_args
     } message]
+    set routed_log [utl::teeStringEnd]
     utl::info FLW 985 "ECO route: detailed_route attempt $attempt took [elapsed $start]."
     if {!$failed} { break }
     if {!([string match *1231* $message] || [string match "*access point*" $message]) || $attempt >= 3} {
       error $message
     }
     set freed 0
-    foreach word [regexp -all -inline {[^\s,;'"()]+} $message] {
-      set net [$block findNet $word]
-      if {$net eq "NULL"} {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} { set net [$iterm getNet] }
-      }
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $routed_log] {
+      set iterm [$block findITerm $pin]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        utl::info FLW 988 "ECO route: wires of [$net getName] destroyed, for the pin $pin"
         incr freed
       }
     }
@@ -84,7 +101,8 @@ set hold_all [slack min]
 # a port is paid by its functional budget as well.
 set_false_path -hold -from [get_ports -filter "direction == input" {cov_* tap_*}]
 set_false_path -hold -to [get_ports -filter "direction == output" {cov_* tap_*}]
-utl::info FLW 980 "$mode before: setup [slack max] ps, hold [slack min] ps off the link ports, $hold_all ps with them"
+utl::info FLW 980 "$mode before: setup [slack max] ps, hold [slack min] ps off the link ports, $hold_all ps with them,\
+  [slew_violating_pins] pins over the slew limit on routed nets"
 report_tns
 
 if {$::env(ECO_OUTPUT) eq ""} { exit }
@@ -98,10 +116,14 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Nets over the slew limit on the routed wires are split first
+set split [split_slew_nets $::env(ECO_SLEW_BUFFER) $::env(ECO_SLEW_PINS) eco_slew_$::env(ECO_MODE)_$::env(CORNERS)]
+utl::info FLW 987 "$mode: [llength $split] buffers on nets over the slew limit"
+
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 1000 -skip_buffer_removal -verbose
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
+repair_hold_around_adders repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
 
 set changed {}
 set locked {}
@@ -184,6 +206,7 @@ utl::info FLW 981 "$mode: [llength $changed] new or changed cells ($added new, [
   [dict size $touched] nets to route again, $unguided of them without a guide, in [elapsed $start]"
 
 # The new nets have no parasitics in this session, so these figures are rough
-utl::info FLW 982 "$mode after: setup [slack max] ps, hold [slack min] ps off the link ports"
+utl::info FLW 982 "$mode after: setup [slack max] ps, hold [slack min] ps off the link ports,\
+  [slew_violating_pins] pins over the slew limit on routed nets"
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
