@@ -147,3 +147,29 @@ was not changed between the two.
 
 The route added 97 µm of wire and 307 vias to r10's 585,156 µm and
 981,874.
+
+Final stage and check
+---------------------
+
+``make eco-final`` ran the flow's final stage on the routed ECO database at
+four threads (fill, the final report with its extraction, GDS), then
+``make eco-check``: one session a mode and corner on the final database and
+that extraction.
+
+.. code-block:: text
+
+   [INFO FLW-0980] capture at fast: setup 430.2 ps, hold 5.0 ps off the link ports, 5.0 ps with them, 0 pins over the slew limit on routed nets
+   [INFO FLW-0980] capture at slow: setup 64.8 ps, hold 17.8 ps off the link ports, 17.8 ps with them, 0 pins over the slew limit on routed nets
+   [INFO FLW-0980] func at fast: setup 255.1 ps, hold 5.0 ps off the link ports, 5.0 ps with them, 0 pins over the slew limit on routed nets
+   [INFO FLW-0980] func at slow: setup 21.5 ps, hold 23.9 ps off the link ports, 23.9 ps with them, 0 pins over the slew limit on routed nets
+   [INFO FLW-0980] shift at slow: setup 350.1 ps, hold 23.1 ps off the link ports, 23.1 ps with them, 0 pins over the slew limit on routed nets
+   after the ECO: func setup at slow 21.5 ps, worst hold off the link ports 5.0 ps, 0 pins over the slew limit
+
+The whole target took 24 minutes (4.2 GB). The same check on r10's
+unrepaired database (``make eco-check ECO_VARIANT=base ECO_CHECKS="func:slow
+func:fast"``) fails, as it must:
+
+.. code-block:: text
+
+   after the ECO: func setup at slow 21.3 ps, worst hold off the link ports 2.1 ps, 155 pins over the slew limit
+   ECO check failed
