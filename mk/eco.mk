@@ -25,7 +25,7 @@ ECO_HOLD_MARGIN = 5
 ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
 ECO_SLEW_PINS   = 32
 ECO_REROUTE_NETS ?=
-ECO_INPUTS      = flow/ce_solver/eco.tcl flow/ce_solver/setup.tcl flow/ce_solver/route.tcl flow/lib/repair.tcl \
+ECO_INPUTS      = flow/ce_solver/eco.tcl flow/ce_solver/setup.tcl flow/ce_solver/route.tcl flow/lib/repair.tcl flow/lib/slew.tcl \
   $(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/shift.sdc $(ECO_SDC_DIR)/capture.sdc
 # The parasitics count without their header's date, which each extraction
 # writes anew

@@ -173,3 +173,10 @@ func:fast"``) fails, as it must:
 
    after the ECO: func setup at slow 21.3 ps, worst hold off the link ports 2.1 ps, 155 pins over the slew limit
    ECO check failed
+
+After the run, the slew procedures moved unchanged from flow/lib/repair.tcl
+to flow/lib/slew.tcl, which only the ECO reads: repair.tcl is an input of
+the clock, hold and route stages, and its edit would have rerun them on
+r10. repair.tcl is again as r10 read it, the ECO's stamp was renewed for
+the move, and the databases after each renewed stamp were touched in
+order, so that make takes r10's and the ECO's databases as current.

@@ -12,6 +12,7 @@ read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/ce_solver/setup.tcl
 source flow/lib/repair.tcl
+source flow/lib/slew.tcl
 # The routing layers and adjustments of the route stage, for the incremental
 # global routes and the detailed route
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} { source $::env(FASTROUTE_TCL) }
