@@ -8,6 +8,15 @@ run that now shows the case handled. Tests named ``bench:NAME`` are runs of the
 top-level testbench (``tb/ce_solver_tb.sv``, run as ``+test=NAME``); the others
 are the project's own targets in the Makefile.
 
+The run that covers each finding: the ``bench:NAME`` items, gatesim and
+the sign-off checks named below ran in the whole sign-off run on the final
+layout, ``make signoff`` from a clean checkout of commit ``688d094`` (r10
+with its ECO, runs/signoff-r10-eco.rst), which ended in SIGNOFF PASS.
+``make scan-check``, ``make scan-sim`` and ``make check-floorplan`` ran on
+r10 (runs/r10.rst) and are still to run on the final layout. ``make
+model-test``, ``make loop-latency`` and ``signoff run --early`` run in CI on
+every landing.
+
 First review
 ============
 
@@ -57,7 +66,7 @@ First review
        write-back, set after the last word and exponent.
      - bench:mbist, bench:resets (core reset during a write-back), gate-level
        simulation from random and all-ones fill (signoff gatesim, passed on
-       both of r09's netlists)
+       both netlists of the sign-off on the final layout)
    * - DR-5
      - cov_ready was a register with a synchronous reset, so a beat offered
        with valid and ready high as rst_n fell was counted by the sender and

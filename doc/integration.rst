@@ -50,11 +50,13 @@ three ``clk`` cycles.
 
 The multiplexer sits 6 µm inside the notch's inner corner, and the tree
 builder places each scan group's clock gate at the centre of its group, so
-the four subtrees run out from their gates on M4 to M7. In functional mode
-r10's tree has an insertion delay of 382 to 423 ps at the slow corner and
-219 to 255 ps at the fast corner, with parasitics estimated at global route.
-The routed figures follow with the sign-off extraction. The top's ``clk``
-tree should be balanced to the latency that the block's Liberty views give.
+the four subtrees run out from their gates on M4 to M7. On the final
+layout with the sign-off extraction, the mean ``clk`` arrival at the core's
+registers is 349 ps at SS, 257 ps at TT and 206 ps at FF (the ECO
+sign-off, runs/signoff-r10-eco.rst), and the core's insertion delays span
+362.6 to 405.5 ps at SS (``make own-checks`` on r10 before its ECO, which
+left the tree alone). The top's ``clk`` tree should be
+balanced to the latency that the block's Liberty views give.
 
 Resets and power-up
 ===================
@@ -179,12 +181,12 @@ port.
    * - ``cov_*`` ports
      - shift
      - shift clock of the group that holds the covariance registers
-       (group 1 on r09's placement)
+       (group 1 on r10's placement)
      - 4.0 ns
    * - ``tap_*`` ports
      - shift
      - shift clock of the group that holds the tap output registers
-       (group 3 on r09's placement)
+       (group 3 on r10's placement)
      - 4.0 ns
    * - ``cov_*`` and ``tap_*`` ports
      - capture
@@ -206,8 +208,10 @@ In comparable ASAP7 blocks, hold read 4 to 6 ps worse in flat timing than in
 the block alone. The top should keep that margin, at least 6 ps of hold
 slack, on every path into and out of the block, and judge those paths in
 flat timing, with the block's netlist and SPEF read for each copy under its
-instance path and one corner loaded at a time. The block's own hold after
-routing is not yet measured.
+instance path and one corner loaded at a time. The block's own hold on
+the final layout is +4.3 ps at worst (capture at FF), +5.0 ps in func at
+FF, +22.3 ps in func at SS and +12.5 ps at TT (the ECO sign-off,
+runs/signoff-r10-eco.rst).
 
 Flat timing of the top must hold the same pins by case analysis as the
 block's constraints of each mode do. In functional mode these are the
@@ -299,10 +303,12 @@ The specification allows 3% of static drop per rail at 1.25 times the
 heaviest load of each mode (2.4% at the measured load), counted from the
 block's own bumps. Drop limits add across levels, so the drop in the modem's
 package and bump network comes on top of the block's. The block's share of
-the chip's budget must be agreed with the top. The only figure so far is our
-own estimate in shift mode on r08's clock-tree database, 1.04% on VDD and
-1.31% on VSS at 1.25 times its 9.4 mW load. The functional drop and the drop
-of the routed block are not yet measured.
+the chip's budget must be agreed with the top. On the final layout the
+block's own static drop, from its 18 bumps as ideal sources, is 1.49% on
+VDD and 1.54% on VSS in func at 90.3 mW (worst at the warm-start banks
+``g_ws[5]`` and ``g_ws[3]`` on the south edge of the long arm; the ECO
+sign-off, runs/signoff-r10-eco.rst), and 0.20% on VDD and 0.21% on VSS in
+shift at 6.61 mW (r10 before its ECO; maps in doc/ir_*.png).
 
 Test access
 ===========
@@ -401,8 +407,8 @@ Scan ports and chains
 
 The 16 chains form four groups of four, and chain k runs from ``scan_in[k]``
 to ``scan_out[k]`` in group k / 4. The chains are stitched from the
-placement, and the lengths below are those of r07's placement (12,328 scan
-flops, 3,082 a group), which r09 builds on. The lengths follow from the
+placement, and the lengths below are those of the final layout (r10 with
+its ECO: 12,328 scan flops, 3,082 a group). The lengths follow from the
 scan flop count alone, as the ce_solver specification, section "Groups and
 chains", gives them.
 
@@ -472,8 +478,9 @@ them. The Liberty views are written one corner per session, from the
 functional SDC without ``set_driving_cell``. With several corners loaded,
 the fast view would take the slow corner's clock-to-output and hide hold
 misses at the top, and a driving cell on the clock port would be counted
-into every arc. The target was proven on r09 (runs/views-r09.rst). The
-release views come from the final database of the closure run.
+into every arc. The target was proven on r09 (runs/views-r09.rst), and
+the release views are to come from the final database of r10 with its
+ECO, built by ``make signoff``; they are not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -518,17 +525,17 @@ above says, and not from the models.
 Open items
 ==========
 
-The block is not signed off. Each check that has not yet passed is listed
-with its reason in the sign-off configuration's pending list
-(``signoff/pending``). In short, for r10:
+The whole sign-off run on the final layout ends in SIGNOFF PASS in the
+functional variant, and ``signoff/pending`` is empty. What the top should
+still know:
 
-* Slew on three buffered nets of the lag-table selects reaches 0.385 ns at
-  SS against the Liberty limit of 0.32 ns. Every other sign-off check
-  passes, setup and hold included in every mode at SS, TT and FF.
-* The hand-off views of r10 are not yet built (the target was proven on
-  r09), and no release is made.
-* Static IR in func is 1.49% on VDD and 1.54% on VSS at the measured load
-  (the limit is 2.4%), from the block alone with ideal bumps. The block's
-  share of the chip's IR-drop budget is not yet agreed with the top.
+* The shift variant's power and IR, the project's own layout checks and
+  the hand-off views have not yet run on the final layout (its databases
+  are being rebuilt, runs/signoff-r10-eco.rst), and no release is made.
+* Margins are thin in two places: the worst slew is 0.3177 ns at SS
+  against 0.32 ns, and hold is +4.3 ps at FF in capture and +5.0 ps in func.
+  Keep the 6 ps of hold margin above on paths across the boundary.
+* The block's share of the chip's IR-drop budget is not yet agreed with the
+  top.
 * Flat timing of the top with both copies is not yet measured.
 * Every macro timing and power figure rests on typical-only models.

@@ -1534,6 +1534,26 @@ Routing layers
 Signals are routed on M2 to M7 and clock nets on M4 to M7. M8 and M9 carry
 only the supply mesh.
 
+ECO on the routed database
+--------------------------
+
+The last misses are repaired on the routed database against the parasitics
+of a sign-off timing run on it (``make eco``), one mode and one corner a
+session, in this order: func at FF, capture at SS and FF, shift at SS. In
+each session every routed net with a pin over the Liberty slew limit is
+split: its loads are halved along the longer side of their box until no
+part has more than 32 pins, and a BUFx12f at each part's centre drives it
+(one buffer beside the driver for a net of 32 loads or fewer). Setup is
+repaired if it is negative, and hold to a margin of 5 ps, with hold
+buffers kept off the adder carry nets. New cells are legalized with every
+other cell locked, the wires of their nets and of the nets of the cells
+beside them are destroyed, and those nets are routed again, globally and
+then in detail with the route stage's layers and arguments. After the flow's
+final stage, a check session in every repaired mode and corner, and in func
+at SS for setup, must read no negative slack and no pin over the slew limit
+on the final extraction. On r10 the ECO split five nets with 22 buffers and
+added 8 hold buffers (runs/r10-eco.rst).
+
 Power grid and bumps
 ====================
 

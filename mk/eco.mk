@@ -14,7 +14,11 @@ ECO_WORK       := build/flow
 ECO_RESULTS     = $(ECO_WORK)/results/asap7/ce_solver/$(ECO_VARIANT)
 ECO_LOGS        = $(ECO_WORK)/logs/asap7/ce_solver/$(ECO_VARIANT)
 ECO_STAMPS      = $(ECO_WORK)/stamps/$(ECO_VARIANT)
-ECO_SPEF_DIR   ?= build/signoff/ce_solver/parasitics
+# The parasitics of the timing run on the routed database (make signoff's
+# first step). Every target that names an ECO database as a prerequisite
+# (views, the floorplan check) reads the ECO's stamp with this folder, so a
+# different default would rerun the ECO, which empties its folder first.
+ECO_SPEF_DIR   ?= build/signoff/routed/parasitics
 ECO_SDC_DIR    ?= constraints
 ECO_CORES      ?= 4
 ECO_ROUTE_CORES ?= 11

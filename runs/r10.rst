@@ -312,13 +312,8 @@ databases as current.
 What is still open
 ------------------
 
-* Slew: three buffered nets of the lag-table selects (``net5954``,
-  ``net5955``, ``net5958``, 102 to 146 loads, driven by BUFx10 and BUFx24
-  from the placement repair) route to 0.385 ns at SS and 0.422 ns at FF
-  against 0.32 ns. The placement repair now keeps a fifth of the slew and
-  capacitance limits in hand, for the next run, and the ECO on r10's routed
-  database can split these nets. Neither has run.
-* The chain description of r10 has no list of the flops that the link rule
-  moved, which the stitch step writes since ``71e65f0``, so ``make
-  scan-check`` finds six flops outside their group's region.
-* The ECO stage has not routed on any database yet (runs/r09-eco.rst).
+The three items that stood here after r10's sign-off are closed: the
+ECO on r10's routed database split the slew nets and routed them
+(runs/r10-eco.rst), r10's chain description was regenerated with its link
+moves (above), and the whole sign-off on the ECO's result passed in the
+functional variant (runs/signoff-r10-eco.rst).

@@ -12,74 +12,87 @@ BIST and 16 scan chains in four staggered shift groups.
 
 ![routed ce_solver](doc/layout.png)
 
-The routed r10 layout (`make layout-picture`), showing the standard cells
-without fill, decap and tap cells, the ten SRAM macros, the M8 and M9 power
-mesh and the 18 bump sites of the centred array. The placed cells coloured
-by unit are in [doc/layout_units.png](doc/layout_units.png).
+The routed r10 layout before its ECO (`make layout-picture`),
+showing the standard cells without fill, decap and tap cells, the ten SRAM
+macros, the M8 and M9 power mesh and the 18 bump sites of the centred
+array. The placed cells coloured by unit are in
+[doc/layout_units.png](doc/layout_units.png).
 
-The block is **not signed off**. The RTL is frozen at `df82adc`. Run r10
-(runs/r10.rst) reran the flow from the floorplan with a fix for each of
-r09's sign-off misses, and its whole sign-off run on commit `01a2044` passes
-every check but one: slew on three buffered nets (0.385 ns against 0.32 ns
-on 108 pins), which stands in `signoff/pending`. Setup and hold are met in
-func, shift and capture at SS, TT and FF, and static IR is met in func and
-shift. The ECO that would take the last nets has not run yet.
+**Not yet signed off in both variants.** The whole `signoff run` on the
+final layout (r10 with its ECO), made by `make signoff` from a clean
+checkout of commit `688d094`, ends in **SIGNOFF PASS** for the functional
+variant: 28 checks pass (frozen, antenna, rebuilt, levels, faults and
+record have nothing to judge), with setup and hold met in func, shift and
+capture at SS, TT and FF, static IR in func, slew and capacitance at every
+pin, DRC, LVS, equivalence and the gate-level simulations
+(runs/signoff-r10-eco.rst). Before the shift variant's power and IR, the
+project's own layout checks and the hand-off views could run, the ECO's
+databases were deleted by a make dependency (now fixed); they are rebuilt
+next with `make eco-final` and judged again. The RTL is frozen at
+`df82adc`. Every figure that rests on the SRAMs uses their typical-only
+models and is an estimate. No release is made yet.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it was made on. The
-runs are in [runs/](runs). "r10 sign-off" is `signoff run
-signoff/ce_solver.toml -D stage=base --record` on r10's final database,
-commit 01a2044, with extracted parasitics. Every figure that involves an
-SRAM rests on the typical-only macro models, so it is an estimate.
+runs are in [runs/](runs). "ECO sign-off" is the whole `signoff run` made
+by `make signoff SIGNOFF_ARGS="--record -j 12"` from a clean checkout of
+commit 688d094 on the final database of r10 and its ECO (runs/r10.rst,
+runs/r10-eco.rst, runs/signoff-r10-eco.rst), with extracted parasitics.
+"r10" figures are from r10's database before the ECO, which added 30
+buffers (6.35 µm²); they are to be measured again on the ECO's layout.
+Every figure that involves an SRAM rests on the
+typical-only macro models, so it is an estimate.
 
 | target (specification) | measured | run, commit |
 | --- | --- | --- |
-| core clock 900 MHz at SS, setup met in func | +21.3 ps at SS, +187.1 ps at TT, +255.3 ps at FF | r10 sign-off, 01a2044 |
-| hold met (10 ps uncertainty) | +2.1 ps worst (func and capture at FF); func +22.2 ps at SS | r10 sign-off, 01a2044 |
-| shift and capture closed at SS and FF | shift setup +348.8 / +475.8 ps, hold +22.2 / +3.4 ps; capture setup +81.0 / +433.3 ps, hold +7.1 / +2.1 ps at SS / FF | r10 sign-off, 01a2044 |
-| about 50,000 cells, LANES 2 to 4 nearest it | 98,293 cells at LANES = 2 (114,532 / 140,234 / 186,647 for 2 / 3 / 4 on earlier RTL) | r10 sign-off; synthesis table in doc/spec.rst |
-| solve ≤ 72,000 / LANES cycles | 20,464 cycles at 2 lanes (40,928 of 72,000 lane-cycles) | r10 sign-off bench, df82adc |
+| core clock 900 MHz at SS, setup met in func | +21.5 ps at SS, +189.1 ps at TT, +256.5 ps at FF | ECO sign-off, 688d094 |
+| hold met (10 ps uncertainty) | +4.3 ps worst (capture at FF); func +22.3 / +12.5 / +5.0 ps at SS / TT / FF | ECO sign-off, 688d094 |
+| shift and capture closed at SS and FF | shift setup +348.8 / +475.8 ps, hold +22.3 / +5.0 ps; capture setup +80.7 / +432.7 ps, hold +6.3 / +4.3 ps at SS / FF | ECO sign-off, 688d094 |
+| about 50,000 cells, LANES 2 to 4 nearest it | 98,293 cells at LANES = 2 (114,532 / 140,234 / 186,647 for 2 / 3 / 4 on earlier RTL) | ECO sign-off; synthesis table in doc/spec.rst |
+| solve ≤ 72,000 / LANES cycles | 20,464 cycles at 2 lanes (40,928 of 72,000 lane-cycles) | ECO sign-off bench, df82adc |
 | loop latency ≤ 16 cycles | 15 cycles | `make loop-latency`, df82adc |
 | utilization 52% of the L | 50.8% placed, 52.2% final (cells 13,172 µm², macros 5,839 µm², core 36,424 µm²) | r10, `make check-floorplan` |
-| L outline, 3:2, north-east quarter removed | 273.24 × 182.52 µm box (49,872 µm², the locked goal), 37,404 µm² of L | r10 sign-off goals |
-| 16 scan chains in four groups, within one flop | 12,328 scan flops, groups of 3,082, chains of 770 or 771, each functional link's registers in one group; shift simulation through all 16 chains passes on the final netlist | r10, `make scan-sim` |
+| L outline, 3:2, north-east quarter removed | 273.24 × 182.52 µm box (49,872 µm², the locked goal), 37,404 µm² of L | ECO sign-off goals |
+| 16 scan chains in four groups, within one flop | 12,328 scan flops, groups of 3,082, chains of 770 or 771, each functional link's registers in one group; the chain check passes on r10's description, and the shift simulation through all 16 chains passed on r10's final netlist | r10, `make scan-check`, `make scan-sim` |
 | SLVT ≤ 25% of cells | 5.81% | r10 final, `make own-checks` |
-| hold buffers ≤ 8% of cell area | 1.03% | r10 final, `make own-checks` |
-| skew ≤ 80 ps in the core and per shift group | core 43.0 ps at SS; shift groups 0 to 3 at 24.5, 33.2, 34.6, 42.9 ps at SS (extracted parasitics); clock pin slew 24.9 ps at TT | r10 final, `make own-checks`; r10 sign-off |
-| static IR ≤ 3% at 1.25 × load (2.4% at load) | func 1.49% VDD, 1.54% VSS at 90.3 mW ([VDD](doc/ir_func_VDD.png), [VSS](doc/ir_func_VSS.png)); shift 0.20% VDD, 0.21% VSS at 6.61 mW ([VDD](doc/ir_shift_VDD.png), [VSS](doc/ir_shift_VSS.png)) | r10 sign-off, both variants |
-| signals on M1 to M7, M8 and M9 power only | routed on M2 to M7 (clock M4 to M7), no router violation, 585 mm, 981,874 vias; DRC and LVS pass | r10 sign-off |
-| slew, capacitance, port buffers | capacitance and port buffers pass; slew 0.385 ns on 108 pins of three nets against 0.32 ns (open) | r10 sign-off |
-| bench, mutants, coverage, gate-level | bench 17 of 17 items, mutants 2 of 2 items, coverage 3 of 3, gatesim 24 of 24 on both netlists | r10 sign-off |
-| equivalence and RTL match | equiv and rtl pass all six items, with the group gates' enables held at 1 as in func | r10 sign-off |
+| hold buffers ≤ 8% of cell area | 1.03% (the ECO added 8 hold buffers, 0.6 µm²) | r10 final, `make own-checks` |
+| skew ≤ 80 ps in the core and per shift group | core 43.0 ps at SS; shift groups 0 to 3 at 24.5, 33.2, 34.6, 42.9 ps at SS (extracted parasitics); clock pin slew 24.9 ps at TT | r10 final, `make own-checks`; ECO sign-off clocks |
+| static IR ≤ 3% at 1.25 × load (2.4% at load) | func 1.49% VDD, 1.54% VSS at 90.3 mW ([VDD](doc/ir_func_VDD.png), [VSS](doc/ir_func_VSS.png)); shift 0.20% VDD, 0.21% VSS at 6.61 mW on r10 ([VDD](doc/ir_shift_VDD.png), [VSS](doc/ir_shift_VSS.png)) | func: ECO sign-off; shift: r10 sign-off |
+| signals on M1 to M7, M8 and M9 power only | routed on M2 to M7 (clock M4 to M7), no router violation, 585 mm, 982,181 vias; DRC and LVS pass | ECO sign-off |
+| slew, capacitance, port buffers | 0 pins over; worst slew 0.3177 ns at SS against 0.32 ns, worst capacitance 13.6 fF against 23.0 fF; every port buffered | ECO sign-off |
+| bench, mutants, coverage, gate-level | bench 17 of 17 items, mutants 2 of 2 items, coverage 3 of 3, gatesim 24 of 24 on both netlists | ECO sign-off |
+| equivalence and RTL match | equiv and rtl pass all six items each, with the group gates' enables held at 1 as in func | ECO sign-off |
+| hand-off views | built and checked on r09 (runs/views-r09.rst); not yet on the final layout | `make views` |
 
 ## Status
 
-r09's whole sign-off run sorted the misses into six classes, and r10
-carries a fix for each (runs/r10.rst):
+The layout is r10, run from the floorplan with a fix for each of r09's
+sign-off misses (runs/r10.rst), and its ECO on the routed database
+(runs/r10-eco.rst): the ECO split the five nets over the slew limit (three
+lag-table select nets of 101 to 145 loads, two long single-load nets) with
+22 BUFx12f, added 8 hold buffers for a 5 ps margin at FF, and routed them
+clean. `make signoff` then judged the result from a clean checkout
+(runs/signoff-r10-eco.rst). `signoff/pending` is empty.
 
-- Link ports in shift are timed against the shift clock of the group that
-  holds their registers, and the stitch step keeps each link's registers in
-  one group: shift hold went from -201.6 ps to +22.2 ps at SS.
-- The sign-off configuration holds the four group gates' enables at 1, as
-  the frame sequencer does in func; equiv and rtl pass.
-- The scan enable tree is designed level by level, and every scan port has
-  a buffer.
-- The SRAM clock pins have leaves of their own in the group around them:
-  core skew 43.0 ps, clock pin slew 24.9 ps.
-- The bump array is centred on the outline and the mesh sized for 1.8%:
-  func IR 1.54%.
-- The ECO stage on the routed database (`make eco`, runs/r09-eco.rst)
-  repaired hold on r09, but its detailed route has not finished on any
-  database, and r10 needed no timing repair.
+Next: rebuild the ECO (`make eco-final`, about 90 minutes) and compare its
+database with the one judged (sha256 `c0f403b4…`), then the shift
+variant's power and IR, `make own-checks`, `make scan-check`, `make
+scan-sim`, `make check-floorplan`, `make views`, the IR maps and the
+layout picture on it, and `signoff run --release`.
 
-Open, each in `signoff/pending`: slew on three buffered nets of the
-lag-table selects (0.385 ns against 0.32 ns); the next run's placement
-repair keeps a 20% margin, and the ECO can split them on r10. r10's chain
-description predates the list of link moves, so `make scan-check` refuses
-six flops on it. `make views` builds and checks every hand-off view and was
-proven on r09 (runs/views-r09.rst); r10's views and the release are not yet
-made. CI takes about 45 minutes against the 20 it aims at.
+Weaknesses that stand, each written in the records:
+
+- Slew margin is thin: the worst pin reads 0.3177 ns at SS against the
+  0.32 ns limit (`_088820_/C`, untouched by the ECO). Hold margin is 4.3 ps
+  at FF in capture and 5.0 ps in func; the integration notes ask the top to
+  keep 6 ps on paths across the boundary and to judge them flat.
+- The ECO's detailed route needed a second attempt after DRT-1231 on an
+  untouched scan enable leaf; the session now reads the failing pin from
+  the router's messages, but that retry has not yet acted on a failure.
+- The Liberty models leave out the SDC's derates and keep one late table
+  per output (runs/views-r09.rst); the top must judge hold flat.
+- CI takes about 45 minutes against the 20 it aims at.
 
 ## Documents
 
@@ -130,4 +143,9 @@ ir-estimate` (static IR in func on a placed or routed database before
 sign-off), `make ir-maps`, `make layout-picture` and `make signoff`
 (everything to GDS, a timing run on the routed database, the ECO, then the
 whole sign-off run in the func variant, power and IR in the shift variant,
-and our own layout checks; it fails where any of them fails).
+our own layout checks and the hand-off views; it fails where any of them
+fails, and `SIGNOFF_ARGS=--record` renews runs/signoff.csv). Each stage
+reruns only when the content of its inputs changes, so on a build folder
+that holds a run's databases `make signoff` judges them again without
+rebuilding them; from an empty one it rebuilds everything, about seven hours
+on this machine.
