@@ -11,9 +11,9 @@ are the project's own targets in the Makefile.
 The run that covers each finding: the ``bench:NAME`` items, gatesim and
 the sign-off checks named below ran in the whole sign-off run on the final
 layout, ``make signoff`` from a clean checkout of commit ``688d094`` (r10
-with its ECO, runs/signoff-r10-eco.rst), which ended in SIGNOFF PASS.
-``make scan-check``, ``make scan-sim`` and ``make check-floorplan`` ran on
-r10 (runs/r10.rst) and are still to run on the final layout. ``make
+with its ECO, runs/signoff-r10-eco.rst), which ended in SIGNOFF PASS;
+``make scan-check``, ``make scan-sim`` and ``make check-floorplan`` passed
+on the same database (the same record). ``make
 model-test``, ``make loop-latency`` and ``signoff run --early`` run in CI on
 every landing.
 
@@ -87,7 +87,7 @@ First review
      - A tolerance of four flops between groups allowed chains two flops apart.
      - medium
      - With T scan flops and c = ⌊T/16⌋, each group holds 4c to 4c + 4 flops.
-     - ``make scan-check`` (r10: groups of 3,082, chains of 770 or 771)
+     - ``make scan-check`` (final layout: groups of 3,082, chains of 770 or 771)
    * - DR-8
      - The outline was sized from the synthesized flops, and the scan swap
        adds about 600 µm², so utilization came out near 54%.

@@ -54,8 +54,8 @@ the four subtrees run out from their gates on M4 to M7. On the final
 layout with the sign-off extraction, the mean ``clk`` arrival at the core's
 registers is 349 ps at SS, 257 ps at TT and 206 ps at FF (the ECO
 sign-off, runs/signoff-r10-eco.rst), and the core's insertion delays span
-362.6 to 405.5 ps at SS (``make own-checks`` on r10 before its ECO, which
-left the tree alone). The top's ``clk`` tree should be
+362.6 to 405.5 ps at SS and 207.3 to 245.0 ps at FF (``make own-checks`` on
+the final layout). The top's ``clk`` tree should be
 balanced to the latency that the block's Liberty views give.
 
 Resets and power-up
@@ -308,7 +308,7 @@ block's own static drop, from its 18 bumps as ideal sources, is 1.49% on
 VDD and 1.54% on VSS in func at 90.3 mW (worst at the warm-start banks
 ``g_ws[5]`` and ``g_ws[3]`` on the south edge of the long arm; the ECO
 sign-off, runs/signoff-r10-eco.rst), and 0.20% on VDD and 0.21% on VSS in
-shift at 6.61 mW (r10 before its ECO; maps in doc/ir_*.png).
+shift at 6.61 mW (the same run's shift variant; maps in doc/ir_*.png).
 
 Test access
 ===========
@@ -479,8 +479,8 @@ functional SDC without ``set_driving_cell``. With several corners loaded,
 the fast view would take the slow corner's clock-to-output and hide hold
 misses at the top, and a driving cell on the clock port would be counted
 into every arc. The target was proven on r09 (runs/views-r09.rst), and
-the release views are to come from the final database of r10 with its
-ECO, built by ``make signoff``; they are not built yet.
+the views of the final layout were built from the database that the
+sign-off run judged (runs/signoff-r10-eco.rst).
 
 .. list-table::
    :header-rows: 1
@@ -529,9 +529,10 @@ The whole sign-off run on the final layout ends in SIGNOFF PASS in the
 functional variant, and ``signoff/pending`` is empty. What the top should
 still know:
 
-* The shift variant's power and IR, the project's own layout checks and
-  the hand-off views have not yet run on the final layout (its databases
-  are being rebuilt, runs/signoff-r10-eco.rst), and no release is made.
+* No release is made yet: ``signoff run --release`` has not run, and the
+  views in this release candidate were built from the judged database
+  restored after a make dependency deleted the ECO's folder
+  (runs/signoff-r10-eco.rst), not by ``make signoff`` itself.
 * Margins are thin in two places: the worst slew is 0.3177 ns at SS
   against 0.32 ns, and hold is +4.3 ps at FF in capture and +5.0 ps in func.
   Keep the 6 ps of hold margin above on paths across the boundary.

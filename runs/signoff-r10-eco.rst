@@ -75,8 +75,8 @@ It judged ``eco/6_final.odb`` (sha256 ``c0f403b4…a16d``) and
 The worst slew after the ECO, 0.3177 ns at SS on ``_088820_/C``, is on a
 net the ECO did not touch, 2.3 ps inside the limit.
 
-What did not run, and why
--------------------------
+The ECO's databases deleted, and the judged database restored
+----------------------------------------------------------------
 
 After the whole run, while the shift variant was starting, a floorplan
 check started by hand in the working tree on the ECO's final database
@@ -85,23 +85,87 @@ reran the ECO target: that database is the target of the ECO's rule, whose
 stamp the working tree computed with the default parasitics folder
 (``build/signoff/ce_solver/parasitics``) where ``make signoff`` gives the
 timing run's (``build/signoff/routed/parasitics``). The rule's first step
-empties the ECO's folder, so the signed-off ECO databases and GDS were
-deleted before they could be copied. The same would have happened inside
-``make signoff``, whose floorplan check and views name that database as a
-prerequisite. The ECO's default parasitics folder is now the timing run's.
+empties the ECO's folder, so the ECO's databases and GDS were deleted. The
+same would have happened inside ``make signoff``, whose floorplan check and
+views name that database as a prerequisite; ``make signoff`` itself was
+stopped with it. The ECO's default parasitics folder is now the timing
+run's.
 
-So on the ECO's layout these have not run yet:
+The sign-off run keeps its own copy of the database that it judged
+(``layout/final.odb``), and that copy is byte for byte the ECO's
+``6_final.odb`` (sha256 ``c0f403b4…a16d``, equal to the run's report). It
+was copied into a results folder that no make rule writes
+(``build/flow/results/asap7/ce_solver/eco_signoff``) with the chain
+description, and the final stage's DEF and netlist were written from it
+as the flow's final report writes them (``write_def``, ``write_verilog
+-remove_cells`` of the physical-only masters; its 30 obstructions are all
+system-reserved, which OpenROAD refuses to delete here, so the DEF keeps
+them). The flow's ``do-gds`` made the GDS from that DEF. Its hash differs
+from the judged GDS's (``359ac87a…`` against ``88a1b625…``): a GDS file
+carries its write time, and the DEF keeps the obstructions. Sign-off's
+DRC and LVS were run on the judged GDS; the views below carry the
+regenerated one.
 
-* the shift variant's power and IR (r10 before the ECO: 0.20% / 0.21% at
-  6.61 mW),
-* the project's own checks: skew per domain and group, hold-buffer area,
-  SLVT share (r10 before the ECO: core 43.0 ps, groups 24.5 to 42.9 ps,
-  1.03%, 5.81%), the floorplan check, the chain check and the shift
-  simulation on the final netlist,
-* the hand-off views (``make views``), the IR maps and the layout picture.
+The rest ran on that folder:
 
-The ECO reruns from r10's final database with ``make eco-final`` (about 90
-minutes: four repair sessions, the route, the final stage and its check).
-Its sessions and route run at fixed thread counts, so the rebuilt
-``6_final.odb`` should equal the one that this run judged; its hash is to be
-compared with ``c0f403b4…a16d`` before the rest runs on it.
+.. code-block:: text
+
+   S=build/flow/results/asap7/ce_solver/eco_signoff
+   make own-checks ODB=$S/6_final.odb SPEF_SLOW=build/signoff/ce_solver/parasitics/SS.spef \
+     SPEF_FAST=build/signoff/ce_solver/parasitics/FF.spef
+   make check-floorplan CHECK_ODB=$S/6_final.odb
+   make scan-check SCAN_RESULTS=$S
+   make scan-sim SCAN_RESULTS=$S
+   make ir-maps
+   make layout-picture ODB=$S/6_final.odb
+   make views VIEW_RESULTS=$S
+
+The shift variant's process had read the database before the deletion (its
+own copy has the same hash) and went on to the end:
+
+.. code-block:: text
+
+   PASS  power        ...
+   PASS  ir           2 of 2 items passed, 1265 s
+   figures: power_mw=6.6129
+   drop/VSS 0.21071 % (at most 2.4), 1.47 mV at delaybuf_2_clk (125.064, 1.62)
+   drop/VDD 0.20414 % (at most 2.4), 1.43 mV at delaybuf_2_clk (125.064, 1.35)
+   SIGNOFF PARTIAL ce_solver-shift (not signed off): 2 passed; not run: ...
+
+(PARTIAL because the shift variant runs only power and IR.)
+
+Own checks on the final layout, with the sign-off parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+   * - core skew, func, SS / FF
+     - 42.9 ps (insertion 362.6 to 405.5) / 37.7 ps (207.3 to 245.0)
+     - 80 ps
+   * - shift groups 0 to 3, SS
+     - 24.6, 33.5, 34.6, 42.9 ps
+     - 80 ps
+   * - shift groups 0 to 3, FF
+     - 22.5, 24.0, 29.3, 37.7 ps
+     - 80 ps
+   * - hold buffers
+     - 134.3 µm², 1.03% of 13,034 µm²
+     - 8%
+   * - SLVT share
+     - 5,768 of 99,275 cells, 5.81%
+     - 25%
+   * - utilization over the L (``make check-floorplan``)
+     - 52.2% (cells 13,178 µm², macros 5,839 µm², core 36,424 µm²)
+     - 52% target
+   * - chains (``make scan-check``)
+     - 12,328 flops, chains of 770 or 771, groups of 3,082; the unbalanced
+       description refused
+     -
+   * - shift simulation (``make scan-sim``)
+     - load, capture and unload through all 16 chains: ``SCAN SHIFT PASS``
+     -
+
+@VIEWS@

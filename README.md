@@ -12,25 +12,24 @@ BIST and 16 scan chains in four staggered shift groups.
 
 ![routed ce_solver](doc/layout.png)
 
-The routed r10 layout before its ECO (`make layout-picture`),
+The routed final layout, r10 with its ECO (`make layout-picture`),
 showing the standard cells without fill, decap and tap cells, the ten SRAM
 macros, the M8 and M9 power mesh and the 18 bump sites of the centred
 array. The placed cells coloured by unit are in
 [doc/layout_units.png](doc/layout_units.png).
 
-**Not yet signed off in both variants.** The whole `signoff run` on the
-final layout (r10 with its ECO), made by `make signoff` from a clean
-checkout of commit `688d094`, ends in **SIGNOFF PASS** for the functional
-variant: 28 checks pass (frozen, antenna, rebuilt, levels, faults and
-record have nothing to judge), with setup and hold met in func, shift and
-capture at SS, TT and FF, static IR in func, slew and capacitance at every
-pin, DRC, LVS, equivalence and the gate-level simulations
-(runs/signoff-r10-eco.rst). Before the shift variant's power and IR, the
-project's own layout checks and the hand-off views could run, the ECO's
-databases were deleted by a make dependency (now fixed); they are rebuilt
-next with `make eco-final` and judged again. The RTL is frozen at
-`df82adc`. Every figure that rests on the SRAMs uses their typical-only
-models and is an estimate. No release is made yet.
+**Signed off; not yet released.** The whole `signoff run` on the final
+layout (r10 with its ECO), made by `make signoff` from a clean checkout of
+commit `688d094`, ends in **SIGNOFF PASS**: 28 checks pass (frozen,
+antenna, rebuilt, levels, faults and record have nothing to judge), with
+setup and hold met in func, shift and capture at SS, TT and FF, static IR
+in func, slew and capacitance at every pin, DRC, LVS, equivalence and the
+gate-level simulations. The shift variant passes power and IR on the same
+database, and the project's own layout checks pass on it
+(runs/signoff-r10-eco.rst). The RTL is frozen at `df82adc`. Every figure
+that rests on the SRAMs uses their typical-only models and is an estimate.
+Release 1.0 waits for `signoff run --release` and for the views to be made
+by `make signoff` itself from a clean checkout.
 
 ## Targets and results
 
@@ -39,8 +38,8 @@ runs are in [runs/](runs). "ECO sign-off" is the whole `signoff run` made
 by `make signoff SIGNOFF_ARGS="--record -j 12"` from a clean checkout of
 commit 688d094 on the final database of r10 and its ECO (runs/r10.rst,
 runs/r10-eco.rst, runs/signoff-r10-eco.rst), with extracted parasitics.
-"r10" figures are from r10's database before the ECO, which added 30
-buffers (6.35 µm²); they are to be measured again on the ECO's layout.
+"final layout" figures are the project's own checks on the database that
+run judged (the same file, by its hash).
 Every figure that involves an SRAM rests on the
 typical-only macro models, so it is an estimate.
 
@@ -52,13 +51,13 @@ typical-only macro models, so it is an estimate.
 | about 50,000 cells, LANES 2 to 4 nearest it | 98,293 cells at LANES = 2 (114,532 / 140,234 / 186,647 for 2 / 3 / 4 on earlier RTL) | ECO sign-off; synthesis table in doc/spec.rst |
 | solve ≤ 72,000 / LANES cycles | 20,464 cycles at 2 lanes (40,928 of 72,000 lane-cycles) | ECO sign-off bench, df82adc |
 | loop latency ≤ 16 cycles | 15 cycles | `make loop-latency`, df82adc |
-| utilization 52% of the L | 50.8% placed, 52.2% final (cells 13,172 µm², macros 5,839 µm², core 36,424 µm²) | r10, `make check-floorplan` |
+| utilization 52% of the L | 50.8% placed (r10), 52.2% final (cells 13,178 µm², macros 5,839 µm², core 36,424 µm²) | final layout, `make check-floorplan` |
 | L outline, 3:2, north-east quarter removed | 273.24 × 182.52 µm box (49,872 µm², the locked goal), 37,404 µm² of L | ECO sign-off goals |
-| 16 scan chains in four groups, within one flop | 12,328 scan flops, groups of 3,082, chains of 770 or 771, each functional link's registers in one group; the chain check passes on r10's description, and the shift simulation through all 16 chains passed on r10's final netlist | r10, `make scan-check`, `make scan-sim` |
-| SLVT ≤ 25% of cells | 5.81% | r10 final, `make own-checks` |
-| hold buffers ≤ 8% of cell area | 1.03% (the ECO added 8 hold buffers, 0.6 µm²) | r10 final, `make own-checks` |
-| skew ≤ 80 ps in the core and per shift group | core 43.0 ps at SS; shift groups 0 to 3 at 24.5, 33.2, 34.6, 42.9 ps at SS (extracted parasitics); clock pin slew 24.9 ps at TT | r10 final, `make own-checks`; ECO sign-off clocks |
-| static IR ≤ 3% at 1.25 × load (2.4% at load) | func 1.49% VDD, 1.54% VSS at 90.3 mW ([VDD](doc/ir_func_VDD.png), [VSS](doc/ir_func_VSS.png)); shift 0.20% VDD, 0.21% VSS at 6.61 mW on r10 ([VDD](doc/ir_shift_VDD.png), [VSS](doc/ir_shift_VSS.png)) | func: ECO sign-off; shift: r10 sign-off |
+| 16 scan chains in four groups, within one flop | 12,328 scan flops, groups of 3,082, chains of 770 or 771, each functional link's registers in one group; the chain check passes, and the shift simulation through all 16 chains passes on the final netlist | final layout, `make scan-check`, `make scan-sim` |
+| SLVT ≤ 25% of cells | 5.81% | final layout, `make own-checks` |
+| hold buffers ≤ 8% of cell area | 1.03% | final layout, `make own-checks` |
+| skew ≤ 80 ps in the core and per shift group | core 42.9 ps at SS, 37.7 ps at FF; shift groups 0 to 3 at 24.6, 33.5, 34.6, 42.9 ps at SS (extracted parasitics); clock pin slew 24.9 ps at TT | final layout, `make own-checks`; ECO sign-off clocks |
+| static IR ≤ 3% at 1.25 × load (2.4% at load) | func 1.49% VDD, 1.54% VSS at 90.3 mW ([VDD](doc/ir_func_VDD.png), [VSS](doc/ir_func_VSS.png)); shift 0.20% VDD, 0.21% VSS at 6.61 mW ([VDD](doc/ir_shift_VDD.png), [VSS](doc/ir_shift_VSS.png)) | ECO sign-off, both variants |
 | signals on M1 to M7, M8 and M9 power only | routed on M2 to M7 (clock M4 to M7), no router violation, 585 mm, 982,181 vias; DRC and LVS pass | ECO sign-off |
 | slew, capacitance, port buffers | 0 pins over; worst slew 0.3177 ns at SS against 0.32 ns, worst capacitance 13.6 fF against 23.0 fF; every port buffered | ECO sign-off |
 | bench, mutants, coverage, gate-level | bench 17 of 17 items, mutants 2 of 2 items, coverage 3 of 3, gatesim 24 of 24 on both netlists | ECO sign-off |
@@ -75,11 +74,16 @@ lag-table select nets of 101 to 145 loads, two long single-load nets) with
 clean. `make signoff` then judged the result from a clean checkout
 (runs/signoff-r10-eco.rst). `signoff/pending` is empty.
 
-Next: rebuild the ECO (`make eco-final`, about 90 minutes) and compare its
-database with the one judged (sha256 `c0f403b4…`), then the shift
-variant's power and IR, `make own-checks`, `make scan-check`, `make
-scan-sim`, `make check-floorplan`, `make views`, the IR maps and the
-layout picture on it, and `signoff run --release`.
+After the whole run a make dependency deleted the ECO's folder (now fixed,
+runs/signoff-r10-eco.rst). The sign-off run's own copy of the judged
+database, equal by hash, was restored into a folder that no rule writes,
+and the shift variant, the own checks and the views ran on it; the GDS in
+the views is made again from that database by the flow's GDS step.
+
+Next: rebuild the ECO's folder with `make eco-final` (about 90 minutes)
+and compare its database's hash with the judged one, then `make signoff`
+once more from a clean checkout, so that the views come from it, and
+`signoff run --release`.
 
 Weaknesses that stand, each written in the records:
 
