@@ -168,4 +168,58 @@ Own checks on the final layout, with the sign-off parasitics:
      - load, capture and unload through all 16 chains: ``SCAN SHIFT PASS``
      -
 
-@VIEWS@
+Views
+-----
+
+``make views VIEW_RESULTS=build/flow/results/asap7/ce_solver/eco_signoff``
+(the sign-off run's parasitics by default) built every view into
+``build/views`` and passed every check, in 830 s at four threads:
+
+.. code-block:: text
+
+   lef: 363 pins (361 signal), 82 obstruction shapes on 19 layers
+   lef: PASS
+   views: SPEF SS: 106923 nets, 153.6 MB
+   views: GDS: top cell ce_solver, 273.240 x 182.520 um, 41 layers, 0 shapes in the notch
+   views: Liberty: 202 pins with delay arcs, each faster in the fast model, by a mean ratio of 0.57
+   views: ports: 361 signal ports alike in the database, netlist, LEF, Liberty slow, Liberty fast
+   views: PASS
+   sdc: shift PASS, 7 clocks (clk, ring_clk, shift_clk0, shift_clk1, shift_clk2, shift_clk3, tck)
+   sdc: capture PASS, 3 clocks (clk, ring_clk, tck)
+
+The boundary arcs of each Liberty model against the block's own timing at
+that corner (``build/views/arcs.tsv``, model minus block, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - SS
+     - FF
+   * - covariance inputs, setup requirement
+     - -29.1 to -39.4
+     - -22.1 to -29.6
+   * - covariance inputs, hold requirement
+     - -14.2 to -16.3
+     - -2.1 to -2.8
+   * - ``tap_ready``, setup / hold
+     - -45.2 / -17.1
+     - -33.6 / -4.0
+   * - tap outputs, latest clock-to-output
+     - -10.1 to -23.7
+     - 0.0 to -7.9
+   * - tap outputs, earliest clock-to-output
+     - +64.8 to +207.1
+     - +39.7 to +139.7
+   * - ring inputs, setup / hold
+     - -12.8 to -34.7 / -5.1 to -5.9
+     - -9.8 to -21.6 / +0.2 to +0.3
+   * - ring outputs, latest / earliest clock-to-output
+     - +15.2 / +41.0
+     - +10.3 / +25.0
+
+As on r09, the models keep one late delay table per output, so their
+earliest clock-to-output is far later than the block's, and they ask 2 to
+17 ps less hold at the inputs than the block's own timing: the top must
+judge hold across the boundary in flat timing, as the integration notes
+say, not from the models.

@@ -62,7 +62,7 @@ typical-only macro models, so it is an estimate.
 | slew, capacitance, port buffers | 0 pins over; worst slew 0.3177 ns at SS against 0.32 ns, worst capacitance 13.6 fF against 23.0 fF; every port buffered | ECO sign-off |
 | bench, mutants, coverage, gate-level | bench 17 of 17 items, mutants 2 of 2 items, coverage 3 of 3, gatesim 24 of 24 on both netlists | ECO sign-off |
 | equivalence and RTL match | equiv and rtl pass all six items each, with the group gates' enables held at 1 as in func | ECO sign-off |
-| hand-off views | built and checked on r09 (runs/views-r09.rst); not yet on the final layout | `make views` |
+| hand-off views | GDS, scan-inserted netlist with the traced chain description, LEF abstract of the L (read back as a macro), Liberty at SS and FF (boundary arcs compared), SPEF per corner, SDC per mode: every check passes | final layout, `make views` (runs/signoff-r10-eco.rst) |
 
 ## Status
 
