@@ -180,3 +180,10 @@ the clock, hold and route stages, and its edit would have rerun them on
 r10. repair.tcl is again as r10 read it, the ECO's stamp was renewed for
 the move, and the databases after each renewed stamp were touched in
 order, so that make takes r10's and the ECO's databases as current.
+
+Sign-off
+--------
+
+The whole sign-off run on this final database, from a clean checkout of
+``688d094``, ended in SIGNOFF PASS, and the shift variant, the project's
+own checks and the views passed on it (runs/signoff-r10-eco.rst).
