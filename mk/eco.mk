@@ -28,7 +28,9 @@ ECO_HOLD_MARGIN = 5
 # loads, each driven by an ECO_SLEW_BUFFER at its centre
 ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
 ECO_SLEW_PINS   = 32
-ECO_REROUTE_NETS ?=
+# r10's ECO route stopped once with DRT-1231 on this untouched scan-enable
+# leaf (runs/r10-eco.rst); its wires go first, as in the signed-off route
+ECO_REROUTE_NETS ?= scan_en_leaf_39_net
 ECO_INPUTS      = flow/ce_solver/eco.tcl flow/ce_solver/setup.tcl flow/ce_solver/route.tcl flow/lib/repair.tcl flow/lib/slew.tcl \
   $(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/shift.sdc $(ECO_SDC_DIR)/capture.sdc
 # The parasitics count without their header's date, which each extraction

@@ -182,6 +182,14 @@ views: $(addprefix $(VIEW_RESULTS)/,6_final.odb 6_final.gds 6_final.v scan_chain
 	    RUN_LOG_NAME_STEM=sdc_$$mode || status=1; \
 	done; grep -h '^sdc:' $(VIEW_DIR)/logs/sdc_shift.log $(VIEW_DIR)/logs/sdc_capture.log; exit $$status
 
+# The committed hand-off views (views/) are copies of the built ones; the
+# sign-off configuration's [[rebuilt]] entries compare them at every run
+RELEASE_VIEWS = ce_solver.lef ce_solver_slow.lib ce_solver_fast.lib scan_chains.json
+.PHONY: release-views
+release-views:
+	mkdir -p views
+	for name in $(RELEASE_VIEWS); do cp $(VIEW_DIR)/$$name views/$$name || exit 1; done
+
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/ce_solver.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 

@@ -99,6 +99,9 @@ def main():
         print(f"scan views: FAIL, {len(errors)} errors")
         return 1
 
+    description = {"generated": "by scripts/scan_views.py (make views) from the final layout's chain "
+                                "description, traced through the routed netlist; do not edit",
+                   **description}
     with open(args.output, "w") as handle:
         json.dump(description, handle, indent=1)
         handle.write("\n")

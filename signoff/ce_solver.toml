@@ -467,3 +467,17 @@ sources.VSS = [
   ["M9", 113.1825, 171.260],
   ["M9", 113.1825, 173.260],
 ]
+
+# The committed hand-off views equal the ones that make views builds from the
+# final layout (make release-views copies them)
+[[rebuilt]]
+committed = "views/ce_solver.lef"
+built = "build/views/ce_solver.lef"
+
+[[rebuilt]]
+committed = "views/ce_solver_*.lib"
+built = "build/views/ce_solver_*.lib"
+
+[[rebuilt]]
+committed = "views/scan_chains.json"
+built = "build/views/scan_chains.json"
