@@ -478,9 +478,14 @@ them. The Liberty views are written one corner per session, from the
 functional SDC without ``set_driving_cell``. With several corners loaded,
 the fast view would take the slow corner's clock-to-output and hide hold
 misses at the top, and a driving cell on the clock port would be counted
-into every arc. The target was proven on r09 (runs/views-r09.rst), and
-the views of the final layout were built from the database that the
-sign-off run judged (runs/signoff-r10-eco.rst).
+into every arc. For release 1.0 the views were built by ``make views``
+inside ``make signoff`` on a clean checkout of commit ``233fcb7``, from
+the database that its release run judged (runs/release-1.0.rst). The LEF,
+the two Liberty models and the chain description of that build are
+committed in ``views/``, each saying what generated it, and every sign-off
+run compares them with the ones just built (``rebuilt``). The GDS, the
+netlist and the SPEF are built only, and the SDC files are the
+constraints themselves.
 
 .. list-table::
    :header-rows: 1
@@ -515,24 +520,27 @@ sign-off run judged (runs/signoff-r10-eco.rst).
      - every chain traced in the routed netlist, each group's shift edge
        added
 
-On r09 the models read the covariance input's setup requirement 26 to
-34 ps tighter than the block's own timing and the tap outputs' early
-clock-to-output 45 to 73 ps later. ``write_timing_model`` leaves out the
-SDC's timing derates and keeps one (late) delay table per output. The top
-should judge hold across the boundary in flat timing, as the section on hold
-above says, and not from the models.
+On the final layout (model minus block, ``build/views/arcs.tsv``) the
+models ask 29 to 39 ps less setup at the covariance inputs at SS (22 to
+30 ps at FF) and 14 to 16 ps less hold (2 to 3 ps at FF) than the block's
+own timing, and give the tap outputs' earliest clock-to-output 65 to
+207 ps later at SS (40 to 140 ps at FF). Both sides are optimistic for the
+top, so it should judge setup as well as hold across the boundary in flat
+timing, or keep that much margin. ``write_timing_model`` leaves out the
+SDC's timing derates, which explains the setup side, and keeps one (late)
+delay table per output, which explains the early clock-to-output. The
+section on hold above gives the margin to keep in flat timing.
 
 Open items
 ==========
 
 The whole sign-off run on the final layout ends in SIGNOFF PASS in the
-functional variant, and ``signoff/pending`` is empty. What the top should
+functional variant with the release bars, and ``signoff/pending`` is empty. What the top should
 still know:
 
-* No release is made yet: ``signoff run --release`` has not run, and the
-  views in this release candidate were built from the judged database
-  restored after a make dependency deleted the ECO's folder
-  (runs/signoff-r10-eco.rst), not by ``make signoff`` itself.
+* This is release 1.0: the release run on a clean checkout of
+  ``233fcb7`` ends in SIGNOFF PASS with the release bars, and the views
+  come from the same ``make signoff`` (runs/release-1.0.rst).
 * Margins are thin in two places: the worst slew is 0.3177 ns at SS
   against 0.32 ns, and hold is +4.3 ps at FF in capture and +5.0 ps in func.
   Keep the 6 ps of hold margin above on paths across the boundary.

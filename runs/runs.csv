@@ -22,3 +22,4 @@ r10-drt,2026-12-25,5c8b949,droute,,,,,0,,,
 r10-final,2026-12-25,01a2044,final (sign-off),21.3,0.0,2.1,,0,13028,,52.2
 r10-eco,2026-12-25,e1a8c8c,eco (repair + route),,,5.0,,0,,,
 r10-eco-final,2026-12-26,688d094,final (sign-off),21.5,0.0,4.3,,0,13034,,
+release-1.0,2026-12-26,233fcb7,final (release sign-off),21.5,0.0,4.3,,0,13034,,52.2

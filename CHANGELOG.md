@@ -1,14 +1,35 @@
 # Changelog
 
-## Unreleased
+## 1.0 (2026-12-26)
 
-No release is made yet. Release 1.0 is to be the final layout below once
-the shift variant, the project's own layout checks, the hand-off views and
-`signoff run --release` have passed on it.
+The first release: the final layout, r10 with its ECO, signed off with the
+release bars. Its figures come from `make signoff SIGNOFF_ARGS="--release
+-j 12"` on a clean checkout of commit `233fcb7` (runs/release-1.0.rst);
+the release commit changes only documents and records, no source,
+constraint or flow file.
 
 - RTL frozen at `df82adc`; LANES = 2 (98,293 synthesized cells).
 - Layout: run r10 from the floorplan (runs/r10.rst) and its ECO on the
   routed database (runs/r10-eco.rst): 22 buffers on five nets over the
-  slew limit and 8 hold buffers, routed clean.
-- Sign-off: `make signoff` from a clean checkout of `688d094`
-  (runs/signoff-r10-eco.rst) gave SIGNOFF PASS in the functional variant.
+  slew limit and 8 hold buffers, routed clean. `make eco-final` rebuilds
+  the ECO's database bit for bit (sha256 `c0f403b4…a16d`).
+- Sign-off: SIGNOFF PASS ce_solver-func with `--release`, 30 checks pass
+  (record and rebuilt among them); setup +21.5 ps at SS, hold +4.3 ps at
+  worst, IR 1.49% / 1.54% in func and 0.20% / 0.21% in shift.
+- Hand-off views built by `make views` inside `make signoff`: GDS,
+  scan-inserted netlist, chain description, LEF abstract of the L, Liberty
+  at SS and FF (each in its own session), SPEF per corner, SDC per mode.
+  The LEF, the two Liberty models and the chain description are committed
+  in `views/`, and `signoff` compares them with the built ones at every run.
+- Integration notes (doc/integration.rst) brought to the final layout.
+
+Known weaknesses at release: the worst slew is 0.3177 ns against 0.32 ns;
+hold is +4.3 ps at FF in capture (the top keeps 6 ps across the boundary
+and judges it flat); the timing models keep one late table per output;
+the ECO route's retry after DRT-1231 inside one session has not yet acted
+on a real failure; CI takes about 45 minutes.
+
+## Before 1.0
+
+The sign-off of commit `688d094` (runs/signoff-r10-eco.rst) gave SIGNOFF
+PASS on the same database without the release bars.

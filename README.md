@@ -18,51 +18,55 @@ macros, the M8 and M9 power mesh and the 18 bump sites of the centred
 array. The placed cells coloured by unit are in
 [doc/layout_units.png](doc/layout_units.png).
 
-**Signed off; not yet released.** The whole `signoff run` on the final
-layout (r10 with its ECO), made by `make signoff` from a clean checkout of
-commit `688d094`, ends in **SIGNOFF PASS**: 28 checks pass (frozen,
-antenna, rebuilt, levels, faults and record have nothing to judge), with
-setup and hold met in func, shift and capture at SS, TT and FF, static IR
-in func, slew and capacitance at every pin, DRC, LVS, equivalence and the
-gate-level simulations. The shift variant passes power and IR on the same
-database, and the project's own layout checks pass on it
-(runs/signoff-r10-eco.rst). The RTL is frozen at `df82adc`. Every figure
-that rests on the SRAMs uses their typical-only models and is an estimate.
-Release 1.0 waits for `signoff run --release` and for the views to be made
-by `make signoff` itself from a clean checkout.
+**Release 1.0, signed off.** The whole `signoff run` with the release
+bars on the final layout (r10 with its ECO), made by `make signoff
+SIGNOFF_ARGS="--release -j 12"` from a clean checkout of commit `233fcb7`,
+ends in **SIGNOFF PASS**: 30 checks pass (frozen, antenna, levels and
+faults have nothing to judge), with setup and hold met in func, shift and
+capture at SS, TT and FF, static IR in func, slew and capacitance at every
+pin, DRC, LVS, equivalence, the gate-level simulations, the committed views
+equal to the rebuilt ones and every figure within 2% of the record. The
+same target passes power and IR in the shift variant, the project's own
+layout checks and the hand-off views (runs/release-1.0.rst). Release 1.0
+gives the figures of commit `233fcb7`; the release commit after it
+changes only documents and records, no source, constraint or flow file
+(CHANGELOG.md). The RTL is frozen at `df82adc`. Every figure that rests on
+the SRAMs uses their typical-only models and is an estimate.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it was made on. The
-runs are in [runs/](runs). "ECO sign-off" is the whole `signoff run` made
-by `make signoff SIGNOFF_ARGS="--record -j 12"` from a clean checkout of
-commit 688d094 on the final database of r10 and its ECO (runs/r10.rst,
-runs/r10-eco.rst, runs/signoff-r10-eco.rst), with extracted parasitics.
-"final layout" figures are the project's own checks on the database that
-run judged (the same file, by its hash).
+runs are in [runs/](runs). "release run" is the whole `signoff run` with
+the release bars, made by `make signoff SIGNOFF_ARGS="--release -j 12"`
+from a clean checkout of commit 233fcb7 on the final database of r10 and
+its ECO (runs/r10.rst, runs/r10-eco.rst, runs/release-1.0.rst), with
+extracted parasitics; it gave the same figures as the recorded sign-off of
+688d094 on the same database (runs/signoff-r10-eco.rst). "final layout"
+figures are the project's own checks that the same `make signoff` ran on
+that database.
 Every figure that involves an SRAM rests on the
 typical-only macro models, so it is an estimate.
 
 | target (specification) | measured | run, commit |
 | --- | --- | --- |
-| core clock 900 MHz at SS, setup met in func | +21.5 ps at SS, +189.1 ps at TT, +256.5 ps at FF | ECO sign-off, 688d094 |
-| hold met (10 ps uncertainty) | +4.3 ps worst (capture at FF); func +22.3 / +12.5 / +5.0 ps at SS / TT / FF | ECO sign-off, 688d094 |
-| shift and capture closed at SS and FF | shift setup +348.8 / +475.8 ps, hold +22.3 / +5.0 ps; capture setup +80.7 / +432.7 ps, hold +6.3 / +4.3 ps at SS / FF | ECO sign-off, 688d094 |
-| about 50,000 cells, LANES 2 to 4 nearest it | 98,293 cells at LANES = 2 (114,532 / 140,234 / 186,647 for 2 / 3 / 4 on earlier RTL) | ECO sign-off; synthesis table in doc/spec.rst |
-| solve ≤ 72,000 / LANES cycles | 20,464 cycles at 2 lanes (40,928 of 72,000 lane-cycles) | ECO sign-off bench, df82adc |
+| core clock 900 MHz at SS, setup met in func | +21.5 ps at SS, +189.1 ps at TT, +256.5 ps at FF | release run, 233fcb7 |
+| hold met (10 ps uncertainty) | +4.3 ps worst (capture at FF); func +22.3 / +12.5 / +5.0 ps at SS / TT / FF | release run, 233fcb7 |
+| shift and capture closed at SS and FF | shift setup +348.8 / +475.8 ps, hold +22.3 / +5.0 ps; capture setup +80.7 / +432.7 ps, hold +6.3 / +4.3 ps at SS / FF | release run, 233fcb7 |
+| about 50,000 cells, LANES 2 to 4 nearest it | 98,293 cells at LANES = 2 (114,532 / 140,234 / 186,647 for 2 / 3 / 4 on earlier RTL) | release run; synthesis table in doc/spec.rst |
+| solve ≤ 72,000 / LANES cycles | 20,464 cycles at 2 lanes (40,928 of 72,000 lane-cycles) | release run bench, df82adc |
 | loop latency ≤ 16 cycles | 15 cycles | `make loop-latency`, df82adc |
 | utilization 52% of the L | 50.8% placed (r10), 52.2% final (cells 13,178 µm², macros 5,839 µm², core 36,424 µm²) | final layout, `make check-floorplan` |
-| L outline, 3:2, north-east quarter removed | 273.24 × 182.52 µm box (49,872 µm², the locked goal), 37,404 µm² of L | ECO sign-off goals |
+| L outline, 3:2, north-east quarter removed | 273.24 × 182.52 µm box (49,872 µm², the locked goal), 37,404 µm² of L | release run goals |
 | 16 scan chains in four groups, within one flop | 12,328 scan flops, groups of 3,082, chains of 770 or 771, each functional link's registers in one group; the chain check passes, and the shift simulation through all 16 chains passes on the final netlist | final layout, `make scan-check`, `make scan-sim` |
 | SLVT ≤ 25% of cells | 5.81% | final layout, `make own-checks` |
 | hold buffers ≤ 8% of cell area | 1.03% | final layout, `make own-checks` |
-| skew ≤ 80 ps in the core and per shift group | core 42.9 ps at SS, 37.7 ps at FF; shift groups 0 to 3 at 24.6, 33.5, 34.6, 42.9 ps at SS (extracted parasitics); clock pin slew 24.9 ps at TT | final layout, `make own-checks`; ECO sign-off clocks |
-| static IR ≤ 3% at 1.25 × load (2.4% at load) | func 1.49% VDD, 1.54% VSS at 90.3 mW ([VDD](doc/ir_func_VDD.png), [VSS](doc/ir_func_VSS.png)); shift 0.20% VDD, 0.21% VSS at 6.61 mW ([VDD](doc/ir_shift_VDD.png), [VSS](doc/ir_shift_VSS.png)) | ECO sign-off, both variants |
-| signals on M1 to M7, M8 and M9 power only | routed on M2 to M7 (clock M4 to M7), no router violation, 585 mm, 982,181 vias; DRC and LVS pass | ECO sign-off |
-| slew, capacitance, port buffers | 0 pins over; worst slew 0.3177 ns at SS against 0.32 ns, worst capacitance 13.6 fF against 23.0 fF; every port buffered | ECO sign-off |
-| bench, mutants, coverage, gate-level | bench 17 of 17 items, mutants 2 of 2 items, coverage 3 of 3, gatesim 24 of 24 on both netlists | ECO sign-off |
-| equivalence and RTL match | equiv and rtl pass all six items each, with the group gates' enables held at 1 as in func | ECO sign-off |
-| hand-off views | GDS, scan-inserted netlist with the traced chain description, LEF abstract of the L (read back as a macro), Liberty at SS and FF (boundary arcs compared), SPEF per corner, SDC per mode: every check passes | final layout, `make views` (runs/signoff-r10-eco.rst) |
+| skew ≤ 80 ps in the core and per shift group | core 42.9 ps at SS, 37.7 ps at FF; shift groups 0 to 3 at 24.6, 33.5, 34.6, 42.9 ps at SS (extracted parasitics); clock pin slew 24.9 ps at TT | final layout, `make own-checks`; release run clocks |
+| static IR ≤ 3% at 1.25 × load (2.4% at load) | func 1.49% VDD, 1.54% VSS at 90.3 mW ([VDD](doc/ir_func_VDD.png), [VSS](doc/ir_func_VSS.png)); shift 0.20% VDD, 0.21% VSS at 6.61 mW ([VDD](doc/ir_shift_VDD.png), [VSS](doc/ir_shift_VSS.png)) | release run, both variants |
+| signals on M1 to M7, M8 and M9 power only | routed on M2 to M7 (clock M4 to M7), no router violation, 585 mm, 982,181 vias; DRC and LVS pass | release run |
+| slew, capacitance, port buffers | 0 pins over; worst slew 0.3177 ns at SS against 0.32 ns, worst capacitance 13.6 fF against 23.0 fF; every port buffered | release run |
+| bench, mutants, coverage, gate-level | bench 17 of 17 items, mutants 2 of 2 items, coverage 3 of 3, gatesim 24 of 24 on both netlists | release run |
+| equivalence and RTL match | equiv and rtl pass all six items each, with the group gates' enables held at 1 as in func | release run |
+| hand-off views | GDS, scan-inserted netlist with the traced chain description, LEF abstract of the L (read back as a macro), Liberty at SS and FF (boundary arcs compared), SPEF per corner, SDC per mode: every check passes | final layout, `make views` inside the release run's `make signoff`; LEF, Liberty and chain description committed in [views/](views), equal to the built ones (release run rebuilt) |
 
 ## Status
 
@@ -71,19 +75,14 @@ sign-off misses (runs/r10.rst), and its ECO on the routed database
 (runs/r10-eco.rst): the ECO split the five nets over the slew limit (three
 lag-table select nets of 101 to 145 loads, two long single-load nets) with
 22 BUFx12f, added 8 hold buffers for a 5 ps margin at FF, and routed them
-clean. `make signoff` then judged the result from a clean checkout
-(runs/signoff-r10-eco.rst). `signoff/pending` is empty.
+clean. `make signoff` with the release bars then judged the result from a
+clean checkout of `233fcb7` and built the views from it
+(runs/release-1.0.rst). `signoff/pending` is empty.
 
-After the whole run a make dependency deleted the ECO's folder (now fixed,
-runs/signoff-r10-eco.rst). The sign-off run's own copy of the judged
-database, equal by hash, was restored into a folder that no rule writes,
-and the shift variant, the own checks and the views ran on it; the GDS in
-the views is made again from that database by the flow's GDS step.
-
-Next: rebuild the ECO's folder with `make eco-final` (about 90 minutes)
-and compare its database's hash with the judged one, then `make signoff`
-once more from a clean checkout, so that the views come from it, and
-`signoff run --release`.
+The ECO's folder, which a make dependency had emptied after the sign-off
+of `688d094` (fixed; runs/signoff-r10-eco.rst), was rebuilt by `make
+eco-final` before the release run, and its final database equals the one
+judged then, by its sha256.
 
 Weaknesses that stand, each written in the records:
 
@@ -92,8 +91,10 @@ Weaknesses that stand, each written in the records:
   at FF in capture and 5.0 ps in func; the integration notes ask the top to
   keep 6 ps on paths across the boundary and to judge them flat.
 - The ECO's detailed route needed a second attempt after DRT-1231 on an
-  untouched scan enable leaf; the session now reads the failing pin from
-  the router's messages, but that retry has not yet acted on a failure.
+  untouched scan enable leaf; that net's wires now go first by default, so
+  `make eco-final` repeats the signed-off route in one attempt. The
+  session also reads a failing pin from the router's messages and retries,
+  but that retry has not yet acted on a real failure.
 - The Liberty models leave out the SDC's derates and keep one late table
   per output (runs/views-r09.rst); the top must judge hold flat.
 - CI takes about 45 minutes against the 20 it aims at.
@@ -108,6 +109,8 @@ Weaknesses that stand, each written in the records:
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
 | [doc/verification.rst](doc/verification.rst) | the test plan, mutants and coverage, and what is not checked |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the test or run that covers each |
+| [views/](views) | the committed hand-off views of release 1.0: LEF, Liberty at SS and FF, chain description |
+| [CHANGELOG.md](CHANGELOG.md) | releases |
 | [runs/](runs) | the run table and a record of each run that decided something |
 
 ## Tools
@@ -138,7 +141,8 @@ the hold steps in the test modes), `grt`, `route`, `gds`
 (each saves its database under `build/flow/` and reruns only when the content
 of its inputs changes), `make eco` and `make eco-final` (the ECO on the
 routed database and its final stage), `make views` (the hand-off views with
-their checks), `make scan-check` and `make scan-sim` (chain balance
+their checks), `make release-views` (copies the built LEF, Liberty and
+chain description into views/), `make scan-check` and `make scan-sim` (chain balance
 and the shift simulation through every chain), `make loop-latency`,
 `make solver-unit`, `make assembly-test`, `make infra-test`, `make fourstate`,
 `make cases` (regenerates tests/cases from the model), `make own-checks`
@@ -148,7 +152,8 @@ sign-off), `make ir-maps`, `make layout-picture` and `make signoff`
 (everything to GDS, a timing run on the routed database, the ECO, then the
 whole sign-off run in the func variant, power and IR in the shift variant,
 our own layout checks and the hand-off views; it fails where any of them
-fails, and `SIGNOFF_ARGS=--record` renews runs/signoff.csv). Each stage
+fails; `SIGNOFF_ARGS=--record` renews runs/signoff.csv and
+`SIGNOFF_ARGS=--release` applies the release bars). Each stage
 reruns only when the content of its inputs changes, so on a build folder
 that holds a run's databases `make signoff` judges them again without
 rebuilding them; from an empty one it rebuilds everything, about seven hours
