@@ -234,9 +234,9 @@ Placement and pins
 
 The outline is a 3:2 box of 273.24 × 182.52 µm without its north-east
 quarter, a notch of 136.62 × 91.26 µm, so the L covers 37,404 µm². The LEF
-abstract of the release gives the exact outline and blockages. Signals are
-routed on M2 to M7 and clock nets on M4 to M7. M1 and M2 carry the rails,
-and M8 and M9 carry only the supply mesh.
+abstract of the release (``views/ce_solver.lef``) gives the exact outline
+and blockages. Signals are routed on M2 to M7 and clock nets on M4 to M7.
+M1 and M2 carry the rails, and M8 and M9 carry only the supply mesh.
 
 Pins on vertical edges are on M4 and pins on horizontal edges on M5, each
 centred on a routing track of its layer. The covariance pins are on the west
@@ -534,13 +534,12 @@ section on hold above gives the margin to keep in flat timing.
 Open items
 ==========
 
-The whole sign-off run on the final layout ends in SIGNOFF PASS in the
-functional variant with the release bars, and ``signoff/pending`` is empty. What the top should
-still know:
+This is release 1.0. The whole sign-off run on the final layout, from a
+clean checkout of ``233fcb7``, ends in SIGNOFF PASS in the functional
+variant with the release bars, the views come from the same ``make
+signoff`` (runs/release-1.0.rst), and ``signoff/pending`` is empty. What
+the top should still know:
 
-* This is release 1.0: the release run on a clean checkout of
-  ``233fcb7`` ends in SIGNOFF PASS with the release bars, and the views
-  come from the same ``make signoff`` (runs/release-1.0.rst).
 * Margins are thin in two places: the worst slew is 0.3177 ns at SS
   against 0.32 ns, and hold is +4.3 ps at FF in capture and +5.0 ps in func.
   Keep the 6 ps of hold margin above on paths across the boundary.
