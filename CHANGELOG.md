@@ -5,8 +5,8 @@
 The first release: the final layout, r10 with its ECO, signed off with the
 release bars. Its figures come from `make signoff SIGNOFF_ARGS="--release
 -j 12"` on a clean checkout of commit `233fcb7` (runs/release-1.0.rst);
-the release commit changes only documents and records, no source,
-constraint or flow file.
+the commits after it up to the tag `v1.0` change only documents and
+records, no source, constraint or flow file.
 
 - RTL frozen at `df82adc`; LANES = 2 (98,293 synthesized cells).
 - Layout: run r10 from the floorplan (runs/r10.rst) and its ECO on the

@@ -28,9 +28,9 @@ pin, DRC, LVS, equivalence, the gate-level simulations, the committed views
 equal to the rebuilt ones and every figure within 2% of the record. The
 same target passes power and IR in the shift variant, the project's own
 layout checks and the hand-off views (runs/release-1.0.rst). Release 1.0
-gives the figures of commit `233fcb7`; the release commit after it
-changes only documents and records, no source, constraint or flow file
-(CHANGELOG.md). The RTL is frozen at `df82adc`. Every figure that rests on
+gives the figures of commit `233fcb7`; the commits after it up to the tag
+`v1.0` change only documents and records, no source, constraint or flow
+file (CHANGELOG.md). The RTL is frozen at `df82adc`. Every figure that rests on
 the SRAMs uses their typical-only models and is an estimate.
 
 ## Targets and results
