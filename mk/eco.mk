@@ -22,12 +22,20 @@ ECO_SPEF_DIR   ?= build/signoff/routed/parasitics
 ECO_SDC_DIR    ?= constraints
 ECO_CORES      ?= 4
 ECO_ROUTE_CORES ?= 11
-ECO_STEPS       = func:fast capture:slow capture:fast shift:slow
+# Slew at SS goes first, so that the hold steps after it see the stronger
+# drivers
+ECO_STEPS       = func:slow func:fast capture:slow capture:fast shift:slow
 ECO_HOLD_MARGIN = 5
+# Release 1.0's functional setup at SS (ps), which the ECO must keep
+ECO_SETUP_FLOOR = 21.5
 # A net over the slew limit is split into parts of at most ECO_SLEW_PINS
 # loads, each driven by an ECO_SLEW_BUFFER at its centre
 ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
 ECO_SLEW_PINS   = 32
+# Pins are judged against 288 ps, a tenth inside Liberty's 320 ps limit, and
+# repaired to 280 ps, because the repaired nets are routed again
+ECO_SLEW_LIMIT  = 288
+ECO_SLEW_TARGET = 280
 # r10's ECO route stopped once with DRT-1231 on this untouched scan-enable
 # leaf (runs/r10-eco.rst); its wires go first, as in the signed-off route
 ECO_REROUTE_NETS ?= scan_en_leaf_39_net
@@ -45,13 +53,13 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(5) parasitics, $(6) log
 eco_session = /usr/bin/time -f "$(6): %e s, %M kB" $(ECO_ORFS) run RUN_SCRIPT=flow/ce_solver/eco.tcl \
   ECO_MODE=$(1) CORNERS=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_SPEF=$(5) ECO_SDC_DIR=$(ECO_SDC_DIR) \
-  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_SLEW_PINS=$(ECO_SLEW_PINS) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_SLEW_PINS=$(ECO_SLEW_PINS) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
   RUN_LOG_NAME_STEM=$(6)
 spef_of = $$([ $(1) = slow ] && echo SS || echo FF)
 
 $(ECO_STAMPS)/eco: flow-force
 	$(call content_stamp,$(ECO_INPUTS),for f in $(ECO_SPEFS); do test -f $$f || exit 1; grep -v '^\*DATE' $$f | sha256sum | sed "s|-|$$f|"; done; \
-	  echo '$(ECO_STEPS) $(ECO_HOLD_MARGIN) $(ECO_SLEW_BUFFER) $(ECO_SLEW_PINS) $(FLOW_VARIANT) $(ECO_SDC_DIR)')
+	  echo '$(ECO_STEPS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_FLOOR) $(ECO_SLEW_BUFFER) $(ECO_SLEW_PINS) $(ECO_SLEW_LIMIT) $(ECO_SLEW_TARGET) $(FLOW_VARIANT) $(ECO_SDC_DIR)')
 
 .PHONY: eco eco-final eco-check
 eco: $(ECO_RESULTS)/5_route.odb
@@ -85,13 +93,12 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_repaired.odb
 	rm -f $(ECO_RESULTS)/5_eco_route.odb
 	$(call eco_session,func,slow,5_eco_repaired.odb,5_eco_route.odb,,5_eco_route) ECO_ROUTE=1 \
 	  NUM_CORES=$(ECO_ROUTE_CORES) ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)"
-	grep -hE 'FLW-09(8[0-8]|9[13])' $(ECO_LOGS)/5_eco_*.log
+	grep -hE 'FLW-09(8[0-9]|9[137])' $(ECO_LOGS)/5_eco_*.log
 	cp $(ECO_RESULTS)/5_eco_route.odb $@
 
 # The final stage, then the check: functional setup at the slow corner and
 # hold in every repaired mode and corner, on the final report's extraction
-ECO_SETUP_FLOOR = 0
-ECO_CHECKS      = func:slow $(ECO_STEPS)
+ECO_CHECKS      = $(ECO_STEPS)
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
 	$(ECO_ORFS) do-finish

@@ -90,6 +90,14 @@ if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)} {
 # Timing in this mode and corner
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC_DIR)/$::env(ECO_MODE).sdc
+# The ECO keeps a tenth of Liberty's 320 ps slew limit in hand. A repair
+# session aims at ECO_SLEW_TARGET, a little inside the ECO_SLEW_LIMIT that
+# the final check counts against, because the nets it touches are routed
+# again afterwards.
+set slew_limit [expr {$::env(ECO_OUTPUT) eq "" ? "ECO_SLEW_LIMIT" : "ECO_SLEW_TARGET"}]
+if {[env_var_exists_and_non_empty $slew_limit]} {
+  set_max_transition $::env($slew_limit) [current_design]
+}
 read_spef -corner $::env(CORNERS) $::env(ECO_SPEF)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -103,10 +111,13 @@ set hold_all [slack min]
 set_false_path -hold -from [get_ports -filter "direction == input" {cov_* tap_*}]
 set_false_path -hold -to [get_ports -filter "direction == output" {cov_* tap_*}]
 utl::info FLW 980 "$mode before: setup [slack max] ps, hold [slack min] ps off the link ports, $hold_all ps with them,\
-  [slew_violating_pins] pins over the slew limit on routed nets"
+  [slew_violating_pins] pins over the slew limit on routed nets, worst slew [worst_slew_ps] ps"
 report_tns
 
-if {$::env(ECO_OUTPUT) eq ""} { exit }
+if {$::env(ECO_OUTPUT) eq ""} {
+  report_check_types -max_slew -violators -no_line_splits
+  exit
+}
 
 # Repair, unchanged cells locked
 set start [clock seconds]
@@ -119,10 +130,16 @@ global_route -start_incremental
 
 # Nets over the slew limit on the routed wires are split first
 set split [split_slew_nets $::env(ECO_SLEW_BUFFER) $::env(ECO_SLEW_PINS) eco_slew_$::env(ECO_MODE)_$::env(CORNERS)]
-utl::info FLW 987 "$mode: [llength $split] buffers on nets over the slew limit"
+utl::info FLW 987 "$mode: [llength $split] buffers or stronger drivers on nets over the slew limit"
+if {[llength $split] > 0} {
+  utl::info FLW 989 "$mode after the slew repair: [slew_violating_pins] pins over the slew limit on routed nets,\
+    worst slew [worst_slew_ps] ps"
+}
 
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 1000 -skip_buffer_removal -verbose
+# Functional setup at SS must not fall below release 1.0's slack
+set setup_floor [expr {[env_var_exists_and_non_empty ECO_SETUP_FLOOR] ? $::env(ECO_SETUP_FLOOR) : 0}]
+if {[sta::worst_slack -max] < $setup_floor} {
+  repair_timing -setup -setup_margin $setup_floor -repair_tns 100 -max_iterations 1000 -skip_buffer_removal -verbose
 }
 repair_hold_around_adders repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
 

@@ -2,11 +2,14 @@
 #
 # The placement repair judges slew on estimated wires. On a routed database
 # whose parasitics are loaded, the nets whose pins break the slew limit are
-# found from the timer's own check, and each is split: its loads are cut in
-# halves along the longer side of their box until no part has more than
-# max_pins pins, and a buffer at each part's centre drives that part. A net
-# with few loads gets one buffer beside its driver, which then sees only the
-# buffer's input. Returns the new buffers.
+# found from the timer's own check. A net with more than max_pins loads is
+# split: its loads are cut in halves along the longer side of their box until
+# no part has more than max_pins pins, and a buffer at each part's centre
+# drives that part. A net with fewer loads, or one that drives a port, gets a
+# stronger driver of the same kind and threshold voltage, since its wire
+# stays as routed and keeps its parasitics, so the timer judges the new
+# driver at once. Where no stronger kind is allowed (a scan flop), a buffer
+# beside the driver takes the net. Returns the new and resized cells.
 #
 # Only routed nets count: a net whose wires an earlier repair destroyed
 # still carries the parasitics of its old shape, which no longer hold, and
@@ -30,8 +33,10 @@ proc slew_violating_nets {} {
     # The first word as printed, which the timer finds (the database's
     # names keep escapes that the report leaves out)
     regexp {^\s*(\S+)} $line -> name
+    # A port's name finds no instance pin
     set pin [sta::find_pin $name]
     set dbpin [expr {$pin in {"" NULL} ? "NULL" : [sta::sta_to_db_pin $pin]}]
+    if {$dbpin in {"" NULL}} { set dbpin [[ord::get_db_block] findBTerm $name] }
     if {$dbpin in {"" NULL}} { utl::error FLW 990 "slew check names $name, which the database does not have" }
     set net [$dbpin getNet]
     if {[$net getWire] eq "NULL"} { continue }
@@ -79,11 +84,26 @@ proc split_slew_nets {buffer_cell max_pins prefix} {
         lappend loads [list [$iterm getName] $x $y]
       }
     }
-    if {$driver eq "" || [llength [$net getBTerms]] > 0 || [llength $loads] == 0} {
-      utl::warn FLW 991 "slew: net [$net getName] has no cell driver or drives a port; left alone"
+    if {$driver eq "" || [llength $loads] + [llength [$net getBTerms]] == 0} {
+      utl::warn FLW 991 "slew: net [$net getName] has no cell driver or no load; left alone"
       continue
     }
     set parts [bisect_loads $loads $max_pins]
+    if {[llength $parts] == 1 || [llength [$net getBTerms]] > 0} {
+      set inst [[lindex $driver 0] getInst]
+      set from [[$inst getMaster] getName]
+      set stronger [stronger_master $from 4]
+      if {$stronger ne ""} {
+        $inst swapMaster $stronger
+        lappend added $inst
+        utl::info FLW 997 "slew: [$net getName] ([llength $loads] loads): [$inst getName] $from -> [$stronger getName]"
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        utl::warn FLW 991 "slew: net [$net getName] drives a port from [$inst getName] ($from), which has no stronger kind; left alone"
+        continue
+      }
+    }
     foreach part $parts {
       if {[llength $parts] == 1} {
         set x [lindex $driver 1]; set y [lindex $driver 2]
@@ -105,4 +125,48 @@ proc split_slew_nets {buffer_cell max_pins prefix} {
     utl::info FLW 993 "slew: [$net getName] ([llength $loads] loads) split into [llength $parts] parts"
   }
   return $added
+}
+
+# The weakest allowed master of the same kind and threshold voltage with at
+# least factor times the drive, else the strongest one above the present
+# drive; "" when none is stronger. Fractional drives (x1p5, xp33) are the
+# flow's dont-use cells.
+proc stronger_master {name factor} {
+  if {![regexp {^(\w+?)x(\d+)f?(_ASAP7_75t_\w+)$} $name -> kind drive suffix]} { return "" }
+  set candidates {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set other [$master getName]
+      if {![regexp "^${kind}x(\\d+)f?$suffix\$" $other -> other_drive]} { continue }
+      if {$other_drive <= $drive || [dont_use_master $other] || [get_lib_cells -quiet $other] eq ""} { continue }
+      lappend candidates [list $other_drive $other $master]
+    }
+  }
+  if {$candidates eq ""} { return "" }
+  set candidates [lsort -integer -index 0 [lsort -index 1 $candidates]]
+  foreach candidate $candidates {
+    if {[lindex $candidate 0] >= $factor * $drive} { return [lindex $candidate 2] }
+  }
+  return [lindex $candidates end 2]
+}
+
+proc dont_use_master {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+# The worst pin of the slew check, as "pin slew/limit ps" (the pin with the
+# least slack against its limit)
+proc worst_slew_ps {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -no_line_splits
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*(\(\S+\))?\s*$} $line -> pin limit slew slack]} {
+      return "$pin [format %.1f $slew]/[format %.1f $limit]"
+    }
+  }
+  utl::error FLW 995 "slew: no pin line in the slew check's report"
 }
