@@ -159,6 +159,21 @@ checks, shift simulation, pictures and views.
 What this run did not do
 ------------------------
 
+- It did not show that ``make signoff`` passes from an empty build folder.
+  ``rebuilt`` compared views that an earlier ``make views`` had left in
+  ``build/views/``, since the target at ``v1.0`` builds the views only
+  after the whole run. From an empty build folder and a clean checkout of
+  ``v1.0``, the target rebuilt everything in 3 h 27 min, with 98,293
+  synthesized cells, the same detailed-route iterations as r10 and the
+  same ECO database (``c0f403b4…a16d``), and then ended in SIGNOFF FAIL on
+  ``rebuilt`` alone (``there is no file build/views/ce_solver.lef``), with
+  the 29 other checks passing and ``record`` at 22 of 22. Its ``ir-maps``
+  step stopped where matplotlib was missing, which nothing in the project
+  installed. The views built there equal the committed ones byte for byte,
+  and ``--only rebuilt`` passes once they exist. To rebuild 1.0, check out
+  ``v1.0``, install NumPy and matplotlib, and run the target twice, or run
+  ``make views`` before the whole run.
+
 - It did not rebuild the flow from an empty build folder: every flow
   stage's content stamp matched, so the databases of r10 were taken as
   built (a rebuild from nothing takes about seven hours on this machine).

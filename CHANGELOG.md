@@ -23,6 +23,18 @@ records, no source, constraint or flow file.
   in `views/`, and `signoff` compares them with the built ones at every run.
 - Integration notes (doc/integration.rst) brought to the final layout.
 
+Correction, found after the release: the release run's `rebuilt` check
+compared views that an earlier `make views` had left in the build folder,
+because `make signoff` at `v1.0` builds the views only after the whole
+run. From an empty build folder, `make signoff` at `v1.0` rebuilds the
+layout exactly (the same ECO database, `c0f403b4…a16d`) but ends in
+SIGNOFF FAIL on `rebuilt` alone (no file build/views/ce_solver.lef), and
+its `ir-maps` step stops where matplotlib is not installed. To rebuild 1.0
+and judge it, check out `v1.0`, install NumPy and matplotlib, and run
+`make signoff SIGNOFF_ARGS="--release -j 12"` twice (the second run finds
+the views that the first one built), or `make views` between the flow and
+the whole run (runs/release-1.0.rst).
+
 Known weaknesses at release: the worst slew is 0.3177 ns against 0.32 ns;
 hold is +4.3 ps at FF in capture (the top keeps 6 ps across the boundary
 and judges it flat); the timing models keep one late table per output;

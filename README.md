@@ -30,7 +30,12 @@ same target passes power and IR in the shift variant, the project's own
 layout checks and the hand-off views (runs/release-1.0.rst). Release 1.0
 gives the figures of commit `233fcb7`; the commits after it up to the tag
 `v1.0` change only documents and records, no source, constraint or flow
-file (CHANGELOG.md). The RTL is frozen at `df82adc`. Every figure that rests on
+file (CHANGELOG.md). That release run rested on views that an earlier
+`make views` had left in the build folder: from an empty build folder,
+`make signoff` at `v1.0` rebuilds the same layout but ends in SIGNOFF FAIL
+on `rebuilt` alone, since it builds the views only after the whole run, and
+its `ir-maps` step needs matplotlib, which nothing installed then
+(runs/release-1.0.rst says how to rebuild 1.0). The RTL is frozen at `df82adc`. Every figure that rests on
 the SRAMs uses their typical-only models and is an estimate.
 
 ## Targets and results
@@ -118,8 +123,10 @@ Weaknesses that stand, each written in the records:
 The project needs these tools on the machine: `signoff` (the sign-off
 command, which judges everything the build makes), OpenROAD with
 OpenROAD-flow-scripts and its asap7 platform in `$FLOW_HOME`, Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy
-(and matplotlib for `make ir-maps`).
+read_slang, Verilator, Icarus Verilog, KLayout and Python 3. `make deps`
+installs the Python packages in requirements.txt (NumPy and matplotlib)
+with pip; CI runs it first, and `make signoff` stops at once when they are
+missing.
 Only SIGNOFF PASS from `signoff` counts as signed off.
 
 ## Use
