@@ -28,3 +28,19 @@ layout-picture:
 	klayout -zz -r scripts/layout_picture.py -rd shapes=$(LAYOUT_PICTURE_BUILD)/shapes.tsv \
 	  -rd bumps=$(LAYOUT_PICTURE_BUILD)/bumps.txt -rd pad=$(call layout_setting,BUMP_PAD) -rd out=$(LAYOUT_PICTURE_OUT) \
 	  -rd "title=$(LAYOUT_PICTURE_TITLE)" -rd "caption=$(LAYOUT_PICTURE_CAPTION)"
+
+# Placed cells coloured by unit (doc/layout_units.png), from the database that
+# ODB names, else the ECO's final one
+.PHONY: layout-units
+
+LAYOUT_UNITS_BUILD ?= build/unit_picture
+LAYOUT_UNITS_OUT   ?= doc/layout_units.png
+LAYOUT_UNITS_DB     = $(or $(ODB),$(ECO_RESULTS)/6_final.odb)
+
+layout-units:
+	mkdir -p $(LAYOUT_UNITS_BUILD)
+	sha256sum $(LAYOUT_UNITS_DB) > $(LAYOUT_UNITS_BUILD)/database.sha256
+	set -o pipefail; openroad -python scripts/unit_picture.py $(LAYOUT_UNITS_DB) $(LAYOUT_UNITS_BUILD)/cells.tsv \
+	  | tee $(LAYOUT_UNITS_BUILD)/units.txt
+	klayout -zz -r scripts/unit_picture.py -rd cells=$(LAYOUT_UNITS_BUILD)/cells.tsv -rd out=$(LAYOUT_UNITS_OUT) \
+	  -rd "title=make layout-units, $(LAYOUT_UNITS_DB), sha256 $$(cut -c1-8 $(LAYOUT_UNITS_BUILD)/database.sha256)"

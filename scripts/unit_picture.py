@@ -1,4 +1,4 @@
-# Generates doc/layout_units.png (make unit-picture ODB=...): placed cells coloured by unit
+# Generates doc/layout_units.png (make layout-units ODB=...): placed cells coloured by unit
 import re
 import sys
 from collections import Counter, defaultdict
@@ -12,13 +12,17 @@ UNITS = [
     ("sequencer", "sequencer", 0xff7f0e, r"u_solver_core\."),
     ("covariance", "covariance", 0x2ca02c, r"u_cov_(in|assembly)\."),
     ("memory", "memory wrappers", 0x8c564b, r"(g_ws|g_work)\[\d+\]\.|u_(xcorr|kernel)_ram\."),
-    ("control", "ring, TAP, MBIST, clocks", 0xe377c2,
+    ("control", "ring, TAP, MBIST, clocks, scan", 0xe377c2,
      r"u_(ring_if|jtag_tap|mbist|clock_control|core_reset)\.|u_scan_"),
 ]
 OTHER = [("unassigned", "unassigned", 0x808080), ("tapcell", "tap cells", 0xc8c8c8)]
 
 # Nets with more pins than this (clocks, resets, enables, selects) carry no unit
 UNIT_FANOUT = 20
+
+# Fill and decap cells cover every free site of a routed block and take no unit
+HIDDEN_TYPES = ("CORE_SPACER",)
+HIDDEN_MASTERS = re.compile(r"^(FILLER|DECAP)")
 
 
 def unit_of(name):
@@ -52,7 +56,7 @@ def write_cells(database, cells):
     net_members = defaultdict(list)
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock():
+        if master.isBlock() or master.getType() in HIDDEN_TYPES or HIDDEN_MASTERS.match(master.getName()):
             continue
         index = len(instances)
         instances.append(inst)
@@ -205,8 +209,11 @@ def draw(cells, out, title):
         text.valign = pya.VAlign.VAlignCenter
         top.shapes(text_layer).insert(text)
         row -= 9.0
-    caption = pya.DText(title, pya.DTrans(pya.DVector(left, die.bottom + 2.0)), 3.0, 2)
-    top.shapes(text_layer).insert(caption)
+
+    # Caption, a line for each comma-separated part, so a long path stays in the picture
+    for number, line in enumerate(reversed(title.split(", "))):
+        caption = pya.DText(line, pya.DTrans(pya.DVector(left, die.bottom + 2.0 + 5.0 * number)), 3.0, 2)
+        top.shapes(text_layer).insert(caption)
 
     view = pya.LayoutView()
     view.show_layout(layout, False)

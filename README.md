@@ -15,7 +15,7 @@ BIST and 16 scan chains in four staggered shift groups.
 The routed final layout, r10 with its ECO (`make layout-picture`),
 showing the standard cells without fill, decap and tap cells, the ten SRAM
 macros, the M8 and M9 power mesh and the 18 bump sites of the centred
-array. The placed cells coloured by unit are in
+array. The placed cells of the same layout coloured by unit (`make layout-units`) are in
 [doc/layout_units.png](doc/layout_units.png).
 
 **Release 1.0, signed off.** The whole `signoff run` with the release
