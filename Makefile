@@ -54,7 +54,7 @@ signoff: deps-check gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/ce_solver || failed="$$failed signoff"; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=shift --only power,ir --out build/signoff/ce_solver-shift \
 	  || failed="$$failed signoff-shift"; \
-	for target in own-checks scan-check scan-sim ir-maps check-floorplan layout-picture; do \
+	for target in own-checks scan-check scan-sim ir-maps check-floorplan layout-picture layout-units em-density; do \
 	  $(MAKE) --no-print-directory $$target ODB=$(ECO_RESULTS)/6_final.odb CHECK_ODB=$(ECO_RESULTS)/6_final.odb \
 	    SPEF_SLOW=build/signoff/ce_solver/parasitics/SS.spef SPEF_FAST=build/signoff/ce_solver/parasitics/FF.spef \
 	    SCAN_RESULTS=$(ECO_RESULTS) || failed="$$failed $$target"; \

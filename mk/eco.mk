@@ -73,7 +73,7 @@ eco-final: $(ECO_RESULTS)/6_final.gds
 .SECONDEXPANSION:
 $(ECO_RESULTS)/5_eco_repaired.odb: $$(FLOW_RESULTS)/6_final.odb $(ECO_STAMPS)/eco
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	rm -f $(ECO_RESULTS)/5_eco_*.odb $(ECO_RESULTS)/6_* $(ECO_RESULTS)/5_route.odb
+	rm -f $(ECO_RESULTS)/5_eco_*.odb $(ECO_RESULTS)/6_* $(ECO_RESULTS)/5_route.odb $(ECO_LOGS)/5_eco_*.log $(ECO_LOGS)/6_*.log
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_0_input.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(FLOW_RESULTS)/scan_chains.json $(FLOW_RESULTS)/scan_unscanned.tsv $(ECO_RESULTS)/
@@ -89,12 +89,29 @@ $(ECO_RESULTS)/5_eco_repaired.odb: $$(FLOW_RESULTS)/6_final.odb $(ECO_STAMPS)/ec
 # The route session on its own target, so that a route stopped by DRT-1231
 # starts again from the repaired database (with ECO_REROUTE_NETS naming the
 # nets whose wires go first)
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_repaired.odb
-	rm -f $(ECO_RESULTS)/5_eco_route.odb
+$(ECO_RESULTS)/5_eco_route.odb: $(ECO_RESULTS)/5_eco_repaired.odb
+	rm -f $@
 	$(call eco_session,func,slow,5_eco_repaired.odb,5_eco_route.odb,,5_eco_route) ECO_ROUTE=1 \
 	  NUM_CORES=$(ECO_ROUTE_CORES) ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)"
 	grep -hE 'FLW-09(8[0-9]|9[137])' $(ECO_LOGS)/5_eco_*.log
-	cp $(ECO_RESULTS)/5_eco_route.odb $@
+
+# Setup touch-up on the routed result (flow/ce_solver/eco_setup.tcl): SLVT
+# swaps on the worst functional paths at SS, which need no new wires, until
+# setup reaches ECO_VT_TARGET ps, a little above ECO_SETUP_FLOOR, because the
+# final extraction differs slightly from the session's
+ECO_VT_TARGET    = 23.5
+ECO_VT_MAX_SWAPS = 30
+$(ECO_STAMPS)/setup: flow-force
+	$(call content_stamp,flow/ce_solver/eco_setup.tcl flow/ce_solver/setup.tcl $(ECO_SDC_DIR)/func.sdc,\
+	  echo '$(ECO_VT_TARGET) $(ECO_VT_MAX_SWAPS)')
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_route.odb $(ECO_STAMPS)/setup
+	rm -f $(ECO_RESULTS)/5_eco_setup.odb
+	/usr/bin/time -f "5_eco_setup: %e s, %M kB" $(ECO_ORFS) run RUN_SCRIPT=flow/ce_solver/eco_setup.tcl CORNERS=slow \
+	  ECO_INPUT=5_eco_route.odb ECO_OUTPUT=5_eco_setup.odb ECO_SDC_DIR=$(ECO_SDC_DIR) \
+	  ECO_VT_TARGET=$(ECO_VT_TARGET) ECO_VT_MAX_SWAPS=$(ECO_VT_MAX_SWAPS) RUN_LOG_NAME_STEM=5_eco_setup
+	grep -hE 'FLW-097[0-3]' $(ECO_LOGS)/5_eco_setup.log
+	cp $(ECO_RESULTS)/5_eco_setup.odb $@
 
 # The final stage, then the check: functional setup at the slow corner and
 # hold in every repaired mode and corner, on the final report's extraction

@@ -1,0 +1,80 @@
+# Setup touch-up on the ECO's routed database
+#
+# The ECO's route moves the wires of the nets it touched and of their
+# neighbours, which can cost the functional paths at SS a little slack. Here
+# the routed database is extracted afresh, and on the worst path, one swap at
+# a time, the combinational cell with the largest delay takes its SLVT twin
+# until functional setup at SS reaches ECO_VT_TARGET ps. The kit draws every
+# threshold voltage of a cell with the same pins and obstructions, so the
+# wires stay as routed and no net is routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/ce_solver/setup.tcl
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC_DIR)/func.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_setup.spef
+file delete $::env(DESIGN_NAME).totCap
+read_spef -corner $::env(CORNERS) $::env(RESULTS_DIR)/5_eco_setup.spef
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc slack {side} { format %.1f [sta::worst_slack -$side] }
+set target $::env(ECO_VT_TARGET)
+utl::info FLW 970 "func at $::env(CORNERS) on the routed ECO: setup [slack max] ps, hold [slack min] ps"
+
+# The SLVT twin of a combinational cell, or "" where there is none
+proc slvt_twin {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isSequential] || [$master getType] ne "CORE" || [string match ICG* $name]} { return "" }
+  if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} twin]} { return "" }
+  if {[dont_use_master $twin] || [get_lib_cells -quiet $twin] eq ""} { return "" }
+  set twin_master [[ord::get_db] findMaster $twin]
+  return [expr {$twin_master eq "NULL" ? "" : $twin_master}]
+}
+
+proc dont_use_master {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+# Swaps on the worst path
+set swapped {}
+while {[sta::worst_slack -max] < $target && [llength $swapped] < $::env(ECO_VT_MAX_SWAPS)} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -sort_by_slack -group_path_count 1 -format full -fields {} -digits 2 -no_line_splits
+  set report [sta::redirect_string_end]
+  set best ""
+  set best_delay -1
+  foreach line [split [lindex [split [string map {"data arrival time" "\x01"} $report] "\x01"] 0] "\n"] {
+    if {![regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)\s*$} $line -> delay time name cell]} { continue }
+    set pin [sta::find_pin $name]
+    if {$pin in {"" NULL} || [get_property $pin direction] ne "output"} { continue }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && [slvt_twin $inst] ne "" && $delay > $best_delay} {
+      set best $inst
+      set best_delay $delay
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 971 "setup touch-up: the worst path ([slack max] ps) has no cell left to swap"
+    break
+  }
+  set from [[$best getMaster] getName]
+  $best swapMaster [slvt_twin $best]
+  lappend swapped [$best getName]
+  utl::info FLW 972 "setup touch-up: [$best getName] $from -> [[$best getMaster] getName]\
+    ([format %.1f $best_delay] ps on the worst path), setup now [slack max] ps"
+}
+utl::info FLW 973 "func at $::env(CORNERS) after the touch-up: setup [slack max] ps, hold [slack min] ps,\
+  [llength $swapped] cells swapped to SLVT"
+
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
