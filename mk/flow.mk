@@ -125,13 +125,15 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-gds
 
 # Hand-off views, from the final database and the sign-off run's parasitics.
-# Each corner's timing model is written in a session of its own, because with
+# Each corner's timing models come from a session of their own, because with
 # several corners loaded the fast model gets the slow corner's clock-to-output
-# and hides hold misses at the top. The models' SDC has no set_driving_cell,
-# which write_timing_model would count into every arc.
+# and hides hold misses at the top. Every arc of the late and early model is
+# then compared with the block's own timing, and an arc more than 1 ps
+# optimistic fails the target.
 VIEW_RESULTS  ?= $(FLOW_RESULTS)
 VIEW_SPEF_DIR ?= build/signoff/ce_solver/parasitics
 VIEW_DIR      ?= build/views
+VIEW_SDC      ?= constraints/func.sdc
 VIEW_SPEF_slow = SS
 VIEW_SPEF_fast = FF
 VIEW_ORFS = $(ORFS_CALL) NUM_CORES=4 RESULTS_DIR=$(abspath $(VIEW_RESULTS)) \
@@ -145,7 +147,6 @@ views: $(addprefix $(VIEW_RESULTS)/,6_final.odb 6_final.gds 6_final.v scan_chain
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_RESULTS)/6_final.v $(VIEW_DIR)/
 	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(VIEW_DIR)/
 	for corner in SS FF TT; do cp $(VIEW_SPEF_DIR)/$$corner.spef $(VIEW_DIR)/ce_solver_$$corner.spef || exit 1; done
-	grep -v set_driving_cell constraints/func.sdc > $(VIEW_DIR)/func_views.sdc
 
 	$(VIEW_ORFS) run RUN_SCRIPT=scripts/view_abstract.tcl VIEW_DIR=$(VIEW_DIR) RUN_LOG_NAME_STEM=abstract
 	$(PYTHON) scripts/scan_views.py $(VIEW_RESULTS)/scan_chains.json $(VIEW_RESULTS)/scan_unscanned.tsv \
@@ -158,23 +159,24 @@ views: $(addprefix $(VIEW_RESULTS)/,6_final.odb 6_final.gds 6_final.v scan_chain
 	  OUTLINE="$$(cat $(VIEW_DIR)/outline.txt)" RUN_LOG_NAME_STEM=lef_check
 	grep -q '^lef: PASS' $(VIEW_DIR)/logs/lef_check.log
 
+	mkdir -p $(VIEW_DIR)/models
 	for corner in slow fast; do \
 	  spef=$(VIEW_SPEF_DIR)/$$([ $$corner = slow ] && echo $(VIEW_SPEF_slow) || echo $(VIEW_SPEF_fast)).spef; \
-	  $(VIEW_ORFS) run RUN_SCRIPT=flow/ce_solver/views.tcl CORNERS=$$corner VIEW_SDC=$(VIEW_DIR)/func_views.sdc \
-	    VIEW_SPEF=$$spef VIEW_DIR=$(VIEW_DIR) RUN_LOG_NAME_STEM=model_$$corner || exit 1; \
-	  test -s $(VIEW_DIR)/ce_solver_$$corner.lib || { echo "views: no timing model at $$corner"; exit 1; }; \
+	  $(PYTHON) scripts/view_spef.py $$spef $(VIEW_DIR)/models/ports_$$corner.spef || exit 1; \
+	  $(VIEW_ORFS) run RUN_SCRIPT=flow/ce_solver/views.tcl CORNERS=$$corner VIEW_SDC=$(VIEW_SDC) VIEW_SPEF=$$spef \
+	    VIEW_PORT_SPEF=$(VIEW_DIR)/models/ports_$$corner.spef VIEW_DIR=$(VIEW_DIR) RUN_LOG_NAME_STEM=model_$$corner || exit 1; \
+	  $(PYTHON) scripts/view_models.py $(VIEW_DIR)/models $$corner \
+	    $(VIEW_DIR)/ce_solver_$$corner.lib $(VIEW_DIR)/ce_solver_$${corner}_early.lib || exit 1; \
 	done
 
 	$(PYTHON) scripts/view_arcs.py wrapper $(VIEW_RESULTS)/6_final.v $(VIEW_DIR)/view_top.v
 	for corner in slow fast; do \
-	  spef=$(VIEW_SPEF_DIR)/$$([ $$corner = slow ] && echo $(VIEW_SPEF_slow) || echo $(VIEW_SPEF_fast)).spef; \
-	  $(VIEW_ORFS) run RUN_SCRIPT=scripts/view_arcs.tcl CORNERS=$$corner ARC_SIDE=block ARC_SPEF=$$spef \
-	    ARC_OUT=$(VIEW_DIR)/arcs_$${corner}_block.tsv RUN_LOG_NAME_STEM=arcs_$${corner}_block || exit 1; \
-	  $(VIEW_ORFS) run RUN_SCRIPT=scripts/view_arcs.tcl CORNERS=$$corner ARC_SIDE=model ARC_MODEL=$(VIEW_DIR)/ce_solver_$$corner.lib \
+	  $(VIEW_ORFS) run RUN_SCRIPT=scripts/view_arcs.tcl CORNERS=$$corner ARC_SIDE=model ARC_SDC=$(VIEW_SDC) \
+	    ARC_MODEL=$(VIEW_DIR)/ce_solver_$$corner.lib ARC_EARLY=$(VIEW_DIR)/ce_solver_$${corner}_early.lib \
 	    ARC_LEF=$(VIEW_DIR)/ce_solver.lef ARC_WRAPPER=$(VIEW_DIR)/view_top.v \
 	    ARC_OUT=$(VIEW_DIR)/arcs_$${corner}_model.tsv RUN_LOG_NAME_STEM=arcs_$${corner}_model || exit 1; \
 	done
-	$(PYTHON) scripts/view_arcs.py table $(VIEW_DIR)/arcs.tsv $(VIEW_DIR)/arcs_slow_*.tsv $(VIEW_DIR)/arcs_fast_*.tsv
+	$(PYTHON) scripts/view_arcs.py compare $(VIEW_DIR) slow fast
 	$(PYTHON) scripts/check_views.py $(VIEW_DIR) $(VIEW_RESULTS) $(VIEW_SPEF_DIR)
 
 	status=0; for mode in shift capture; do \
@@ -184,7 +186,8 @@ views: $(addprefix $(VIEW_RESULTS)/,6_final.odb 6_final.gds 6_final.v scan_chain
 
 # The committed hand-off views (views/) are copies of the built ones; the
 # sign-off configuration's [[rebuilt]] entries compare them at every run
-RELEASE_VIEWS = ce_solver.lef ce_solver_slow.lib ce_solver_fast.lib scan_chains.json
+RELEASE_VIEWS = ce_solver.lef ce_solver_slow.lib ce_solver_slow_early.lib ce_solver_fast.lib \
+  ce_solver_fast_early.lib scan_chains.json
 .PHONY: release-views
 release-views:
 	mkdir -p views

@@ -138,22 +138,32 @@ def main():
         routed = {row["port"] for row in csv.DictReader(handle, delimiter="\t")}
     signal = routed - {"VDD", "VSS"}
     views = {"netlist": netlist_ports(f"{view}/6_final.v"), "LEF": lef_pins(f"{view}/ce_solver.lef") - {"VDD", "VSS"}}
-    for corner in ("slow", "fast"):
-        cells, pins = liberty_pins(f"{view}/ce_solver_{corner}.lib")
+    models = [f"{corner}{side}" for corner in ("slow", "fast") for side in ("", "_early")]
+    for model in models:
+        cells, pins = liberty_pins(f"{view}/ce_solver_{model}.lib")
         if cells != ["ce_solver"]:
-            errors.append(f"Liberty {corner} has cells {cells}")
-        views[f"Liberty {corner}"] = pins
+            errors.append(f"Liberty {model} has cells {cells}")
+        views[f"Liberty {model}"] = pins
     for name, ports in views.items():
         if ports != signal:
             errors.append(f"{name}: {len(ports - signal)} ports not in the database, "
                           f"{len(signal - ports)} database ports missing")
-    slow, fast = first_delays(f"{view}/ce_solver_slow.lib"), first_delays(f"{view}/ce_solver_fast.lib")
-    slower = [pin for pin in slow if pin in fast and fast[pin] >= slow[pin]]
-    if not slow or slower or set(slow) != set(fast):
-        errors.append(f"fast model: {len(slower)} of {len(slow)} delay arcs not faster than the slow model's")
-    else:
-        ratio = sum(fast[pin] / slow[pin] for pin in slow) / len(slow)
-        notes.append(f"Liberty: {len(slow)} pins with delay arcs, each faster in the fast model, by a mean ratio of {ratio:.2f}")
+    delays = {model: first_delays(f"{view}/ce_solver_{model}.lib") for model in models}
+    for side in ("", "_early"):
+        slow, fast = delays[f"slow{side}"], delays[f"fast{side}"]
+        slower = [pin for pin in slow if pin in fast and fast[pin] >= slow[pin]]
+        if not slow or slower or set(slow) != set(fast):
+            errors.append(f"fast{side} model: {len(slower)} of {len(slow)} delay arcs not faster than the slow one's")
+        else:
+            ratio = sum(fast[pin] / slow[pin] for pin in slow) / len(slow)
+            notes.append(f"Liberty {side.strip('_') or 'late'}: {len(slow)} pins with delay arcs, each faster at fast, "
+                         f"by a mean ratio of {ratio:.2f}")
+    for corner in ("slow", "fast"):
+        late, early = delays[corner], delays[f"{corner}_early"]
+        later = [pin for pin in late if pin in early and early[pin] > late[pin]]
+        if later or set(late) != set(early):
+            errors.append(f"{corner}: {len(later)} pins whose early delay exceeds the late one, "
+                          f"{len(set(late) ^ set(early))} pins in one model only")
     notes.append(f"ports: {len(signal)} signal ports alike in the database, " + ", ".join(views))
 
     for note in notes:
