@@ -310,6 +310,155 @@ VDD and 1.54% on VSS in func at 90.3 mW (worst at the warm-start banks
 sign-off, runs/signoff-r10-eco.rst), and 0.20% on VDD and 0.21% on VSS in
 shift at 6.61 mW (the same run's shift variant; maps in doc/ir_*.png).
 
+Current density
+---------------
+
+The ASAP7 kit gives no current-density (electromigration) rules, so the
+sign-off does not judge current density, and no limit is checked here. The
+figures below are for the top to compare with its own foundry's rules at its
+temperature and lifetime.
+
+They come from the static IR solutions of the release run (``make signoff
+SIGNOFF_ARGS="--release -j 12"`` from a clean checkout of ``233fcb7``) on
+the final layout, r10 with its ECO (database sha256 ``c0f403b4``). Func
+comes from the sign-off run itself at 90.3 mW and shift from the same
+target's shift variant at 6.61 mW, with each rail fed from its 9 bumps as
+ideal sources.
+``make em-density`` reads the IR solver's current in every segment of the
+supply grid, and the strap widths from the final database. For each strap
+it takes the current across a section, summed over the solver's parallel
+paths within the strap, and divides it by the drawn width. The solver gives
+magnitudes only, so the sum is an upper bound on the current in the strap.
+Vias are not included. M3 carries only the pads of the M2 to M5 via
+stacks, so it has no row.
+
+.. list-table:: Worst current per µm of width (mA/µm), release run
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width (µm)
+     - VDD, func
+     - VSS, func
+     - VDD, shift
+     - VSS, shift
+   * - M1
+     - rail
+     - 0.018
+     - 0.87
+     - 0.77
+     - 0.31
+     - 0.30
+   * - M2
+     - rail
+     - 0.018
+     - 1.19
+     - 1.03
+     - 0.56
+     - 0.46
+   * - M4
+     - SRAM supply pin
+     - 0.096
+     - 1.71
+     - 5.39
+     - 0.12
+     - 0.36
+   * - M5
+     - core strap
+     - 0.120
+     - 0.86
+     - 1.04
+     - 0.24
+     - 0.25
+   * - M5
+     - strap over a macro
+     - 0.216
+     - 1.28
+     - 2.30
+     - 0.09
+     - 0.16
+   * - M6
+     - strap
+     - 0.288
+     - 3.59
+     - 4.86
+     - 0.24
+     - 0.33
+   * - M7
+     - strap
+     - 0.544
+     - 4.99
+     - 5.12
+     - 0.34
+     - 0.35
+   * - M8
+     - mesh strap
+     - 1.600
+     - 2.16
+     - 2.09
+     - 0.15
+     - 0.15
+   * - M9
+     - mesh strap
+     - 1.600
+     - 2.29
+     - 3.60
+     - 0.16
+     - 0.25
+
+The densest straps in func are on M7 and M6, where they feed the work
+memories ``g_work[0]`` and ``g_work[1]`` from the bumps next to them. On
+VDD most of the worst sections lie at the memories' north end, just south
+of the bump at (111.62, 116.26), and on VSS at their south end, just north
+of the bump at (111.62, 66.26). There the SRAM's own M4 supply bar carries
+5.39 mA/µm on VSS, the highest density of any shape. Shift draws 9.45 mA,
+about a fourteenth of the func current, and its densities are lower on
+every layer.
+
+Each bump is fed at 16 points of the sign-off configuration, 8 along each
+of the two M9 straps of its net under the pad. The current of a point leaves
+it both ways along the strap and down to M8, so the point's current over the
+1.6 µm strap width is a bound on the density there.
+
+.. list-table:: Current at the bump feed points, release run
+   :header-rows: 1
+
+   * - mode
+     - rail
+     - fed in all (mA)
+     - worst point (mA)
+     - worst point over the strap width (mA/µm)
+     - worst bump (mA)
+   * - func
+     - VDD
+     - 129.0
+     - 6.92, bump (111.62, 116.26)
+     - 4.33
+     - 25.1, bump (211.62, 16.26)
+   * - func
+     - VSS
+     - 129.0
+     - 8.32, bump (111.62, 66.26)
+     - 5.20
+     - 25.5, bump (111.62, 66.26)
+   * - shift
+     - VDD
+     - 9.45
+     - 0.48, bump (111.62, 116.26)
+     - 0.30
+     - 1.80, bump (211.62, 16.26)
+   * - shift
+     - VSS
+     - 9.45
+     - 0.57, bump (111.62, 66.26)
+     - 0.36
+     - 1.85, bump (111.62, 66.26)
+
+The current fed at the points adds up to the run's power over the 0.7 V
+supply in every case, which ``make em-density`` checks to 1%. A bump carries
+14.3 mA on average in func. No limit is checked for the straps, the vias or
+the bumps.
+
 Test access
 ===========
 
@@ -474,14 +623,12 @@ Hand-off views
 
 ``make views`` writes the hand-off views to ``build/views/`` from the final
 routed database and the parasitics of the sign-off run, and checks each of
-them. The Liberty views are written one corner per session, from the
-functional SDC without ``set_driving_cell``. With several corners loaded,
-the fast view would take the slow corner's clock-to-output and hide hold
-misses at the top, and a driving cell on the clock port would be counted
-into every arc. For release 1.0 the views were built by ``make views``
-inside ``make signoff`` on a clean checkout of commit ``233fcb7``, from
-the database that its release run judged (runs/release-1.0.rst). The LEF,
-the two Liberty models and the chain description of that build are
+them. The Liberty views are written one corner per session, because with
+several corners loaded the fast view would take the slow corner's
+clock-to-output and hide hold misses at the top. ``make signoff`` builds
+the views from a timing run on the ECO's database before its whole sign-off
+run, so that the run's ``rebuilt`` check compares views of the database it
+judges. The LEF, the four Liberty models and the chain description are
 committed in ``views/``, each saying what generated it, and every sign-off
 run compares them with the ones just built (``rebuilt``). The GDS, the
 netlist and the SPEF are built only, and the SDC files are the
@@ -501,10 +648,11 @@ constraints themselves.
      - read back into OpenROAD as a macro: the L as obstruction polygons with
        the notch free, every signal pin on its edge and layer, the M9 supply
        pins at the bump sites
-   * - Liberty, SS and FF
-     - ``ce_solver_slow.lib``, ``ce_solver_fast.lib``
-     - ports equal to the database's, boundary arcs compared with the
-       block's own timing
+   * - Liberty, late and early, SS and FF
+     - ``ce_solver_slow.lib``, ``ce_solver_slow_early.lib``,
+       ``ce_solver_fast.lib``, ``ce_solver_fast_early.lib``
+     - ports equal to the database's, every boundary arc of every port
+       compared with the block's own timing (section "Timing models")
    * - netlist, scan-inserted
      - ``6_final.v``
      - ports equal to the database's
@@ -520,16 +668,495 @@ constraints themselves.
      - every chain traced in the routed netlist, each group's shift edge
        added
 
-On the final layout (model minus block, ``build/views/arcs.tsv``) the
-models ask 29 to 39 ps less setup at the covariance inputs at SS (22 to
-30 ps at FF) and 14 to 16 ps less hold (2 to 3 ps at FF) than the block's
-own timing, and give the tap outputs' earliest clock-to-output 65 to
-207 ps later at SS (40 to 140 ps at FF). Both sides are optimistic for the
-top, so it should judge setup as well as hold across the boundary in flat
-timing, or keep that much margin. ``write_timing_model`` leaves out the
-SDC's timing derates, which explains the setup side, and keeps one (late)
-delay table per output, which explains the early clock-to-output. The
-section on hold above gives the margin to keep in flat timing.
+Timing models
+=============
+
+The top times the block from two Liberty models at each corner, both
+written by ``make views`` from the final database, the sign-off extraction
+and the functional constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - late model (setup, hold, late clock to output)
+     - early model (setup, hold, early clock to output)
+   * - SS (slow)
+     - ``views/ce_solver_slow.lib``
+     - ``views/ce_solver_slow_early.lib``
+   * - FF (fast)
+     - ``views/ce_solver_fast.lib``
+     - ``views/ce_solver_fast_early.lib``
+
+The two models of a corner have the same pins and arcs and differ only in
+their delay tables. Every figure in them is the block's own timing at that
+corner with propagated clocks and the constraints' derates (0.95 and 1.05
+on cells and nets, 0.90 and 1.10 on the typical-only macros), counted from
+the clock's arrival at the clock port and without clock uncertainty. The top applies its own uncertainty (33 ps for setup and
+10 ps for hold in the block's constraints).
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - what the models give
+   * - setup and hold at an input
+     - one value for each data edge, the block's requirement at the port
+       with the input driven by BUFx4_ASAP7_75t_L, as the port budgets
+       assume. Both models carry the same values.
+   * - clock to output
+     - a table over the load, taken from the block at every load of the
+       table (1.44 to 92.16 fF, the constraints' 4 fF and 10 fF among
+       them). The late model holds the latest path at each load and the
+       early model the earliest, so a table equals the block at its loads
+       and is interpolated between them.
+   * - clock pins
+     - minimum and maximum clock tree path, the earliest and latest
+       arrival at the clock's registers, counted from the clock's arrival
+       at the gates that the clock port drives. They serve the balancing
+       of the top's tree and enter no check.
+
+Output pins have no capacitance of their own in the models, because each
+table already counts the block's wiring up to the pin. The models cover
+functional mode only.
+
+A few inputs and arcs have no clock edge in the block's constraints, only a
+maximum delay, so the models leave them out rather than invent a
+requirement. These are ``rst_n``, ``ring_rst_n``, ``jtag_trst_n`` and
+``ring_block_id``, whose bounds inside the block are given in the section
+on port budgets, and the paths from the TAP's ``test_mode`` register, launched on the
+falling edge of ``jtag_tck``, to ``cov_ready`` and ``tap_valid``, which the
+crossing between ``jtag_tck`` and ``clk`` bounds to 1111 ps.
+
+Each model is built in an OpenROAD session of its own corner.
+``write_timing_model`` gives the pins, the arcs, the input capacitances and
+the output slews. It leaves out the derates and has one late table per
+output, so every delay and constraint is then replaced with the block's own
+figure, measured in the same session. The output delays are measured once
+for each load of the table, with the output nets' parasitics read again
+after every load, because OpenSTA times a load set after the first update
+wrongly until then.
+
+Loading the models
+------------------
+
+The top must read both models of a corner, the late one with ``-max`` and
+the early one with ``-min``. With the late model alone, hold at the tap
+outputs reads up to 229 ps better than the block's own timing (SS). In an
+OpenSTA or OpenROAD session of one corner:
+
+.. code-block:: tcl
+
+   read_lef views/ce_solver.lef
+   read_liberty -max views/ce_solver_slow.lib
+   read_liberty -min views/ce_solver_slow_early.lib
+
+and with both corners defined in one session:
+
+.. code-block:: tcl
+
+   define_corners slow fast
+   read_liberty -corner slow -max views/ce_solver_slow.lib
+   read_liberty -corner slow -min views/ce_solver_slow_early.lib
+   read_liberty -corner fast -max views/ce_solver_fast.lib
+   read_liberty -corner fast -min views/ce_solver_fast_early.lib
+
+The top's clocks must be propagated up to the block's clock pins. OpenSTA
+3.1 takes hold constraints and early delays from the ``-min`` library and
+the rest from the ``-max`` library, which we checked on ``tap_data[0]``
+(early 417.9 ps and late 495.9 ps at SS with 4 fF, 236.6 ps and 276.7 ps at
+FF). Tools that read a single library per corner are not served by these
+models.
+
+Scan across the boundary
+------------------------
+
+The models have no arcs on the scan ports, because functional mode holds
+them constant (``scan_en`` at 0 and the scan port gates closed), and they
+time the covariance and tap links on ``clk`` only. The top times scan
+across the boundary flat, in shift and in capture, with the block's netlist
+and SPEF read under its instance path and the block's shift and capture
+constraints, one corner at a time, as for hold at the boundary.
+
+Comparison with the block
+-------------------------
+
+``make views`` reads each corner's two models into a one-instance top with
+the constraints' clocks, drivers, loads and uncertainty, and takes every
+boundary arc of every port from there in the same way as from the block.
+The target fails if any arc differs in the optimistic direction by more
+than 1 ps (the model asking less setup or hold, a late delay shorter or an
+early delay longer than the block's), if an arc is on one side only, or if
+a port that must be timed has no figure in the block. The table gives the
+result on the release 1.0 final layout (``make views
+VIEW_RESULTS=build/release10/results VIEW_SPEF_DIR=build/release10/parasitics
+VIEW_DIR=build/views_models``, ``6_final.odb`` with sha256 c0f403b4…, in
+19 minutes at four threads). Each port counts once for each data
+edge or output edge.
+
+.. list-table:: Model minus block, every port of each class
+   :header-rows: 1
+
+   * - class
+     - ports
+     - arcs a corner (setup, hold, late, early)
+     - SS, ps
+     - FF, ps
+   * - covariance link (``cov_*``)
+     - 67
+     - 132, 132, 2, 2
+     - +0.000 to +0.001
+     - +0.000
+   * - tap link (``tap_*``)
+     - 148
+     - 2, 2, 294, 294
+     - +0.000
+     - +0.000
+   * - ring (``ring_in_*``, ``ring_out_*``)
+     - 98
+     - 98, 98, 98, 98
+     - +0.000 to +0.001
+     - -0.001 to +0.000
+   * - TAP (``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, ``jtag_tdo_en``, ``jtag_trst_n``)
+     - 5
+     - 4, 4, 4, 4
+     - +0.000
+     - +0.000 to +0.001
+   * - resets and strap (``rst_n``, ``ring_rst_n``, ``ring_block_id``)
+     - 7
+     - 0, 0, 0, 0
+     - no arcs
+     - no arcs
+   * - scan (``scan_in``, ``scan_out``, ``scan_en``)
+     - 33
+     - 0, 0, 0, 0
+     - no arcs
+     - no arcs
+   * - clocks (``clk``, ``ring_clk``, ``jtag_tck``)
+     - 3
+     - 8 minimum and 8 maximum clock tree paths
+     - +0.000
+     - +0.000
+
+The check fails as it should on a scratch copy of the SS models with
+``tap_data[0]``'s late rise table 5 ps lower, ``cov_ready``'s early fall
+table 5 ps higher and ``cov_valid``'s early hold 3 ps lower (three errors,
+each named with its figures). On the release 1.0 models it fails with
+2,184 errors, among them 1,166 arcs optimistic at SS and 894 at FF.
+
+The release 1.0 models
+----------------------
+
+The release 1.0 models (written by ``write_timing_model`` from the
+constraints without ``set_driving_cell``, and read as one library for both
+sides) differ from the block's own timing as the tables below give, by
+port class and arc, with the same block figures as above. The difference
+splits into these parts, each measured with the block under constraints
+that leave out one more item:
+
+* the derates, which ``write_timing_model`` leaves out,
+* the clock's latency as the model saw it, with an ideal edge at the clock
+  port. The insertion delay behind it differs from the block's propagated
+  clock behind BUFx4_ASAP7_75t_L by 1 to 3 ps at SS (longer on ``clk``,
+  shorter on ``ring_clk`` and ``jtag_tck``) and is 3 to 9 ps longer at FF,
+* the ideal edge at the data inputs, without their driver, which speeds the
+  first gate,
+* the model's own output tables with the output pin capacitance, which the
+  top adds to the load once more,
+* the single late table, which the top also reads as the early delay.
+
+None of it comes from the clock uncertainty. The block's figures have the
+uncertainty added back, and the release 1.0 models carry none, since their
+setup and hold equal the block's under the same constraints exactly.
+
+Each column gives its part's range over the ports of the row, so the
+parts of one port add up to its difference, while the ranges need not.
+
+.. list-table:: Release 1.0 models minus block at SS, ps
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - difference
+     - derates
+     - clock latency
+     - input driver
+     - output tables and pin load
+     - one late table
+   * - covariance inputs
+     - setup
+     - -39.4 to -27.7
+     - -33.3 to -20.8
+     - -2.7
+     - -4.8 to -3.3
+     - -
+     - -
+   * - covariance inputs
+     - hold
+     - -17.3 to -13.4
+     - -24.8 to -21.1
+     - +3.2
+     - +3.3 to +4.7
+     - -
+     - -
+   * - cov_ready
+     - late clock to output
+     - -19.3 to -16.8
+     - -30.7 to -30.3
+     - +3.2
+     - -
+     - +8.2 to +10.4
+     - -
+   * - cov_ready
+     - early clock to output
+     - +151.0 to +163.8
+     - -30.7 to -30.3
+     - +3.2
+     - -
+     - +8.2 to +10.4
+     - +170.3 to +180.6
+   * - tap_ready
+     - setup
+     - -45.2 to -45.0
+     - -38.7 to -38.6
+     - -2.7
+     - -3.8 to -3.6
+     - -
+     - -
+   * - tap_ready
+     - hold
+     - -18.1 to -17.1
+     - -25.2 to -23.9
+     - +3.2
+     - +3.6 to +3.8
+     - -
+     - -
+   * - tap outputs
+     - late clock to output
+     - -23.7 to -7.8
+     - -36.5 to -21.8
+     - +3.2
+     - -
+     - +7.7 to +11.9
+     - -
+   * - tap outputs
+     - early clock to output
+     - +62.3 to +207.1
+     - -36.5 to -21.8
+     - +3.2
+     - -
+     - +7.7 to +11.9
+     - +72.2 to +228.7
+   * - ring inputs
+     - setup
+     - -34.7 to -9.4
+     - -30.5 to -7.5
+     - +1.4
+     - -5.6 to -3.2
+     - -
+     - -
+   * - ring inputs
+     - hold
+     - -7.3 to -4.2
+     - -9.7 to -6.9
+     - -1.1
+     - +3.2 to +5.6
+     - -
+     - -
+   * - ring outputs
+     - late clock to output
+     - +8.3 to +15.6
+     - -12.7 to -9.8
+     - -1.1
+     - -
+     - +20.4 to +27.0
+     - -
+   * - ring outputs
+     - early clock to output
+     - +39.3 to +48.7
+     - -12.7 to -9.8
+     - -1.1
+     - -
+     - +20.4 to +27.0
+     - +29.2 to +35.6
+   * - jtag_tms, jtag_tdi
+     - setup
+     - -14.4 to -13.1
+     - -13.4 to -11.8
+     - +3.1
+     - -4.4 to -3.3
+     - -
+     - -
+   * - jtag_tms, jtag_tdi
+     - hold
+     - -8.5 to -6.8
+     - -9.1 to -8.3
+     - -2.9 to -2.8
+     - +3.3 to +4.4
+     - -
+     - -
+   * - jtag_tdo, jtag_tdo_en
+     - late clock to output
+     - +6.3 to +11.5
+     - -12.7 to -11.8
+     - -3.2
+     - -
+     - +21.8 to +27.2
+     - -
+   * - jtag_tdo, jtag_tdo_en
+     - early clock to output
+     - +41.2 to +46.8
+     - -12.7 to -11.8
+     - -3.2
+     - -
+     - +21.8 to +27.2
+     - +34.0 to +35.6
+
+.. list-table:: Release 1.0 models minus block at FF, ps
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - difference
+     - derates
+     - clock latency
+     - input driver
+     - output tables and pin load
+     - one late table
+   * - covariance inputs
+     - setup
+     - -29.6 to -21.2
+     - -20.3 to -11.9
+     - -7.9
+     - -2.0 to -1.1
+     - -
+     - -
+   * - covariance inputs
+     - hold
+     - -3.3 to -2.0
+     - -13.7 to -12.1
+     - +8.4 to +8.5
+     - +1.2 to +2.0
+     - -
+     - -
+   * - cov_ready
+     - late clock to output
+     - -5.3 to -4.8
+     - -18.1 to -18.0
+     - +8.5
+     - -
+     - +4.3 to +4.7
+     - -
+   * - cov_ready
+     - early clock to output
+     - +110.6 to +115.5
+     - -18.1 to -18.0
+     - +8.5
+     - -
+     - +4.3 to +4.7
+     - +115.9 to +120.3
+   * - tap_ready
+     - setup
+     - -33.5 to -33.4
+     - -24.7 to -24.3
+     - -7.9
+     - -1.3 to -1.0
+     - -
+     - -
+   * - tap_ready
+     - hold
+     - -4.6 to -4.0
+     - -14.4 to -13.4
+     - +8.5
+     - +1.0 to +1.3
+     - -
+     - -
+   * - tap outputs
+     - late clock to output
+     - -7.9 to +1.4
+     - -21.4 to -12.1
+     - +8.5
+     - -
+     - +4.1 to +5.5
+     - -
+   * - tap outputs
+     - early clock to output
+     - +37.8 to +141.4
+     - -21.4 to -12.1
+     - +8.5
+     - -
+     - +4.1 to +5.5
+     - +36.8 to +149.3
+   * - ring inputs
+     - setup
+     - -21.6 to -6.4
+     - -16.9 to -4.2
+     - -3.0
+     - -2.0 to +0.8
+     - -
+     - -
+   * - ring inputs
+     - hold
+     - -1.5 to +1.0
+     - -5.2 to -3.8
+     - +3.4
+     - -0.8 to +2.0
+     - -
+     - -
+   * - ring outputs
+     - late clock to output
+     - +8.1 to +10.5
+     - -6.8 to -5.4
+     - +3.4
+     - -
+     - +10.8 to +12.5
+     - -
+   * - ring outputs
+     - early clock to output
+     - +24.1 to +27.3
+     - -6.8 to -5.4
+     - +3.4
+     - -
+     - +10.8 to +12.5
+     - +15.0 to +18.2
+   * - jtag_tms, jtag_tdi
+     - setup
+     - -12.5 to -11.6
+     - -7.1 to -6.8
+     - -3.3
+     - -2.1 to -1.3
+     - -
+     - -
+   * - jtag_tms, jtag_tdi
+     - hold
+     - +0.0 to +1.0
+     - -5.0 to -4.5
+     - +3.7
+     - +1.3 to +2.0
+     - -
+     - -
+   * - jtag_tdo, jtag_tdo_en
+     - late clock to output
+     - +7.6 to +8.8
+     - -6.6 to -6.4
+     - +2.7
+     - -
+     - +11.4 to +12.5
+     - -
+   * - jtag_tdo, jtag_tdo_en
+     - early clock to output
+     - +25.7 to +26.7
+     - -6.6 to -6.4
+     - +2.7
+     - -
+     - +11.4 to +12.5
+     - +17.8 to +18.2
+
+The release 1.0 models' output tables and output pin capacitance together
+read 8 to 27 ps above the block's delay under the same constraints at SS
+and 4 to 13 ps above it at FF. The pin capacitance alone adds up to 98 ps
+at some tap outputs, whose tables lie lower by about as much. We did not
+trace this further, since the new models take no delay from those tables.
 
 Open items
 ==========

@@ -109,6 +109,16 @@ on the worst path:
 The five OA21x2 cells are loads of ``place5743`` (48 loads) on the
 ``warm_valid`` paths. The session took 3.4 minutes.
 
+The first version of this session wrote its database after
+``extract_parasitics``, which rewrites the wires in the database and drops
+the router's patches. A DEF of the routed database held 151,637 patch
+rectangles and 2.02 million wire branches, and one of the touched database
+no patch and 364,000 branches.
+The whole sign-off run on that result failed ``lvs`` (``gds/wires``: 16
+wires, vias or pins of the database missing from the GDS) and was stopped.
+The session now only writes its swaps to ``5_eco_setup.tsv``, and a second
+session applies them to a fresh copy of the routed database.
+
 Result
 ------
 

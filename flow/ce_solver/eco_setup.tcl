@@ -7,12 +7,37 @@
 # until functional setup at SS reaches ECO_VT_TARGET ps. The kit draws every
 # threshold voltage of a cell with the same pins and obstructions, so the
 # wires stay as routed and no net is routed again.
+#
+# extract_parasitics drops the router's patches from the database, so this
+# session only writes the swaps to ECO_VT_SWAPS. A session with ECO_VT_APPLY
+# = 1 applies them to a fresh copy of the routed database and writes it.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/ce_solver/setup.tcl
 set block [ord::get_db_block]
+
+# Apply session
+if {[env_var_exists_and_non_empty ECO_VT_APPLY] && $::env(ECO_VT_APPLY)} {
+  set file [open $::env(ECO_VT_SWAPS)]
+  set count 0
+  foreach line [split [read $file] "\n"] {
+    if {$line eq ""} { continue }
+    lassign [split $line "\t"] name from to
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $to]
+    if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $from} {
+      utl::error FLW 974 "setup touch-up: cannot swap $name from $from to $to"
+    }
+    $inst swapMaster $master
+    incr count
+  }
+  close $file
+  utl::info FLW 975 "setup touch-up: $count swaps applied to $::env(ECO_INPUT)"
+  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  exit
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC_DIR)/func.sdc
@@ -70,11 +95,13 @@ while {[sta::worst_slack -max] < $target && [llength $swapped] < $::env(ECO_VT_M
   }
   set from [[$best getMaster] getName]
   $best swapMaster [slvt_twin $best]
-  lappend swapped [$best getName]
+  lappend swapped [join [list [$best getName] $from [[$best getMaster] getName]] "\t"]
   utl::info FLW 972 "setup touch-up: [$best getName] $from -> [[$best getMaster] getName]\
     ([format %.1f $best_delay] ps on the worst path), setup now [slack max] ps"
 }
 utl::info FLW 973 "func at $::env(CORNERS) after the touch-up: setup [slack max] ps, hold [slack min] ps,\
   [llength $swapped] cells swapped to SLVT"
 
-write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+set file [open $::env(ECO_VT_SWAPS) w]
+foreach line $swapped { puts $file $line }
+close $file
