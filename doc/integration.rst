@@ -788,10 +788,10 @@ The target fails if any arc differs in the optimistic direction by more
 than 1 ps (the model asking less setup or hold, a late delay shorter or an
 early delay longer than the block's), if an arc is on one side only, or if
 a port that must be timed has no figure in the block. The table gives the
-result on the release 1.0 final layout (``make views
-VIEW_RESULTS=build/release10/results VIEW_SPEF_DIR=build/release10/parasitics
-VIEW_DIR=build/views_models``, ``6_final.odb`` with sha256 c0f403b4…, in
-19 minutes at four threads). Each port counts once for each data
+result on the final layout of release 1.1 (``make views`` on
+``eco/6_final.odb``, sha256 ``e726c9bf…ee5c``, with the parasitics of the
+timing run on it, ``build/views/arc_classes.tsv``). On release 1.0's
+layout the same comparison gave figures within 0.001 ps of these. Each port counts once for each data
 edge or output edge.
 
 .. list-table:: Model minus block, every port of each class
@@ -805,7 +805,7 @@ edge or output edge.
    * - covariance link (``cov_*``)
      - 67
      - 132, 132, 2, 2
-     - +0.000 to +0.001
+     - +0.000
      - +0.000
    * - tap link (``tap_*``)
      - 148
@@ -815,13 +815,13 @@ edge or output edge.
    * - ring (``ring_in_*``, ``ring_out_*``)
      - 98
      - 98, 98, 98, 98
-     - +0.000 to +0.001
      - -0.001 to +0.000
+     - -0.001 to +0.001
    * - TAP (``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, ``jtag_tdo_en``, ``jtag_trst_n``)
      - 5
      - 4, 4, 4, 4
-     - +0.000
-     - +0.000 to +0.001
+     - -0.001 to +0.000
+     - -0.001 to +0.001
    * - resets and strap (``rst_n``, ``ring_rst_n``, ``ring_block_id``)
      - 7
      - 0, 0, 0, 0

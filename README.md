@@ -143,25 +143,45 @@ repair), `signoff run --early` on the globally placed database and the
 floorplan check on the detailed one, with the function checks running beside
 the flow. It takes about 45 minutes on this machine.
 
+Before the first run, `make deps` installs the Python packages that the
+model, the pictures and the IR maps import (requirements.txt).
+
 Other targets: `make synth`, `floorplan`, `place`, `cts` (the tree and
 the hold steps in the test modes), `grt`, `route`, `gds`
 (each saves its database under `build/flow/` and reruns only when the content
 of its inputs changes), `make eco` and `make eco-final` (the ECO on the
-routed database and its final stage), `make views` (the hand-off views with
-their checks), `make release-views` (copies the built LEF, Liberty and
-chain description into views/), `make scan-check` and `make scan-sim` (chain balance
-and the shift simulation through every chain), `make loop-latency`,
-`make solver-unit`, `make assembly-test`, `make infra-test`, `make fourstate`,
-`make cases` (regenerates tests/cases from the model), `make own-checks`
-(skew per domain and group, hold-buffer area and SLVT share), `make
-ir-estimate` (static IR in func on a placed or routed database before
-sign-off), `make ir-maps`, `make layout-picture` and `make signoff`
-(everything to GDS, a timing run on the routed database, the ECO, then the
-whole sign-off run in the func variant, power and IR in the shift variant,
-our own layout checks and the hand-off views; it fails where any of them
-fails; `SIGNOFF_ARGS=--record` renews runs/signoff.csv and
-`SIGNOFF_ARGS=--release` applies the release bars). Each stage
-reruns only when the content of its inputs changes, so on a build folder
-that holds a run's databases `make signoff` judges them again without
-rebuilding them; from an empty one it rebuilds everything, about seven hours
-on this machine.
+routed database, its setup touch-up and its final stage), `make views` (the
+hand-off views with their checks), `make release-views` (copies the built
+LEF, Liberty models and chain description into views/), `make scan-check`
+and `make scan-sim` (chain balance and the shift simulation through every
+chain), `make loop-latency`, `make solver-unit`, `make assembly-test`,
+`make infra-test`, `make fourstate`, `make cases` (regenerates tests/cases
+from the model), `make own-checks` (skew per domain and group, hold-buffer
+area and SLVT share), `make ir-estimate` (static IR in func on a placed or
+routed database before sign-off), `make ir-maps`, `make layout-picture`,
+`make layout-units` (the placed cells coloured by unit), `make em-density`
+(current per µm of strap width from the sign-off IR runs; no limit is
+judged), `make edge-power` (charge per shift edge and the peak-window
+figures, doc/power_windows.rst) and `make signoff`.
+
+`make signoff` builds everything to GDS, runs a timing run on the routed
+database, the ECO and its final stage, a timing run on the ECO's result, the
+hand-off views from that run's parasitics, then the whole sign-off run in
+the func variant (whose `rebuilt` check compares those views with the
+committed ones), power and IR in the shift variant and our own layout
+checks. It fails where any of them fails. `SIGNOFF_ARGS=--record` renews
+runs/signoff.csv and `SIGNOFF_ARGS=--release` applies the release bars.
+Each stage reruns only when the content of its inputs changes, so on a
+build folder that holds a run's databases `make signoff` judges them again
+without rebuilding them; from an empty one it rebuilds everything, about
+six hours on this machine.
+
+To rebuild a release, clone the repository, check out its tag, link
+`build` to an empty folder, and run `make deps` and then `make signoff
+SIGNOFF_ARGS="--release -j 12"`. Release 1.1 (once tagged `v1.1`) passes
+so from an empty build folder. Release 1.0 (tag `v1.0`) builds its views
+only after the whole run, so from an empty build folder its first `make
+signoff` ends in SIGNOFF FAIL on `rebuilt` alone; run `make views` after
+the flow and before the whole run, or run `make signoff` a second time,
+which finds the views of the first and rebuilds nothing else
+(runs/release-1.0.rst).
