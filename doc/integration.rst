@@ -318,12 +318,12 @@ sign-off does not judge current density, and no limit is checked here. The
 figures below are for the top to compare with its own foundry's rules at its
 temperature and lifetime.
 
-They come from the static IR solutions of the release run (``make signoff
-SIGNOFF_ARGS="--release -j 12"`` from a clean checkout of ``233fcb7``) on
-the final layout, r10 with its ECO (database sha256 ``c0f403b4``). Func
-comes from the sign-off run itself at 90.3 mW and shift from the same
-target's shift variant at 6.61 mW, with each rail fed from its 9 bumps as
-ideal sources.
+They come from the static IR solutions of the sign-off run on the final
+layout of release 1.1, r10 with its slew ECO (database sha256
+``e726c9bf``, runs/signoff-r10-eco-slew.rst). Func comes from the whole
+run at 90.3 mW and shift from its shift variant at 6.61 mW, with each rail
+fed from its 9 bumps as ideal sources. Release 1.0's layout gave the same
+figures to the last digit shown.
 ``make em-density`` reads the IR solver's current in every segment of the
 supply grid, and the strap widths from the final database. For each strap
 it takes the current across a section, summed over the solver's parallel
@@ -332,7 +332,7 @@ magnitudes only, so the sum is an upper bound on the current in the strap.
 Vias are not included. M3 carries only the pads of the M2 to M5 via
 stacks, so it has no row.
 
-.. list-table:: Worst current per µm of width (mA/µm), release run
+.. list-table:: Worst current per µm of width (mA/µm)
    :header-rows: 1
 
    * - layer
@@ -420,7 +420,7 @@ of the two M9 straps of its net under the pad. The current of a point leaves
 it both ways along the strap and down to M8, so the point's current over the
 1.6 µm strap width is a bound on the density there.
 
-.. list-table:: Current at the bump feed points, release run
+.. list-table:: Current at the bump feed points
    :header-rows: 1
 
    * - mode
