@@ -2,7 +2,7 @@ Verification
 ============
 
 The top-level testbench (``tb/ce_solver_tb.sv``) checks ce_solver from its
-ports alone, against this specification and the model's cases. It was written
+ports alone, against the specification and the model's cases. It was written
 from the documents, not from the RTL. It instantiates the block once as
 ``dut``, with a behavioural IEEE 1149.1 TAP (``tb/jtag_neighbour.sv``) on each
 side of it on the JTAG chain, and it drives every clock at its own period:
@@ -40,6 +40,11 @@ Testbench
    * - JTAG host
      - IR and DR scans through the three-device chain with both neighbours in
        BYPASS, and checks ``jtag_tdo_en`` on every edge of a scan
+   * - root clock monitor
+     - every change of ``cov_ready`` and of the tap link outputs falls on a
+       rising edge of ``clk`` in func, on a rising edge of ``jtag_tck`` in
+       scan mode, and on either while the root multiplexer changes over.
+       Changes while ``rst_n`` is low are not judged.
    * - reset monitors
      - ``cov_ready`` and ``tap_valid`` low while ``rst_n`` is low,
        ``ring_out_valid`` low while ``ring_rst_n`` is low, ``jtag_tdo`` and
@@ -58,6 +63,24 @@ asserted earlier in the cycle can be seen to withdraw ``cov_ready`` or
 a ``CONFIG_c`` write, it reads the register back, because a claimed write has
 not reached the core yet.
 
+A handshake judged a quarter period after the falling edge cannot tell which
+edge of ``clk`` the core took the beat on, so the root clock monitor times
+the outputs instead. The process that makes each clock stamps its rising
+edges before any process that the edge wakes, and in a zero-delay run a
+register output changes in the time step of its clock edge. A core that runs
+on the wrong edge therefore shows at once. With ``clk`` inverted at the
+root multiplexer's output gate, for example, ``cov_ready`` rises at 51.2 ns
+on the falling edge after the rising edge at 50.6 ns. The change-over
+windows follow the specification's section "Shift and capture frames". On
+entry either clock is accepted from the SCAN_MODE write until the host's
+update scan returns on the first rising edge of ``jtag_tck`` after
+Update-DR, 5 ns after the update, by when the ``clk`` side (off within three
+``clk`` cycles) has stopped. On exit either is accepted from the write until
+four ``clk`` periods after the falling edge of ``jtag_tck`` that turns the
+``jtag_tck`` side off. The reset_sweep run accepts either while its random
+TMS may have entered scan mode, until four ``ring_clk`` cycles after the TAP
+reset.
+
 The workload run prints ``FIGURE solve_cycles N`` and ``FIGURE lanes L``.
 N is the longest solve of the run, counted in ``clk`` cycles from the cycle in
 which the last beat of its message is taken to the cycle in which its last
@@ -69,6 +92,12 @@ message, rounded down to a whole ns, and T1 the edge that takes the last tap
 beat of the last solve, rounded up. The window therefore holds the six solves
 whole, and the five messages between them, which wait until the solve before
 has sent its last tap beat. On the RTL it runs from 642 to 138,428 ns.
+
+The run fails unless N is exactly 20,464, the figure of the release run on
+the RTL, which both netlists give too (see "Gate-level runs"). The
+specification gives the solve a budget and not a count, but its arbitration
+rules fix the schedule cycle by cycle, so a change that moves a grant and
+keeps every tap still fails here.
 
 The shift_power run prints ``FIGURE shift_start_ns T0`` and
 ``FIGURE shift_end_ns T1`` around 1,000 shift frames with all four groups
@@ -94,9 +123,9 @@ Runs
      - the workload case: six back-to-back solves at N = 24, M = 16, cap 6,
        threshold off, on configurations 0 to 3 and again on 0 and 1 from their
        stored taps. Every tap against the model, SOLVE_COUNT, BREAKDOWN and
-       ERROR_COUNT afterwards, and the four figures. Its activity is the
-       functional power load.
-     - specification, Cycle budget
+       ERROR_COUNT afterwards, the four figures, and the longest solve at
+       20,464 cycles. Its activity is the functional power load.
+     - specification, Cycle budget and Arbitration
    * - ``solves``
      - the cases warm, threshold_one, threshold_pairs, sizes, high_snr,
        n_change, warm_threshold and breakdown one after the other, each from
@@ -105,9 +134,12 @@ Runs
        with cap 0, the first alone and the rest back to back with
        ``cov_valid`` held high, so that beats pass through the input's skid
        register. Every tap vector must equal the first, SOLVE_COUNT must
-       grow by 130 (past bit 7) and ERROR_COUNT must stay 0. Ring reads of
-       every register and writes of an unused CONFIG register run beside the
-       solves.
+       grow by 130 (past bit 7) and ERROR_COUNT must stay 0. Then one such
+       message with b = 0 and threshold 1: a beat of zero taps with
+       ``tap_status`` 01, because a zero residual mantissa meets any
+       threshold at the initial residual, and BREAKDOWN unchanged. Ring
+       reads of every register and writes of an unused CONFIG register run
+       beside the solves.
      - DR-2 (one or three sides busy, M = 3, N = 12 and 18), DR-3 (high SNR),
        specification, Stopping, interface, Flow control, Warm start and
        Registers
@@ -176,9 +208,13 @@ Runs
        scan mode: with every group off in GROUP_SELECT, through 10 shift and
        10 capture frames, it must not be taken (ERROR_COUNT 0) and CONFIG_3
        keeps the value written before. With every group on, through 14
-       capture frames, it must be counted and CONFIG_3 still holds. Then a
-       core reset, ``scan_out`` at 0 and a case matching the model.
-     - specification, Scan modes and clocking, DR-11
+       capture frames, it must be counted and CONFIG_3 still holds. Then,
+       after a core reset and a kernel load, one N = 1 message solved in func
+       at weight 16, and the same message at weight 0 with its first three
+       beats taken in 300 capture frames and its b beat in func: the two tap
+       vectors must be equal. Then a core reset, ``scan_out`` at 0 and a case
+       matching the model.
+     - specification, Scan modes and clocking, Memories, Blend, DR-11
    * - ``errors``
      - a solve before any kernel load, reserved kinds 2 and 3, early and
        missing ``cov_last`` on a solve and on a kernel load (which leaves the
@@ -232,25 +268,52 @@ every placement:
 * capture frames from a functional state with all four groups enabled or
   none. A capture frame pulses every enabled group on the same edge, so with
   all four the whole core takes one functional step a frame, and with none
-  no core register is clocked in any frame.
+  no core register is clocked in any frame,
+* the edges on which the core outputs change, which are rising edges of
+  ``jtag_tck`` in scan mode whatever the chains carry.
 
 From the entry into a shift session to the core reset after it, the tap
-scoreboard only counts beats, and no core output is judged. The chains
-themselves are checked by ``make scan-sim`` on the netlist written from the
+scoreboard only counts beats, and no core output value is judged. The one
+exception is the blend session below, which runs capture frames alone.
+The chains themselves are checked by ``make scan-sim`` on the netlist written from the
 layout database, against the chain description (ce_solver specification,
 section "Scan chains and groups", "Checks"). It loads and unloads every
 chain, checks that each group shifts at its own phase and runs one capture
 frame.
 
+In test mode every memory wrapper returns its registered write data in
+place of read data (specification, section "Test mode signal"). The shift
+run checks this for ``kernel_ram``, whose only reader is the blend. With
+every group on and ``scan_en`` low, the header, lag and exponent beats of an
+N = 1 message are taken in capture frames, one beat on a phase-0 edge. The
+assembly then waits for the b beat and writes the idle link word into its
+write data register every cycle, so each kernel read of the blend returns
+that word, held at 0x0000_0000_0000_4000. Both kernel terms of lag 0 are
+then (16384, 0) and the model term is (8192, 0). At weight 0 lag 0 is
+8192 + σ² = 8448, which is what the message's measured lag 0 of (8192, 0)
+gives at weight 16. The b beat follows in func, so the solve runs on the
+macros, and its tap vector must equal that of the same message solved
+wholly in func at weight 16 just before. On the RTL that vector has status
+0, exponent 0x11 and tap 0 0x3EC2_7CC0. With bit 31 of the write data
+register stuck at 1 the kernel words read (16384, −32768), lag 0 becomes
+−24576 + 256, and the solve ends as a breakdown with zero taps.
+
+Two details hold the comparison together. The exponent beat's write to
+``xcorr_ram`` in capture frames does not reach the idle macro, so the solve
+reads the word that the func solve left there, which is the same. The
+message is finished in func without the core reset that the specification
+asks for after a scan test, because no shift frame has run and the core
+state is functional. The other wrappers' write data registers
+(``ws_bank``, ``xcorr_ram``, ``work_ram``) are not checked this way.
+
 ``scan_en`` is raised only after ``clk`` has left the core on the scan-mode
-entry, and lowered at the end of the last frame, before ``clk`` returns. The
-netlist takes the SE pin of every scan flop straight from the port (section
-"Port gates" of the specification), so ``scan_en`` high in func shifts the
-core registers. The interface document gives ``scan_en`` as ignored outside
-scan mode, and the first step of the shift run holds the block to that: it
-toggles ``scan_en`` and ``scan_in`` in func while the ring writes and reads
-CONFIG_3, and no tap beat may appear. On the placed database of the current
-layout this step fails (see "Gate-level runs").
+entry, and lowered at the end of the last frame, before ``clk`` returns, as
+a tester does it. The interface document gives ``scan_en`` as ignored
+outside scan mode, and the first step of the shift run holds the block to
+that: it toggles ``scan_en`` and ``scan_in`` in func while the ring writes
+and reads CONFIG_3, and no tap beat may appear. In the final netlist the SE
+tree takes ``scan_en`` through an AND with ``test_mode`` (``u_scan_en_gate``,
+specification, section "Scan enable tree"), and the step passes there.
 
 Four-state check
 ----------------
@@ -268,44 +331,64 @@ asserted) and requires that run to fail.
 Gate-level runs
 ---------------
 
-Sign-off runs every bench run on the synthesized netlist and on the final
-one, from three random starts and from all ones. Until the block is routed,
-the placed database of the current layout (``3_place.odb``, with the 16
-chains stitched and the scan port gates in) stands in for the final netlist.
+Sign-off runs every bench run on two netlists, from three random starts and
+from all ones, with no delays and the scan ports driven by the bench as on
+the RTL. The synthesized netlist is ``base/1_2_yosys.v``. The final netlist
+is the one that sign-off writes from the final database of r10 with its ECO
+(``eco/6_final.odb``), with the 16 chains, the group gates, the scan port
+gates and the AND of ``scan_en`` with ``test_mode`` in place.
 
 .. list-table:: Gate-level runs, four starts each
    :header-rows: 1
 
-   * - run
-     - synthesized
-     - placed, bench before the scan runs were changed
-     - placed
-   * - the ten functional runs
-     - pass
-     - pass
-     - pass
-   * - ``shift``
-     - pass
-     - fails at 140.4 ns, in the func step
-     - fails at 138.2 ns, in the func step
-   * - ``shift_power``
-     - pass
-     - fails at 1,388.1 ns, on tap beats in the first shift frames
-     - pass
+   * - netlist
+     - bench
+     - run
+     - result
+   * - synthesized
+     - release 1.0
+     - release run (sign-off gatesim)
+     - every run passes from every start
+   * - final
+     - release 1.0
+     - release run (sign-off gatesim)
+     - every run passes from every start
+   * - synthesized
+     - current
+     - our own harness, below
+     - every run passes from every start
+   * - final, as ``make scan-sim`` wrote it
+     - current
+     - our own harness, below
+     - every run passes from every start
 
-The workload and shift_power runs print the same window figures on both
-netlists as on the RTL (642 to 138,428 ns, and 1,690 to 41,690 ns).
+The release run's gatesim check passed 24 of 24 items (run record
+"release-1.0").
+That was the bench of release 1.0, without the root clock monitor, the blend
+session, the schedule check and the zero-b solve. Sign-off's gatesim has not
+been run on the current bench, because the run of this bench judged bench,
+coverage and mutants only. We ran the current bench on both netlists with a
+harness of our own instead: Verilator at ``-O0``, the cell functions that
+``make scan-sim`` reads from the Liberty views, the scan flop and clock gate
+models of ``tests/scan/scan_cells.sv``, the project's macro models, and
+random starts (``+verilator+rand+reset+2`` with seeds 1 to 3) or all ones.
+For the final netlist it used ``build/scan/sim/netlist.v``, which ``make
+scan-sim`` wrote from ``eco/6_final.odb`` inside the release run's ``make
+signoff``, with every scan flop renamed after its chain and place. This
+harness is not sign-off's, so its passes stand in for gatesim only until
+sign-off runs it. Both netlists printed the RTL's figures from every start
+(20,464 cycles, 642 to 138,428 ns, and 1,690 to 41,690 ns). The 48 runs
+took 93 minutes on the final netlist and 17 minutes on the synthesized one,
+at one thread each.
 
-The shift run fails from every start with ``BENCH FAIL 138.2 ns tap_valid
-high in func with no solve, while scan_en and scan_in change``. In the placed
-netlist 12,328 scan flops select SI with the ``scan_en`` port net itself,
-with no gate on ``test_mode``, so ``scan_en`` high in func shifts the core and
-the tap output starts sending the shifted state. The interface document gives
-``scan_en`` as ignored outside scan mode, so the netlist is at fault and the
-check stays. A gate on ``test_mode`` in the SE path, as ``scan_in`` has, would
-meet the interface. A copy of the run with ``scan_en`` held low in func
-passes on the placed netlist from all four starts, so the rest of the run
-holds there.
+On the placed databases of earlier layouts, with SE taken straight from the
+``scan_en`` port, the shift run failed from every start in its func step
+(``BENCH FAIL 138.2 ns tap_valid high in func with no solve, while scan_en
+and scan_in change``), because ``scan_en`` high in func shifted the core.
+The interface gives ``scan_en`` as ignored outside scan mode, so the check
+stayed and the netlist was changed: the clock stage now puts
+``u_scan_en_gate`` between the port and the SE tree. The final netlist
+passes the step.
 
 Not checked
 -----------
@@ -322,7 +405,14 @@ Not checked
 * The MBIST fail map with a faulty macro. No fault can be injected from the
   ports, so only the passing status is seen.
 * The loop latency and the work RAM arbitration cycle by cycle, which the
-  solver's own unit bench and ``make loop-latency`` measure.
+  solver's own unit bench and ``make loop-latency`` measure. The workload
+  run holds only the sum of the schedule, as the cycle count of its longest
+  solve.
+* The root multiplexer's change-over with delays. The bench sees, in a
+  zero-delay run, only on which clock's edges the core outputs change, and
+  no run simulates the root clock for glitches.
+* The bypass of the write data registers in the warm-start, ``xcorr_ram``
+  and work RAM wrappers, whose reads in capture frames feed the solver.
 * Saturation of the error counters at 255 and an error in the same cycle as a
   clear, which the assembly's unit bench covers.
 * A ``CONFIG_c`` write while a message of that configuration is in flight,
@@ -333,13 +423,13 @@ Not checked
 Mutants
 -------
 
-The sign-off draws 30 mutants over all modules and 20 more in control logic
-and runs every bench run against each. The bars are 26 of 30 and 14 of 20
-caught. The checks that the first draw showed missing were first kept in a
-second testbench of the same top. They are now steps of the top-level runs,
-so the top-level testbench alone reaches the figures below, and the MBIST
-length check was added with them. Each was seen to fail on the mutant that it
-was written for.
+The sign-off draws 30 mutants over all modules and 20 more in control logic,
+in the RTL as Yosys reads it, and runs every bench run against each. The
+bars are 26 of 30 and 14 of 20 caught. The draw follows each expression's
+own text, so it stays put while the RTL is frozen. Each check below was seen
+to fail on the mutant it was written for and to pass on the RTL. The last
+three were written against the survivors of the release run, each in a
+scratch copy of the RTL with that mutant alone.
 
 ==========================  ===============  ================================
 check                       run              mutant caught, and what failed
@@ -365,58 +455,118 @@ shift window                ``shift_power``  none of the draw. It fails on a
                                              takes ``scan_in`` into its
                                              empty slots in scan mode (3,751
                                              output changes in the window).
+root clock edges            every run        ``clk`` inverted at pin A1 of
+                                             the root multiplexer's output
+                                             gate (every run fails at
+                                             51.2 ns, on the falling edge
+                                             where ``cov_ready`` first rises)
+blend in capture frames     ``shift``        bit 31 of ``kernel_ram``'s write
+                                             data register stuck at 1 (status
+                                             10 and tap 0 at 0, against
+                                             status 00 and 0x3EC2_7CC0)
+workload schedule           ``workload``     the release of the port's busy
+                                             flag on ``F_LOADB_RUN`` stuck at
+                                             1 (20,462 cycles)
 ==========================  ===============  ================================
 
 Before the mutants could be drawn, the bench failed on the RTL as Yosys reads
 it, in the n_change case (solve 11, configuration 6, output 1). The sequencer
-wrote a warm-start exponent byte with a variable part-select. Yosys turns that
-write into a shift by a negative offset, and the mutant bench, which Verilator
-builds with ``--x-assign unique``, then stored a wrong byte for outputs 1 to
-7 of each exponent word. Output 1 of n_change was the first whose warm start
-read such a byte. The result did not depend on the seed or on the initial
-values of registers and RAMs. The byte is
-now picked by comparing the output index with each byte number.
+wrote a warm-start exponent byte with a variable part-select, which Yosys
+turns into a shift by a negative offset, and the mutant bench, built with
+``--x-assign unique``, then stored a wrong byte for outputs 1 to 7 of each
+exponent word. The byte is now picked by comparing the output index with
+each byte number.
 
-=====================  ==============  ==================  ===================  ==================
-figure                 first draw      both testbenches    top-level alone      scan runs for any
-                                                                                placement
-=====================  ==============  ==================  ===================  ==================
-all modules            22 of 30        27 of 30            27 of 30             27 of 30
-control logic          18 of 20        18 of 20            19 of 20             19 of 20
-run time               893 s           850 s (4 threads)   1,054 s (3 threads)  864 s (4 threads)
-=====================  ==============  ==================  ===================  ==================
+Both runs in the table below were made on the RTL. The release run is
+``make signoff SIGNOFF_ARGS="--release -j 12"`` on commit ``233fcb7``, with
+the bench of release 1.0 (run record "release-1.0"). The current bench was
+judged by ``signoff run signoff/ce_solver.toml --only bench,coverage,mutants
+-j 2 --out build/tb_mutants/signoff``.
 
-The mutant check alone takes 15 to 18 minutes with three or four threads.
-The surviving mutants are listed below with the reason that no port test was
-added.
+=====================  ============================  ============================
+figure                 release run, bench of 1.0     current bench
+=====================  ============================  ============================
+all modules            27 of 30 (2 proved            29 of 30 (2 proved
+                       equivalent, 1 set aside)      equivalent, 1 set aside)
+control logic          19 of 20                      20 of 20
+lines                  98.5% (1,811 of 1,838)        98.5% (1,811 of 1,838)
+branches               97.6% (997 of 1,022)          97.6% (997 of 1,022)
+run time               56 min for the whole run      41 min at ``-j 2`` (bench
+                       at ``-j 12``                  31, coverage 31 and
+                                                     mutants 41 min, side by
+                                                     side)
+=====================  ============================  ============================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
+The run of the current bench drew the release run's survivors and its
+equivalent and set-aside mutants at the same numbers. The release run's
+survivors were mutants 18, 20 and 30 of all modules and mutant 102 of
+control logic, the same four as in the sign-off of r09. The current bench
+catches three of them, in the runs named in the first table, and mutant 30
+survives.
 
-   * - mutant
-     - reason
-   * - ``sram_128x64`` ``wdata_q[31]`` stuck at 1
-     - The registered write data is read only in scan capture, and the RTL
-       has no chains to show it. The netlist scan simulation (load, capture,
-       unload) covers it.
-   * - ``clock_mux`` synchronizer clock inverted
-     - The switch-over moves by half a clock, which a zero-delay simulation
-       of the ports cannot see.
-   * - ``vec_update`` ``nonzero_c`` stuck at 1
-     - The zero flag of p matters only for an all-zero p, which occurs only
-       with r = 0, and then pᴴq = 0 ends the side whatever the flag says.
-   * - ``sequencer`` ``ext_busy`` release on ``F_LOADB_RUN`` stuck at 1
-       (control)
-     - At two lanes one update unit serves every side, so the first done
-       after a load is the load's own.
+* Mutant 18 sets bit 31 of ``u_kernel_ram.wdata_q``, the registered write
+  data of the kernel RAM's wrapper (``sram_128x64`` has no other instance).
+  It was answered with the reason that only scan capture reads the
+  register, and the blend session of the shift run now reaches it there.
+* Mutant 20 inverts ``clk`` where it enters pin A1 of
+  ``u_clock_control.u_root_mux.u_output`` (the net carries the name
+  ``u_sync0.clk`` in the list), so in func the core runs on the falling edge
+  of ``clk``. Every run of the bench of 1.0 passed it, because the bench
+  drives the core inputs on that edge and judges the handshakes a quarter
+  period later. The earlier reason given for it (a switch-over moved by
+  half a clock) misread the mutant. The root clock monitor fails it in
+  every run.
+* Mutant 102 lets any done of the update unit release the shared port's
+  busy flag. At two lanes the one update unit serves every side, so a load's
+  own done releases it either way. After a write-back, though, the flag
+  falls with the write-back's done instead of in the exponent-write cycle
+  that follows, and a load of another side that waits for the port is
+  granted one cycle earlier. No tap changes, but later outputs leave earlier
+  and the workload's longest solve takes 20,462 cycles.
 
-The runs reach 98.5% of the RTL's lines (1,811 of 1,838) and 97.6% of its
-branches (997 of 1,022). Most of what stays uncovered is
-the flush and saturation of the tap exponent, which only the exponents case
-reaches and which the top-level runs do not play, early and missing
-``cov_last`` in some assembly states, and case defaults of state registers
-whose codes are all used.
+Mutant 30 changes no output. It sets the nonzero flag of p
+(``nonzero_c`` in ``vec_update``) at the first p element of a pass C,
+where the RTL sets it only at a nonzero one. The two differ only when pass
+C writes an all-zero p, and then the mutant gives p the read shift 15 (the
+leading-zero count of a zero fold) and a clear zero flag, where the RTL
+gives 0 and a set flag. These two fields are read in two places:
+
+#. the lanes' normalized read of p and the exponent of q in the next
+   product (step 9 of "Sequence of a side"),
+#. pass C, as ``zero_x`` and ``zero_p`` and as the shift and bound of the
+   α p and β p terms.
+
+After a pass C that leaves p all zero, the side stops at the threshold or
+at the cap and writes back x, which that pass C formed with the p before,
+or it goes on to the product. Every element of a zero p stays zero after
+any shift, so q and pᴴq are zero whatever the read shift and exponent say,
+and pᴴq = 0 sends the side to its write-back as a breakdown (the scalar
+unit tests the raw sum). Pass C, the only other reader, never runs on that
+p. The next output of the side loads x0 and b, and its pass C with
+α = β = 0 writes p afresh with new flags before any product reads it. So
+no value that reaches a port depends on the two fields.
+
+The mutant is reached. In the breakdown case one output's initial residual
+is zero, so the pass C of step 8 writes p = r = 0, and the flags differ
+there (in the solves run and in backpressure seed 1). A scratch copy of the
+RTL with the mutant passed every run, and a trace of every output port in
+every run equalled that of the RTL change for change. The sign-off's proof
+was still undecided after its minute, which leaves the mutant a survivor.
+
+The release run also set aside mutant 11 (bit 9 of the warm-start address
+stuck at 1 in the bank write enable), by the sign-off's rule for a change
+of a RAM's idle pins, and drew another in its place.
+
+With the blend session alone added, the shift run no longer reached the
+threshold test of a zero residual mantissa (``reduce_scalar.sv`` line 189),
+which the bench of release 1.0 had reached there without checking it, and
+the lines fell to 1,809 and the branches to 996. The zero-b solve of the
+solves run now reaches and checks it. It fails on a copy of the RTL in which
+a zero mantissa does not meet the threshold (status 10 for 01). Most of what
+stays uncovered is the flush and saturation of the tap exponent, which only
+the exponents case reaches and which the top-level runs do not play, early
+and missing ``cov_last`` in some assembly states, and case defaults of state
+registers whose codes are all used.
 
 Layout checks of our own
 ------------------------
@@ -512,116 +662,68 @@ The commands are::
     make own-skew-shift-slow SKEW_LIMIT_PS=60
     make own-cells HOLD_AREA_LIMIT_PCT=1 SLVT_LIMIT_PCT=5
 
-Results on r08
-~~~~~~~~~~~~~~
+Results on the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock tree database of r08, not routed, with parasitics estimated from
-the placement, passes every check. Insertion is given as the shortest to the
-longest sink latency.
+``make own-checks`` ran inside the release run's ``make signoff`` on the
+final database of r10 with its ECO (``eco/6_final.odb``) and the release
+run's extracted parasitics, and passed every check (run record
+"release-1.0").
+The figures equal those after the sign-off of ``688d094`` on the same
+database (run record "signoff-r10-eco"). Insertion is given as the shortest to
+the longest sink latency.
 
-.. list-table:: Clock insertion and skew, r08 (ps)
+.. list-table:: Clock skew on the final layout (ps)
    :header-rows: 1
 
    * - domain
-     - sinks
-     - SS insertion
-     - SS skew
-     - FF insertion
-     - FF skew
+     - SS skew (insertion)
+     - FF skew (insertion)
      - limit
-   * - core (func)
-     - 12,342
-     - 519.6 to 593.9
-     - 74.3
-     - 315.1 to 383.8
-     - 68.7
+   * - core (func), 12,342 sinks
+     - 42.9 (362.6 to 405.5)
+     - 37.7 (207.3 to 245.0)
      - 80
-   * - core registers alone
-     - 12,330
-     - 549.3 to 588.1
-     - 38.8
-     - 334.2 to 365.3
-     - 31.1
-     -
    * - group 0 (shift)
-     - 3,096
-     - 527.2 to 601.5
-     - 74.3
-     - 321.1 to 389.9
-     - 68.7
+     - 24.6
+     - 22.5
      - 80
    * - group 1 (shift)
-     - 3,082
-     - 578.6 to 590.6
-     - 12.0
-     - 352.9 to 363.4
-     - 10.5
+     - 33.5
+     - 24.0
      - 80
    * - group 2 (shift)
-     - 3,082
-     - 575.4 to 595.7
-     - 20.2
-     - 350.1 to 366.2
-     - 16.0
+     - 34.6
+     - 29.3
      - 80
    * - group 3 (shift)
-     - 3,082
-     - 568.1 to 594.2
-     - 26.1
-     - 347.7 to 371.3
-     - 23.6
+     - 42.9
+     - 37.7
      - 80
-   * - mux
-     - 5
-     - 609.7 to 704.4
-     - 94.7
-     - 366.1 to 379.0
-     - 12.9
-     -
-   * - ``ring_clk``
-     - 258
-     - 127.7 to 136.0
-     - 8.3
-     - 77.5 to 85.2
-     - 7.7
-     -
-   * - ``tck``
-     - 101
-     - 151.9 to 173.8
-     - 22.0
-     - 87.2 to 99.3
-     - 12.1
-     -
 
-The SRAM clock pins set the core domain's spread and group 0's, from
-``g_work[0]``'s read clock (519.6 ps at SS) to ``g_ws[2]``'s clock
-(593.9 ps), and leave 5.7 ps of margin at SS. r08's record gives about
-450 ps at the work RAMs, which is their early arrival. The mux row's spread
-at SS comes from its falling-edge enable flop.
-
-.. list-table:: Cells, r08
+.. list-table:: Cells on the final layout
    :header-rows: 1
 
    * - figure
      - measured
      - limit
    * - hold buffers
-     - 2,272 BUFx2 (R), 165.6 of 13,124.9 µm², 1.26%
+     - 134.3 of 13,034.3 µm², 1.03%
      - 8%
    * - SLVT cells
-     - 6,006 of 99,692, 6.02% (LVT 24,882, RVT 68,804)
+     - 5,768 of 99,275, 5.81%
      - 25%
 
-The 4,929 tap cells and ten macros are left out, and the database holds no
-fill or decap yet. The four skew sessions took 2 min 43 s side by side
-(``OWN_THREADS=1 -j4``, 93 s for ``func`` and 138 to 162 s for
-``shift``), and 71 to 150 s each alone with four threads. The cell check
-takes 5 s.
+The records of the final layout give neither the groups' insertion and
+sink counts nor the ``mux``, ``ring_clk`` and ``tck`` rows, which are not
+limited.
 
 Seen to fail
 ~~~~~~~~~~~~
 
-Each check was run once on a bad input.
+Each check was run once on a bad input, on the clock tree database of r08
+(not routed, parasitics estimated from the placement), where the core
+domain's skew was 74.3 ps at SS and 68.7 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -655,10 +757,9 @@ Each check was run once on a bad input.
    * - the default inputs, before the final database exists
      - ``[ERROR ORD-0007] ... 6_final.odb does not exist``, exit 1
 
-A SPEF written the same way with the ``func`` SDC loaded gave the same
+A SPEF of that database written with the ``func`` SDC loaded gave the same
 figures as the estimate (74.3 ps at SS), so the SPEF path reads correctly.
 
-Not measured yet: the routed database and sign-off's extracted parasitics,
-which do not exist yet, and a SPEF with a bar divider, which sign-off writes
-only when a flat name holds a slash. The capture mode has no skew target and
-is not measured.
+Not checked: a SPEF with a bar divider, which sign-off writes only when a
+flat name holds a slash. The capture mode has no skew target and is not
+measured.

@@ -41,13 +41,29 @@ module ce_solver_tb;
   logic ring_clk = 1'b0;
   logic jtag_tck = 1'b0;
 
+  // Each rising edge of clk and jtag_tck is stamped in the process that
+  // makes it, so the stamp is set before any process that the edge wakes.
+  real clk_rise_ns = -1.0;
+  real tck_rise_ns = -1.0;
+
   initial begin
     #0.01;
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+      if (clk) clk_rise_ns = $realtime;
+    end
   end
 
   initial forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
-  initial forever #(TCK_PERIOD_NS / 2.0) jtag_tck = ~jtag_tck;
+
+  initial begin
+    forever begin
+      #(TCK_PERIOD_NS / 2.0);
+      jtag_tck = ~jtag_tck;
+      if (jtag_tck) tck_rise_ns = $realtime;
+    end
+  end
 
   // Design and its JTAG neighbours
   logic         rst_n = 1'b1;
@@ -207,6 +223,36 @@ module ce_solver_tb;
   always @(posedge jtag_tck or negedge jtag_tck) begin
     if (!jtag_trst_n && resets_applied) check(jtag_tdo === 1'b0 && jtag_tdo_en === 1'b0, "jtag_tdo or jtag_tdo_en high in TAP reset");
     if (jtag_trst_n && !jtag_tdo_en && resets_applied) check(jtag_tdo === 1'b0, "jtag_tdo high outside a shift state");
+  end
+
+  // Core output edges. The core links leave core registers, so a change
+  // must fall on a rising edge of the root clock that the run expects. The
+  // reset clears the links at once, so changes while rst_n is low are not
+  // judged.
+  localparam int ROOT_CLK = 0;
+  localparam int ROOT_TCK = 1;
+  localparam int ROOT_EITHER = 2;
+
+  int root_expected = ROOT_CLK;
+  int root_misses = 0;
+
+  always @(cov_ready or tap_valid or tap_data or tap_last or tap_exponent or tap_config or tap_output or tap_status) begin
+    if (resets_applied && rst_n === 1'b1) begin
+      bit on_clk;
+      bit on_tck;
+      on_clk = $realtime == clk_rise_ns;
+      on_tck = $realtime == tck_rise_ns;
+      if (!(root_expected == ROOT_CLK && on_clk || root_expected == ROOT_TCK && on_tck ||
+            root_expected == ROOT_EITHER && (on_clk || on_tck))) begin
+        string root;
+        root = root_expected == ROOT_CLK ? "clk" : root_expected == ROOT_TCK ? "jtag_tck" : "clk or jtag_tck";
+        root_misses++;
+        if (root_misses <= 3) begin
+          fail($sformatf("core output changed off a rising edge of %s (clk rose at %0.3f ns, jtag_tck at %0.3f ns)",
+                         root, clk_rise_ns, tck_rise_ns));
+        end
+      end
+    end
   end
 
   //--------------------------------------------------------------------------
@@ -1096,17 +1142,26 @@ module ce_solver_tb;
   // Solver runs
   //--------------------------------------------------------------------------
 
+  // Longest workload solve at two lanes, the release run's figure. The
+  // specification gives only a budget, so this holds the schedule that its
+  // arbitration rules fix cycle by cycle.
+  localparam longint WORKLOAD_CYCLES = 20464;
+
   // Back-to-back solves with every lane busy
   task automatic run_workload();
     logic [31:0] info;
     int          first;
+    longint      longest;
 
     power_up();
     ring_read(REG_INFO, info);
     first = solves_queued;
     run_case("workload");
     case_counters(0);
-    $display("FIGURE solve_cycles %0d", longest_solve(first));
+    longest = longest_solve(first);
+    $display("FIGURE solve_cycles %0d", longest);
+    check(longest == WORKLOAD_CYCLES, $sformatf("longest workload solve took %0d cycles, not %0d", longest,
+                                                WORKLOAD_CYCLES));
     $display("FIGURE lanes %0d", info[11:8]);
     print_solve_window(first);
   endtask
@@ -1169,6 +1224,27 @@ module ce_solver_tb;
     ring_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT after the small solves");
   endtask
 
+  // A zero b gives a residual whose mantissa is zero, which meets any
+  // threshold, so the side stops at the initial residual with x0 = 0
+  task automatic zero_b_solve();
+    tap_vector_t vector;
+    logic [31:0] breakdowns;
+
+    step("A zero b with the threshold on stops at the initial residual");
+    write_config(SMALL_CONFIG, config_word(1, 1, 0, 1, 16, 0, 0, 1'b0));
+    ring_read(REG_BREAKDOWN, breakdowns);
+    tap_flush();
+    cov_queue.push_back({1'b0, 32'h0, 16'h0100, 8'h00, 3'b000, 3'(SMALL_CONFIG), 2'b00});
+    cov_queue.push_back({1'b0, 32'h0, 16'h0, 16'h2013});
+    cov_queue.push_back({1'b0, 56'h0, 8'h12});
+    cov_queue.push_back({1'b1, 64'h0});
+    while (tap_vectors.size() == 0) @(negedge clk);
+    vector = tap_vectors.pop_front();
+    check(vector.status == 2'b01 && vector.beats == 1 && vector.taps[0] == 32'h0,
+          $sformatf("zero b: status %b, %0d beats, tap 0 %h", vector.status, vector.beats, vector.taps[0]));
+    ring_expect(REG_BREAKDOWN, breakdowns, "BREAKDOWN after a zero b");
+  endtask
+
   // Every other case, with ring traffic running beside the solves
   task automatic run_solves();
     string       names[$];
@@ -1187,6 +1263,7 @@ module ce_solver_tb;
           case_separate();
         end
         small_solves();
+        zero_b_solve();
       end
       ring_traffic(0);
     join_any
@@ -1478,12 +1555,16 @@ module ce_solver_tb;
                                                 : 8'($urandom_range(3, 15)),
                                    $urandom)));
       end
+      // Random TMS may enter scan mode, until the TAP reset turns the
+      // jtag_tck side off
+      root_expected = ROOT_EITHER;
       repeat ($urandom_range(50, 900)) jtag_cycle(1'($urandom), 1'($urandom), unused);
       #($urandom_range(0, 9));
       all_resets(1'b1, 1'b1, 1'b1);
       tap_judged = 1'b1;
       jtag_tms = 1'b0;
       repeat (4) @(negedge ring_clk);
+      root_expected = ROOT_CLK;
       ring_loss_allowed = 1'b0;
 
       jtag_dr_scan('0, 96, bits_out);
@@ -1911,6 +1992,28 @@ module ce_solver_tb;
   // Scan shift
   //--------------------------------------------------------------------------
 
+  // Scan-mode entry and exit. The clk side is off within three clk cycles
+  // of the update, before jtag_write returns. On exit the groups may pulse
+  // once more on the edge that jtag_write returns on, the jtag_tck side
+  // turns off on the next falling edge, and clk returns within three cycles.
+  task automatic scan_mode_enter();
+    root_expected = ROOT_EITHER;
+    jtag_write(IR_SCAN_MODE, 64'h1, 1);
+    root_expected = ROOT_TCK;
+  endtask
+
+  task automatic root_back_to_clk();
+    @(negedge jtag_tck);
+    #(4.0 * clk_period_ns);
+    root_expected = ROOT_CLK;
+  endtask
+
+  task automatic scan_mode_exit();
+    root_expected = ROOT_EITHER;
+    jtag_write(IR_SCAN_MODE, 64'h0, 1);
+    root_back_to_clk();
+  endtask
+
   // Frames from scan-mode entry. jtag_write returns on the first rising edge
   // after Update-DR, and phase 0 is the third. Frames capture_first to
   // capture_first + capture_frames - 1 are capture frames and the others
@@ -1918,8 +2021,7 @@ module ce_solver_tb;
   // phase-3 edge, and it is low from the end of the last frame on.
   //
   // scan_en rises only once clk has left the core and falls before clk comes
-  // back, because the netlist takes SE of every scan flop straight from the
-  // port (see the func step of the shift run).
+  // back, as a tester drives it.
   function automatic bit shift_frame(input int frame, input int frames, input int capture_first,
                                      input int capture_frames);
     return frame < frames && !(frame >= capture_first && frame < capture_first + capture_frames);
@@ -1952,7 +2054,7 @@ module ce_solver_tb;
   task automatic offer_in_scan_mode(input logic [3:0] groups, input int shift_frames, input int capture_frames);
     jtag_write(IR_GROUP_SELECT, 64'(groups), 4);
     cov_wait_sent();
-    jtag_write(IR_SCAN_MODE, 64'h1, 1);
+    scan_mode_enter();
     fork
       scan_frames(shift_frames + capture_frames, shift_frames, capture_frames);
       begin
@@ -1966,7 +2068,7 @@ module ce_solver_tb;
         cov_manual = 1'b0;
       end
     join
-    jtag_write(IR_SCAN_MODE, 64'h0, 1);
+    scan_mode_exit();
     scan_en = 1'b0;
     scan_in = '0;
     jtag_idle(10);
@@ -1979,6 +2081,93 @@ module ce_solver_tb;
       #(strobe_ns());
       check(scan_out === 16'h0, $sformatf("scan_out %h %s", scan_out, what));
     end
+  endtask
+
+  // N = 1, M = 1 message, lag 0 measured at (8192, 0), sigma2 256
+  localparam int BLEND_CONFIG = 4;
+
+  function automatic void blend_message(output logic [64:0] beats[$]);
+    beats.delete();
+    beats.push_back({1'b0, 32'h0, 16'h0100, 8'h00, 3'b000, 3'(BLEND_CONFIG), 2'b00});
+    beats.push_back({1'b0, 32'h0, 16'h0000, 16'h2000});
+    beats.push_back({1'b0, 56'h0, 8'h12});
+    beats.push_back({1'b1, 32'h0, 16'h0817, 16'h1015});
+  endfunction
+
+  // Covariance beats in capture frames, one core step on each phase-0 edge.
+  // Called right after scan_mode_enter, so phase 0 is the second rising edge
+  // from here. Between beats the link holds idle_word.
+  task automatic capture_link(ref logic [64:0] beats[$], input logic [63:0] idle_word, input int frames);
+    bit taken;
+    scan_en = 1'b0;
+    @(posedge jtag_tck);
+    for (int frame = 0; frame < frames; frame++) begin
+      @(negedge jtag_tck);
+      cov_valid = beats.size() != 0;
+      {cov_last, cov_data} = beats.size() != 0 ? beats[0] : {1'b0, idle_word};
+      #(TCK_PERIOD_NS / 4.0);
+      taken = cov_valid && cov_ready;
+      @(posedge jtag_tck);
+      if (taken) void'(beats.pop_front());
+      repeat (3) @(posedge jtag_tck);
+    end
+    @(negedge jtag_tck);
+    cov_valid = 1'b0;
+    cov_last = 1'b0;
+    cov_data = idle_word;
+  endtask
+
+  // In test mode kernel_ram returns its registered write data, which the
+  // assembly fills with the idle link word while it waits for the b beat.
+  // Blended from that word at weight 0, lag 0 equals the measured lag 0 at
+  // weight 16, so both solves give the same taps. The exponent write in
+  // capture frames misses the idle macro and the solve reads the word that
+  // the func solve left, which is the same. The message ends in func without
+  // the core reset due after a scan test, since no shift frame has run.
+  task automatic capture_blend();
+    logic [64:0] beats[$];
+    tap_vector_t reference;
+    tap_vector_t vector;
+
+    core_reset();
+    scoreboard_on = 1'b0;
+    tap_flush();
+    random_kernel();
+    cov_push_kernel_load();
+    cov_wait_sent();
+    wait_kernel_valid(1'b1);
+
+    write_config(BLEND_CONFIG, config_word(1, 1, 1, 0, 16, 0, 0, 1'b0));
+    blend_message(beats);
+    foreach (beats[index]) cov_queue.push_back(beats[index]);
+    while (tap_vectors.size() == 0) @(negedge clk);
+    reference = tap_vectors.pop_front();
+    check(reference.status == 2'b00 && reference.taps[0] != 32'h0,
+          $sformatf("func blend solve: status %b, tap 0 %h", reference.status, reference.taps[0]));
+
+    write_config(BLEND_CONFIG, config_word(1, 1, 1, 0, 0, 0, 0, 1'b0));
+    jtag_write(IR_GROUP_SELECT, 64'hF, 4);
+    blend_message(beats);
+    void'(beats.pop_back());
+    cov_manual = 1'b1;
+    tap_judged = 1'b0;
+    scan_mode_enter();
+    capture_link(beats, 64'h0000_0000_0000_4000, 300);
+    check(beats.size() == 0, $sformatf("%0d beats not taken in capture frames", beats.size()));
+    scan_mode_exit();
+    cov_manual = 1'b0;
+    tap_judged = 1'b1;
+
+    blend_message(beats);
+    cov_queue.push_back(beats[3]);
+    while (tap_vectors.size() == 0) @(negedge clk);
+    vector = tap_vectors.pop_front();
+    check(vector.config_index == reference.config_index && vector.output_index == reference.output_index &&
+          vector.beats == reference.beats && vector.exponent == reference.exponent &&
+          vector.status == reference.status && vector.taps == reference.taps,
+          $sformatf("blend in capture frames: status %b, exponent %h, tap 0 %h, expected %b, %h, %h", vector.status,
+                    vector.exponent, vector.taps[0], reference.status, reference.exponent, reference.taps[0]));
+    ring_expect(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT after the blend in capture frames");
   endtask
 
   // In shift frames the core registers take chain data, so from the entry
@@ -2016,7 +2205,7 @@ module ce_solver_tb;
     check(captured[3:0] == 4'hF, $sformatf("GROUP_SELECT reads %h after reset", captured[3:0]));
     jtag_write(IR_GROUP_SELECT, 64'hF, 4);
     tap_judged = 1'b0;
-    jtag_write(IR_SCAN_MODE, 64'h1, 1);
+    scan_mode_enter();
     scan_frames(114, 100, 4);
     jtag_exchange(IR_SCAN_MODE, 64'h1, 1, captured);
     check(captured[0] == 1'b1, "SCAN_MODE does not read back 1");
@@ -2024,7 +2213,7 @@ module ce_solver_tb;
     check(captured[3:0] == 4'hF, $sformatf("GROUP_SELECT reads %h in scan mode", captured[3:0]));
 
     step("Back to func, then a core reset");
-    jtag_write(IR_SCAN_MODE, 64'h0, 1);
+    scan_mode_exit();
     jtag_exchange(IR_SCAN_MODE, 64'h0, 1, captured);
     check(captured[0] == 1'b0, "SCAN_MODE does not read back 0");
     expect_scan_out_low(50, "after scan mode");
@@ -2050,6 +2239,9 @@ module ce_solver_tb;
           $sformatf("ERROR_COUNT reads %h after capture frames with every group on", register));
     ring_expect(REG_CONFIG + 8'd3, value, "CONFIG after capture frames");
     jtag_write(IR_GROUP_SELECT, 64'hF, 4);
+
+    step("Kernel reads in capture frames return the registered write data");
+    capture_blend();
 
     step("Core reset before use");
     core_reset();
@@ -2108,7 +2300,7 @@ module ce_solver_tb;
     // the first enables, and holds whole frames.
     step($sformatf("Scan mode, %0d shift frames of random fill", SHIFT_FRAMES));
     tap_judged = 1'b0;
-    jtag_write(IR_SCAN_MODE, 64'h1, 1);
+    scan_mode_enter();
     #(TCK_PERIOD_NS / 5.0);
     scan_en = 1'b1;
     @(negedge jtag_tck);
@@ -2138,7 +2330,9 @@ module ce_solver_tb;
     scan_en = 1'b0;
 
     step("Out of scan mode through the TAP");
+    root_expected = ROOT_EITHER;
     jtag_exchange(IR_SCAN_MODE, 64'h0, 1, captured);
+    root_back_to_clk();
     check(captured[0] == 1'b1, "SCAN_MODE does not read back 1 after the shift frames");
     jtag_exchange(IR_SCAN_MODE, 64'h0, 1, captured);
     check(captured[0] == 1'b0, "SCAN_MODE does not read back 0");
