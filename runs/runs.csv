@@ -23,3 +23,5 @@ r10-final,2026-12-25,01a2044,final (sign-off),21.3,0.0,2.1,,0,13028,,52.2
 r10-eco,2026-12-25,e1a8c8c,eco (repair + route),,,5.0,,0,,,
 r10-eco-final,2026-12-26,688d094,final (sign-off),21.5,0.0,4.3,,0,13034,,
 release-1.0,2026-12-26,233fcb7,final (release sign-off),21.5,0.0,4.3,,0,13034,,52.2
+r10-eco-slew,2026-12-26,b7cef26,eco (repair + route + setup touch-up),23.7,0.0,5.0,,0,13037,,
+signoff-r10-eco-slew,2026-12-26,9ab5ec7,final (sign-off),23.7,0.0,4.3,,0,13037,,52.2

@@ -1,5 +1,38 @@
 # Changelog
 
+## 1.1 (in progress, not released)
+
+The release run from an empty build folder has not been made yet. The
+figures below come from the working sign-off run on the new final database
+(runs/signoff-r10-eco-slew.rst).
+
+- `make signoff` builds the views from a timing run on the ECO's result
+  before the whole run, so `rebuilt` judges views of the database it judges
+  and the target can pass from an empty build folder. `make deps` installs
+  NumPy and matplotlib (requirements.txt), CI runs it, and `make signoff`
+  stops at once when they are missing.
+- The ECO keeps a tenth of the slew limit in hand: pins, ports included,
+  are repaired to 280 ps and checked at 288 ps; nets of few loads or a port
+  get a stronger driver of their kind. A setup touch-up on the routed
+  result swaps cells of the worst functional path to SLVT, which needs no
+  new wires. Worst slew 0.2799 / 0.2634 / 0.2758 ns at SS / TT / FF (was
+  0.3177 ns at SS), setup +23.7 ps at SS (was +21.5), hold unchanged.
+  Database `e726c9bf…ee5c`.
+- Timing models: a late and an early Liberty model per corner
+  (`read_liberty -max` and `-min`), every delay and constraint the block's
+  own with derates and without uncertainty. `make views` compares every
+  boundary arc of every port and fails on one more than 1 ps optimistic;
+  all arcs are within 0.001 ps.
+- Bench: port-level tests for the kernel RAM's registered write data (a
+  solve whose kernel reads come in capture frames) and for the root
+  multiplexer's synchronizer clock (outputs change only on the root
+  clock's rising edge); mutants 29 of 30 and 20 of 20.
+- New records: charge per shift edge and peak-window drop
+  (doc/power_windows.rst, still on 1.0's layout), current per µm of strap
+  width (`make em-density`, no limit judged), the unit picture of the
+  final layout (`make layout-units`), and the verification record brought
+  to the final netlist.
+
 ## 1.0 (2026-12-26)
 
 The first release: the final layout, r10 with its ECO, signed off with the

@@ -38,6 +38,21 @@ its `ir-maps` step needs matplotlib, which nothing installed then
 (runs/release-1.0.rst says how to rebuild 1.0). The RTL is frozen at `df82adc`. Every figure that rests on
 the SRAMs uses their typical-only models and is an estimate.
 
+**Release 1.1, in progress, not yet released.** The ECO has been run again
+from r10's routed database so that every pin keeps a tenth of the slew
+limit in hand (runs/r10-eco-slew.rst), the views now carry a late and an
+early timing model per corner that equal the block's own timing on every
+boundary arc, `make signoff` builds the views before its whole run, and the
+bench catches three more mutants. A working sign-off run on the new final
+database (`e726c9bf`, runs/signoff-r10-eco-slew.rst) passed every check
+but `rebuilt`, which it ran before the new views existed and which passed
+on its own once they were committed. The release run itself, `make signoff
+SIGNOFF_ARGS="--release --record -j 12"` from a clean checkout and an empty
+build folder, has not been made yet, and the charge-per-edge figures of
+doc/power_windows.rst are still those of release 1.0's layout. Until that
+run, the table below gives release 1.0 and the one after it the working
+run of 1.1.
+
 ## Targets and results
 
 Each figure names the run that made it and the commit it was made on. The
@@ -73,35 +88,58 @@ typical-only macro models, so it is an estimate.
 | equivalence and RTL match | equiv and rtl pass all six items each, with the group gates' enables held at 1 as in func | release run |
 | hand-off views | GDS, scan-inserted netlist with the traced chain description, LEF abstract of the L (read back as a macro), Liberty at SS and FF (boundary arcs compared), SPEF per corner, SDC per mode: every check passes | final layout, `make views` inside the release run's `make signoff`; LEF, Liberty and chain description committed in [views/](views), equal to the built ones (release run rebuilt) |
 
+### Release 1.1 so far
+
+Working sign-off run on the slew ECO's final database `e726c9bf`
+(runs/signoff-r10-eco-slew.rst, commits `b7cef26` to `22afeea`), not the
+release run:
+
+| target (specification) | measured | run, commit |
+| --- | --- | --- |
+| core clock 900 MHz at SS, setup met in func | +23.7 ps at SS, +185.9 ps at TT, +251.8 ps at FF (1.0: +21.5 at SS) | working run, 9ab5ec7 |
+| hold met (10 ps uncertainty) | +4.3 ps worst (capture at FF); func +22.3 / +12.6 / +5.0 ps at SS / TT / FF | working run, 9ab5ec7 |
+| slew with a tenth in hand (0.288 ns) | worst 0.2799 ns at SS, 0.2634 ns at TT, 0.2758 ns at FF (1.0: 0.3177 ns at SS) | working run, 9ab5ec7 |
+| static IR ≤ 2.4% at load | func 1.49% / 1.54% at 90.3 mW, shift 0.20% / 0.21% at 6.61 mW, as in 1.0 | working run and its shift variant |
+| timing models safe for the top | late and early model at SS and FF; every boundary arc of every port within 0.001 ps of the block's own timing, 1 ps allowed toward optimism | `make views` on e726c9bf, b7cef26 |
+| mutants and coverage | 29 of 30 and 20 of 20 caught (1.0: 27 and 19), 98.5% of lines, 97.6% of branches | `signoff run --only bench,coverage,mutants`, 22afeea |
+| own checks | core skew 42.9 ps at SS, groups 24.5 to 42.9 ps, hold buffers 1.03%, SLVT 5.82%; chains, shift simulation and floorplan pass | own checks on e726c9bf |
+| current density (no limit judged) | worst 5.39 mA/µm on the SRAMs' M4 supply pins, 5.12 mA/µm on M7, 5.20 mA/µm at a bump feed point, in func | `make em-density` on the working run |
+
 ## Status
 
 The layout is r10, run from the floorplan with a fix for each of r09's
-sign-off misses (runs/r10.rst), and its ECO on the routed database
-(runs/r10-eco.rst): the ECO split the five nets over the slew limit (three
-lag-table select nets of 101 to 145 loads, two long single-load nets) with
-22 BUFx12f, added 8 hold buffers for a 5 ps margin at FF, and routed them
-clean. `make signoff` with the release bars then judged the result from a
-clean checkout of `233fcb7` and built the views from it
-(runs/release-1.0.rst). `signoff/pending` is empty.
+sign-off misses (runs/r10.rst). Release 1.0 is r10 with its first ECO on
+the routed database (runs/r10-eco.rst), judged from a clean checkout of
+`233fcb7` (runs/release-1.0.rst). The working layout of 1.1 is r10 with
+the ECO run again from the same routed database (runs/r10-eco-slew.rst):
+45 nets over 280 ps at SS were repaired with 22 stronger drivers of the
+same kind and 23 split buffers, a net at FF split in two, 14 hold buffers
+added, the nets routed clean in one attempt, and five SLVT swaps on the
+routed result brought functional setup at SS back from +20.9 to +23.7 ps.
+`make eco-final` rebuilds that database (`e726c9bf…ee5c`). `signoff/pending`
+is empty.
 
-The ECO's folder, which a make dependency had emptied after the sign-off
-of `688d094` (fixed; runs/signoff-r10-eco.rst), was rebuilt by `make
-eco-final` before the release run, and its final database equals the one
-judged then, by its sha256.
+Still open for release 1.1:
+
+- The release run, `make signoff SIGNOFF_ARGS="--release --record -j 12"`
+  from a clean checkout and an empty build folder, and the tag `v1.1`.
+  It needs about six hours and should start early in a session.
+- doc/power_windows.rst gives the charge per shift edge and the peak-window
+  drop on release 1.0's layout; `make edge-power` and `make
+  edge-power-signoff` must be run again on the 1.1 database.
+- The whole working run used release 1.0's bench; the new bench has passed
+  bench, coverage and mutants in sign-off, and its gate-level runs are
+  listed in runs/signoff-r10-eco-slew.rst.
 
 Weaknesses that stand, each written in the records:
 
-- Slew margin is thin: the worst pin reads 0.3177 ns at SS against the
-  0.32 ns limit (`_088820_/C`, untouched by the ECO). Hold margin is 4.3 ps
-  at FF in capture and 5.0 ps in func; the integration notes ask the top to
-  keep 6 ps on paths across the boundary and to judge them flat.
-- The ECO's detailed route needed a second attempt after DRT-1231 on an
-  untouched scan enable leaf; that net's wires now go first by default, so
-  `make eco-final` repeats the signed-off route in one attempt. The
-  session also reads a failing pin from the router's messages and retries,
-  but that retry has not yet acted on a real failure.
-- The Liberty models leave out the SDC's derates and keep one late table
-  per output (runs/views-r09.rst); the top must judge hold flat.
+- Hold margin is 4.3 ps at FF in capture and 5.0 ps in func; the
+  integration notes ask the top to keep 6 ps on paths across the boundary
+  and to judge them flat.
+- The ECO route's retry after DRT-1231 inside one session has still not
+  acted on a real failure (both ECO routes passed in one attempt).
+- The timing models cover functional mode only; scan across the boundary
+  is timed flat.
 - CI takes about 45 minutes against the 20 it aims at.
 
 ## Documents
@@ -114,7 +152,8 @@ Weaknesses that stand, each written in the records:
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
 | [doc/verification.rst](doc/verification.rst) | the test plan, mutants and coverage, and what is not checked |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the test or run that covers each |
-| [views/](views) | the committed hand-off views of release 1.0: LEF, Liberty at SS and FF, chain description |
+| [doc/power_windows.rst](doc/power_windows.rst) | charge per shift edge, staggered and aligned, and the peak-window power and drop in shift and func |
+| [views/](views) | the committed hand-off views: LEF, late and early Liberty at SS and FF, chain description |
 | [CHANGELOG.md](CHANGELOG.md) | releases |
 | [runs/](runs) | the run table and a record of each run that decided something |
 
