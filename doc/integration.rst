@@ -52,10 +52,10 @@ The multiplexer sits 6 µm inside the notch's inner corner, and the tree
 builder places each scan group's clock gate at the centre of its group, so
 the four subtrees run out from their gates on M4 to M7. On the final
 layout with the sign-off extraction, the mean ``clk`` arrival at the core's
-registers is 349 ps at SS, 257 ps at TT and 206 ps at FF (the ECO
-sign-off, runs/signoff-r10-eco.rst), and the core's insertion delays span
-362.6 to 405.5 ps at SS and 207.3 to 245.0 ps at FF (``make own-checks`` on
-the final layout). The top's ``clk`` tree should be
+registers is 349 ps at SS, 256 ps at TT and 206 ps at FF (the slew ECO's
+sign-off, runs/signoff-r10-eco-slew.rst), and the core's insertion delays
+span 362.7 to 405.6 ps at SS and 207.4 to 245.1 ps at FF (``make
+own-checks`` on the same layout). The top's ``clk`` tree should be
 balanced to the latency that the block's Liberty views give.
 
 Resets and power-up
@@ -210,8 +210,8 @@ slack, on every path into and out of the block, and judge those paths in
 flat timing, with the block's netlist and SPEF read for each copy under its
 instance path and one corner loaded at a time. The block's own hold on
 the final layout is +4.3 ps at worst (capture at FF), +5.0 ps in func at
-FF, +22.3 ps in func at SS and +12.5 ps at TT (the ECO sign-off,
-runs/signoff-r10-eco.rst).
+FF, +22.3 ps in func at SS and +12.6 ps at TT (the slew ECO's sign-off,
+runs/signoff-r10-eco-slew.rst).
 
 Flat timing of the top must hold the same pins by case analysis as the
 block's constraints of each mode do. In functional mode these are the
@@ -306,8 +306,8 @@ package and bump network comes on top of the block's. The block's share of
 the chip's budget must be agreed with the top. On the final layout the
 block's own static drop, from its 18 bumps as ideal sources, is 1.49% on
 VDD and 1.54% on VSS in func at 90.3 mW (worst at the warm-start banks
-``g_ws[5]`` and ``g_ws[3]`` on the south edge of the long arm; the ECO
-sign-off, runs/signoff-r10-eco.rst), and 0.20% on VDD and 0.21% on VSS in
+``g_ws[5]`` and ``g_ws[3]`` on the south edge of the long arm; the slew
+ECO's sign-off, runs/signoff-r10-eco-slew.rst), and 0.20% on VDD and 0.21% on VSS in
 shift at 6.61 mW (the same run's shift variant; maps in doc/ir_*.png).
 
 Current density
@@ -1161,15 +1161,17 @@ trace this further, since the new models take no delay from those tables.
 Open items
 ==========
 
-This is release 1.0. The whole sign-off run on the final layout, from a
-clean checkout of ``233fcb7``, ends in SIGNOFF PASS in the functional
-variant with the release bars, the views come from the same ``make
-signoff`` (runs/release-1.0.rst), and ``signoff/pending`` is empty. What
-the top should still know:
+These notes describe the working layout of release 1.1 (r10 with its slew
+ECO, ``e726c9bf``), which passed a working sign-off run
+(runs/signoff-r10-eco-slew.rst) but not yet the release run from an empty
+build folder. Release 1.0 (runs/release-1.0.rst) is the last signed-off
+release, and ``signoff/pending`` is empty. What the top should still know:
 
-* Margins are thin in two places: the worst slew is 0.3177 ns at SS
-  against 0.32 ns, and hold is +4.3 ps at FF in capture and +5.0 ps in func.
-  Keep the 6 ps of hold margin above on paths across the boundary.
+* Hold is +4.3 ps at FF in capture and +5.0 ps in func. Keep the 6 ps of
+  hold margin above on paths across the boundary.
+* The charge per shift edge in doc/power_windows.rst comes from release
+  1.0's layout. Power and drop of the 1.1 layout equal 1.0's (90.3 mW and
+  6.61 mW), but the per-edge figures have not been made on it yet.
 * The block's share of the chip's IR-drop budget is not yet agreed with the
   top.
 * Flat timing of the top with both copies is not yet measured.
