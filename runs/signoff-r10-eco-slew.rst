@@ -113,6 +113,8 @@ What this run did not do
   or a clean checkout of one commit, and the whole run used release 1.0's
   bench. The bench of ``22afeea`` was judged by ``--only
   bench,coverage,mutants`` (bench 17 of 17, mutants 29 of 30 and 20 of 20,
-  coverage 98.5% of lines and 97.6% of branches) on the RTL.
+  coverage 98.5% of lines and 97.6% of branches) on the RTL, and by
+  ``--only gatesim -j 10`` on the synthesized and the final netlist of
+  ``e726c9bf`` (24 of 24, 19 minutes).
 * ``rebuilt`` failed in the whole run for the reason above and passed on
   its own afterwards.

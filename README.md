@@ -101,7 +101,7 @@ release run:
 | slew with a tenth in hand (0.288 ns) | worst 0.2799 ns at SS, 0.2634 ns at TT, 0.2758 ns at FF (1.0: 0.3177 ns at SS) | working run, 9ab5ec7 |
 | static IR ≤ 2.4% at load | func 1.49% / 1.54% at 90.3 mW, shift 0.20% / 0.21% at 6.61 mW, as in 1.0 | working run and its shift variant |
 | timing models safe for the top | late and early model at SS and FF; every boundary arc of every port within 0.001 ps of the block's own timing, 1 ps allowed toward optimism | `make views` on e726c9bf, b7cef26 |
-| mutants and coverage | 29 of 30 and 20 of 20 caught (1.0: 27 and 19), 98.5% of lines, 97.6% of branches | `signoff run --only bench,coverage,mutants`, 22afeea |
+| mutants, coverage, gate-level | 29 of 30 and 20 of 20 caught (1.0: 27 and 19), 98.5% of lines, 97.6% of branches; gatesim 24 of 24 on both netlists | `signoff run --only bench,coverage,mutants` and `--only gatesim`, 22afeea |
 | own checks | core skew 42.9 ps at SS, groups 24.5 to 42.9 ps, hold buffers 1.03%, SLVT 5.82%; chains, shift simulation and floorplan pass | own checks on e726c9bf |
 | current density (no limit judged) | worst 5.39 mA/µm on the SRAMs' M4 supply pins, 5.12 mA/µm on M7, 5.20 mA/µm at a bump feed point, in func | `make em-density` on the working run |
 
@@ -128,8 +128,9 @@ Still open for release 1.1:
   drop on release 1.0's layout; `make edge-power` and `make
   edge-power-signoff` must be run again on the 1.1 database.
 - The whole working run used release 1.0's bench; the new bench has passed
-  bench, coverage and mutants in sign-off, and its gate-level runs are
-  listed in runs/signoff-r10-eco-slew.rst.
+  bench, coverage and mutants on the RTL and gatesim (24 of 24) on both
+  netlists of the 1.1 database, each in a run of its own
+  (runs/signoff-r10-eco-slew.rst).
 
 Weaknesses that stand, each written in the records:
 
