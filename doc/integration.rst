@@ -459,6 +459,77 @@ supply in every case, which ``make em-density`` checks to 1%. A bump carries
 14.3 mA on average in func. No limit is checked for the straps, the vias or
 the bumps.
 
+Shift power by edge
+===================
+
+In a shift frame each ``jtag_tck`` rising edge clocks one scan group, so one
+copy draws its shift charge in four pulses 10 ns apart, and not in one. The
+table gives the charge that one copy draws from the supply in the core period
+(1.111 ns) after each edge, and the mean current over that period, on the
+release 1.0 final layout at TT over 1,000 frames of random fill (``make
+edge-power`` on database ``c0f403b4``; the method and the plots are in the
+document "Power by clock edge"). The first load after a reset draws the
+most, because part of each chain still holds the constant state that reset
+left, and every worst case below falls in it.
+
+.. list-table:: One copy, core period after each edge
+   :header-rows: 1
+
+   * - edge
+     - mean charge (pC)
+     - worst charge (pC)
+     - worst current (mA)
+   * - group 0
+     - 29.3
+     - 33.5
+     - 30.2
+   * - group 1
+     - 35.6
+     - 41.5
+     - 37.3
+   * - group 2
+     - 40.7
+     - 47.0
+     - 42.3
+   * - group 3
+     - 43.8
+     - 51.9
+     - 46.7
+   * - a core period without an edge
+     - 5.7
+     - -
+     - 5.1 (mean)
+   * - all four groups on one edge (stand-in)
+     - 132.2
+     - 153.1
+     - 137.8
+
+The falling edge 5 ns after each rising edge draws 10.6 to 21.8 pC, most for
+groups 2 and 3, whose gates also clock nine of the ten macros. Averaged over
+the whole shift window one copy draws 6.61 mW (sign-off), 9.4 mA at 0.7 V.
+
+Both copies sit on the chip's JTAG chain. If they enter scan mode in the
+same Update-DR, their frames start on the same edge and the same group fires
+in both, so the chip's shift power budget should take twice the one-copy
+figures on every edge: 104 pC and 93 mA in the worst core period, against
+19 mA averaged over the window.
+
+Capture frames pulse all four groups on their phase-0 edge, so a capture
+edge is the block's aligned case. Its charge follows the number of flops
+that the capture changes: 65 to 92 pC on the testbench's worst capture edge
+after 100 frames of fill (sign-off's run and ours, whose registers outside
+reset start from different values), and up to about the stand-in's 153 pC
+when as many flops change as in a shift. For two copies that is up to
+276 mA in the core period after a capture edge.
+
+The block's own static drop, from its bumps as ideal sources at the mean
+power of the worst staggered core period (32.2 mW, sign-off's power and IR
+on that window), is 1.22% on VDD and 1.01% on VSS, at the tap output buffers
+on the notch's inner edge, where group 3's edge switches 145 tap outputs at
+once. The worst capture edge gives 0.63% and 0.61% at 41.1 mW. Neither
+includes on-die decoupling or the package, whose drop grows with the current
+of both copies.
+
 Test access
 ===========
 
@@ -1169,9 +1240,10 @@ release, and ``signoff/pending`` is empty. What the top should still know:
 
 * Hold is +4.3 ps at FF in capture and +5.0 ps in func. Keep the 6 ps of
   hold margin above on paths across the boundary.
-* The charge per shift edge in doc/power_windows.rst comes from release
+* The charge per shift edge and the peak-window drops come from release
   1.0's layout. Power and drop of the 1.1 layout equal 1.0's (90.3 mW and
-  6.61 mW), but the per-edge figures have not been made on it yet.
+  6.61 mW), but the per-edge figures have not been made on it yet, and the
+  drop with all four groups on one edge is bounded, not solved.
 * The block's share of the chip's IR-drop budget is not yet agreed with the
   top.
 * Flat timing of the top with both copies is not yet measured.

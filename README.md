@@ -103,6 +103,7 @@ release run:
 | timing models safe for the top | late and early model at SS and FF; every boundary arc of every port within 0.001 ps of the block's own timing, 1 ps allowed toward optimism | `make views` on e726c9bf, b7cef26 |
 | mutants, coverage, gate-level | 29 of 30 and 20 of 20 caught (1.0: 27 and 19), 98.5% of lines, 97.6% of branches; gatesim 24 of 24 on both netlists | `signoff run --only bench,coverage,mutants` and `--only gatesim`, 22afeea |
 | own checks | core skew 42.9 ps at SS, groups 24.5 to 42.9 ps, hold buffers 1.03%, SLVT 5.82%; chains, shift simulation and floorplan pass | own checks on e726c9bf |
+| shift stagger and peak windows | worst staggered core period 51.9 pC (46.7 mA, group 3), all four groups on one edge 153.1 pC; static drop at the worst staggered window 1.22% / 1.01% at 32.2 mW, at the worst func period 1.55% / 1.57% at 99.4 mW (doc/power_windows.rst) | `make edge-power` and `make edge-power-signoff` on release 1.0's layout (c0f403b4) |
 | current density (no limit judged) | worst 5.39 mA/µm on the SRAMs' M4 supply pins, 5.12 mA/µm on M7, 5.20 mA/µm at a bump feed point, in func | `make em-density` on the working run |
 
 ## Status
