@@ -466,8 +466,8 @@ In a shift frame each ``jtag_tck`` rising edge clocks one scan group, so one
 copy draws its shift charge in four pulses 10 ns apart, and not in one. The
 table gives the charge that one copy draws from the supply in the core period
 (1.111 ns) after each edge, and the mean current over that period, on the
-release 1.0 final layout at TT over 1,000 frames of random fill (``make
-edge-power`` on database ``c0f403b4``; the method and the plots are in the
+final layout of release 1.1 at TT over 1,000 frames of random fill (``make
+edge-power`` on database ``e726c9bf``; the method and the plots are in the
 document "Power by clock edge"). The first load after a reset draws the
 most, because part of each chain still holds the constant state that reset
 left, and every worst case below falls in it.
@@ -488,7 +488,7 @@ left, and every worst case below falls in it.
      - 41.5
      - 37.3
    * - group 2
-     - 40.7
+     - 40.8
      - 47.0
      - 42.3
    * - group 3
@@ -524,7 +524,8 @@ when as many flops change as in a shift. For two copies that is up to
 
 The block's own static drop, from its bumps as ideal sources at the mean
 power of the worst staggered core period (32.2 mW, sign-off's power and IR
-on that window), is 1.22% on VDD and 1.01% on VSS, at the tap output buffers
+on that window, ``make edge-power-signoff`` on ``e726c9bf``), is 1.23% on
+VDD and 1.01% on VSS, at the tap output buffers
 on the notch's inner edge, where group 3's edge switches 145 tap outputs at
 once. The worst capture edge gives 0.63% and 0.61% at 41.1 mW. Neither
 includes on-die decoupling or the package, whose drop grows with the current

@@ -9,18 +9,24 @@ one average over 1,000 frames of random fill, 6.61 mW with a static drop of
 0.20% on VDD and 0.21% on VSS, and that average is the same whether the edges
 are staggered or aligned. What the stagger changes is the charge drawn in the
 short time after an edge. This document gives that charge edge by edge on the
-release 1.0 final layout, the charge of the same frames with the four groups
+final layout of release 1.1, the charge of the same frames with the four groups
 on one edge, the static drop at the mean power of the worst core period, and
 the same worst-period figure in func.
 
-Every figure below was made on the release 1.0 final layout (r10 with its
-ECO, database sha256 ``c0f403b4``, netlist ``9de0abad``) with the parasitics
-of its sign-off run (``d32fcc1c``, one extraction written for each corner),
-by ``make edge-power EDGE_POWER_RESULTS=build/release10/results
-EDGE_POWER_SPEF_DIR=build/release10/parasitics`` and ``make
-edge-power-signoff EDGE_POWER_STAGE=eco_signoff``, whose results folder
-holds the same database. The whole-window figures that they are checked
-against are those of the release run, 6.61 mW in shift and 90.31 mW in func.
+Every figure below was made on the final layout of release 1.1 (r10 with
+the slew ECO, runs/r10-eco-slew.rst, database sha256 ``e726c9bf``, netlist
+``2704f2a9``) with the parasitics of its working sign-off run
+(runs/signoff-r10-eco-slew.rst, ``90c7482f``, one extraction written for
+each corner), by ``make edge-power`` and ``make -j 2 edge-power-signoff
+EDGE_POWER_THREADS=4`` with their defaults, on commit ``3dd968a`` and the
+change to ``edge-power-signoff`` that runs its windows as targets of their
+own. The whole-window figures that they are checked against are those of
+that sign-off run and its shift variant, 6.61 mW in shift and 90.31 mW in
+func. On release 1.0's layout (``c0f403b4``) the same targets gave the same
+figures to the digits given here but for these: the latest data after a
+group 3 edge at TT came at 1.074 ns and in func at 1.072 ns (now 1.045 and
+1.043 ns), group 2's mean charge was 40.7 pC, the capture edges' mean
+79.1 pC, and the worst staggered edge's drop 1.22% on VDD (now 1.23%).
 
 How the charge is counted
 -------------------------
@@ -75,23 +81,23 @@ clocks and sign-off's parasitics.
      - data, latest
    * - ``shift_clk0``
      - TT
-     - 0.225 to 0.291
+     - 0.224 to 0.290
      - 9,375
-     - 0.594
-     - 0.886
-     - 0.942
+     - 0.592
+     - 0.880
+     - 0.941
    * - ``shift_clk1``
      - TT
      - 0.228 to 0.296
      - 7,909
      - 0.564
-     - 0.912
+     - 0.911
      - 0.974
    * - ``shift_clk2``
      - TT
      - 0.228 to 0.300
      - 9,803
-     - 0.592
+     - 0.591
      - 0.891
      - 0.945
    * - ``shift_clk3``
@@ -100,27 +106,27 @@ clocks and sign-off's parasitics.
      - 9,020
      - 0.658
      - 0.970
-     - 1.074
+     - 1.045
    * - ``shift_clk0``
      - SS
-     - 0.309 to 0.395
+     - 0.308 to 0.394
      - 9,375
-     - 0.835
-     - 1.249
-     - 1.347
+     - 0.834
+     - 1.245
+     - 1.345
    * - ``shift_clk1``
      - SS
      - 0.305 to 0.398
      - 7,909
-     - 0.785
-     - 1.270
+     - 0.784
+     - 1.269
      - 1.392
    * - ``shift_clk2``
      - SS
      - 0.309 to 0.403
      - 9,803
-     - 0.827
-     - 1.252
+     - 0.825
+     - 1.251
      - 1.352
    * - ``shift_clk3``
      - SS
@@ -128,29 +134,29 @@ clocks and sign-off's parasitics.
      - 9,020
      - 0.924
      - 1.342
-     - 1.371
+     - 1.369
    * - ``clk``
      - TT
      - 0.223 to 0.310
      - 25,589
-     - 0.381
-     - 0.924
-     - 1.072
+     - 0.380
+     - 0.923
+     - 1.043
 
 .. figure:: power_windows_spread.png
 
    Data arrival at the endpoints after each group's edge at TT, the power
    corner. The dashed line is one core period. From ``make edge-power`` on
-   database ``c0f403b4``, as the other plots.
+   database ``e726c9bf``, as the other plots.
 
 At TT, the corner that the power is computed at, every endpoint settles
-within 1.074 ns of the edge, so the core period after the edge holds all of
+within 1.045 ns of the edge, so the core period after the edge holds all of
 its switching, and the window is one core period of 1.111 ns. At SS the
 latest endpoints settle 1.35 to 1.39 ns after the edge. There, about 0.3 ns
 of the tail would fall into the next core period, and because the whole
 charge of an edge is counted in its first core period, the first-period
 figures below are then on the high side. In func the ``clk`` arrivals at TT
-span 0.223 to 0.310 ns and the latest endpoint settles at 1.072 ns, so the
+span 0.223 to 0.310 ns and the latest endpoint settles at 1.043 ns, so the
 switching of one ``clk`` edge also ends inside its own period.
 
 Shift, edge by edge
@@ -198,7 +204,7 @@ load.
      - 12.1
    * - 2
      - 5
-     - 40.7
+     - 40.8
      - 47.0
      - 40.6
      - 36.7
@@ -284,7 +290,7 @@ change than in a shift, and it gives the lower figure.
      - 78.9
    * - capture edges after 100 frames of fill (``+test=shift``)
      - 4
-     - 79.1
+     - 79.0
      - 92.1
      - 82.9
      - 58.0
@@ -349,38 +355,38 @@ the package adds its own drop.
      - VDD drop
      - VSS drop
    * - worst staggered edge, group 3 at 2,005 ns (``shift_peak``)
-     - 32.17
-     - 32.65
-     - 1.22% (8.57 mV)
-     - 1.01% (7.06 mV)
+     - 32.16
+     - 32.66
+     - 1.23% (8.58 mV)
+     - 1.01% (7.05 mV)
    * - worst capture edge, all groups at 5,415 ns of ``+test=shift`` (``capture_peak``)
-     - 41.15
+     - 41.13
      - 57.98
-     - 0.63% (4.44 mV)
+     - 0.63% (4.43 mV)
      - 0.61% (4.24 mV)
    * - aligned stand-in, worst frame (not solved)
      - -
      - 96.5
-     - 1.22% or more
+     - 1.23% or more
      - 1.01% or more
    * - worst func period at 124,980.5 ns (``func_peak``)
      - 99.44
-     - 98.86
+     - 98.89
      - 1.55% (10.80 mV)
      - 1.57% (11.00 mV)
-   * - whole shift window (release run)
+   * - whole shift window (working sign-off run, shift variant)
      - 6.61
      - 6.56
      - 0.20%
      - 0.21%
-   * - whole func window (release run)
+   * - whole func window (working sign-off run)
      - 90.31
      - 90.29
      - 1.49%
      - 1.54%
 
 The worst staggered edge draws a third of the functional average and yet
-gives 1.22% on VDD, most of the func figure. The groups are placement
+gives 1.23% on VDD, most of the func figure. The groups are placement
 groups, so one group's edge loads one part of the block. Group 3's 3,082
 scan flops lie in the east of the long arm (x from 129 µm on), between the
 six warm-start banks on the south edge, which its gate also clocks, and the
@@ -406,14 +412,14 @@ was not solved, since sign-off simulates only the bench's own frames. A
 static solution adds up over loads, and each group's edge adds a load that
 is nowhere negative over an idle period, so an aligned frame drops at least
 as much as its own group 3 edge. The frame of the worst staggered edge
-(2,005 ns) would therefore give at least 1.22% on VDD and 1.01% on VSS
+(2,005 ns) would therefore give at least 1.23% on VDD and 1.01% on VSS
 aligned, at the same tap buffers, and the worst aligned frame may give
 more. How much more was not measured.
 
 .. figure:: ir_shift_peak_VDD.png
 
    VDD drop in the core period after the worst staggered edge (group 3),
-   from ``make edge-power-signoff`` on database ``c0f403b4``.
+   from ``make edge-power-signoff`` on database ``e726c9bf``.
 
 .. figure:: ir_shift_peak_VSS.png
 
@@ -434,13 +440,13 @@ Checks
    * - whole shift window against sign-off (fails beyond 2%)
      - 6.555 mW against 6.613 mW, 0.991
    * - whole func window against sign-off (fails beyond 2%)
-     - 90.294 mW against 90.308 mW, 0.9998
+     - 90.292 mW against 90.307 mW, 0.9998
    * - energy tables give back the timer's dynamic power (fails beyond 1e-4)
      - 1.000000 in shift and in func
    * - the binned run repeats the counted one (fails beyond 1e-4)
      - it does, in shift and in func
    * - pins with activity
-     - 348,775, as many as sign-off annotates
+     - 348,793, as many as sign-off annotates
    * - each shift edge fires one group, in turn
      - 4,000 of 4,000 edges
    * - capture edges fire all four groups
@@ -478,7 +484,8 @@ Running it again
 ``make edge-power`` builds the simulation, counts, computes the energy tables,
 times the spread and writes the tables (``build/edge_power/``), the plots and
 the window variants. ``make edge-power-signoff`` then runs sign-off on each
-window variant, one at a time, and draws the maps. Both take the layout from
+window variant, each run a target of its own that is made again when its
+variant or the judged database changes, and draws the maps. Both take the layout from
 ``EDGE_POWER_RESULTS`` (by default the ECO's final results, whose chain
 description gives the longest chain), or from ``EDGE_POWER_ODB`` and
 ``EDGE_POWER_NETLIST``, the parasitics from
@@ -499,11 +506,13 @@ table refuses a run on another.
    * - ``make edge-power-sim``
      - 17 minutes (Verilator, two jobs)
    * - ``make edge-power``
-     - about 80 minutes from an empty folder: the simulation build, two
-       energy tables of 10 to 17 minutes each, seven bench runs (30 s to
-       1 minute in shift, 5 minutes in func) and three timing sessions of
-       about 5 minutes
+     - 36 minutes from an empty folder with ``make -j 2`` beside a flow run
+       of eight threads (about 80 minutes in one job): the simulation
+       build, two energy tables of 10 to 17 minutes each, seven bench runs
+       (30 s to 1 minute in shift, 5 minutes in func) and three timing
+       sessions of about 5 minutes
    * - ``make edge-power-signoff``
-     - 25 to 30 minutes for each of the three windows
+     - 22 to 25 minutes for each of the three windows at four threads;
+       ``make -j 3`` runs them side by side
    * - ``make edge-power-refuses``
      - 25 s once ``make edge-power`` has run

@@ -164,16 +164,23 @@ edge-power-refuses: deps-check $(EDGE_POWER_INPUTS)
 	  fi; \
 	done
 
-# Sign-off's own power and IR in each window variant, one run at a time. A
-# run whose IR check fails on its limit still gives its figures.
+# Sign-off's own power and IR in each window variant, each run a target of
+# its own, so that make -j3 runs the three side by side. A run is made again
+# when its variant changes (make edge-power writes the variants, naming the
+# database); the drop table refuses a run that judged another database than
+# the one the windows come from. A run whose IR check fails on its limit
+# still gives its figures.
 EDGE_POWER_PEAKS := shift_peak capture_peak func_peak
-edge-power-signoff: deps-check
-	@for variant in $(EDGE_POWER_PEAKS); do \
-	  test -f signoff/ce_solver.$$variant.toml || { echo "edge_power: FAIL no signoff/ce_solver.$$variant.toml (make edge-power writes it)"; exit 1; }; \
-	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant -D stage=$(EDGE_POWER_STAGE) --only power,ir -j $(EDGE_POWER_THREADS) \
-	    --out $(EDGE_POWER_BUILD)/signoff_$$variant > $(EDGE_POWER_BUILD)/signoff_$$variant.log 2>&1; \
-	  tail -1 $(EDGE_POWER_BUILD)/signoff_$$variant.log; \
-	done
+$(EDGE_POWER_BUILD)/signoff_%/report.json: signoff/ce_solver.%.toml
+	mkdir -p $(EDGE_POWER_BUILD)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$* -D stage=$(EDGE_POWER_STAGE) --only power,ir -j $(EDGE_POWER_THREADS) \
+	  --out $(EDGE_POWER_BUILD)/signoff_$* > $(EDGE_POWER_BUILD)/signoff_$*.log 2>&1; \
+	  tail -1 $(EDGE_POWER_BUILD)/signoff_$*.log; test -f $@ || { echo "edge_power: FAIL no report from the $* run"; exit 1; }
+
+signoff/ce_solver.%_peak.toml:
+	@echo "edge_power: FAIL no $@ (make edge-power writes it)"; exit 1
+
+edge-power-signoff: deps-check $(foreach variant,$(EDGE_POWER_PEAKS),$(EDGE_POWER_BUILD)/signoff_$(variant)/report.json)
 	$(PYTHON) scripts/edge_power_drops.py --supply $(IR_SUPPLY) --out $(EDGE_POWER_BUILD)/drops.tsv \
 	  --database $$(sha256sum $(EDGE_POWER_ODB) | cut -d' ' -f1) \
 	  $(foreach variant,$(EDGE_POWER_PEAKS),$(variant):$(EDGE_POWER_BUILD)/signoff_$(variant))

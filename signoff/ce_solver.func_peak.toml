@@ -1,4 +1,4 @@
-# Written by make edge-power (scripts/edge_power.py) from the database of sha256 c0f403b4
+# Written by make edge-power (scripts/edge_power.py) from the database of sha256 e726c9bf
 # Functional power and IR load in the workload's clk period of most charge
 # The window's activity run compiles the whole netlist, which can outlast the
 # default time-outs on a loaded machine.

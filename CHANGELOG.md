@@ -28,7 +28,7 @@ figures below come from the working sign-off run on the new final database
   multiplexer's synchronizer clock (outputs change only on the root
   clock's rising edge); mutants 29 of 30 and 20 of 20.
 - New records: charge per shift edge and peak-window drop
-  (doc/power_windows.rst, still on 1.0's layout), current per µm of strap
+  (doc/power_windows.rst, on the 1.1 database), current per µm of strap
   width (`make em-density`, no limit judged), the unit picture of the
   final layout (`make layout-units`), and the verification record brought
   to the final netlist.

@@ -48,10 +48,8 @@ database (`e726c9bf`, runs/signoff-r10-eco-slew.rst) passed every check
 but `rebuilt`, which it ran before the new views existed and which passed
 on its own once they were committed. The release run itself, `make signoff
 SIGNOFF_ARGS="--release --record -j 12"` from a clean checkout and an empty
-build folder, has not been made yet, and the charge-per-edge figures of
-doc/power_windows.rst are still those of release 1.0's layout. Until that
-run, the table below gives release 1.0 and the one after it the working
-run of 1.1.
+build folder, has not been made yet. Until that run, the table below
+gives release 1.0 and the one after it the working run of 1.1.
 
 ## Targets and results
 
@@ -103,7 +101,7 @@ release run:
 | timing models safe for the top | late and early model at SS and FF; every boundary arc of every port within 0.001 ps of the block's own timing, 1 ps allowed toward optimism | `make views` on e726c9bf, b7cef26 |
 | mutants, coverage, gate-level | 29 of 30 and 20 of 20 caught (1.0: 27 and 19), 98.5% of lines, 97.6% of branches; gatesim 24 of 24 on both netlists | `signoff run --only bench,coverage,mutants` and `--only gatesim`, 22afeea |
 | own checks | core skew 42.9 ps at SS, groups 24.5 to 42.9 ps, hold buffers 1.03%, SLVT 5.82%; chains, shift simulation and floorplan pass | own checks on e726c9bf |
-| shift stagger and peak windows | worst staggered core period 51.9 pC (46.7 mA, group 3), all four groups on one edge 153.1 pC; static drop at the worst staggered window 1.22% / 1.01% at 32.2 mW, at the worst func period 1.55% / 1.57% at 99.4 mW (doc/power_windows.rst) | `make edge-power` and `make edge-power-signoff` on release 1.0's layout (c0f403b4) |
+| shift stagger and peak windows | worst staggered core period 51.9 pC (46.7 mA, group 3), all four groups on one edge 153.1 pC; static drop at the worst staggered window 1.23% / 1.01% at 32.2 mW, at the worst func period 1.55% / 1.57% at 99.4 mW (doc/power_windows.rst) | `make edge-power` and `make edge-power-signoff` on e726c9bf with the working run's parasitics, 3dd968a |
 | current density (no limit judged) | worst 5.39 mA/µm on the SRAMs' M4 supply pins, 5.12 mA/µm on M7, 5.20 mA/µm at a bump feed point, in func | `make em-density` on the working run |
 
 ## Status
@@ -125,9 +123,6 @@ Still open for release 1.1:
 - The release run, `make signoff SIGNOFF_ARGS="--release --record -j 12"`
   from a clean checkout and an empty build folder, and the tag `v1.1`.
   It needs about six hours and should start early in a session.
-- doc/power_windows.rst gives the charge per shift edge and the peak-window
-  drop on release 1.0's layout; `make edge-power` and `make
-  edge-power-signoff` must be run again on the 1.1 database.
 - The whole working run used release 1.0's bench; the new bench has passed
   bench, coverage and mutants on the RTL and gatesim (24 of 24) on both
   netlists of the 1.1 database, each in a run of its own
