@@ -1181,10 +1181,9 @@ Between the swap and the stitch, every SI pin is tied low by one TIELO cell
 removed when the chains are stitched after global placement. After the clock
 tree, the clock stage puts an AND with ``test_mode`` (``u_scan_en_gate``)
 between the port and the SE pins, so that ``scan_en`` does nothing in
-functional mode, and builds the SE tree by location: one leaf buffer per
-10 um tile of SE pins, one trunk buffer per 50 um tile of leaves, then the
-resizer's repair. The port is constant in functional mode, so no repair
-would buffer it on its own.
+functional mode, and builds the SE tree by location: leaves, branches,
+trunks and repeaters as the section "Scan enable tree" gives them. The port
+is constant in functional mode, so no repair would buffer it on its own.
 
 Port gates
 ----------
@@ -1195,8 +1194,9 @@ Port gates
    * - port
      - path
    * - ``scan_en``
-     - to SE of every scan flop and to the frame sequencer in
-       ``clock_control``
+     - AND with ``test_mode`` in ``u_scan_en_gate``, then the SE tree to
+       SE of every scan flop (section "Scan enable tree"); the port also
+       goes to the frame sequencer in ``clock_control``
    * - ``scan_in[k]``
      - AND with ``test_mode`` in ``u_scan_in_gate_k``, then SI of the head of
        chain k
