@@ -1182,7 +1182,8 @@ removed when the chains are stitched after global placement. After the clock
 tree, the clock stage puts an AND with ``test_mode`` (``u_scan_en_gate``)
 between the port and the SE pins, so that ``scan_en`` does nothing in
 functional mode, and builds the SE tree by location: leaves, branches,
-trunks and repeaters as the section "Scan enable tree" gives them. The port
+trunks and repeaters as the section "Scan enable tree" gives them, then
+the resizer's design repair with the case analysis lifted. The port
 is constant in functional mode, so no repair would buffer it on its own.
 
 Port gates
