@@ -148,9 +148,13 @@ The check after the final stage, on the final report's extraction:
      - +23.4
      - 279.9
 
-``eco/6_final.odb`` has sha256 ``a4a90026…946c`` and ``eco/6_final.gds``
-``75fddf57…58bf``. The whole ECO took about 1 h 50 min, including the
-first final stage that the floor stopped.
+``eco/6_final.odb`` has sha256 ``e726c9bf…ee5c`` and ``eco/6_final.gds``
+``9e83f735…d4ad``, the database that the working sign-off judged
+(runs/signoff-r10-eco-slew.rst). The first version of the touch-up, whose
+database lacked the router's patches, had given ``a4a90026…946c`` and
+``75fddf57…58bf``; this record named those hashes until it was corrected.
+The whole ECO took about 1 h 50 min, including the first final stage that
+the floor stopped.
 
 Not checked here
 ----------------
