@@ -2,8 +2,13 @@
 
 ## 1.1 (in progress, not released)
 
-The release run from an empty build folder has not been made yet. The
-figures below come from the working sign-off run on the new final database
+The release run from an empty build folder has been started on a clean
+checkout of `3dd968a` and has not ended: it rebuilt every flow stage and
+the ECO equal to the working databases, built the views equal to the
+committed ones, and stopped before its whole sign-off run, which the
+sign-off command refused to start with `--record` beside `--release`
+(runs/release-1.1.rst). The figures below come from the
+working sign-off run on the new final database
 (runs/signoff-r10-eco-slew.rst).
 
 - `make signoff` builds the views from a timing run on the ECO's result
@@ -27,6 +32,9 @@ figures below come from the working sign-off run on the new final database
   solve whose kernel reads come in capture frames) and for the root
   multiplexer's synchronizer clock (outputs change only on the root
   clock's rising edge); mutants 29 of 30 and 20 of 20.
+- `make edge-power-signoff` runs each window variant as a target of its
+  own (`make -j 3` runs them side by side). `scripts/gds_compare.py`
+  compares two GDS streams with KLayout's dates blanked.
 - New records: charge per shift edge and peak-window drop
   (doc/power_windows.rst, on the 1.1 database), current per µm of strap
   width (`make em-density`, no limit judged), the unit picture of the

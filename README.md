@@ -46,10 +46,15 @@ boundary arc, `make signoff` builds the views before its whole run, and the
 bench catches three more mutants. A working sign-off run on the new final
 database (`e726c9bf`, runs/signoff-r10-eco-slew.rst) passed every check
 but `rebuilt`, which it ran before the new views existed and which passed
-on its own once they were committed. The release run itself, `make signoff
-SIGNOFF_ARGS="--release --record -j 12"` from a clean checkout and an empty
-build folder, has not been made yet. Until that run, the table below
-gives release 1.0 and the one after it the working run of 1.1.
+on its own once they were committed. The release run itself, `make signoff`
+from a clean checkout of `3dd968a` and an empty build folder, has been
+started and has not ended: in its first sitting it rebuilt every flow stage
+and the ECO equal to the working ones, byte for byte, and built the views
+equal to the committed ones, but its whole sign-off run did not start,
+since the sign-off command refuses `--record` in a release run
+(runs/release-1.1.rst). Release 1.1 is therefore
+not signed off. Until that run ends, the table below gives release 1.0 and
+the one after it the working run of 1.1.
 
 ## Targets and results
 
@@ -102,6 +107,7 @@ release run:
 | mutants, coverage, gate-level | 29 of 30 and 20 of 20 caught (1.0: 27 and 19), 98.5% of lines, 97.6% of branches; gatesim 24 of 24 on both netlists | `signoff run --only bench,coverage,mutants` and `--only gatesim`, 22afeea |
 | own checks | core skew 42.9 ps at SS, groups 24.5 to 42.9 ps, hold buffers 1.03%, SLVT 5.82%; chains, shift simulation and floorplan pass | own checks on e726c9bf |
 | shift stagger and peak windows | worst staggered core period 51.9 pC (46.7 mA, group 3), all four groups on one edge 153.1 pC; static drop at the worst staggered window 1.23% / 1.01% at 32.2 mW, at the worst func period 1.55% / 1.57% at 99.4 mW (doc/power_windows.rst) | `make edge-power` and `make edge-power-signoff` on e726c9bf with the working run's parasitics, 3dd968a |
+| rebuilt from an empty build folder | every flow stage and the ECO equal to the working databases byte for byte (98,293 cells; route 32,233 to 0 violations; `eco/6_final.odb` `e726c9bf…ee5c`), GDS equal but for KLayout's dates; the whole sign-off not yet reached | first sitting of the release run, clean clone of 3dd968a (runs/release-1.1.rst) |
 | current density (no limit judged) | worst 5.39 mA/µm on the SRAMs' M4 supply pins, 5.12 mA/µm on M7, 5.20 mA/µm at a bump feed point, in func | `make em-density` on the working run |
 
 ## Status
@@ -120,9 +126,15 @@ is empty.
 
 Still open for release 1.1:
 
-- The release run, `make signoff SIGNOFF_ARGS="--release --record -j 12"`
-  from a clean checkout and an empty build folder, and the tag `v1.1`.
-  It needs about six hours and should start early in a session.
+- The release run, `make signoff SIGNOFF_ARGS="--release -j 12"` from a
+  clean checkout of `3dd968a` and an empty build folder, and the tag
+  `v1.1`. Its first sitting reached the ECO's database and the views; the
+  same command in the same clone and build folder goes on from there
+  without rebuilding a flow or ECO stage (about 2 h 45 min). Its `record`
+  check compares with runs/signoff.csv, which the working run wrote, since
+  the sign-off command writes the record only in a run of its own. From an empty folder
+  the whole target takes about seven and a half hours on this machine
+  (runs/release-1.1.rst).
 - The whole working run used release 1.0's bench; the new bench has passed
   bench, coverage and mutants on the RTL and gatesim (24 of 24) on both
   netlists of the 1.1 database, each in a run of its own
@@ -206,16 +218,20 @@ hand-off views from that run's parasitics, then the whole sign-off run in
 the func variant (whose `rebuilt` check compares those views with the
 committed ones), power and IR in the shift variant and our own layout
 checks. It fails where any of them fails. `SIGNOFF_ARGS=--record` renews
-runs/signoff.csv and `SIGNOFF_ARGS=--release` applies the release bars.
+runs/signoff.csv and `SIGNOFF_ARGS=--release` applies the release bars;
+the sign-off command refuses the two together, since a release run
+compares its figures with a record written before it.
 Each stage reruns only when the content of its inputs changes, so on a
 build folder that holds a run's databases `make signoff` judges them again
 without rebuilding them; from an empty one it rebuilds everything, about
-six hours on this machine.
+seven and a half hours on this machine (three hours to the routed GDS,
+five to the ECO's database, runs/release-1.1.rst).
 
 To rebuild a release, clone the repository, check out its tag, link
 `build` to an empty folder, and run `make deps` and then `make signoff
-SIGNOFF_ARGS="--release -j 12"`. Release 1.1 (once tagged `v1.1`) passes
-so from an empty build folder. Release 1.0 (tag `v1.0`) builds its views
+SIGNOFF_ARGS="--release -j 12"`. Release 1.1 (once tagged `v1.1`) is
+built to pass so from an empty build folder; that is what its release run,
+not yet ended, is to show. Release 1.0 (tag `v1.0`) builds its views
 only after the whole run, so from an empty build folder its first `make
 signoff` ends in SIGNOFF FAIL on `rebuilt` alone; run `make views` after
 the flow and before the whole run, or run `make signoff` a second time,
