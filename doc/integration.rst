@@ -52,8 +52,8 @@ The multiplexer sits 6 µm inside the notch's inner corner, and the tree
 builder places each scan group's clock gate at the centre of its group, so
 the four subtrees run out from their gates on M4 to M7. On the final
 layout with the sign-off extraction, the mean ``clk`` arrival at the core's
-registers is 349 ps at SS, 256 ps at TT and 206 ps at FF (the slew ECO's
-sign-off, runs/signoff-r10-eco-slew.rst), and the core's insertion delays
+registers is 349 ps at SS, 256 ps at TT and 206 ps at FF (release 1.1's
+release run, runs/release-1.1.rst), and the core's insertion delays
 span 362.7 to 405.6 ps at SS and 207.4 to 245.1 ps at FF (``make
 own-checks`` on the same layout). The top's ``clk`` tree should be
 balanced to the latency that the block's Liberty views give.
@@ -210,8 +210,8 @@ slack, on every path into and out of the block, and judge those paths in
 flat timing, with the block's netlist and SPEF read for each copy under its
 instance path and one corner loaded at a time. The block's own hold on
 the final layout is +4.3 ps at worst (capture at FF), +5.0 ps in func at
-FF, +22.3 ps in func at SS and +12.6 ps at TT (the slew ECO's sign-off,
-runs/signoff-r10-eco-slew.rst).
+FF, +22.3 ps in func at SS and +12.6 ps at TT (release 1.1's release run,
+runs/release-1.1.rst).
 
 Flat timing of the top must hold the same pins by case analysis as the
 block's constraints of each mode do. In functional mode these are the
@@ -306,9 +306,10 @@ package and bump network comes on top of the block's. The block's share of
 the chip's budget must be agreed with the top. On the final layout the
 block's own static drop, from its 18 bumps as ideal sources, is 1.49% on
 VDD and 1.54% on VSS in func at 90.3 mW (worst at the warm-start banks
-``g_ws[5]`` and ``g_ws[3]`` on the south edge of the long arm; the slew
-ECO's sign-off, runs/signoff-r10-eco-slew.rst), and 0.20% on VDD and 0.21% on VSS in
-shift at 6.61 mW (the same run's shift variant; maps in doc/ir_*.png).
+``g_ws[5]`` and ``g_ws[3]`` on the south edge of the long arm; release
+1.1's release run, runs/release-1.1.rst), and 0.20% on VDD and 0.21% on
+VSS in shift at 6.61 mW (the same target's shift variant; maps in
+doc/ir_*.png).
 
 Current density
 ---------------
@@ -318,12 +319,13 @@ sign-off does not judge current density, and no limit is checked here. The
 figures below are for the top to compare with its own foundry's rules at its
 temperature and lifetime.
 
-They come from the static IR solutions of the sign-off run on the final
-layout of release 1.1, r10 with its slew ECO (database sha256
-``e726c9bf``, runs/signoff-r10-eco-slew.rst). Func comes from the whole
-run at 90.3 mW and shift from its shift variant at 6.61 mW, with each rail
-fed from its 9 bumps as ideal sources. Release 1.0's layout gave the same
-figures to the last digit shown.
+They come from the static IR solutions of release 1.1's release run on
+its final layout, r10 with its slew ECO (database sha256 ``e726c9bf``,
+``make em-density`` inside the release run's ``make signoff``,
+runs/release-1.1.rst). Func comes from the whole run at 90.3 mW and shift
+from its shift variant at 6.61 mW, with each rail fed from its 9 bumps as
+ideal sources. The working sign-off run on the same database and release
+1.0's layout gave the same figures to the last digit shown.
 ``make em-density`` reads the IR solver's current in every segment of the
 supply grid, and the strap widths from the final database. For each strap
 it takes the current across a section, summed over the solver's parallel
@@ -862,7 +864,8 @@ early delay longer than the block's), if an arc is on one side only, or if
 a port that must be timed has no figure in the block. The table gives the
 result on the final layout of release 1.1 (``make views`` on
 ``eco/6_final.odb``, sha256 ``e726c9bf…ee5c``, with the parasitics of the
-timing run on it, ``build/views/arc_classes.tsv``). On release 1.0's
+timing run on it, ``build/views/arc_classes.tsv``; inside the release run's
+``make signoff`` the same target gave the same arcs byte for byte). On release 1.0's
 layout the same comparison gave figures within 0.001 ps of these. Each port counts once for each data
 edge or output edge.
 
@@ -1233,18 +1236,19 @@ trace this further, since the new models take no delay from those tables.
 Open items
 ==========
 
-These notes describe the working layout of release 1.1 (r10 with its slew
-ECO, ``e726c9bf``), which passed a working sign-off run
-(runs/signoff-r10-eco-slew.rst) but not yet the release run from an empty
-build folder. Release 1.0 (runs/release-1.0.rst) is the last signed-off
-release, and ``signoff/pending`` is empty. What the top should still know:
+These notes describe release 1.1 (r10 with its slew ECO, ``e726c9bf``),
+signed off by its release run from a clean checkout of ``3dd968a`` and an
+empty build folder (runs/release-1.1.rst). ``signoff/pending`` is empty.
+What the top should still know:
 
 * Hold is +4.3 ps at FF in capture and +5.0 ps in func. Keep the 6 ps of
   hold margin above on paths across the boundary.
-* The charge per shift edge and the peak-window drops come from release
-  1.0's layout. Power and drop of the 1.1 layout equal 1.0's (90.3 mW and
-  6.61 mW), but the per-edge figures have not been made on it yet, and the
-  drop with all four groups on one edge is bounded, not solved.
+* The charge per shift edge and the peak-window drops come from the 1.1
+  layout with the working run's parasitics, which equal the release run's
+  but for the SPEF's date line. The drop with all four groups on one edge
+  is solved for capture edges (0.63% / 0.61%); for the sum of the four
+  groups' shift edges it is only bounded from below (at least 1.23% /
+  1.01%).
 * The block's share of the chip's IR-drop budget is not yet agreed with the
   top.
 * Flat timing of the top with both copies is not yet measured.

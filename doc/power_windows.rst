@@ -17,8 +17,9 @@ Every figure below was made on the final layout of release 1.1 (r10 with
 the slew ECO, runs/r10-eco-slew.rst, database sha256 ``e726c9bf``, netlist
 ``2704f2a9``) with the parasitics of its working sign-off run
 (runs/signoff-r10-eco-slew.rst, ``90c7482f``, one extraction written for
-each corner), by ``make edge-power`` and ``make -j 2 edge-power-signoff
-EDGE_POWER_THREADS=4`` with their defaults, on commit ``3dd968a`` and the
+each corner; the release run's extraction on the same database differs
+from it only in the SPEF's date line, runs/release-1.1.rst), by ``make
+edge-power`` and ``make -j 2 edge-power-signoff EDGE_POWER_THREADS=4`` with their defaults, on commit ``3dd968a`` and the
 change to ``edge-power-signoff`` that runs its windows as targets of their
 own. The whole-window figures that they are checked against are those of
 that sign-off run and its shift variant, 6.61 mW in shift and 90.31 mW in

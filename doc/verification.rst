@@ -334,9 +334,10 @@ Gate-level runs
 Sign-off runs every bench run on two netlists, from three random starts and
 from all ones, with no delays and the scan ports driven by the bench as on
 the RTL. The synthesized netlist is ``base/1_2_yosys.v``. The final netlist
-is the one that sign-off writes from the final database of r10 with its ECO
-(``eco/6_final.odb``), with the 16 chains, the group gates, the scan port
-gates and the AND of ``scan_en`` with ``test_mode`` in place.
+is the one that sign-off writes from the final database of r10 with its
+slew ECO (``eco/6_final.odb``, sha256 ``e726c9bf…ee5c``), with the 16
+chains, the group gates, the scan port gates and the AND of ``scan_en``
+with ``test_mode`` in place.
 
 .. list-table:: Gate-level runs, four starts each
    :header-rows: 1
@@ -346,40 +347,28 @@ gates and the AND of ``scan_en`` with ``test_mode`` in place.
      - run
      - result
    * - synthesized
-     - release 1.0
-     - release run (sign-off gatesim)
+     - current
+     - release 1.1's release run (sign-off gatesim)
      - every run passes from every start
    * - final
+     - current
+     - release 1.1's release run (sign-off gatesim)
+     - every run passes from every start
+   * - synthesized and final (release 1.0's layout)
      - release 1.0
-     - release run (sign-off gatesim)
-     - every run passes from every start
-   * - synthesized
-     - current
-     - our own harness, below
-     - every run passes from every start
-   * - final, as ``make scan-sim`` wrote it
-     - current
-     - our own harness, below
+     - release 1.0's release run (sign-off gatesim)
      - every run passes from every start
 
-The release run's gatesim check passed 24 of 24 items (run record
-"release-1.0").
-That was the bench of release 1.0, without the root clock monitor, the blend
-session, the schedule check and the zero-b solve. Sign-off's gatesim has not
-been run on the current bench, because the run of this bench judged bench,
-coverage and mutants only. We ran the current bench on both netlists with a
-harness of our own instead: Verilator at ``-O0``, the cell functions that
-``make scan-sim`` reads from the Liberty views, the scan flop and clock gate
-models of ``tests/scan/scan_cells.sv``, the project's macro models, and
-random starts (``+verilator+rand+reset+2`` with seeds 1 to 3) or all ones.
-For the final netlist it used ``build/scan/sim/netlist.v``, which ``make
-scan-sim`` wrote from ``eco/6_final.odb`` inside the release run's ``make
-signoff``, with every scan flop renamed after its chain and place. This
-harness is not sign-off's, so its passes stand in for gatesim only until
-sign-off runs it. Both netlists printed the RTL's figures from every start
-(20,464 cycles, 642 to 138,428 ns, and 1,690 to 41,690 ns). The 48 runs
-took 93 minutes on the final netlist and 17 minutes on the synthesized one,
-at one thread each.
+The gatesim check of release 1.1's release run passed 24 of 24 items
+(runs/release-1.1.rst), with the current bench: the root clock monitor,
+the blend session, the schedule check and the zero-b solve included. Both
+netlists printed the RTL's figures from every start (20,464 cycles, 642
+to 138,428 ns, and 1,690 to 41,690 ns). Before that run, the current
+bench had been run on both netlists with a harness of our own (Verilator
+at ``-O0``, the cell functions that ``make scan-sim`` reads from the
+Liberty views, the scan cell models of ``tests/scan/scan_cells.sv``, the
+project's macro models, random starts with seeds 1 to 3 or all ones), and
+every run passed there too; sign-off's gatesim now stands in its place.
 
 On the placed databases of earlier layouts, with SE taken straight from the
 ``scan_en`` port, the shift run failed from every start in its func step
@@ -478,8 +467,8 @@ exponent word. The byte is now picked by comparing the output index with
 each byte number.
 
 Both runs in the table below were made on the RTL. The release run is
-``make signoff SIGNOFF_ARGS="--release -j 12"`` on commit ``233fcb7``, with
-the bench of release 1.0 (run record "release-1.0"). The current bench was
+release 1.0's, ``make signoff SIGNOFF_ARGS="--release -j 12"`` on commit
+``233fcb7``, with the bench of release 1.0 (run record "release-1.0"). The current bench was
 judged by ``signoff run signoff/ce_solver.toml --only bench,coverage,mutants
 -j 2 --out build/tb_mutants/signoff``.
 
@@ -502,7 +491,10 @@ equivalent and set-aside mutants at the same numbers. The release run's
 survivors were mutants 18, 20 and 30 of all modules and mutant 102 of
 control logic, the same four as in the sign-off of r09. The current bench
 catches three of them, in the runs named in the first table, and mutant 30
-survives.
+survives. Release 1.1's release run (run record "release-1.1"), with the
+current bench, drew the same mutants and gave the same figures as the
+current bench's column: 29 of 30 and 20 of 20 caught, 98.5% of lines and
+97.6% of branches, mutant 30 the one survivor.
 
 * Mutant 18 sets bit 31 of ``u_kernel_ram.wdata_q``, the registered write
   data of the kernel RAM's wrapper (``sram_128x64`` has no other instance).
@@ -665,13 +657,12 @@ The commands are::
 Results on the final layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make own-checks`` ran inside the release run's ``make signoff`` on the
-final database of r10 with its ECO (``eco/6_final.odb``) and the release
-run's extracted parasitics, and passed every check (run record
-"release-1.0").
-The figures equal those after the sign-off of ``688d094`` on the same
-database (run record "signoff-r10-eco"). Insertion is given as the shortest to
-the longest sink latency.
+``make own-checks`` ran inside release 1.1's release run (``make signoff``
+from a clean checkout of ``3dd968a``) on the final database of r10 with its
+slew ECO (``eco/6_final.odb``, ``e726c9bf…ee5c``) and the release run's
+extracted parasitics, and passed every check (run record "release-1.1").
+The figures equal those after the working sign-off on the same database.
+Insertion is given as the shortest to the longest sink latency.
 
 .. list-table:: Clock skew on the final layout (ps)
    :header-rows: 1
@@ -681,24 +672,24 @@ the longest sink latency.
      - FF skew (insertion)
      - limit
    * - core (func), 12,342 sinks
-     - 42.9 (362.6 to 405.5)
-     - 37.7 (207.3 to 245.0)
+     - 42.9 (362.7 to 405.6)
+     - 37.7 (207.4 to 245.1)
      - 80
-   * - group 0 (shift)
-     - 24.6
-     - 22.5
+   * - group 0 (shift), 3,084 sinks
+     - 24.5 (369.4 to 393.9)
+     - 22.6 (210.7 to 233.3)
      - 80
-   * - group 1 (shift)
-     - 33.5
-     - 24.0
+   * - group 1 (shift), 3,083 sinks
+     - 33.3 (364.3 to 397.6)
+     - 23.8 (216.3 to 240.1)
      - 80
-   * - group 2 (shift)
-     - 34.6
-     - 29.3
+   * - group 2 (shift), 3,087 sinks
+     - 34.6 (368.1 to 402.7)
+     - 29.3 (215.0 to 244.3)
      - 80
-   * - group 3 (shift)
-     - 42.9
-     - 37.7
+   * - group 3 (shift), 3,088 sinks
+     - 42.9 (364.3 to 407.2)
+     - 37.7 (209.4 to 247.1)
      - 80
 
 .. list-table:: Cells on the final layout
@@ -708,15 +699,17 @@ the longest sink latency.
      - measured
      - limit
    * - hold buffers
-     - 134.3 of 13,034.3 µm², 1.03%
+     - 134.7 of 13,037.0 µm², 1.03%
      - 8%
    * - SLVT cells
-     - 5,768 of 99,275, 5.81%
+     - 5,774 of 99,284, 5.82%
      - 25%
 
-The records of the final layout give neither the groups' insertion and
-sink counts nor the ``mux``, ``ring_clk`` and ``tck`` rows, which are not
-limited.
+The ``mux``, ``ring_clk`` and ``tck`` rows are printed but not limited: at
+SS the root multiplexer's 5 sinks span 43.8 ps, ``ring_clk``'s 258 sinks
+11.7 ps and ``tck``'s 101 sinks 16.4 ps. On release 1.0's layout the core
+and group skews were the same to 0.2 ps, with 1.03% hold buffers and 5.81%
+SLVT cells (run record "release-1.0").
 
 Seen to fail
 ~~~~~~~~~~~~

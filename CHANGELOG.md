@@ -1,16 +1,28 @@
 # Changelog
 
-## 1.1 (in progress, not released)
+## 1.1 (2026-12-27)
 
-The release run from an empty build folder has been started on a clean
-checkout of `3dd968a` and has not ended: it rebuilt every flow stage and
-the ECO equal to the working databases, built the views equal to the
-committed ones, and stopped before its whole sign-off run, which the
-sign-off command refused to start with `--record` beside `--release`
-(runs/release-1.1.rst). The figures below come from the
-working sign-off run on the new final database
-(runs/signoff-r10-eco-slew.rst).
+Release 1.1: r10 with the ECO run again from its routed database so that
+every pin keeps a tenth of the slew limit in hand (database
+`e726c9bf…ee5c`, runs/r10-eco-slew.rst), judged by `make signoff
+SIGNOFF_ARGS="--release -j 12"` from a clean checkout of commit `3dd968a`
+and an empty build folder: **SIGNOFF PASS**, 30 checks passed, with the
+shift variant, the own checks and the views passing in the same target
+(runs/release-1.1.rst). The run came in two sittings of the same command
+in the same build folder; the second rebuilt no stage. Its `record` check
+compared the 20 figures of runs/signoff.csv, which the working sign-off on
+the same database wrote, since the sign-off command refuses `--record`
+in a release run. The commits after `3dd968a` up to the tag `v1.1` change
+only documents and records, `mk/edge_power.mk`, the header comments of the
+three peak-window variants and `scripts/gds_compare.py`, none of which
+`make signoff` uses.
 
+- Setup +23.7 / +185.9 / +251.8 ps in func at SS / TT / FF (1.0: +21.5 at
+  SS); hold +4.3 ps at worst (capture at FF), func +22.3 / +12.6 / +5.0 ps;
+  worst slew 0.2799 ns at SS (1.0: 0.3177 ns); IR 1.49% / 1.54% in func at
+  90.3 mW and 0.20% / 0.21% in shift at 6.61 mW; mutants 29 of 30 and 20
+  of 20 (1.0: 27 and 19); gatesim 24 of 24 on both netlists with the new
+  bench.
 - `make signoff` builds the views from a timing run on the ECO's result
   before the whole run, so `rebuilt` judges views of the database it judges
   and the target can pass from an empty build folder. `make deps` installs

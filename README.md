@@ -12,144 +12,109 @@ BIST and 16 scan chains in four staggered shift groups.
 
 ![routed ce_solver](doc/layout.png)
 
-The routed final layout, r10 with its ECO (`make layout-picture`),
-showing the standard cells without fill, decap and tap cells, the ten SRAM
-macros, the M8 and M9 power mesh and the 18 bump sites of the centred
-array. The placed cells of the same layout coloured by unit (`make layout-units`) are in
-[doc/layout_units.png](doc/layout_units.png).
+The routed final layout of release 1.1, r10 with its slew ECO (`make
+layout-picture`, drawn again inside the release run and equal to this
+one), showing the standard cells without fill, decap and tap cells, the
+ten SRAM macros, the M8 and M9 power mesh and the 18 bump sites of the
+centred array. The placed cells of the same layout coloured by unit
+(`make layout-units`) are in [doc/layout_units.png](doc/layout_units.png).
 
-**Release 1.0, signed off.** The whole `signoff run` with the release
-bars on the final layout (r10 with its ECO), made by `make signoff
-SIGNOFF_ARGS="--release -j 12"` from a clean checkout of commit `233fcb7`,
-ends in **SIGNOFF PASS**: 30 checks pass (frozen, antenna, levels and
-faults have nothing to judge), with setup and hold met in func, shift and
-capture at SS, TT and FF, static IR in func, slew and capacitance at every
-pin, DRC, LVS, equivalence, the gate-level simulations, the committed views
-equal to the rebuilt ones and every figure within 2% of the record. The
-same target passes power and IR in the shift variant, the project's own
-layout checks and the hand-off views (runs/release-1.0.rst). Release 1.0
-gives the figures of commit `233fcb7`; the commits after it up to the tag
-`v1.0` change only documents and records, no source, constraint or flow
-file (CHANGELOG.md). That release run rested on views that an earlier
-`make views` had left in the build folder: from an empty build folder,
-`make signoff` at `v1.0` rebuilds the same layout but ends in SIGNOFF FAIL
-on `rebuilt` alone, since it builds the views only after the whole run, and
-its `ir-maps` step needs matplotlib, which nothing installed then
-(runs/release-1.0.rst says how to rebuild 1.0). The RTL is frozen at `df82adc`. Every figure that rests on
+**Release 1.1, signed off (tag `v1.1`).** The whole `signoff run` with
+the release bars on the final layout (r10 with the ECO that keeps a tenth
+of the slew limit in hand, database `e726c9bf…ee5c`), made by `make
+signoff SIGNOFF_ARGS="--release -j 12"` from a clean checkout of commit
+`3dd968a` and an empty build folder, ends in **SIGNOFF PASS**: 30 checks
+pass (frozen, antenna, levels and faults have nothing to judge), with
+setup and hold met in func, shift and capture at SS, TT and FF, static IR
+in func, slew and capacitance at every pin, DRC, LVS, equivalence, the
+gate-level simulations, the committed views equal to the ones built in the
+same target and every recorded figure equal to the record. The same target
+passes power and IR in the shift variant, the project's own layout checks
+and the hand-off views (runs/release-1.1.rst). The run came in two
+sittings of the same command in the same build folder: the first rebuilt
+every flow stage and the ECO from empty, byte for byte equal to the
+working databases, and the second, which rebuilt no stage, ran the
+sign-off runs, the views and the checks. Release 1.1 gives the figures of
+commit `3dd968a`; the commits after it up to the tag `v1.1` change only
+documents, records and files that `make signoff` does not use
+(CHANGELOG.md). The RTL is frozen at `df82adc`. Every figure that rests on
 the SRAMs uses their typical-only models and is an estimate.
 
-**Release 1.1, in progress, not yet released.** The ECO has been run again
-from r10's routed database so that every pin keeps a tenth of the slew
-limit in hand (runs/r10-eco-slew.rst), the views now carry a late and an
-early timing model per corner that equal the block's own timing on every
-boundary arc, `make signoff` builds the views before its whole run, and the
-bench catches three more mutants. A working sign-off run on the new final
-database (`e726c9bf`, runs/signoff-r10-eco-slew.rst) passed every check
-but `rebuilt`, which it ran before the new views existed and which passed
-on its own once they were committed. The release run itself, `make signoff`
-from a clean checkout of `3dd968a` and an empty build folder, has been
-started and has not ended: in its first sitting it rebuilt every flow stage
-and the ECO equal to the working ones, byte for byte, and built the views
-equal to the committed ones, but its whole sign-off run did not start,
-since the sign-off command refuses `--record` in a release run
-(runs/release-1.1.rst). Release 1.1 is therefore
-not signed off. Until that run ends, the table below gives release 1.0 and
-the one after it the working run of 1.1.
+Release 1.0 (tag `v1.0`, runs/release-1.0.rst) was the same r10 layout
+with its first ECO (`c0f403b4…a16d`), worst slew 0.3177 ns against
+0.32 ns. Its release run rested on views that an earlier `make views` had
+left in the build folder: from an empty build folder, `make signoff` at
+`v1.0` rebuilds the same layout but ends in SIGNOFF FAIL on `rebuilt`
+alone, and its `ir-maps` step needs matplotlib, which nothing installed
+then. "Use" says how to rebuild it.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it was made on. The
 runs are in [runs/](runs). "release run" is the whole `signoff run` with
-the release bars, made by `make signoff SIGNOFF_ARGS="--release -j 12"`
-from a clean checkout of commit 233fcb7 on the final database of r10 and
-its ECO (runs/r10.rst, runs/r10-eco.rst, runs/release-1.0.rst), with
-extracted parasitics; it gave the same figures as the recorded sign-off of
-688d094 on the same database (runs/signoff-r10-eco.rst). "final layout"
-figures are the project's own checks that the same `make signoff` ran on
-that database.
-Every figure that involves an SRAM rests on the
-typical-only macro models, so it is an estimate.
+the release bars made by `make signoff SIGNOFF_ARGS="--release -j 12"`
+from a clean checkout of commit 3dd968a and an empty build folder, on the
+final database of r10 and its slew ECO (runs/r10.rst,
+runs/r10-eco-slew.rst, runs/release-1.1.rst), with extracted parasitics.
+"final layout" figures are the project's own checks that the same `make
+signoff` ran on that database. Every figure that involves an SRAM rests on
+the typical-only macro models, so it is an estimate.
 
 | target (specification) | measured | run, commit |
 | --- | --- | --- |
-| core clock 900 MHz at SS, setup met in func | +21.5 ps at SS, +189.1 ps at TT, +256.5 ps at FF | release run, 233fcb7 |
-| hold met (10 ps uncertainty) | +4.3 ps worst (capture at FF); func +22.3 / +12.5 / +5.0 ps at SS / TT / FF | release run, 233fcb7 |
-| shift and capture closed at SS and FF | shift setup +348.8 / +475.8 ps, hold +22.3 / +5.0 ps; capture setup +80.7 / +432.7 ps, hold +6.3 / +4.3 ps at SS / FF | release run, 233fcb7 |
+| core clock 900 MHz at SS, setup met in func | +23.7 ps at SS, +185.9 ps at TT, +251.8 ps at FF (1.0: +21.5 ps at SS) | release run, 3dd968a |
+| hold met (10 ps uncertainty) | +4.3 ps worst (capture at FF); func +22.3 / +12.6 / +5.0 ps at SS / TT / FF | release run, 3dd968a |
+| shift and capture closed at SS and FF | shift setup +348.3 / +475.7 ps, hold +22.3 / +5.0 ps; capture setup +80.0 / +432.9 ps, hold +6.3 / +4.3 ps at SS / FF | release run, 3dd968a |
 | about 50,000 cells, LANES 2 to 4 nearest it | 98,293 cells at LANES = 2 (114,532 / 140,234 / 186,647 for 2 / 3 / 4 on earlier RTL) | release run; synthesis table in doc/spec.rst |
 | solve ≤ 72,000 / LANES cycles | 20,464 cycles at 2 lanes (40,928 of 72,000 lane-cycles) | release run bench, df82adc |
 | loop latency ≤ 16 cycles | 15 cycles | `make loop-latency`, df82adc |
-| utilization 52% of the L | 50.8% placed (r10), 52.2% final (cells 13,178 µm², macros 5,839 µm², core 36,424 µm²) | final layout, `make check-floorplan` |
+| utilization 52% of the L | 50.8% placed (r10), 52.2% final (cells 13,181 µm², macros 5,839 µm², core 36,424 µm²) | final layout, `make check-floorplan` in the release run |
 | L outline, 3:2, north-east quarter removed | 273.24 × 182.52 µm box (49,872 µm², the locked goal), 37,404 µm² of L | release run goals |
-| 16 scan chains in four groups, within one flop | 12,328 scan flops, groups of 3,082, chains of 770 or 771, each functional link's registers in one group; the chain check passes, and the shift simulation through all 16 chains passes on the final netlist | final layout, `make scan-check`, `make scan-sim` |
-| SLVT ≤ 25% of cells | 5.81% | final layout, `make own-checks` |
-| hold buffers ≤ 8% of cell area | 1.03% | final layout, `make own-checks` |
-| skew ≤ 80 ps in the core and per shift group | core 42.9 ps at SS, 37.7 ps at FF; shift groups 0 to 3 at 24.6, 33.5, 34.6, 42.9 ps at SS (extracted parasitics); clock pin slew 24.9 ps at TT | final layout, `make own-checks`; release run clocks |
+| 16 scan chains in four groups, within one flop | 12,328 scan flops, groups of 3,082, chains of 770 or 771, each functional link's registers in one group; the chain check passes, and the shift simulation through all 16 chains passes on the final netlist | final layout, `make scan-check`, `make scan-sim` in the release run |
+| SLVT ≤ 25% of cells | 5.82% | final layout, `make own-checks` in the release run |
+| hold buffers ≤ 8% of cell area | 1.03% | final layout, `make own-checks` in the release run |
+| skew ≤ 80 ps in the core and per shift group | core 42.9 ps at SS, 37.7 ps at FF; shift groups 0 to 3 at 24.5, 33.3, 34.6, 42.9 ps at SS (extracted parasitics); clock pin slew 24.9 ps at TT | final layout, `make own-checks`; release run clocks |
 | static IR ≤ 3% at 1.25 × load (2.4% at load) | func 1.49% VDD, 1.54% VSS at 90.3 mW ([VDD](doc/ir_func_VDD.png), [VSS](doc/ir_func_VSS.png)); shift 0.20% VDD, 0.21% VSS at 6.61 mW ([VDD](doc/ir_shift_VDD.png), [VSS](doc/ir_shift_VSS.png)) | release run, both variants |
-| signals on M1 to M7, M8 and M9 power only | routed on M2 to M7 (clock M4 to M7), no router violation, 585 mm, 982,181 vias; DRC and LVS pass | release run |
-| slew, capacitance, port buffers | 0 pins over; worst slew 0.3177 ns at SS against 0.32 ns, worst capacitance 13.6 fF against 23.0 fF; every port buffered | release run |
-| bench, mutants, coverage, gate-level | bench 17 of 17 items, mutants 2 of 2 items, coverage 3 of 3, gatesim 24 of 24 on both netlists | release run |
+| signals on M1 to M7, M8 and M9 power only | routed on M2 to M7 (clock M4 to M7), no router violation, 585 mm, 982,289 vias; DRC and LVS pass | release run |
+| slew, capacitance, port buffers | 0 pins over; worst slew 0.2799 ns at SS, 0.2634 ns at TT, 0.2758 ns at FF, a tenth in hand against 0.32 ns (1.0: 0.3177 ns); worst capacitance 13.65 fF against 23.04 fF; every port buffered | release run |
+| bench, mutants, coverage, gate-level | bench 17 of 17 items; mutants 29 of 30 and 20 of 20 caught (1.0: 27 and 19; mutant 30 changes no output, doc/verification.rst); 98.5% of lines, 97.6% of branches; gatesim 24 of 24 on both netlists | release run |
 | equivalence and RTL match | equiv and rtl pass all six items each, with the group gates' enables held at 1 as in func | release run |
-| hand-off views | GDS, scan-inserted netlist with the traced chain description, LEF abstract of the L (read back as a macro), Liberty at SS and FF (boundary arcs compared), SPEF per corner, SDC per mode: every check passes | final layout, `make views` inside the release run's `make signoff`; LEF, Liberty and chain description committed in [views/](views), equal to the built ones (release run rebuilt) |
-
-### Release 1.1 so far
-
-Working sign-off run on the slew ECO's final database `e726c9bf`
-(runs/signoff-r10-eco-slew.rst, commits `b7cef26` to `22afeea`), not the
-release run:
-
-| target (specification) | measured | run, commit |
-| --- | --- | --- |
-| core clock 900 MHz at SS, setup met in func | +23.7 ps at SS, +185.9 ps at TT, +251.8 ps at FF (1.0: +21.5 at SS) | working run, 9ab5ec7 |
-| hold met (10 ps uncertainty) | +4.3 ps worst (capture at FF); func +22.3 / +12.6 / +5.0 ps at SS / TT / FF | working run, 9ab5ec7 |
-| slew with a tenth in hand (0.288 ns) | worst 0.2799 ns at SS, 0.2634 ns at TT, 0.2758 ns at FF (1.0: 0.3177 ns at SS) | working run, 9ab5ec7 |
-| static IR ≤ 2.4% at load | func 1.49% / 1.54% at 90.3 mW, shift 0.20% / 0.21% at 6.61 mW, as in 1.0 | working run and its shift variant |
-| timing models safe for the top | late and early model at SS and FF; every boundary arc of every port within 0.001 ps of the block's own timing, 1 ps allowed toward optimism | `make views` on e726c9bf, b7cef26 |
-| mutants, coverage, gate-level | 29 of 30 and 20 of 20 caught (1.0: 27 and 19), 98.5% of lines, 97.6% of branches; gatesim 24 of 24 on both netlists | `signoff run --only bench,coverage,mutants` and `--only gatesim`, 22afeea |
-| own checks | core skew 42.9 ps at SS, groups 24.5 to 42.9 ps, hold buffers 1.03%, SLVT 5.82%; chains, shift simulation and floorplan pass | own checks on e726c9bf |
-| shift stagger and peak windows | worst staggered core period 51.9 pC (46.7 mA, group 3), all four groups on one edge 153.1 pC; static drop at the worst staggered window 1.23% / 1.01% at 32.2 mW, at the worst func period 1.55% / 1.57% at 99.4 mW (doc/power_windows.rst) | `make edge-power` and `make edge-power-signoff` on e726c9bf with the working run's parasitics, 3dd968a |
-| rebuilt from an empty build folder | every flow stage and the ECO equal to the working databases byte for byte (98,293 cells; route 32,233 to 0 violations; `eco/6_final.odb` `e726c9bf…ee5c`), GDS equal but for KLayout's dates; the whole sign-off not yet reached | first sitting of the release run, clean clone of 3dd968a (runs/release-1.1.rst) |
-| current density (no limit judged) | worst 5.39 mA/µm on the SRAMs' M4 supply pins, 5.12 mA/µm on M7, 5.20 mA/µm at a bump feed point, in func | `make em-density` on the working run |
+| hand-off views | GDS, scan-inserted netlist with the traced chain description, LEF abstract of the L (read back as a macro), a late and an early Liberty model at SS and at FF, SPEF per corner, SDC per mode: every check passes, and every boundary arc of every port is within 0.001 ps of the block's own timing (1 ps allowed toward optimism) | final layout, `make views` inside the release run's `make signoff`; LEF, Liberty and chain description committed in [views/](views), equal to the built ones (release run rebuilt) |
+| shift stagger and peak windows | worst staggered core period 51.9 pC (46.7 mA, group 3), all four groups on one edge 153.1 pC; static drop at the worst staggered window 1.23% / 1.01% at 32.2 mW, at the worst func period 1.55% / 1.57% at 99.4 mW (doc/power_windows.rst) | `make edge-power` and `make edge-power-signoff` on e726c9bf with the working run's parasitics (equal to the release run's but for the SPEF's date line), 3dd968a |
+| current density (no limit judged) | worst 5.39 mA/µm on the SRAMs' M4 supply pins, 5.12 mA/µm on M7, 5.20 mA/µm at a bump feed point, in func | `make em-density` in the release run |
 
 ## Status
 
 The layout is r10, run from the floorplan with a fix for each of r09's
-sign-off misses (runs/r10.rst). Release 1.0 is r10 with its first ECO on
-the routed database (runs/r10-eco.rst), judged from a clean checkout of
-`233fcb7` (runs/release-1.0.rst). The working layout of 1.1 is r10 with
-the ECO run again from the same routed database (runs/r10-eco-slew.rst):
-45 nets over 280 ps at SS were repaired with 22 stronger drivers of the
-same kind and 23 split buffers, a net at FF split in two, 14 hold buffers
-added, the nets routed clean in one attempt, and five SLVT swaps on the
-routed result brought functional setup at SS back from +20.9 to +23.7 ps.
-`make eco-final` rebuilds that database (`e726c9bf…ee5c`). `signoff/pending`
-is empty.
-
-Still open for release 1.1:
-
-- The release run, `make signoff SIGNOFF_ARGS="--release -j 12"` from a
-  clean checkout of `3dd968a` and an empty build folder, and the tag
-  `v1.1`. Its first sitting reached the ECO's database and the views; the
-  same command in the same clone and build folder goes on from there
-  without rebuilding a flow or ECO stage (about 2 h 45 min). Its `record`
-  check compares with runs/signoff.csv, which the working run wrote, since
-  the sign-off command writes the record only in a run of its own. From an empty folder
-  the whole target takes about seven and a half hours on this machine
-  (runs/release-1.1.rst).
-- The whole working run used release 1.0's bench; the new bench has passed
-  bench, coverage and mutants on the RTL and gatesim (24 of 24) on both
-  netlists of the 1.1 database, each in a run of its own
-  (runs/signoff-r10-eco-slew.rst).
+sign-off misses (runs/r10.rst), with the ECO run again from its routed
+database (runs/r10-eco-slew.rst): 45 nets over 280 ps at SS were repaired
+with 22 stronger drivers of the same kind and 23 split buffers, a net at
+FF split in two, 14 hold buffers added, the nets routed clean in one
+attempt, and five SLVT swaps on the routed result brought functional setup
+at SS back from +20.9 to +23.7 ps. `make eco-final` rebuilds that database
+(`e726c9bf…ee5c`), and the release run rebuilt it from an empty folder.
+Release 1.1 is signed off (runs/release-1.1.rst); `signoff/pending` is
+empty.
 
 Weaknesses that stand, each written in the records:
 
 - Hold margin is 4.3 ps at FF in capture and 5.0 ps in func; the
   integration notes ask the top to keep 6 ps on paths across the boundary
   and to judge them flat.
+- The release run came in two sittings, and its record is the working
+  run's, since the sign-off command writes a record only outside a
+  release run. From an empty folder, `make signoff` takes about seven
+  hours on this machine.
 - The ECO route's retry after DRT-1231 inside one session has still not
   acted on a real failure (both ECO routes passed in one attempt).
 - The timing models cover functional mode only; scan across the boundary
   is timed flat.
-- CI takes about 45 minutes against the 20 it aims at.
+- Mutant 30 of all modules survives; doc/verification.rst argues that it
+  changes no output, and the sign-off's proof of that was undecided.
+- The drop with all four shift groups on one edge is solved for capture
+  edges only; the sum of the four groups' edges is bounded from below
+  (doc/power_windows.rst).
+- CI takes about 35 to 45 minutes against the 20 it aims at.
 
 ## Documents
 
@@ -224,16 +189,17 @@ compares its figures with a record written before it.
 Each stage reruns only when the content of its inputs changes, so on a
 build folder that holds a run's databases `make signoff` judges them again
 without rebuilding them; from an empty one it rebuilds everything, about
-seven and a half hours on this machine (three hours to the routed GDS,
-five to the ECO's database, runs/release-1.1.rst).
+seven hours on this machine (about three hours to the routed GDS, five to
+the ECO's database, then two for the sign-off runs, views and checks;
+runs/release-1.1.rst).
 
 To rebuild a release, clone the repository, check out its tag, link
 `build` to an empty folder, and run `make deps` and then `make signoff
-SIGNOFF_ARGS="--release -j 12"`. Release 1.1 (once tagged `v1.1`) is
-built to pass so from an empty build folder; that is what its release run,
-not yet ended, is to show. Release 1.0 (tag `v1.0`) builds its views
-only after the whole run, so from an empty build folder its first `make
-signoff` ends in SIGNOFF FAIL on `rebuilt` alone; run `make views` after
-the flow and before the whole run, or run `make signoff` a second time,
-which finds the views of the first and rebuilds nothing else
-(runs/release-1.0.rst).
+SIGNOFF_ARGS="--release -j 12"`. Release 1.1 (tag `v1.1`) passes so from
+an empty build folder; its release run did, in two sittings of the same
+command (runs/release-1.1.rst). Release 1.0 (tag `v1.0`)
+builds its views only after the whole run, so from an empty build folder
+its first `make signoff` ends in SIGNOFF FAIL on `rebuilt` alone; run
+`make views` after the flow and before the whole run, or run `make
+signoff` a second time, which finds the views of the first and rebuilds
+nothing else (runs/release-1.0.rst).
