@@ -195,11 +195,12 @@ runs/release-1.1.rst).
 
 To rebuild a release, clone the repository, check out its tag, link
 `build` to an empty folder, and run `make deps` and then `make signoff
-SIGNOFF_ARGS="--release -j 12"`. Release 1.1 (tag `v1.1`) passes so from
+SIGNOFF_ARGS="--release -j 12"`. Release 1.1 (tag `v1.1`; its figures are
+those of commit `3dd968a`, whose checkout builds the same) passes so from
 an empty build folder; its release run did, in two sittings of the same
-command (runs/release-1.1.rst). Release 1.0 (tag `v1.0`)
-builds its views only after the whole run, so from an empty build folder
-its first `make signoff` ends in SIGNOFF FAIL on `rebuilt` alone; run
+command (runs/release-1.1.rst). Release 1.0 (tag `v1.0`, commit
+`f8d741f`; its figures are those of `233fcb7`) builds its views only after
+the whole run, so from an empty build folder its first `make signoff` ends in SIGNOFF FAIL on `rebuilt` alone; run
 `make views` after the flow and before the whole run, or run `make
 signoff` a second time, which finds the views of the first and rebuilds
 nothing else (runs/release-1.0.rst).
