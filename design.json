@@ -10,6 +10,7 @@
     "rtl/lag_blend.sv",
     "rtl/leading_zeros.sv",
     "rtl/mbist.sv",
+    "rtl/metal_revision.sv",
     "rtl/mult_pipe.sv",
     "rtl/mv_engine.sv",
     "rtl/mv_lane.sv",

@@ -454,7 +454,7 @@ says otherwise.
    * - 0x00
      - INFO
      - RO
-     - [7:0] version 0x01, [11:8] LANES
+     - [3:0] revision, [7:4] zero, [11:8] LANES
    * - 0x01
      - STATUS
      - RO
@@ -559,7 +559,7 @@ and updated on the falling edge in Update-DR. ``jtag_tdo`` and
    * - 0010
      - IDCODE
      - 32
-     - 0x1CE5_0001
+     - {revision, 0xCE5_0001}, 0x2CE5_0001 in release 1.2
      - none
    * - 1000
      - SCAN_MODE
@@ -598,6 +598,22 @@ state then equals the reset state. Five edges with TMS = 1 reach
 Test-Logic-Reset from any state, which also clears the test mode bit, the
 group enables (to 1111) and the run bit. Scan mode and its frames are
 described in the specification, section "Scan modes and clocking".
+
+Revision
+--------
+
+The revision is a 4-bit value that appears twice: in IDCODE[31:28], the
+version field of IEEE 1149.1, and in INFO[3:0]. Release 1.2 reads 2 in
+both (IDCODE 0x2CE5_0001, INFO[7:0] 0x02). Releases 1.0 and 1.1 read 1
+in both, from constants. The part number (0xCE50) and the manufacturer
+field (0x000) never change.
+
+Each bit is taken from one cell of a tie pair in the layout, so a later
+revision can be a metal-only change. A new revision value means that the
+block's function changed on the same base layers, and the release notes
+of that revision list what changed. Software and test programs should read
+the revision rather than assume a value. A fix that needs new base layers
+is a new release and may also move the revision.
 
 Memory BIST
 ===========

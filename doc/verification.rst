@@ -179,6 +179,21 @@ Runs
        second must wait for the first response, and both must come back in
        order with their data), requests refused while the core is in reset
      - interface, Register ring, DR-6
+   * - revision, in ``tap`` and ``ring``
+     - the metal revision, expected from ``+revision=<hex>`` (2, release
+       1.2's, when it is absent, as in design.json; the ECO rehearsal passes
+       ``+revision=3``). IDCODE must read {revision, 0xCE5_0001} wherever a
+       run reads it (tap, resets, reset_sweep, shift_power), and INFO[7:0]
+       {0000, revision} at the first INFO read of the ring, workload, shift
+       and shift_power runs. The tap run prints ``REVISION IDCODE by
+       instruction`` and the ring run ``REVISION INFO version byte``, each
+       with the value read, the value expected and ``ok`` or ``wrong``. No
+       FIGURE line is printed, because sign-off records every figure and a
+       later revision would then differ from the record. ``+revision=3`` on
+       the RTL (revision 2) fails the tap run on four IDCODE checks and the
+       ring run on the version byte
+     - interface, Register ring and JTAG TAP, section "Revision";
+       specification, section "Revision"
    * - ``tap``
      - the three IDCODEs after TRST is released with TMS at 1 and a TMS of 0
        on the first edge, IDCODE by instruction, BYPASS and the ten undefined
@@ -241,6 +256,14 @@ The warm-start rules are covered from several sides: warm and n_change
 already meets the threshold), the CONTROL write between cases (a stale warm
 start would change the next case's taps), and the cold starts after a core
 reset and after an MBIST run.
+
+The unit benches of ``make infra-test`` drive the ``revision`` input of
+``jtag_tap`` and ``ring_if`` themselves. ``jtag_tap_tb`` reads IDCODE with
+revision 0xD, 2 and 5 and ``ring_if_tb`` reads INFO with 0xA and 5, so each
+bit is seen at 0 and at 1, and ``clock_control_tb`` reads IDCODE with 7
+after its clock checks. On a copy of ``jtag_tap`` and ``ring_regs`` that
+takes a constant 2 in place of the input, all three fail (IDCODE
+0x2CE5_0001 for 0xDCE5_0001 and for 0x7CE5_0001, INFO 0x302 for 0x30A).
 
 Scan runs
 ---------
@@ -548,6 +571,17 @@ was still undecided after its minute, which leaves the mutant a survivor.
 The release run also set aside mutant 11 (bit 9 of the warm-start address
 stuck at 1 in the bank write enable), by the sign-off's rule for a change
 of a RAM's idle pins, and drew another in its place.
+
+With the revision checks, on release 1.2's RTL with ``metal_revision``,
+``signoff run signoff/ce_solver.toml --only mutants -j 6`` again caught 29
+of 30 and 20 of 20, with mutant 30 the one survivor and mutant 11 set
+aside. No mutant of that draw lies on the revision's path, so each kind was
+tried by hand in a scratch copy of the RTL, built with the bench's
+Verilator command: the select of ``metal_revision`` inverted (IDCODE
+0xDCE5_0001 and INFO[7:0] 0x0D), ``VALUE`` 3 or 0xA, bit 30 of the IDCODE
+capture stuck at 1 (the tap run fails, the ring run passes) and bit 1 of
+the INFO read stuck at 0 (the ring run fails, the tap run passes). Each
+fails the tap or the ring run, as the revision row of the runs table says.
 
 With the blend session alone added, the shift run no longer reached the
 threshold test of a zero residual mantissa (``reduce_scalar.sv`` line 189),

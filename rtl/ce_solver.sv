@@ -90,6 +90,13 @@ module ce_solver #(
   logic [15:0]     breakdown_count;
   logic            error_clear;
 
+  // Revision, read in IDCODE and INFO
+  logic [3:0] revision;
+
+  metal_revision u_revision (
+    .value (revision)
+  );
+
   ring_if u_ring_if (
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
@@ -101,6 +108,7 @@ module ce_solver #(
     .clk             (core_clk),
     .core_rst_n      (core_rst_n),
     .lanes           (4'(LANES)),
+    .revision        (revision),
     .status_word     (status_word),
     .solve_count     (solve_count),
     .error_count     (error_count),
@@ -124,7 +132,8 @@ module ce_solver #(
     .test_mode        (test_mode_tck),
     .group_enable     (group_enable_tck),
     .mbist_run        (mbist_run_tck),
-    .mbist_status     (mbist_status_tck)
+    .mbist_status     (mbist_status_tck),
+    .revision         (revision)
   );
 
   // Memory BIST

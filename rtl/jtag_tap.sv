@@ -13,7 +13,8 @@ module jtag_tap (
   output logic        test_mode,
   output logic [3:0]  group_enable,
   output logic        mbist_run,
-  input  logic [12:0] mbist_status
+  input  logic [12:0] mbist_status,
+  input  logic [3:0]  revision
 );
 
   // Controller states, in the standard's encoding
@@ -39,7 +40,9 @@ module jtag_tap (
   localparam logic [3:0]  IR_GROUP_SELECT  = 4'b1001;
   localparam logic [3:0]  IR_MBIST_CONTROL = 4'b1010;
   localparam logic [3:0]  IR_MBIST_STATUS  = 4'b1011;
-  localparam logic [31:0] IDCODE_VALUE     = 32'h1CE5_0001;
+  // Part number 0xCE50, manufacturer 0x000; the version field is the
+  // metal-programmable revision
+  localparam logic [27:0] IDCODE_PART      = 28'hCE5_0001;
 
   logic [3:0]  state;
   logic [3:0]  state_next;
@@ -100,7 +103,7 @@ module jtag_tap (
   always_ff @(posedge tck) begin
     if (state == CAPTURE_DR) begin
       case (instruction)
-        IR_IDCODE:        dr_shift <= IDCODE_VALUE;
+        IR_IDCODE:        dr_shift <= {revision, IDCODE_PART};
         IR_SCAN_MODE:     dr_shift <= {31'b0, test_mode};
         IR_GROUP_SELECT:  dr_shift <= {28'b0, group_enable};
         IR_MBIST_CONTROL: dr_shift <= {31'b0, mbist_run};

@@ -11,6 +11,7 @@ module ring_regs (
   output logic            acknowledge,
   output logic [31:0]     read_data,
   input  logic [3:0]      lanes,
+  input  logic [3:0]      revision,
   input  logic [31:0]     status_word,
   input  logic [15:0]     solve_count,
   input  logic [15:0]     error_count,
@@ -26,7 +27,6 @@ module ring_regs (
   localparam logic [7:0]  ADDR_ERROR_COUNT = 8'h03;
   localparam logic [7:0]  ADDR_BREAKDOWN   = 8'h04;
   localparam logic [7:0]  ADDR_CONTROL     = 8'h05;
-  localparam logic [7:0]  VERSION          = 8'h01;
   // N = 24, M = 16, cap = 6, t = 0, w = 16, d = 0, f = 0, warm = 1
   localparam logic [29:0] CONFIG_RESET     = 30'h2100_1A18;
 
@@ -91,7 +91,7 @@ module ring_regs (
       read_mux = {2'b00, config_q[config_index]};
     end else begin
       case (request_address)
-        ADDR_INFO:        read_mux = {20'b0, lanes, VERSION};
+        ADDR_INFO:        read_mux = {20'b0, lanes, 4'b0000, revision};
         ADDR_STATUS:      read_mux = status_word;
         ADDR_SOLVE_COUNT: read_mux = {16'b0, solve_count};
         ADDR_ERROR_COUNT: read_mux = {16'b0, error_count};

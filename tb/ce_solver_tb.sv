@@ -4,7 +4,9 @@
 module ce_solver_tb;
 
   localparam logic [4:0]  BLOCK_ID       = 5'd13;
-  localparam logic [31:0] IDCODE         = 32'h1CE5_0001;
+  // IDCODE is {revision, part number 0xCE50, manufacturer 0x000, 1}, with the
+  // metal-programmable revision in the IEEE 1149.1 version field
+  localparam logic [27:0] IDCODE_PART    = 28'hCE5_0001;
   localparam real         RING_PERIOD_NS = 8.0;
   localparam real         TCK_PERIOD_NS  = 10.0;
 
@@ -28,10 +30,24 @@ module ce_solver_tb;
   int    seed;
   real   clk_period_ns;
 
+  // Expected metal revision, +revision=<hex>, 2 (release 1.2) by default. It
+  // is read once and gives the IDCODE and the INFO version byte that every
+  // check expects.
+  logic [3:0]  revision;
+  logic [31:0] idcode_expected;
+  logic [7:0]  info_version_expected;
+  bit          revision_bad;
+
   initial begin
+    int unsigned revision_arg;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 1.111;
+    if (!$value$plusargs("revision=%h", revision_arg)) revision_arg = 32'h2;
+    revision_bad = revision_arg > 32'hF;
+    revision = 4'(revision_arg);
+    idcode_expected       = {revision, IDCODE_PART};
+    info_version_expected = {4'b0000, revision};
     void'($urandom(seed));
     $timeformat(-9, 1, " ns", 0);
   end
@@ -167,6 +183,18 @@ module ce_solver_tb;
 
   task automatic check(input bit condition, input string message);
     if (!condition) fail(message);
+  endtask
+
+  // The revision shows in the version field of IDCODE and in the version
+  // byte of INFO. The tap and ring runs print each such check as a line of its
+  // own, whether it passes or not.
+  task automatic check_revision(input string what, input logic [31:0] seen, input logic [31:0] expected);
+    string verdict;
+    if (seen === expected) verdict = "ok";
+    else verdict = "wrong";
+    $display("%0t REVISION %s reads %h, expected %h for revision %h: %s", $realtime, what, seen, expected,
+             revision, verdict);
+    check(seen === expected, $sformatf("%s reads %h, expected %h for revision %h", what, seen, expected, revision));
   endtask
 
   task automatic finish_run();
@@ -780,12 +808,13 @@ module ce_solver_tb;
     power_up();
     jtag_dr_scan('0, 96, bits_out);
     check(bits_out[31:0] == 32'h0490_1093, $sformatf("downstream IDCODE %h", bits_out[31:0]));
-    check(bits_out[63:32] == IDCODE, $sformatf("ce_solver IDCODE %h after TRST", bits_out[63:32]));
+    check(bits_out[63:32] == idcode_expected, $sformatf("ce_solver IDCODE %h after TRST, expected %h",
+                                                         bits_out[63:32], idcode_expected));
     check(bits_out[95:64] == 32'h4BA0_0477, $sformatf("upstream IDCODE %h", bits_out[95:64]));
 
     step("IDCODE by instruction");
     jtag_read(IR_IDCODE, 32, captured);
-    check(captured[31:0] == IDCODE, $sformatf("IDCODE %h by instruction", captured[31:0]));
+    check_revision("IDCODE by instruction", captured[31:0], idcode_expected);
 
     step("BYPASS delays by one bit and captures 0");
     jtag_instruction(IR_BYPASS);
@@ -852,7 +881,8 @@ module ce_solver_tb;
       jtag_cycle(1'b1, 1'b0, tdo);
       jtag_cycle(1'b1, 1'b0, tdo);
       jtag_cycle(1'b0, 1'b0, tdo);
-      check(stream[32:1] == IDCODE && stream[65:33] == 33'h0, $sformatf("IDCODE around a pause %h", stream[65:0]));
+      check(stream[32:1] == idcode_expected && stream[65:33] == 33'h0,
+            $sformatf("IDCODE around a pause %h, expected %h", stream[65:0], idcode_expected));
     end
 
     step("Test-Logic-Reset clears the test registers");
@@ -868,7 +898,8 @@ module ce_solver_tb;
     step("Test-Logic-Reset by TMS selects IDCODE again");
     jtag_reset_by_tms();
     jtag_dr_scan('0, 96, bits_out);
-    check(bits_out[63:32] == IDCODE, $sformatf("ce_solver IDCODE %h after TMS reset", bits_out[63:32]));
+    check(bits_out[63:32] == idcode_expected, $sformatf("ce_solver IDCODE %h after TMS reset, expected %h",
+                                                         bits_out[63:32], idcode_expected));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1155,6 +1186,8 @@ module ce_solver_tb;
 
     power_up();
     ring_read(REG_INFO, info);
+    check(info[7:0] == info_version_expected, $sformatf("INFO version byte %h, expected %h", info[7:0],
+                                                        info_version_expected));
     first = solves_queued;
     run_case("workload");
     case_counters(0);
@@ -1489,7 +1522,8 @@ module ce_solver_tb;
         #(TCK_PERIOD_NS - 0.5);
         jtag_trst_n = 1'b1;
         jtag_dr_scan('0, 96, bits_out);
-        check(bits_out[63:32] == IDCODE, $sformatf("IDCODE %h after a TAP reset", bits_out[63:32]));
+        check(bits_out[63:32] == idcode_expected, $sformatf("IDCODE %h after a TAP reset, expected %h",
+                                                             bits_out[63:32], idcode_expected));
         check(bits_out[31:0] == 32'h0490_1093 && bits_out[95:64] == 32'h4BA0_0477, "neighbour IDCODEs after a TAP reset");
         jtag_read(IR_GROUP_SELECT, 4, captured);
         check(captured[3:0] == 4'hF, $sformatf("GROUP_SELECT reads %b after a TAP reset", captured[3:0]));
@@ -1568,7 +1602,8 @@ module ce_solver_tb;
       ring_loss_allowed = 1'b0;
 
       jtag_dr_scan('0, 96, bits_out);
-      check(bits_out[63:32] == IDCODE, $sformatf("IDCODE %h after all resets", bits_out[63:32]));
+      check(bits_out[63:32] == idcode_expected, $sformatf("IDCODE %h after all resets, expected %h",
+                                                           bits_out[63:32], idcode_expected));
       jtag_read(IR_GROUP_SELECT, 4, captured);
       check(captured[3:0] == 4'hF, "GROUP_SELECT after all resets");
       jtag_write(IR_GROUP_SELECT, 64'hF, 4);
@@ -1612,7 +1647,8 @@ module ce_solver_tb;
       end
     end
     jtag_dr_scan('0, 96, bits_out);
-    check(bits_out[63:32] == IDCODE, "IDCODE after the sweep");
+    check(bits_out[63:32] == idcode_expected, $sformatf("IDCODE %h after the sweep, expected %h", bits_out[63:32],
+                                                         idcode_expected));
     run_case("threshold_one");
   endtask
 
@@ -1632,7 +1668,8 @@ module ce_solver_tb;
 
     step("Identity and reset values");
     ring_read(REG_INFO, info);
-    check(info[7:0] == 8'h01 && info[31:12] == '0, $sformatf("INFO reads %h", info));
+    check_revision("INFO version byte", 32'(info[7:0]), 32'(info_version_expected));
+    check(info[31:12] == '0, $sformatf("INFO reads %h", info));
     check(info[11:8] >= 4'd2 && info[11:8] <= 4'd4, $sformatf("INFO gives %0d lanes", info[11:8]));
     for (int index = 0; index < 8; index++) ring_expect(REG_CONFIG + 8'(index), CONFIG_RESET, "CONFIG reset value");
     ring_expect(REG_SOLVE_COUNT, 32'h0, "SOLVE_COUNT after reset");
@@ -1661,7 +1698,7 @@ module ce_solver_tb;
     ring_expect(REG_BREAKDOWN, 32'h0, "BREAKDOWN after a write");
     ring_expect(REG_CONTROL, 32'h0, "CONTROL after a write");
     ring_read(REG_INFO, data);
-    check(data[7:0] == 8'h01, "INFO changed by a write");
+    check(data == info, $sformatf("INFO changed by a write, %h to %h", info, data));
     begin
       logic [7:0] undefined[$];
       undefined = '{8'h06, 8'h07, 8'h0F, 8'h18, 8'h1F, 8'h20, 8'h40, 8'h80, 8'h90, 8'hFF};
@@ -2183,6 +2220,8 @@ module ce_solver_tb;
 
     power_up();
     ring_read(REG_INFO, info);
+    check(info[7:0] == info_version_expected, $sformatf("INFO version byte %h after reset, expected %h", info[7:0],
+                                                        info_version_expected));
 
     step("Scan inputs do nothing in func, and scan_out stays 0");
     fork
@@ -2284,6 +2323,8 @@ module ce_solver_tb;
     quiet_inputs = 1'b1;
     power_up();
     ring_read(REG_INFO, info);
+    check(info[7:0] == info_version_expected, $sformatf("INFO version byte %h after reset, expected %h", info[7:0],
+                                                        info_version_expected));
 
     step("All four groups enabled through the TAP");
     jtag_read(IR_GROUP_SELECT, 4, captured);
@@ -2339,7 +2380,8 @@ module ce_solver_tb;
     jtag_read(IR_GROUP_SELECT, 4, captured);
     check(captured[3:0] == 4'hF, $sformatf("GROUP_SELECT reads %h after the shift frames", captured[3:0]));
     jtag_read(IR_IDCODE, 32, captured);
-    check(captured[31:0] == IDCODE, $sformatf("IDCODE %h after the shift frames", captured[31:0]));
+    check(captured[31:0] == idcode_expected, $sformatf("IDCODE %h after the shift frames, expected %h",
+                                                        captured[31:0], idcode_expected));
     expect_scan_out_low(20, "after scan mode");
     scan_in = '0;
     core_reset();
@@ -2356,7 +2398,8 @@ module ce_solver_tb;
 
   initial begin
     #0.5;
-    $display("run %s seed %0d clock %0.3f ns", test_name, seed, clk_period_ns);
+    $display("run %s seed %0d clock %0.3f ns revision %h", test_name, seed, clk_period_ns, revision);
+    check(!revision_bad, "+revision is wider than four bits");
     case (test_name)
       "workload": run_workload();
       "solves":   run_solves();

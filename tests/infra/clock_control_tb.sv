@@ -16,6 +16,7 @@ module clock_control_tb;
   logic       scan_en = 1'b0;
   logic [3:0] group_clk;
   logic       test_mode;
+  logic [3:0] revision = 4'h7;
   int         errors = 0;
 
   always #0.5555 clk = ~clk;
@@ -31,7 +32,8 @@ module clock_control_tb;
     .test_mode    (test_mode_tck),
     .group_enable (group_enable_tck),
     .mbist_run    (mbist_run),
-    .mbist_status (13'h0000)
+    .mbist_status (13'h0000),
+    .revision     (revision)
   );
 
   clock_control u_dut (
@@ -89,6 +91,24 @@ module clock_control_tb;
       @(negedge tck);
       tms = (i == length - 1);
       tdi = value[i];
+    end
+    clock_tms(1'b1);
+    clock_tms(1'b0);
+    #1;
+  endtask
+
+  // IDCODE, selected in Test-Logic-Reset: one DR scan from there, back to
+  // Run-Test/Idle, TDO taken on each rising edge in Shift-DR
+  task automatic read_idcode(output logic [31:0] value);
+    clock_tms(1'b0);
+    clock_tms(1'b1);
+    clock_tms(1'b0);
+    clock_tms(1'b0);
+    for (int i = 0; i < 32; i++) begin
+      @(negedge tck);
+      tms = (i == 31);
+      @(posedge tck);
+      value[i] = tdo;
     end
     clock_tms(1'b1);
     clock_tms(1'b0);
@@ -195,6 +215,14 @@ module clock_control_tb;
     watch_width = 1'b1;
     check("test_mode after TRST", {31'b0, test_mode}, 32'd0);
     count_func_pulses("func after TRST in scan mode");
+
+    // The TAP's IDCODE carries the revision input (4'h7 here) in bits 31:28
+    begin
+      logic [31:0] idcode;
+      read_idcode(idcode);
+      check("IDCODE with revision 7", idcode, 32'h7CE5_0001);
+      check("test_mode after the IDCODE scan", {31'b0, test_mode}, 32'd0);
+    end
 
     if (shortest < 0.55) begin
       $error("group clock pulse of %0.3f ns", shortest);

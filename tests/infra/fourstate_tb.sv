@@ -70,7 +70,8 @@ module fourstate_tb;
     .test_mode    (test_mode_tck),
     .group_enable (group_enable_tck),
     .mbist_run    (mbist_run),
-    .mbist_status (mbist_status)
+    .mbist_status (mbist_status),
+    .revision     (4'h2)
   );
 
   ring_if u_ring_if (
@@ -84,6 +85,7 @@ module fourstate_tb;
     .clk             (core_clk),
     .core_rst_n      (core_rst_n),
     .lanes           (4'd3),
+    .revision        (4'h2),
     .status_word     (32'h0),
     .solve_count     (16'h0),
     .error_count     (16'h0),

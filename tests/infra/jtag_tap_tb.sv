@@ -3,7 +3,10 @@
 
 module jtag_tap_tb;
 
-  localparam logic [31:0] DUT_ID = 32'h1CE5_0001;
+  // IDCODE is {revision, 28'hCE5_0001}. The revision starts at 4'hD, which
+  // differs from the shipped 2 in every bit, and moves to 2 later, so each
+  // bit of the version field is seen at 0 and at 1.
+  localparam logic [27:0] DUT_PART = 28'hCE5_0001;
   localparam logic [31:0] IN_ID  = 32'h4BA0_0477;
   localparam logic [31:0] OUT_ID = 32'h0490_1001;
   localparam int          IN_IR  = 5;
@@ -21,9 +24,13 @@ module jtag_tap_tb;
   logic [3:0]  group_enable;
   logic        mbist_run;
   logic [12:0] mbist_status = 13'h1ABC;
+  logic [3:0]  revision = 4'hD;
+  logic [31:0] DUT_ID;
   int          errors = 0;
 
   always #5 tck = ~tck;
+
+  assign DUT_ID = {revision, DUT_PART};
 
   // Chain: tdi -> in neighbour -> dut -> out neighbour -> tdo
   jtag_neighbour u_in (
@@ -47,7 +54,8 @@ module jtag_tap_tb;
     .test_mode    (test_mode),
     .group_enable (group_enable),
     .mbist_run    (mbist_run),
-    .mbist_status (mbist_status)
+    .mbist_status (mbist_status),
+    .revision     (revision)
   );
 
   jtag_neighbour u_out (
@@ -145,6 +153,18 @@ module jtag_tap_tb;
     load_instruction(4'b0010, captured);
     dut_dr(32, '0, result);
     check("IDCODE in chain", result[31:0], DUT_ID);
+    check("IDCODE version field", result[31:28], 4'hD);
+    check("IDCODE part and manufacturer", result[27:0], 28'hCE5_0001);
+    $display("jtag_tap_tb: IDCODE %h for revision %h", result[31:0], revision);
+
+    // The version field follows the revision input at the next capture
+    revision = 4'h2;
+    dut_dr(32, '0, result);
+    check("IDCODE for revision 2", result[31:0], 32'h2CE5_0001);
+    $display("jtag_tap_tb: IDCODE %h for revision %h", result[31:0], revision);
+    revision = 4'h5;
+    dut_dr(32, '0, result);
+    check("IDCODE for revision 5", result[31:0], 32'h5CE5_0001);
 
     // GROUP_SELECT write and read back
     check("GROUP_SELECT reset", group_enable, 4'b1111);

@@ -19,6 +19,11 @@ module ring_if_tb;
   logic [15:0]     solve_count = 16'h1234;
   logic [15:0]     error_count = 16'h0567;
   logic [15:0]     breakdown_count = 16'h0089;
+  // INFO is {20'b0, lanes, 4'b0000, revision}. The revision starts at 4'hA
+  // and moves to 4'h5, so each bit of the version byte is seen at 0 and 1,
+  // and neither value is the shipped 2.
+  logic [3:0]      revision = 4'hA;
+  logic [31:0]     info;
   logic            error_clear;
   logic [8*32-1:0] cfg_solve;
   logic            cfg_clear_warm;
@@ -27,6 +32,8 @@ module ring_if_tb;
   int              warm_clears = 0;
 
   always #0.5555 clk = ~clk;
+
+  assign info = {20'b0, 4'd3, 4'b0000, revision};
   always #4 ring_clk = ~ring_clk;
 
   // Core reset as the top makes it
@@ -48,6 +55,7 @@ module ring_if_tb;
     .clk             (clk),
     .core_rst_n      (core_rst_n),
     .lanes           (4'd3),
+    .revision        (revision),
     .status_word     (status_word),
     .solve_count     (solve_count),
     .error_count     (error_count),
@@ -239,7 +247,11 @@ module ring_if_tb;
     idle(4);
 
     // Register map after reset
-    read_register(8'h00, 32'h0000_0301);
+    read_register(8'h00, 32'h0000_030A);
+    $display("ring_if_tb: INFO checked against %h for revision %h", info, revision);
+    revision = 4'h5;
+    read_register(8'h00, 32'h0000_0305);
+    $display("ring_if_tb: INFO checked against %h for revision %h", info, revision);
     read_register(8'h01, 32'h0000_000A);
     read_register(8'h02, 32'h0000_1234);
     read_register(8'h03, 32'h0000_0567);
@@ -257,7 +269,7 @@ module ring_if_tb;
     // Writes to read-only and undefined addresses change nothing
     write_register(8'h00, 32'hFFFF_FFFF);
     write_register(8'h18, 32'hFFFF_FFFF);
-    read_register(8'h00, 32'h0000_0301);
+    read_register(8'h00, info);
     read_register(8'h18, 32'h0);
 
     // ERROR_COUNT and CONTROL pulses
