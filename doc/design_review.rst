@@ -2,7 +2,8 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written. Each finding below
+The plan was reviewed twice before the RTL was written, and the plan for
+release 1.2 once more before it was built. Each finding below
 gives the case that fails, how serious it is, what we changed, and the test or
 run that now shows the case handled. Tests named ``bench:NAME`` are runs of the
 top-level testbench (``tb/ce_solver_tb.sv``, run as ``+test=NAME``); the others
@@ -181,3 +182,87 @@ Second review
      - The core reset is synchronized into the ring domain. While it is
        asserted the FIFO is emptied and frames for the block pass unclaimed.
      - bench:ring, bench:resets
+
+Review of the release 1.2 plan
+==============================
+
+The plan for spare cells, the metal-programmable revision and the
+metal-only ECO was read against release 1.1's figures and the sign-off
+command's notes on ECOs and its frozen check, before any of it was built.
+The runs named in the last column are those of release 1.2 and its
+rehearsal. Until they have run, these findings are met by the design and
+scripts only, and the README says which runs are still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-13
+     - The plan had the ECO's ``[frozen]`` table name the metal layers that
+       may change. The frozen check holds every layer it names unchanged, so
+       the rewired revision net's new M1 and M2 shapes would fail it by
+       construction, and the incremental router also moves neighbouring
+       wires and clock trunks on every signal layer.
+     - high
+     - ``layers`` names the layers that must stay unchanged: the supply
+       mesh's layers and vias and every signal layer that the ECO's route
+       leaves alone. The layers that changed go in the run record. The
+       changed nets are routed in a scratch session from the DEF and their
+       wiring is spliced in, so every other net keeps its wires.
+     - the rehearsal's sign-off run (``frozen`` on base_layers and on the
+       layers held), ``make metal-eco`` layer report
+   * - DR-14
+     - With only ``files.synth`` pointing at the patched netlist, ``rtl``,
+       ``bench`` and ``gatesim`` still read the base RTL and bench, which
+       expect revision 2, so ``rtl`` fails on the IDCODE and INFO bits and
+       gatesim fails on the new value. A configuration of its own also has
+       no row in runs/signoff.csv, so ``record`` fails.
+     - high
+     - The ECO's configuration has its own design file naming the patched
+       RTL copy and the patched bench (the expected revision as the
+       plusarg ``+revision``). It is run once with ``--record`` and its row
+       is committed before any run with the release bars.
+     - the rehearsal's sign-off run (rtl, bench, gatesim, record)
+   * - DR-15
+     - From empty, 1.1 took 4 h 59 min to the ECO's database. The views
+       need the ECO timing run's parasitics, ``rebuilt`` needs the views and
+       the own checks need the whole run's parasitics, so running those side
+       by side saves about 10 minutes and the floor stays near 6 h 10 min. A
+       rehearsal inside ``make signoff`` would add about two hours more.
+     - medium
+     - The schedule is measured by its real dependencies. The slew ECO's
+       whole-die route (59 min for 554 nets) is the step to shorten. The
+       rehearsal has its own target, which starts from the base's final
+       database. Where six hours is not reached, the measured schedule and
+       its limit are recorded.
+     - the release 1.2 run's schedule in its run record
+   * - DR-16
+     - A revision change that only moves a bit between its two tie cells
+       never unties a spare, drives logic from a spare output, routes to a
+       cluster or times a switching net, since constant nets are skipped by
+       the slew and path checks. The spare half of the ECO script would
+       first run on a real fix.
+     - medium
+     - The rehearsal also drives one revision bit through a spare inverter
+       of the nearest cluster, and sends one switching net with slack to
+       spare through a spare buffer pair, which changes no function, so
+       that setup, hold, slew and equivalence are judged on a toggling net
+       through spares.
+     - the rehearsal patch and its sign-off run
+   * - DR-17
+     - 1.1 closed with hold at +4.3 ps (capture at FF) and +5.0 ps (func at
+       FF), and setup 2.2 ps above the floor after five SLVT swaps. A
+       metal-only fix cannot resize, swap a threshold voltage or add a
+       buffer, and it adds load and reroutes neighbours.
+     - medium
+     - The base closes with hold at least +10 ps at FF in every mode, setup
+       at or above +21.5 ps from the flow's repair, and small spare buffers
+       at the memories' pins, where hold is tightest. The ECO stage
+       resizes, swaps and adds nothing.
+     - the release 1.2 sign-off run (hold and setup per mode and corner),
+       ``make spare-reach`` (memory pins)

@@ -539,7 +539,8 @@ Test access
 The block's TAP joins the chip's JTAG daisy chain (``jtag_tdi`` to
 ``jtag_tdo``, with ``jtag_tdo_en`` for the chain's output enable). It has a
 4-bit instruction register, which captures 0001, and no boundary-scan
-register. Test-Logic-Reset selects IDCODE (0x1CE5_0001), and every code not
+register. Test-Logic-Reset selects IDCODE (0x2CE5_0001 in release 1.2,
+0x1CE5_0001 before, section "Spare cells and revision"), and every code not
 listed in the ce_solver interface document, section "JTAG TAP", selects
 BYPASS. Data registers shift LSB first and are updated on the falling edge
 in Update-DR. Through the TAP the tester runs the memory BIST of all ten
@@ -669,7 +670,6 @@ chain's head through one, and each ``scan_out[k]`` leaves through one. In
 functional mode ``scan_en`` and ``scan_in`` therefore do nothing and
 ``scan_out`` is 0, so the top may leave them on the chip's scan network. The
 gate on ``scan_en`` has been in the layout since r09's clock stage.
-
 Memory BIST
 -----------
 
@@ -678,6 +678,54 @@ edge of its run bit, and MBIST_STATUS (1011) reads the 13-bit result. A test
 takes 2,567 core cycles, about 2.9 µs at 900 MHz, and is refused unless the
 core is idle. The ce_solver interface document, section "Memory BIST", gives
 the sequence of scans and the status bits.
+
+Spare cells and revision
+========================
+
+From release 1.2 the block carries spare cells and a revision that can be
+changed in metal, so that a late functional fix can go in on the same
+base layers. For the top this changes little: the spares are ordinary
+cells of the netlist with their inputs tied low and their outputs open,
+and the revision is read like any other identification.
+
+Revision
+--------
+
+The revision is 4 bits, read in IDCODE[31:28] and in INFO[3:0] (ce_solver
+interface document, section "Revision"). Release 1.2 reads 2, so its
+IDCODE is 0x2CE5_0001. Releases 1.0 and 1.1 read 1. A chip test program
+and the driver should read the revision and accept every value that the
+release notes list, since a metal-only change moves it without a new
+netlist interface. The part number and the manufacturer field stay as they
+are.
+
+Each bit is one net driven by one cell of a TIEHIx1/TIELOx1 pair
+(``u_revision.g_bit[i].u_high`` and ``u_low``), and the eight cells stand
+side by side in one row beside the TAP, fixed in place. Moving a bit to the
+other cell of its pair reroutes one short net and changes no base layer.
+
+Spare cells
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - cells
+   * - 105 grid clusters on a 20 µm grid over the L
+     - 3 INVx2, 1 INVx4, 3 BUFx2, 1 BUFx4, 2 NAND2x1, 2 NOR2x1, 1 AOI22x1,
+       1 OAI22x1, 1 XOR2x1, 1 XNOR2x1, 2 SDFHx1, with 2 TIELOx1 and 1
+       TIEHIx1
+   * - 10 pin clusters, one at the middle of each memory's pin edge
+     - 2 BUFx2, 2 INVx2, with 1 TIELOx1 and 1 TIEHIx1
+
+Every spare is an LVT cell named ``spare_*``. The 2,265 spare cells take
+259 µm² at placement (r11), about 2% of the standard-cell area. No
+standard cell is more than 25 µm from a cluster and no memory pin more
+than 25 µm from a spare buffer (``make spare-reach``). The spare flops
+are on no scan chain, their clock, data, scan input and scan enable are
+tied low, and the chain description does not list them. They draw only
+leakage, which the power figures include.
 
 SRAM models
 ===========

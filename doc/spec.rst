@@ -24,7 +24,10 @@ integration notes.
 The RTL is frozen at commit ``df82adc``, together with the outline of
 273.24 x 182.52 um that the section "Floorplan" derives. From then on an RTL
 change needs a reason from a timing or sign-off report, a review finding or
-a failing test, and the run records give it.
+a failing test, and the run records give it. Release 1.2 changes it once,
+to add the metal-programmable revision (section "Spare cells and metal-only
+changes"): the new module ``metal_revision`` drives IDCODE[31:28] and
+INFO[3:0] in place of two constants, and no register is renamed.
 
 Data flow
 =========
@@ -1545,8 +1548,8 @@ each session every routed net with a pin over the Liberty slew limit is
 split: its loads are halved along the longer side of their box until no
 part has more than 32 pins, and a BUFx12f at each part's centre drives it
 (one buffer beside the driver for a net of 32 loads or fewer). Setup is
-repaired if it is negative, and hold to a margin of 5 ps, with hold
-buffers kept off the adder carry nets. New cells are legalized with every
+repaired if it is negative, and hold to a margin of 12 ps (5 ps up to
+release 1.1), with hold buffers kept off the adder carry nets. New cells are legalized with every
 other cell locked, the wires of their nets and of the nets of the cells
 beside them are destroyed, and those nets are routed again, globally and
 then in detail with the route stage's layers and arguments. After the flow's
@@ -1554,6 +1557,132 @@ final stage, a check session in every repaired mode and corner, and in func
 at SS for setup, must read no negative slack and no pin over the slew limit
 on the final extraction. On r10 the ECO split five nets with 22 buffers and
 added 8 hold buffers (runs/r10-eco.rst).
+
+Spare cells and metal-only changes
+==================================
+
+From release 1.2 a late functional fix is meant to go in without new base
+masks. The base layers carry spare cells and a revision whose bits can be
+moved in metal, and a scripted ECO rewires them. A metal-only change cannot
+resize a cell, swap a threshold voltage or add a buffer, because each of
+these changes the base layers, so the base layout also closes with margin
+for the load and rerouting that such a change brings.
+
+Spare cells
+-----------
+
+The mix follows the fixes that this logic is likely to need. Most of the
+design is datapath under a few state machines (the sequencer, the assembly,
+the tap output and the ring stage), so a late fix is most often a changed
+condition or enable, a select on a field, a flipped or compared bit, or one
+more state or pipeline bit. Hold misses found late sit at the memories' pins
+and need small buffers there.
+
+.. list-table:: Spare cells of a grid cluster
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - used for
+   * - INVx2, INVx4
+     - 3, 1
+     - inverting a condition or a bit, a stronger copy for a longer net
+   * - BUFx2, BUFx4
+     - 3, 1
+     - hold delay, a net taken further or split
+   * - NAND2x1, NOR2x1
+     - 2, 2
+     - gating an enable, a term added to a condition
+   * - AOI22x1, OAI22x1
+     - 1, 1
+     - a 2:1 select with one inverter, an and-or of two terms
+   * - XOR2x1, XNOR2x1
+     - 1, 1
+     - a bit flipped under a condition, a compare, a parity
+   * - SDFHx1
+     - 2
+     - a state or pipeline bit, the scan flop of the chains
+   * - TIELOx1, TIEHIx1
+     - 2, 1
+     - ties of the cluster, one TIELO for the flops alone
+
+Each of the ten memories also gets a pin cluster of two BUFx2 and two INVx2
+with its own ties at the middle of its pin edge. Every spare is an LVT cell,
+like most of the logic.
+
+The clusters stand on a square grid of 20 µm pitch over the rows of the
+whole L, including the short arm, with less than half a pitch left at each
+edge of the core. A grid point off the rows, such as one on the notch's
+edges, moves to the nearest usable point within half a pitch. One on a
+macro or its halo moves just outside the macro's nearest edge, which puts
+clusters in the strips between the warm-start banks. A point with no usable
+place is dropped. Distances here are Manhattan, centre to centre, since a
+fix is wired along the tracks. In open rows no point is more than 20 µm
+from a cluster, and the bound that ``make spare-reach`` checks is 25 µm
+from any standard cell to the nearest grid cluster and from any memory pin
+to the nearest spare buffer.
+
+.. list-table:: Spare cells at placement (r11, ``make spare-reach``, ``make own-cells``)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - grid clusters, pin clusters
+     - 105, 10
+   * - spare cells, area
+     - 2,265 cells, 259 µm² (2.0% of the standard-cell area at placement)
+   * - worst and 95th percentile, standard cell to grid cluster
+     - 21.8 µm, 16.4 µm
+   * - worst, memory pin to spare buffer
+     - 16.1 µm
+
+The spares are created by ``flow/ce_solver/spares.tcl`` right after global
+placement and the chain stitching, and detailed placement legalizes them
+with the rest. Every input is tied low by a tie cell of its own cluster and
+every output is left open. The cells and their tie nets are marked
+dont_touch, which keeps them from resizing, buffering, hold repair and
+removal as unloaded cells. The tie fanout repair runs only in the
+floorplan, before they exist. The spare flops have a tie of their own and
+stay free until the clock tree is built, because the tree builder stops on
+a dont_touch register, and are held from the tree stage on. They are on no
+scan chain.
+
+Spares are counted apart wherever a figure could hide them:
+
+* the chain check lists spare flops apart from the chains and the
+  unscanned registers;
+* the cell count and the utilization over the L are given with and without
+  spares;
+* the hold-buffer and SLVT shares are judged without spares, and the
+  spares are listed on a line of their own;
+* the sign-off power run includes their leakage, since they are cells of
+  the final netlist.
+
+Revision
+--------
+
+The revision is four bits, 2 in release 1.2, read in IDCODE[31:28] and in
+INFO[3:0] (ce_solver interface document, section "Revision"). The RTL holds
+it as the parameter ``VALUE`` of the module ``metal_revision``, which
+instantiates a TIEHIx1 and a TIELOx1 for each bit and takes the bit from one
+of them. Synthesis keeps both cells of every pair, and from the floorplan on
+the cells and their nets are dont_touch, so the tie fanout repair and the
+dead-logic sweep leave them alone. After global placement the eight cells
+stand side by side in one row beside the TAP's IDCODE version flops. Each
+bit is one net with two loads, the IDCODE capture and the INFO read.
+Changing a bit moves that net from one cell of its pair to the other, which
+reroutes one short net in the lower metal layers and changes no base layer.
+
+Margin for metal fixes
+----------------------
+
+A fix on spares adds pin and wire load, and the router moves neighbouring
+wires, while nothing can be resized afterwards. Release 1.2 therefore
+closes with more margin than 1.1: hold at least +10 ps at FF in every mode
+(1.1 had +4.3 ps in capture and +5.0 ps in func), and functional setup at
+SS at or above +21.5 ps from the flow's own repair. Hold is repaired to
+15 ps in the tree stage and the hold steps, to 12 ps at global route and
+to 12 ps in the ECO on the routed database (1.1 used 10, 5 and 5 ps).
 
 Power grid and bumps
 ====================

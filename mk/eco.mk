@@ -25,7 +25,7 @@ ECO_ROUTE_CORES ?= 11
 # Slew at SS goes first, so that the hold steps after it see the stronger
 # drivers
 ECO_STEPS       = func:slow func:fast capture:slow capture:fast shift:slow
-ECO_HOLD_MARGIN = 5
+ECO_HOLD_MARGIN = 12
 # Release 1.0's functional setup at SS (ps), which the ECO must keep
 ECO_SETUP_FLOOR = 21.5
 # A net over the slew limit is split into parts of at most ECO_SLEW_PINS

@@ -27,7 +27,7 @@ SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) flow/ce_solver/synth.tcl
 FLOORPLAN_INPUTS = flow/lib/floorplan.tcl flow/lib/outline.tcl flow/ce_solver/setup.tcl flow/ce_solver/keep.tcl flow/ce_solver/route_pins.tcl \
   flow/ce_solver/floorplan.tcl flow/ce_solver/pdn.tcl doc/pins.rst constraints/func.sdc \
   flow/scan/swap.tcl
-PLACE_INPUTS     = flow/ce_solver/place.tcl flow/ce_solver/place_repair.tcl flow/scan/stitch.tcl
+PLACE_INPUTS     = flow/ce_solver/place.tcl flow/ce_solver/place_repair.tcl flow/scan/stitch.tcl flow/ce_solver/spares.tcl
 CTS_INPUTS       = flow/lib/clock.tcl flow/lib/fanout_tree.tcl flow/lib/repair.tcl flow/ce_solver/clock.tcl flow/ce_solver/clock_repair.tcl
 HOLD_INPUTS      = flow/ce_solver/hold_modes.tcl flow/lib/repair.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 ROUTE_INPUTS     = flow/ce_solver/route.tcl flow/ce_solver/route_repair.tcl flow/lib/repair.tcl
@@ -37,8 +37,9 @@ DROUTE_INPUTS    = flow/ce_solver/route_pins.tcl
 # reruns on an edit and not on a checkout or a touch.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; \
+	  ( sha256sum $(1); $(2) ) > $$new || { rm -f $$new; exit 1; }; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: flow-force

@@ -4,11 +4,16 @@
 import argparse
 import fnmatch
 import json
+import re
 import sys
 
 CHAINS = 16
 GROUPS = 4
 TOLERANCE_UM = 0.5
+SPARE_PREFIX = "spare_"
+# A scan flop instance in a flat Verilog netlist: master, then the name,
+# escaped or not
+NETLIST_FLOP = re.compile(r"^\s*(SDF\w+)\s+\\?(\S+)\s*\(", re.MULTILINE)
 
 
 def check(description, first_stage_patterns):
@@ -88,6 +93,27 @@ def check(description, first_stage_patterns):
     return errors
 
 
+def netlist_flops(description, netlist):
+    """Scan flops of a netlist against the description: the spare flops
+    (spare_*, flow/ce_solver/spares.tcl) are on no chain by design and are
+    counted apart from any other flop off the chains. Nothing here is judged."""
+    with open(netlist) as handle:
+        found = {name: master for master, name in NETLIST_FLOP.findall(handle.read())}
+    chained = {name for chain in description["chains"] for name, _, _ in chain["flops"]}
+    unscanned = {entry["instance"] for entry in description["unscanned"]}
+    spares = sorted(name for name in found if name.startswith(SPARE_PREFIX))
+    off = sorted(name for name in found if name not in chained and not name.startswith(SPARE_PREFIX))
+    masters = sorted({found[name] for name in spares})
+    print(f"scan: netlist {netlist}: {len(found)} SDF flops, {len(found) - len(spares) - len(off)} of them on the chains")
+    print(f"scan: spare flops off the chains: {len(spares)} (spare_*, {', '.join(masters) or 'none'}), not judged")
+    if off:
+        listed = sum(name in unscanned for name in off)
+        print(f"scan: other SDF flops off the chains: {len(off)}, {listed} of them on the unscanned list, first {off[0]}")
+    missing = len(chained - set(found))
+    if missing:
+        print(f"scan: {missing} chain flops of the description are not SDF flops of the netlist")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("description", help="scan chain description (JSON)")
@@ -95,6 +121,8 @@ def main():
                         help="instance pattern of synchronizer first stages, in addition to the unscanned list")
     parser.add_argument("--table", help="write chain, group, length and parity per line for the shift testbench")
     parser.add_argument("--names", help="write chain, position and flop per line, head first, for the shift testbench")
+    parser.add_argument("--netlist", help="flat Verilog netlist of the layout: count its SDF flops off the chains, "
+                        "spare flops (spare_*) apart; reported, not judged")
     args = parser.parse_args()
 
     with open(args.description) as handle:
@@ -111,6 +139,13 @@ def main():
     lengths = sorted({len(chain["flops"]) for chain in description["chains"]})
     print(f"scan: PASS, {description['scan_flops']} flops, c = {base}, chain lengths {lengths}, "
           f"groups {[group['flops'] for group in sorted(description['groups'], key=lambda g: g['group'])]}")
+
+    if args.netlist:
+        try:
+            netlist_flops(description, args.netlist)
+        except OSError as error:
+            print(f"scan: FAIL, cannot read the netlist: {error}")
+            return 1
 
     if args.table:
         with open(args.table, "w") as table:

@@ -35,10 +35,14 @@ if {[lsort -unique $die_points] ne [lsort -unique $die]} {
   fail "die outline $die_points is not the L of $width x $height"
 }
 
-# Utilization over the L's core
+# Utilization over the L's core. The judged figure counts every placed cell,
+# the spare cells (spare_*, flow/ce_solver/spares.tcl) among them; the figure
+# without the spares and the spares' own area are reported beside it.
 set core_area [expr {($width - 2 * $inset) * ($height - 2 * $inset) - ($width / 2.0) * ($height / 2.0)}]
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -46,11 +50,20 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {![$master isFiller]} {
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_cells
+    }
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set bare_utilization [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}]
 puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   $utilization $cell_area $macro_area $core_area]
+puts [format "utilization without spares %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), not judged" \
+  $bare_utilization [expr {$cell_area - $spare_area}] $macro_area $core_area]
+puts [format "spares: %d cells, %.0f um2 (%.1f points of utilization), counted in the judged figure" \
+  $spare_cells $spare_area [expr {$utilization - $bare_utilization}]]
 if {abs($utilization - $::env(TARGET_UTILIZATION)) > 2.0} {
   fail [format "utilization %.1f%% is more than 2 points from %s%%" $utilization $::env(TARGET_UTILIZATION)]
 }

@@ -109,7 +109,8 @@ set shift_duty 0.125
 set fill_density 0.0125
 set root_mux [get_cells -filter "ref_name =~ AO22x*" *u_root_mux.u_output]
 set group_gates [get_cells -filter "ref_name =~ ICGx*" *g_group*]
-set scan_flops [get_cells -filter "ref_name =~ SDFH*"]
+# Spare flops are on no chain and their clock is tied, so they never shift
+set scan_flops [get_cells -filter "ref_name =~ SDFH* && name !~ spare_*"]
 if {[llength $root_mux] != 1 || [llength $group_gates] != 4 || [llength $scan_flops] == 0} {
   fail "$odb lacks the root mux, the four group gates or the scan flops"
 }

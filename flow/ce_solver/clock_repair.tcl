@@ -22,6 +22,19 @@ foreach gate [block_insts ICGx*] {
 attach_macro_clock_leaves $::detached_macro_clocks $group_roots \
   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} 50.0
 
+# Spare flops
+# They stay free while the tree is built and are held from here on, with
+# the tie net of their cluster, like the other spares.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { $net setDoNotTouch 1 }
+    }
+  }
+}
+
 # Group gate ties
 # The group gates' SE pins share one tie cell, which stays where placement
 # left it while the tree builder moves each gate to its group (up to 150 um

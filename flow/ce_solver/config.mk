@@ -74,7 +74,10 @@ export POST_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL  = $(BLOCK_DIR)/place_repair.tcl
 export TNS_END_PERCENT        = 100
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 15
+# Spare clusters on a square grid: no point of open rows is more than
+# SPARE_PITCH / sqrt(2) from a cluster (14 um at 20 um)
+export SPARE_PITCH            = 20
 
 # Clock tree
 # BUFx12f on M4 to M7: about 300 ps of insertion, where the stock BUFx24

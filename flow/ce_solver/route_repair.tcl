@@ -8,7 +8,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_helper
 repair_timing -setup -repair_tns 100 -setup_margin 0 -max_iterations 1500 -verbose
-repair_hold_around_adders repair_timing -hold -hold_margin 5 -verbose
+repair_hold_around_adders repair_timing -hold -hold_margin 12 -verbose
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
