@@ -15,8 +15,12 @@ SLVT_LIMIT_PCT      ?= 25
 # matched with sign-off's parasitics unless SPEF_SLOW and SPEF_FAST say so.
 ODB_GIVEN = $(filter command line environment override,$(origin ODB))
 OWN_ODB   = $(if $(ODB_GIVEN),$(ODB),$(FLOW_RESULTS)/6_final.odb)
-SPEF_SLOW ?= $(if $(ODB_GIVEN),,$(wildcard build/signoff/ce_solver/parasitics/SS.spef))
-SPEF_FAST ?= $(if $(ODB_GIVEN),,$(wildcard build/signoff/ce_solver/parasitics/FF.spef))
+# SPEF_RUN names another sign-off run whose parasitics are read instead (make
+# signoff gives the ECO timing run). They are taken only if that run judged
+# the same database, by the sha256 that its report.json keeps of each input.
+SPEF_RUN  ?=
+SPEF_SLOW ?= $(if $(SPEF_RUN),$(SPEF_RUN)/parasitics/SS.spef,$(if $(ODB_GIVEN),,$(wildcard build/signoff/ce_solver/parasitics/SS.spef)))
+SPEF_FAST ?= $(if $(SPEF_RUN),$(SPEF_RUN)/parasitics/FF.spef,$(if $(ODB_GIVEN),,$(wildcard build/signoff/ce_solver/parasitics/FF.spef)))
 OWN_LIBS_slow = SLOW_LIB_FILES
 OWN_LIBS_fast = FAST_LIB_FILES
 OWN_SPEF_slow = $(SPEF_SLOW)
@@ -24,7 +28,7 @@ OWN_SPEF_fast = $(SPEF_FAST)
 
 OWN_SKEW = $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),own-skew-$(mode)-$(corner)))
 
-.PHONY: own-checks own-cells own-clock-slew $(OWN_SKEW)
+.PHONY: own-checks own-cells own-clock-slew own-parasitics $(OWN_SKEW)
 
 # Every check runs, so that one miss does not hide another. With
 # OWN_THREADS=1, make -j4 runs the four skew sessions side by side.
@@ -38,7 +42,7 @@ own-checks:
 # One corner and one mode a session, the Liberty list from the flow's settings
 OWN_MODE   = $(word 1,$(subst -, ,$*))
 OWN_CORNER = $(word 2,$(subst -, ,$*))
-$(OWN_SKEW): own-skew-%:
+$(OWN_SKEW): own-skew-%: $(if $(SPEF_RUN),own-parasitics)
 	@mkdir -p $(OWN_BUILD)
 	@rm -f $(OWN_BUILD)/skew_$*.tsv
 	@start=$$SECONDS; \
@@ -50,6 +54,19 @@ $(OWN_SKEW): own-skew-%:
 	  grep -E '^(skew:|FAIL|Error|\[ERROR)|^[a-z0-9]+ +[a-z_0-9]+ +[0-9]+ sinks|^ {10}( *[0-9]+ [a-z]+ pins|earliest|tree ends)' $(OWN_BUILD)/skew_$*.log; \
 	  echo "skew: $(OWN_MODE) at $(OWN_CORNER) took $$((SECONDS - start)) s, exit $$status ($(OWN_BUILD)/skew_$*.log)"; \
 	  exit $$status
+
+# Same database as the parasitics' run
+own-parasitics:
+	@judged=$$($(PYTHON) -c 'import json, os, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
+	  print({os.path.normpath(name): hash for name, hash in inputs.items()}.get(os.path.normpath(sys.argv[2]), ""))' \
+	  $(SPEF_RUN)/report.json $(OWN_ODB)); \
+	read=$$(sha256sum < $(OWN_ODB) | cut -c1-64); \
+	if [ -n "$$judged" ] && [ "$$judged" = "$$read" ]; then \
+	  echo "parasitics: $(SPEF_RUN) judged $(OWN_ODB) (sha256 $${read:0:8})"; \
+	else \
+	  judged=$${judged:0:8}; \
+	  echo "parasitics: FAIL $(SPEF_RUN) judged $(OWN_ODB) as $${judged:-nothing}, and it is $${read:0:8}"; exit 1; \
+	fi
 
 own-cells:
 	@mkdir -p $(OWN_BUILD)

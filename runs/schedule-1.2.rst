@@ -1,0 +1,187 @@
+schedule-1.2: the sign-off steps side by side after the ECO timing run
+=======================================================================
+
+From an empty build folder, ``make signoff`` took about seven hours in
+release 1.1, and a working session can end at eight. Every step ran after
+the one before it, although after the ECO timing run only the views and the
+whole run depend on each other. ``make signoff`` now runs two branches
+side by side from there, and writes each step's start and end to
+``build/signoff/schedule.tsv`` (``make signoff-schedule`` prints it), so
+that the next release run records its schedule from empty instead of adding
+up two sittings.
+
+This record gives the expected schedule. No real run has been made with it.
+
+What needs what
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - needs
+   * - ECO (``make eco-final``)
+     - the routed timing run's parasitics
+   * - views
+     - the ECO timing run's parasitics
+   * - whole run
+     - the views, which its ``rebuilt`` check compares with the committed
+       ones
+   * - shift variant (``--only power,ir``)
+     - the final database
+   * - chain check, shift simulation, floorplan check, both pictures
+     - the final database and netlist
+   * - own checks
+     - the final database and parasitics of it
+   * - IR maps, current densities
+     - the IR runs of the whole run and of the shift variant
+
+The own checks read the ECO timing run's parasitics now. That run extracts
+the same database with the same tool as the whole run, and release 1.1
+found their SPEF files equal but for the date line. The own checks take
+them only if the ECO timing run judged the same database as the one they
+read, by the sha256 that its report keeps of each input, and fail
+otherwise. On the working build folder that judged ``e726c9bf…ee5c``, we
+found the two runs' SPEF files equal without the date line, the check
+passes there, and it fails when given the routed timing run's report
+instead.
+
+The new order
+-------------
+
+Up to the ECO timing run nothing changes. Then the views and the whole run
+go on one branch, and the shift variant, the own checks, the chain checks,
+the shift simulation, the floorplan check and the two pictures go on the
+other. The IR maps and the current densities run once both branches have
+ended. Every part after GDS still runs, and the target fails listing each
+part that failed. A flow stage that fails stops the target at once, as
+before.
+
+We keep the whole run at twelve cores, as in release 1.1, because it is on
+the critical path, and give the other branch two (``-j 2`` for the shift
+variant, two threads for the own checks and the simulation's build). With
+the views at four before the whole run, at most 14 threads run at a time.
+A ``-j`` in ``SIGNOFF_ARGS`` still sets the whole run's cores, and the
+release command's ``-j 12`` fits. No record gives the peak memory of a
+sign-off run, the views or the own checks. The routes, which peaked at
+36.9 GB in release 1.1, end before both branches start.
+
+Expected schedule
+-----------------
+
+Times of release 1.1 are from its record (release-1.1, sections First
+sitting and Second sitting). After the ECO we take the second sitting's
+times, since that sitting ran those steps in one go; the first sitting's
+ECO timing run took 8.5 min and its views 21 min. We count the ECO route
+at its 59 minutes, since ``make eco`` still routes over the whole die. The
+splice route of the metal-only ECO stage, which holds every other net's
+wires, is the candidate to shorten it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - 1.1 (min)
+     - 1.2 runs
+     - expected saving (min)
+   * - synthesis to GDS, seven stages
+     - 186
+     - alone
+     - 0
+   * - timing run on the routed database
+     - 9.6
+     - alone, ``-j 14``
+     - 0
+   * - ECO repair sessions
+     - 13.5
+     - alone
+     - 0
+   * - ECO route
+     - 59.4
+     - alone
+     - 0
+   * - setup touch-up, final stage, GDS
+     - 27
+     - alone
+     - 0
+   * - timing run on the ECO's result
+     - 8
+     - alone, ``-j 14``
+     - 0
+   * - views
+     - 16
+     - first branch, four threads
+     - 0
+   * - whole run
+     - 47
+     - first branch, ``-j 12``
+     - 0
+   * - shift variant
+     - 23
+     - second branch, ``-j 2``
+     - 23
+   * - own checks, chain check, shift simulation, floorplan check, pictures
+     - 20 with the two below
+     - second branch, two threads
+     - 20 less the two below
+   * - IR maps, current densities
+     - in the 20 above
+     - after both branches
+     - 0
+   * - total
+     - 414 (6 h 54 min)
+     - expected 370 to 390 (6 h 10 min to 6 h 30 min)
+     - expected 24 to 44
+
+Release 1.1's two sittings took 4 h 59 min and 2 h 05 min. Its record
+gives about 7 h 05 min for one sitting, which counts the routed timing run
+of both sittings; without the second one (10 min) it is 6 h 54 min.
+
+The first branch is expected to take 63 minutes after the ECO timing run.
+No record times the second at two cores. The shift variant took 23 min at
+the default cores in release 1.1 and 26 min at ``-j 3`` in the slew ECO's
+sign-off (signoff-r10-eco-slew), and the checks after it took 20 and 25
+min. We expect it to end some minutes before the first branch. If it takes
+longer than 63 minutes, it becomes the critical path. The IR maps and the
+current densities were never timed apart. We expect them to take a few
+minutes, and 20 min (all the checks of release 1.1) bounds them. That
+bound sets the range of the total above.
+
+Test
+----
+
+We ran the recipe in a scratch clone with ``make`` replaced by a stub that
+sleeps a second for every target except the sign-off runs, and the
+``signoff`` command by a stub that sleeps two seconds (four for the whole
+run). The views and the shift variant start together, and the own checks
+run beside the whole run:
+
+.. code-block:: text
+
+   eco-timing       2026-12-27 04:07:57  2026-12-27 04:07:59  0.0
+   views            2026-12-27 04:07:59  2026-12-27 04:08:00  0.0
+   signoff-shift    2026-12-27 04:07:59  2026-12-27 04:08:01  0.0
+   own-checks       2026-12-27 04:08:01  2026-12-27 04:08:02  0.0
+   scan-check       2026-12-27 04:08:02  2026-12-27 04:08:03  0.0
+   signoff          2026-12-27 04:08:00  2026-12-27 04:08:04  0.1
+   scan-sim         2026-12-27 04:08:03  2026-12-27 04:08:04  0.0
+
+With the views, the shift variant and the shift simulation made to fail,
+every step still ran, and the target failed with
+``make signoff: failed: views signoff-shift scan-sim``. With global
+routing made to fail, it stopped there with ``make signoff: failed:
+grt``. ``make -n signoff`` printed the four sign-off runs
+(``-j 14``, ``-j 14``, ``-j 12 --release -j 12``, ``-j 2``) and ran none
+of them. Four makes run side by side on the same content stamps left the
+stamps equal and no temporary file behind.
+
+What was not checked
+--------------------
+
+* No real run. The times above are expectations from the records.
+* Whether the whole run keeps its 47 minutes with the second branch
+  beside it, and how much memory both branches take together.
+* How long the shift variant and the own checks take at two cores.
+* The ECO is one step in the schedule, so the new schedule will not give
+  its repair sessions, route and touch-up apart as release 1.1's record
+  did.
