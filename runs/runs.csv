@@ -26,3 +26,4 @@ release-1.0,2026-12-26,233fcb7,final (release sign-off),21.5,0.0,4.3,,0,13034,,5
 r10-eco-slew,2026-12-26,b7cef26,eco (repair + route + setup touch-up),23.7,0.0,5.0,,0,13037,,
 signoff-r10-eco-slew,2026-12-26,9ab5ec7,final (sign-off),23.7,0.0,4.3,,0,13037,,52.2
 release-1.1,2026-12-27,3dd968a,final (release sign-off),23.7,0.0,4.3,,0,13037,,52.2
+r11,2026-12-27,08e9b1d,grt,1.1,0.0,12.1,0,,13827,,54.0

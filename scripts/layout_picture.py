@@ -7,6 +7,9 @@ import sys
 HIDDEN_TYPES = ("CORE_SPACER", "CORE_WELLTAP")
 HIDDEN_MASTERS = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 REGISTERS = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
+# A spare's cluster is its name up to the cell kind: spare_COLUMN_ROW or
+# spare_pins_MACRO
+SPARE_CLUSTER = re.compile(r"^(spare_\d+_\d+|spare_pins_.+?)_(inv|buf|nand|nor|aoi|oai|xor|xnor|flop|tie)")
 MESH_LAYERS = ("M8", "M9")
 
 
@@ -35,7 +38,8 @@ def read_block(database, lefs):
 
 def write_shapes(database, shapes, lefs):
     block = read_block(database, lefs)
-    counts = {"logic": 0, "register": 0}
+    counts = {"logic": 0, "register": 0, "spare": 0}
+    clusters = {}
     with open(shapes, "w") as out:
         die = block.getDieAreaPolygon().getPoints()
         out.write("die " + " ".join(f"{microns(point.getX()):.3f} {microns(point.getY()):.3f}" for point in die) + "\n")
@@ -48,9 +52,21 @@ def write_shapes(database, shapes, lefs):
                 continue
             if master.getType() in HIDDEN_TYPES or HIDDEN_MASTERS.match(master.getName()):
                 continue
-            kind = "register" if REGISTERS.match(master.getName()) else "logic"
+            cluster = SPARE_CLUSTER.match(inst.getName())
+            if cluster:
+                kind = "spare"
+                box = inst.getBBox()
+                edges = clusters.setdefault(cluster.group(1), [box.xMin(), box.yMin(), box.xMax(), box.yMax()])
+                edges[:] = [min(edges[0], box.xMin()), min(edges[1], box.yMin()),
+                            max(edges[2], box.xMax()), max(edges[3], box.yMax())]
+            else:
+                kind = "register" if REGISTERS.match(master.getName()) else "logic"
             counts[kind] += 1
             out.write(f"cell {kind} {box_text(inst.getBBox())}\n")
+
+        # Spare clusters, drawn as frames so that they show at page scale
+        for edges in clusters.values():
+            out.write("cluster " + " ".join(f"{microns(value):.3f}" for value in edges) + "\n")
 
         # Bump mesh
         for net in block.getNets():
@@ -62,7 +78,8 @@ def write_shapes(database, shapes, lefs):
                         continue
                     layer = wire.getTechLayer().getName()
                     out.write(f"strap {layer} {net.getName()} {box_text(wire)}\n")
-    print(f"layout_picture: {counts['logic']} logic cells, {counts['register']} registers from {database}")
+    print(f"layout_picture: {counts['logic']} logic cells, {counts['register']} registers, "
+          f"{counts['spare']} spare cells in {len(clusters)} clusters from {database}")
 
 
 def check_bumps(bumps, straps):
@@ -100,6 +117,8 @@ def draw(shapes, bumps_file, pad, out, title, caption):
     top = layout.create_cell("ce_solver")
     logic = layout.layer(1, 0)
     registers = layout.layer(2, 0)
+    spares = layout.layer(3, 0)
+    cluster_frames = layout.layer(4, 0)
     mesh = {("M8", "VDD"): layout.layer(8, 1), ("M8", "VSS"): layout.layer(8, 2),
             ("M9", "VDD"): layout.layer(9, 1), ("M9", "VSS"): layout.layer(9, 2)}
     macros = layout.layer(20, 0)
@@ -126,8 +145,11 @@ def draw(shapes, bumps_file, pad, out, title, caption):
         for line in lines:
             kind, *fields = line.split()
             if kind == "cell":
-                layer = registers if fields[0] == "register" else logic
+                layer = {"register": registers, "spare": spares}.get(fields[0], logic)
                 top.shapes(layer).insert(pya.DBox(*map(float, fields[1:])))
+            elif kind == "cluster":
+                x0, y0, x1, y1 = map(float, fields)
+                top.shapes(cluster_frames).insert(pya.DBox(x0 - 1.0, y0 - 1.0, x1 + 1.0, y1 + 1.0))
             elif kind == "strap":
                 layer_name, net = fields[:2]
                 x0, y0, x1, y1 = map(float, fields[2:])
@@ -167,8 +189,10 @@ def draw(shapes, bumps_file, pad, out, title, caption):
     frame = die.bbox()
     label(title, frame.left, frame.top + 6.0, 4.0, halign="left")
     label(caption, frame.left, frame.bottom - 5.0, 2.6, halign="left")
-    label("Logic light green, registers dark green, M8 and M9 straps red for VDD and blue for VSS. "
-          "Fill, decap and tap cells are not drawn.", frame.left, frame.bottom - 10.0, 2.6, halign="left")
+    label("Logic light green, registers dark green, spare cells magenta in framed clusters.",
+          frame.left, frame.bottom - 10.0, 2.6, halign="left")
+    label("M8 and M9 straps red for VDD and blue for VSS. Fill, decap and tap cells are not drawn.",
+          frame.left, frame.bottom - 15.0, 2.6, halign="left")
 
     view = pya.LayoutView()
     view.show_layout(layout, False)
@@ -182,6 +206,8 @@ def draw(shapes, bumps_file, pad, out, title, caption):
     sparse = view.add_stipple("sparse", ["*...", "..*.", ".*..", "...*"])
     drawn = [(logic, 0xa8d8a8, 0xa8d8a8, 0, 0),
              (registers, 0x2e7d32, 0x2e7d32, 0, 0),
+             (spares, 0xc000c0, 0xc000c0, 0, 0),
+             (cluster_frames, 0xffffff, 0xc000c0, 1, 2),
              (macros, 0xdcdcdc, 0x000000, 0, 2),
              (mesh["M8", "VSS"], 0x4080e0, 0x4080e0, sparse, 0),
              (mesh["M8", "VDD"], 0xe05050, 0xe05050, sparse, 0),
@@ -202,9 +228,9 @@ def draw(shapes, bumps_file, pad, out, title, caption):
         props.width = width
         view.insert_layer(view.end_layers(), props)
     view.max_hier()
-    view.zoom_box(pya.DBox(frame.left - 4.0, frame.bottom - 12.0, frame.right + 4.0, frame.top + 12.0))
+    view.zoom_box(pya.DBox(frame.left - 4.0, frame.bottom - 17.0, frame.right + 4.0, frame.top + 12.0))
     width = 1200
-    view.save_image(out, width, round(width * (frame.height() + 24.0) / (frame.width() + 8.0)))
+    view.save_image(out, width, round(width * (frame.height() + 29.0) / (frame.width() + 8.0)))
 
 
 # openroad -python lists the shapes (DATABASE SHAPES [LEF ...]), klayout -rd shapes= bumps= pad= out=

@@ -1,0 +1,137 @@
+r11: the release 1.2 base with spares and the revision ties
+==========================================================
+
+r11 is a new base layout from synthesis. The RTL gained the
+metal-programmable revision (``metal_revision``), the flow places 2,265
+spare cells after global placement and fixes the eight revision ties beside
+the TAP, and hold is repaired to a larger margin at every stage, so that a
+later metal-only fix has room (specification, section "Spare cells and
+metal-only changes"). Everything else is r10's flow unchanged.
+
+What changed against r10
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - change
+   * - synthesis
+     - ``metal_revision`` with four TIEHI/TIELO pairs, both cells of each
+       pair kept
+   * - floorplan
+     - the revision ties and their nets are dont_touch before the tie
+       fanout repair and the dead-logic sweep
+   * - global placement
+     - 105 grid clusters and 10 memory pin clusters of spares created after
+       the chain stitching, the revision ties fixed side by side in one row
+   * - clock tree
+     - spare flops held from the tree stage on; hold repaired to 15 ps
+       (``HOLD_SLACK_MARGIN``, was 10)
+   * - hold steps in shift and capture
+     - 15 ps (was 10)
+   * - global route repair
+     - hold to 12 ps (was 5)
+   * - ECO on the routed database
+     - hold to 12 ps (``ECO_HOLD_MARGIN``, was 5)
+
+A first placement of r11 left 306 cells more than 25 µm from a grid
+cluster (worst 28.4 µm). Grid points on the notch's edges lay just outside
+the core and were dropped, and the grid left up to 15.5 µm at the core's
+west edge. The grid now covers the core's box with less than half a pitch
+at each edge, and a point off the rows moves to the nearest usable place
+within half a pitch. That run was stopped in the tree stage and placement
+started again.
+
+The run
+-------
+
+r11 ran from synthesis on the RTL and flow of ``08e9b1d``, eight threads to
+global route and eleven for detailed routing, with other work on the
+machine beside it, so the times below are long.
+
+.. code-block:: text
+
+   [INFO FLW-0917] Scan: 12329 registers swapped, 366 not scanned
+   [INFO FLW-0925] Scan: 12329 flops in 16 chains of 770 or 771, groups 3083 3082 3082 3082
+   [INFO FLW-0942] Spares: 105 grid clusters at a 20 um pitch, 10 pin-edge clusters, 2265 cells
+   [INFO FLW-0945] Revision: 8 tie cells fixed side by side beside the TAP
+   [INFO RSZ-0032] Inserted 7246 hold buffers.
+   func setup at slow: 15.4 ps after the tree, 15.4 ps after the hold steps
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup (ps)
+     - hold (ps)
+     - hold buffers
+     - r10
+   * - synthesis
+     -
+     -
+     -
+     - 98,294 cells (r10: 98,293)
+   * - placement (func, both corners)
+     - +28.4
+     -
+     -
+     - 
+   * - tree, func at SS
+     - +15.4
+     - +33.5
+     - 7,246
+     - +12.3, 1,795 buffers at 10 ps
+   * - shift at FF
+     - +475.9
+     - -3.6 to +15.0
+     - 41
+     - 24
+   * - capture at FF
+     - +424.6
+     - -8.4 to +15.0
+     - 12
+     - 9
+   * - shift and capture at SS
+     - +351.9, +69.2
+     - +26.8, +27.6
+     - 0
+     - 0
+   * - global route and its repair (func, both corners)
+     - +1.1
+     - +12.1
+     - 14
+     - +0.87, +5.11, 6
+
+Global route had no overflow (M2 38.7%, M3 33.0%, M4 26.7% of their
+resources). The hold repair after the tree placed four times r10's
+buffers. Most sit on scan hops and short register-to-register paths whose
+hold at FF lay between r10's 10 ps margin and the new 15 ps. They took the
+design area from 18,970 µm² after the tree to 19,666 µm² at global route,
+about 54.0% of the L's core with macros and tap cells. That is at the
+edge of the floorplan check's two points around 52%, whose figure the
+specification reads at placement (51.5% on r11, 50.8% without the spares).
+
+Spares at placement
+-------------------
+
+``make spare-reach`` and ``make own-cells`` on the detailed placement:
+
+.. code-block:: text
+
+   spares: cell       grid cluster     21.79    16.36  _126152_ (136.57, 49.27) near spare_7_3  limit 25 um: pass
+   spares: memory_pin buffer           16.14    14.50  g_ws[5].u_ws_bank.u_macro/wd_in[43] (255.45, 32.60) near spare_12_2_buf2_1  limit 25 um: pass
+   spares: the copy without the short arm's clusters is refused, as it must be (31998 cells over the limit, 0 in the database)
+   cells: 98291 standard cells, 12767.1 um2 with the spares; 96026 cells, 12508.0 um2 without them
+   cells: spares 2265 cells, 259.2 um2 (2.30% of the cells, 2.03% of the area; LVT 2265, RVT 0, SLVT 0), not counted in the shares below
+
+``signoff run --early`` on the global placement passed
+lock, placement, constrained (26 of 26), exceptions (3 of 3) and sdc (31 of
+31), so the spare flops, whose clocks are tied, leave no endpoint
+unconstrained.
+
+Not yet run
+-----------
+
+Detailed routing, the final stage, the ECO on the routed database, the
+sign-off runs and the own checks on the final layout.

@@ -1,5 +1,32 @@
 # Changelog
 
+## 1.2 (in progress, not released)
+
+A new base layout, r11, so that a late functional fix can go in as a
+metal-only change on the same base layers. Nothing of 1.2 is signed off
+yet; the README's "Status" says what has run.
+
+- Metal-programmable revision: the module `metal_revision` takes each of
+  the four revision bits from one cell of a TIEHI/TIELO pair, and the bits
+  drive IDCODE[31:28] (0x2CE5_0001 in 1.2) and INFO[3:0] (2). The bench
+  checks both against `+revision` (default 2).
+- Spare cells: 105 clusters on a 20 µm grid over the L and one small
+  cluster at each memory's pin edge, 2,265 LVT cells created after global
+  placement, inputs tied low by their own cluster, dont_touch. `make
+  spare-reach` checks that no cell is more than 25 µm from a cluster and
+  no memory pin more than 25 µm from a spare buffer. The own checks, the
+  chain check and the shift IR load count spares apart.
+- Hold is repaired to 15 ps after the tree and in the hold steps, and to
+  12 ps at global route and in the ECO (was 10, 5 and 5 ps), for at least
+  +10 ps at FF in every mode at sign-off.
+- `make signoff` runs the views and the whole run beside the shift
+  variant and the own checks, and writes its schedule
+  (runs/schedule-1.2.rst).
+- runs/equiv-count.rst explains why release 1.1's equivalence counts
+  differed between runs of the same netlists.
+- Releases are named by commit: 1.0 is `233fcb7` (documents up to
+  `f8d741f`), 1.1 is `3dd968a` (documents up to `3e538c9`).
+
 ## 1.1 (2026-12-27)
 
 Release 1.1: r10 with the ECO run again from its routed database so that
@@ -12,7 +39,7 @@ shift variant, the own checks and the views passing in the same target
 in the same build folder; the second rebuilt no stage. Its `record` check
 compared the 20 figures of runs/signoff.csv, which the working sign-off on
 the same database wrote, since the sign-off command refuses `--record`
-in a release run. The commits after `3dd968a` up to the tag `v1.1` change
+in a release run. The commits after `3dd968a` up to `3e538c9` change
 only documents and records, `mk/edge_power.mk`, the header comments of the
 three peak-window variants and `scripts/gds_compare.py`, none of which
 `make signoff` uses.
@@ -58,7 +85,7 @@ three peak-window variants and `scripts/gds_compare.py`, none of which
 The first release: the final layout, r10 with its ECO, signed off with the
 release bars. Its figures come from `make signoff SIGNOFF_ARGS="--release
 -j 12"` on a clean checkout of commit `233fcb7` (runs/release-1.0.rst);
-the commits after it up to the tag `v1.0` change only documents and
+the commits after it up to `f8d741f` change only documents and
 records, no source, constraint or flow file.
 
 - RTL frozen at `df82adc`; LANES = 2 (98,293 synthesized cells).
@@ -78,12 +105,12 @@ records, no source, constraint or flow file.
 
 Correction, found after the release: the release run's `rebuilt` check
 compared views that an earlier `make views` had left in the build folder,
-because `make signoff` at `v1.0` builds the views only after the whole
-run. From an empty build folder, `make signoff` at `v1.0` rebuilds the
+because `make signoff` at `233fcb7` builds the views only after the whole
+run. From an empty build folder, `make signoff` at `233fcb7` rebuilds the
 layout exactly (the same ECO database, `c0f403b4…a16d`) but ends in
 SIGNOFF FAIL on `rebuilt` alone (no file build/views/ce_solver.lef), and
 its `ir-maps` step stops where matplotlib is not installed. To rebuild 1.0
-and judge it, check out `v1.0`, install NumPy and matplotlib, and run
+and judge it, check out `233fcb7`, install NumPy and matplotlib, and run
 `make signoff SIGNOFF_ARGS="--release -j 12"` twice (the second run finds
 the views that the first one built), or `make views` between the flow and
 the whole run (runs/release-1.0.rst).

@@ -19,9 +19,22 @@ ten SRAM macros, the M8 and M9 power mesh and the 18 bump sites of the
 centred array. The placed cells of the same layout coloured by unit
 (`make layout-units`) are in [doc/layout_units.png](doc/layout_units.png).
 
-**Release 1.1, signed off (tag `v1.1`).** The whole `signoff run` with
-the release bars on the final layout (r10 with the ECO that keeps a tenth
-of the slew limit in hand, database `e726c9bf…ee5c`), made by `make
+**Release 1.2 is in progress and not signed off.** It is a new base
+layout, r11, with 2,265 spare cells in clusters over the whole L, a
+revision that a metal-only change can move (IDCODE 0x2CE5_0001, INFO
+version 2) and more hold margin, so that a later functional fix can go in
+on the same base layers (doc/spec.rst, section "Spare cells and metal-only
+changes"). At this commit r11 is placed, its clock tree is built and it is
+globally routed (runs/r11.rst), and the ECO on its routed database, the
+sign-off runs, the views, the metal-only ECO rehearsal and the release run
+are still to come. "Status" says where each part stands. The figures in
+the table below are release 1.1's until 1.2 is signed off, and the
+committed views in views/ are 1.1's, so `make signoff` at this commit
+builds r11 and its `rebuilt` check fails until 1.2's views are committed.
+
+**Release 1.1, signed off at commit `3dd968a`.** The whole `signoff run`
+with the release bars on the final layout (r10 with the ECO that keeps a
+tenth of the slew limit in hand, database `e726c9bf…ee5c`), made by `make
 signoff SIGNOFF_ARGS="--release -j 12"` from a clean checkout of commit
 `3dd968a` and an empty build folder, ends in **SIGNOFF PASS**: 30 checks
 pass (frozen, antenna, levels and faults have nothing to judge), with
@@ -34,19 +47,21 @@ and the hand-off views (runs/release-1.1.rst). The run came in two
 sittings of the same command in the same build folder: the first rebuilt
 every flow stage and the ECO from empty, byte for byte equal to the
 working databases, and the second, which rebuilt no stage, ran the
-sign-off runs, the views and the checks. Release 1.1 gives the figures of
-commit `3dd968a`; the commits after it up to the tag `v1.1` change only
-documents, records and files that `make signoff` does not use
-(CHANGELOG.md). The RTL is frozen at `df82adc`. Every figure that rests on
-the SRAMs uses their typical-only models and is an estimate.
+sign-off runs, the views and the checks. The commits after `3dd968a` up to
+`3e538c9` change only documents, records and files that `make signoff`
+does not use (CHANGELOG.md). Every figure that rests on the SRAMs uses
+their typical-only models and is an estimate.
 
-Release 1.0 (tag `v1.0`, runs/release-1.0.rst) was the same r10 layout
-with its first ECO (`c0f403b4…a16d`), worst slew 0.3177 ns against
-0.32 ns. Its release run rested on views that an earlier `make views` had
-left in the build folder: from an empty build folder, `make signoff` at
-`v1.0` rebuilds the same layout but ends in SIGNOFF FAIL on `rebuilt`
-alone, and its `ir-maps` step needs matplotlib, which nothing installed
-then. "Use" says how to rebuild it.
+Release 1.0, signed off at commit `233fcb7` (runs/release-1.0.rst), was
+the same r10 layout with its first ECO (`c0f403b4…a16d`), worst slew
+0.3177 ns against 0.32 ns. Its release run rested on views that an
+earlier `make views` had left in the build folder: from an empty build
+folder, `make signoff` at `233fcb7` rebuilds the same layout but ends in
+SIGNOFF FAIL on `rebuilt` alone, and its `ir-maps` step needs matplotlib,
+which nothing installed then. "Use" says how to rebuild it. The tags
+`v1.0` and `v1.1` of the first clone point at `f8d741f` and `3e538c9`,
+but a clone does not always carry tags, so each release is named here by
+its commit.
 
 ## Targets and results
 
@@ -85,26 +100,41 @@ the typical-only macro models, so it is an estimate.
 
 ## Status
 
-The layout is r10, run from the floorplan with a fix for each of r09's
-sign-off misses (runs/r10.rst), with the ECO run again from its routed
-database (runs/r10-eco-slew.rst): 45 nets over 280 ps at SS were repaired
-with 22 stronger drivers of the same kind and 23 split buffers, a net at
-FF split in two, 14 hold buffers added, the nets routed clean in one
-attempt, and five SLVT swaps on the routed result brought functional setup
-at SS back from +20.9 to +23.7 ps. `make eco-final` rebuilds that database
-(`e726c9bf…ee5c`), and the release run rebuilt it from an empty folder.
-Release 1.1 is signed off (runs/release-1.1.rst); `signoff/pending` is
-empty.
+Release 1.2 stands as follows at this commit.
+
+| part | state | record |
+| --- | --- | --- |
+| spare cells and revision in the specification, review findings DR-13 to DR-17 | written | doc/spec.rst, doc/design_review.rst |
+| revision in the RTL and the bench | done: bench 17 of 17, mutants 29 of 30 and 20 of 20, `+revision=3` fails the tap and ring runs | doc/verification.rst |
+| r11 base layout | placed, tree built and globally routed with no overflow; detailed routing started after this commit | runs/r11.rst |
+| spare reach | `make spare-reach` passes on r11's placement (worst cell 21.8 µm, memory pins 16.1 µm, limit 25 µm) and refuses a copy without the short arm's clusters | runs/r11.rst |
+| ECO on r11's routed database, sign-off with `--record`, views | not run | |
+| metal-only ECO stage and its rehearsal | the stage is being written; no rehearsal yet | |
+| equivalence count of release 1.1 | explained: two comparisons, chosen by a wall-clock budget | runs/equiv-count.rst |
+| schedule of `make signoff` | two branches after the ECO timing run, expected 6 h 10 min to 6 h 30 min from empty, not yet measured | runs/schedule-1.2.rst |
+| release run of 1.2 | not run | |
+
+Release 1.1's layout is r10, run from the floorplan with a fix for each of
+r09's sign-off misses (runs/r10.rst), with the ECO run again from its
+routed database (runs/r10-eco-slew.rst). Its databases rebuild from commit
+`3dd968a` (see "Use"), and `signoff/pending` is empty.
 
 Weaknesses that stand, each written in the records:
 
-- Hold margin is 4.3 ps at FF in capture and 5.0 ps in func; the
-  integration notes ask the top to keep 6 ps on paths across the boundary
-  and to judge them flat.
-- The release run came in two sittings, and its record is the working
-  run's, since the sign-off command writes a record only outside a
-  release run. From an empty folder, `make signoff` takes about seven
-  hours on this machine.
+- Release 1.1's hold margin is 4.3 ps at FF in capture and 5.0 ps in
+  func; the integration notes ask the top to keep 6 ps on paths across the
+  boundary and to judge them flat. r11 repairs hold to a larger margin
+  (15, 12 and 12 ps), and its hold after the tree took 7,246 buffers
+  against r10's 1,795.
+- r11's design area at global route is about 54.0% of the L's core,
+  the edge of the floorplan check's two points around 52%, which the
+  specification reads at placement (51.5% on r11). The final figure may
+  go over it.
+- The release run of 1.1 came in two sittings, and its record is the
+  working run's, since the sign-off command writes a record only outside
+  a release run. From an empty folder, `make signoff` took about seven
+  hours on this machine; the new schedule is expected to take 6 h 10 min
+  to 6 h 30 min and has not been measured.
 - The ECO route's retry after DRT-1231 inside one session has still not
   acted on a real failure (both ECO routes passed in one attempt).
 - The timing models cover functional mode only; scan across the boundary
@@ -175,32 +205,40 @@ routed database before sign-off), `make ir-maps`, `make layout-picture`,
 `make layout-units` (the placed cells coloured by unit), `make em-density`
 (current per µm of strap width from the sign-off IR runs; no limit is
 judged), `make edge-power` (charge per shift edge and the peak-window
-figures, doc/power_windows.rst) and `make signoff`.
+figures, doc/power_windows.rst), `make spare-reach` (each cell's and
+memory pin's distance to the nearest spare of each kind, with a map, and
+the same check refused on a copy without the short arm's clusters), `make
+signoff-schedule` (the start and end of each step of the last `make
+signoff`) and `make signoff`.
 
 `make signoff` builds everything to GDS, runs a timing run on the routed
-database, the ECO and its final stage, a timing run on the ECO's result, the
-hand-off views from that run's parasitics, then the whole sign-off run in
-the func variant (whose `rebuilt` check compares those views with the
-committed ones), power and IR in the shift variant and our own layout
-checks. It fails where any of them fails. `SIGNOFF_ARGS=--record` renews
+database, the ECO and its final stage and a timing run on the ECO's
+result. Two branches then run side by side: the hand-off views from that
+run's parasitics followed by the whole sign-off run in the func variant
+(whose `rebuilt` check compares those views with the committed ones), and
+power and IR in the shift variant followed by our own layout checks, which
+take the ECO timing run's parasitics once its report shows the same
+database. The IR maps and current densities come last. It fails where any
+part fails, and writes each step's times to build/signoff/schedule.tsv. `SIGNOFF_ARGS=--record` renews
 runs/signoff.csv and `SIGNOFF_ARGS=--release` applies the release bars;
 the sign-off command refuses the two together, since a release run
 compares its figures with a record written before it.
 Each stage reruns only when the content of its inputs changes, so on a
 build folder that holds a run's databases `make signoff` judges them again
-without rebuilding them; from an empty one it rebuilds everything, about
-seven hours on this machine (about three hours to the routed GDS, five to
-the ECO's database, then two for the sign-off runs, views and checks;
-runs/release-1.1.rst).
+without rebuilding them; from an empty one it rebuilds everything. Release
+1.1's run took about seven hours on this machine (about three hours to the
+routed GDS, five to the ECO's database, then two for the sign-off runs,
+views and checks; runs/release-1.1.rst), and runs/schedule-1.2.rst gives
+the expected time of the new order.
 
-To rebuild a release, clone the repository, check out its tag, link
+To rebuild a release, clone the repository, check out its commit, link
 `build` to an empty folder, and run `make deps` and then `make signoff
-SIGNOFF_ARGS="--release -j 12"`. Release 1.1 (tag `v1.1`; its figures are
-those of commit `3dd968a`, whose checkout builds the same) passes so from
-an empty build folder; its release run did, in two sittings of the same
-command (runs/release-1.1.rst). Release 1.0 (tag `v1.0`, commit
-`f8d741f`; its figures are those of `233fcb7`) builds its views only after
-the whole run, so from an empty build folder its first `make signoff` ends in SIGNOFF FAIL on `rebuilt` alone; run
-`make views` after the flow and before the whole run, or run `make
+SIGNOFF_ARGS="--release -j 12"`. Release 1.1 is commit `3dd968a` (or
+`3e538c9`, which changes only documents), and passes so from an empty
+build folder; its release run did, in two sittings of the same command
+(runs/release-1.1.rst). Release 1.0 is commit `233fcb7` (or `f8d741f`),
+which builds its views only after the whole run, so from an empty build
+folder its first `make signoff` ends in SIGNOFF FAIL on `rebuilt` alone;
+run `make views` after the flow and before the whole run, or run `make
 signoff` a second time, which finds the views of the first and rebuilds
-nothing else (runs/release-1.0.rst).
+nothing else (runs/release-1.0.rst). Release 1.2 has no commit yet.
