@@ -10,5 +10,5 @@ EM_DB        = $(or $(ODB),$(ECO_RESULTS)/6_final.odb)
 # table is written to $(EM_BUILD)/em_density.txt.
 em-density:
 	mkdir -p $(EM_BUILD)
-	openroad -python scripts/em_density.py $(EM_DB) $(SIGNOFF_CONFIG) $(EM_BUILD) \
+	openroad -python scripts/em_density.py $(EM_DB) signoff/ce_solver.common.toml $(EM_BUILD) \
 	  func=$(EM_IR_FUNC) shift=$(EM_IR_SHIFT)

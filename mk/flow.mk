@@ -207,4 +207,4 @@ FLOW_OUTLINE_VARS = OUTLINE_WIDTH OUTLINE_HEIGHT CORE_INSET BUMP_PITCH BUMP_X0 B
 .PHONY: power-sources
 power-sources:
 	$(foreach name,$(FLOW_OUTLINE_VARS),$(name)=$$(sed -nE 's/^export $(name) *\??= *//p' $(FLOW_CONFIG))) \
-	  tclsh scripts/power_sources.tcl signoff/ce_solver.toml
+	  tclsh scripts/power_sources.tcl signoff/ce_solver.common.toml

@@ -36,7 +36,7 @@ endef
 # estimate follows the bump settings in the flow's configuration.
 ir-estimate:
 	mkdir -p $(IR_ESTIMATE_BUILD)
-	cp signoff/ce_solver.toml $(IR_ESTIMATE_BUILD)/ce_solver.toml
+	cp signoff/ce_solver.common.toml $(IR_ESTIMATE_BUILD)/ce_solver.toml
 	$(IR_ESTIMATE_OUTLINE) tclsh scripts/power_sources.tcl $(IR_ESTIMATE_BUILD)/ce_solver.toml
 	$(call ir_estimate_run,$(IR_ESTIMATE_BUILD),$(IR_ESTIMATE_BUILD)/ce_solver.toml)
 	test "$$(cat $(IR_ESTIMATE_BUILD)/status)" -eq 0 && grep -q "^ir_estimate: PASS" $(IR_ESTIMATE_BUILD)/ir_estimate.log
@@ -45,7 +45,7 @@ ir-estimate:
 # proves nothing
 ir-estimate-refuses:
 	mkdir -p $(IR_ESTIMATE_BUILD)/one_bump
-	cp signoff/ce_solver.toml $(IR_ESTIMATE_BUILD)/one_bump/all_bumps.toml
+	cp signoff/ce_solver.common.toml $(IR_ESTIMATE_BUILD)/one_bump/all_bumps.toml
 	$(IR_ESTIMATE_OUTLINE) tclsh scripts/power_sources.tcl $(IR_ESTIMATE_BUILD)/one_bump/all_bumps.toml > /dev/null
 	awk $(IR_ESTIMATE_ONE_BUMP) $(IR_ESTIMATE_BUILD)/one_bump/all_bumps.toml > $(IR_ESTIMATE_BUILD)/one_bump/ce_solver.toml
 	$(call ir_estimate_run,$(IR_ESTIMATE_BUILD)/one_bump,$(IR_ESTIMATE_BUILD)/one_bump/ce_solver.toml)

@@ -20,14 +20,14 @@ define shift_ir_run
 endef
 
 shift-ir:
-	$(call shift_ir_run,$(SHIFT_IR_BUILD),signoff/ce_solver.toml)
+	$(call shift_ir_run,$(SHIFT_IR_BUILD),signoff/ce_solver.common.toml)
 	test "$$(cat $(SHIFT_IR_BUILD)/status)" -eq 0 && grep -q "^shift_ir: PASS" $(SHIFT_IR_BUILD)/shift_ir.log
 
 # Fed at one bump a rail, the grid must fail on its drop, or the check proves
 # nothing
 shift-ir-refuses:
 	mkdir -p $(SHIFT_IR_BUILD)/one_bump
-	awk $(SHIFT_IR_ONE_BUMP) signoff/ce_solver.toml > $(SHIFT_IR_BUILD)/one_bump/ce_solver.toml
+	awk $(SHIFT_IR_ONE_BUMP) signoff/ce_solver.common.toml > $(SHIFT_IR_BUILD)/one_bump/ce_solver.toml
 	$(call shift_ir_run,$(SHIFT_IR_BUILD)/one_bump,$(SHIFT_IR_BUILD)/one_bump/ce_solver.toml)
 	@if grep -q "^shift_ir: FAIL V[DS][DS] drop" $(SHIFT_IR_BUILD)/one_bump/shift_ir.log; then \
 	  echo "shift_ir: one bump a rail is refused on its drop, as it must be"; \

@@ -36,7 +36,7 @@ if {[info exists ::env(IR_STEP)] && $::env(IR_STEP) eq "grid"} {
 
 set power_table $::env(IR_POWER)
 set limit_pct $::env(IR_LIMIT)
-set config [expr {[info exists ::env(IR_CONFIG)] ? $::env(IR_CONFIG) : "signoff/ce_solver.toml"}]
+set config [expr {[info exists ::env(IR_CONFIG)] ? $::env(IR_CONFIG) : "signoff/ce_solver.common.toml"}]
 set supply_v 0.7
 
 # The power table holds the timer's figure for each memory. The specification

@@ -1,6 +1,6 @@
 #!/usr/bin/env tclsh
 # Writes the bump feed points into the [power] table of a signoff configuration
-# Usage: tclsh scripts/power_sources.tcl signoff/ce_solver.toml (with the
+# Usage: tclsh scripts/power_sources.tcl signoff/ce_solver.common.toml (with the
 # flow's outline, bump and mesh variables in the environment, as make sets them)
 source [file join [file dirname [info script]] .. flow lib outline.tcl]
 

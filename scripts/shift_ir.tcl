@@ -4,7 +4,7 @@
 
 set odb $::env(SHIFT_IR_ODB)
 set out $::env(SHIFT_IR_OUT)
-set config [expr {[info exists ::env(SHIFT_IR_CONFIG)] ? $::env(SHIFT_IR_CONFIG) : "signoff/ce_solver.toml"}]
+set config [expr {[info exists ::env(SHIFT_IR_CONFIG)] ? $::env(SHIFT_IR_CONFIG) : "signoff/ce_solver.common.toml"}]
 
 set macro_mw 0.2
 set load_scale 1.25
