@@ -27,3 +27,13 @@ rehearsal-synth: $(REHEARSAL_RESULTS)/1_2_yosys.v
 $(REHEARSAL_RESULTS)/1_2_yosys.v: $(REHEARSAL_BUILD)/design.json
 	$(ORFS_CALL) NUM_CORES=8 FLOW_VARIANT=$(REHEARSAL_VARIANT) \
 	  VERILOG_FILES="$$(ls $(REHEARSAL_BUILD)/rtl/*.sv | sort | tr "\n" " ")" clean_synth synth
+
+# The metal-only ECO stage on the base's final database, into the
+# rehearsal's own variant
+rehearsal: $(REHEARSAL_RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory metal-eco METAL_ECO_VARIANT=$(REHEARSAL_VARIANT) \
+	  METAL_ECO_PATCH=eco/rehearsal/netlist.eco
+
+REHEARSAL_ARGS ?=
+rehearsal-signoff:
+	signoff run signoff/ce_solver_rehearsal.toml -j 12 $(REHEARSAL_ARGS) --out build/signoff/ce_solver_rehearsal

@@ -1,0 +1,58 @@
+# Metal-only ECO: the routed nets' wires spliced into the patched database
+source $::env(SCRIPTS_DIR)/load.tcl
+read_db $::env(RESULTS_DIR)/5_metal_patched.odb
+source flow/lib/metal_eco.tcl
+set block [ord::get_db_block]
+
+set stream [open $::env(RESULTS_DIR)/metal_eco_wires.txt]
+set spliced {}
+set area {}
+while {[gets $stream line] >= 0} {
+  lassign $line name records keys
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { utl::error FLW 1125 "Metal ECO: the patched database has no net $name" }
+  set wire [replay_wire $net $records]
+  if {[wire_shape_keys $wire] ne $keys} {
+    utl::error FLW 1126 "Metal ECO: the spliced wire of $name differs from the routed one"
+  }
+  lappend spliced $name
+  set extent [wire_extent $wire]
+  if {$area eq ""} { set area $extent }
+  lassign $area x0 y0 x1 y1
+  lassign $extent u0 v0 u1 v1
+  set area [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
+}
+close $stream
+utl::info FLW 1127 "Metal ECO: [llength $spliced] wires spliced, each equal to its route"
+
+# Check
+# The router took the held wires for special wires, against which it skips
+# some rules: on the test block it passed a corner spacing between a new
+# wire and a held one, which its checker found afterwards. That checker
+# also flags spots in signed-off layouts (42 in r10's routed database,
+# within the box of a two-net patch), so it cannot decide the stage: the
+# spots between a spliced wire and a held net are listed, and if sign-off's
+# DRC flags them, METAL_ECO_RELEASE routes those held nets again.
+set report $::env(REPORTS_DIR)/5_metal_splice_drc.rpt
+drt::check_drc -box $area -output_file $report
+set stream [open $report]
+set contents [read $stream]
+close $stream
+set spots {}
+foreach {match type sources} [regexp -all -inline {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)} $contents] {
+  set names [lmap source [regexp -all -inline {net:\S+} $sources] { string range $source 4 end }]
+  set new 0
+  foreach name $names {
+    if {$name in $spliced} { incr new }
+  }
+  if {$new > 0 && $new < [llength $names]} { lappend spots "$type ([join $names {, }])" }
+}
+if {[llength $spots]} {
+  utl::warn FLW 1128 "Metal ECO: [llength $spots] of [route_violations $report] spots that the router's checker flags\
+    around the spliced wires lie between a spliced wire and a held net: [join [lrange $spots 0 9] {; }]"
+} else {
+  utl::info FLW 1129 "Metal ECO: the router's checker flags [route_violations $report] spots around the spliced wires,\
+    none between a spliced wire and a held net"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
