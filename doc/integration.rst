@@ -727,6 +727,21 @@ are on no scan chain, their clock, data, scan input and scan enable are
 tied low, and the chain description does not list them. They draw only
 leakage, which the power figures include.
 
+Metal-only changes
+------------------
+
+A later fix on release 1.2's base layers is made as a patch of net,
+disconnect and connect lines on cells that the base already has (spares,
+revision ties and logic cells), applied by ``make metal-eco`` to the base's
+final database (specification, section "Metal-only ECO"). It changes no
+cell, so the base masks, the pins, their order, the outline and the supply
+mesh stay as they are, and only the signal layers that its route uses
+change. The fix is judged by a sign-off configuration of its own, with the
+patched RTL and bench, the same limits as the base, and a ``[frozen]``
+table that must pass on the base layers. Its hand-off views come from
+``make views`` on its own database. The top should take its new timing
+models and check that the revision it reads is the one released.
+
 SRAM models
 ===========
 

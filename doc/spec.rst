@@ -1673,6 +1673,39 @@ bit is one net with two loads, the IDCODE capture and the INFO read.
 Changing a bit moves that net from one cell of its pair to the other, which
 reroutes one short net in the lower metal layers and changes no base layer.
 
+Metal-only ECO
+--------------
+
+A later fix is a patch file under eco/ of three kinds of line: ``net
+NAME`` creates a net, ``disconnect INST PIN`` takes a pin off its net and
+``connect INST PIN NET`` puts a free pin on a net. Every instance it names
+must exist in the base's final database, so a patch can rewire spares,
+revision ties and logic cells but cannot create, move or resize a cell.
+``make metal-eco METAL_ECO_PATCH=eco/FILE`` applies it to the base's final
+database (``eco/6_final.odb``) as a flow variant of its own. The changed
+nets are routed in a scratch session read from the DEF, where every other
+net is held as special wires and the die is cropped to 10 µm around the
+routed pins, and their wires are spliced into the patched database. A held
+net whose low-metal shapes touch a newly connected pin is routed again with
+them, and so is a held net that the router reports against. The flow's own
+final report and GDS stream then run on the result.
+
+A check compares the result with the base: every cell's master, place and
+orientation, fill included, must be unchanged, every supply shape must be
+equal, and no net may be rerouted that the patch did not touch or the route
+did not release. It lists the shapes added and removed on each layer. On a
+copy of r10, a patch that swapped two loads between neighbouring buffers
+took 21 minutes, most of it the final report, and left M1 and V6 to M9
+unchanged.
+
+The fix's RTL change is a patch of the RTL that make applies to a copy,
+its bench change a patch of the design file's plusargs, and it has a
+sign-off configuration of its own whose ``[frozen]`` table holds the base
+layers, the pins, their order, the outline, the ports and the layers that
+the route left alone. ``make rehearsal`` and
+``signoff/ce_solver_rehearsal.toml`` do this for the rehearsal, which moves
+the revision from 2 to 3.
+
 Margin for metal fixes
 ----------------------
 
