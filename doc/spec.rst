@@ -1696,7 +1696,7 @@ equal, and no net may be rerouted that the patch did not touch or the route
 did not release. It lists the shapes added and removed on each layer. On a
 copy of r10, a patch that swapped two loads between neighbouring buffers
 took 21 minutes, most of it the final report, and left M1 and V6 to M9
-unchanged.
+unchanged (runs/metal-eco-trial.rst).
 
 The fix's RTL change is a patch of the RTL that make applies to a copy,
 its bench change a patch of the design file's plusargs, and it has a
