@@ -109,7 +109,8 @@ Release 1.2 stands as follows at this commit.
 | r11 base layout | placed, tree built and globally routed with no overflow; detailed routing started after this commit | runs/r11.rst |
 | spare reach | `make spare-reach` passes on r11's placement (worst cell 21.8 µm, memory pins 16.1 µm, limit 25 µm) and refuses a copy without the short arm's clusters | runs/r11.rst |
 | ECO on r11's routed database, sign-off with `--record`, views | not run | |
-| metal-only ECO stage and its rehearsal | the stage is being written; no rehearsal yet | |
+| metal-only ECO stage | `make metal-eco`: patch of net, disconnect and connect lines, splice route, check of every cell and wire; tried on a small block and on a copy of r10 (21 min, M1 and V6 to M9 unchanged) | runs/metal-eco-trial.rst |
+| rehearsal (revision 2 to 3) | sign-off configuration, RTL and bench patches ready (`make rehearsal-rtl`; the rehearsal's bench passes 17 of 17 with revision 3); the netlist patch waits for r11's final database | signoff/ce_solver_rehearsal.toml, eco/rehearsal |
 | equivalence count of release 1.1 | explained: two comparisons, chosen by a wall-clock budget | runs/equiv-count.rst |
 | schedule of `make signoff` | two branches after the ECO timing run, expected 6 h 10 min to 6 h 30 min from empty, not yet measured | runs/schedule-1.2.rst |
 | release run of 1.2 | not run | |
@@ -208,6 +209,10 @@ judged), `make edge-power` (charge per shift edge and the peak-window
 figures, doc/power_windows.rst), `make spare-reach` (each cell's and
 memory pin's distance to the nearest spare of each kind, with a map, and
 the same check refused on a copy without the short arm's clusters), `make
+metal-eco METAL_ECO_PATCH=eco/FILE` (a metal-only change on the final
+database, with its check), `make rehearsal-rtl`, `make rehearsal` and
+`make rehearsal-signoff` (the rehearsal's patched RTL and design file, its
+metal-only ECO and its sign-off run), `make
 signoff-schedule` (the start and end of each step of the last `make
 signoff`) and `make signoff`.
 
