@@ -74,8 +74,8 @@ sitting and Second sitting). After the ECO we take the second sitting's
 times, since that sitting ran those steps in one go; the first sitting's
 ECO timing run took 8.5 min and its views 21 min. We count the ECO route
 at its 59 minutes, since ``make eco`` still routes over the whole die. The
-splice route of the metal-only ECO stage, which holds every other net's
-wires, is the candidate to shorten it.
+splice route of the metal-only ECO stage did not finish on the ECO's nets
+within the memory that was free (section "The splice route for the ECO").
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +146,44 @@ longer than 63 minutes, it becomes the critical path. The IR maps and the
 current densities were never timed apart. We expect them to take a few
 minutes, and 20 min (all the checks of release 1.1) bounds them. That
 bound sets the range of the total above.
+
+The splice route for the ECO
+----------------------------
+
+We tried the metal-only stage's splice route on release 1.1's repaired ECO
+database (``eco/5_eco_repaired.odb``), at two threads and under 6 GB, since
+a full-die detailed route was running beside it. The ECO leaves 553 nets
+without wires, and its 39 new and 23 resized cells put 138 signal pins
+under the M1 to M3 shapes of 187 held nets, which must be routed again, so
+740 nets in all. They spread over the whole L: a crop of 10 µm around their
+pins keeps 88% of the die's box, and one built from their global route
+still keeps 56%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - kept
+     - result
+   * - whole die held
+     - 104,223 cells, 1.85 million held shapes
+     - pin access alone on course for about 35 min, stopped at 15.8 min
+   * - cells on the routed nets and their neighbours
+     - 17,635 cells
+     - pin access 6.2 min, then over 6 GB in the first routing pass
+   * - the same, area from the global route
+     - 56% of the box, 1.52 million shapes
+     - pin access 6.6 min, then 6.0 GB after 100 s of the first pass
+   * - one region, the west 90 µm
+     - 448 nets, 9,322 cells
+     - pin access 3.2 min, then 6.0 GB after 2 min of the first pass
+
+No attempt finished, so we have no violation count, wirelength or timing
+to set against the full-die route's 59.4 minutes. The router's memory grew
+at about the same rate whatever was held. One untested cause is the 1,300
+to 1,900 routing blockages placed around the kept area, which the trial on
+a small patch did not have. The ECO's route therefore stays the full-die
+incremental route, and its 59 minutes stay in the schedule.
 
 Test
 ----
