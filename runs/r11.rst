@@ -130,8 +130,25 @@ lock, placement, constrained (26 of 26), exceptions (3 of 3) and sdc (31 of
 31), so the spare flops, whose clocks are tied, leave no endpoint
 unconstrained.
 
+Detailed routing
+----------------
+
+Detailed routing ran from the global route at eleven threads and finished
+clean in 2 h 01 min, with 38.3 GB at its peak (r10: 1 h 37 min in the
+release run, 36.9 GB), beside a CI run and other work:
+
+.. code-block:: text
+
+   violations after each pass: 31869, 5520, 3894, 144, 2, 0
+   Total wire length = 589741 um.
+   Total number of vias = 1016071.
+
+Release 1.1's final layout has 585,197 µm of wire and 982,289 vias, so r11
+has about 1% more wire and 3% more vias, in line with its extra hold
+buffers and spares.
+
 Not yet run
 -----------
 
-Detailed routing, the final stage, the ECO on the routed database, the
-sign-off runs and the own checks on the final layout.
+The sign-off timing run on the routed database, the ECO on it, the
+sign-off runs, the views and the own checks on the final layout.
