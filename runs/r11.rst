@@ -147,8 +147,40 @@ Release 1.1's final layout has 585,197 µm of wire and 982,289 vias, so r11
 has about 1% more wire and 3% more vias, in line with its extra hold
 buffers and spares.
 
+Timing on the routed database
+-----------------------------
+
+The first step of ``make signoff``, ``signoff run signoff/ce_solver.toml
+-D stage=base --only slack -j 6``, on the flow's final database with
+extracted parasitics, passed 72 of 72 items in 710 s. Its parasitics are
+what the ECO repairs against.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - func
+     - +10.1 / +178.4 / +254.7
+     - +32.1 / +19.4 / +9.3
+   * - shift
+     - +367.3 / +466.4 / +475.9
+     - +32.1 / +19.4 / +9.3
+   * - capture
+     - +101.6 / +320.2 / +443.6
+     - +10.4 / +5.8 / +4.1
+
+The worst functional setup path at SS starts at ``u_jtag_tap.test_mode``
+and ends at ``u_vec_update.bank_word[4]``. The worst hold at FF is
++9.3 ps into ``u_xcorr_ram``'s write data in func and shift, and +4.1 ps
+from ``scan_in[14]`` in capture. The ECO's hold sessions repair to 12 ps,
+and functional setup at SS must reach +21.5 ps in the ECO and its setup
+touch-up.
+
 Not yet run
 -----------
 
-The sign-off timing run on the routed database, the ECO on it, the
-sign-off runs, the views and the own checks on the final layout.
+The ECO on the routed database, the sign-off runs, the views and the own
+checks on the final layout. The flow's final database and GDS are built
+(``base/6_final.odb``), so ``make signoff`` goes on from the ECO.

@@ -106,7 +106,7 @@ Release 1.2 stands as follows at this commit.
 | --- | --- | --- |
 | spare cells and revision in the specification, review findings DR-13 to DR-17 | written | doc/spec.rst, doc/design_review.rst |
 | revision in the RTL and the bench | done: bench 17 of 17, mutants 29 of 30 and 20 of 20, `+revision=3` fails the tap and ring runs | doc/verification.rst |
-| r11 base layout | placed, tree built, globally routed with no overflow and routed clean (0 violations, 589,741 µm, 1,016,071 vias) | runs/r11.rst |
+| r11 base layout | placed, tree built, globally routed with no overflow and routed clean (0 violations, 589,741 µm, 1,016,071 vias); sign-off timing on the routed database passes 72 of 72 (func setup +10.1 ps at SS, worst hold +4.1 ps in capture at FF), before the ECO | runs/r11.rst |
 | spare reach | `make spare-reach` passes on r11's placement (worst cell 21.8 µm, memory pins 16.1 µm, limit 25 µm) and refuses a copy without the short arm's clusters | runs/r11.rst |
 | ECO on r11's routed database, sign-off with `--record`, views | not run | |
 | metal-only ECO stage | `make metal-eco`: patch of net, disconnect and connect lines, splice route, check of every cell and wire; tried on a small block and on a copy of r10 (21 min, M1 and V6 to M9 unchanged) | runs/metal-eco-trial.rst |
