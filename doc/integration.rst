@@ -1301,8 +1301,10 @@ Open items
 
 These notes describe release 1.1 (r10 with its slew ECO, ``e726c9bf``),
 signed off by its release run from a clean checkout of ``3dd968a`` and an
-empty build folder (runs/release-1.1.rst). ``signoff/pending`` is empty.
-What the top should still know:
+empty build folder (runs/release-1.1.rst), except the section "Spare cells
+and revision", which describes release 1.2. Release 1.2 (r11) is routed
+but not yet signed off, and its figures will replace 1.1's here.
+``signoff/pending`` is empty. What the top should still know:
 
 * Hold is +4.3 ps at FF in capture and +5.0 ps in func. Keep the 6 ps of
   hold margin above on paths across the boundary.
