@@ -178,6 +178,22 @@ from ``scan_in[14]`` in capture. The ECO's hold sessions repair to 12 ps,
 and functional setup at SS must reach +21.5 ps in the ECO and its setup
 touch-up.
 
+``make own-cells`` and ``make check-floorplan`` on a copy of the routed
+database (``base/6_final.odb``):
+
+.. code-block:: text
+
+   cells: 107089 standard cells, 13686.1 um2 with the spares; 104824 cells, 13427.0 um2 without them
+   cells: spares 2265 cells, 259.2 um2 (2.12% of the cells, 1.89% of the area; LVT 2265, RVT 0, SLVT 0), not counted in the shares below
+   cells: 7313 hold buffers, 533.1 um2, 3.97% of the area without spares (limit 8.0%)
+   cells: LVT 25350, RVT 73137, SLVT 6337 without spares, SLVT 6.05% of the cells (limit 25.0%)
+   utilization 54.0% (cells 13830 um2, macros 5839 um2, core 36424 um2)
+   utilization without spares 53.3% (cells 13571 um2, macros 5839 um2, core 36424 um2), not judged
+   check_floorplan: pass
+
+The utilization is at the edge of the check's two points around 52%, and
+the ECO's cells will add to it.
+
 Not yet run
 -----------
 
