@@ -88,6 +88,12 @@ if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)} {
 }
 
 # Timing in this mode and corner
+# Parasitics go in ahead of the SDC: its port budgets count from the register
+# whose clock arrival lies nearest the mean, and that register is chosen when
+# the SDC is read. Read before the parasitics, it was chosen from estimated
+# wires, 8 ps later than sign-off's at FF in capture, so that the ECO saw
+# +12.1 ps of hold from scan_in[14] where sign-off saw +4.1 ps (r11).
+read_spef -corner $::env(CORNERS) $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC_DIR)/$::env(ECO_MODE).sdc
 # The ECO keeps a tenth of Liberty's 320 ps slew limit in hand. A repair
@@ -98,7 +104,6 @@ set slew_limit [expr {$::env(ECO_OUTPUT) eq "" ? "ECO_SLEW_LIMIT" : "ECO_SLEW_TA
 if {[env_var_exists_and_non_empty $slew_limit]} {
   set_max_transition $::env($slew_limit) [current_design]
 }
-read_spef -corner $::env(CORNERS) $::env(ECO_SPEF)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set mode "$::env(ECO_MODE) at $::env(CORNERS)"
