@@ -1706,6 +1706,18 @@ the route left alone. ``make rehearsal`` and
 ``signoff/ce_solver_rehearsal.toml`` do this for the rehearsal, which moves
 the revision from 2 to 3.
 
+``scripts/spare_slack.tcl`` serves the choice and the judgement of a fix.
+With ``CANDIDATES=1`` it lists the nets that a spare buffer pair can be put
+into: one driver and one load, both logic cells, both within a given
+distance of a cluster's first BUFx2, with their worst setup and hold slack
+in one mode at one corner. With ``NETS`` and ``NEAR`` it gives the worst
+setup and hold slack through the named nets and through every net of a
+cell near the named cells. ``make rehearsal-slack`` runs it on the base's
+final database and on the rehearsal's, setup at SS and hold at FF in
+func, and ``scripts/spare_slack_compare.py`` prints the slack before and
+after for the changed net, the new nets and the neighbours. Each fails on
+a net or cell that its database lacks.
+
 Margin for metal fixes
 ----------------------
 

@@ -37,3 +37,29 @@ rehearsal: $(REHEARSAL_RESULTS)/1_2_yosys.v
 REHEARSAL_ARGS ?=
 rehearsal-signoff:
 	signoff run signoff/ce_solver_rehearsal.toml -j 12 $(REHEARSAL_ARGS) --out build/signoff/ce_solver_rehearsal
+
+# Slack before and after on the switching net that the rehearsal sends
+# through a spare buffer pair, and on its neighbours: every net of a cell
+# within REHEARSAL_RADIUS um of the net's driver, its load or the two spare
+# buffers (scripts/spare_slack.tcl). Before is the base's final database
+# with the ECO timing run's parasitics, after the rehearsal's with its own
+# sign-off run's; setup at SS and hold at FF in func.
+REHEARSAL_NET    := u_cov_assembly.u_lag_blend.u_multiplier.g_level[1].g_group[0].z[18]
+REHEARSAL_NEAR   := _141685_ _168274_ spare_1_8_buf2_0 spare_1_8_buf2_1
+REHEARSAL_PAIR   := rehearsal_pair_a rehearsal_pair_b
+REHEARSAL_RADIUS ?= 3
+REHEARSAL_SLACK  := $(REHEARSAL_BUILD)/slack
+rehearsal_slack = libs=$$($(ORFS) print-$(2)_LIB_FILES | sed -n 's/^[A-Z_]*LIB_FILES: //p'); \
+  MODE=func CORNER=$(1) ODB=$(3) SPEF=$(4) LIBS="$$libs" NETS='$(5)' NEAR='$(REHEARSAL_NEAR)' RADIUS=$(REHEARSAL_RADIUS) \
+  OUT=$(REHEARSAL_SLACK)/$(6)_$(1).tsv openroad -no_splash -threads 2 -exit scripts/spare_slack.tcl > $(REHEARSAL_SLACK)/$(6)_$(1).log 2>&1 \
+  || { tail -n 3 $(REHEARSAL_SLACK)/$(6)_$(1).log; echo "rehearsal slack: FAIL, $(6) at $(1)"; exit 1; }
+
+.PHONY: rehearsal-slack
+rehearsal-slack:
+	@rm -rf $(REHEARSAL_SLACK); mkdir -p $(REHEARSAL_SLACK)
+	@$(call rehearsal_slack,slow,SLOW,$(ECO_RESULTS)/6_final.odb,$(SIGNOFF_ECO)/parasitics/SS.spef,$(REHEARSAL_NET),before) & \
+	$(call rehearsal_slack,fast,FAST,$(ECO_RESULTS)/6_final.odb,$(SIGNOFF_ECO)/parasitics/FF.spef,$(REHEARSAL_NET),before) & \
+	$(call rehearsal_slack,slow,SLOW,$(REHEARSAL_RESULTS)/6_final.odb,build/signoff/ce_solver_rehearsal/parasitics/SS.spef,$(REHEARSAL_NET) $(REHEARSAL_PAIR),after) & \
+	$(call rehearsal_slack,fast,FAST,$(REHEARSAL_RESULTS)/6_final.odb,build/signoff/ce_solver_rehearsal/parasitics/FF.spef,$(REHEARSAL_NET) $(REHEARSAL_PAIR),after) & \
+	status=0; for job in 1 2 3 4; do wait -n || status=1; done; test $$status -eq 0 || exit 1; \
+	$(PYTHON) scripts/spare_slack_compare.py $(REHEARSAL_SLACK) $(REHEARSAL_NET) $(REHEARSAL_PAIR) | tee $(REHEARSAL_SLACK)/compare.txt
