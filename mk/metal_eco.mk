@@ -28,6 +28,11 @@ METAL_ECO_PIN_MARGIN       ?= 0
 # The scratch session keeps the routed nets' pins and this many um around
 METAL_ECO_CROP_MARGIN      ?= 10
 METAL_ECO_ROUTE_ITERATIONS ?= 10
+# The splice route's top layer. A change routed below it leaves every mask
+# above unchanged (V5 to M9 here, whose M5 and M6 straps and M7 to M9 mesh
+# carry the supply), so that it costs only the lower layers' masks. A trial
+# on r11 with the route up to M7 put five shapes on M6.
+METAL_ECO_TOP_LAYER        ?= M5
 METAL_ECO_ROUTE_ATTEMPTS   ?= 3
 # Held nets to route again from the first attempt, such as those that the
 # splice's check lists beside a spliced wire when sign-off's DRC flags them
@@ -53,7 +58,7 @@ METAL_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 metal_eco_session = /usr/bin/time -f "$(1): %e s, %M kB" $(METAL_ECO_ORFS) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(1) \
   METAL_ECO_BASE=$(abspath $(METAL_ECO_BASE)) METAL_ECO_PATCH=$(abspath $(METAL_ECO_PATCH)) METAL_ECO_ROUTE=$(METAL_ECO_ROUTE) \
   METAL_ECO_PIN_MARGIN=$(METAL_ECO_PIN_MARGIN) METAL_ECO_CROP_MARGIN=$(METAL_ECO_CROP_MARGIN) \
-  METAL_ECO_ROUTE_ITERATIONS=$(METAL_ECO_ROUTE_ITERATIONS)
+  METAL_ECO_ROUTE_ITERATIONS=$(METAL_ECO_ROUTE_ITERATIONS) METAL_ECO_TOP_LAYER=$(METAL_ECO_TOP_LAYER)
 
 .PHONY: metal-eco metal-eco-check
 metal-eco: $(METAL_ECO_RESULTS)/6_final.gds
@@ -64,7 +69,7 @@ $(METAL_ECO_STAMPS)/metal_eco: flow-force
 	@test -n "$(METAL_ECO_PATCH)" || { echo "metal-eco: name the patch file, METAL_ECO_PATCH=eco/FILE"; exit 1; }
 	@test -f $(METAL_ECO_BASE) -a -f $(METAL_ECO_SDC) || { echo "metal-eco: no base $(METAL_ECO_BASE) or $(METAL_ECO_SDC)"; exit 1; }
 	$(call content_stamp,$(METAL_ECO_INPUTS) $(METAL_ECO_PATCH) $(METAL_ECO_BASE) $(METAL_ECO_SDC),\
-	  echo '$(METAL_ECO_ROUTE) $(METAL_ECO_PIN_MARGIN) $(METAL_ECO_CROP_MARGIN) $(METAL_ECO_ROUTE_ITERATIONS) $(METAL_ECO_ROUTE_ATTEMPTS) $(METAL_ECO_RELEASE)')
+	  echo '$(METAL_ECO_ROUTE) $(METAL_ECO_PIN_MARGIN) $(METAL_ECO_CROP_MARGIN) $(METAL_ECO_ROUTE_ITERATIONS) $(METAL_ECO_ROUTE_ATTEMPTS) $(METAL_ECO_RELEASE) $(METAL_ECO_TOP_LAYER)')
 
 $(METAL_ECO_RESULTS)/6_1_fill.odb: $(METAL_ECO_STAMPS)/metal_eco
 	mkdir -p $(METAL_ECO_RESULTS) $(METAL_ECO_LOGS)

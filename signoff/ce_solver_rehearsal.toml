@@ -14,11 +14,13 @@ synth = "build/flow/results/asap7/ce_solver/rehearsal/1_2_yosys.v"
 odb = "build/flow/results/asap7/ce_solver/rehearsal/6_final.odb"
 gds = "build/flow/results/asap7/ce_solver/rehearsal/6_final.gds"
 
-# Every base layer and the supply mesh stay as they are. The signal layers
-# held are those that the splice route leaves alone; the layers that changed
-# are given in the rehearsal's run record.
+# Every base layer and the supply mesh stay as they are. The splice route
+# stays at or below M5 (METAL_ECO_TOP_LAYER), so V5 to M9, with the M6
+# straps and the M7 to M9 mesh, are held. M1 cannot be: the check counts a
+# new V1 via's enclosure as an M1 change. The layers that changed are given
+# in the rehearsal's run record.
 [frozen]
 start = "build/flow/results/asap7/ce_solver/eco/6_final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["M6", "M7", "M8", "M9", "V6", "V7", "V8"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only change on the base layers of release 1.2: spares and revision ties rewired, no cell added, moved or resized"

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 set stream [open $::env(RESULTS_DIR)/metal_eco_wires.txt]
 set spliced {}
-set area {}
+set extents {}
 while {[gets $stream line] >= 0} {
   lassign $line name records keys
   set net [$block findNet $name]
@@ -16,11 +16,7 @@ while {[gets $stream line] >= 0} {
     utl::error FLW 1126 "Metal ECO: the spliced wire of $name differs from the routed one"
   }
   lappend spliced $name
-  set extent [wire_extent $wire]
-  if {$area eq ""} { set area $extent }
-  lassign $area x0 y0 x1 y1
-  lassign $extent u0 v0 u1 v1
-  set area [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
+  lappend extents [wire_extent $wire]
 }
 close $stream
 utl::info FLW 1127 "Metal ECO: [llength $spliced] wires spliced, each equal to its route"
@@ -33,11 +29,56 @@ utl::info FLW 1127 "Metal ECO: [llength $spliced] wires spliced, each equal to i
 # within the box of a two-net patch), so it cannot decide the stage: the
 # spots between a spliced wire and a held net are listed, and if sign-off's
 # DRC flags them, METAL_ECO_RELEASE routes those held nets again.
+#
+# The checker's memory grows with its box: one box around the wires of a
+# patch that joins the revision ties near the TAP and a cluster at the far
+# end of the L took over 25 GB. The wires' boxes, grown by a micron, are
+# merged where they overlap, and each merged box is checked on its own.
+proc overlap {a b} {
+  lassign $a x0 y0 x1 y1
+  lassign $b u0 v0 u1 v1
+  expr {$x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1}
+}
+set dbu [$block getDbUnitsPerMicron]
+set boxes [lmap extent $extents {
+  lassign $extent x0 y0 x1 y1
+  list [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] [expr {$x1 + $dbu}] [expr {$y1 + $dbu}]
+}]
+set merged 1
+while {$merged} {
+  set merged 0
+  set next {}
+  foreach box $boxes {
+    set joined 0
+    for {set index 0} {$index < [llength $next]} {incr index} {
+      set other [lindex $next $index]
+      if {[overlap $box $other]} {
+        lassign $box x0 y0 x1 y1
+        lassign $other u0 v0 u1 v1
+        lset next $index [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
+        set joined 1
+        set merged 1
+        break
+      }
+    }
+    if {!$joined} { lappend next $box }
+  }
+  set boxes $next
+}
 set report $::env(REPORTS_DIR)/5_metal_splice_drc.rpt
-drt::check_drc -box $area -output_file $report
-set stream [open $report]
-set contents [read $stream]
+set contents ""
+set index 0
+foreach box $boxes {
+  set part $::env(REPORTS_DIR)/5_metal_splice_drc_[incr index].rpt
+  drt::check_drc -box $box -output_file $part
+  set stream [open $part]
+  append contents [read $stream]
+  close $stream
+}
+set stream [open $report w]
+puts -nonewline $stream $contents
 close $stream
+utl::info FLW 1132 "Metal ECO: the router's checker ran on [llength $boxes] boxes around the spliced wires"
 set spots {}
 foreach {match type sources} [regexp -all -inline {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)} $contents] {
   set names [lmap source [regexp -all -inline {net:\S+} $sources] { string range $source 4 end }]
