@@ -98,22 +98,23 @@ $(ECO_RESULTS)/5_eco_route.odb: $(ECO_RESULTS)/5_eco_repaired.odb
 # Setup touch-up on the routed result (flow/ce_solver/eco_setup.tcl): SLVT
 # swaps on the worst functional paths at SS, which need no new wires, until
 # setup reaches ECO_VT_TARGET ps, a little above ECO_SETUP_FLOOR, because the
-# final extraction differs slightly from the session's
+# final extraction differs slightly from the session's; then SLVT swaps of
+# the drivers of nets that the route left over ECO_SLEW_LIMIT
 ECO_VT_TARGET    = 23.5
 ECO_VT_MAX_SWAPS = 30
 $(ECO_STAMPS)/setup: flow-force
-	$(call content_stamp,flow/ce_solver/eco_setup.tcl flow/ce_solver/setup.tcl $(ECO_SDC_DIR)/func.sdc,\
-	  echo '$(ECO_VT_TARGET) $(ECO_VT_MAX_SWAPS)')
+	$(call content_stamp,flow/ce_solver/eco_setup.tcl flow/ce_solver/setup.tcl flow/lib/slew.tcl $(ECO_SDC_DIR)/func.sdc,\
+	  echo '$(ECO_VT_TARGET) $(ECO_VT_MAX_SWAPS) $(ECO_SLEW_LIMIT)')
 
 eco_setup_session = /usr/bin/time -f "$(1): %e s, %M kB" $(ECO_ORFS) run RUN_SCRIPT=flow/ce_solver/eco_setup.tcl CORNERS=slow \
   ECO_INPUT=5_eco_route.odb ECO_SDC_DIR=$(ECO_SDC_DIR) ECO_VT_SWAPS=$(abspath $(ECO_RESULTS))/5_eco_setup.tsv \
-  ECO_VT_TARGET=$(ECO_VT_TARGET) ECO_VT_MAX_SWAPS=$(ECO_VT_MAX_SWAPS) RUN_LOG_NAME_STEM=$(1)
+  ECO_VT_TARGET=$(ECO_VT_TARGET) ECO_VT_MAX_SWAPS=$(ECO_VT_MAX_SWAPS) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) RUN_LOG_NAME_STEM=$(1)
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_route.odb $(ECO_STAMPS)/setup
 	rm -f $(ECO_RESULTS)/5_eco_setup.odb $(ECO_RESULTS)/5_eco_setup.tsv
 	$(call eco_setup_session,5_eco_setup)
 	$(call eco_setup_session,5_eco_setup_apply) ECO_VT_APPLY=1 ECO_OUTPUT=5_eco_setup.odb
-	grep -hE 'FLW-097[0-5]' $(ECO_LOGS)/5_eco_setup.log $(ECO_LOGS)/5_eco_setup_apply.log
+	grep -hE 'FLW-097[0-8]' $(ECO_LOGS)/5_eco_setup.log $(ECO_LOGS)/5_eco_setup_apply.log
 	cp $(ECO_RESULTS)/5_eco_setup.odb $@
 
 # The final stage, then the check: functional setup at the slow corner and

@@ -6,7 +6,8 @@
 # a time, the combinational cell with the largest delay takes its SLVT twin
 # until functional setup at SS reaches ECO_VT_TARGET ps. The kit draws every
 # threshold voltage of a cell with the same pins and obstructions, so the
-# wires stay as routed and no net is routed again.
+# wires stay as routed and no net is routed again. A slew touch-up on the
+# same extraction follows (below).
 #
 # extract_parasitics drops the router's patches from the database, so this
 # session only writes the swaps to ECO_VT_SWAPS. A session with ECO_VT_APPLY
@@ -101,6 +102,40 @@ while {[sta::worst_slack -max] < $target && [llength $swapped] < $::env(ECO_VT_M
 }
 utl::info FLW 973 "func at $::env(CORNERS) after the touch-up: setup [slack max] ps, hold [slack min] ps,\
   [llength $swapped] cells swapped to SLVT"
+
+# Slew touch-up
+# The ECO's route also moves wires that its repair sessions did not touch,
+# so a pin can come out over the ECO_SLEW_LIMIT that the final check counts
+# against: on r11 the output port tap_data[108] read 305.6 ps at SS after
+# the route (222.9 ps before it), with its BUFx2 unchanged. While a pin is
+# over the limit, the driver of its net takes its SLVT twin, which has the
+# same footprint, so no net is routed again.
+source flow/lib/slew.tcl
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+set slew_swaps 0
+while {$slew_swaps < $::env(ECO_VT_MAX_SWAPS)} {
+  set progress 0
+  foreach net [slew_violating_nets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [$net getSigType] eq "CLOCK" || [slvt_twin $driver] eq ""} {
+      utl::warn FLW 976 "slew touch-up: [$net getName] is over the slew limit, and its driver has no SLVT twin to take"
+      continue
+    }
+    set from [[$driver getMaster] getName]
+    $driver swapMaster [slvt_twin $driver]
+    lappend swapped [join [list [$driver getName] $from [[$driver getMaster] getName]] "\t"]
+    incr progress
+    incr slew_swaps
+    utl::info FLW 977 "slew touch-up: [$driver getName] $from -> [[$driver getMaster] getName], driving [$net getName]"
+  }
+  if {!$progress} break
+}
+utl::info FLW 978 "func at $::env(CORNERS) after the slew touch-up: [slew_violating_pins] pins over\
+  $::env(ECO_SLEW_LIMIT) ps, worst slew [worst_slew_ps] ps, setup [slack max] ps, hold [slack min] ps,\
+  $slew_swaps drivers swapped to SLVT"
 
 set file [open $::env(ECO_VT_SWAPS) w]
 foreach line $swapped { puts $file $line }

@@ -201,16 +201,17 @@ utl::info FLW 1120 "Metal ECO: $held nets held as special, $boxes of their shape
 # METAL_ECO_ROUTE_ITERATIONS and such a held net is released for the next
 # attempt instead.
 source_env_var_if_exists FASTROUTE_TCL
+source_step_tcl PRE GLOBAL_ROUTE
 # Nothing is routed above METAL_ECO_TOP_LAYER, so its masks and those above
-# stay as they are
+# stay as they are. The route stage's hook sets the layers up to M7, so this
+# comes after it.
 set top_layer $::env(METAL_ECO_TOP_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock $::env(MIN_CLK_ROUTING_LAYER)-$top_layer
-source_step_tcl PRE GLOBAL_ROUTE
 global_route -verbose
 source_step_tcl PRE DETAIL_ROUTE
 set report $::env(REPORTS_DIR)/5_metal_route_drc.rpt
 set ::env(DETAILED_ROUTE_END_ITERATION) $::env(METAL_ECO_ROUTE_ITERATIONS)
-detailed_route {*}[detailed_route_arguments $report] -top_routing_layer $top_layer
+detailed_route {*}[detailed_route_arguments $report]
 set violations [route_violations $report]
 if {$violations > 0} {
   set stream [open $report]
