@@ -114,7 +114,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_route.odb $(ECO_STAMPS)/setup
 	rm -f $(ECO_RESULTS)/5_eco_setup.odb $(ECO_RESULTS)/5_eco_setup.tsv
 	$(call eco_setup_session,5_eco_setup)
 	$(call eco_setup_session,5_eco_setup_apply) ECO_VT_APPLY=1 ECO_OUTPUT=5_eco_setup.odb
-	grep -hE 'FLW-097[0-8]' $(ECO_LOGS)/5_eco_setup.log $(ECO_LOGS)/5_eco_setup_apply.log
+	grep -hE 'FLW-097[0-9]' $(ECO_LOGS)/5_eco_setup.log $(ECO_LOGS)/5_eco_setup_apply.log
 	cp $(ECO_RESULTS)/5_eco_setup.odb $@
 
 # The final stage, then the check: functional setup at the slow corner and

@@ -41,3 +41,101 @@ session in capture at FF on the same input then gave sign-off's figures:
 
 Sign-off's own figures for the same database were +443.6 ps of setup and
 +4.1 ps of hold. The ECO was started again from the routed database.
+
+The ECO
+-------
+
+``make eco-final`` from r11's routed database with the routed timing run's
+parasitics (``build/signoff/routed/parasitics``), commit ``9923939``, four
+threads a repair session and eleven for the route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - change
+     - after (ps)
+     - time
+   * - func at SS
+     - 26 stronger drivers or buffers on nets over 280 ps (6 new cells),
+       2 cells swapped to a faster Vt by ``repair_timing``
+     - setup +23.6, hold +32.1, 0 pins over 280 ps
+     - 203 s
+   * - func at FF
+     - 4 slew repairs, 13 hold buffers (17 new cells, 2.00 µm²)
+     - hold +12.1 (was +6.3)
+     - 168 s
+   * - capture at SS
+     - 1 hold buffer, on the ``scan_in[14]`` path
+     - hold +16.5 (was +10.4)
+     - 170 s
+   * - capture at FF
+     - none
+     - hold +12.1
+     - 181 s
+   * - shift at SS
+     - none
+     - setup +367.3, hold +32.1
+     - 254 s
+   * - route (482 nets without wires)
+     - first attempt stopped after 15.7 min with DRT-1231 on
+       ``u_mv_engine.copy[9][53]``'s scan enable pin; the session destroyed
+       the wires of ``scan_en_leaf_384_net`` and routed again, clean in
+       62.7 min
+     - 
+     - 79 min, 37.9 GB
+
+The retry inside the route session, written after r10's ECO, acted on a
+real failure here for the first time, and the route needed no restart by
+hand.
+
+The routed result read +27.3 ps of functional setup at SS on the flow's own
+extraction, so the setup touch-up swapped nothing. The output port
+``tap_data[108]`` read 305.6 ps of slew at SS against the ECO's 288 ps
+(222.9 ps on the routed database before the ECO): the route had moved its
+wire, and its driver, ``output509`` (BUFx2), was not among the cells that the
+ECO touched. The final check failed on it:
+
+.. code-block:: text
+
+   after the ECO: func setup at slow 23.7 ps, worst hold off the link ports 10.4 ps, 1 pins over the slew limit
+   ECO check failed
+
+Sign-off judges slew only at pins with a Liberty limit, and its worst was
+0.2830 ns at SS, so only the project's own 288 ps check on ports saw it.
+The touch-up on the routed database now also gives the driver of any net
+over 288 ps its SLVT twin, which has the same footprint, so no wire moves:
+
+.. code-block:: text
+
+   [INFO FLW-0977] slew touch-up: output509 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL, driving tap_data[108]
+   [INFO FLW-0978] func at slow after the slew touch-up: 0 pins over 288 ps, worst slew tap_data[108] 283.2/288.0 ps, setup 27.3 ps, hold 32.4 ps, 1 drivers swapped to SLVT
+
+The final stage and the check ran again from the routed ECO database
+(commit ``1f08db1``).
+
+Supply pins of the spares and the revision ties
+-----------------------------------------------
+
+The shift variant's IR run on that result stopped:
+
+.. code-block:: text
+
+   ERROR ir           0 of 1 items passed, 1405 s
+           error run: the current of spare_0_0_tielo, u_revision.g_bit[0].u_high, u_revision.g_bit[0].u_low and 2270 more cannot be counted, since their supply pins are on no supply net
+
+Of the final database's cells, 2,273 (the 2,265 spares and the 8 revision
+ties) had their VDD and VSS pins on no net: 4,546 pins, every one on a
+dont_touch cell. The spares are dont_touch from their creation after global
+placement on, and the revision ties from the floorplan on, and odb does not
+connect a pin of a dont_touch instance, so every ``global_connect`` of the
+flow passed them by. Their pins lie on the rows' rails, so the layout was
+powered; only the database's connection, which the IR run counts by, was
+missing. The routed timing runs and the ECO's own checks do not read
+supply connections, so nothing had shown it before.
+
+The touch-up's apply session now takes dont_touch off every such cell,
+runs ``global_connect``, puts dont_touch back, and stops the stage if any
+supply pin is still on no net (FLW-0979). The base stages are unchanged,
+so r11's databases up to the ECO's route stand. The touch-up, the final
+stage and the check ran again from the routed ECO database.

@@ -36,6 +36,35 @@ if {[env_var_exists_and_non_empty ECO_VT_APPLY] && $::env(ECO_VT_APPLY)} {
   }
   close $file
   utl::info FLW 975 "setup touch-up: $count swaps applied to $::env(ECO_INPUT)"
+
+  # Supply pins of the dont_touch cells
+  # The spares and the revision ties are dont_touch from the stage that
+  # makes or keeps them, and odb connects no pin of a dont_touch instance,
+  # so every global_connect of the flow left their VDD and VSS pins on no
+  # net, and sign-off's IR run could not count their current (r11). Their
+  # pins lie on the row's rails, so only the database's connection was
+  # missing. dont_touch is taken off for the connection and put back.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend held $inst
+      $inst setDoNotTouch 0
+    }
+  }
+  global_connect
+  foreach inst $held { $inst setDoNotTouch 1 }
+  set open {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    utl::error FLW 979 "supply pins on no net after global_connect: [llength $open], [join [lrange $open 0 4] {, }]"
+  }
+  utl::info FLW 979 "supply pins: every cell's VDD and VSS are on their nets, [llength $held] dont_touch cells among them"
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
   exit
 }
