@@ -1647,6 +1647,13 @@ stay free until the clock tree is built, because the tree builder stops on
 a dont_touch register, and are held from the tree stage on. They are on no
 scan chain.
 
+odb connects no pin of a dont_touch instance, so the flow's
+``global_connect`` leaves the supply pins of the spares and of the
+revision ties on no net, although the pins lie on the rows' rails. The
+ECO's touch-up on the routed database takes dont_touch off them,
+connects their VDD and VSS, puts dont_touch back, and stops if any supply
+pin of the final database is still on no net (runs/r11-eco.rst).
+
 Spares are counted apart wherever a figure could hide them:
 
 * the chain check lists spare flops apart from the chains and the
