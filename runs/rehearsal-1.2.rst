@@ -1,0 +1,85 @@
+Rehearsal of a metal-only change on release 1.2's base layers
+==============================================================
+
+The rehearsal moves the revision from 2 to 3 on release 1.2's final
+database (``eco/6_final.odb``) with the metal-only ECO stage, as a later
+functional fix would go in: ``make rehearsal`` applies
+``eco/rehearsal/netlist.eco``, and ``make rehearsal-signoff`` judges the
+result with its own sign-off configuration
+(``signoff/ce_solver_rehearsal.toml``), whose design file names the RTL
+with the new revision (``eco/rehearsal/rtl.patch``) and the bench that
+expects it (``eco/rehearsal/bench.patch``, ``+revision=3`` on every
+plusarg). The rehearsal is not a release; 1.2 ships revision 2.
+
+The patch
+---------
+
+Eighteen lines, two new nets and no new cell:
+
+* bit 0 goes from 0 to 1: its TIEHI and TIELO swap nets, so the TIEHI
+  drives the net that IDCODE and INFO read;
+* bit 1 stays 1, now through ``spare_4_1_inv2_2``, the nearest grid
+  cluster's spare inverter (about 13 µm from the ties), fed by the pair's
+  TIELO; the inverter's input leaves its cluster's tie net;
+* the partial-product net
+  ``u_cov_assembly.u_lag_blend.u_multiplier.g_level[1].g_group[0].z[18]``,
+  which toggles on every covariance sample, goes through the two BUFx2 of
+  cluster ``spare_1_8``: its driver (``_141685_``, INVx1) and its one load
+  (``_168274_``, pin A) lie within 3.4 µm of the cluster.
+
+The net was chosen with ``scripts/spare_slack.tcl CANDIDATES=1`` on r11's
+routed database with the routed timing run's parasitics: 9,297 nets with
+one driver and one load, both logic cells, lie within 6 µm of a spare
+BUFx2, and this one had +251.8 ps of setup at SS and +150.1 ps of hold at
+FF in func, with a name that says what it is.
+
+Trials on the routed database
+-----------------------------
+
+Before the ECO's result existed, the patch was applied to r11's routed
+database (``base/6_final.odb``) as the variant ``rehearsal_trial``. The
+first trial routed the 8 patched nets and 21 held nets released near the
+new pins clean, but the splice session was killed when it passed 25 GB: the
+router's check ran on one box around every spliced wire, from the ties near
+the TAP to the cluster at the far end of the L (98 × 185 µm). The check now
+runs on the wires' boxes, merged where they overlap (two boxes here, about
+10 GB). The second trial finished:
+
+.. code-block:: text
+
+   cells: 243623 in the base, 243623 in the result
+     added           0
+     removed         0
+     moved           0
+     master changed  0
+   signal wires: 27 of 112691 routed nets differ (54.7 s)
+     layer     added  removed
+     V1           76       73
+     M2          306      339
+     V2          365      416
+     M3          359      337
+     V3          204      112
+     M4          131       65
+     V4           22        4
+     M5           20        2
+     V5           10        0
+     M6            5        0
+     unchanged: V0 M1 V6 M7 V7 M8 V8 M9 V9 Pad
+
+Five new vias to M6 would have changed the masks of V5 and M6, which
+carry the lower supply straps. ``signoff run --only frozen`` on that trial,
+with the first choice of held layers and the routed database as its start,
+failed as it should:
+
+.. code-block:: text
+
+   FAIL  frozen       11 of 14 items passed, 289 s
+           fail layer/M1: 22 changes: _011177_ (VIA12 new at 24.003 161.343), ...
+           fail layer/V5: 5 changes: _010752_ (VIA56 new at 84.492 40.272), ...
+           fail layer/M6: 5 changes: _010752_ (VIA56 new at 84.492 40.272), ...
+
+The check counts a new V1 via's enclosure as an M1 change, so M1 cannot be
+held by a change that connects a pin. The splice route's top layer is now
+M5 (``METAL_ECO_TOP_LAYER``), set after the route stage's hook, which puts
+it back to M7, and the configuration holds V5, M6, V6, M7, V7, M8, V8 and
+M9.
