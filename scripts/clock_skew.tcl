@@ -253,11 +253,26 @@ foreach domain $domains {
 }
 close $report
 
-# Every register must lie in one of the domains, or a tree was missed
+# Every register must lie in one of the domains, or a tree was missed. The
+# spare flops (spare_*, flow/ce_solver/spares.tcl) are on no tree by design:
+# they are listed apart, and only if their clock pin is driven by a tie cell,
+# so that a spare flop left on an open or a functional clock net fails too.
 set others {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
-  if {![dict exists $reached $pin]} { lappend others [get_full_name $pin] }
+  if {[dict exists $reached $pin]} continue
+  set name [get_full_name $pin]
+  if {[string match spare_* $name]} {
+    set net [get_nets -quiet -of_objects $pin]
+    set drivers [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == output"]}]
+    if {[llength $drivers] == 1 && [string match TIE* [get_property [[lindex $drivers 0] instance] ref_name]]} {
+      incr spare_flops
+      continue
+    }
+  }
+  lappend others $name
 }
+puts "spares: $spare_flops spare flops with their clock pins tied, on no tree, not judged"
 if {[llength $others]} {
   fail "[llength $others] register clock pins lie in no domain, such as [join [lrange $others 0 2] {, }]"
 }
