@@ -139,3 +139,45 @@ runs ``global_connect``, puts dont_touch back, and stops the stage if any
 supply pin is still on no net (FLW-0979). The base stages are unchanged,
 so r11's databases up to the ECO's route stand. The touch-up, the final
 stage and the check ran again from the routed ECO database.
+
+The final layout
+----------------
+
+The final database of release 1.2 is ``eco/6_final.odb``, sha256
+``409c9f6b…770b``. The ECO added 24 cells: 6 in the slew repair at SS,
+17 at FF (13 hold buffers and 4 slew repairs) and 1 hold buffer in capture
+at SS. It changed 22 cells in the func session at SS (stronger drivers of
+the slew repair and 2 Vt swaps by ``repair_timing``) and the one port
+driver of the touch-up. The ECO's own check on the flow's extraction:
+
+.. code-block:: text
+
+   [INFO FLW-0979] supply pins: every cell's VDD and VSS are on their nets, 2273 dont_touch cells among them
+   after the ECO: func setup at slow 23.7 ps, worst hold off the link ports 10.4 ps, 0 pins over the slew limit
+
+Sign-off timing on it, ``signoff run signoff/ce_solver.toml --only slack
+-j 11`` (``make signoff-eco-timing``), 11 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - func
+     - +23.7 / +185.2 / +274.1
+     - +32.4 / +19.7 / +10.4
+   * - shift
+     - +367.4 / +466.4 / +475.9
+     - +32.4 / +19.7 / +10.4
+   * - capture
+     - +102.2 / +320.5 / +442.8
+     - +16.8 / +14.9 / +10.4
+
+Against release 1.2's margins: hold is at least +10 ps at FF in every mode
+(+10.36 ps at worst, in func, shift and capture alike; 1.1 had +4.3 ps),
+functional setup at SS is +23.7 ps, above the +21.5 ps floor, reached by
+the ECO's repair (two Vt swaps by ``repair_timing`` in the func session at
+SS) with no swap in the touch-up, and the worst slew is 0.2830 ns at SS,
+0.2571 ns at TT and 0.2605 ns at FF, within 0.288 ns. The worst
+capacitance is 16.2 fF against 23.04 fF.
