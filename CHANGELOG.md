@@ -26,6 +26,23 @@ yet; the README's "Status" says what has run.
   differed between runs of the same netlists.
 - Releases are named by commit: 1.0 is `233fcb7` (documents up to
   `f8d741f`), 1.1 is `3dd968a` (documents up to `3e538c9`).
+- The ECO's sessions read the parasitics ahead of the SDC, so the port
+  budgets count from the same register as in sign-off; before, the ECO saw
+  +12.1 ps of hold from `scan_in[14]` in capture at FF where sign-off saw
+  +4.1 ps, and left it (runs/r11-eco.rst).
+- The ECO's touch-up on the routed database also gives the driver of a net
+  that the route left over 288 ps its SLVT twin (no new wire), and it
+  connects the supply pins of the dont_touch spares and revision ties,
+  which every `global_connect` of the flow had left on no net, and stops
+  if any supply pin is still open.
+- The metal-only ECO routes at or below M5 (`METAL_ECO_TOP_LAYER`), so V5
+  to M9 stay unchanged, and runs the router's check on merged boxes around
+  the spliced wires instead of one box around all of them.
+- The skew check lists the spare flops, whose clock pins are tied, apart
+  from the registers that must lie on a tree.
+- `scripts/spare_slack.tcl` lists the nets that a spare buffer pair can go
+  into and gives slack through named nets and their neighbours; `make
+  rehearsal-slack` compares it before and after the rehearsal.
 
 ## 1.1 (2026-12-27)
 
