@@ -24,13 +24,16 @@ layout, r11, with 2,265 spare cells in clusters over the whole L, a
 revision that a metal-only change can move (IDCODE 0x2CE5_0001, INFO
 version 2) and more hold margin, so that a later functional fix can go in
 on the same base layers (doc/spec.rst, section "Spare cells and metal-only
-changes"). At this commit r11 is placed, its clock tree is built and it is
-routed clean (runs/r11.rst), and the ECO on its routed database, the
-sign-off runs, the views, the metal-only ECO rehearsal and the release run
-are still to come. "Status" says where each part stands. The figures in
-the table below are release 1.1's until 1.2 is signed off, and the
-committed views in views/ are 1.1's, so `make signoff` at this commit
-builds r11 and its `rebuilt` check fails until 1.2's views are committed.
+changes"). At this commit r11 is routed and its ECO is done: the final
+database (`eco/6_final.odb`, sha256 `409c9f6b…770b`) has functional setup
+of +23.7 ps at SS, hold of at least +10.4 ps at FF in every mode and a
+worst slew of 0.2830 ns in sign-off's timing run on it (runs/r11-eco.rst).
+The rehearsal of a metal-only change (revision 2 to 3) is routed with no
+cell added, moved or changed and V5 to M9 unchanged (runs/rehearsal-1.2.rst).
+The whole sign-off runs of both, the committed views of 1.2 and the
+release run from an empty build folder are still to come. "Status" says
+where each part stands. The figures in the table below are release 1.1's
+until 1.2 is signed off.
 
 **Release 1.1, signed off at commit `3dd968a`.** The whole `signoff run`
 with the release bars on the final layout (r10 with the ECO that keeps a
@@ -107,10 +110,11 @@ Release 1.2 stands as follows at this commit.
 | spare cells and revision in the specification, review findings DR-13 to DR-17 | written | doc/spec.rst, doc/design_review.rst |
 | revision in the RTL and the bench | done: bench 17 of 17, mutants 29 of 30 and 20 of 20, `+revision=3` fails the tap and ring runs | doc/verification.rst |
 | r11 base layout | placed, tree built, globally routed with no overflow and routed clean (0 violations, 589,741 µm, 1,016,071 vias); sign-off timing on the routed database passes 72 of 72 (func setup +10.1 ps at SS, worst hold +4.1 ps in capture at FF), before the ECO | runs/r11.rst |
-| spare reach | `make spare-reach` passes on r11's placement (worst cell 21.8 µm, memory pins 16.1 µm, limit 25 µm) and refuses a copy without the short arm's clusters | runs/r11.rst |
-| ECO on r11's routed database, sign-off with `--record`, views | not run | |
-| metal-only ECO stage | `make metal-eco`: patch of net, disconnect and connect lines, splice route, check of every cell and wire; tried on a small block and on a copy of r10 (21 min, M1 and V6 to M9 unchanged) | runs/metal-eco-trial.rst |
-| rehearsal (revision 2 to 3) | sign-off configuration, RTL and bench patches ready (`make rehearsal-rtl`; the rehearsal's bench passes 17 of 17 with revision 3); the netlist patch waits for r11's final database | signoff/ce_solver_rehearsal.toml, eco/rehearsal |
+| spare reach | `make spare-reach` passes on r11's placement (worst cell 21.8 µm, memory pins 16.1 µm, limit 25 µm) and on the final database (cell 21.8 µm, 95th percentile 16.3 µm; memory pin to buffer 16.1 µm), and refuses a copy without the short arm's clusters | runs/r11.rst, runs/r11-eco.rst |
+| ECO on r11's routed database | done: 24 new cells, 1 port driver to SLVT in the touch-up, the spares' and revision ties' supply pins connected; sign-off timing on the result: func setup +23.7 / +185.2 / +274.1 ps at SS / TT / FF, hold +10.4 ps at FF in every mode, worst slew 0.2830 ns | runs/r11-eco.rst |
+| whole sign-off with `--record`, shift variant, own checks, views | running on the final database at this commit | |
+| metal-only ECO stage | `make metal-eco`: patch of net, disconnect and connect lines, splice route at or below M5, check of every cell and wire; tried on a small block, on a copy of r10 and on r11's routed database | runs/metal-eco-trial.rst, runs/rehearsal-1.2.rst |
+| rehearsal (revision 2 to 3) | `make rehearsal` on the final database: 18 patch lines, 27 nets rerouted, 0 cells added, removed, moved or changed, V5 to M9 unchanged, 27 min; its whole sign-off with `--record` is running | runs/rehearsal-1.2.rst |
 | equivalence count of release 1.1 | explained: two comparisons, chosen by a wall-clock budget | runs/equiv-count.rst |
 | schedule of `make signoff` | two branches after the ECO timing run, expected 6 h 10 min to 6 h 30 min from empty, not yet measured | runs/schedule-1.2.rst |
 | release run of 1.2 | not run | |
