@@ -83,3 +83,75 @@ held by a change that connects a pin. The splice route's top layer is now
 M5 (``METAL_ECO_TOP_LAYER``), set after the route stage's hook, which puts
 it back to M7, and the configuration holds V5, M6, V6, M7, V7, M8, V8 and
 M9.
+
+The rehearsal on the final database
+-----------------------------------
+
+``make rehearsal`` on release 1.2's final database (``409c9f6b…770b``),
+commit ``f9e6593``'s stage, four threads, 27 min 13 s from the patch to
+the GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - memory
+   * - apply the 18 patch lines (9 nets touched, 8 to route)
+     - 15 s
+     - 0.8 GB
+   * - route in the scratch session (113,002 nets held, 21 released near
+       the new pins, 95,491 cells outside the 98 × 185 µm area removed)
+     - 608 s
+     - 5.5 GB
+   * - splice, and the router's check on two boxes
+     - 116 s
+     - 10.3 GB
+   * - the flow's final report
+     - about 17 min
+     - 4.1 GB
+   * - check against the base
+     - 55 s
+     - 2.5 GB
+   * - GDS
+     - 31 s
+     - 0.9 GB
+
+.. code-block:: text
+
+   [INFO FLW-1123] Metal ECO: 29 nets routed, 21 of them released from the hold
+   cells: 243644 in the base, 243644 in the result
+     added           0
+     removed         0
+     moved           0
+     master changed  0
+   signal wires: 27 of 112715 routed nets differ (34.5 s)
+     layer     added  removed
+     V1           88       85
+     M2          328      350
+     V2          406      431
+     M3          376      342
+     V3          208      114
+     M4          127       66
+     V4           12        4
+     M5            6        2
+     unchanged: V0 M1 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
+   supply shapes: 229275 in the base, 229275 in the result, equal
+
+The layers that changed are V1 to M5 (M1 counts as unchanged in the
+stage's own check, which compares wire shapes; sign-off's ``frozen`` counts
+a V1 via's enclosure on M1). No cell was added, removed, moved or resized.
+
+The 27 nets rerouted: the 9 that the patch touched (the two revision bits'
+nets, bit 1's TIELO net, the switching net, the two new nets and the two
+clusters' tie nets ``spare_4_1_low`` and ``spare_1_8_low``, whose
+disconnected pins were among their loads), the clusters' flop tie nets
+``spare_4_1_flop_low`` and ``spare_1_8_flop_low``, and 16 held nets with
+low-metal shapes at the new pins, among them ``u_revision.g_bit[3].low``,
+``scan_en_branch_1_net`` and the switching net's two neighbours in the same
+adder column (``x[18]``, ``y[18]``).
+
+The router's checker flags 110 spots around the spliced wires, 11 of them
+between a spliced wire and a held net, all corner spacing (FLW-1128): the
+scratch router does not enforce corner spacing against held special wires.
+Sign-off's DRC judges them.
