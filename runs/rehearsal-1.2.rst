@@ -142,14 +142,19 @@ The layers that changed are V1 to M5 (M1 counts as unchanged in the
 stage's own check, which compares wire shapes; sign-off's ``frozen`` counts
 a V1 via's enclosure on M1). No cell was added, removed, moved or resized.
 
-The 27 nets rerouted: the 9 that the patch touched (the two revision bits'
-nets, bit 1's TIELO net, the switching net, the two new nets and the two
-clusters' tie nets ``spare_4_1_low`` and ``spare_1_8_low``, whose
-disconnected pins were among their loads), the clusters' flop tie nets
-``spare_4_1_flop_low`` and ``spare_1_8_flop_low``, and 16 held nets with
-low-metal shapes at the new pins, among them ``u_revision.g_bit[3].low``,
-``scan_en_branch_1_net`` and the switching net's two neighbours in the same
-adder column (``x[18]``, ``y[18]``).
+The 27 nets rerouted are 8 of the 9 that the patch touched and 19 of the
+21 held nets that the route released because their low-metal shapes lie
+at the new pins. The patched ones are bit 0's read net
+``u_revision.g_bit[0].low`` (now on the TIEHI), bit 1's nets
+``u_revision.g_bit[1].high`` and ``.low``, the switching net ``z[18]``, the
+two new nets and the two clusters' tie nets ``spare_4_1_low`` and
+``spare_1_8_low``, which lost the pins that the patch took. The ninth,
+``u_revision.g_bit[0].high``, keeps only the TIELO's pin and has no wire.
+The released ones include ``u_revision.g_bit[3].low``,
+``scan_en_branch_1_net``, the clusters' flop tie nets
+``spare_4_1_flop_low`` and ``spare_1_8_flop_low``, the switching net's two
+neighbours in the same adder column (``x[18]``, ``y[18]``) and 13 logic
+nets; the other 2 routed as before.
 
 The router's checker flags 110 spots around the spliced wires, 11 of them
 between a spliced wire and a held net, all corner spacing (FLW-1128): the
