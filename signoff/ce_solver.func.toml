@@ -1,7 +1,9 @@
 # Functional power and IR load: back-to-back solves with every lane busy
 [power]
 mode = "func"
-workload = "test=workload"
+# The bench run is named by its plusargs; a configuration that adds one to
+# every run (the rehearsal's +revision=3) names it in bench_revision
+workload = "test=workload$bench_revision"
 
 # Whole solves only, from the last beat of the first solve message, where
 # the solve count starts, to the last tap beat of the last solve

@@ -7,6 +7,7 @@ design = "design.json"
 [vars]
 variant = "func"
 stage = "eco"
+bench_revision = ""
 
 [files]
 synth = "build/flow/results/asap7/ce_solver/base/1_2_yosys.v"

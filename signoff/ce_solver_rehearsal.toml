@@ -8,6 +8,8 @@ design = "build/rehearsal/design.json"
 
 [vars]
 variant = "func"
+# The rehearsal's bench runs all carry +revision=3
+bench_revision = ",revision=3"
 
 [files]
 synth = "build/flow/results/asap7/ce_solver/rehearsal/1_2_yosys.v"
