@@ -129,8 +129,8 @@ Weaknesses that stand, each written in the records:
 - Release 1.1's hold margin is 4.3 ps at FF in capture and 5.0 ps in
   func; the integration notes ask the top to keep 6 ps on paths across the
   boundary and to judge them flat. r11 repairs hold to a larger margin
-  (15, 12 and 12 ps), and its hold after the tree took 7,246 buffers
-  against r10's 1,795.
+  (15, 12 and 12 ps), and its final layout keeps +10.4 ps at FF in every
+  mode, at the cost of 7,327 hold buffers (r10: 1,795 after the tree).
 - r11's design area at global route is about 54.0% of the L's core,
   the edge of the floorplan check's two points around 52%, which the
   specification reads at placement (51.5% on r11). The final figure may
@@ -140,8 +140,14 @@ Weaknesses that stand, each written in the records:
   a release run. From an empty folder, `make signoff` took about seven
   hours on this machine; the new schedule is expected to take 6 h 10 min
   to 6 h 30 min and has not been measured.
-- The ECO route's retry after DRT-1231 inside one session has still not
-  acted on a real failure (both ECO routes passed in one attempt).
+- The ECO route's retry after DRT-1231 inside one session acted on a real
+  failure for the first time in r11's ECO, and the route then finished
+  clean; it has not met a second failure in one session.
+- The metal-only ECO's scratch router does not enforce corner spacing
+  against the held wires: the rehearsal left 11 such spots flagged by the
+  router's checker (FLW-1128), which sign-off's DRC judges.
+- The sign-off's mutant draw places no mutant on the revision path; hand
+  mutants stand in (doc/verification.rst).
 - The timing models cover functional mode only; scan across the boundary
   is timed flat.
 - Mutant 30 of all modules survives; doc/verification.rst argues that it
