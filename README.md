@@ -12,12 +12,14 @@ BIST and 16 scan chains in four staggered shift groups.
 
 ![routed ce_solver](doc/layout.png)
 
-The routed final layout of release 1.1, r10 with its slew ECO (`make
-layout-picture`, drawn again inside the release run and equal to this
-one), showing the standard cells without fill, decap and tap cells, the
-ten SRAM macros, the M8 and M9 power mesh and the 18 bump sites of the
-centred array. The placed cells of the same layout coloured by unit
-(`make layout-units`) are in [doc/layout_units.png](doc/layout_units.png).
+The final layout of release 1.2, r11 with its ECO (`make layout-picture`
+on database `409c9f6b…770b`), showing the standard cells without fill,
+decap and tap cells, the spare cell clusters in magenta, the ten SRAM
+macros, the M8 and M9 power mesh and the 18 bump sites of the centred
+array. The placed cells of the same layout coloured by unit (`make
+layout-units`) are in [doc/layout_units.png](doc/layout_units.png), and
+the distance from every cell to its nearest spare cluster (`make
+spare-reach`) in [doc/spare_reach.png](doc/spare_reach.png).
 
 **Release 1.2 is in progress and not signed off.** It is a new base
 layout, r11, with 2,265 spare cells in clusters over the whole L, a
