@@ -181,3 +181,47 @@ the ECO's repair (two Vt swaps by ``repair_timing`` in the func session at
 SS) with no swap in the touch-up, and the worst slew is 0.2830 ns at SS,
 0.2571 ns at TT and 0.2605 ns at FF, within 0.288 ns. The worst
 capacitance is 16.2 fF against 23.04 fF.
+
+Own checks on the final layout
+------------------------------
+
+The second branch of ``make signoff`` (run here as its own targets, the
+same ones, with ``SPEF_RUN=build/signoff/eco``, two threads):
+
+.. code-block:: text
+
+   parasitics: build/signoff/eco judged build/flow/results/asap7/ce_solver/eco/6_final.odb (sha256 409c9f6b)
+   cells: 107113 standard cells, 13691.1 um2 with the spares; 104848 cells, 13431.9 um2 without them
+   cells: spares 2265 cells, 259.2 um2 (2.11% of the cells, 1.89% of the area; LVT 2265, RVT 0, SLVT 0), not counted in the shares below
+   cells: 7327 hold buffers, 534.1 um2, 3.98% of the area without spares (limit 8.0%)
+   cells: LVT 25358, RVT 73150, SLVT 6340 without spares, SLVT 6.05% of the cells (limit 25.0%)
+   spares: 210 spare flops with their clock pins tied, on no tree, not judged
+   own checks: pass
+   scan: PASS, 12329 flops, c = 770, chain lengths [770, 771], groups [3083, 3082, 3082, 3082]
+   scan: netlist has 12329 chain flops, 210 spare flops (spare_*) off the chains, 0 other SDF flops off the chains
+   SCAN SHIFT PASS
+   utilization 54.0% (cells 13835 um2, macros 5839 um2, core 36424 um2)
+   utilization without spares 53.3% (cells 13576 um2, macros 5839 um2, core 36424 um2), not judged
+   FAIL utilization 54.0% is more than 2 points from 52%
+   check_floorplan: 1 failures
+
+Skew at SS with the extracted parasitics: core 57.7 ps (46.3 ps at FF),
+shift groups 0 to 3 at 30.6, 44.0, 31.0 and 52.3 ps, against 80 ps. The
+skew check had failed on the 210 spare flops, which lie on no clock tree by
+design; it now lists them apart when their clock pins are tied and still
+fails on one whose clock pin is open (seen on a copy with one pin cut).
+
+**The floorplan check fails on the final database**: 54.01% of the L's
+core, 0.01 points over the check's two points around 52% (13,835 µm² of
+cells with the spares and tap cells). It read 54.0% and passed on the
+routed database before the ECO; the ECO's 24 cells (3.8 µm²) took it over.
+The specification reads utilization on the placed database, where r11 is
+at 51.5% (50.8% without the spares), and that check passes in CI. The
+growth after placement is the hold repair to release 1.2's larger margin
+(7,327 hold buffers, 534 µm², against 1,795 in r10) and 0.7 points of
+spares. The check is left as it is, and the miss stands. A later base
+could take the hold margin with delay cells of less area per picosecond,
+or the outline could be read again; neither is done here.
+
+The shift variant (``signoff run ... -D variant=shift --only power,ir``)
+passed power (6.68 mW) and IR (0.12% worst drop).
