@@ -214,7 +214,8 @@ fails on one whose clock pin is open (seen on a copy with one pin cut).
 **The floorplan check fails on the final database**: 54.01% of the L's
 core, 0.01 points over the check's two points around 52% (13,835 µm² of
 cells with the spares and tap cells). It read 54.0% and passed on the
-routed database before the ECO; the ECO's 24 cells (3.8 µm²) took it over.
+routed database before the ECO (13,830 µm²); the ECO's 24 new cells and
+stronger drivers (5 µm²) took it over.
 The specification reads utilization on the placed database, where r11 is
 at 51.5% (50.8% without the spares), and that check passes in CI. The
 growth after placement is the hold repair to release 1.2's larger margin
