@@ -160,3 +160,62 @@ The router's checker flags 110 spots around the spliced wires, 11 of them
 between a spliced wire and a held net, all corner spacing (FLW-1128): the
 scratch router does not enforce corner spacing against held special wires.
 Sign-off's DRC judges them.
+
+Slack before and after
+----------------------
+
+``make rehearsal-slack``: setup at SS and hold at FF in func, before on the
+base's final database with the ECO timing run's parasitics, after on the
+rehearsal's with its sign-off run's, for the switching net, the two new
+nets and every net of a cell within 3 µm of the driver, the load and the
+two spare buffers (335 nets, 3.6 min):
+
+.. code-block:: text
+
+   net                                                                  setup SS before  after   hold FF before  after   worst change
+   u_cov_assembly.u_lag_blend.u_multiplier.g_level[1].g_group[0].z[18]  +251.4           +208.9  +150.1          +170.6  -42.5
+   rehearsal_pair_a                                                     -                +208.9  -               +170.6  -
+   rehearsal_pair_b                                                     -                +208.9  -               +170.6  -
+   _019982_                                                             +258.6           +212.4  +124.4          +124.3  -46.2
+   u_cov_assembly.u_lag_blend.u_multiplier.g_level[2].g_group[0].y[19]  +270.4           +226.6  +124.4          +124.3  -43.8
+   _071180_                                                             +317.1           +273.8  +137.1          +136.9  -43.3
+   rehearsal slack: 335 nets, worst after: setup +139.9 ps at SS, hold +14.3 ps at FF (func)
+
+The pair costs the switching path 42.5 ps at SS (two BUFx2 and about
+20 µm of wire to the cluster and back) and gives its hold 20.5 ps. The
+nets whose setup moved by as much lie on the same paths, downstream in the
+multiplier's adder tree. Off those paths, the neighbours' slack moved by
+at most 3.2 ps of setup and 1.2 ps of hold; the worst hold among them,
++14.3 ps at FF on ``_011190_``, was +14.5 ps before.
+
+Sign-off of the rehearsal
+-------------------------
+
+The first whole run of the rehearsal's configuration stopped in power and
+IR: the power run names its workload by the bench run's plusargs
+(``test=workload``), and the rehearsal's bench runs all carry
+``+revision=3``, since seven of them read IDCODE or INFO. The workload is
+now named through a variable, ``bench_revision``, empty in the base's
+configuration and ``,revision=3`` in the rehearsal's.
+
+The second whole run, ``make rehearsal-signoff REHEARSAL_ARGS="--record -j
+4"``, was still running when this record was written, four checks at a
+time beside the base's whole run. Its checks that had ended had passed:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 125 s
+   PASS  size         2 of 2 items passed, 130 s
+   PASS  structure    6 of 6 items passed, 158 s
+   PASS  design       14 of 14 items passed, 229 s
+   PASS  frozen       13 of 13 items passed, 416 s
+   PASS  lvs          7 of 7 items passed, 1164 s
+   PASS  crossings    21 of 21 items passed, 2600 s
+   PASS  grid         7 of 7 items passed, 3496 s
+
+``frozen`` passed on all 13 items: base_layers, pins, pin_order, outline,
+ports and the layers V5, M6, V6, M7, V7, M8, V8 and M9. The rest of the
+run (bench, gatesim, equiv, timing, power, IR, DRC and the others), its
+verdict and its row in runs/signoff.csv are not yet had; the run is to be
+made again in full.
