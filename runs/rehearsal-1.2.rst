@@ -181,8 +181,8 @@ two spare buffers (335 nets, 3.6 min):
    _071180_                                                             +317.1           +273.8  +137.1          +136.9  -43.3
    rehearsal slack: 335 nets, worst after: setup +139.9 ps at SS, hold +14.3 ps at FF (func)
 
-The pair costs the switching path 42.5 ps at SS (two BUFx2 and about
-20 µm of wire to the cluster and back) and gives its hold 20.5 ps. The
+The pair costs the switching path 42.5 ps at SS (two BUFx2 and their
+wires to the cluster) and gives its hold 20.5 ps. The
 nets whose setup moved by as much lie on the same paths, downstream in the
 multiplier's adder tree. Off those paths, the neighbours' slack moved by
 at most 3.2 ps of setup and 1.2 ps of hold; the worst hold among them,

@@ -26,16 +26,21 @@ layout, r11, with 2,265 spare cells in clusters over the whole L, a
 revision that a metal-only change can move (IDCODE 0x2CE5_0001, INFO
 version 2) and more hold margin, so that a later functional fix can go in
 on the same base layers (doc/spec.rst, section "Spare cells and metal-only
-changes"). At this commit r11 is routed and its ECO is done: the final
-database (`eco/6_final.odb`, sha256 `409c9f6b…770b`) has functional setup
-of +23.7 ps at SS, hold of at least +10.4 ps at FF in every mode and a
-worst slew of 0.2830 ns in sign-off's timing run on it (runs/r11-eco.rst).
-The rehearsal of a metal-only change (revision 2 to 3) is routed with no
-cell added, moved or changed and V5 to M9 unchanged (runs/rehearsal-1.2.rst).
-The whole sign-off runs of both, the committed views of 1.2 and the
-release run from an empty build folder are still to come. "Status" says
-where each part stands. The figures in the table below are release 1.1's
-until 1.2 is signed off.
+changes"). At this commit r11 is routed, its ECO is done, and the whole
+`signoff run` with `--record` on the final layout (database
+`409c9f6b…770b`) ends in **SIGNOFF PASS**: 29 checks pass (frozen,
+antenna, levels and faults have nothing to judge), with functional setup
+of +23.7 ps at SS, hold of at least +10.4 ps at FF in every mode, a worst
+slew of 0.2830 ns, IR of 1.54% in func and 0.12% in shift, and the
+committed views equal to the ones built (runs/r11-eco.rst). The own
+checks pass but for the floorplan check, which reads 54.01% of the L on
+the final database against its 52 ± 2% (51.5% at placement, where the
+specification reads it). The rehearsal of a metal-only change (revision 2
+to 3) routed with no cell added, moved or changed and V5 to M9 unchanged,
+and its `frozen` check passes; its whole sign-off run is not yet complete
+(runs/rehearsal-1.2.rst). The release run from an empty build folder is
+still to come, so 1.2 is not released. The figures in the table below are
+release 1.1's until then.
 
 **Release 1.1, signed off at commit `3dd968a`.** The whole `signoff run`
 with the release bars on the final layout (r10 with the ECO that keeps a
@@ -114,9 +119,9 @@ Release 1.2 stands as follows at this commit.
 | r11 base layout | placed, tree built, globally routed with no overflow and routed clean (0 violations, 589,741 µm, 1,016,071 vias); sign-off timing on the routed database passes 72 of 72 (func setup +10.1 ps at SS, worst hold +4.1 ps in capture at FF), before the ECO | runs/r11.rst |
 | spare reach | `make spare-reach` passes on r11's placement (worst cell 21.8 µm, memory pins 16.1 µm, limit 25 µm) and on the final database (cell 21.8 µm, 95th percentile 16.3 µm; memory pin to buffer 16.1 µm), and refuses a copy without the short arm's clusters | runs/r11.rst, runs/r11-eco.rst |
 | ECO on r11's routed database | done: 24 new cells, 1 port driver to SLVT in the touch-up, the spares' and revision ties' supply pins connected; sign-off timing on the result: func setup +23.7 / +185.2 / +274.1 ps at SS / TT / FF, hold +10.4 ps at FF in every mode, worst slew 0.2830 ns | runs/r11-eco.rst |
-| whole sign-off with `--record`, shift variant, own checks, views | running on the final database at this commit | |
+| whole sign-off with `--record`, shift variant, own checks, views | SIGNOFF PASS, 29 checks (runs/signoff.csv renewed); shift variant passes power (6.68 mW) and IR (0.12%); own checks pass (skew 57.7 ps core at SS, hold buffers 3.98%, SLVT 6.05%, chains, shift simulation); **floorplan check fails: 54.01% of the L on the final database** against 52 ± 2%; views committed, every boundary arc within 0.001 ps | runs/r11-eco.rst |
 | metal-only ECO stage | `make metal-eco`: patch of net, disconnect and connect lines, splice route at or below M5, check of every cell and wire; tried on a small block, on a copy of r10 and on r11's routed database | runs/metal-eco-trial.rst, runs/rehearsal-1.2.rst |
-| rehearsal (revision 2 to 3) | `make rehearsal` on the final database: 18 patch lines, 27 nets rerouted, 0 cells added, removed, moved or changed, V5 to M9 unchanged, 27 min; its whole sign-off with `--record` is running | runs/rehearsal-1.2.rst |
+| rehearsal (revision 2 to 3) | `make rehearsal` on the final database: 18 patch lines, 27 nets rerouted, 0 cells added, removed, moved or changed, V5 to M9 unchanged, 27 min; switching net's setup +251.4 to +208.9 ps at SS, hold +150.1 to +170.6 ps at FF; its sign-off: `frozen` passes all 13 items, the whole run with `--record` not yet complete | runs/rehearsal-1.2.rst |
 | equivalence count of release 1.1 | explained: two comparisons, chosen by a wall-clock budget | runs/equiv-count.rst |
 | schedule of `make signoff` | two branches after the ECO timing run, expected 6 h 10 min to 6 h 30 min from empty, not yet measured | runs/schedule-1.2.rst |
 | release run of 1.2 | not run | |
@@ -133,10 +138,10 @@ Weaknesses that stand, each written in the records:
   boundary and to judge them flat. r11 repairs hold to a larger margin
   (15, 12 and 12 ps), and its final layout keeps +10.4 ps at FF in every
   mode, at the cost of 7,327 hold buffers (r10: 1,795 after the tree).
-- r11's design area at global route is about 54.0% of the L's core,
-  the edge of the floorplan check's two points around 52%, which the
-  specification reads at placement (51.5% on r11). The final figure may
-  go over it.
+- The floorplan check fails on release 1.2's final database: 54.01% of
+  the L's core against 52 ± 2%, 51.5% at placement where the
+  specification reads it. The hold repair to the larger margin and the
+  spares took it there (runs/r11-eco.rst).
 - The release run of 1.1 came in two sittings, and its record is the
   working run's, since the sign-off command writes a record only outside
   a release run. From an empty folder, `make signoff` took about seven
