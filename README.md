@@ -227,9 +227,10 @@ figures, doc/power_windows.rst), `make spare-reach` (each cell's and
 memory pin's distance to the nearest spare of each kind, with a map, and
 the same check refused on a copy without the short arm's clusters), `make
 metal-eco METAL_ECO_PATCH=eco/FILE` (a metal-only change on the final
-database, with its check), `make rehearsal-rtl`, `make rehearsal` and
-`make rehearsal-signoff` (the rehearsal's patched RTL and design file, its
-metal-only ECO and its sign-off run), `make
+database, with its check), `make rehearsal-rtl`, `make rehearsal`,
+`make rehearsal-signoff` and `make rehearsal-slack` (the rehearsal's
+patched RTL and design file, its metal-only ECO, its sign-off run, and the
+slack before and after on its switching net and the neighbours), `make
 signoff-schedule` (the start and end of each step of the last `make
 signoff`) and `make signoff`.
 
