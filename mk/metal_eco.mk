@@ -34,6 +34,11 @@ METAL_ECO_ROUTE_ITERATIONS ?= 10
 # on r11 with the route up to M7 put five shapes on M6.
 METAL_ECO_TOP_LAYER        ?= M5
 METAL_ECO_ROUTE_ATTEMPTS   ?= 3
+# The router skips corner spacing against held wires. An attempt whose
+# splice leaves a spot between a spliced wire and a held net ends, and the
+# next routes around the spot grown by this many um as a blockage; the last
+# attempt keeps its spots, which sign-off's DRC then judges.
+METAL_ECO_KEEPOUT_GROW     ?= 0.01
 # Held nets to route again from the first attempt, such as those that the
 # splice's check lists beside a spliced wire when sign-off's DRC flags them
 METAL_ECO_RELEASE          ?=
@@ -58,7 +63,8 @@ METAL_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 metal_eco_session = /usr/bin/time -f "$(1): %e s, %M kB" $(METAL_ECO_ORFS) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(1) \
   METAL_ECO_BASE=$(abspath $(METAL_ECO_BASE)) METAL_ECO_PATCH=$(abspath $(METAL_ECO_PATCH)) METAL_ECO_ROUTE=$(METAL_ECO_ROUTE) \
   METAL_ECO_PIN_MARGIN=$(METAL_ECO_PIN_MARGIN) METAL_ECO_CROP_MARGIN=$(METAL_ECO_CROP_MARGIN) \
-  METAL_ECO_ROUTE_ITERATIONS=$(METAL_ECO_ROUTE_ITERATIONS) METAL_ECO_TOP_LAYER=$(METAL_ECO_TOP_LAYER)
+  METAL_ECO_ROUTE_ITERATIONS=$(METAL_ECO_ROUTE_ITERATIONS) METAL_ECO_TOP_LAYER=$(METAL_ECO_TOP_LAYER) \
+  METAL_ECO_KEEPOUT_GROW=$(METAL_ECO_KEEPOUT_GROW)
 
 .PHONY: metal-eco metal-eco-check
 metal-eco: $(METAL_ECO_RESULTS)/6_final.gds
@@ -69,7 +75,7 @@ $(METAL_ECO_STAMPS)/metal_eco: flow-force
 	@test -n "$(METAL_ECO_PATCH)" || { echo "metal-eco: name the patch file, METAL_ECO_PATCH=eco/FILE"; exit 1; }
 	@test -f $(METAL_ECO_BASE) -a -f $(METAL_ECO_SDC) || { echo "metal-eco: no base $(METAL_ECO_BASE) or $(METAL_ECO_SDC)"; exit 1; }
 	$(call content_stamp,$(METAL_ECO_INPUTS) $(METAL_ECO_PATCH) $(METAL_ECO_BASE) $(METAL_ECO_SDC),\
-	  echo '$(METAL_ECO_ROUTE) $(METAL_ECO_PIN_MARGIN) $(METAL_ECO_CROP_MARGIN) $(METAL_ECO_ROUTE_ITERATIONS) $(METAL_ECO_ROUTE_ATTEMPTS) $(METAL_ECO_RELEASE) $(METAL_ECO_TOP_LAYER)')
+	  echo '$(METAL_ECO_ROUTE) $(METAL_ECO_PIN_MARGIN) $(METAL_ECO_CROP_MARGIN) $(METAL_ECO_ROUTE_ITERATIONS) $(METAL_ECO_ROUTE_ATTEMPTS) $(METAL_ECO_RELEASE) $(METAL_ECO_TOP_LAYER) $(METAL_ECO_KEEPOUT_GROW)')
 
 $(METAL_ECO_RESULTS)/6_1_fill.odb: $(METAL_ECO_STAMPS)/metal_eco
 	mkdir -p $(METAL_ECO_RESULTS) $(METAL_ECO_LOGS)
@@ -85,11 +91,13 @@ $(METAL_ECO_RESULTS)/6_1_fill.odb: $(METAL_ECO_STAMPS)/metal_eco
 	if [ $(METAL_ECO_ROUTE) = splice ]; then \
 	  attempt=1; \
 	  until rm -f $(METAL_ECO_RESULTS)/metal_eco_retry; \
-	    $(call metal_eco_session,5_metal_route_$$attempt,flow/ce_solver/metal_eco_route.tcl); do \
+	    final=$$([ $$attempt -ge $(METAL_ECO_ROUTE_ATTEMPTS) ] && echo 1 || echo 0); \
+	    $(call metal_eco_session,5_metal_route_$$attempt,flow/ce_solver/metal_eco_route.tcl) && \
+	    $(call metal_eco_session,5_metal_splice_$$attempt,flow/ce_solver/metal_eco_splice.tcl) \
+	      METAL_ECO_FINAL_ATTEMPT=$$final; do \
 	    [ -f $(METAL_ECO_RESULTS)/metal_eco_retry ] && [ $$attempt -lt $(METAL_ECO_ROUTE_ATTEMPTS) ] || exit 1; \
 	    attempt=$$((attempt + 1)); \
 	  done; \
-	  $(call metal_eco_session,5_metal_splice,flow/ce_solver/metal_eco_splice.tcl); \
 	fi
 
 $(METAL_ECO_RESULTS)/6_final.odb: $(METAL_ECO_RESULTS)/6_1_fill.odb

@@ -199,23 +199,60 @@ now named through a variable, ``bench_revision``, empty in the base's
 configuration and ``,revision=3`` in the rehearsal's.
 
 The second whole run, ``make rehearsal-signoff REHEARSAL_ARGS="--record -j
-4"``, was still running when this record was written, four checks at a
-time beside the base's whole run. Its checks that had ended had passed:
+4"``, was stopped with the session after ``frozen``, ``lvs``, ``crossings``
+and ``grid`` had passed.
+
+The third, ``make rehearsal-signoff REHEARSAL_ARGS="--record -j 10"`` at
+commit ``7669cc9`` on the same result, ran in full in 70 min and ended in
+**SIGNOFF FAIL**: 27 checks passed and two failed, on the same spots.
 
 .. code-block:: text
 
-   PASS  lock         1 of 1 items passed, 0 s
-   PASS  placement    4 of 4 items passed, 125 s
-   PASS  size         2 of 2 items passed, 130 s
-   PASS  structure    6 of 6 items passed, 158 s
-   PASS  design       14 of 14 items passed, 229 s
-   PASS  frozen       13 of 13 items passed, 416 s
-   PASS  lvs          7 of 7 items passed, 1164 s
-   PASS  crossings    21 of 21 items passed, 2600 s
-   PASS  grid         7 of 7 items passed, 3496 s
+   PASS  frozen       13 of 13 items passed, 584 s
+   PASS  slack        72 of 72 items passed, 1438 s
+   PASS  bench        17 of 17 items passed, 1750 s
+   PASS  gatesim      24 of 24 items passed, 3135 s
+   FAIL  drc          3 of 4 items passed, 3497 s
+           fail rule/M3.S.6: 2 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (84.52, 37.05) in ce_solver, (74.44, 25.29) in ce_solver; stock blocks have none
+   PASS  equiv        6 of 6 items passed, 3548 s
+   FAIL  routing      5 of 7 items passed, 4190 s
+           fail rules/Corner_Spacing/M2: 6 in .../routing/violations.txt: _071031_ and _071142_ at 24.793 162.945 um, ...
+           fail rules/Corner_Spacing/M3: 5 in .../routing/violations.txt: _000530_ and _010752_ at 84.519 37.051 um, ...
+   SIGNOFF FAIL ce_solver_rehearsal-func (not signed off): 27 passed; failed: routing, drc
 
-``frozen`` passed on all 13 items: base_layers, pins, pin_order, outline,
-ports and the layers V5, M6, V6, M7, V7, M8, V8 and M9. The rest of the
-run (bench, gatesim, equiv, timing, power, IR, DRC and the others), its
-verdict and its row in runs/signoff.csv are not yet had; the run is to be
-made again in full.
+The eleven corner spacings that ``routing`` lists are the eleven spots of
+FLW-1128 above, each between a spliced wire and a held one; the deck's
+window draw found two of them. Every other check passed, among them
+``frozen`` (13 of 13), the bench (17 of 17) and the gate-level simulations
+(24 of 24), which read the new IDCODE and INFO on the patched netlist,
+and ``equiv`` (6 of 6) against the patched RTL. The row that the run wrote
+into runs/signoff.csv was not kept, since its layout failed.
+
+Holding the corner spacing
+--------------------------
+
+The held nets of ten of the eleven spots were first released, so that the
+router would route them as nets of its own (``net7738``, the eleventh, has a
+wire on M6, which a route at or below M5 would change). That trial routed
+38 nets, 30 of them released, and its splice check found 14 spots, most of
+them new ones between the released nets' new wires and other held nets, so
+releasing does not converge; it was stopped before its final report.
+
+The stage now keeps the spots out instead. When the splice's check finds a
+spot between a spliced wire and a held net and an attempt is left
+(``METAL_ECO_ROUTE_ATTEMPTS``, three), the splice ends with FLW-1135 and
+writes the spot's box, grown by ``METAL_ECO_KEEPOUT_GROW`` (10 nm), as a
+keep-out on its layer; the next attempt's scratch session puts a blockage
+there, which the router keeps its spacing from, and routes the patched and
+released nets again. The last attempt lists what is left (FLW-1128), for
+sign-off's DRC to judge. A net named in ``METAL_ECO_RELEASE`` must have a
+wire (FLW-1134), and a released net with a wire above the route's top
+layer stops the stage (FLW-1133). Both were seen to stop it, on the
+rehearsal's patch with ``METAL_ECO_RELEASE=net7738`` and with
+``METAL_ECO_RELEASE=no_such_net``:
+
+.. code-block:: text
+
+   [ERROR FLW-1133] Metal ECO: held net net7738 has wires above M5; routing it again would change them
+   [ERROR FLW-1134] Metal ECO: net no_such_net, named to be routed again, has no wire in the database
+

@@ -85,9 +85,13 @@ foreach name [read_lines $::env(RESULTS_DIR)/metal_eco_nets.txt] {
 # within METAL_ECO_PIN_MARGIN um of a newly connected pin are routed again
 # with the patched nets, clock nets excepted, and so are those named in
 # metal_eco_released.txt by METAL_ECO_RELEASE or by a failed attempt.
+# A name may come with or without the database's escapes of brackets, as
+# make passes it without them.
+proc plain_name {name} { string map {\\ {}} $name }
 set released [dict create]
+set asked [dict create]
 foreach name [read_lines $::env(RESULTS_DIR)/metal_eco_released.txt] {
-  dict set released $name 1
+  dict set asked [plain_name $name] 1
 }
 set margin [expr {round($::env(METAL_ECO_PIN_MARGIN) * $dbu)}]
 set zones {}
@@ -97,9 +101,12 @@ foreach pin [read_lines $::env(RESULTS_DIR)/metal_eco_pins.txt] {
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
 
+set top_level [[[$block getTech] findLayer $::env(METAL_ECO_TOP_LAYER)] getRoutingLevel]
+set found [dict create]
 set extents [dict create]
 foreach net [$block getNets] {
   set name [$net getName]
+  if {[dict exists $asked [plain_name $name]] && [$net getWire] ne "NULL"} { dict set found [plain_name $name] 1 }
   if {[$net isSpecial] || [dict exists $routed $name] || [$net getWire] eq "NULL"} { continue }
   set wire [$net getWire]
   set extent [wire_extent $wire]
@@ -114,11 +121,23 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$near || [dict exists $released $name]} {
+  if {$near || [dict exists $asked [plain_name $name]]} {
+    # Routed again at or below the top layer, a wire above it would move
+    # masks that the change must leave as they are
+    foreach item [wire_shapes $wire] {
+      if {[lindex $item 2] > $top_level} {
+        utl::error FLW 1133 "Metal ECO: held net $name has wires above $::env(METAL_ECO_TOP_LAYER); routing it again would change them"
+      }
+    }
     dict set released $name 1
     dict set routed $name $net
     dict unset extents $net
     odb::dbWire_destroy $wire
+  }
+}
+foreach name [dict keys $asked] {
+  if {![dict exists $found $name]} {
+    utl::error FLW 1134 "Metal ECO: net $name, named to be routed again, has no wire in the database"
   }
 }
 set stream [open $::env(RESULTS_DIR)/metal_eco_released.txt w]
@@ -190,6 +209,21 @@ foreach net [$block getNets] {
     }
   }
 }
+# Keep-outs
+# The router skips corner spacing against the held wires, which are special
+# here (metal_eco_splice.tcl). Where the splice's check found a spliced
+# wire's corner too near a held one, an earlier attempt wrote the spot,
+# grown by METAL_ECO_KEEPOUT_GROW um, as a blockage on its layer, which the
+# router keeps its spacing from.
+set keepouts 0
+foreach line [read_lines $::env(RESULTS_DIR)/metal_eco_keepouts.txt] {
+  lassign $line name kx0 ky0 kx1 ky1
+  set layer [[$block getTech] findLayer $name]
+  if {$layer eq "NULL"} { utl::error FLW 1136 "Metal ECO: keep-out on an unknown layer: $line" }
+  odb::dbObstruction_create $block $layer $kx0 $ky0 $kx1 $ky1
+  incr keepouts
+}
+utl::info FLW 1137 "Metal ECO: $keepouts keep-outs from earlier attempts"
 utl::info FLW 1120 "Metal ECO: $held nets held as special, $boxes of their shapes in the scratch area\
   [join [lmap value $area { format %.1f [expr {double($value) / $dbu}] }]] um;\
   [dict size $released] nets released near the new pins or by an earlier attempt; $cells_removed cells\

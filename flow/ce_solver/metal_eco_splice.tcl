@@ -26,9 +26,12 @@ utl::info FLW 1127 "Metal ECO: [llength $spliced] wires spliced, each equal to i
 # some rules: on the test block it passed a corner spacing between a new
 # wire and a held one, which its checker found afterwards. That checker
 # also flags spots in signed-off layouts (42 in r10's routed database,
-# within the box of a two-net patch), so it cannot decide the stage: the
-# spots between a spliced wire and a held net are listed, and if sign-off's
-# DRC flags them, METAL_ECO_RELEASE routes those held nets again.
+# within the box of a two-net patch), so it decides nothing about the
+# held nets among themselves. A spot between a spliced wire and a held net
+# is the router's own miss: with attempts left, it becomes a keep-out of
+# the next route (metal_eco_route.tcl), and the last attempt lists what is
+# left for sign-off's DRC to judge. Releasing the held nets instead moved
+# the spots onto others in the rehearsal (runs/rehearsal-1.2.rst).
 #
 # The checker's memory grows with its box: one box around the wires of a
 # patch that joins the revision ties near the TAP and a cluster at the far
@@ -80,13 +83,33 @@ puts -nonewline $stream $contents
 close $stream
 utl::info FLW 1132 "Metal ECO: the router's checker ran on [llength $boxes] boxes around the spliced wires"
 set spots {}
-foreach {match type sources} [regexp -all -inline {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)} $contents] {
+set keepouts {}
+set grow [expr {round($::env(METAL_ECO_KEEPOUT_GROW) * $dbu)}]
+set pattern {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+set markers [regexp -all -inline $pattern $contents]
+if {[llength $markers] / 8 != [route_violations $report]} {
+  utl::error FLW 1138 "Metal ECO: [expr {[llength $markers] / 8}] of [route_violations $report] markers of $report parsed"
+}
+foreach {match type sources mx0 my0 mx1 my1 layer} $markers {
   set names [lmap source [regexp -all -inline {net:\S+} $sources] { string range $source 4 end }]
   set new 0
   foreach name $names {
     if {$name in $spliced} { incr new }
   }
-  if {$new > 0 && $new < [llength $names]} { lappend spots "$type ([join $names {, }])" }
+  if {$new > 0 && $new < [llength $names]} {
+    lappend spots "$type ([join $names {, }])"
+    lappend keepouts [list $layer [expr {round($mx0 * $dbu) - $grow}] [expr {round($my0 * $dbu) - $grow}] \
+      [expr {round($mx1 * $dbu) + $grow}] [expr {round($my1 * $dbu) + $grow}]]
+  }
+}
+# With attempts left, the spots become keep-outs of the next route
+if {[llength $spots] && !$::env(METAL_ECO_FINAL_ATTEMPT)} {
+  set stream [open $::env(RESULTS_DIR)/metal_eco_keepouts.txt a]
+  puts $stream [join $keepouts \n]
+  close $stream
+  close [open $::env(RESULTS_DIR)/metal_eco_retry w]
+  utl::error FLW 1135 "Metal ECO: [llength $spots] spots between a spliced wire and a held net, kept out in the next\
+    attempt: [join [lrange $spots 0 9] {; }]"
 }
 if {[llength $spots]} {
   utl::warn FLW 1128 "Metal ECO: [llength $spots] of [route_violations $report] spots that the router's checker flags\
