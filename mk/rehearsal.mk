@@ -32,7 +32,7 @@ $(REHEARSAL_RESULTS)/1_2_yosys.v: $(REHEARSAL_BUILD)/design.json
 # rehearsal's own variant
 rehearsal: $(REHEARSAL_RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory metal-eco METAL_ECO_VARIANT=$(REHEARSAL_VARIANT) \
-	  METAL_ECO_PATCH=eco/rehearsal/netlist.eco
+	  METAL_ECO_PATCH=eco/rehearsal/netlist.eco METAL_ECO_ROUTE_ATTEMPTS=5
 
 REHEARSAL_ARGS ?=
 rehearsal-signoff:

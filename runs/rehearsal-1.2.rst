@@ -256,3 +256,59 @@ rehearsal's patch with ``METAL_ECO_RELEASE=net7738`` and with
    [ERROR FLW-1133] Metal ECO: held net net7738 has wires above M5; routing it again would change them
    [ERROR FLW-1134] Metal ECO: net no_such_net, named to be routed again, has no wire in the database
 
+The rehearsal with keep-outs
+----------------------------
+
+``make rehearsal`` with the keep-outs, at commit ``71c7a03`` and the change
+after it that drops a keep-out lying at a routed pin, with five attempts
+(``METAL_ECO_ROUTE_ATTEMPTS=5`` in the rehearsal's target), four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - keep-outs
+     - nets routed (released)
+     - route (s)
+     - result
+   * - 1
+     - 0
+     - 29 (21)
+     - 720
+     - 11 spots, each kept out in the next attempt
+   * - 2
+     - 11
+     - 29 (21)
+     - 657
+     - 2 router violations, a short and an end-of-line keep-out between
+       ``_071036_``'s pin and the keep-out at it; that keep-out dropped,
+       its held net ``_071115_`` released
+   * - 3
+     - 10
+     - 30 (22)
+     - 661
+     - 5 spots, four of them around the released ``_071115_``
+   * - 4
+     - 15
+     - 30 (22)
+     - 641
+     - 1 router violation at a keep-out on ``net7686``'s pin; dropped,
+       ``net7686`` released
+   * - 5, the last
+     - 14
+     - 31 (23)
+     - 541
+     - 2 spots left (FLW-1128)
+
+.. code-block:: text
+
+   [WARNING FLW-1128] Metal ECO: 2 of 101 spots that the router's checker flags around the spliced wires lie between a spliced wire and a held net: Corner Spacing (_071051_, _071142_); Corner Spacing (_071115_, net7687)
+
+The spots fell from 11 to 5 to 2, but five attempts did not bring them to
+none. Every spot left after the first attempt lies in the block of
+multiplier cells at x = 21 to 27 µm, y = 162 to 169 µm, where the
+switching net's two spare buffers sit; each held net released there puts
+new wires next to other held ones. The splices took 110 to 130 s each at
+10.3 GB (the first one's 3,189 s include 51 min during which it was held
+while another job's route needed the memory). The whole stage took about
+75 min of route and splice time, against 27 min for the single attempt.

@@ -216,7 +216,8 @@ foreach net [$block getNets] {
 # grown by METAL_ECO_KEEPOUT_GROW um, as a blockage on its layer, which the
 # router keeps its spacing from.
 set keepouts 0
-foreach line [read_lines $::env(RESULTS_DIR)/metal_eco_keepouts.txt] {
+set keepout_lines [read_lines $::env(RESULTS_DIR)/metal_eco_keepouts.txt]
+foreach line $keepout_lines {
   lassign $line name kx0 ky0 kx1 ky1
   set layer [[$block getTech] findLayer $name]
   if {$layer eq "NULL"} { utl::error FLW 1136 "Metal ECO: keep-out on an unknown layer: $line" }
@@ -254,6 +255,32 @@ if {$violations > 0} {
     if {![dict exists $routed $name] && [$block findNet $name] ne "NULL"} { lappend blocking $name }
   }
   close $stream
+  # A keep-out that the router cannot keep, since it lies at a routed pin,
+  # goes, and the held nets of its spot are routed again instead
+  set dropped 0
+  set kept {}
+  set stream [open $report]
+  set markers [regexp -all -inline {srcs: ([^\n]*obstruction[^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} [read $stream]]
+  close $stream
+  foreach line $keepout_lines {
+    lassign $line name kx0 ky0 kx1 ky1 held
+    set hit 0
+    foreach {match sources mx0 my0 mx1 my1 layer} $markers {
+      set marker [lmap value [list $mx0 $my0 $mx1 $my1] { expr {round($value * $dbu)} }]
+      if {$layer eq $name && [overlap [list $kx0 $ky0 $kx1 $ky1] $marker]} { set hit 1 }
+    }
+    if {$hit} {
+      incr dropped
+      lappend blocking {*}$held
+    } else {
+      lappend kept $line
+    }
+  }
+  if {$dropped} {
+    set stream [open $::env(RESULTS_DIR)/metal_eco_keepouts.txt w]
+    puts $stream [join $kept \n]
+    close $stream
+  }
   set blocking [lsort -unique $blocking]
   if {[llength $blocking]} {
     set stream [open $::env(RESULTS_DIR)/metal_eco_released.txt a]
@@ -261,7 +288,7 @@ if {$violations > 0} {
     close $stream
     close [open $::env(RESULTS_DIR)/metal_eco_retry w]
   }
-  utl::error FLW 1121 "Metal ECO: $violations routing violations (see $report);\
+  utl::error FLW 1121 "Metal ECO: $violations routing violations (see $report); $dropped keep-outs dropped;\
     [llength $blocking] held nets in them are released for another attempt: [join [lrange $blocking 0 9] {, }]"
 }
 

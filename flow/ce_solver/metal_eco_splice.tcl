@@ -98,8 +98,9 @@ foreach {match type sources mx0 my0 mx1 my1 layer} $markers {
   }
   if {$new > 0 && $new < [llength $names]} {
     lappend spots "$type ([join $names {, }])"
+    set held [lmap name $names { if {$name in $spliced} continue; set name }]
     lappend keepouts [list $layer [expr {round($mx0 * $dbu) - $grow}] [expr {round($my0 * $dbu) - $grow}] \
-      [expr {round($mx1 * $dbu) + $grow}] [expr {round($my1 * $dbu) + $grow}]]
+      [expr {round($mx1 * $dbu) + $grow}] [expr {round($my1 * $dbu) + $grow}] $held]
   }
 }
 # With attempts left, the spots become keep-outs of the next route
