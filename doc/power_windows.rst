@@ -5,29 +5,23 @@ ce_solver shifts its 16 scan chains in four groups of about 3,080 flops. The
 frame sequencer passes each ``jtag_tck`` pulse to one group only, so in a
 shift frame group g pulses at phase g and the four groups switch 10 ns apart
 (ce_solver specification, "Scan modes and clocking"). Sign-off gives the shift load as
-one average over 1,000 frames of random fill, 6.61 mW with a static drop of
-0.20% on VDD and 0.21% on VSS, and that average is the same whether the edges
-are staggered or aligned. What the stagger changes is the charge drawn in the
-short time after an edge. This document gives that charge edge by edge on the
-final layout of release 1.1, the charge of the same frames with the four groups
-on one edge, the static drop at the mean power of the worst core period, and
-the same worst-period figure in func.
+one average over 1,000 frames of random fill, 6.68 mW on release 1.2's final
+layout, and that average is the same whether the edges are staggered or
+aligned. What the stagger changes is the charge drawn in the short time after
+an edge. This document gives that charge edge by edge on the final layout of
+release 1.2, the charge of the same frames with the four groups on one edge,
+the static drop at the mean power of the worst core period, and the same
+worst-period figure in func.
 
-Every figure below was made on the final layout of release 1.1 (r10 with
-the slew ECO, runs/r10-eco-slew.rst, database sha256 ``e726c9bf``, netlist
-``2704f2a9``) with the parasitics of its working sign-off run
-(runs/signoff-r10-eco-slew.rst, ``90c7482f``, one extraction written for
-each corner; the release run's extraction on the same database differs
-from it only in the SPEF's date line, runs/release-1.1.rst), by ``make
-edge-power`` and ``make -j 2 edge-power-signoff EDGE_POWER_THREADS=4`` with their defaults, on commit ``3dd968a`` and the
-change to ``edge-power-signoff`` that runs its windows as targets of their
-own. The whole-window figures that they are checked against are those of
-that sign-off run and its shift variant, 6.61 mW in shift and 90.31 mW in
-func. On release 1.0's layout (``c0f403b4``) the same targets gave the same
-figures to the digits given here but for these: the latest data after a
-group 3 edge at TT came at 1.074 ns and in func at 1.072 ns (now 1.045 and
-1.043 ns), group 2's mean charge was 40.7 pC, the capture edges' mean
-79.1 pC, and the worst staggered edge's drop 1.22% on VDD (now 1.23%).
+Every charge, current and arrival below was made on the final layout of
+release 1.2 (r11 with its ECO, runs/r11-eco.rst, database sha256
+``409c9f6b…770b``) with the parasitics of the whole sign-off run on that
+database, by ``make edge-power`` with its defaults (``EDGE_POWER_THREADS=2``)
+on commit ``7669cc9``. The whole-window figures that they are checked against
+are those of that sign-off run and its shift variant, 6.68 mW in shift and
+90.55 mW in func. ``make edge-power-signoff`` has not yet been run on
+``409c9f6b``, so the static drop further down is still release 1.1's
+(database ``e726c9bf``).
 
 How the charge is counted
 -------------------------
@@ -46,7 +40,9 @@ energy per toggle: the inputs come from runs with one input position of every
 cell toggling, the second output of a full or half adder from a run of its
 own, and a memory's clock pins and its other inputs from one run each. The
 energy of a net is the sum over its pins, and the table of net energies gives
-back the timer's dynamic power to within 1e-6.
+back the timer's dynamic power to within 1e-6. On ``409c9f6b`` the timer
+gives 2.22 mW of internal power, 0.99 mW of switching power and 1.40 mW of
+leakage over the shift window, and 51.07, 11.05 and 1.41 mW over the workload.
 
 The same run is then repeated with the energy table loaded, and every toggle
 adds its net's energy to the bin in which it falls. In shift the bins are
@@ -57,8 +53,8 @@ Liberty views (0.2 mW each in shift, 3.0 or 2.0 mW each in func, as the
 sign-off variants give it) are spread evenly in time. The charge drawn from
 the supply in a bin is its energy divided by the supply, 0.7 V at TT, and the
 mean current of a core period is that charge over 1.111 ns. For example, the
-core period after an edge of group 0 draws on average 29.3 pC, which is
-26.3 mA, or 18.4 mW over that period.
+core period after an edge of group 0 draws on average 29.0 pC, which is
+26.1 mA, or 18.3 mW over that period.
 
 Spread after an edge
 --------------------
@@ -82,82 +78,82 @@ clocks and sign-off's parasitics.
      - data, latest
    * - ``shift_clk0``
      - TT
-     - 0.224 to 0.290
-     - 9,375
-     - 0.592
-     - 0.880
-     - 0.941
+     - 0.216 to 0.287
+     - 9,405
+     - 0.576
+     - 0.927
+     - 0.955
    * - ``shift_clk1``
      - TT
-     - 0.228 to 0.296
-     - 7,909
+     - 0.221 to 0.299
+     - 7,883
      - 0.564
-     - 0.911
-     - 0.974
+     - 0.945
+     - 0.975
    * - ``shift_clk2``
      - TT
-     - 0.228 to 0.300
-     - 9,803
-     - 0.591
-     - 0.891
-     - 0.945
+     - 0.227 to 0.295
+     - 10,968
+     - 0.627
+     - 0.927
+     - 0.967
    * - ``shift_clk3``
      - TT
-     - 0.224 to 0.303
-     - 9,020
-     - 0.658
-     - 0.970
-     - 1.045
+     - 0.221 to 0.307
+     - 8,895
+     - 0.655
+     - 0.954
+     - 1.070
    * - ``shift_clk0``
      - SS
-     - 0.308 to 0.394
-     - 9,375
-     - 0.834
-     - 1.245
-     - 1.345
+     - 0.296 to 0.388
+     - 9,405
+     - 0.808
+     - 1.309
+     - 1.358
    * - ``shift_clk1``
      - SS
-     - 0.305 to 0.398
-     - 7,909
-     - 0.784
-     - 1.269
-     - 1.392
+     - 0.301 to 0.403
+     - 7,883
+     - 0.781
+     - 1.335
+     - 1.388
    * - ``shift_clk2``
      - SS
-     - 0.309 to 0.403
-     - 9,803
-     - 0.825
-     - 1.251
-     - 1.352
+     - 0.308 to 0.399
+     - 10,968
+     - 0.871
+     - 1.282
+     - 1.381
    * - ``shift_clk3``
      - SS
-     - 0.306 to 0.407
-     - 9,020
-     - 0.924
-     - 1.342
-     - 1.369
+     - 0.303 to 0.415
+     - 8,895
+     - 0.913
+     - 1.300
+     - 1.380
    * - ``clk``
      - TT
-     - 0.223 to 0.310
-     - 25,589
-     - 0.380
-     - 0.923
-     - 1.043
+     - 0.211 to 0.304
+     - 25,591
+     - 0.379
+     - 0.938
+     - 1.065
 
 .. figure:: power_windows_spread.png
 
    Data arrival at the endpoints after each group's edge at TT, the power
    corner. The dashed line is one core period. From ``make edge-power`` on
-   database ``e726c9bf``, as the other plots.
+   database ``409c9f6b``, as the other plots.
 
 At TT, the corner that the power is computed at, every endpoint settles
-within 1.045 ns of the edge, so the core period after the edge holds all of
+within 1.070 ns of the edge, so the core period after the edge holds all of
 its switching, and the window is one core period of 1.111 ns. At SS the
-latest endpoints settle 1.35 to 1.39 ns after the edge. There, about 0.3 ns
+latest endpoints settle 1.36 to 1.39 ns after the edge. There, about 0.3 ns
 of the tail would fall into the next core period, and because the whole
 charge of an edge is counted in its first core period, the first-period
 figures below are then on the high side. In func the ``clk`` arrivals at TT
-span 0.223 to 0.310 ns and the latest endpoint settles at 1.043 ns, so the
+span 0.211 to 0.304 ns and the latest endpoint settles at 1.065 ns, so the
 switching of one ``clk`` edge also ends inside its own period.
 
 Shift, edge by edge
@@ -187,44 +183,44 @@ load.
      - falling edge, mean (pC)
    * - 0
      - none
-     - 29.3
-     - 33.5
-     - 28.2
-     - 26.3
+     - 29.0
+     - 33.6
+     - 28.7
+     - 26.1
      - 30.2
-     - 21.1
+     - 21.2
      - 10.6
    * - 1
      - 1
-     - 35.6
-     - 41.5
-     - 35.3
-     - 32.0
-     - 37.3
-     - 26.1
+     - 35.7
+     - 40.5
+     - 35.2
+     - 32.1
+     - 36.5
+     - 25.5
      - 12.1
    * - 2
      - 5
-     - 40.8
-     - 47.0
-     - 40.6
-     - 36.7
      - 42.3
-     - 29.6
+     - 48.3
+     - 42.3
+     - 38.1
+     - 43.5
+     - 30.5
      - 20.2
    * - 3
      - 6
-     - 43.8
-     - 51.9
-     - 43.5
-     - 39.5
-     - 46.7
-     - 32.7
+     - 45.3
+     - 53.6
+     - 45.0
+     - 40.8
+     - 48.3
+     - 33.8
      - 21.8
 
 A core period with no edge in it draws 5.7 pC (5.1 mA): leakage, the
 memories' added power, and ``clk`` and ``ring_clk``, which keep running in
-scan mode. Of the 29 to 44 pC after a rising edge, the rest is the group's
+scan mode. Of the 29 to 45 pC after a rising edge, the rest is the group's
 clock tree, its flops and the logic that they drive. The falling edge 5 ns
 later closes the group gate, and its core period draws 10.6 to 21.8 pC, the
 group's clock tree falling. The memories' clock pins sit on the gates of
@@ -234,9 +230,9 @@ rising edges. The groups hold nearly the same number of registers (3,083
 to 3,088), so the rest of the difference is the logic that each group's
 flops drive.
 
-The worst staggered edge is group 3's in the eighth frame (at 2,005 ns):
-51.9 pC, or 46.7 mA over the core period, 4.9 times the shift window's mean
-current of 9.4 mA (6.61 mW at 0.7 V).
+The worst staggered edge is group 3's in the 41st frame (at 3,325 ns):
+53.6 pC, or 48.3 mA over the core period, 5.1 times the shift window's mean
+current of 9.5 mA (6.68 mW at 0.7 V).
 
 .. figure:: power_windows_shift.png
 
@@ -279,39 +275,39 @@ change than in a shift, and it gives the lower figure.
      - worst power in the period (mW)
    * - four groups' edges of one shift frame, added
      - 1,000 frames
-     - 132.2
-     - 153.1
-     - 137.8
-     - 96.5
+     - 135.0
+     - 155.2
+     - 139.7
+     - 97.8
    * - the same, frames of fill only
      - 229 frames
-     - 120.7
-     - 125.2
-     - 112.7
-     - 78.9
+     - 123.2
+     - 127.5
+     - 114.8
+     - 80.4
    * - capture edges after 100 frames of fill (``+test=shift``)
      - 4
-     - 79.0
-     - 92.1
-     - 82.9
-     - 58.0
+     - 78.2
+     - 89.8
+     - 80.8
+     - 56.6
    * - capture edges from a functional state (``+test=shift``)
      - 346
-     - 47.8
-     - 75.1
-     - 67.6
-     - 47.3
+     - 47.7
+     - 78.3
+     - 70.5
+     - 49.4
 
-The stagger therefore buys a factor of 2.95 on the worst core period of
-shift: 51.9 pC for the worst staggered edge against 153.1 pC for the worst
-aligned frame.
+The stagger therefore buys a factor of 2.89 on the worst core period of
+shift, 53.6 pC for the worst staggered edge against 155.2 pC for the worst
+aligned frame (the frame from 2,535 ns).
 
 Func
 ----
 
 The workload (back-to-back solves with every lane busy) spans 123,907
-``clk`` periods. A period draws 143.4 pC on average (129.1 mA) and 157.1 pC
-in the worst one (at 124,980.5 ns, 141.4 mA or 99.0 mW over a core period),
+``clk`` periods. A period draws 143.8 pC on average (129.5 mA) and 157.8 pC
+in the worst one (at 125,355.2 ns, 142.0 mA or 99.4 mW over a core period),
 1.10 times the mean. The memories' clocks and their added power draw the same charge in
 every period, and the logic of the two lanes is busy in nearly every cycle,
 so the functional load changes little from one period to the next.
@@ -319,6 +315,47 @@ so the functional load changes little from one period to the next.
 .. figure:: power_windows_func.png
 
    Charge per ``clk`` period over the workload, and its distribution.
+
+Against release 1.1
+-------------------
+
+On release 1.1's final layout (database ``e726c9bf``, commit ``3dd968a``)
+the same target gave the figures below. The worst staggered edge is group 3's
+on both layouts, but on release 1.2's it falls in the 41st frame instead of
+the eighth, still in the first load. Groups 2 and 3 draw about 1.5 pC more
+per edge on average, and the latest data after a group 3 edge at TT comes
+25 ps later, still inside the core period.
+
+.. list-table:: Release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - figure
+     - 1.2 (``409c9f6b``)
+     - 1.1 (``e726c9bf``)
+   * - mean charge after a rising edge, groups 0 to 3 (pC)
+     - 29.0, 35.7, 42.3, 45.3
+     - 29.3, 35.6, 40.8, 43.8
+   * - worst staggered edge, group 3 (pC)
+     - 53.6 at 3,325 ns
+     - 51.9 at 2,005 ns
+   * - aligned stand-in, mean and worst (pC)
+     - 135.0, 155.2
+     - 132.2, 153.1
+   * - capture edges after 100 frames of fill, mean and worst (pC)
+     - 78.2, 89.8
+     - 79.0, 92.1
+   * - worst aligned frame over worst staggered edge
+     - 2.89
+     - 2.95
+   * - latest data after a shift edge at TT (ns)
+     - 1.070
+     - 1.045
+   * - func period, mean and worst (pC)
+     - 143.8, 157.8 at 125,355.2 ns
+     - 143.4, 157.1 at 124,980.5 ns
+   * - whole windows against sign-off, shift and func
+     - 0.990, 0.9998
+     - 0.991, 0.9998
 
 Static drop in the worst core periods
 -------------------------------------
@@ -332,13 +369,23 @@ window's ends in floating point, so each window is 1.1124 ns long. On the
 bench's 1 ps grid it holds the toggles of 1.112 ns: in func exactly one
 ``clk`` period, and in shift a core period and one picosecond, which can take
 in one more ``clk`` edge that reaches only the root multiplexer's ``clk``
-side. The shift and capture windows were run 0.4 ps shorter, before the
-func window showed the need; they hold the same toggles, and their power is
-0.04% higher for the shorter window. ``make edge-power`` writes
-the variants with the edge times that it finds, because these follow the
-database. Sign-off counts the toggles of the window in its own simulation,
-computes the power at TT and solves the grid, and the figures are its
-``power_mw`` and drop items.
+side. ``make edge-power`` writes the variants with the edge times that it
+finds, because these follow the database. Sign-off counts the toggles of the
+window in its own simulation, computes the power at TT and solves the grid,
+and the figures are its ``power_mw`` and drop items.
+
+The committed variants now hold the windows of ``409c9f6b``, after the
+group 3 edge at 3,325 ns, the capture edge at 5,415 ns and the func period at
+125,355.2 ns. ``make edge-power-signoff`` has not yet been run on them, and
+the drop on release 1.2's layout is still to be solved. Every drop and
+window power in this section is therefore release 1.1's, from ``make -j 2
+edge-power-signoff EDGE_POWER_THREADS=4`` on database ``e726c9bf`` (commit
+``3dd968a`` with the change that runs each window as a target of its own).
+On that layout the worst staggered edge was group 3's at 2,005 ns and the
+worst func period came at 124,980.5 ns. In that run the shift and capture
+windows were 0.4 ps shorter, since the func window had not yet shown the
+need. They hold the same toggles, and their power is 0.04% higher for the
+shorter window.
 
 Each figure is a static solution of the grid at the window's mean power,
 fed at the 18 bumps as ideal sources, without on-die decoupling or the
@@ -347,7 +394,7 @@ edge. Within that period the current peaks above its mean, the decoupling
 cells and the grid's own capacitance supply part of a pulse this short, and
 the package adds its own drop.
 
-.. list-table:: Static drop at the mean power of the worst core period
+.. list-table:: Static drop at the mean power of the worst core period, release 1.1 (``e726c9bf``)
    :header-rows: 1
 
    * - window
@@ -386,33 +433,34 @@ the package adds its own drop.
      - 1.49%
      - 1.54%
 
-The worst staggered edge draws a third of the functional average and yet
-gives 1.23% on VDD, most of the func figure. The groups are placement
-groups, so one group's edge loads one part of the block. Group 3's 3,082
-scan flops lie in the east of the long arm (x from 129 µm on), between the
+On release 1.1's layout the worst staggered edge drew a third of the
+functional average and yet gave 1.23% on VDD, most of the func figure (1.22%
+on release 1.0's layout, ``c0f403b4``). The groups are placement groups, so
+one group's edge loads one part of the block. On that layout group 3's 3,082
+scan flops lay in the east of the long arm (x from 129 µm on), between the
 six warm-start banks on the south edge, which its gate also clocks, and the
-notch. The drop of its edge spreads over that part and peaks at the tap
+notch. The drop of its edge spread over that part and peaked at the tap
 output buffers on the notch's inner edge (``tap_data[112]`` and
 ``tap_data[125]``, near (205, 90) µm), the farthest point from the bumps,
-since none lies over the notch. The
-tap link registers are group 3 flops and 145 of the 147 tap outputs come
-straight from them, so the same edge also switches those outputs and their
-buffers. The capture edge draws more in all but spreads it over the whole
-core, and gives half that drop, worst at the work memories. The worst func
-period gives 1.55% on VDD and 1.57% on VSS, a little above the workload's
-average.
+since none lies over the notch. The tap link registers are group 3 flops and
+145 of the 147 tap outputs come straight from them, so the same edge also
+switches those outputs and their buffers. The capture edge drew more in all
+but spread it over the whole core, and gave half that drop, worst at the
+work memories. The worst func period gave 1.55% on VDD and 1.57% on VSS, a
+little above the workload's average.
 
 Sign-off's simulation starts the registers outside reset from other random
 values than ours, and the capture edge after only 100 frames of fill
-depends on them. On that edge sign-off's run draws 41.1 mW against our
-58.0 mW, so the two runs agree on the staggered edge (0.985) but not on this
-capture edge.
+depends on them. On release 1.1's capture edge sign-off's run drew 41.1 mW
+against our 58.0 mW, so the two runs agreed on the staggered edge (0.985) but
+not on this capture edge.
 
-The sum of the four groups' edges, the aligned stand-in of up to 96.5 mW,
-was not solved, since sign-off simulates only the bench's own frames. A
-static solution adds up over loads, and each group's edge adds a load that
-is nowhere negative over an idle period, so an aligned frame drops at least
-as much as its own group 3 edge. The frame of the worst staggered edge
+The sum of the four groups' edges, the aligned stand-in of up to 97.8 mW on
+release 1.2's layout (96.5 mW on 1.1's), is not solved, since sign-off
+simulates only the bench's own frames. A static solution adds up over
+loads, and each group's edge adds a load that is nowhere negative over an
+idle period, so an aligned frame drops at least as much as its own group 3
+edge. On release 1.1's layout the frame of the worst staggered edge
 (2,005 ns) would therefore give at least 1.23% on VDD and 1.01% on VSS
 aligned, at the same tap buffers, and the worst aligned frame may give
 more. How much more was not measured.
@@ -428,7 +476,8 @@ more. How much more was not measured.
 
 The maps of the capture and func windows are ``ir_capture_peak_VDD.png``,
 ``ir_capture_peak_VSS.png``, ``ir_func_peak_VDD.png`` and
-``ir_func_peak_VSS.png`` beside this document.
+``ir_func_peak_VSS.png`` beside this document, from the same run on
+``e726c9bf``.
 
 Checks
 ------
@@ -439,20 +488,20 @@ Checks
    * - check
      - result
    * - whole shift window against sign-off (fails beyond 2%)
-     - 6.555 mW against 6.613 mW, 0.991
+     - 6.607 mW against 6.676 mW, 0.990
    * - whole func window against sign-off (fails beyond 2%)
-     - 90.292 mW against 90.307 mW, 0.9998
+     - 90.536 mW against 90.551 mW, 0.9998
    * - energy tables give back the timer's dynamic power (fails beyond 1e-4)
      - 1.000000 in shift and in func
    * - the binned run repeats the counted one (fails beyond 1e-4)
      - it does, in shift and in func
    * - pins with activity
-     - 348,793, as many as sign-off annotates
+     - 363,643, as many as sign-off annotates
    * - each shift edge fires one group, in turn
      - 4,000 of 4,000 edges
    * - capture edges fire all four groups
      - 350 edges, none within 5 ns of another gate edge
-   * - sign-off's power in each window against ours
+   * - sign-off's power in each window against ours (release 1.1, ``e726c9bf``)
      - staggered edge 0.985, capture edge 0.71 (see above), func period 1.006
 
 ``make edge-power-refuses`` feeds the report a sign-off figure 5% high and a
@@ -465,7 +514,7 @@ What is not covered
   out. Aligned arrivals would add glitches that neither stand-in counts.
 * The bins give charge per core period. Within a period the current peaks
   higher, about where the clock reaches the registers (0.22 to 0.31 ns after
-  the edge at TT) and the median endpoint settles (0.56 to 0.66 ns).
+  the edge at TT) and the median endpoint settles (0.56 to 0.65 ns).
 * The memories have typical Liberty views only, so every figure that rests on
   them is an estimate.
 * The energy per toggle of each pin uses the weights of the whole window's
@@ -475,7 +524,9 @@ What is not covered
 * Our simulation draws the same fill as sign-off's, but the registers outside
   reset start from other random values, so the first load differs a little
   between the two runs, and a capture from that state differs a lot. Over
-  the whole window ours gives 0.991 of sign-off's power.
+  the whole window ours gives 0.990 of sign-off's power.
+* The static drop in the worst periods has not yet been solved on
+  ``409c9f6b``. The drops given are release 1.1's.
 * The drop of the aligned stand-in was not solved, only bounded from below.
 * Only the typical corner is simulated for power, as in sign-off.
 
@@ -507,11 +558,12 @@ table refuses a run on another.
    * - ``make edge-power-sim``
      - 17 minutes (Verilator, two jobs)
    * - ``make edge-power``
-     - 36 minutes from an empty folder with ``make -j 2`` beside a flow run
-       of eight threads (about 80 minutes in one job): the simulation
-       build, two energy tables of 10 to 17 minutes each, seven bench runs
-       (30 s to 1 minute in shift, 5 minutes in func) and three timing
-       sessions of about 5 minutes
+     - 63 minutes in one job on ``409c9f6b``: the simulation build
+       (17 minutes), two energy tables of 12 and 13 minutes, seven bench
+       runs (about 20 s in shift, 2.5 to 3.5 minutes in func) and three
+       timing sessions of 2 to 4 minutes. On release 1.1's layout
+       ``make -j 2`` from an empty folder beside a flow run of eight
+       threads took 36 minutes
    * - ``make edge-power-signoff``
      - 22 to 25 minutes for each of the three windows at four threads;
        ``make -j 3`` runs them side by side

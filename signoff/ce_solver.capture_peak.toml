@@ -1,4 +1,4 @@
-# Written by make edge-power (scripts/edge_power.py) from the database of sha256 e726c9bf
+# Written by make edge-power (scripts/edge_power.py) from the database of sha256 409c9f6b
 # Shift power and IR load in the core period after the capture edge of most charge, all four groups on one edge
 # The window's activity run compiles the whole netlist, which can outlast the
 # default time-outs on a loaded machine.
