@@ -10,7 +10,10 @@ side by side from there, and writes each step's start and end to
 that the next release run records its schedule from empty instead of adding
 up two sittings.
 
-This record gives the expected schedule. No real run has been made with it.
+This record gave the expected schedule before any run was made with it.
+The release run's first sitting has since measured the steps up to the
+ECO's repair sessions (section "Measured so far"); the rest is still to be
+measured.
 
 What needs what
 ---------------
@@ -223,3 +226,63 @@ What was not checked
 * The ECO is one step in the schedule, so the new schedule will not give
   its repair sessions, route and touch-up apart as release 1.1's record
   did.
+
+Measured so far
+---------------
+
+The release run of 1.2 (runs/release-1.2.rst) started from an empty build
+folder at 18:12 on 2026-12-27 and rebuilt every database byte for byte.
+Its schedule, from ``build/signoff/schedule.tsv`` and the flow's logs, with
+the same steps of release 1.1 for comparison:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - 1.1 (min)
+     - 1.2 (min)
+   * - synthesis
+     - 6.5
+     - 9.5
+   * - floorplan, macros, taps, power grid
+     - 3.6
+     - 4.8
+   * - placement
+     - 21
+     - 27.2
+   * - clock tree and hold steps
+     - 23
+     - 31.3
+   * - global route
+     - 21
+     - 25.3
+   * - detailed route, eleven threads
+     - 97
+     - 121.6
+   * - fill, final report, GDS
+     - 14
+     - 14.0
+   * - synthesis to GDS
+     - 186
+     - 233.7
+
+Synthesis to GDS took 48 minutes more than in release 1.1. r11 has 2,265
+spare cells and four times the hold buffers after the tree (7,246 against
+1,795), which the tree step and the route pay for. The route's first two
+passes took 35 and 37 min, and its time equals that of r11's own run
+(2 h 01 min), which also had other work beside it. The detailed route is
+52% of the time to GDS. It runs at eleven threads, pinned so that it
+repeats exactly, and at more threads it would not be known to give the
+signed-off database.
+
+The ECO's repair sessions took 13.6 min (release 1.1: 13.5), and the
+sitting was then stopped before the ECO's route (runs/release-1.2.rst).
+
+With 1.1's remaining steps (routed timing 10, ECO repair 13.5, ECO route
+59.4, touch-up and final stage 27, ECO timing 8.5, views 16, whole run 47
+minutes) the run from empty comes to about 7 h 05 min; with r11's own ECO
+(repair sessions 16 min, a route of 79 min whose first attempt stopped
+after 15.7 min on DRT-1231) it comes to about 7 h 25 min. That is over the
+six hours, and the steps that decide it are the two detailed routes, which
+are 3 h 20 min of it and cannot be shortened without changing the layout.
+
