@@ -19,9 +19,8 @@ release 1.2 (r11 with its ECO, runs/r11-eco.rst, database sha256
 database, by ``make edge-power`` with its defaults (``EDGE_POWER_THREADS=2``)
 on commit ``7669cc9``. The whole-window figures that they are checked against
 are those of that sign-off run and its shift variant, 6.68 mW in shift and
-90.55 mW in func. ``make edge-power-signoff`` has not yet been run on
-``409c9f6b``, so the static drop further down is still release 1.1's
-(database ``e726c9bf``).
+90.55 mW in func. The static drop in the worst windows comes from ``make
+edge-power-signoff`` on the same database.
 
 How the charge is counted
 -------------------------
@@ -374,18 +373,12 @@ finds, because these follow the database. Sign-off counts the toggles of the
 window in its own simulation, computes the power at TT and solves the grid,
 and the figures are its ``power_mw`` and drop items.
 
-The committed variants now hold the windows of ``409c9f6b``, after the
-group 3 edge at 3,325 ns, the capture edge at 5,415 ns and the func period at
-125,355.2 ns. ``make edge-power-signoff`` has not yet been run on them, and
-the drop on release 1.2's layout is still to be solved. Every drop and
-window power in this section is therefore release 1.1's, from ``make -j 2
-edge-power-signoff EDGE_POWER_THREADS=4`` on database ``e726c9bf`` (commit
-``3dd968a`` with the change that runs each window as a target of its own).
-On that layout the worst staggered edge was group 3's at 2,005 ns and the
-worst func period came at 124,980.5 ns. In that run the shift and capture
-windows were 0.4 ps shorter, since the func window had not yet shown the
-need. They hold the same toggles, and their power is 0.04% higher for the
-shorter window.
+The committed variants hold the windows of ``409c9f6b``, after the group 3
+edge at 3,325 ns, the capture edge at 5,415 ns and the func period at
+125,355.2 ns, and the drops below come from ``make edge-power-signoff
+EDGE_POWER_THREADS=4`` on that database (commit ``ee1ca9c``, each window
+run on its own at ``-j 4``). Release 1.1's figures, on database
+``e726c9bf``, are given beside them.
 
 Each figure is a static solution of the grid at the window's mean power,
 fed at the 18 bumps as ideal sources, without on-die decoupling or the
@@ -394,7 +387,7 @@ edge. Within that period the current peaks above its mean, the decoupling
 cells and the grid's own capacitance supply part of a pulse this short, and
 the package adds its own drop.
 
-.. list-table:: Static drop at the mean power of the worst core period, release 1.1 (``e726c9bf``)
+.. list-table:: Static drop at the mean power of the worst core period
    :header-rows: 1
 
    * - window
@@ -402,36 +395,51 @@ the package adds its own drop.
      - ours, same window (mW)
      - VDD drop
      - VSS drop
-   * - worst staggered edge, group 3 at 2,005 ns (``shift_peak``)
-     - 32.16
-     - 32.66
-     - 1.23% (8.58 mV)
-     - 1.01% (7.05 mV)
+     - 1.1 (``e726c9bf``), VDD and VSS
+   * - worst staggered edge, group 3 at 3,325 ns (``shift_peak``)
+     - 32.14
+     - 33.74
+     - 1.20% (8.39 mV)
+     - 1.00% (6.99 mV)
+     - 1.23%, 1.01% (2,005 ns)
    * - worst capture edge, all groups at 5,415 ns of ``+test=shift`` (``capture_peak``)
-     - 41.13
-     - 57.98
-     - 0.63% (4.43 mV)
-     - 0.61% (4.24 mV)
+     - 38.94
+     - 56.50
+     - 0.62% (4.32 mV)
+     - 0.58% (4.09 mV)
+     - 0.63%, 0.61%
    * - aligned stand-in, worst frame (not solved)
      - -
-     - 96.5
-     - 1.23% or more
-     - 1.01% or more
-   * - worst func period at 124,980.5 ns (``func_peak``)
-     - 99.44
-     - 98.89
-     - 1.55% (10.80 mV)
-     - 1.57% (11.00 mV)
-   * - whole shift window (working sign-off run, shift variant)
+     - 97.8
+     - 1.20% or more
+     - 1.00% or more
+     - 1.23%, 1.01% or more
+   * - worst func period at 125,355.2 ns (``func_peak``)
+     - 99.72
+     - 99.28
+     - 1.56% (10.90 mV)
+     - 1.56% (10.91 mV)
+     - 1.55%, 1.57%
+   * - whole shift window (whole run's shift variant)
+     - 6.68
      - 6.61
-     - 6.56
-     - 0.20%
-     - 0.21%
-   * - whole func window (working sign-off run)
-     - 90.31
-     - 90.29
+     - 0.11%
+     - 0.12%
+     - 0.20%, 0.21%
+   * - whole func window (whole run)
+     - 90.55
+     - 90.54
      - 1.49%
      - 1.54%
+     - 1.49%, 1.54%
+
+On release 1.2's layout the worst staggered edge's VDD drop peaks at the
+tap output buffer ``output608`` near (206.8, 89.9) µm on the notch's inner
+edge, as on 1.1's, and the capture and func windows peak at the work
+memory ``g_work[0]`` near (108.1, 91.4) µm (VSS in func at warm-start bank
+3 on the south edge). Our figure for a window is its charge over the
+window's 1.1124 ns at 0.7 V. Sign-off's power against ours is 0.952 on the
+staggered edge, 0.69 on the capture edge and 1.004 on the func period.
 
 On release 1.1's layout the worst staggered edge drew a third of the
 functional average and yet gave 1.23% on VDD, most of the func figure (1.22%
@@ -451,24 +459,25 @@ little above the workload's average.
 
 Sign-off's simulation starts the registers outside reset from other random
 values than ours, and the capture edge after only 100 frames of fill
-depends on them. On release 1.1's capture edge sign-off's run drew 41.1 mW
-against our 58.0 mW, so the two runs agreed on the staggered edge (0.985) but
-not on this capture edge.
+depends on them. On release 1.2's capture edge sign-off's run drew 38.9 mW
+against our 56.5 mW (1.1: 41.1 against 58.0 mW), so the two runs agree
+closely on the staggered edge and the func period but not on this capture
+edge.
 
 The sum of the four groups' edges, the aligned stand-in of up to 97.8 mW on
 release 1.2's layout (96.5 mW on 1.1's), is not solved, since sign-off
 simulates only the bench's own frames. A static solution adds up over
 loads, and each group's edge adds a load that is nowhere negative over an
 idle period, so an aligned frame drops at least as much as its own group 3
-edge. On release 1.1's layout the frame of the worst staggered edge
-(2,005 ns) would therefore give at least 1.23% on VDD and 1.01% on VSS
+edge. On release 1.2's layout the frame of the worst staggered edge
+(3,325 ns) would therefore give at least 1.20% on VDD and 1.00% on VSS
 aligned, at the same tap buffers, and the worst aligned frame may give
 more. How much more was not measured.
 
 .. figure:: ir_shift_peak_VDD.png
 
    VDD drop in the core period after the worst staggered edge (group 3),
-   from ``make edge-power-signoff`` on database ``e726c9bf``.
+   from ``make edge-power-signoff`` on database ``409c9f6b``.
 
 .. figure:: ir_shift_peak_VSS.png
 
@@ -477,7 +486,7 @@ more. How much more was not measured.
 The maps of the capture and func windows are ``ir_capture_peak_VDD.png``,
 ``ir_capture_peak_VSS.png``, ``ir_func_peak_VDD.png`` and
 ``ir_func_peak_VSS.png`` beside this document, from the same run on
-``e726c9bf``.
+``409c9f6b``.
 
 Checks
 ------
@@ -501,8 +510,8 @@ Checks
      - 4,000 of 4,000 edges
    * - capture edges fire all four groups
      - 350 edges, none within 5 ns of another gate edge
-   * - sign-off's power in each window against ours (release 1.1, ``e726c9bf``)
-     - staggered edge 0.985, capture edge 0.71 (see above), func period 1.006
+   * - sign-off's power in each window against ours
+     - staggered edge 0.952, capture edge 0.69 (see above), func period 1.004 (1.1: 0.985, 0.71, 1.006)
 
 ``make edge-power-refuses`` feeds the report a sign-off figure 5% high and a
 shift edge that fires two groups, and each must fail it.
@@ -525,8 +534,6 @@ What is not covered
   reset start from other random values, so the first load differs a little
   between the two runs, and a capture from that state differs a lot. Over
   the whole window ours gives 0.990 of sign-off's power.
-* The static drop in the worst periods has not yet been solved on
-  ``409c9f6b``. The drops given are release 1.1's.
 * The drop of the aligned stand-in was not solved, only bounded from below.
 * Only the typical corner is simulated for power, as in sign-off.
 
