@@ -259,8 +259,8 @@ rehearsal's patch with ``METAL_ECO_RELEASE=net7738`` and with
 The rehearsal with keep-outs
 ----------------------------
 
-``make rehearsal`` with the keep-outs, at commit ``71c7a03`` and the change
-after it that drops a keep-out lying at a routed pin, with five attempts
+``make rehearsal`` with the keep-outs, with the stage of commit ``b55dfee``
+(which also drops a keep-out lying at a routed pin), five attempts
 (``METAL_ECO_ROUTE_ATTEMPTS=5`` in the rehearsal's target), four threads:
 
 .. list-table::
@@ -312,3 +312,32 @@ new wires next to other held ones. The splices took 110 to 130 s each at
 10.3 GB (the first one's 3,189 s include 51 min during which it was held
 while another job's route needed the memory). The whole stage took about
 75 min of route and splice time, against 27 min for the single attempt.
+
+The stage's check on the result, against the base's final database:
+
+.. code-block:: text
+
+   cells: 243644 in the base, 243644 in the result
+     added           0
+     removed         0
+     moved           0
+     master changed  0
+   signal wires: 29 of 112715 routed nets differ (59.1 s)
+     layer     added  removed
+     V1           95       90
+     M2          377      398
+     V2          464      487
+     M3          433      400
+     V3          239      137
+     M4          141       79
+     V4           12        4
+     M5            6        2
+     unchanged: V0 M1 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
+   supply shapes: 229275 in the base, 229275 in the result, equal
+
+The 29 nets rerouted are the 8 patched ones, 19 of the 21 held nets
+released at the new pins, and ``_071115_`` and ``net7686``, which two
+dropped keep-outs released. V1 to M5 changed, and V5 to M9 did not. No
+cell was added, removed, moved or resized. ``make rehearsal`` took
+2 h 07 min from the patch to the GDS, 51 min of which the first splice was
+held (about 1 h 16 min without it).

@@ -275,14 +275,16 @@ passes took 35 and 37 min, and its time equals that of r11's own run
 repeats exactly, and at more threads it would not be known to give the
 signed-off database.
 
-The ECO's repair sessions took 13.6 min (release 1.1: 13.5), and the
+The timing run on the routed database took 12.3 min (release 1.1: 9.6) and
+the ECO's repair sessions 13.6 min (13.5), and the
 sitting was then stopped before the ECO's route (runs/release-1.2.rst).
 
-With 1.1's remaining steps (routed timing 10, ECO repair 13.5, ECO route
-59.4, touch-up and final stage 27, ECO timing 8.5, views 16, whole run 47
-minutes) the run from empty comes to about 7 h 05 min; with r11's own ECO
-(repair sessions 16 min, a route of 79 min whose first attempt stopped
-after 15.7 min on DRT-1231) it comes to about 7 h 25 min. That is over the
-six hours, and the steps that decide it are the two detailed routes, which
-are 3 h 20 min of it and cannot be shortened without changing the layout.
+The steps after the repair sessions have not run from empty yet. With
+release 1.1's times for them (ECO route 59.4, touch-up and final stage 27,
+ECO timing run 8.5, views 16 and whole run 47 minutes) the run from empty
+would take about 6 h 58 min; with r11's own ECO route (79 min, its first
+attempt stopped after 15.7 min on DRT-1231) and whole run (79 min, with
+other work beside it) about 7 h 52 min. Either is over six hours. The two
+detailed routes, 3 h 01 min to 3 h 21 min of it, decide the total, and they
+stay at eleven threads so that they repeat exactly.
 

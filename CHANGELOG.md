@@ -38,6 +38,17 @@ yet; the README's "Status" says what has run.
 - The metal-only ECO routes at or below M5 (`METAL_ECO_TOP_LAYER`), so V5
   to M9 stay unchanged, and runs the router's check on merged boxes around
   the spliced wires instead of one box around all of them.
+- The metal-only ECO's splice route takes each corner spacing that its
+  check finds between a spliced wire and a held one as a keep-out of its
+  next attempt, and a keep-out that lies at a routed pin gives way to
+  routing its held net again. In the rehearsal five attempts took the
+  spots from 11 to 2. A net named in `METAL_ECO_RELEASE` must have a
+  wire, and none above the route's top layer (runs/rehearsal-1.2.rst).
+- `make edge-power` was run on release 1.2's final layout
+  (doc/power_windows.rst).
+- The release run's first sitting rebuilt every database to the ECO's
+  repaired one from an empty folder, equal byte for byte, in 4 h 20 min
+  (runs/release-1.2.rst, runs/schedule-1.2.rst).
 - The skew check lists the spare flops, whose clock pins are tied, apart
   from the registers that must lie on a tree.
 - `scripts/spare_slack.tcl` lists the nets that a spare buffer pair can go

@@ -36,11 +36,17 @@ committed views equal to the ones built (runs/r11-eco.rst). The own
 checks pass but for the floorplan check, which reads 54.01% of the L on
 the final database against its 52 ± 2% (51.5% at placement, where the
 specification reads it). The rehearsal of a metal-only change (revision 2
-to 3) routed with no cell added, moved or changed and V5 to M9 unchanged,
-and its `frozen` check passes; its whole sign-off run is not yet complete
-(runs/rehearsal-1.2.rst). The release run from an empty build folder is
-still to come, so 1.2 is not released. The figures in the table below are
-release 1.1's until then.
+to 3) routes with no cell added, moved or changed and V5 to M9 unchanged,
+and its `frozen` check passes. Its first whole sign-off run failed
+`routing` and `drc` on 11 corner spacings between its spliced wires and
+held ones; the metal-only ECO stage now keeps such spots out in further
+route attempts, which left 2 after five attempts (runs/rehearsal-1.2.rst).
+The release run from an empty build folder (`make signoff
+SIGNOFF_ARGS="--release -j 12"` on a clean clone of `7669cc9`) rebuilt
+every database up to the ECO's repaired one byte for byte in 4 h 20 min
+and was stopped before the ECO's route; the rest of it is still to run, so
+1.2 is not released (runs/release-1.2.rst). The figures in the table below
+are release 1.1's until then.
 
 **Release 1.1, signed off at commit `3dd968a`.** The whole `signoff run`
 with the release bars on the final layout (r10 with the ECO that keeps a
@@ -121,10 +127,11 @@ Release 1.2 stands as follows at this commit.
 | ECO on r11's routed database | done: 24 new cells, 1 port driver to SLVT in the touch-up, the spares' and revision ties' supply pins connected; sign-off timing on the result: func setup +23.7 / +185.2 / +274.1 ps at SS / TT / FF, hold +10.4 ps at FF in every mode, worst slew 0.2830 ns | runs/r11-eco.rst |
 | whole sign-off with `--record`, shift variant, own checks, views | SIGNOFF PASS, 29 checks (runs/signoff.csv renewed); shift variant passes power (6.68 mW) and IR (0.12%); own checks pass (skew 57.7 ps core at SS, hold buffers 3.98%, SLVT 6.05%, chains, shift simulation); **floorplan check fails: 54.01% of the L on the final database** against 52 ± 2%; views committed, every boundary arc within 0.001 ps | runs/r11-eco.rst |
 | metal-only ECO stage | `make metal-eco`: patch of net, disconnect and connect lines, splice route at or below M5, check of every cell and wire; tried on a small block, on a copy of r10 and on r11's routed database | runs/metal-eco-trial.rst, runs/rehearsal-1.2.rst |
-| rehearsal (revision 2 to 3) | `make rehearsal` on the final database: 18 patch lines, 27 nets rerouted, 0 cells added, removed, moved or changed, V5 to M9 unchanged, 27 min; switching net's setup +251.4 to +208.9 ps at SS, hold +150.1 to +170.6 ps at FF; its sign-off: `frozen` passes all 13 items, the whole run with `--record` not yet complete | runs/rehearsal-1.2.rst |
+| rehearsal (revision 2 to 3) | `make rehearsal` on the final database: 18 patch lines, 0 cells added, removed, moved or changed, V5 to M9 unchanged; the first result (27 nets rerouted, 27 min) kept the switching net's setup at +208.9 ps at SS and hold at +170.6 ps at FF, and its whole sign-off with `--record` failed `routing` (11 corner spacings) and `drc` (2 of them) with the other 27 checks passing, `frozen` 13 of 13, bench 17 of 17 and gatesim 24 of 24 on the new IDCODE and INFO among them; with keep-outs over five route attempts 2 spots are left; REHEARSAL_VERDICT | runs/rehearsal-1.2.rst |
 | equivalence count of release 1.1 | explained: two comparisons, chosen by a wall-clock budget | runs/equiv-count.rst |
-| schedule of `make signoff` | two branches after the ECO timing run, expected 6 h 10 min to 6 h 30 min from empty, not yet measured | runs/schedule-1.2.rst |
-| release run of 1.2 | not run | |
+| charge per edge and peak windows | `make edge-power` on the final layout: worst staggered shift edge 53.6 pC (group 3), all four groups on one edge 155.2 pC, worst func period 157.8 pC; `make edge-power-signoff`: static drop 1.20% VDD and 1.00% VSS at 32.1 mW after the worst staggered edge, 1.56% and 1.56% at 99.7 mW in the worst func period | doc/power_windows.rst |
+| schedule of `make signoff` | measured to the ECO's repair sessions from empty: 4 h 20 min, of which the detailed route takes 2 h 02 min; with the rest at release 1.1's or r11's times the whole comes to about 7 h 00 min to 7 h 50 min, over six hours, and the two pinned detailed routes (3 h 01 min to 3 h 21 min) decide it | runs/schedule-1.2.rst |
+| release run of 1.2 | first sitting at `7669cc9` from an empty build folder, stopped before the ECO's route; every database equal to the working ones | runs/release-1.2.rst |
 
 Release 1.1's layout is r10, run from the floorplan with a fix for each of
 r09's sign-off misses (runs/r10.rst), with the ECO run again from its
@@ -144,15 +151,19 @@ Weaknesses that stand, each written in the records:
   spares took it there (runs/r11-eco.rst).
 - The release run of 1.1 came in two sittings, and its record is the
   working run's, since the sign-off command writes a record only outside
-  a release run. From an empty folder, `make signoff` took about seven
-  hours on this machine; the new schedule is expected to take 6 h 10 min
-  to 6 h 30 min and has not been measured.
+  a release run. From an empty folder, `make signoff` takes about seven
+  hours on this machine; release 1.2's first sitting measured 4 h 20 min to
+  the ECO's repaired database, and the whole does not fit in six hours
+  while both detailed routes stay pinned at eleven threads
+  (runs/schedule-1.2.rst).
 - The ECO route's retry after DRT-1231 inside one session acted on a real
   failure for the first time in r11's ECO, and the route then finished
   clean; it has not met a second failure in one session.
 - The metal-only ECO's scratch router does not enforce corner spacing
-  against the held wires: the rehearsal left 11 such spots flagged by the
-  router's checker (FLW-1128), which sign-off's DRC judges.
+  against the held wires. The stage keeps each spot that its check finds
+  out of the next route attempt, but in the rehearsal five attempts left 2
+  of the first 11 (FLW-1128), in the dense multiplier block around the
+  switching net's spare buffers.
 - The sign-off's mutant draw places no mutant on the revision path; hand
   mutants stand in (doc/verification.rst).
 - The timing models cover functional mode only; scan across the boundary
@@ -264,4 +275,8 @@ which builds its views only after the whole run, so from an empty build
 folder its first `make signoff` ends in SIGNOFF FAIL on `rebuilt` alone;
 run `make views` after the flow and before the whole run, or run `make
 signoff` a second time, which finds the views of the first and rebuilds
-nothing else (runs/release-1.0.rst). Release 1.2 has no commit yet.
+nothing else (runs/release-1.0.rst). Release 1.2 is not yet signed off.
+Its release run is made the same way on commit `7669cc9`, whose flow,
+ECO and sign-off configuration later commits leave as they are; its first
+sitting ran to the ECO's repaired database and the same command in the
+same build folder goes on from there (runs/release-1.2.rst).
