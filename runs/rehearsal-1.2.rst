@@ -341,3 +341,24 @@ dropped keep-outs released. V1 to M5 changed, and V5 to M9 did not. No
 cell was added, removed, moved or resized. ``make rehearsal`` took
 2 h 07 min from the patch to the GDS, 51 min of which the first splice was
 held (about 1 h 16 min without it).
+
+``make rehearsal-signoff REHEARSAL_ARGS="--record -j 11"`` on this result,
+71 min, ends in **SIGNOFF FAIL** on ``routing`` alone, with the two spots
+that the stage listed; 28 checks pass, among them ``frozen`` (13 of 13),
+``drc`` (3 of 3 on the 107 windows drawn), ``slack`` (72 of 72), the bench
+(17 of 17), ``gatesim`` (24 of 24, the new IDCODE and INFO read on the
+patched netlist) and ``equiv`` (6 of 6). Its row in runs/signoff.csv was
+not kept.
+
+.. code-block:: text
+
+   FAIL  routing      5 of 7 items passed, 4274 s
+           fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: _071051_ and _071142_ at 15.900 163.557 um
+           fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: _071115_ and net7687 at 20.583 162.942 um
+
+The rehearsal therefore does not yet pass. What is left open: more route
+attempts or a keep-out that stays clear of routed pins in that block, a
+sign-off run that passes, its row in runs/signoff.csv, and the slack before
+and after on this route (``make rehearsal-slack``, whose figures above are
+from the first result).
+

@@ -40,7 +40,8 @@ to 3) routes with no cell added, moved or changed and V5 to M9 unchanged,
 and its `frozen` check passes. Its first whole sign-off run failed
 `routing` and `drc` on 11 corner spacings between its spliced wires and
 held ones; the metal-only ECO stage now keeps such spots out in further
-route attempts, which left 2 after five attempts (runs/rehearsal-1.2.rst).
+route attempts, which left 2 after five attempts, and the whole sign-off
+of that result fails `routing` on those 2 alone (runs/rehearsal-1.2.rst).
 The release run from an empty build folder (`make signoff
 SIGNOFF_ARGS="--release -j 12"` on a clean clone of `7669cc9`) rebuilt
 every database up to the ECO's repaired one byte for byte in 4 h 20 min
@@ -127,7 +128,7 @@ Release 1.2 stands as follows at this commit.
 | ECO on r11's routed database | done: 24 new cells, 1 port driver to SLVT in the touch-up, the spares' and revision ties' supply pins connected; sign-off timing on the result: func setup +23.7 / +185.2 / +274.1 ps at SS / TT / FF, hold +10.4 ps at FF in every mode, worst slew 0.2830 ns | runs/r11-eco.rst |
 | whole sign-off with `--record`, shift variant, own checks, views | SIGNOFF PASS, 29 checks (runs/signoff.csv renewed); shift variant passes power (6.68 mW) and IR (0.12%); own checks pass (skew 57.7 ps core at SS, hold buffers 3.98%, SLVT 6.05%, chains, shift simulation); **floorplan check fails: 54.01% of the L on the final database** against 52 ± 2%; views committed, every boundary arc within 0.001 ps | runs/r11-eco.rst |
 | metal-only ECO stage | `make metal-eco`: patch of net, disconnect and connect lines, splice route at or below M5, check of every cell and wire; tried on a small block, on a copy of r10 and on r11's routed database | runs/metal-eco-trial.rst, runs/rehearsal-1.2.rst |
-| rehearsal (revision 2 to 3) | `make rehearsal` on the final database: 18 patch lines, 0 cells added, removed, moved or changed, V5 to M9 unchanged; the first result (27 nets rerouted, 27 min) kept the switching net's setup at +208.9 ps at SS and hold at +170.6 ps at FF, and its whole sign-off with `--record` failed `routing` (11 corner spacings) and `drc` (2 of them) with the other 27 checks passing, `frozen` 13 of 13, bench 17 of 17 and gatesim 24 of 24 on the new IDCODE and INFO among them; with keep-outs over five route attempts 2 spots are left; REHEARSAL_VERDICT | runs/rehearsal-1.2.rst |
+| rehearsal (revision 2 to 3) | `make rehearsal` on the final database: 18 patch lines, 0 cells added, removed, moved or changed, V5 to M9 unchanged; the first result (27 nets rerouted, 27 min) kept the switching net's setup at +208.9 ps at SS and hold at +170.6 ps at FF, and its whole sign-off with `--record` failed `routing` (11 corner spacings) and `drc` (2 of them) with the other 27 checks passing, `frozen` 13 of 13, bench 17 of 17 and gatesim 24 of 24 on the new IDCODE and INFO among them; with keep-outs over five route attempts (29 nets rerouted, 2 h 07 min) 2 spots are left, and the whole sign-off with `--record` on that result ends in SIGNOFF FAIL on `routing` alone (those 2 corner spacings), 28 checks passing, `frozen` 13 of 13 and `drc` among them; its row is not kept | runs/rehearsal-1.2.rst |
 | equivalence count of release 1.1 | explained: two comparisons, chosen by a wall-clock budget | runs/equiv-count.rst |
 | charge per edge and peak windows | `make edge-power` on the final layout: worst staggered shift edge 53.6 pC (group 3), all four groups on one edge 155.2 pC, worst func period 157.8 pC; `make edge-power-signoff`: static drop 1.20% VDD and 1.00% VSS at 32.1 mW after the worst staggered edge, 1.56% and 1.56% at 99.7 mW in the worst func period | doc/power_windows.rst |
 | schedule of `make signoff` | measured to the ECO's repair sessions from empty: 4 h 20 min, of which the detailed route takes 2 h 02 min; with the rest at release 1.1's or r11's times the whole comes to about 7 h 00 min to 7 h 50 min, over six hours, and the two pinned detailed routes (3 h 01 min to 3 h 21 min) decide it | runs/schedule-1.2.rst |
