@@ -44,8 +44,8 @@ rehearsal-signoff:
 # buffers (scripts/spare_slack.tcl). Before is the base's final database
 # with the ECO timing run's parasitics, after the rehearsal's with its own
 # sign-off run's; setup at SS and hold at FF in func.
-REHEARSAL_NET    := u_cov_assembly.u_lag_blend.u_multiplier.g_level[1].g_group[0].z[18]
-REHEARSAL_NEAR   := _141685_ _168274_ spare_1_8_buf2_0 spare_1_8_buf2_1
+REHEARSAL_NET    := u_solver_core.u_reduce_scalar.u_quotient.g_level[4].g_group[0].x[9]
+REHEARSAL_NEAR   := _094910_ _171277_ spare_5_0_buf2_0 spare_5_0_buf2_1
 REHEARSAL_PAIR   := rehearsal_pair_a rehearsal_pair_b
 REHEARSAL_RADIUS ?= 3
 REHEARSAL_SLACK  := $(REHEARSAL_BUILD)/slack

@@ -18,19 +18,22 @@ connect spare_4_1_inv2_2 A u_revision.g_bit[1].low
 connect spare_4_1_inv2_2 Y u_revision.g_bit[1].high
 
 # A switching net through a spare buffer pair, which changes no function:
-# a partial-product net of the lag blend's multiplier, which toggles on
-# every covariance sample. Its driver (_141685_, INVx1) and its one load
-# (_168274_, pin A) lie within 3.4 um of cluster spare_1_8. On r11's
-# routed database it had +251.8 ps of setup slack at SS and +150.1 ps of
-# hold slack at FF in func (scripts/spare_slack.tcl), against the pair's
-# delay of a few tens of ps.
+# a carry-save row bit of the scalar reduction's quotient multiplier, which
+# toggles with its operands on every solve. Its driver (_094910_, INVx1)
+# and its one load (_171277_, pin B) lie within 1.9 um of cluster
+# spare_5_0, at the foot of the L where the wiring around the cluster's
+# buffers is about half as dense as around spare_1_8 in the lag blend's
+# multiplier, whose net left corner spacings against held wires
+# (runs/rehearsal-1.2.rst). On release 1.2's final database it has
+# +285.7 ps of setup slack at SS and +133.3 ps of hold slack at FF in func
+# (scripts/spare_slack.tcl), against the pair's delay of a few tens of ps.
 net rehearsal_pair_a
 net rehearsal_pair_b
-disconnect spare_1_8_buf2_0 A
-disconnect spare_1_8_buf2_1 A
-disconnect _168274_ A
-connect spare_1_8_buf2_0 A u_cov_assembly.u_lag_blend.u_multiplier.g_level[1].g_group[0].z[18]
-connect spare_1_8_buf2_0 Y rehearsal_pair_a
-connect spare_1_8_buf2_1 A rehearsal_pair_a
-connect spare_1_8_buf2_1 Y rehearsal_pair_b
-connect _168274_ A rehearsal_pair_b
+disconnect spare_5_0_buf2_0 A
+disconnect spare_5_0_buf2_1 A
+disconnect _171277_ B
+connect spare_5_0_buf2_0 A u_solver_core.u_reduce_scalar.u_quotient.g_level[4].g_group[0].x[9]
+connect spare_5_0_buf2_0 Y rehearsal_pair_a
+connect spare_5_0_buf2_1 A rehearsal_pair_a
+connect spare_5_0_buf2_1 Y rehearsal_pair_b
+connect _171277_ B rehearsal_pair_b
