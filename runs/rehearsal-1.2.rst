@@ -21,17 +21,26 @@ Eighteen lines, two new nets and no new cell:
 * bit 1 stays 1, now through ``spare_4_1_inv2_2``, the nearest grid
   cluster's spare inverter (about 13 µm from the ties), fed by the pair's
   TIELO; the inverter's input leaves its cluster's tie net;
-* the partial-product net
-  ``u_cov_assembly.u_lag_blend.u_multiplier.g_level[1].g_group[0].z[18]``,
-  which toggles on every covariance sample, goes through the two BUFx2 of
-  cluster ``spare_1_8``: its driver (``_141685_``, INVx1) and its one load
-  (``_168274_``, pin A) lie within 3.4 µm of the cluster.
+* the carry-save row bit
+  ``u_solver_core.u_reduce_scalar.u_quotient.g_level[4].g_group[0].x[9]``
+  of the scalar reduction's quotient multiplier, which toggles with its
+  operands on every solve, goes through the two BUFx2 of cluster
+  ``spare_5_0``: its driver (``_094910_``, INVx1) and its one load
+  (``_171277_``, pin B) lie within 1.9 µm of the cluster.
 
-The net was chosen with ``scripts/spare_slack.tcl CANDIDATES=1`` on r11's
-routed database with the routed timing run's parasitics: 9,297 nets with
-one driver and one load, both logic cells, lie within 6 µm of a spare
-BUFx2, and this one had +251.8 ps of setup at SS and +150.1 ps of hold at
-FF in func, with a name that says what it is.
+The first results below sent another net through a pair:
+``u_cov_assembly.u_lag_blend.u_multiplier.g_level[1].g_group[0].z[18]``,
+a partial-product net of the lag blend's multiplier, through cluster
+``spare_1_8`` (driver ``_141685_``, load ``_168274_`` pin A). It was chosen
+with ``scripts/spare_slack.tcl CANDIDATES=1`` on r11's routed database with
+the routed timing run's parasitics: 9,297 nets with one driver and one
+load, both logic cells, lie within 6 µm of a spare BUFx2, and this one had
++251.8 ps of setup at SS and +150.1 ps of hold at FF in func, with a name
+that says what it is. Its route left corner spacings against held wires
+in the dense block around that cluster after five attempts (section "The
+rehearsal with keep-outs"), so the net was chosen again, on release 1.2's
+final database and with the wiring around the buffers counted as well
+(section "A switching net in sparser wiring").
 
 Trials on the routed database
 -----------------------------
@@ -161,10 +170,11 @@ between a spliced wire and a held net, all corner spacing (FLW-1128): the
 scratch router does not enforce corner spacing against held special wires.
 Sign-off's DRC judges them.
 
-Slack before and after
-----------------------
+Slack before and after, on the first result
+-------------------------------------------
 
-``make rehearsal-slack``: setup at SS and hold at FF in func, before on the
+``make rehearsal-slack`` on the first result, with the switching net of
+cluster ``spare_1_8``: setup at SS and hold at FF in func, before on the
 base's final database with the ECO timing run's parasitics, after on the
 rehearsal's with its sign-off run's, for the switching net, the two new
 nets and every net of a cell within 3 µm of the driver, the load and the
@@ -356,9 +366,125 @@ not kept.
            fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: _071051_ and _071142_ at 15.900 163.557 um
            fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: _071115_ and net7687 at 20.583 162.942 um
 
-The rehearsal therefore does not yet pass. What is left open: more route
-attempts or a keep-out that stays clear of routed pins in that block, a
-sign-off run that passes, its row in runs/signoff.csv, and the slack before
-and after on this route (``make rehearsal-slack``, whose figures above are
-from the first result).
+The rehearsal therefore did not pass with that net.
 
+A switching net in sparser wiring
+---------------------------------
+
+Every spot that the keep-outs could not clear lay around cluster
+``spare_1_8``. ``scripts/spare_wiring.py`` on the base's final DEF
+(``eco/6_final.def``) gives, for every cluster, the M2 and M3 signal wire
+within 4 µm of its two BUFx2, averaged over the two: 996 µm at
+``spare_1_8``, against a median of 964 µm and a range of 8 to 1,608 µm over
+the 105 clusters (the least at the die's edges, where no logic lies to
+route to). ``scripts/spare_slack.tcl CANDIDATES=1 CANDIDATE_REACH=4`` on
+the final database with the ECO timing run's parasitics lists 3,934 nets
+with one driver and one load, both logic cells, within 4 µm of a cluster's
+first BUFx2 (184 s and 2.2 GB at SS, 207 s at FF, two threads each).
+Among those with at least +230 ps of setup at SS and wires no higher than
+M5, the net of the patch above lies at ``spare_5_0`` (x = 105.3 µm,
+y = 1.4 µm), where the wire count is 485 µm: a carry-save bit of the
+quotient multiplier with +285.7 ps of setup at SS and +133.3 ps of hold at
+FF in func, a driver and a load 1.9 µm from the cluster, and a wire on M1
+to M3.
+
+``make rehearsal`` with that patch, the stage of commit ``b55dfee``
+unchanged, five attempts allowed, four threads, 28 min from the patch to
+the GDS (02:15 to 02:43 on 2026-12-28, beside the release run's touch-up
+and final stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - keep-outs
+     - nets routed (released)
+     - time (s)
+     - memory
+     - result
+   * - apply the 18 lines (9 nets touched, 8 to route)
+     -
+     -
+     - 13
+     - 0.8 GB
+     -
+   * - route, attempt 1 (113,015 nets held, scratch area 38.2 to 118.8 µm by
+       −8.6 to 50.5 µm, 205,416 cells outside removed)
+     - 0
+     - 16 (8)
+     - 284
+     - 4.1 GB
+     - 0 router violations
+   * - splice, attempt 1
+     -
+     -
+     - 99
+     - 10.3 GB
+     - 2 spots (FLW-1135): corner spacing between ``scan_en_branch_1_net``
+       and ``net8887``, and between ``_000530_`` and ``_010752_``, near the
+       revision ties, the two that the keep-outs also cleared above
+   * - route, attempt 2
+     - 2
+     - 16 (8)
+     - 300
+     - 4.0 GB
+     - 0 router violations
+   * - splice, attempt 2
+     -
+     -
+     - 122
+     - 10.3 GB
+     - 91 spots flagged around the spliced wires, none between a spliced
+       wire and a held net (FLW-1129)
+   * - the flow's final report
+     -
+     -
+     - 769
+     - 4.1 GB
+     -
+   * - check against the base
+     -
+     -
+     - 50
+     - 2.5 GB
+     -
+   * - GDS
+     -
+     -
+     - 23
+     - 0.9 GB
+     -
+
+.. code-block:: text
+
+   cells: 243644 in the base, 243644 in the result
+     added           0
+     removed         0
+     moved           0
+     master changed  0
+   signal wires: 15 of 112715 routed nets differ (35.9 s)
+     layer     added  removed
+     V1           52       51
+     M2          149      156
+     V2          180      180
+     M3          172      149
+     V3          108       55
+     M4           68       33
+     V4           12        4
+     M5            6        2
+     unchanged: V0 M1 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
+   supply shapes: 229275 in the base, 229275 in the result, equal
+
+The 15 nets rerouted are the 8 patched ones (bit 0's read net
+``u_revision.g_bit[0].low``, bit 1's ``u_revision.g_bit[1].high`` and
+``.low``, the switching net ``x[9]``, the two new nets, and the tie nets
+``spare_4_1_low`` and ``spare_5_0_low``, which lost the pins that the
+patch took) and 7 of the 8 held nets released because their low-metal
+shapes lie at the new pins (``_000528_``, ``_010752_``, ``_072429_``,
+``net384``, ``scan_en_branch_1_net``, ``spare_4_1_flop_low`` and
+``u_revision.g_bit[3].low``; ``_046093_`` routed as before). V1 to M5
+changed, and V5 to M9 did not. No cell was added, removed, moved or
+resized. The result's database is ``d980baa0…e490``.
+
+Its whole sign-off, ``make rehearsal-signoff REHEARSAL_ARGS="--record
+-j 5"``, is running at this commit.

@@ -11,9 +11,9 @@ that the next release run records its schedule from empty instead of adding
 up two sittings.
 
 This record gave the expected schedule before any run was made with it.
-The release run's first sitting has since measured the steps up to the
-ECO's repair sessions (section "Measured so far"); the rest is still to be
-measured.
+The release run of 1.2 has since measured every step from an empty build
+folder, in two sittings of the same command (section "Measured"): 7 h 44
+min, over six hours.
 
 What needs what
 ---------------
@@ -219,16 +219,16 @@ stamps equal and no temporary file behind.
 What was not checked
 --------------------
 
-* No real run. The times above are expectations from the records.
-* Whether the whole run keeps its 47 minutes with the second branch
-  beside it, and how much memory both branches take together.
-* How long the shift variant and the own checks take at two cores.
+* No real run when this was written; section "Measured" gives the release
+  run of 1.2.
+* How much memory both branches take together; the release run did not
+  record it.
 * The ECO is one step in the schedule, so the new schedule will not give
   its repair sessions, route and touch-up apart as release 1.1's record
   did.
 
-Measured so far
----------------
+Measured
+--------
 
 The release run of 1.2 (runs/release-1.2.rst) started from an empty build
 folder at 18:12 on 2026-12-27 and rebuilt every database byte for byte.
@@ -279,12 +279,93 @@ The timing run on the routed database took 12.3 min (release 1.1: 9.6) and
 the ECO's repair sessions 13.6 min (13.5), and the
 sitting was then stopped before the ECO's route (runs/release-1.2.rst).
 
-The steps after the repair sessions have not run from empty yet. With
-release 1.1's times for them (ECO route 59.4, touch-up and final stage 27,
-ECO timing run 8.5, views 16 and whole run 47 minutes) the run from empty
-would take about 6 h 58 min; with r11's own ECO route (79 min, its first
-attempt stopped after 15.7 min on DRT-1231) and whole run (79 min, with
-other work beside it) about 7 h 52 min. Either is over six hours. The two
-detailed routes, 3 h 01 min to 3 h 21 min of it, decide the total, and they
-stay at eleven threads so that they repeat exactly.
+The second sitting (runs/release-1.2.rst) ran the rest on 2026-12-28, with
+the rehearsal's route, splice and whole sign-off beside the two branches:
 
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - 1.1 (min)
+     - expected (min)
+     - 1.2 (min)
+   * - synthesis to GDS
+     - 186
+     - 186
+     - 233.7
+   * - timing run on the routed database
+     - 9.6
+     - 9.6
+     - 12.3 (10.2 in the second sitting)
+   * - ECO repair sessions
+     - 13.5
+     - 13.5
+     - 13.6
+   * - ECO route, eleven threads
+     - 59.4
+     - 59.4
+     - 81.3 (16.1 of it the attempt that DRT-1231 stopped)
+   * - setup touch-up, final stage, checks, GDS
+     - 27
+     - 27
+     - 27.7
+   * - timing run on the ECO's result
+     - 8
+     - 8
+     - 10.7
+   * - views, four threads (first branch)
+     - 16
+     - 16
+     - 20.2
+   * - whole run, ``-j 12`` (first branch)
+     - 47
+     - 47
+     - 61.9
+   * - shift variant, ``-j 2`` (second branch)
+     - 23
+     - beside
+     - 26.7, beside
+   * - own checks, chain check, shift simulation, floorplan check,
+       pictures (second branch)
+     - 20
+     - beside
+     - 22.9, beside
+   * - IR maps, current densities
+     - in the 20 above
+     - a few
+     - 2.2
+   * - total
+     - 414 (6 h 54 min)
+     - 370 to 390
+     - 463.6 (7 h 44 min)
+
+The branches worked as planned: the second (shift variant and own checks,
+49.6 min) ended 32 min before the first (views and whole run, 82.1 min),
+so the first is the critical path after the ECO timing run, and the
+branches saved the 49.6 min that the second branch's steps would have
+taken after the whole run. The whole run took 61.9 min against 47 in
+release 1.1, with the rehearsal's whole sign-off at ``-j 5`` beside it
+(up to 19 threads on 15 cores).
+
+The run from empty is 7 h 44 min, 1 h 44 min over the six hours that the
+release asks for. What limits it:
+
+* the two detailed routes, 121.6 and 81.3 min, 3 h 23 min together, run at
+  eleven threads, pinned so that they repeat exactly; at another thread
+  count they would not be known to give the signed-off database, and the
+  machine's 47 GB leave no room to run anything heavy beside them (37.2 and
+  37.5 GB peak);
+* the ECO's route passes over the whole die for 482 nets; the splice
+  route of the metal-only stage did not finish on the ECO's 740 nets
+  within the memory free beside a full-die route (section "The splice
+  route for the ECO"), and the DRT-1231 retry inside that route costs its
+  first attempt (16.1 min);
+* synthesis to GDS on r11 takes 48 min more than on r10, for the spares
+  and the hold buffers of the larger hold margin that release 1.2 asks
+  for.
+
+Without the two routes the run takes 4 h 21 min. Bringing the whole under
+six hours needs the ECO's route shortened by the splice method, or the
+base route made faster at the same thread count; neither is done, and the
+release run stays two sittings or one sitting that starts at the start of
+a session and ends after six hours.

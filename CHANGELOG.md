@@ -1,10 +1,14 @@
 # Changelog
 
-## 1.2 (in progress, not released)
+## 1.2 (2026-12-28)
 
-A new base layout, r11, so that a late functional fix can go in as a
-metal-only change on the same base layers. Nothing of 1.2 is signed off
-yet; the README's "Status" says what has run.
+Release 1.2 is commit `7669cc9`: a new base layout, r11, so that a late
+functional fix can go in as a metal-only change on the same base layers.
+Its release run from an empty build folder ends in SIGNOFF PASS with the
+release bars (30 checks) on the final database `409c9f6b…770b`; the
+project's floorplan check fails on it (54.0% of the L against 52 ± 2%),
+a listed miss (runs/release-1.2.rst). The commits after `7669cc9` change
+only the metal-only ECO stage, the rehearsal, records and documents.
 
 - Metal-programmable revision: the module `metal_revision` takes each of
   the four revision bits from one cell of a TIEHI/TIELO pair, and the bits
@@ -46,9 +50,16 @@ yet; the README's "Status" says what has run.
   wire, and none above the route's top layer (runs/rehearsal-1.2.rst).
 - `make edge-power` was run on release 1.2's final layout
   (doc/power_windows.rst).
-- The release run's first sitting rebuilt every database to the ECO's
-  repaired one from an empty folder, equal byte for byte, in 4 h 20 min
+- The release run rebuilt every database from an empty folder, equal
+  byte for byte to the working ones (the GDS but for its dates), in two
+  sittings of 4 h 20 min and 3 h 34 min: 7 h 44 min from empty, over six
+  hours, of which the two pinned detailed routes take 3 h 23 min
   (runs/release-1.2.rst, runs/schedule-1.2.rst).
+- The rehearsal's switching net moved to a carry-save bit of the scalar
+  reduction's quotient multiplier at cluster `spare_5_0`, where the wiring
+  around the spare buffers is half as dense as at `spare_1_8`, whose block
+  kept corner spacings after five route attempts; `scripts/spare_wiring.py`
+  measures that wiring from a routed DEF (runs/rehearsal-1.2.rst).
 - The skew check lists the spare flops, whose clock pins are tied, apart
   from the registers that must lie on a tree.
 - `scripts/spare_slack.tcl` lists the nets that a spare buffer pair can go

@@ -21,33 +21,32 @@ layout-units`) are in [doc/layout_units.png](doc/layout_units.png), and
 the distance from every cell to its nearest spare cluster (`make
 spare-reach`) in [doc/spare_reach.png](doc/spare_reach.png).
 
-**Release 1.2 is in progress and not signed off.** It is a new base
+**Release 1.2, signed off at commit `7669cc9`.** It is a new base
 layout, r11, with 2,265 spare cells in clusters over the whole L, a
 revision that a metal-only change can move (IDCODE 0x2CE5_0001, INFO
 version 2) and more hold margin, so that a later functional fix can go in
 on the same base layers (doc/spec.rst, section "Spare cells and metal-only
-changes"). At this commit r11 is routed, its ECO is done, and the whole
-`signoff run` with `--record` on the final layout (database
-`409c9f6b…770b`) ends in **SIGNOFF PASS**: 29 checks pass (frozen,
-antenna, levels and faults have nothing to judge), with functional setup
-of +23.7 ps at SS, hold of at least +10.4 ps at FF in every mode, a worst
-slew of 0.2830 ns, IR of 1.54% in func and 0.12% in shift, and the
-committed views equal to the ones built (runs/r11-eco.rst). The own
-checks pass but for the floorplan check, which reads 54.01% of the L on
-the final database against its 52 ± 2% (51.5% at placement, where the
-specification reads it). The rehearsal of a metal-only change (revision 2
-to 3) routes with no cell added, moved or changed and V5 to M9 unchanged,
-and its `frozen` check passes. Its first whole sign-off run failed
-`routing` and `drc` on 11 corner spacings between its spliced wires and
-held ones; the metal-only ECO stage now keeps such spots out in further
-route attempts, which left 2 after five attempts, and the whole sign-off
-of that result fails `routing` on those 2 alone (runs/rehearsal-1.2.rst).
-The release run from an empty build folder (`make signoff
-SIGNOFF_ARGS="--release -j 12"` on a clean clone of `7669cc9`) rebuilt
-every database up to the ECO's repaired one byte for byte in 4 h 20 min
-and was stopped before the ECO's route; the rest of it is still to run, so
-1.2 is not released (runs/release-1.2.rst). The figures in the table below
-are release 1.1's until then.
+changes"). The whole `signoff run` with the release bars on the final
+layout (r11 with its ECO, database `409c9f6b…770b`), made by `make signoff
+SIGNOFF_ARGS="--release -j 12"` from a clean checkout of commit `7669cc9`
+and an empty build folder, ends in **SIGNOFF PASS**: 30 checks pass
+(frozen, antenna, levels and faults have nothing to judge), with
+functional setup of +23.7 ps at SS, hold of at least +10.36 ps at FF in
+every mode, a worst slew of 0.2830 ns, IR of 1.54% in func, the committed
+views equal to the ones built and every recorded figure equal to the
+record of the whole run with `--record` on the same database. The same
+target passes power and IR in the shift variant (0.12%) and the own
+checks but one: the floorplan check reads 54.0% of the L on the final
+database against its 52 ± 2% (51.5% at placement, where the specification
+reads it), a listed miss, so the target as a whole ends failing on
+`check-floorplan` alone (runs/release-1.2.rst). The run came in two
+sittings of the same command in the same build folder, 4 h 20 min and
+3 h 34 min, and rebuilt every database byte for byte; from empty it takes
+7 h 44 min (runs/schedule-1.2.rst). The commits after `7669cc9` change
+only the metal-only ECO stage, the rehearsal, records and documents, which
+`make signoff` does not use (CHANGELOG.md). The rehearsal of a metal-only change on these base layers is in runs/rehearsal-1.2.rst. Every
+figure that rests on the SRAMs uses their typical-only models and is an
+estimate.
 
 **Release 1.1, signed off at commit `3dd968a`.** The whole `signoff run`
 with the release bars on the final layout (r10 with the ECO that keeps a
@@ -85,39 +84,41 @@ its commit.
 Each figure names the run that made it and the commit it was made on. The
 runs are in [runs/](runs). "release run" is the whole `signoff run` with
 the release bars made by `make signoff SIGNOFF_ARGS="--release -j 12"`
-from a clean checkout of commit 3dd968a and an empty build folder, on the
-final database of r10 and its slew ECO (runs/r10.rst,
-runs/r10-eco-slew.rst, runs/release-1.1.rst), with extracted parasitics.
-"final layout" figures are the project's own checks that the same `make
-signoff` ran on that database. Every figure that involves an SRAM rests on
-the typical-only macro models, so it is an estimate.
+from a clean checkout of commit 7669cc9 and an empty build folder, on the
+final database of r11 and its ECO (runs/r11.rst, runs/r11-eco.rst,
+runs/release-1.2.rst), with extracted parasitics. "final layout" figures
+are the project's own checks that the same `make signoff` ran on that
+database. Figures in brackets are release 1.1's (commit 3dd968a,
+runs/release-1.1.rst). Every figure that involves an SRAM rests on the
+typical-only macro models, so it is an estimate.
 
 | target (specification) | measured | run, commit |
 | --- | --- | --- |
-| core clock 900 MHz at SS, setup met in func | +23.7 ps at SS, +185.9 ps at TT, +251.8 ps at FF (1.0: +21.5 ps at SS) | release run, 3dd968a |
-| hold met (10 ps uncertainty) | +4.3 ps worst (capture at FF); func +22.3 / +12.6 / +5.0 ps at SS / TT / FF | release run, 3dd968a |
-| shift and capture closed at SS and FF | shift setup +348.3 / +475.7 ps, hold +22.3 / +5.0 ps; capture setup +80.0 / +432.9 ps, hold +6.3 / +4.3 ps at SS / FF | release run, 3dd968a |
-| about 50,000 cells, LANES 2 to 4 nearest it | 98,293 cells at LANES = 2 (114,532 / 140,234 / 186,647 for 2 / 3 / 4 on earlier RTL) | release run; synthesis table in doc/spec.rst |
-| solve ≤ 72,000 / LANES cycles | 20,464 cycles at 2 lanes (40,928 of 72,000 lane-cycles) | release run bench, df82adc |
+| core clock 900 MHz at SS, setup met in func | +23.7 ps at SS, +185.2 ps at TT, +274.1 ps at FF, above the +21.5 ps that release 1.2 keeps for metal fixes (1.1: +23.7 / +185.9 / +251.8 ps) | release run, 7669cc9 |
+| hold met (10 ps uncertainty) | +10.36 ps worst, at FF in func, shift and capture alike; func +32.4 / +19.7 / +10.4 ps at SS / TT / FF (1.1: +4.3 ps worst, capture at FF) | release run, 7669cc9 |
+| shift and capture closed at SS and FF | shift setup +367.4 / +475.9 ps, hold +32.4 / +10.4 ps; capture setup +102.2 / +442.8 ps, hold +16.8 / +10.4 ps at SS / FF | release run, 7669cc9 |
+| about 50,000 cells, LANES 2 to 4 nearest it | 98,284 cells synthesized at LANES = 2; 107,113 placed, 104,848 without the 2,265 spares (114,532 / 140,234 / 186,647 synthesized for 2 / 3 / 4 on earlier RTL) | release run; synthesis table in doc/spec.rst |
+| solve ≤ 72,000 / LANES cycles | 20,464 cycles at 2 lanes (40,928 of 72,000 lane-cycles) | release run bench, 7669cc9 |
 | loop latency ≤ 16 cycles | 15 cycles | `make loop-latency`, df82adc |
-| utilization 52% of the L | 50.8% placed (r10), 52.2% final (cells 13,181 µm², macros 5,839 µm², core 36,424 µm²) | final layout, `make check-floorplan` in the release run |
+| utilization 52% of the L | 51.5% placed (r11); **54.0% final** (cells 13,835 µm² with the spares' 259 µm², macros 5,839 µm², core 36,424 µm²), more than 2 points over: the floorplan check fails, a listed miss | final layout, `make check-floorplan` in the release run |
 | L outline, 3:2, north-east quarter removed | 273.24 × 182.52 µm box (49,872 µm², the locked goal), 37,404 µm² of L | release run goals |
-| 16 scan chains in four groups, within one flop | 12,328 scan flops, groups of 3,082, chains of 770 or 771, each functional link's registers in one group; the chain check passes, and the shift simulation through all 16 chains passes on the final netlist | final layout, `make scan-check`, `make scan-sim` in the release run |
-| SLVT ≤ 25% of cells | 5.82% | final layout, `make own-checks` in the release run |
-| hold buffers ≤ 8% of cell area | 1.03% | final layout, `make own-checks` in the release run |
-| skew ≤ 80 ps in the core and per shift group | core 42.9 ps at SS, 37.7 ps at FF; shift groups 0 to 3 at 24.5, 33.3, 34.6, 42.9 ps at SS (extracted parasitics); clock pin slew 24.9 ps at TT | final layout, `make own-checks`; release run clocks |
-| static IR ≤ 3% at 1.25 × load (2.4% at load) | func 1.49% VDD, 1.54% VSS at 90.3 mW ([VDD](doc/ir_func_VDD.png), [VSS](doc/ir_func_VSS.png)); shift 0.20% VDD, 0.21% VSS at 6.61 mW ([VDD](doc/ir_shift_VDD.png), [VSS](doc/ir_shift_VSS.png)) | release run, both variants |
-| signals on M1 to M7, M8 and M9 power only | routed on M2 to M7 (clock M4 to M7), no router violation, 585 mm, 982,289 vias; DRC and LVS pass | release run |
-| slew, capacitance, port buffers | 0 pins over; worst slew 0.2799 ns at SS, 0.2634 ns at TT, 0.2758 ns at FF, a tenth in hand against 0.32 ns (1.0: 0.3177 ns); worst capacitance 13.65 fF against 23.04 fF; every port buffered | release run |
-| bench, mutants, coverage, gate-level | bench 17 of 17 items; mutants 29 of 30 and 20 of 20 caught (1.0: 27 and 19; mutant 30 changes no output, doc/verification.rst); 98.5% of lines, 97.6% of branches; gatesim 24 of 24 on both netlists | release run |
+| 16 scan chains in four groups, within one flop | 12,329 scan flops, groups of 3,083 and 3,082, chains of 770 or 771, each functional link's registers in one group; the 210 spare flops are on no chain; the chain check passes, and the shift simulation through all 16 chains passes on the final netlist | final layout, `make scan-check`, `make scan-sim` in the release run |
+| SLVT ≤ 25% of cells | 6.05% of the cells without spares (the spares are all LVT) | final layout, `make own-checks` in the release run |
+| hold buffers ≤ 8% of cell area | 3.98% of the cell area without spares (7,327 buffers) | final layout, `make own-checks` in the release run |
+| skew ≤ 80 ps in the core and per shift group | core 57.7 ps at SS, 46.3 ps at FF; shift groups 0 to 3 at 30.6, 44.0, 31.0, 52.3 ps at SS (extracted parasitics) | final layout, `make own-checks` in the release run |
+| static IR ≤ 3% at 1.25 × load (2.4% at load) | func 1.49% VDD, 1.54% VSS at 90.55 mW ([VDD](doc/ir_func_VDD.png), [VSS](doc/ir_func_VSS.png)); shift 0.11% VDD, 0.12% VSS at 6.68 mW ([VDD](doc/ir_shift_VDD.png), [VSS](doc/ir_shift_VSS.png)) | release run, both variants |
+| signals on M1 to M7, M8 and M9 power only | routed on M2 to M7, no router violation, 590 mm, 1,016,171 vias; DRC and LVS pass | release run |
+| slew, capacitance, port buffers | 0 pins over; worst slew 0.2830 ns at SS, 0.2571 ns at TT, 0.2605 ns at FF, within the 0.288 ns that keeps a tenth of 0.32 ns in hand; worst capacitance 16.2 fF against 23.04 fF; every port buffered | release run; corners from the `--record` run on the same database (runs/r11-eco.rst), which the release run's `record` check found equal |
+| bench, mutants, coverage, gate-level | bench 17 of 17 items; mutants 29 of 30 and 20 of 20 caught (mutant 30 changes no output, doc/verification.rst); 98.5% of lines, 97.6% of branches; gatesim 24 of 24 on both netlists, IDCODE 0x2CE5_0001 and INFO revision 2 read on the gate-level netlist | release run |
 | equivalence and RTL match | equiv and rtl pass all six items each, with the group gates' enables held at 1 as in func | release run |
 | hand-off views | GDS, scan-inserted netlist with the traced chain description, LEF abstract of the L (read back as a macro), a late and an early Liberty model at SS and at FF, SPEF per corner, SDC per mode: every check passes, and every boundary arc of every port is within 0.001 ps of the block's own timing (1 ps allowed toward optimism) | final layout, `make views` inside the release run's `make signoff`; LEF, Liberty and chain description committed in [views/](views), equal to the built ones (release run rebuilt) |
-| shift stagger and peak windows | worst staggered core period 51.9 pC (46.7 mA, group 3), all four groups on one edge 153.1 pC; static drop at the worst staggered window 1.23% / 1.01% at 32.2 mW, at the worst func period 1.55% / 1.57% at 99.4 mW (doc/power_windows.rst) | `make edge-power` and `make edge-power-signoff` on e726c9bf with the working run's parasitics (equal to the release run's but for the SPEF's date line), 3dd968a |
+| shift stagger and peak windows | worst staggered shift edge 53.6 pC (group 3), all four groups on one edge 155.2 pC, worst func period 157.8 pC; static drop after the worst staggered edge 1.20% VDD, 1.00% VSS at 32.1 mW, in the worst func period 1.56% / 1.56% at 99.7 mW (doc/power_windows.rst) | `make edge-power` and `make edge-power-signoff` on 409c9f6b with the `--record` run's parasitics, ee1ca9c and 573fc11 |
+| spare reach | no cell more than 21.8 µm from its nearest cluster (95th percentile 16.3 µm), no memory pin more than 16.1 µm from a spare buffer, limit 25 µm ([map](doc/spare_reach.png)) | `make spare-reach SPARES_ODB=build/flow/results/asap7/ce_solver/eco/6_final.odb` on 409c9f6b, 3df1016 |
 | current density (no limit judged) | worst 5.39 mA/µm on the SRAMs' M4 supply pins, 5.12 mA/µm on M7, 5.20 mA/µm at a bump feed point, in func | `make em-density` in the release run |
 
 ## Status
 
-Release 1.2 stands as follows at this commit.
+Release 1.2 stands as follows.
 
 | part | state | record |
 | --- | --- | --- |
@@ -131,8 +132,8 @@ Release 1.2 stands as follows at this commit.
 | rehearsal (revision 2 to 3) | `make rehearsal` on the final database: 18 patch lines, 0 cells added, removed, moved or changed, V5 to M9 unchanged; the first result (27 nets rerouted, 27 min) kept the switching net's setup at +208.9 ps at SS and hold at +170.6 ps at FF, and its whole sign-off with `--record` failed `routing` (11 corner spacings) and `drc` (2 of them) with the other 27 checks passing, `frozen` 13 of 13, bench 17 of 17 and gatesim 24 of 24 on the new IDCODE and INFO among them; with keep-outs over five route attempts (29 nets rerouted, 2 h 07 min) 2 spots are left, and the whole sign-off with `--record` on that result ends in SIGNOFF FAIL on `routing` alone (those 2 corner spacings), 28 checks passing, `frozen` 13 of 13 and `drc` among them; its row is not kept | runs/rehearsal-1.2.rst |
 | equivalence count of release 1.1 | explained: two comparisons, chosen by a wall-clock budget | runs/equiv-count.rst |
 | charge per edge and peak windows | `make edge-power` on the final layout: worst staggered shift edge 53.6 pC (group 3), all four groups on one edge 155.2 pC, worst func period 157.8 pC; `make edge-power-signoff`: static drop 1.20% VDD and 1.00% VSS at 32.1 mW after the worst staggered edge, 1.56% and 1.56% at 99.7 mW in the worst func period | doc/power_windows.rst |
-| schedule of `make signoff` | measured to the ECO's repair sessions from empty: 4 h 20 min, of which the detailed route takes 2 h 02 min; with the rest at release 1.1's or r11's times the whole comes to about 7 h 00 min to 7 h 50 min, over six hours, and the two pinned detailed routes (3 h 01 min to 3 h 21 min) decide it | runs/schedule-1.2.rst |
-| release run of 1.2 | first sitting at `7669cc9` from an empty build folder, stopped before the ECO's route; every database equal to the working ones | runs/release-1.2.rst |
+| schedule of `make signoff` | measured from empty in the release run: 7 h 44 min, over six hours; the two pinned detailed routes take 3 h 23 min of it (121.6 and 81.3 min, the latter with a 16.1 min attempt that DRT-1231 stopped), and the two branches after the ECO timing run saved 49.6 min | runs/schedule-1.2.rst |
+| release run of 1.2 | **SIGNOFF PASS** with the release bars, 30 checks, at `7669cc9` from an empty build folder in two sittings (4 h 20 min, 3 h 34 min); every database equal to the working ones; shift variant and own checks pass but the floorplan check (54.0%) | runs/release-1.2.rst |
 
 Release 1.1's layout is r10, run from the floorplan with a fix for each of
 r09's sign-off misses (runs/r10.rst), with the ECO run again from its
@@ -146,20 +147,21 @@ Weaknesses that stand, each written in the records:
   boundary and to judge them flat. r11 repairs hold to a larger margin
   (15, 12 and 12 ps), and its final layout keeps +10.4 ps at FF in every
   mode, at the cost of 7,327 hold buffers (r10: 1,795 after the tree).
-- The floorplan check fails on release 1.2's final database: 54.01% of
+- The floorplan check fails on release 1.2's final database: 54.0% of
   the L's core against 52 ± 2%, 51.5% at placement where the
   specification reads it. The hold repair to the larger margin and the
-  spares took it there (runs/r11-eco.rst).
-- The release run of 1.1 came in two sittings, and its record is the
-  working run's, since the sign-off command writes a record only outside
-  a release run. From an empty folder, `make signoff` takes about seven
-  hours on this machine; release 1.2's first sitting measured 4 h 20 min to
-  the ECO's repaired database, and the whole does not fit in six hours
-  while both detailed routes stay pinned at eleven threads
+  spares took it there (runs/r11-eco.rst), and the release run's `make
+  signoff` fails on it alone (runs/release-1.2.rst).
+- The release runs of 1.1 and 1.2 came in two sittings each, and their
+  records are the working runs', since the sign-off command writes a
+  record only outside a release run. From an empty folder, `make signoff`
+  takes 7 h 44 min on this machine (release 1.2's run), over the six hours
+  asked for, while both detailed routes stay pinned at eleven threads
   (runs/schedule-1.2.rst).
 - The ECO route's retry after DRT-1231 inside one session acted on a real
-  failure for the first time in r11's ECO, and the route then finished
-  clean; it has not met a second failure in one session.
+  failure in r11's ECO and again in release 1.2's run, on the same pin,
+  and the route then finished clean both times at a cost of 16 min; it has
+  not met a second failure in one session.
 - The metal-only ECO's scratch router does not enforce corner spacing
   against the held wires. The stage keeps each spot that its check finds
   out of the next route attempt, but in the rehearsal five attempts left 2
@@ -261,10 +263,9 @@ compares its figures with a record written before it.
 Each stage reruns only when the content of its inputs changes, so on a
 build folder that holds a run's databases `make signoff` judges them again
 without rebuilding them; from an empty one it rebuilds everything. Release
-1.1's run took about seven hours on this machine (about three hours to the
-routed GDS, five to the ECO's database, then two for the sign-off runs,
-views and checks; runs/release-1.1.rst), and runs/schedule-1.2.rst gives
-the expected time of the new order.
+1.2's run took 7 h 44 min from empty on this machine (3 h 54 min to the
+routed GDS, 6 h 09 min to the ECO's database and GDS, then 1 h 35 min for the
+timing run, views, sign-off runs and checks; runs/schedule-1.2.rst).
 
 To rebuild a release, clone the repository, check out its commit, link
 `build` to an empty folder, and run `make deps` and then `make signoff
@@ -276,8 +277,10 @@ which builds its views only after the whole run, so from an empty build
 folder its first `make signoff` ends in SIGNOFF FAIL on `rebuilt` alone;
 run `make views` after the flow and before the whole run, or run `make
 signoff` a second time, which finds the views of the first and rebuilds
-nothing else (runs/release-1.0.rst). Release 1.2 is not yet signed off.
-Its release run is made the same way on commit `7669cc9`, whose flow,
-ECO and sign-off configuration later commits leave as they are; its first
-sitting ran to the ECO's repaired database and the same command in the
-same build folder goes on from there (runs/release-1.2.rst).
+nothing else (runs/release-1.0.rst). Release 1.2 is commit `7669cc9`,
+and passes so from an empty build folder but for the floorplan check,
+which fails on the final database as listed; its release run did, in two
+sittings of the same command (runs/release-1.2.rst). The commits after it
+change only the metal-only ECO stage (`make metal-eco`), the rehearsal
+(`make rehearsal`, `make rehearsal-signoff`), records and documents, so a
+checkout of a later commit rebuilds the same release 1.2 databases.
