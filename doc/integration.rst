@@ -744,18 +744,24 @@ models and check that the revision it reads is the one released.
 
 The rehearsal (runs/rehearsal-1.2.rst) shows what such a change costs on
 release 1.2. Moving the revision from 2 to 3, with one bit through a spare
-inverter and one toggling net through a pair of spare buffers, rerouted 27
-nets, added, moved or changed no cell, and took 27 minutes from the patch
-to the GDS. The route stays at or below M5, so the masks of V1 to M5
-change and those of V5 to M9, with the M6 straps and the M7 to M9 mesh, do
-not; the rehearsal's ``[frozen]`` table holds V5 to M9. M1 cannot be held,
-since a new via to a cell pin counts as an M1 change. A spare is within
-21.8 µm of every standard cell and a spare buffer within 16.1 µm of every
-memory pin (doc/spare_reach.png). ``scripts/spare_slack.tcl`` lists the
-nets that a spare buffer pair can go into with their slack, and ``make
-rehearsal-slack`` shows the slack before and after on the changed net and
-its neighbours. The base keeps +23.7 ps of functional setup at SS and
-+10.4 ps of hold at FF in every mode for such changes.
+inverter and one toggling net through a pair of spare buffers, rerouted 15
+nets, added, moved or changed no cell, and took 28 minutes from the patch
+to the GDS, in two route attempts. The route stays at or below M5, so the
+masks of V1 to M5 change and those of V5 to M9, with the M6 straps and the
+M7 to M9 mesh, do not; the rehearsal's ``[frozen]`` table holds V5 to M9.
+M1 cannot be held, since a new via to a cell pin counts as an M1 change.
+Its whole sign-off run passes, with ``frozen`` on the base layers and on V5 to M9. A spare is within 21.8 µm of every standard cell and a
+spare buffer within 16.1 µm of every memory pin (doc/spare_reach.png).
+``scripts/spare_slack.tcl`` lists the nets that a spare buffer pair can go
+into with their slack, ``scripts/spare_wiring.py`` the wiring around each
+cluster's buffers, and ``make rehearsal-slack`` shows the slack before and
+after on the changed net and its neighbours. The route holds every other
+net's wires and does not see corner spacing against them: in the densest
+wiring (the lag blend's multiplier, around cluster ``spare_1_8``) five
+attempts left two such spots, so a fix there should use a cluster with
+less wiring around it or expect more attempts. The base keeps +23.7 ps of
+functional setup at SS and +10.4 ps of hold at FF in every mode for such
+changes.
 
 SRAM models
 ===========

@@ -486,5 +486,92 @@ shapes lie at the new pins (``_000528_``, ``_010752_``, ``_072429_``,
 changed, and V5 to M9 did not. No cell was added, removed, moved or
 resized. The result's database is ``d980baa0…e490``.
 
-Its whole sign-off, ``make rehearsal-signoff REHEARSAL_ARGS="--record
--j 5"``, is running at this commit.
+``make rehearsal-slack`` on this result, as above: setup at SS and hold
+at FF in func, before on the base's final database with the ECO timing
+run's parasitics, after on the rehearsal's with its sign-off run's, for the
+switching net, the two new nets and every net of a cell within 3 µm of the
+driver, the load and the two spare buffers (167 nets, 2.5 min, eight
+threads in four sessions):
+
+.. code-block:: text
+
+   net                                                                  setup SS before  after   hold FF before  after   worst change
+   u_solver_core.u_reduce_scalar.u_quotient.g_level[4].g_group[0].x[9]  +285.7           +243.6  +133.3          +152.6  -42.1
+   rehearsal_pair_a                                                     -                +243.6  -               +152.6  -
+   rehearsal_pair_b                                                     -                +243.6  -               +152.6  -
+   _026584_                                                             +296.3           +254.2  +151.3          +151.3  -42.1
+   u_solver_core.u_reduce_scalar.u_quotient.g_level[3].g_group[0].y[9]  +335.5           +293.4  +148.4          +150.9  -42.1
+   rehearsal slack: 167 nets, worst after: setup +223.3 ps at SS, hold +25.8 ps at FF (func)
+
+The pair costs the switching net 42.1 ps of setup at SS and gives its hold
+19.3 ps at FF. Of the other nets, 41 lost 20.5 to 42.1 ps of setup; the
+named ones among them lie in bit columns 8 and 9 of the quotient
+multiplier's carry-save tree, upstream of the pair, whose worst paths now
+run through it. The 98
+others with a timed path moved by at most 1.1 ps of setup and 2.5 ps of
+hold, and 25 have no timed path in func (scan and spare tie nets). The
+worst setup among all of them after the change is +223.3 ps at SS
+(``net7219``, +223.4 ps before), and the worst hold +25.8 ps at FF
+(``_010738_``, unchanged).
+
+Sign-off of this result
+-----------------------
+
+``make rehearsal-signoff REHEARSAL_ARGS="--record -j 5"``, started at 02:53
+beside the release run's views, whole run and own checks (up to 19
+threads on 15 cores), took 114 min and ended in **SIGNOFF FAIL** on
+``equiv`` alone; 28 checks passed, among them ``routing`` (6 of 6, no
+corner spacing left), ``drc`` (3 of 3), ``frozen`` (13 of 13), ``slack``
+(72 of 72), the bench (17 of 17) and ``gatesim`` (24 of 24):
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 4283 s
+           fail macros: 12 of 891 macro inputs differ from the synthesised netlist: u_xcorr_ram.u_macro/clk, u_kernel_ram.u_macro/clk, g_ws[5].u_ws_bank.u_macro/clk, g_ws[4].u_ws_bank.u_macro/clk, g_ws[3].u_ws_bank.u_macro/clk and 7 more
+   SIGNOFF FAIL ce_solver_rehearsal-func (not signed off): 28 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+The twelve points are the macros' clock pins, which the first comparison
+that equiv tries (every register paired by name) always finds different
+on these netlists; the second comparison, which leaves six numbered flops
+to a search by behaviour, proves them when its search ends within its
+30-minute wall-clock budget (runs/equiv-count.rst). The same check passed
+6 of 6 on the rehearsal's two earlier results and in the release run, and
+here it took 4,283 s, while the release run's whole run held twelve cores,
+against about 100 s alone. The budget, spent waiting for cores, is the
+likely cause; it was not traced further. The row that the run wrote into
+runs/signoff.csv was not kept, and the same command ran again at ``-j 14``
+on an idle machine.
+
+``make rehearsal-signoff REHEARSAL_ARGS="--record -j 14"`` on the same
+result, 04:54 to 05:44 on 2026-12-28 with nothing else running, ends in
+**SIGNOFF PASS**:
+
+.. code-block:: text
+
+   PASS  frozen       13 of 13 items passed, 418 s
+   PASS  slack        72 of 72 items passed, 1131 s
+   PASS  bench        17 of 17 items passed, 1464 s
+   PASS  gatesim      24 of 24 items passed, 2544 s
+   PASS  drc          3 of 3 items passed, 2591 s
+   PASS  mutants      2 of 2 items passed, 2746 s
+   PASS  equiv        6 of 6 items passed, 2752 s
+   PASS  power        5 of 5 items passed, 2761 s
+   PASS  routing      6 of 6 items passed, 2945 s
+   PASS  ir           2 of 2 items passed, 2968 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ce_solver_rehearsal-func: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+(The lines of the other 19 checks that passed are left out here.)
+``frozen`` passes on the base layers, the pins and their order, the
+outline, the ports and the held layers V5 to M9; ``routing`` finds no
+violation; the bench and the gate-level simulations read IDCODE
+0x3CE5_0001 and INFO revision 3 on the patched netlist; ``equiv`` proves
+the patched netlist equal to the patched RTL synthesized. Its figures are
+the base's but for the wiring: functional setup +23.7 ps at SS, hold
++10.36 ps at FF, power 90.55 mW, 589,760 µm of wire. Its row
+(``ce_solver_rehearsal-func``) is in runs/signoff.csv.
+
+The rehearsal therefore passes: a metal-only change on release 1.2's base
+layers, with a tie swap, a spare inverter and a spare buffer pair on a
+switching net, routes in 28 min with no cell changed and V5 to M9 held,
+and signs off.

@@ -186,6 +186,21 @@ specification reads it, and 54.0% on the final database after the hold
 repair to the larger margin and the spares (runs/r11-eco.rst). Nothing
 else failed.
 
+``make signoff`` does not run ``make spare-reach``; it ran after the
+release run in the same clone and build folder, on the ECO's final
+database, in 40 s:
+
+.. code-block:: text
+
+   spares: 104848 standard cells judged (69102 DECAP* left out, 62490 FILLER* left out, 4929 TAPCELL* left out), 1531 pins of 10 memories
+   spares: cell       grid cluster     21.79    16.33  _126152_ (136.57, 49.27) near spare_7_3  limit 25 um: pass
+   spares: memory_pin buffer           16.14    14.50  g_ws[5].u_ws_bank.u_macro/wd_in[43] (255.45, 32.60) near spare_12_2_buf2_1  limit 25 um: pass
+   spares: PASS
+   spares (bad copy): FAIL, worst cell to grid cluster 105.43 um (_163342_) is over SPARE_REACH_LIMIT_UM = 25 um; 34713 of 104848 over
+
+The columns are the worst and the 95th percentile distance in µm. The copy
+without the short arm's clusters is refused, as it must be.
+
 Time from empty
 ---------------
 

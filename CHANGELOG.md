@@ -8,7 +8,8 @@ Its release run from an empty build folder ends in SIGNOFF PASS with the
 release bars (30 checks) on the final database `409c9f6b…770b`; the
 project's floorplan check fails on it (54.0% of the L against 52 ± 2%),
 a listed miss (runs/release-1.2.rst). The commits after `7669cc9` change
-only the metal-only ECO stage, the rehearsal, records and documents.
+only the metal-only ECO stage, the rehearsal, the peak-window variants of
+`make edge-power-signoff`, records and documents.
 
 - Metal-programmable revision: the module `metal_revision` takes each of
   the four revision bits from one cell of a TIEHI/TIELO pair, and the bits
@@ -59,7 +60,9 @@ only the metal-only ECO stage, the rehearsal, records and documents.
   reduction's quotient multiplier at cluster `spare_5_0`, where the wiring
   around the spare buffers is half as dense as at `spare_1_8`, whose block
   kept corner spacings after five route attempts; `scripts/spare_wiring.py`
-  measures that wiring from a routed DEF (runs/rehearsal-1.2.rst).
+  measures that wiring from a routed DEF. The rehearsal then routed in two
+  attempts with no spot left, and its whole sign-off with `--record` ends
+  in SIGNOFF PASS; its row is in runs/signoff.csv (runs/rehearsal-1.2.rst).
 - The skew check lists the spare flops, whose clock pins are tied, apart
   from the registers that must lie on a tree.
 - `scripts/spare_slack.tcl` lists the nets that a spare buffer pair can go

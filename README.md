@@ -43,8 +43,9 @@ reads it), a listed miss, so the target as a whole ends failing on
 sittings of the same command in the same build folder, 4 h 20 min and
 3 h 34 min, and rebuilt every database byte for byte; from empty it takes
 7 h 44 min (runs/schedule-1.2.rst). The commits after `7669cc9` change
-only the metal-only ECO stage, the rehearsal, records and documents, which
-`make signoff` does not use (CHANGELOG.md). The rehearsal of a metal-only change on these base layers is in runs/rehearsal-1.2.rst. Every
+only the metal-only ECO stage, the rehearsal, the peak-window variants
+that `make edge-power-signoff` runs, records and documents, which `make
+signoff` does not use (CHANGELOG.md). The rehearsal of a metal-only change on these base layers (revision 2 to 3) routes with no cell changed and V5 to M9 unchanged, and its whole sign-off with `--record` ends in SIGNOFF PASS with `frozen` passing (runs/rehearsal-1.2.rst). Every
 figure that rests on the SRAMs uses their typical-only models and is an
 estimate.
 
@@ -113,7 +114,7 @@ typical-only macro models, so it is an estimate.
 | equivalence and RTL match | equiv and rtl pass all six items each, with the group gates' enables held at 1 as in func | release run |
 | hand-off views | GDS, scan-inserted netlist with the traced chain description, LEF abstract of the L (read back as a macro), a late and an early Liberty model at SS and at FF, SPEF per corner, SDC per mode: every check passes, and every boundary arc of every port is within 0.001 ps of the block's own timing (1 ps allowed toward optimism) | final layout, `make views` inside the release run's `make signoff`; LEF, Liberty and chain description committed in [views/](views), equal to the built ones (release run rebuilt) |
 | shift stagger and peak windows | worst staggered shift edge 53.6 pC (group 3), all four groups on one edge 155.2 pC, worst func period 157.8 pC; static drop after the worst staggered edge 1.20% VDD, 1.00% VSS at 32.1 mW, in the worst func period 1.56% / 1.56% at 99.7 mW (doc/power_windows.rst) | `make edge-power` and `make edge-power-signoff` on 409c9f6b with the `--record` run's parasitics, ee1ca9c and 573fc11 |
-| spare reach | no cell more than 21.8 µm from its nearest cluster (95th percentile 16.3 µm), no memory pin more than 16.1 µm from a spare buffer, limit 25 µm ([map](doc/spare_reach.png)) | `make spare-reach SPARES_ODB=build/flow/results/asap7/ce_solver/eco/6_final.odb` on 409c9f6b, 3df1016 |
+| spare reach | no cell more than 21.8 µm from its nearest cluster (95th percentile 16.3 µm), no memory pin more than 16.1 µm from a spare buffer, limit 25 µm ([map](doc/spare_reach.png)) | `make spare-reach ODB=build/flow/results/asap7/ce_solver/eco/6_final.odb` on 409c9f6b in the release run's clone and build folder after it, 7669cc9 |
 | current density (no limit judged) | worst 5.39 mA/µm on the SRAMs' M4 supply pins, 5.12 mA/µm on M7, 5.20 mA/µm at a bump feed point, in func | `make em-density` in the release run |
 
 ## Status
@@ -129,7 +130,7 @@ Release 1.2 stands as follows.
 | ECO on r11's routed database | done: 24 new cells, 1 port driver to SLVT in the touch-up, the spares' and revision ties' supply pins connected; sign-off timing on the result: func setup +23.7 / +185.2 / +274.1 ps at SS / TT / FF, hold +10.4 ps at FF in every mode, worst slew 0.2830 ns | runs/r11-eco.rst |
 | whole sign-off with `--record`, shift variant, own checks, views | SIGNOFF PASS, 29 checks (runs/signoff.csv renewed); shift variant passes power (6.68 mW) and IR (0.12%); own checks pass (skew 57.7 ps core at SS, hold buffers 3.98%, SLVT 6.05%, chains, shift simulation); **floorplan check fails: 54.01% of the L on the final database** against 52 ± 2%; views committed, every boundary arc within 0.001 ps | runs/r11-eco.rst |
 | metal-only ECO stage | `make metal-eco`: patch of net, disconnect and connect lines, splice route at or below M5, check of every cell and wire; tried on a small block, on a copy of r10 and on r11's routed database | runs/metal-eco-trial.rst, runs/rehearsal-1.2.rst |
-| rehearsal (revision 2 to 3) | `make rehearsal` on the final database: 18 patch lines, 0 cells added, removed, moved or changed, V5 to M9 unchanged; the first result (27 nets rerouted, 27 min) kept the switching net's setup at +208.9 ps at SS and hold at +170.6 ps at FF, and its whole sign-off with `--record` failed `routing` (11 corner spacings) and `drc` (2 of them) with the other 27 checks passing, `frozen` 13 of 13, bench 17 of 17 and gatesim 24 of 24 on the new IDCODE and INFO among them; with keep-outs over five route attempts (29 nets rerouted, 2 h 07 min) 2 spots are left, and the whole sign-off with `--record` on that result ends in SIGNOFF FAIL on `routing` alone (those 2 corner spacings), 28 checks passing, `frozen` 13 of 13 and `drc` among them; its row is not kept | runs/rehearsal-1.2.rst |
+| rehearsal (revision 2 to 3) | `make rehearsal` on the final database: 18 patch lines, 0 cells added, removed, moved or changed, V1 to M5 changed and V5 to M9 unchanged, 15 nets rerouted in 28 min with no spot left after two route attempts; the switching net goes through cluster `spare_5_0` (+285.7 to +243.6 ps setup at SS, +133.3 to +152.6 ps hold at FF). Its whole sign-off with `--record -j 14` ends in **SIGNOFF PASS**, 29 checks, `frozen` 13 of 13, `routing` 6 of 6, bench 17 of 17 and gatesim 24 of 24 on the new IDCODE and INFO among them (50 min), and its row is in runs/signoff.csv. Earlier results: the switching net at `spare_1_8` left 11, then 2 corner spacings against held wires, and the first sign-off of this result failed `equiv` under load | runs/rehearsal-1.2.rst |
 | equivalence count of release 1.1 | explained: two comparisons, chosen by a wall-clock budget | runs/equiv-count.rst |
 | charge per edge and peak windows | `make edge-power` on the final layout: worst staggered shift edge 53.6 pC (group 3), all four groups on one edge 155.2 pC, worst func period 157.8 pC; `make edge-power-signoff`: static drop 1.20% VDD and 1.00% VSS at 32.1 mW after the worst staggered edge, 1.56% and 1.56% at 99.7 mW in the worst func period | doc/power_windows.rst |
 | schedule of `make signoff` | measured from empty in the release run: 7 h 44 min, over six hours; the two pinned detailed routes take 3 h 23 min of it (121.6 and 81.3 min, the latter with a 16.1 min attempt that DRT-1231 stopped), and the two branches after the ECO timing run saved 49.6 min | runs/schedule-1.2.rst |
@@ -164,9 +165,11 @@ Weaknesses that stand, each written in the records:
   not met a second failure in one session.
 - The metal-only ECO's scratch router does not enforce corner spacing
   against the held wires. The stage keeps each spot that its check finds
-  out of the next route attempt, but in the rehearsal five attempts left 2
-  of the first 11 (FLW-1128), in the dense multiplier block around the
-  switching net's spare buffers.
+  out of the next route attempt, but in the densest wiring (the lag blend's
+  multiplier around cluster `spare_1_8`) five attempts left 2 of the first
+  11 (FLW-1128). The rehearsal now sends its switching net through a
+  cluster with half that wiring, where two attempts left none; a fix in
+  dense wiring may still need more attempts or another cluster.
 - The sign-off's mutant draw places no mutant on the revision path; hand
   mutants stand in (doc/verification.rst).
 - The timing models cover functional mode only; scan across the boundary
@@ -282,5 +285,6 @@ and passes so from an empty build folder but for the floorplan check,
 which fails on the final database as listed; its release run did, in two
 sittings of the same command (runs/release-1.2.rst). The commits after it
 change only the metal-only ECO stage (`make metal-eco`), the rehearsal
-(`make rehearsal`, `make rehearsal-signoff`), records and documents, so a
+(`make rehearsal`, `make rehearsal-signoff`), the peak-window variants
+(`make edge-power-signoff`), records and documents, so a
 checkout of a later commit rebuilds the same release 1.2 databases.
