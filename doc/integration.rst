@@ -1317,18 +1317,48 @@ and 4 to 13 ps above it at FF. The pin capacitance alone adds up to 98 ps
 at some tap outputs, whose tables lie lower by about as much. We did not
 trace this further, since the new models take no delay from those tables.
 
+Release 1.2 at the boundary
+===========================
+
+Release 1.2's release run (``make signoff SIGNOFF_ARGS="--release -j 12"``
+from a clean checkout of ``7669cc9`` and an empty build folder, on
+``409c9f6b…770b``, runs/release-1.2.rst) gives these figures in place of
+1.1's above:
+
+* Mean ``clk`` arrival at the core's registers in func: 341 ps at SS,
+  251 ps at TT, 201 ps at FF. The core's insertion delays span 350.7 to
+  408.3 ps at SS and 198.2 to 244.5 ps at FF (``make own-checks`` in the
+  same run), skew 57.7 and 46.3 ps.
+* Hold: +10.36 ps at FF in func, shift and capture; func +32.4 ps at SS
+  and +19.7 ps at TT. Setup in func: +23.7 / +185.2 / +274.1 ps at SS /
+  TT / FF.
+* Power 90.55 mW in func and 6.68 mW in shift; static IR 1.49% VDD and
+  1.54% VSS in func, 0.11% and 0.12% in shift.
+* Current density, ``make em-density`` in the same run: worst 5.39 mA/µm
+  on the SRAMs' M4 supply pins (VSS), 5.12 mA/µm on M7, 4.86 mA/µm on
+  M6, and 5.20 mA/µm at a bump feed point on VSS, all in func; every
+  shift figure is below 0.5 mA/µm.
+* Every boundary arc of the Liberty views in views/ lies within 0.001 ps
+  of the block's own timing.
+
 Open items
 ==========
 
-These notes describe release 1.1 (r10 with its slew ECO, ``e726c9bf``),
-signed off by its release run from a clean checkout of ``3dd968a`` and an
-empty build folder (runs/release-1.1.rst), except the section "Spare cells
-and revision", which describes release 1.2. Release 1.2 (r11) is routed
-but not yet signed off, and its figures will replace 1.1's here.
-``signoff/pending`` is empty. What the top should still know:
+The figures in the sections above are release 1.1's (r10 with its slew
+ECO, ``e726c9bf``, signed off by its release run from a clean checkout of
+``3dd968a``, runs/release-1.1.rst), except the sections "Spare cells and
+revision" and "Release 1.2 at the boundary", which describe release 1.2.
+Release 1.2 (r11 with its ECO, ``409c9f6b…770b``) is signed off by its
+release run from a clean checkout of ``7669cc9`` (runs/release-1.2.rst),
+and the views in views/ are its own. ``signoff/pending`` is empty. What
+the top should still know:
 
-* Hold is +4.3 ps at FF in capture and +5.0 ps in func. Keep the 6 ps of
-  hold margin above on paths across the boundary.
+* Release 1.2's hold is +10.36 ps at FF in every mode (1.1: +4.3 ps in
+  capture and +5.0 ps in func). Keep the 6 ps of hold margin above on
+  paths across the boundary.
+* The sections above give 1.1's clock arrival, hold and current-density
+  figures; section "Release 1.2 at the boundary" gives 1.2's, which
+  replace them for a top that takes release 1.2.
 * The charge per shift edge and the peak-window drops come from the 1.1
   layout with the working run's parasitics, which equal the release run's
   but for the SPEF's date line. The drop with all four groups on one edge
