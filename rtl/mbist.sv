@@ -80,12 +80,18 @@ module mbist (
       active    <= 1'b0;
       clear     <= 1'b0;
       done      <= 1'b0;
-      pass      <= 1'b0;
-      refused   <= 1'b0;
       element   <= '0;
       second_op <= 1'b0;
       address   <= '0;
       drain     <= '0;
+
+      // The status fields clear a cycle after done, as after an accepted
+      // request, so that the tck side never pairs done with cleared fields.
+      // The core reset lasts at least two clk edges.
+      if (!done) begin
+        pass    <= 1'b0;
+        refused <= 1'b0;
+      end
     end else begin
       clear <= 1'b0;
 
@@ -192,7 +198,9 @@ module mbist (
       flag_ce       <= '0;
       flag_value    <= 1'b0;
       mismatch      <= '0;
-      fail_map      <= '0;
+      if (!done) begin
+        fail_map <= '0;
+      end
     end else begin
       compare_ce    <= mem_ce & {10{check_read}};
       compare_value <= check_value;

@@ -2,7 +2,9 @@
 // latency. A request for this block is claimed and queued when the request
 // FIFO has room and the core is out of reset; the FIFO head crosses to the
 // core registers by a four-phase handshake, and read data goes out in the
-// first empty slot after the acknowledge.
+// first empty slot after the acknowledge. A ring reset empties the queue but
+// lets a raised request finish its handshake, so the head that the core
+// reads never moves under it.
 module ring_if (
   input  logic            ring_clk,
   input  logic            ring_rst_n,
@@ -66,6 +68,7 @@ module ring_if (
   logic [1:0]       write_pointer;
   logic [1:0]       read_pointer;
   logic [2:0]       fill;
+  logic             raise;
   logic             pop;
   logic             request;
   logic             acknowledge_core;
@@ -75,11 +78,13 @@ module ring_if (
   logic [31:0]      response_data;
   logic [31:0]      read_data_core;
   logic [38:0]      head;
+  logic             discard_response;
 
   assign addressed = ring_in_valid & ~in_kind[1] & ~in_claimed & (in_block == ring_block_id);
   assign accept = addressed & (fill != 3'(DEPTH)) & queue_rst_n;
   assign insert = ~ring_in_valid & response_pending;
   assign head   = fifo_entry[read_pointer];
+  assign raise  = ~request & (fill != 3'd0) & ~acknowledge_ring & ~response_pending & queue_rst_n;
   assign pop    = request & acknowledge_ring;
 
   always_ff @(posedge ring_clk) begin
@@ -88,40 +93,61 @@ module ring_if (
     end
   end
 
-  always_ff @(posedge ring_clk or negedge queue_rst_n) begin
-    if (!queue_rst_n) begin
+  // Queue pointers. The ring reset acts on ring_clk edges and keeps the entry
+  // whose request is up, because the core may still take it after the reset;
+  // clearing the read pointer at once would hand the core slot 0 instead.
+  always_ff @(posedge ring_clk or negedge core_rst_ring_n) begin
+    if (!core_rst_ring_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       fill          <= '0;
     end else begin
-      if (accept) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
       if (pop) begin
         read_pointer <= read_pointer + 2'd1;
       end
-      fill <= fill + 3'(accept) - 3'(pop);
+
+      if (!ring_rst_sync_n) begin
+        write_pointer <= read_pointer + 2'(request);
+        fill          <= {2'b00, request & ~acknowledge_ring};
+      end else begin
+        if (accept) begin
+          write_pointer <= write_pointer + 2'd1;
+        end
+        fill <= fill + 3'(accept) - 3'(pop);
+      end
     end
   end
 
   // Handshake with the core. A new request waits for the previous acknowledge
-  // to fall and for the response slot to be free.
+  // to fall and for the response slot to be free. Only the core reset clears
+  // the handshake, because the core side keeps its acknowledge through a ring
+  // reset and a new request must not meet the old one.
   sync_2ff #(
     .ASYNC_RESET (1'b1)
   ) u_acknowledge_sync (
     .clk   (ring_clk),
-    .rst_n (queue_rst_n),
+    .rst_n (core_rst_ring_n),
     .d     (acknowledge_core),
     .q     (acknowledge_ring)
   );
 
-  always_ff @(posedge ring_clk or negedge queue_rst_n) begin
-    if (!queue_rst_n) begin
+  always_ff @(posedge ring_clk or negedge core_rst_ring_n) begin
+    if (!core_rst_ring_n) begin
       request <= 1'b0;
-    end else if (!request) begin
-      request <= (fill != 3'd0) & ~acknowledge_ring & ~response_pending;
+    end else if (raise) begin
+      request <= 1'b1;
     end else if (acknowledge_ring) begin
       request <= 1'b0;
+    end
+  end
+
+  // A read raised before a ring reset may still be carried out, but its
+  // response is dropped
+  always_ff @(posedge ring_clk or negedge queue_rst_n) begin
+    if (!queue_rst_n) begin
+      discard_response <= 1'b1;
+    end else if (raise) begin
+      discard_response <= 1'b0;
     end
   end
 
@@ -130,7 +156,7 @@ module ring_if (
       response_pending <= 1'b0;
       response_address <= '0;
       response_data    <= '0;
-    end else if (pop && head[38]) begin
+    end else if (pop && head[38] && !discard_response) begin
       response_pending <= 1'b1;
       response_address <= head[37:30];
       response_data    <= read_data_core;

@@ -97,7 +97,7 @@ reason = "core acknowledge into the ring stage, two-flop synchronizer u_ring_if.
 scheme = "qualified"
 from = ["u_ring_if.fifo_entry", "u_ring_if.read_pointer"]
 modes = ["func", "shift", "capture"]
-reason = "FIFO head, held while the request is high and used after the synchronized request rises"
+reason = "FIFO head, held while the request is high, through a ring reset too, and used after the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
