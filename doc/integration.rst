@@ -32,7 +32,8 @@ Clocks
 
 The three clocks are asynchronous to each other. The block synchronizes
 every crossing itself, so the top needs no phase or frequency relation
-between them.
+between them. Each clock may run at any frequency up to the one in this
+table.
 
 Root clock
 ----------
@@ -81,7 +82,8 @@ other TAPs on the chain. Memory contents survive all three.
      - ``cov_ready`` and ``tap_valid`` low, ring requests forwarded
        unclaimed
    * - ``ring_rst_n``
-     - the ring stage
+     - the ring stage's queued requests, pending response and output frame.
+       A raised request still completes in the core.
      - one ``ring_clk`` period (8 ns)
      - ``ring_out_valid`` low, entering frames dropped
    * - ``jtag_trst_n``
@@ -573,8 +575,11 @@ With ``clk`` running, the tester:
 #. stays in Run-Test/Idle with ``jtag_tck`` running, which keeps the TAP out
    of Test-Logic-Reset,
 #. runs the frames described below,
-#. leaves by writing SCAN_MODE = 0, after which ``clk`` returns to the core
-   within three ``clk`` cycles,
+#. leaves by writing SCAN_MODE = 0, after which the groups may pulse once
+   more on the next rising edge of ``jtag_tck``, the ``jtag_tck`` side turns
+   off on the falling edge after it, and ``clk`` returns within three ``clk``
+   cycles after that (12.2 to 13.3 ns after the falling edge in Update-DR,
+   with ``jtag_tck`` at 100 MHz),
 #. resets the core with ``rst_n``.
 
 With ``clk`` at 900 MHz, phase 0 of the first frame falls on the third

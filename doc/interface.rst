@@ -25,8 +25,9 @@ taken. Ready may change in any cycle.
 Ports
 =====
 
-"In reset" gives the port while the reset of its own domain is asserted.
-Ports marked static must not change while the block runs.
+"In reset" gives the port while the reset of its own domain is asserted. In
+scan mode ``rst_n`` does not reach the core, so the ``clk`` ports do not
+follow it. Ports marked static must not change while the block runs.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +122,8 @@ Ports marked static must not change while the block runs.
      - 2
      - ``clk``
      - not specified
-     - bit 0 stopped on the residual threshold, bit 1 stopped on pᴴq ≤ 0
+     - bit 0 stopped on the residual threshold (also when it is met on the
+       cap iteration), bit 1 stopped on pᴴq ≤ 0
    * - ``ring_clk``
      - in
      - 1
@@ -347,8 +349,9 @@ Flow control
 
 ``cov_ready`` is low while the block finishes a message, during a solve and
 during an MBIST run. A message that arrives during a solve, of either kind,
-waits until the solve has sent its last tap beat. Beats are never lost or
-reordered.
+waits until the solve has ended, up to 15 cycles after its last tap beat.
+Lag beats are taken at most every second cycle, and the rate of the other
+beats is not specified. Beats are never lost or reordered.
 
 Tap link
 ========
@@ -357,15 +360,17 @@ Each output sends ceil(N/4) beats. Tap 4j+i is in bits 32i+31:32i of beat j,
 taps N and above are zero, and ``tap_last`` is high on the final beat of each
 output. The sidebands ``tap_exponent``, ``tap_config``, ``tap_output`` and
 ``tap_status`` are constant over an output's beats. The beats of one output
-are contiguous and in order, but the order between outputs is free, because it
-depends on when each output's iteration stops. A receiver must therefore match
-outputs by (``tap_config``, ``tap_output``). Every output of a solve is sent
-exactly once.
+are contiguous (no beat of another output comes between them, though
+``tap_valid`` may fall between them) and in order, but the order between
+outputs is free, because it depends on when each output's iteration stops. A
+receiver must therefore match outputs by (``tap_config``, ``tap_output``).
+Every output of a solve is sent exactly once.
 
 ``tap_exponent`` lies between −128 and 127. Taps whose exponent would fall
 below −128 are sent as zero with exponent −128. Taps whose exponent would
 exceed 127 are sent with every nonzero component saturated to its sign's
-limit and exponent 127.
+limit and exponent 127. When every tap of an output is zero,
+``tap_exponent`` is not specified.
 
 Register ring
 =============
@@ -411,9 +416,12 @@ Every other frame, including responses and the requests of other blocks,
 passes unchanged.
 
 Accesses are carried out in the core in the order in which they were
-claimed. One access takes about six ``ring_clk`` cycles with ``clk`` at
-900 MHz, so a burst of four writes has landed in the core registers about 20
-``ring_clk`` cycles (160 ns) after its first frame. A claimed write has not
+claimed. With ``clk`` at 900 MHz, a read with nothing queued ahead is
+answered five ``ring_clk`` cycles after its claim, or in the first empty slot
+after that. Queued accesses then start six ``ring_clk`` cycles apart while the
+ring slots are empty, so the fourth read of a burst of four is answered 23
+``ring_clk`` cycles (184 ns) after the first claim, and the fourth write has
+landed in the core registers at most 156 ns after it. A claimed write has not
 necessarily reached the core when the claimed frame comes back, so a host
 that must know a ``CONFIG_c`` write has landed (before sending a message that
 depends on it) reads the register back.
@@ -440,9 +448,9 @@ accepted.
 Registers
 =========
 
-Registers are 32 bits wide. A read of an undefined address returns 0, and a
-write to an undefined or read-only address is ignored, except where the table
-says otherwise.
+Registers are 32 bits wide, and bits not listed read 0. A read of an
+undefined address returns 0, and a write to an undefined or read-only address
+is ignored, except where the table says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +466,9 @@ says otherwise.
    * - 0x01
      - STATUS
      - RO
-     - [0] solver busy, [1] kernel valid, [2] MBIST active, [3] assembly busy
+     - [0] solver busy, [1] kernel valid, [2] MBIST active, [3] assembly
+       busy, set while the front end is not idle (a message under way, a beat
+       in the input buffer or a blend running)
    * - 0x02
      - SOLVE_COUNT
      - RO
@@ -646,23 +656,25 @@ Operation
 A start request is a rising edge of the run bit, seen through a synchronizer
 in the core domain. The controller accepts it only while the core is idle
 (covariance input, assembly and solver, including the tap output, all idle)
-and no test runs. Otherwise it sets refused and changes nothing else. An
-accepted request clears done, clears the kernel-valid bit and every
-warm-start valid bit, and raises STATUS bit 2, which holds ``cov_ready`` low
-until the test ends. One cycle later it clears refused, pass and the fail
-map. A test takes 2,567 core
-cycles from the request being accepted to done (2,560 operations, one start
-cycle and six cycles to drain the compare pipeline), about 2.9 µs at
-900 MHz. Pass is set when the fail map is zero. The macros hold zeros after a
-test, so the kernel tables must be loaded again before the next solve.
+and no test runs. Otherwise it sets refused and changes nothing else. A
+rising edge of the run bit that reaches the core while it is in reset starts
+nothing. An accepted request clears done, clears the kernel-valid bit and
+every warm-start valid bit, and raises STATUS bit 2, which holds
+``cov_ready`` low until the test ends. One cycle later it clears refused,
+pass and the fail map. A test takes 2,567 core cycles from the request being
+accepted to done (2,560 operations, one start cycle and six cycles to drain
+the compare pipeline), about 2.9 µs at 900 MHz. Pass is set when the fail map
+is zero. The macros hold zeros after a test, so the kernel tables must be
+loaded again before the next solve.
 
 Status
 ------
 
 The 13 status bits are quasi-static, and done is the qualifier. The
 controller raises done one cycle after pass and the fail map have their final
-values, and clears done one cycle before it clears the other fields, so a
-host that reads done = 1 also reads the matching pass and fail map. Refused is
+values, and clears done one cycle before it clears the other fields, after
+an accepted request and in a core reset alike, so a host that reads done = 1
+also reads the matching pass and fail map. Refused is
 sticky until the next request is accepted.
 
 For example, a host runs a test with these scans:
@@ -670,9 +682,10 @@ For example, a host runs a test with these scans:
 #. IR = MBIST_CONTROL, DR = 0, then DR = 1 (a rising edge of the run bit).
 #. Wait at least 300 ``jtag_tck`` cycles in Run-Test/Idle (2,567 core cycles
    and the synchronizers).
-#. IR = MBIST_STATUS, DR scan of 13 bits. 0x0003 means done and pass. 0x0005
-   means the request was refused. 0x0009 means done with ``ws_bank0``
-   failing (fail map bit 0 is status bit 3).
+#. IR = MBIST_STATUS, DR scan of 13 bits. 0x0003 means done and pass. Bit 2
+   set (0x0004, or 0x0007 after a passed test) means the request was
+   refused. 0x0009 means done with ``ws_bank0`` failing (fail map bit 0 is
+   status bit 3).
 
 Requests that meet
 ==================
@@ -707,7 +720,8 @@ Requests that meet
        then dropped and counted in ``error_count[15:8]`` until a kernel load
        completes.
    * - covariance message while a solve runs
-     - waits until the solve has sent its last tap beat, whatever its kind
+     - waits until the solve has ended, up to 15 cycles after its last tap
+       beat, whatever its kind
    * - ring frames while the core is in reset
      - requests to the block are forwarded unclaimed, queued requests and a
        pending read response are discarded, other frames pass unchanged

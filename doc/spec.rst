@@ -196,11 +196,11 @@ B = E_α + E_q + 32 − s_q, the pass uses top = max(E_r, B) and writes::
     r_wide = ((r << 15) >> (top − E_r)) − ((α_m · q'' + 2^(k−1)) >> k),
     k = top − B + 9,
 
-with exponent top − 15. Shifts are arithmetic, and shifts of 31 or more (41
-or more for the product) give the sign. The result always fits 32 bits.
-Elements N and above are zero. For the initial residual the pass runs with
-r = b and α = 1 (mantissa 2^15, exponent −15), and it also sums the squares
-of the normalized b, which gives bᴴb.
+with exponent top − 15. Shifts are arithmetic. A shift of r by 31 or more
+gives its sign, and for k of 41 or more the rounded α q term is 0. The result
+always fits 32 bits. Elements N and above are zero. For the initial residual
+the pass runs with r = b and α = 1 (mantissa 2^15, exponent −15), and it also
+sums the squares of the normalized b, which gives bᴴb.
 
 Pass B shifts each element of r_wide left by its vector's s and rounds it to
 16 bits as min((c + 2^15) >> 16, 32767). The exponent is E_wide − s + 16.
@@ -259,11 +259,12 @@ Solver core
 
 The solver core takes over when the assembly pulses ``solve_start`` and
 solves one tap vector per output of the configuration. It raises
-``solver_busy`` in the next cycle and keeps it until the last tap beat of the
-solve has been accepted. Four right-hand sides, which we call sides 0 to 3,
-each work on one output at a time, so that the scalar loop of one side runs
-while the lanes form the products of the others. N, M, the cap, the threshold
-and the warm-start enable of ``CONFIG_c`` are copied at ``solve_start``.
+``solver_busy`` in the next cycle and keeps it until the last output's
+write-back, exponent word included, has ended and the last tap beat has been
+accepted. Four right-hand sides, which we call sides 0 to 3, each work on one
+output at a time, so that the scalar loop of one side runs while the lanes
+form the products of the others. N, M, the cap, the threshold and the
+warm-start enable of ``CONFIG_c`` are copied at ``solve_start``.
 
 Each lane performs two complex MACs a cycle for one row, from one 64-bit word
 of the direction broadcast to every lane, and its own registered 24-way
@@ -316,8 +317,8 @@ to be granted.
      - action
    * - 1
      - update unit
-     - load x0 from the warm-start bank, or zeros when the output's valid bit
-       is clear or warm start is off
+     - load x0 from the warm-start bank with elements N to 23 set to zero, or
+       zeros when the output's valid bit is clear or warm start is off
    * - 2
      - update unit
      - load b_k from ``xcorr_ram``
@@ -354,9 +355,10 @@ to be granted.
        met
    * - 13
      - update unit
-     - write-back of 12 words to the warm-start bank and of ceil(N/4) beats
-       to the tap queue, then the exponent word to ``xcorr_ram``, and the
-       valid bit is set
+     - write-back of the taps as sent (saturated or flushed as in the
+       interface document, section "Tap link"), 12 words to the warm-start
+       bank and ceil(N/4) beats to the tap queue, then the exponent word to
+       ``xcorr_ram``, and the valid bit is set
 
 The warm-start banks are addressed by the global address
 A = 192c + 12k + t for configuration c, output k and word t (0 to 11), in
@@ -842,8 +844,8 @@ Clock domain crossings
      - two-flop synchronizer ``u_ring_regs.u_request_sync``
    * - FIFO head (read flag, address, data)
      - ``ring_clk`` to ``clk``
-     - held while the request is high, used in the cycle after the
-       synchronized request rises
+     - held while the request is high, through a ring reset too, and used
+       in the cycle after the synchronized request rises
    * - acknowledge (``u_ring_regs.acknowledge``)
      - ``clk`` to ``ring_clk``
      - two-flop synchronizer ``u_acknowledge_sync``
@@ -922,8 +924,9 @@ Memory contents survive every reset.
      - ``cov_ready`` and ``tap_valid`` low, ring requests forwarded
        unclaimed
    * - ``ring_rst_n``
-     - the ring stage: output frame, request FIFO, pending request and
-       response. The core registers keep their values.
+     - the ring stage: output frame, queued requests and a pending response.
+       A raised request finishes its handshake. The core registers keep
+       their values.
      - one ``ring_clk`` period (8 ns)
      - ``ring_out_valid`` low, frames entering are dropped
    * - ``jtag_trst_n``
@@ -937,13 +940,16 @@ The minimum lengths follow from what each reset must clear. ``rst_n`` reaches
 the reset synchronizer flops at once, and their two-stage release then holds
 the core reset for two more ``clk`` edges, so every synchronous-reset
 register of the core is reset at least twice whatever the pulse length. The
-ring domain's copy of the core reset also asserts at once and empties the
-FIFO without a ``ring_clk`` edge. For ``ring_rst_n``, the ring side drops its
-request at once, and the core side lowers its acknowledge within three
-``clk`` cycles (3.3 ns). The ring stage leaves reset only on the second
-``ring_clk`` edge after the release, at least 8 ns later, so its acknowledge
-synchronizer restarts from a settled acknowledge. ``jtag_trst_n`` acts on
-asynchronous flops only. Each figure in the table is one period of the clock
+ring domain's copy of the core reset also asserts at once, and empties the
+FIFO and drops the request without a ``ring_clk`` edge. ``ring_rst_n`` clears
+the output frame and a pending response at once and empties the queue on the
+``ring_clk`` edges that follow. Its synchronizer releases on the second edge
+after ``ring_rst_n`` rises, so the queue sees at least two such edges. The
+ring reset leaves the handshake to the core reset, because the core side
+keeps its acknowledge through it. A request raised before the reset keeps its
+FIFO entry and completes, and the next one waits for the acknowledge to fall,
+so the minimum length needs no relation between ``clk`` and ``ring_clk``.
+``jtag_trst_n`` acts on asynchronous flops only. Each figure in the table is one period of the clock
 involved, so that a driver on that clock's grid always produces a valid
 pulse, and each is far above the minimum reset pulse width of the flops.
 
@@ -967,9 +973,9 @@ A reset in the middle of traffic drops whatever the reset domain holds. A
 core reset ends a solve without its remaining tap beats, discards the queued
 ring requests and any read response not yet sent (the host sees no response
 and times out), and leaves the warm-start valid bit of an output in
-write-back clear. A ring reset discards the queue in the same way, and an
-access whose request was already raised may or may not have been carried out
-in the core. A ring host that is reset together with the ring stage sees
+write-back clear. A ring reset discards the queued requests and a pending
+response in the same way. An access whose request was already raised is still
+carried out in the core, but a read's response is not sent. A ring host that is reset together with the ring stage sees
 neither case. A run bit that stays at 1 through a core reset starts no MBIST
 afterwards, because the run synchronizer and its edge detector keep running
 in reset.

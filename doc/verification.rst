@@ -91,7 +91,7 @@ the rising edge of ``clk`` that takes the last beat of the first solve's
 message, rounded down to a whole ns, and T1 the edge that takes the last tap
 beat of the last solve, rounded up. The window therefore holds the six solves
 whole, and the five messages between them, which wait until the solve before
-has sent its last tap beat. On the RTL it runs from 642 to 138,428 ns.
+has ended. On the RTL it runs from 642 to 138,428 ns.
 
 The run fails unless N is exactly 20,464, the figure of the release run on
 the RTL, which both netlists give too (see "Gate-level runs"). The
