@@ -949,9 +949,10 @@ ring reset leaves the handshake to the core reset, because the core side
 keeps its acknowledge through it. A request raised before the reset keeps its
 FIFO entry and completes, and the next one waits for the acknowledge to fall,
 so the minimum length needs no relation between ``clk`` and ``ring_clk``.
-``jtag_trst_n`` acts on asynchronous flops only. Each figure in the table is one period of the clock
-involved, so that a driver on that clock's grid always produces a valid
-pulse, and each is far above the minimum reset pulse width of the flops.
+``jtag_trst_n`` acts on asynchronous flops only. Each figure in the table is
+one period of the clock involved, so that a driver on that clock's grid
+always produces a valid pulse, and each is far above the minimum reset pulse
+width of the flops.
 
 Release and the first access
 ----------------------------
@@ -1674,13 +1675,13 @@ Spares are counted apart wherever a figure could hide them:
 Revision
 --------
 
-The revision is four bits, 2 in release 1.2, read in IDCODE[31:28] and in
-INFO[3:0] (ce_solver interface document, section "Revision"). The RTL holds
-it as the parameter ``VALUE`` of the module ``metal_revision``, which
-instantiates a TIEHIx1 and a TIELOx1 for each bit and takes the bit from one
-of them. Synthesis keeps both cells of every pair, and from the floorplan on
-the cells and their nets are dont_touch, so the tie fanout repair and the
-dead-logic sweep leave them alone. After global placement the eight cells
+The revision is four bits, 3 from release 1.3 (2 in release 1.2), read in
+IDCODE[31:28] and in INFO[3:0] (ce_solver interface document, section
+"Revision"). The RTL holds it as the parameter ``VALUE`` of the module
+``metal_revision``, which instantiates a TIEHIx1 and a TIELOx1 for each bit
+and takes the bit from one of them. Synthesis keeps both cells of every
+pair, and from the floorplan on the cells and their nets are dont_touch, so
+the tie fanout repair and the dead-logic sweep leave them alone. After global placement the eight cells
 stand side by side in one row beside the TAP's IDCODE version flops. Each
 bit is one net with two loads, the IDCODE capture and the INFO read.
 Changing a bit moves that net from one cell of its pair to the other, which

@@ -7,12 +7,14 @@ from the documents, not from the RTL. It instantiates the block once as
 ``dut``, with a behavioural IEEE 1149.1 TAP (``tb/jtag_neighbour.sv``) on each
 side of it on the JTAG chain, and it drives every clock at its own period:
 ``clk`` from the ``+period_ns`` argument, ``ring_clk`` at 8.0 ns and
-``jtag_tck`` at 10.0 ns. The three resets start high and fall at once, so
-that every asynchronous reset flop sees an edge, and the ports are judged from
-the first clock edges in reset on. A run is chosen with ``+test=NAME`` and, where it
-draws random numbers, ``+seed=N``. It ends with ``BENCH PASS``, or with one
-``BENCH FAIL`` line for every failed check. A watchdog ends a run that hangs
-after 400 µs of simulated time.
+``jtag_tck`` at 10.0 ns. Each clock may run at any frequency up to its rated
+one, so one step of the resets run slows ``clk`` to 16 ns and then to 40 ns
+before it returns to the rated period. The three resets start high and fall
+at once, so that every asynchronous reset flop sees an edge, and the ports
+are judged from the first clock edges in reset on. A run is chosen with
+``+test=NAME`` and, where it draws random numbers, ``+seed=N``. It ends with
+``BENCH PASS``, or with one ``BENCH FAIL`` line for every failed check. A
+watchdog ends a run that hangs after 400 µs of simulated time.
 
 Testbench
 ---------
@@ -159,16 +161,25 @@ Runs
        runs, then frames from the first cycle after it (the first dropped,
        the rest claimed) and CONFIG kept. ``jtag_trst_n`` for 10 ns in
        Shift-DR while a solve runs, then TMS = 0 on the first edge and the
-       three IDCODEs.
-     - specification, Resets and Release and the first access, DR-4, DR-5
+       three IDCODEs. Then, with ``clk`` at 16 ns and at 40 ns,
+       ``ring_rst_n`` for 8 ns at 64 moments spread over the eight ``clk``
+       periods after the claim of a CONFIG_4 write, and at 16 moments after
+       the claim of a CONFIG_4 read. A CONFIG_5 write claimed on the third
+       ``ring_clk`` edge after the release must read back 20 ``clk`` periods
+       later, and the read raised before the reset must get no response.
+     - specification, Resets and Release and the first access, DR-4, DR-5,
+       integration notes, Clocks
    * - ``reset_sweep``
      - all three resets together, each at its minimum length, from three
        random start states (a case cut short, random ring frames, the TAP left
        in a random state by random TMS), then every reset value and a case
        from cold. Then all resets together, ``rst_n`` alone and
        ``ring_rst_n`` alone in each of 96 ``clk`` cycles of a ring write and
-       read: no lost or stray frame afterwards, CONFIG_0 at its reset value
-       after a core reset and at the old or new value after a ring reset.
+       read: no lost or stray frame afterwards and CONFIG_0 at its reset
+       value after a core reset. After a ring reset CONFIG_0 must hold the
+       new value if the write's request rose before the reset (1.5
+       ``ring_clk`` periods after the write enters ``ring_in``, 84 of the 96
+       cycles), and the old or new value otherwise.
      - specification, Resets and Clock domain crossings
    * - ``ring``
      - INFO, reset values, CONFIG read and write, bits 31:30 of CONFIG,
@@ -177,11 +188,25 @@ Runs
        claimed, response and reserved frames passed unchanged, two reads
        claimed in consecutive slots and held back through 60 full slots (the
        second must wait for the first response, and both must come back in
-       order with their data), requests refused while the core is in reset
-     - interface, Register ring, DR-6
+       order with their data), requests refused while the core is in reset.
+       Then ``ring_rst_n`` for 8 ns at 81 moments 0.1 ns apart, from 0.05 to
+       8.05 ns after the edge that raises the request of FIFO slot 3, once
+       with a write and once with a read of CONFIG_6 in that slot, while
+       slot 0 holds a CONFIG_2 write that slot 1 overwrote. After each reset
+       CONFIG_2 must read the newer value and CONFIG_6 the value written (or
+       its old value after the read), no response may come for the read, and
+       a CONFIG_6 write must read back. Last, ``ring_rst_n`` at 26 moments
+       0.5 ns apart (50.25 to 62.75 ns after the first claim, around the
+       second request) in a burst of four writes to CONFIG_0 to CONFIG_3
+       that fill slots 2, 3, 0 and 1. The writes carried out must be the
+       first ones claimed, and every write whose request rose before the
+       reset must land. The first request rises 8 ns after the first claim
+       and the second at 56 ns. A write that is only queued may land or not.
+     - interface, Register ring, DR-6, specification, Clock domain
+       crossings and Release and the first access
    * - revision, in ``tap`` and ``ring``
-     - the metal revision, expected from ``+revision=<hex>`` (2, release
-       1.2's, when it is absent, as in design.json; the ECO rehearsal passes
+     - the metal revision, expected from ``+revision=<hex>`` (3, release
+       1.3's, when it is absent, as in design.json; the ECO rehearsal passes
        ``+revision=3``). IDCODE must read {revision, 0xCE5_0001} wherever a
        run reads it (tap, resets, reset_sweep, shift_power), and INFO[7:0]
        {0000, revision} at the first INFO read of the ring, workload, shift
@@ -189,8 +214,8 @@ Runs
        instruction`` and the ring run ``REVISION INFO version byte``, each
        with the value read, the value expected and ``ok`` or ``wrong``. No
        FIGURE line is printed, because sign-off records every figure and a
-       later revision would then differ from the record. ``+revision=3`` on
-       the RTL (revision 2) fails the tap run on four IDCODE checks and the
+       later revision would then differ from the record. ``+revision=2`` on
+       the RTL (revision 3) fails the tap run on four IDCODE checks and the
        ring run on the version byte
      - interface, Register ring and JTAG TAP, section "Revision";
        specification, section "Revision"
@@ -210,7 +235,15 @@ Runs
        cleared by a test (a solve before the reload counted in
        ``error_count[15:8]``), the warm case after a test matching the model
        from x0 = 0, a request during a solve refused (0x0007) with the solve
-       unharmed, and the next request accepted
+       unharmed, and the next request accepted. Then, after a passing test,
+       ``rst_n`` for one ``clk`` period falling at 18 moments 0.1 ns apart
+       (0 to 1.7 ns) before the ``jtag_tck`` edge on which the status
+       synchronizer's first stage samples, and always 0.25 ns before a
+       ``clk`` edge. That sample is the edge into Select-DR-Scan, and
+       Capture-DR two edges later takes it. A capture with done = 1 must
+       read 0x0003 and one with done = 0 must read 0x0002 or 0x0000, and at
+       least one must read 0x0002 (on the RTL, 11 of the 18 do). A test
+       follows each reset and must pass.
      - interface, Memory BIST, DR-4
    * - ``shift``
      - ``scan_out`` at 0 and no tap beat in func with ``scan_en`` and
@@ -264,6 +297,29 @@ bit is seen at 0 and at 1, and ``clock_control_tb`` reads IDCODE with 7
 after its clock checks. On a copy of ``jtag_tap`` and ``ring_regs`` that
 takes a constant 2 in place of the input, all three fail (IDCODE
 0x2CE5_0001 for 0xDCE5_0001 and for 0x7CE5_0001, INFO 0x302 for 0x30A).
+
+The reset sweeps of the resets, reset_sweep, ring and mbist runs fail on
+release 1.2's RTL run with ``+revision=2``, and every other check passes
+there. Counted with the limit of ten failures lifted, the ring run leaves
+CONFIG_2 at the stale value of slot 0 at 21 of the 81 write moments and 22 of
+the 81 read moments (from 0.15 to 3.15 ns after the request), and CONFIG_6 at
+its old value at 27 write moments (0.05 to 2.65 ns). In the burst it loses
+the CONFIG_1 write at 6 moments (56.25 to 58.75 ns), and at 5 of them reads
+new, old, new, old from CONFIG_0 to CONFIG_3. The reset_sweep run loses the
+CONFIG_0 write once, in cycle 12, 0.72 ns after its request. The resets run
+loses the CONFIG_5 write at 32 of 64 write moments and 8 of 16 read moments
+with ``clk`` at 16 ns, and at 24 and 6 with ``clk`` at 40 ns. In the mbist
+run 3 captures read 0x0003 and 15 read 0x0000. Three scratch copies of the
+repaired RTL show the other checks at work. One that sends the response of a
+read raised before a ring reset fails the resets run with two responses for
+one read, at 5 of the 16 read moments with ``clk`` at 16 ns and 4 at 40 ns.
+One that clears a raised request in a ring reset fails the ring run on
+CONFIG_6 at 6 write moments (0.05 to 0.65 ns) and on CONFIG_1 at 56.75 ns,
+and the resets run on CONFIG_5 at 8 moments.
+One that clears pass a cycle before done fails the mbist run with 0x0001 at
+11 moments. At the rated ``clk`` a read raised before a ring reset is
+acknowledged while the ring stage is still in reset, so only the slow
+``clk`` of the resets run can show such a response.
 
 Scan runs
 ---------

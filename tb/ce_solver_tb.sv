@@ -30,7 +30,7 @@ module ce_solver_tb;
   int    seed;
   real   clk_period_ns;
 
-  // Expected metal revision, +revision=<hex>, 2 (release 1.2) by default. It
+  // Expected metal revision, +revision=<hex>, 3 (release 1.3) by default. It
   // is read once and gives the IDCODE and the INFO version byte that every
   // check expects.
   logic [3:0]  revision;
@@ -43,7 +43,7 @@ module ce_solver_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 1.111;
-    if (!$value$plusargs("revision=%h", revision_arg)) revision_arg = 32'h2;
+    if (!$value$plusargs("revision=%h", revision_arg)) revision_arg = 32'h3;
     revision_bad = revision_arg > 32'hF;
     revision = 4'(revision_arg);
     idcode_expected       = {revision, IDCODE_PART};
@@ -1410,11 +1410,61 @@ module ce_solver_tb;
     check(data == expected, $sformatf("%s: CONFIG_0 reads %h, expected %h", what, data, expected));
   endtask
 
+  // Ring resets at evenly spaced moments over the eight clk periods after the
+  // claim of a CONFIG_4 access, with clk slower than ring_clk, so that the
+  // core side still holds the old handshake when the ring stage leaves
+  // reset. The CONFIG_5 write claimed on the first edge that claims again
+  // must land, and a read raised before the reset gets no response.
+  task automatic ring_resets_slow_clk(input bit read_access, input int moments);
+    real         delay_ns;
+    logic [31:0] written;
+    logic [31:0] data;
+    int          number;
+    int          outcome;
+    int          responses;
+    string       kind;
+    string       what;
+
+    if (read_access) kind = "read";
+    else kind = "write";
+    ring_read(REG_CONFIG + 8'd5, written);
+    for (int moment = 0; moment < moments; moment++) begin
+      delay_ns = (moment + 0.25) * 8.0 * clk_period_ns / moments;
+      what = $sformatf("clk at %0.1f ns, ring reset %0.1f ns after the claim of a %s", clk_period_ns, delay_ns, kind);
+      repeat (6) @(posedge clk);
+      number = ring_send(ring_frame({1'b0, read_access}, 1'b0, BLOCK_ID, REG_CONFIG + 8'd4, random_config()));
+      ring_wait_taken(number);
+      #(delay_ns);
+      responses = ring_responses;
+      ring_rst_n = 1'b0;
+      ring_loss_allowed = 1'b1;
+      ring_flush();
+      #(RING_PERIOD_NS);
+      ring_rst_n = 1'b1;
+
+      repeat (2) @(posedge ring_clk);
+      written = written ^ {2'b00, 30'($urandom_range(1, 32'h3FFF_FFFF))};
+      number = ring_send(ring_frame(2'd0, 1'b0, BLOCK_ID, REG_CONFIG + 8'd5, written));
+      ring_wait_outcome(number, outcome);
+      check(outcome == RING_CLAIMED,
+            $sformatf("%s: CONFIG_5 write not claimed on the third edge after the release", what));
+      repeat (20) @(posedge clk);
+      ring_loss_allowed = 1'b0;
+      ring_read(REG_CONFIG + 8'd5, data);
+      check(data == written, $sformatf("%s: CONFIG_5 reads %h, written %h after the reset", what, data, written));
+      check(ring_responses == responses + 1,
+            $sformatf("%s: %0d read responses after the reset for 1 read", what, ring_responses - responses));
+      written = data;
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
     logic [63:0] captured;
     logic [127:0] bits_out;
     logic        unused;
+    real         rated_ns;
+    real         slow_ns[2] = '{16.0, 40.0};
 
     power_up();
     tap_ready_percent = 100;
@@ -1531,6 +1581,18 @@ module ce_solver_tb;
       end
     join
     ring_expect(REG_CONFIG, value, "CONFIG_0 after the ring and TAP resets");
+
+    step("Ring reset after a claim, clk at 16 ns and at 40 ns, then a write claimed at once");
+    rated_ns = clk_period_ns;
+    foreach (slow_ns[index]) begin
+      clk_period_ns = slow_ns[index];
+      repeat (4) @(posedge clk);
+      ring_resets_slow_clk(1'b0, 64);
+      ring_resets_slow_clk(1'b1, 16);
+    end
+    clk_period_ns = rated_ns;
+    repeat (4) @(posedge clk);
+    write_config(5, random_config());
   endtask
 
   // All resets start together and each ends after its own minimum length
@@ -1567,6 +1629,8 @@ module ce_solver_tb;
     logic [63:0]  captured;
     logic [127:0] bits_out;
     logic         unused;
+    real          raised_ns;
+    real          reset_ns;
     string        names[3];
 
     power_up();
@@ -1629,14 +1693,24 @@ module ce_solver_tb;
         @(posedge ring_clk);
         void'(ring_send(ring_frame(2'd0, 1'b0, BLOCK_ID, REG_CONFIG, new_value)));
         void'(ring_send(ring_frame(2'd1, 1'b0, BLOCK_ID, REG_CONFIG, $urandom)));
+
+        // The write enters ring_in on this edge and is claimed on the next
+        // rising one. The read-back before it has finished its handshake, so
+        // the write's request rises a ring_clk period after the claim.
         @(negedge ring_clk);
+        raised_ns = $realtime + 1.5 * RING_PERIOD_NS;
         repeat (delay) @(posedge clk);
         #(clk_period_ns * 0.3);
+        reset_ns = $realtime;
         all_resets(variant != 2, variant != 1, variant == 0);
         repeat (4) @(negedge ring_clk);
         ring_loss_allowed = 1'b0;
         ring_read(REG_CONFIG, data);
-        if (variant == 2) begin
+        if (variant == 2 && reset_ns > raised_ns) begin
+          check(data == new_value,
+                $sformatf("ring reset at cycle %0d, %0.2f ns after the write's request: CONFIG_0 reads %h, expected %h",
+                          delay, reset_ns - raised_ns, data, new_value));
+        end else if (variant == 2) begin
           check(data == old_value || data == new_value,
                 $sformatf("ring reset at cycle %0d: CONFIG_0 reads %h, written %h over %h", delay, data, new_value,
                           old_value));
@@ -1655,6 +1729,156 @@ module ce_solver_tb;
   //--------------------------------------------------------------------------
   // Ring run
   //--------------------------------------------------------------------------
+
+  // ring_rst_n low for one ring_clk period from now. A frame sent after the
+  // return reaches ring_in on the third edge after the release or later, so
+  // it is claimed.
+  task automatic ring_reset_pulse();
+    ring_rst_n = 1'b0;
+    ring_loss_allowed = 1'b1;
+    ring_flush();
+    #(RING_PERIOD_NS);
+    ring_rst_n = 1'b1;
+    repeat (3) @(negedge ring_clk);
+    ring_loss_allowed = 1'b0;
+  endtask
+
+  function automatic logic [31:0] random_config();
+    return {2'b00, 30'($urandom)};
+  endfunction
+
+  // Waits for the ring_clk edge that takes the given frame off ring_in
+  task automatic ring_wait_taken(input int frame_number);
+    wait (ring_frames_sent > frame_number);
+    @(posedge ring_clk);
+  endtask
+
+  // Ring reset delay_ns after the edge that raises the request of FIFO slot
+  // 3, the slots counted from a quiet ring reset. Slot 0 holds a stale write
+  // of CONFIG_2 that slot 1 overwrote, so a head taken from the wrong slot
+  // shows in CONFIG_2. Slot 3 is a write or a read of CONFIG_6 whose request
+  // is up when the reset falls, so it is carried out, but a read's response
+  // must not be sent.
+  task automatic ring_reset_over_request(input bit read_access, input real delay_ns, inout logic [31:0] config6);
+    logic [31:0] stale;
+    logic [31:0] current;
+    logic [31:0] latest;
+    logic [31:0] data;
+    int          number;
+    int          outcome;
+    int          responses;
+    string       kind;
+    string       what;
+
+    if (read_access) kind = "read";
+    else kind = "write";
+    what = $sformatf("ring reset %0.2f ns after the request of a %s", delay_ns, kind);
+
+    // A reset on a ring_clk edge races the reset monitor, so the quiet one
+    // falls a quarter period after an edge
+    @(negedge ring_clk);
+    #(RING_PERIOD_NS / 4.0);
+    ring_reset_pulse();
+    stale = random_config();
+    current = stale ^ {2'b00, 30'($urandom_range(1, 32'h3FFF_FFFF))};
+    latest = config6 ^ {2'b00, 30'($urandom_range(1, 32'h3FFF_FFFF))};
+    ring_write(REG_CONFIG + 8'd2, stale);
+    ring_write(REG_CONFIG + 8'd2, current);
+    ring_expect(REG_CONFIG + 8'd2, current, "CONFIG_2 before the ring reset");
+
+    // The response has gone out and the acknowledge has fallen, so the
+    // request rises on the edge after the claim
+    repeat (4) @(negedge ring_clk);
+    number = ring_send(ring_frame({1'b0, read_access}, 1'b0, BLOCK_ID, REG_CONFIG + 8'd6,
+                                  read_access ? $urandom : latest));
+    ring_wait_taken(number);
+    @(posedge ring_clk);
+    #(delay_ns);
+    responses = ring_responses;
+    ring_reset_pulse();
+    ring_wait_outcome(number, outcome);
+    check(outcome == RING_CLAIMED, $sformatf("%s: the access of slot 3 was not claimed", what));
+
+    ring_read(REG_CONFIG + 8'd2, data);
+    check(data == current, $sformatf("%s: CONFIG_2 reads %h, expected %h (%h is the stale write of slot 0)", what,
+                                     data, current, stale));
+    ring_read(REG_CONFIG + 8'd6, data);
+    if (read_access) check(data == config6, $sformatf("%s: CONFIG_6 reads %h, expected %h", what, data, config6));
+    else check(data == latest, $sformatf("%s: CONFIG_6 reads %h, expected the written %h (old value %h)", what, data,
+                                         latest, config6));
+    config6 = random_config();
+    write_config(6, config6);
+    check(ring_responses == responses + 3,
+          $sformatf("%s: %0d read responses after the reset for 3 reads", what, ring_responses - responses));
+  endtask
+
+  // Ring reset delay_ns after the claim of the first of four back-to-back
+  // writes to CONFIG_0 to CONFIG_3, which take FIFO slots 2, 3, 0 and 1. The
+  // writes carried out must be the first ones claimed, and they must include
+  // every write whose request rose before the reset. The first request rises
+  // one ring_clk period after the first claim and each later one six periods
+  // after the one before it.
+  task automatic ring_reset_in_burst(input real delay_ns, ref logic [31:0] config_now[8]);
+    logic [31:0] written[4];
+    logic [31:0] data;
+    real         raised_ns;
+    int          number;
+    bit          older_kept;
+    bit          out_of_order;
+    string       found;
+
+    @(negedge ring_clk);
+    #(RING_PERIOD_NS / 4.0);
+    ring_reset_pulse();
+    config_now[7] = random_config();
+    write_config(7, config_now[7]);
+    repeat (4) @(negedge ring_clk);
+    foreach (written[index]) begin
+      written[index] = config_now[index] ^ {2'b00, 30'($urandom_range(1, 32'h3FFF_FFFF))};
+      number = ring_send(ring_frame(2'd0, 1'b0, BLOCK_ID, REG_CONFIG + 8'(index), written[index]));
+      if (index == 0) begin
+        ring_wait_taken(number);
+        fork
+          begin
+            #(delay_ns);
+            ring_reset_pulse();
+          end
+        join_none
+      end
+    end
+    // Until the ring stage claims again
+    #(delay_ns + RING_PERIOD_NS);
+    repeat (4) @(negedge ring_clk);
+
+    older_kept = 1'b0;
+    out_of_order = 1'b0;
+    found = "";
+    foreach (written[index]) begin
+      ring_read(REG_CONFIG + 8'(index), data);
+      raised_ns = RING_PERIOD_NS * (1 + 6 * index);
+      if (delay_ns > raised_ns) begin
+        check(data == written[index],
+              $sformatf("ring reset %0.2f ns into a write burst: CONFIG_%0d reads %h, expected %h, raised at %0.0f ns",
+                        delay_ns, index, data, written[index], raised_ns));
+      end else begin
+        check(data == written[index] || data == config_now[index],
+              $sformatf("ring reset %0.2f ns into a write burst: CONFIG_%0d reads %h, expected %h or %h", delay_ns,
+                        index, data, written[index], config_now[index]));
+      end
+      if (index != 0) found = {found, ", "};
+      if (data == written[index]) begin
+        out_of_order |= older_kept;
+        found = {found, "new"};
+      end else begin
+        older_kept = 1'b1;
+        found = {found, "old"};
+      end
+      config_now[index] = data;
+    end
+    check(!out_of_order,
+          $sformatf("ring reset %0.2f ns into a write burst: CONFIG_0 to CONFIG_3 read %s, out of claim order",
+                    delay_ns, found));
+  endtask
 
   task automatic run_ring();
     logic [31:0] info;
@@ -1795,6 +2019,18 @@ module ce_solver_tb;
     rst_n = 1'b1;
     ring_expect(REG_CONFIG, CONFIG_RESET, "CONFIG after a core reset");
     ring_expect(REG_INFO, info, "INFO after a core reset");
+
+    step("Ring reset swept over the crossing of a write and of a read, 0.1 ns apart");
+    data = CONFIG_RESET;
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int tenth = 0; tenth <= 80; tenth++) ring_reset_over_request(variant == 1, 0.05 + 0.1 * tenth, data);
+    end
+
+    // The request of the burst's second write rises 56 ns after the first
+    // claim, and the resets cover a ring_clk period around it
+    step("Ring reset in a write burst that wraps around the FIFO");
+    for (int index = 0; index < 4; index++) ring_read(REG_CONFIG + 8'(index), written[index]);
+    for (int half = 100; half < 126; half++) ring_reset_in_burst(0.25 + 0.5 * half, written);
   endtask
 
   //--------------------------------------------------------------------------
@@ -2023,6 +2259,93 @@ module ce_solver_tb;
     mbist_request();
     mbist_wait_done(status);
     check(status == 13'h0003, $sformatf("MBIST after a refusal: status %b", status));
+
+    step("Core reset swept over the status synchronizer's sampling edge, 0.1 ns apart");
+    mbist_reset_sweep(status);
+  endtask
+
+  // The first stage of the status synchronizer samples on the jtag_tck edge
+  // that takes the TAP from Run-Test/Idle to Select-DR-Scan, and Capture-DR
+  // takes that sample two edges later. rst_n falls ahead_ns before that edge
+  // and MBIST_RESET_LEAD_NS before the clk edge that first sees the reset.
+  // The phase of clk at a jtag_tck edge moves by only 8 ps a cycle (nine clk
+  // periods are 10.008 ns), so the sampling edge is the one within the next
+  // 150 cycles whose phase fits best.
+  localparam real MBIST_RESET_LEAD_NS = 0.25;
+
+  function automatic real mbist_sampling_edge(input real ahead_ns, input real clk_ns);
+    real best_ns = 0.0;
+    real best_error = 1.0e9;
+    for (int cycles = 4; cycles < 154; cycles++) begin
+      real sample_ns;
+      real fall_ns;
+      real lead_ns;
+      real error;
+      sample_ns = tck_rise_ns + cycles * TCK_PERIOD_NS;
+      fall_ns = sample_ns - ahead_ns;
+      lead_ns = clk_rise_ns + ($floor((fall_ns - clk_rise_ns) / clk_ns) + 1.0) * clk_ns - fall_ns;
+      error = lead_ns > MBIST_RESET_LEAD_NS ? lead_ns - MBIST_RESET_LEAD_NS : MBIST_RESET_LEAD_NS - lead_ns;
+      if (error < best_error) begin
+        best_error = error;
+        best_ns = sample_ns;
+      end
+    end
+    return best_ns;
+  endfunction
+
+  // Each capture shows done = 1 only with the fields of the finished test.
+  // A capture between the clk edge that clears done and the next one shows
+  // done = 0 with those fields still set.
+  task automatic mbist_reset_sweep(input logic [12:0] finished);
+    real         clk_ns;
+    real         sample_ns;
+    real         ahead_ns;
+    logic [63:0] captured;
+    logic [12:0] status;
+    int          seen[3];
+
+    @(posedge clk);
+    clk_ns = clk_rise_ns;
+    @(posedge clk);
+    clk_ns = clk_rise_ns - clk_ns;
+    foreach (seen[index]) seen[index] = 0;
+    for (int tenth = 0; tenth < 18; tenth++) begin
+      ahead_ns = 0.1 * tenth;
+      jtag_idle(1);
+      sample_ns = mbist_sampling_edge(ahead_ns, clk_ns);
+      fork
+        begin
+          #(sample_ns - ahead_ns - $realtime);
+          rst_n = 1'b0;
+          #(clk_period_ns);
+          rst_n = 1'b1;
+        end
+      join_none
+      while (tck_rise_ns + TCK_PERIOD_NS < sample_ns - 1.0) jtag_idle(1);
+      jtag_data(64'h0, 13, captured);
+      core_reset_host();
+      status = captured[12:0];
+      if (status[MBIST_DONE]) begin
+        check(status == finished,
+              $sformatf("core reset %0.1f ns before the sampling edge: MBIST_STATUS %h, done with fields other than %h",
+                        ahead_ns, status, finished));
+        seen[0]++;
+      end else if (status[12:1] == finished[12:1]) begin
+        seen[1]++;
+      end else begin
+        check(status == 13'h0000,
+              $sformatf("core reset %0.1f ns before the sampling edge: MBIST_STATUS %h, expected %h, %h or 0000",
+                        ahead_ns, status, finished, finished & ~13'h1));
+        seen[2]++;
+      end
+      mbist_request();
+      mbist_wait_done(status);
+      check(status == finished, $sformatf("MBIST after a core reset: status %h, expected %h", status, finished));
+    end
+    $display("%0t MBIST_STATUS in the core reset sweep: %0d with done, %0d with done cleared first, %0d cleared",
+             $realtime, seen[0], seen[1], seen[2]);
+    check(seen[1] != 0, $sformatf("no capture of the core reset sweep shows done = 0 with the fields of %h still set",
+                                  finished));
   endtask
 
   //--------------------------------------------------------------------------
