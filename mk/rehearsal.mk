@@ -2,7 +2,9 @@
 # revision moves from 2 to 3. make applies the RTL and bench patches to
 # copies under build/rehearsal, synthesizes the patched RTL for the
 # equivalence check, and runs the metal-only ECO stage on the base's final
-# database with the netlist patch.
+# database with the netlist patch. It belongs to release 1.2's base and runs
+# at commit 97f79d4. Release 1.3's RTL reads revision 3 already, so the RTL
+# patch no longer applies there and the target stops at it.
 
 REHEARSAL_BUILD   := build/rehearsal
 REHEARSAL_VARIANT := rehearsal

@@ -1,5 +1,33 @@
 # Changelog
 
+## 1.3 (not released)
+
+Release 1.3 repairs three faults at reset in the clock-domain crossings of
+release 1.2, on a new base layout, r12 (runs/r12.rst). It is not signed
+off yet.
+
+- A ring reset no longer moves the FIFO head under a raised request. The
+  queue pointers take the ring reset on `ring_clk` edges and keep the
+  raised entry, and only the core reset clears the request and the
+  acknowledge synchronizer. In release 1.2 a ring reset 0.15 to 3.15 ns
+  after a request rose made the core carry out the stale entry of FIFO
+  slot 0, and with `clk` slower than `ring_clk` a write claimed after a
+  ring reset could be lost. A raised access is now always carried out, and
+  the response of a read raised before a ring reset is dropped. Each clock
+  may run at any frequency up to its rated one.
+- In a core reset the MBIST controller clears pass, refused and the fail
+  map one `clk` cycle after done, so a capture never pairs done = 1 with
+  cleared fields (release 1.2 could read 0x0001 after a passed test).
+- The revision is 3: IDCODE 0x3CE5_0001, INFO[3:0] 3. The bench expects 3
+  unless `+revision` says otherwise.
+- The bench sweeps a ring reset across a request in 0.1 ns steps, with
+  `clk` at 16 and 40 ns too, and a core reset against the MBIST status
+  sample; each sweep fails on release 1.2's RTL.
+- Documents: the end of a solve (up to 15 cycles after the last tap beat),
+  refused MBIST scans (0x0004, or 0x0007 after a passed test), leaving
+  scan mode, register access time bounds, the clock range and eleven more
+  rules stated as the design does them.
+
 ## 1.2 (2026-12-28)
 
 Release 1.2 is commit `7669cc9`: a new base layout, r11, so that a late

@@ -21,6 +21,16 @@ layout-units`) are in [doc/layout_units.png](doc/layout_units.png), and
 the distance from every cell to its nearest spare cluster (`make
 spare-reach`) in [doc/spare_reach.png](doc/spare_reach.png).
 
+**Release 1.3, not signed off yet.** Release 1.2's RTL has three faults at
+reset in its clock-domain crossings: a ring reset shortly after a request
+rose made the core carry out a stale entry of the request FIFO, with `clk`
+slower than `ring_clk` a write claimed after a ring reset could be lost,
+and a core reset could make the MBIST status read done with a cleared pass
+(CHANGELOG.md, runs/r12.rst). The RTL from commit `15e5132` on repairs
+them and reads revision 3, and the bench's new sweeps fail on release
+1.2's RTL and pass on it. Its layout, r12, is a new base from synthesis on
+r11's flow, and is not signed off (section "Status").
+
 **Release 1.2, signed off at commit `7669cc9`.** It is a new base
 layout, r11, with 2,265 spare cells in clusters over the whole L, a
 revision that a metal-only change can move (IDCODE 0x2CE5_0001, INFO
@@ -284,7 +294,10 @@ nothing else (runs/release-1.0.rst). Release 1.2 is commit `7669cc9`,
 and passes so from an empty build folder but for the floorplan check,
 which fails on the final database as listed; its release run did, in two
 sittings of the same command (runs/release-1.2.rst). The commits after it
-change only the metal-only ECO stage (`make metal-eco`), the rehearsal
-(`make rehearsal`, `make rehearsal-signoff`), the peak-window variants
-(`make edge-power-signoff`), records and documents, so a
-checkout of a later commit rebuilds the same release 1.2 databases.
+up to `97f79d4` change only the metal-only ECO stage (`make metal-eco`),
+the rehearsal (`make rehearsal`, `make rehearsal-signoff`), the
+peak-window variants (`make edge-power-signoff`), records and documents,
+so a checkout of any of them rebuilds the same release 1.2 databases. The
+rehearsal targets belong to release 1.2's base and run at `97f79d4`. From
+`15e5132` on the RTL is release 1.3's, which builds r12 and no longer
+takes the rehearsal's RTL patch.
