@@ -66,3 +66,136 @@ fail on release 1.2's RTL run with ``+revision=2`` and pass on r12's RTL:
      - no capture shows done = 0 with pass still set (3 read 0x0003, 15
        read 0x0000)
      - 11 of 18 read 0x0002, none reads 0x0001
+
+The run
+-------
+
+r12 ran from synthesis on the RTL and flow of ``15e5132``, eight threads to
+global route and eleven for detailed routing, on an idle machine apart
+from the bench's work beside the first stages.
+
+.. code-block:: text
+
+   [INFO FLW-0917] Scan: 12329 registers swapped, 367 not scanned
+   [INFO FLW-0925] Scan: 12329 flops in 16 chains of 770 or 771, groups 3083 3082 3082 3082
+   [INFO FLW-0942] Spares: 105 grid clusters at a 20 um pitch, 10 pin-edge clusters, 2265 cells
+   [INFO FLW-0945] Revision: 8 tie cells fixed side by side beside the TAP
+   [INFO RSZ-0032] Inserted 7516 hold buffers.
+   func setup at slow: 1.8 ps after the tree, 1.8 ps after the hold steps
+
+The one register more that is not scanned is the ring stage's
+``discard_response``, an asynchronous-set flop of the ring domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup (ps)
+     - hold (ps)
+     - hold buffers
+     - r11
+   * - synthesis
+     -
+     -
+     -
+     - 98,734 cells (r11: 98,294)
+   * - placement (func, both corners)
+     - +11.8
+     -
+     -
+     - +28.4
+   * - tree, func at SS
+     - +1.8
+     - +32.3
+     - 7,516
+     - +15.4, +33.5, 7,246
+   * - shift at FF
+     - +474.4
+     - -7.7 to +15.0
+     - 26
+     - +475.9, 41
+   * - capture at FF
+     - +429.2
+     - -5.5 to +15.0
+     - 13
+     - +424.6, 12
+   * - shift and capture at SS
+     - +338.3, +64.6
+     - +32.3, +21.2
+     - 0
+     - +351.9, +69.2, 0
+   * - global route and its repair (func, both corners)
+     - +0.1
+     - +12.1
+     - 41
+     - +1.1, +12.1, 14
+
+Placement left 51.6% of the L (``make check-floorplan`` on
+``3_place.odb``, r11 51.5%). Global route had no overflow (M2 39.3%, M3
+33.5%, M4 27.2% of their resources, 765,593 µm). Setup after the tree is
+13.6 ps below r11's, on the same flow, so the routed database and the ECO
+must make up more of the +21.5 ps that the ECO keeps.
+
+Detailed routing took 59.7 min at eleven threads with 36.6 GB at its peak
+(r11: 2 h 01 min with other work beside it), and finished clean:
+
+.. code-block:: text
+
+   violations after each pass: 31807, 5373, 3750, 95, 5, 5, 0
+   Total wire length = 593423 um.
+   Total number of vias = 1027001.
+
+Timing on the routed database
+-----------------------------
+
+The first step of ``make signoff``, ``signoff run signoff/ce_solver.toml
+-D stage=base --only slack``, here at eleven threads beside the function
+checks, on the flow's final database with extracted parasitics, failed 2
+of 72 items in 472 s (r11 passed all 72). Each miss is one endpoint, and
+the ECO, which repairs against these parasitics, goes on from it as in
+``make signoff``.
+
+.. code-block:: text
+
+   fail setup/func/SS: -9.7e-05 ns (at least 0), u_solver_core.u_sequencer.state[2][2]$_SDFFCE_PP0P_/QN to u_solver_core.u_sequencer.warm_valid[32]$_SDFF_PP0_/D; 1 of 25761 endpoints miss
+   fail hold/capture/FF: -0.001341 ns (at least 0), scan_in[11] to u_solver_core.u_mv_engine.g_lane[0].u_lane.g_mul[0].u_k2.carry_row[15]$_DFF_P_/SI; 1 of 38102 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - func
+     - -0.1 / +177.7 / +263.7
+     - +26.3 / +14.9 / +5.2
+   * - shift
+     - +349.5 / +465.3 / +475.0
+     - +28.0 / +19.0 / +9.3
+   * - capture
+     - +77.0 / +310.2 / +439.4
+     - +3.3 / +0.4 / -1.3
+
+r11's routed database read +10.1 ps of functional setup at SS and +4.1 ps
+of hold at FF in capture, so r12 starts the ECO 10.2 ps and 5.4 ps lower.
+The ECO's hold sessions repair to 12 ps, and functional setup at SS must
+reach +21.5 ps in the ECO and its setup touch-up.
+
+ECO on the routed database
+--------------------------
+
+The repair sessions against the routed parasitics, one mode and one corner
+a session:
+
+.. code-block:: text
+
+   func at slow before: setup -0.1 ps, hold 26.3 ps off the link ports, 26.3 ps with them, 77 pins over the slew limit on routed nets, worst slew output603/A 368.2/280.0 ps
+   func at slow: 18 buffers or stronger drivers on nets over the slew limit
+   func at slow after: setup 23.4 ps, hold 26.3 ps off the link ports, 0 pins over the slew limit on routed nets
+   func at fast after: setup 269.0 ps, hold 12.0 ps off the link ports, 0 pins over the slew limit on routed nets
+   capture at slow after: setup 77.0 ps, hold 20.5 ps off the link ports, 0 pins over the slew limit on routed nets
+   capture at fast after: setup 439.4 ps, hold 12.0 ps off the link ports, 0 pins over the slew limit on routed nets
+   shift at slow after: setup 349.5 ps, hold 28.0 ps off the link ports, 0 pins over the slew limit on routed nets
+
+They added 34 cells and changed 24 (30 of the new ones hold buffers at FF
+in func).

@@ -29,3 +29,6 @@ release-1.1,2026-12-27,3dd968a,final (release sign-off),23.7,0.0,4.3,,0,13037,,5
 r11,2026-12-27,08e9b1d,grt,1.1,0.0,12.1,0,,13827,,54.0
 r11,2026-12-27,08e9b1d,route (sign-off timing on the routed database),10.1,0.0,4.1,,0,13830,,54.0
 r11-eco,2026-12-27,f9e6593,final (whole sign-off with --record: SIGNOFF PASS),23.7,0.0,10.4,,0,13835,107113,54.0
+r12,2026-12-28,15e5132,place,11.8,0.0,,,,12962,,51.6
+r12,2026-12-28,15e5132,grt,0.1,0.0,12.1,0,,13896,,54.2
+r12,2026-12-28,15e5132,route (sign-off timing on the routed database),-0.1,-0.1,-1.3,,0,13902,,54.2

@@ -129,6 +129,19 @@ typical-only macro models, so it is an estimate.
 
 ## Status
 
+Release 1.3 stands as follows. The figures come from r12's runs on commit
+`15e5132` and the function checks on `3f087a3` (runs/r12.rst).
+
+| part | state | record |
+| --- | --- | --- |
+| RTL: ring reset, MBIST status order, revision 3 | done: the queue takes the ring reset on `ring_clk` edges and keeps a raised entry, only the core reset clears the handshake, a read raised before a ring reset loses its response, and done falls a cycle before the other MBIST fields in a core reset | runs/r12.rst, CHANGELOG.md |
+| bench | the new sweeps fail on release 1.2's RTL (ring 81, resets 70, reset_sweep 1 and mbist 1 failed checks) and pass here; `signoff run --only lock,design,bench,mutants`: bench 17 of 17, mutants 29 of 30 and 20 of 20 (survivor 30 as before) | doc/verification.rst |
+| documents | the end of a solve, refused MBIST scans, leaving scan mode, register access times, the clock range, the ring reset and eleven more rules as the design does them | doc/spec.rst, doc/interface.rst, doc/integration.rst |
+| r12 base layout | placed at 51.6% of the L (+11.8 ps), tree +1.8 ps at SS with 7,516 hold buffers, global route with no overflow (+0.1 ps, hold +12.1 ps), routed clean in 59.7 min (593,423 µm, 1,027,001 vias); `crossings` passes on it | runs/r12.rst |
+| timing on the routed database | 70 of 72: func setup -0.1 ps at SS and capture hold -1.3 ps at FF, one endpoint each, which the ECO repairs | runs/r12.rst |
+| ECO on r12's routed database | repair sessions done: func setup at SS -0.1 to +23.4 ps, hold to 12 ps in every mode, the 77 pins over 280 ps of slew repaired; its route, touch-up and final stage not finished yet | runs/r12.rst |
+| whole sign-off, views, own checks | not run on r12 yet; release 1.3 is not signed off | |
+
 Release 1.2 stands as follows.
 
 | part | state | record |
