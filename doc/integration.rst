@@ -541,8 +541,9 @@ Test access
 The block's TAP joins the chip's JTAG daisy chain (``jtag_tdi`` to
 ``jtag_tdo``, with ``jtag_tdo_en`` for the chain's output enable). It has a
 4-bit instruction register, which captures 0001, and no boundary-scan
-register. Test-Logic-Reset selects IDCODE (0x2CE5_0001 in release 1.2,
-0x1CE5_0001 before, section "Spare cells and revision"), and every code not
+register. Test-Logic-Reset selects IDCODE (0x3CE5_0001 from release 1.3,
+0x2CE5_0001 in release 1.2 and 0x1CE5_0001 before, section "Spare cells
+and revision"), and every code not
 listed in the ce_solver interface document, section "JTAG TAP", selects
 BYPASS. Data registers shift LSB first and are updated on the falling edge
 in Update-DR. Through the TAP the tester runs the memory BIST of all ten
@@ -697,8 +698,10 @@ Revision
 --------
 
 The revision is 4 bits, read in IDCODE[31:28] and in INFO[3:0] (ce_solver
-interface document, section "Revision"). Release 1.2 reads 2, so its
-IDCODE is 0x2CE5_0001. Releases 1.0 and 1.1 read 1. A chip test program
+interface document, section "Revision"). Release 1.3, whose ring reset
+and MBIST status order differ from release 1.2's, reads 3, so its IDCODE is
+0x3CE5_0001. Release 1.2 reads 2 and releases 1.0 and 1.1 read 1. A chip
+test program
 and the driver should read the revision and accept every value that the
 release notes list, since a metal-only change moves it without a new
 netlist interface. The part number and the manufacturer field stay as they

@@ -569,7 +569,7 @@ and updated on the falling edge in Update-DR. ``jtag_tdo`` and
    * - 0010
      - IDCODE
      - 32
-     - {revision, 0xCE5_0001}, 0x2CE5_0001 in release 1.2
+     - {revision, 0xCE5_0001}, 0x3CE5_0001 from release 1.3
      - none
    * - 1000
      - SCAN_MODE
@@ -613,9 +613,9 @@ Revision
 --------
 
 The revision is a 4-bit value that appears twice: in IDCODE[31:28], the
-version field of IEEE 1149.1, and in INFO[3:0]. Release 1.2 reads 2 in
-both (IDCODE 0x2CE5_0001, INFO[7:0] 0x02). Releases 1.0 and 1.1 read 1
-in both, from constants. The part number (0xCE50) and the manufacturer
+version field of IEEE 1149.1, and in INFO[3:0]. Release 1.3 reads 3 in
+both (IDCODE 0x3CE5_0001, INFO[7:0] 0x03), release 1.2 reads 2, and
+releases 1.0 and 1.1 read 1 in both, from constants. The part number (0xCE50) and the manufacturer
 field (0x000) never change.
 
 Each bit is taken from one cell of a tie pair in the layout, so a later

@@ -197,5 +197,44 @@ a session:
    capture at fast after: setup 439.4 ps, hold 12.0 ps off the link ports, 0 pins over the slew limit on routed nets
    shift at slow after: setup 349.5 ps, hold 28.0 ps off the link ports, 0 pins over the slew limit on routed nets
 
-They added 34 cells and changed 24 (30 of the new ones hold buffers at FF
+They added 34 cells and resized 23 (30 of the new ones hold buffers at FF
 in func).
+
+The ECO's route ran at eleven threads and finished clean in one attempt of
+33.5 min (no DRT-1231), with 593,337 µm of wire and 1,026,932 vias. The
+setup touch-up swapped two cells to SLVT, and every supply pin, the 2,273
+dont_touch cells' among them, is on its net:
+
+.. code-block:: text
+
+   func at slow on the routed ECO: setup 21.1 ps, hold 34.2 ps
+   func at slow after the touch-up: setup 24.4 ps, hold 34.2 ps, 2 cells swapped to SLVT
+   func at slow after the slew touch-up: 0 pins over 288 ps, worst slew tap_data[92] 287.3/288.0 ps, setup 24.4 ps, hold 34.2 ps, 0 drivers swapped to SLVT
+   after the ECO: func setup at slow 24.4 ps, worst hold off the link ports 11.9 ps, 0 pins over the slew limit
+
+The timing run on the ECO's final database (``make signoff-eco-timing``)
+passed 72 of 72 items in 399 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - func
+     - +24.4 / +188.7 / +271.0
+     - +34.2 / +20.6 / +9.0
+   * - shift
+     - +349.2 / +465.2 / +474.9
+     - +28.3 / +20.6 / +11.9
+   * - capture
+     - +78.4 / +309.6 / +438.7
+     - +21.4 / +18.6 / +7.0
+
+Hold at FF fell below the 12 ps that the ECO repaired to once the ECO's
+nets were routed and extracted: +9.0 ps in func and +7.0 ps in capture,
+against the +10 ps at FF in every mode that the specification keeps for
+metal fixes (section "Margin for metal fixes"; release 1.2 kept +10.36 ps).
+Sign-off's limit is 0, so this is a miss of our own margin, listed in
+signoff/pending. A second hold round on the ECO's result, with its own
+route, is the fix; it was not run in this session.

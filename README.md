@@ -31,7 +31,7 @@ them and reads revision 3, and the bench's new sweeps fail on release
 1.2's RTL and pass on it. Its layout, r12, is a new base from synthesis on
 r11's flow, and is not signed off (section "Status").
 
-**Release 1.2, signed off at commit `7669cc9`.** It is a new base
+**Release 1.2, commit `7669cc9`, SIGNOFF PASS but not signed off.** It is a new base
 layout, r11, with 2,265 spare cells in clusters over the whole L, a
 revision that a metal-only change can move (IDCODE 0x2CE5_0001, INFO
 version 2) and more hold margin, so that a later functional fix can go in
@@ -48,16 +48,21 @@ record of the whole run with `--record` on the same database. The same
 target passes power and IR in the shift variant (0.12%) and the own
 checks but one: the floorplan check reads 54.0% of the L on the final
 database against its 52 ± 2% (51.5% at placement, where the specification
-reads it), a listed miss, so the target as a whole ends failing on
-`check-floorplan` alone (runs/release-1.2.rst). The run came in two
+reads it), a miss listed in signoff/pending, so the target as a whole
+ends failing on `check-floorplan` alone (runs/release-1.2.rst) and release
+1.2 is not signed off as the requirements define it (SIGNOFF PASS and
+every own script passing). The run came in two
 sittings of the same command in the same build folder, 4 h 20 min and
 3 h 34 min, and rebuilt every database byte for byte; from empty it takes
 7 h 44 min (runs/schedule-1.2.rst). The commits after `7669cc9` change
 only the metal-only ECO stage, the rehearsal, the peak-window variants
 that `make edge-power-signoff` runs, records and documents, which `make
-signoff` does not use (CHANGELOG.md). The rehearsal of a metal-only change on these base layers (revision 2 to 3) routes with no cell changed and V5 to M9 unchanged, and its whole sign-off with `--record` ends in SIGNOFF PASS with `frozen` passing (runs/rehearsal-1.2.rst). Every
-figure that rests on the SRAMs uses their typical-only models and is an
-estimate.
+signoff` does not use (CHANGELOG.md). The rehearsal of a metal-only
+change on these base layers (revision 2 to 3) routes with no cell changed
+and V5 to M9 unchanged, and its whole sign-off with `--record` ends in
+SIGNOFF PASS with `frozen` passing (runs/rehearsal-1.2.rst). Release 1.2
+has the three reset faults that release 1.3 repairs. Every figure that
+rests on the SRAMs uses their typical-only models and is an estimate.
 
 **Release 1.1, signed off at commit `3dd968a`.** The whole `signoff run`
 with the release bars on the final layout (r10 with the ECO that keeps a
@@ -228,7 +233,9 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3. `make deps`
 installs the Python packages in requirements.txt (NumPy and matplotlib)
 with pip; CI runs it first, and `make signoff` stops at once when they are
 missing.
-Only SIGNOFF PASS from `signoff` counts as signed off.
+A release counts as signed off only when its `make signoff` gives SIGNOFF
+PASS and every own script passes. SIGNOFF PASS from `signoff` is the only
+pass of the checks that the command makes.
 
 ## Use
 
