@@ -135,7 +135,8 @@ eco-check:
 	@setup=$$(grep -ho 'func at slow before: setup [-0-9.]*' $(ECO_LOGS)/6_check_func_slow.log | awk '{print $$NF}'); \
 	hold=$$(grep -ho 'hold [-0-9.]* ps off' $(ECO_LOGS)/6_check_*.log | awk '{print $$2}' | sort -g | head -1); \
 	slew=$$(grep -ho '[0-9]* pins over the slew limit' $(ECO_LOGS)/6_check_*.log | awk '{print $$1}' | sort -g | tail -1); \
-	echo "after the ECO: func setup at slow $$setup ps, worst hold off the link ports $$hold ps, $$slew pins over the slew limit"; \
+	all=$$(grep -ho '[-0-9.]* ps with them' $(ECO_LOGS)/6_check_*.log | awk '{print $$1}' | sort -g | head -1); \
+	echo "after the ECO: func setup at slow $$setup ps, worst hold off tap_ready and the link outputs $$hold ps, $$all ps with them, $$slew pins over the slew limit"; \
 	awk -v s="$$setup" -v h="$$hold" -v n="$$slew" -v floor=$(ECO_SETUP_FLOOR) \
 	  'BEGIN { if (s == "" || h == "" || n == "" || s < floor || h < 0 || n > 0) exit 1 }' || \
 	  { echo "ECO check failed"; exit 1; }

@@ -110,12 +110,16 @@ set mode "$::env(ECO_MODE) at $::env(CORNERS)"
 proc slack {side} { format %.1f [sta::worst_slack -$side] }
 set hold_all [slack min]
 
-# The covariance and tap link ports are judged by sign-off only: their hold
-# in the test modes is being settled in the constraints, and a delay at such
-# a port is paid by its functional budget as well.
-set_false_path -hold -from [get_ports -filter "direction == input" {cov_* tap_*}]
+# tap_ready and the link outputs are judged by sign-off only: a delay at
+# such a port is paid by its functional budget of 445 or 500 ps as well, and
+# tap_ready reaches every tap output register (on r09, 13 buffers for
+# capture hold on tap_ready cost those registers 248 ps of functional
+# setup). The covariance inputs each reach only the input buffer's
+# registers and are repaired with the rest: left out, they were r12's
+# worst hold at FF (+7.0 ps in capture, +9.0 ps in func).
+set_false_path -hold -from [get_ports tap_ready]
 set_false_path -hold -to [get_ports -filter "direction == output" {cov_* tap_*}]
-utl::info FLW 980 "$mode before: setup [slack max] ps, hold [slack min] ps off the link ports, $hold_all ps with them,\
+utl::info FLW 980 "$mode before: setup [slack max] ps, hold [slack min] ps off tap_ready and the link outputs, $hold_all ps with them,\
   [slew_violating_pins] pins over the slew limit on routed nets, worst slew [worst_slew_ps] ps"
 report_tns
 
@@ -229,7 +233,7 @@ utl::info FLW 981 "$mode: [llength $changed] new or changed cells ($added new, [
   [dict size $touched] nets to route again, $unguided of them without a guide, in [elapsed $start]"
 
 # The new nets have no parasitics in this session, so these figures are rough
-utl::info FLW 982 "$mode after: setup [slack max] ps, hold [slack min] ps off the link ports,\
+utl::info FLW 982 "$mode after: setup [slack max] ps, hold [slack min] ps off tap_ready and the link outputs,\
   [slew_violating_pins] pins over the slew limit on routed nets"
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
