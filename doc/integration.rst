@@ -1346,8 +1346,29 @@ from a clean checkout of ``7669cc9`` and an empty build folder, on
   on the SRAMs' M4 supply pins (VSS), 5.12 mA/µm on M7, 4.86 mA/µm on
   M6, and 5.20 mA/µm at a bump feed point on VSS, all in func; every
   shift figure is below 0.5 mA/µm.
-* Every boundary arc of the Liberty views in views/ lies within 0.001 ps
-  of the block's own timing.
+* Every boundary arc of release 1.2's Liberty views (views/ at
+  ``97f79d4``) lies within 0.001 ps of the block's own timing.
+
+Release 1.3 candidate at the boundary
+=====================================
+
+r12 with its ECO (``f49ed353…9a3b``), whose whole sign-off with
+``--record`` ends in SIGNOFF PASS but which has no release run
+(runs/r12.rst), gives these figures:
+
+* Mean ``clk`` arrival at the core's registers in func: 350 ps at SS,
+  258 ps at TT, 208 ps at FF. The core's insertion delays span 358.0 to
+  405.2 ps at SS and 204.0 to 245.8 ps at FF, skew 47.1 and 41.8 ps.
+* Hold: +11.9 ps at FF in func, shift and capture; func +34.2 ps at SS
+  and +20.6 ps at TT. Setup in func: +24.4 / +189.2 / +271.4 ps at SS /
+  TT / FF.
+* Power 90.63 mW in func and 6.68 mW in shift; static IR 1.49% VDD and
+  1.54% VSS in func, 0.11% in shift.
+* Current density: worst 5.39 mA/µm on the SRAMs' M4 supply pins (VSS),
+  5.12 mA/µm on M7 and 5.22 mA/µm at a bump feed point, in func.
+* The LEF is release 1.2's; the Liberty views and the chain description
+  in views/ are r12's, and every boundary arc lies within 0.001 ps of the
+  block's own timing.
 
 Open items
 ==========
@@ -1356,14 +1377,19 @@ The figures in the sections above are release 1.1's (r10 with its slew
 ECO, ``e726c9bf``, signed off by its release run from a clean checkout of
 ``3dd968a``, runs/release-1.1.rst), except the sections "Spare cells and
 revision" and "Release 1.2 at the boundary", which describe release 1.2.
-Release 1.2 (r11 with its ECO, ``409c9f6b…770b``) is signed off by its
-release run from a clean checkout of ``7669cc9`` (runs/release-1.2.rst),
-and the views in views/ are its own. ``signoff/pending`` is empty. What
-the top should still know:
+Release 1.2 (r11 with its ECO, ``409c9f6b…770b``) passes its release run
+from a clean checkout of ``7669cc9`` (runs/release-1.2.rst) with SIGNOFF
+PASS, but the floorplan check fails on it (54.0% of the L on the final
+database), so it is not signed off as the requirements define it; it also
+has the reset faults in its crossings that release 1.3 repairs. The views
+in views/ are the release 1.3 candidate's (section "Release 1.3 candidate
+at the boundary"); release 1.2's are those at ``97f79d4``.
+``signoff/pending`` lists the floorplan check of r12 (54.2%). What the top
+should still know:
 
-* Release 1.2's hold is +10.36 ps at FF in every mode (1.1: +4.3 ps in
-  capture and +5.0 ps in func). Keep the 6 ps of hold margin above on
-  paths across the boundary.
+* Release 1.2's hold is +10.36 ps at FF in every mode and r12's +11.9 ps
+  (1.1: +4.3 ps in capture and +5.0 ps in func). Keep the 6 ps of hold
+  margin above on paths across the boundary.
 * The sections above give 1.1's clock arrival, hold and current-density
   figures; section "Release 1.2 at the boundary" gives 1.2's, which
   replace them for a top that takes release 1.2.

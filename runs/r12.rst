@@ -1,5 +1,5 @@
 r12: the release 1.3 base with the ring reset and MBIST status repaired
-======================================================================
+=======================================================================
 
 r12 is a new base layout from synthesis, on r11's flow unchanged. Its RTL
 differs from release 1.2's in the ring stage, the MBIST sequencer and the
@@ -235,6 +235,97 @@ Hold at FF fell below the 12 ps that the ECO repaired to once the ECO's
 nets were routed and extracted: +9.0 ps in func and +7.0 ps in capture,
 against the +10 ps at FF in every mode that the specification keeps for
 metal fixes (section "Margin for metal fixes"; release 1.2 kept +10.36 ps).
-Sign-off's limit is 0, so this is a miss of our own margin, listed in
-signoff/pending. A second hold round on the ECO's result, with its own
-route, is the fix; it was not run in this session.
+Sign-off's limit is 0, so this was a miss of our own margin. The paths
+were the covariance inputs (``cov_data[23]``, ``[12]``, ``[5]``, ``[18]``
+and ``[6]`` into the input buffer's skid and output registers), which the
+ECO's sessions had set false for hold together with the tap link. The
+whole sign-off on this first ECO result ended in SIGNOFF PASS with
+``--record`` (29 checks), and is superseded by the run below.
+
+ECO with the covariance inputs
+------------------------------
+
+Each covariance input reaches only the input buffer's registers, so a
+delay there costs only its own functional budget of 500 ps. The ECO's
+sessions (flow/ce_solver/eco.tcl) now set false for hold only
+``tap_ready``, which reaches every tap output register, and the link
+outputs. ``make eco-final`` ran the whole ECO again from r12's routed
+database and the same parasitics:
+
+.. code-block:: text
+
+   func at fast: 34 new or changed cells (34 new, 3.24 um2, 0.024% of 13763 um2 of cells), 101 neighbours, 321 nets to route again
+   func at fast after: setup 269.0 ps, hold 12.0 ps off tap_ready and the link outputs
+   capture at fast before: setup 439.4 ps, hold 9.9 ps off tap_ready and the link outputs, 9.9 ps with them
+   capture at fast: 5 new or changed cells (5 new, 0.36 um2, 0.003% of 13763 um2 of cells), 11 neighbours, 26 nets to route again
+   ECO route: 596 nets without wires.
+   ECO route: detailed_route attempt 1 took 28.9 min.
+   setup touch-up: _114935_ AND3x1_ASAP7_75t_R -> AND3x1_ASAP7_75t_SL (107.9 ps on the worst path), setup now 24.4 ps
+   supply pins: every cell's VDD and VSS are on their nets, 2273 dont_touch cells among them
+   after the ECO: func setup at slow 24.4 ps, worst hold off tap_ready and the link outputs 11.9 ps, 11.9 ps with them, 0 pins over the slew limit
+
+The func and capture sessions at FF added four cells each more than the
+first run; the other sessions did the same as before. The route finished
+clean in one attempt (1,762 s at eleven threads, 36.6 GB peak), with
+593,338 µm of wire and 1,026,988 vias. The timing run on the result
+(``make signoff-eco-timing``) passed 72 of 72 items in 409 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - func
+     - +24.4 / +189.2 / +271.4
+     - +34.2 / +20.6 / +11.9
+   * - shift
+     - +349.2 / +465.2 / +474.9
+     - +28.2 / +20.6 / +11.9
+   * - capture
+     - +77.8 / +309.8 / +438.8
+     - +20.8 / +19.2 / +11.9
+
+Hold at FF is +11.9 ps in every mode, above the specification's +10 ps
+for metal fixes, and functional setup at SS keeps +24.4 ps.
+
+Whole sign-off and own checks
+-----------------------------
+
+On the ECO's final database (``f49ed353…9a3b``), after ``make views`` and
+``make release-views`` from the ECO timing run's parasitics, ``make
+signoff-whole SIGNOFF_ARGS=--record`` ran in 41 min (04:28 to 05:09) and
+renewed runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  slack        72 of 72 items passed, 784 s
+   PASS  crossings    21 of 21 items passed, 799 s
+   PASS  bench        17 of 17 items passed, 1475 s
+   PASS  gatesim      24 of 24 items passed, 2037 s
+   PASS  equiv        6 of 6 items passed, 2123 s
+   PASS  mutants      2 of 2 items passed, 2248 s
+   SIGNOFF PASS ce_solver-func: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures: 98,724 cells synthesized, 108,004 placed, cell area
+13,763 µm², 593,338 µm of wire and 1,026,988 vias, power 90.63 mW, IR
+1.54% (10.78 mV), worst slew 0.2782 ns at SS and 0.2628 ns at FF, worst
+capacitance 15.81 fF, mean ``clk`` arrival at the registers in func 350,
+258 and 208 ps at SS, TT and FF. Beside it ran:
+
+.. code-block:: text
+
+   signoff-shift:   PASS power 5 of 5, PASS ir 2 of 2 (6.68 mW, 0.11%)
+   own-checks:      core 47.1 ps at SS, 41.8 ps at FF; shift groups 30.3 / 42.8 / 33.0 / 43.3 ps at SS;
+                    hold_buffer_area 556.4 of 13504.1 um2, 4.12%; slvt_share 5449 of 105739 cells, 5.15%; own checks: pass
+   scan-check:      scan: PASS, 12329 flops, c = 770, chain lengths [770, 771], groups [3083, 3082, 3082, 3082]
+                    scan: the unbalanced description is refused, as it must be
+   scan-sim:        SCAN SHIFT PASS
+   check-floorplan: FAIL utilization 54.2% is more than 2 points from 52% (cells 13907 um2, macros 5839 um2, core 36424 um2)
+   ir-maps:         func 1.49% VDD, 1.54% VSS; shift 0.11% VDD, 0.11% VSS
+   em-density:      worst 5.39 mA/um on an SRAM's M4 supply pin (VSS), 5.12 mA/um on M7, 5.217 mA/um at a bump feed point
+   spare-reach:     cell 21.68 um, memory pin 16.31 um (limit 25 um): pass; the copy without the short arm's clusters is refused
+
+The floorplan check is the one miss (signoff/pending). r12 has no release
+run with the release bars.

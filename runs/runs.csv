@@ -32,3 +32,5 @@ r11-eco,2026-12-27,f9e6593,final (whole sign-off with --record: SIGNOFF PASS),23
 r12,2026-12-28,15e5132,place,11.8,0.0,,,,12962,,51.6
 r12,2026-12-28,15e5132,grt,0.1,0.0,12.1,0,,13896,,54.2
 r12,2026-12-28,15e5132,route (sign-off timing on the routed database),-0.1,-0.1,-1.3,,0,13902,,54.2
+r12-eco,2026-12-28,15e5132,final (first ECO; whole sign-off with --record: SIGNOFF PASS),24.4,0.0,7.0,,0,13906,107996,54.2
+r12-eco,2026-12-29,eb7ff69,final (ECO with the covariance inputs; whole sign-off with --record: SIGNOFF PASS),24.4,0.0,11.9,,0,13907,108004,54.2

@@ -5,16 +5,16 @@ ce_solver-func,bench_shift_start_ns,1690
 ce_solver-func,bench_solve_cycles,20464
 ce_solver-func,bench_workload_end_ns,138428
 ce_solver-func,bench_workload_start_ns,642
-ce_solver-func,cell_area_um2,13762.6
+ce_solver-func,cell_area_um2,13763.2
 ce_solver-func,core_area_um2,48892
 ce_solver-func,die_area_um2,49871.8
 ce_solver-func,excepted_endpoints,5596
 ce_solver-func,exceptions,46
-ce_solver-func,hold_slack_ns,0.006966
+ce_solver-func,hold_slack_ns,0.011909
 ce_solver-func,max_delays_ns,14.111
 ce_solver-func,period_ns,1.111
-ce_solver-func,power_mw,90.6329
-ce_solver-func,setup_slack_ns,0.02437
+ce_solver-func,power_mw,90.6333
+ce_solver-func,setup_slack_ns,0.024374
 ce_solver-func,solve_lane_cycles,40928
 ce_solver-func,synth_cells,98724
 ce_solver-func,timed_endpoints,103112

@@ -3,8 +3,10 @@
 ## 1.3 (not released)
 
 Release 1.3 repairs three faults at reset in the clock-domain crossings of
-release 1.2, on a new base layout, r12 (runs/r12.rst). It is not signed
-off yet.
+release 1.2, on a new base layout, r12 (runs/r12.rst). The whole sign-off
+with `--record` on r12 with its ECO (`f49ed353…9a3b`, commit `eb7ff69`)
+ends in SIGNOFF PASS; the floorplan check fails on it (54.2% of the L on
+the final database), so it is not signed off, and it has no release run.
 
 - A ring reset no longer moves the FIFO head under a raised request. The
   queue pointers take the ring reset on `ring_clk` edges and keep the
@@ -23,6 +25,9 @@ off yet.
 - The bench sweeps a ring reset across a request in 0.1 ns steps, with
   `clk` at 16 and 40 ns too, and a core reset against the MBIST status
   sample; each sweep fails on release 1.2's RTL.
+- The ECO on the routed database repairs hold on the covariance inputs
+  as well; only `tap_ready` and the link outputs stay out of its hold
+  repair. Hold at FF is +11.9 ps in every mode.
 - Documents: the end of a solve (up to 15 cycles after the last tap beat),
   refused MBIST scans (0x0004, or 0x0007 after a passed test), leaving
   scan mode, register access time bounds, the clock range and eleven more

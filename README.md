@@ -12,8 +12,8 @@ BIST and 16 scan chains in four staggered shift groups.
 
 ![routed ce_solver](doc/layout.png)
 
-The final layout of release 1.2, r11 with its ECO (`make layout-picture`
-on database `409c9f6b…770b`), showing the standard cells without fill,
+The final layout of r12 with its ECO, the release 1.3 candidate (`make
+layout-picture` on database `f49ed353…9a3b`), showing the standard cells without fill,
 decap and tap cells, the spare cell clusters in magenta, the ten SRAM
 macros, the M8 and M9 power mesh and the 18 bump sites of the centred
 array. The placed cells of the same layout coloured by unit (`make
@@ -21,15 +21,24 @@ layout-units`) are in [doc/layout_units.png](doc/layout_units.png), and
 the distance from every cell to its nearest spare cluster (`make
 spare-reach`) in [doc/spare_reach.png](doc/spare_reach.png).
 
-**Release 1.3, not signed off yet.** Release 1.2's RTL has three faults at
-reset in its clock-domain crossings: a ring reset shortly after a request
-rose made the core carry out a stale entry of the request FIFO, with `clk`
-slower than `ring_clk` a write claimed after a ring reset could be lost,
-and a core reset could make the MBIST status read done with a cleared pass
-(CHANGELOG.md, runs/r12.rst). The RTL from commit `15e5132` on repairs
-them and reads revision 3, and the bench's new sweeps fail on release
-1.2's RTL and pass on it. Its layout, r12, is a new base from synthesis on
-r11's flow, and is not signed off (section "Status").
+**Release 1.3, not released: SIGNOFF PASS recorded, not signed off.**
+Release 1.2's RTL has three faults at reset in its clock-domain crossings:
+a ring reset shortly after a request rose made the core carry out a stale
+entry of the request FIFO, with `clk` slower than `ring_clk` a write
+claimed after a ring reset could be lost, and a core reset could make the
+MBIST status read done with a cleared pass (CHANGELOG.md, runs/r12.rst).
+The RTL from commit `15e5132` on repairs them and reads revision 3, and
+the bench's new sweeps fail on release 1.2's RTL and pass on it. Its
+layout, r12, is a new base from synthesis on r11's flow with the ECO of
+commit `eb7ff69` on its routed database (final database `f49ed353…9a3b`).
+The whole sign-off with `--record` on it (`make signoff-whole
+SIGNOFF_ARGS=--record`) ends in **SIGNOFF PASS**, 29 checks, with hold at
+FF +11.9 ps in every mode and functional setup at SS +24.4 ps; the shift
+variant and every own check pass but the floorplan check, which reads
+54.2% of the L on the final database against 52 ± 2% (51.6% at
+placement), a miss listed in signoff/pending. So r12 is not signed off as
+the requirements define it, and no release run with the release bars has
+been made on it (section "Status"). The views in views/ are r12's.
 
 **Release 1.2, commit `7669cc9`, SIGNOFF PASS but not signed off.** It is a new base
 layout, r11, with 2,265 spare cells in clusters over the whole L, a
@@ -106,7 +115,8 @@ runs/release-1.2.rst), with extracted parasitics. "final layout" figures
 are the project's own checks that the same `make signoff` ran on that
 database. Figures in brackets are release 1.1's (commit 3dd968a,
 runs/release-1.1.rst). Every figure that involves an SRAM rests on the
-typical-only macro models, so it is an estimate.
+typical-only macro models, so it is an estimate. The release 1.3
+candidate's figures (r12, not released) are in "Status".
 
 | target (specification) | measured | run, commit |
 | --- | --- | --- |
@@ -134,18 +144,28 @@ typical-only macro models, so it is an estimate.
 
 ## Status
 
-Release 1.3 stands as follows. The figures come from r12's runs on commit
-`15e5132` and the function checks on `3f087a3` (runs/r12.rst).
+Release 1.3 stands as follows. The figures come from r12's runs: the
+function checks on `3f087a3`, the layout on `15e5132` and its ECO, timing
+run and whole sign-off on `eb7ff69` (runs/r12.rst). "whole run" is `make
+signoff-whole SIGNOFF_ARGS=--record` on the final database `f49ed353…9a3b`
+with the ECO timing run's parasitics; the own checks ran on the same
+database beside it.
 
 | part | state | record |
 | --- | --- | --- |
 | RTL: ring reset, MBIST status order, revision 3 | done: the queue takes the ring reset on `ring_clk` edges and keeps a raised entry, only the core reset clears the handshake, a read raised before a ring reset loses its response, and done falls a cycle before the other MBIST fields in a core reset | runs/r12.rst, CHANGELOG.md |
 | bench | the new sweeps fail on release 1.2's RTL (ring 81, resets 70, reset_sweep 1 and mbist 1 failed checks) and pass here; `signoff run --only lock,design,bench,mutants`: bench 17 of 17, mutants 29 of 30 and 20 of 20 (survivor 30 as before) | doc/verification.rst |
 | documents | the end of a solve, refused MBIST scans, leaving scan mode, register access times, the clock range, the ring reset and eleven more rules as the design does them | doc/spec.rst, doc/interface.rst, doc/integration.rst |
-| r12 base layout | placed at 51.6% of the L (+11.8 ps), tree +1.8 ps at SS with 7,516 hold buffers, global route with no overflow (+0.1 ps, hold +12.1 ps), routed clean in 59.7 min (593,423 µm, 1,027,001 vias); `crossings` passes on it | runs/r12.rst |
-| timing on the routed database | 70 of 72: func setup -0.1 ps at SS and capture hold -1.3 ps at FF, one endpoint each, which the ECO repairs | runs/r12.rst |
-| ECO on r12's routed database | repair sessions done: func setup at SS -0.1 to +23.4 ps, hold to 12 ps in every mode, the 77 pins over 280 ps of slew repaired; its route, touch-up and final stage not finished yet | runs/r12.rst |
-| whole sign-off, views, own checks | not run on r12 yet; release 1.3 is not signed off | |
+| r12 base layout | placed at 51.6% of the L (+11.8 ps), tree +1.8 ps at SS with 7,516 hold buffers, global route with no overflow (+0.1 ps, hold +12.1 ps), routed clean in 59.7 min (593,423 µm, 1,027,001 vias); timing on the routed database 70 of 72 (func setup -0.1 ps at SS, capture hold -1.3 ps at FF) | runs/r12.rst |
+| ECO on r12's routed database | done: 42 new cells and 23 resized, the 77 pins over 280 ps of slew repaired, hold repaired to 12 ps with the covariance inputs included, routed clean in 29.4 min (593,338 µm, 1,026,988 vias), 1 cell to SLVT in the touch-up, every supply pin connected | runs/r12.rst |
+| timing, whole run | 72 of 72: func setup +24.4 / +189.2 / +271.4 ps at SS / TT / FF; hold +11.9 ps at FF in func, shift and capture (func +34.2 / +20.6 ps at SS / TT); shift setup +349.2 / +474.9 ps, capture setup +77.8 / +438.8 ps at SS / FF; 0 pins over the slew or capacitance limit, worst slew 0.2782 ns at SS, worst capacitance 15.81 fF | whole run |
+| whole sign-off with `--record` | **SIGNOFF PASS**, 29 checks (frozen, antenna, levels and faults have nothing to judge, record is renewed): equiv 6 of 6, gatesim 24 of 24, crossings 21 of 21, rebuilt 6 of 6, DRC and LVS pass; 98,724 cells synthesized, 108,004 placed; power 90.63 mW, IR 1.54% (10.78 mV); runs/signoff.csv renewed | whole run |
+| shift variant | power 6.68 mW and IR 0.11% pass | `make signoff-shift` beside the whole run |
+| own checks | pass: skew core 47.1 ps at SS and 41.8 ps at FF, shift groups 30.3 / 42.8 / 33.0 / 43.3 ps at SS; hold buffers 4.12% of cell area; SLVT 5.15% of cells; chains 16 of 770 or 771 flops and the shift simulation through every chain; spare reach 21.7 µm worst cell, 16.3 µm worst memory pin (limit 25 µm) | `make own-checks`, `scan-check`, `scan-sim`, `spare-reach` |
+| floorplan check | **fails: 54.2% of the L on the final database** (cells 13,907 µm², macros 5,839 µm², core 36,424 µm²) against 52 ± 2%; 51.6% at placement, where the specification reads it; listed in signoff/pending | `make check-floorplan` |
+| IR maps, current density | func 1.49% VDD, 1.54% VSS; shift 0.11% each; worst 5.39 mA/µm on the SRAMs' M4 supply pins (VSS), 5.12 mA/µm on M7, 5.22 mA/µm at a bump feed point, in func (no limit judged) | `make ir-maps`, `make em-density` |
+| views | LEF unchanged, Liberty models at SS and FF and the chain description renewed in views/; every boundary arc within 0.001 ps of the block | `make views`, `make release-views` |
+| release run | not made: `make signoff SIGNOFF_ARGS="--release -j 12"` from an empty build folder takes about 7 h 44 min (release 1.2's), and the floorplan check would fail it | |
 
 Release 1.2 stands as follows.
 
@@ -175,12 +195,16 @@ Weaknesses that stand, each written in the records:
   func; the integration notes ask the top to keep 6 ps on paths across the
   boundary and to judge them flat. r11 repairs hold to a larger margin
   (15, 12 and 12 ps), and its final layout keeps +10.4 ps at FF in every
-  mode, at the cost of 7,327 hold buffers (r10: 1,795 after the tree).
-- The floorplan check fails on release 1.2's final database: 54.0% of
-  the L's core against 52 ± 2%, 51.5% at placement where the
-  specification reads it. The hold repair to the larger margin and the
-  spares took it there (runs/r11-eco.rst), and the release run's `make
-  signoff` fails on it alone (runs/release-1.2.rst).
+  mode, at the cost of 7,327 hold buffers (r10: 1,795 after the tree);
+  r12 keeps +11.9 ps.
+- The floorplan check fails on the final databases of release 1.2 (54.0%
+  of the L's core) and of r12 (54.2%), against 52 ± 2%; at placement,
+  where the specification reads it, they are 51.5% and 51.6%. The hold
+  repair to the larger margin and the spares took them there
+  (runs/r11-eco.rst, runs/r12.rst), and `make signoff` fails on it alone
+  (runs/release-1.2.rst).
+- Release 1.2 has the three reset faults in its crossings that r12
+  repairs; r12 has no release run yet.
 - The release runs of 1.1 and 1.2 came in two sittings each, and their
   records are the working runs', since the sign-off command writes a
   record only outside a release run. From an empty folder, `make signoff`
@@ -320,4 +344,7 @@ peak-window variants (`make edge-power-signoff`), records and documents,
 so a checkout of any of them rebuilds the same release 1.2 databases. The
 rehearsal targets belong to release 1.2's base and run at `97f79d4`. From
 `15e5132` on the RTL is release 1.3's, which builds r12 and no longer
-takes the rehearsal's RTL patch.
+takes the rehearsal's RTL patch. `make signoff` from `eb7ff69` on builds r12 with
+its ECO as recorded here (final database `f49ed353…9a3b` in the working
+build folder); that a rebuild from empty gives the same bytes has not been
+run for r12.
