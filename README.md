@@ -274,7 +274,8 @@ check, the flow through placement (synthesis, floorplan with the scan swap,
 global placement with the chains stitched, detailed placement with timing
 repair), `signoff run --early` on the globally placed database and the
 floorplan check on the detailed one, with the function checks running beside
-the flow. It takes about 45 minutes on this machine.
+the flow. It took 24 min on this machine (`.ci/run` on a clean clone of
+`c2e9903`).
 
 Before the first run, `make deps` installs the Python packages that the
 model, the pictures and the IR maps import (requirements.txt).
