@@ -404,8 +404,19 @@ edge of their clocks it fails on an unknown value of ``cov_ready``,
 ``tap_valid``, ``ring_out_valid``, ``jtag_tdo``, ``jtag_tdo_en`` and
 ``scan_out``, and, while a beat is valid, of ``tap_last``, ``tap_config``,
 ``tap_output``, ``tap_status`` and the kind, claimed and id fields of a ring
-frame. The target then runs it again with ``+skip_reset`` (``rst_n`` never
-asserted) and requires that run to fail.
+frame. It then enters scan mode through the TAP (SCAN_MODE written to 1 and
+read back as 1) and runs 200 ``jtag_tck`` cycles in Run-Test/Idle with
+``scan_en`` and ``scan_in`` random, and fails unless ``scan_out`` is 0 on
+every falling edge of ``clk`` and rising edge of ``jtag_tck`` in that time
+(1,999 samples): the RTL has no chains, so its ``scan_out`` is 0 in every
+mode (interface, section "Ports"). The target then runs it again with
+``+skip_reset`` (``rst_n`` never asserted)
+and requires that run to fail, and runs it on a copy of the top without the
+constant on its chain outputs (``assign scan_chain_out = '0;`` removed) and
+requires that run to fail on ``scan_out`` in scan mode; there ``scan_out``
+is unknown in all 1,999 samples. The Verilator bench does not see that
+fault: it is two-state, and it does not judge ``scan_out`` in scan mode,
+where the final netlist's chains drive it (see "Scan runs").
 
 Gate-level runs
 ---------------
@@ -461,9 +472,11 @@ passes the step.
 Not checked
 -----------
 
-* Chain data in scan mode: ``scan_out``, the core registers and the core
-  outputs in shift frames, and capture frames with some groups enabled and
-  others not (see "Scan runs"). ``make scan-sim`` checks the chains.
+* Chain data in scan mode: ``scan_out`` on the netlists, the core
+  registers and the core outputs in shift frames, and capture frames with
+  some groups enabled and others not (see "Scan runs"). ``make scan-sim``
+  checks the chains. On the RTL, the four-state check holds ``scan_out`` at
+  0 in scan mode.
 * The group clock pulses and the shift and capture frame pattern, which are
   seen at the ports only through the chains.
 * The clearing of the warm-start valid bits by an MBIST run. A test leaves

@@ -1,4 +1,5 @@
-// Four-state check of ce_solver: no control output is unknown once the resets have acted
+// Four-state check of ce_solver: no control output is unknown once the resets
+// have acted, and scan_out is 0 in scan mode, since the RTL has no chains
 `timescale 1ns / 1ps
 
 module ce_solver_fourstate_tb;
@@ -104,6 +105,26 @@ module ce_solver_fourstate_tb;
     end
   end
 
+  // In scan mode the RTL's scan_out is 0: the chains are stitched in the
+  // flow (interface, section "Ports"). Judged on every edge of clk and
+  // jtag_tck while scan_judged is high.
+  reg     scan_judged = 1'b0;
+  integer scan_samples = 0;
+  integer scan_misses = 0;
+
+  task scan_out_sample;
+    begin
+      scan_samples = scan_samples + 1;
+      if (scan_out !== 16'h0) begin
+        scan_misses = scan_misses + 1;
+        if (scan_misses <= 10) $display("FOURSTATE scan_out %h in scan mode at %0t", scan_out, $time);
+      end
+    end
+  endtask
+
+  always @(negedge clk) if (scan_judged) scan_out_sample;
+  always @(posedge jtag_tck) if (scan_judged) scan_out_sample;
+
   always @(negedge ring_clk) begin
     if (ring_armed) begin
       report("ring_out_valid", ^ring_out_valid === 1'bx);
@@ -150,6 +171,30 @@ module ce_solver_fourstate_tb;
     begin
       @(negedge jtag_tck);
       jtag_tms = tms;
+    end
+  endtask
+
+  // From Run-Test/Idle, one IR or DR scan of length bits back to
+  // Run-Test/Idle; captured holds TDO as each bit is shifted out
+  reg [31:0] captured;
+
+  task jtag_scan(input is_ir, input integer length, input [31:0] data);
+    integer bit_index;
+    begin
+      jtag_cycle(1'b1);
+      if (is_ir) jtag_cycle(1'b1);
+      jtag_cycle(1'b0);
+      jtag_cycle(1'b0);
+      captured = 32'h0;
+      for (bit_index = 0; bit_index < length; bit_index = bit_index + 1) begin
+        @(negedge jtag_tck);
+        jtag_tms = (bit_index == length - 1);
+        jtag_tdi = data[bit_index];
+        @(posedge jtag_tck);
+        captured[bit_index] = jtag_tdo;
+      end
+      jtag_cycle(1'b1);
+      jtag_cycle(1'b0);
     end
   endtask
 
@@ -211,8 +256,29 @@ module ce_solver_fourstate_tb;
     // Taps of that solve
     repeat (6000) @(negedge clk);
 
+    // Scan mode through the TAP (SCAN_MODE = 1, read back), then 200
+    // jtag_tck cycles in Run-Test/Idle with scan_en and scan_in random
+    jtag_scan(1'b1, 4, 32'h8);
+    jtag_scan(1'b0, 1, 32'h1);
+    jtag_scan(1'b0, 1, 32'h1);
+    if (captured[0] !== 1'b1) $display("FOURSTATE SCAN_MODE reads %b, not 1", captured[0]);
+    scan_judged = 1'b1;
+    for (index = 0; index < 200; index = index + 1) begin
+      @(negedge jtag_tck);
+      scan_en = $random;
+      scan_in = $random;
+    end
+    scan_judged = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 16'h0;
+
     if (tap_beats == 0) $display("FOURSTATE FAIL no tap beat came out");
-    else if (unknowns == 0) $display("FOURSTATE PASS after %0d tap beats", tap_beats);
+    else if (captured[0] !== 1'b1) $display("FOURSTATE FAIL scan mode not entered");
+    else if (scan_samples == 0) $display("FOURSTATE FAIL scan_out not sampled in scan mode");
+    else if (scan_misses != 0)
+      $display("FOURSTATE FAIL scan_out not 0 in %0d of %0d samples in scan mode", scan_misses, scan_samples);
+    else if (unknowns == 0)
+      $display("FOURSTATE PASS after %0d tap beats, scan_out 0 in %0d samples in scan mode", tap_beats, scan_samples);
     else $display("FOURSTATE FAIL %0d unknown control values", unknowns);
     $finish;
   end

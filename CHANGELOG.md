@@ -25,6 +25,9 @@ the final database), so it is not signed off, and it has no release run.
 - The bench sweeps a ring reset across a request in 0.1 ns steps, with
   `clk` at 16 and 40 ns too, and a core reset against the MBIST status
   sample; each sweep fails on release 1.2's RTL.
+- The four-state check enters scan mode through the TAP and requires
+  `scan_out` at 0 there, as the unstitched RTL gives it, and it must fail
+  on a copy of the top without the constant on its chain outputs.
 - The ECO on the routed database repairs hold on the covariance inputs
   as well; only `tap_ready` and the link outputs stay out of its hold
   repair. Hold at FF is +11.9 ps in every mode.
