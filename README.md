@@ -231,8 +231,8 @@ Weaknesses that stand, each written in the records:
 - The drop with all four shift groups on one edge is solved for capture
   edges only; the sum of the four groups' edges is bounded from below
   (doc/power_windows.rst).
-- CI takes about 25 minutes (24 min 13 s for `.ci/run` on a clean clone of
-  `c2e9903` with an empty HOME) against the 20 it aims at.
+- CI takes about 21 minutes (20 min 45 s for `.ci/run` on a clean clone of
+  `ce8ae1f` with an empty HOME) against the 20 it aims at.
 
 ## Documents
 
@@ -274,8 +274,8 @@ check, the flow through placement (synthesis, floorplan with the scan swap,
 global placement with the chains stitched, detailed placement with timing
 repair), `signoff run --early` on the globally placed database and the
 floorplan check on the detailed one, with the function checks running beside
-the flow. It took 24 min on this machine (`.ci/run` on a clean clone of
-`c2e9903`).
+the flow. It took 21 min on this machine (`.ci/run` on a clean clone of
+`ce8ae1f`).
 
 Before the first run, `make deps` installs the Python packages that the
 model, the pictures and the IR maps import (requirements.txt).
